@@ -1,0 +1,14 @@
+# Continuous integration
+
+.PHONY: ci ci-bench ci-early ci-floorplan
+
+# Bench, design rules and mutants on the RTL
+ci-bench:
+	signoff run signoff/vmem.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci_bench
+
+# Constraints and taps on the placed design
+ci-early: $(BUILD)/flow/placed.def
+	signoff run signoff/vmem.toml --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff_ci_early
+
+ci: ci-bench place ci-early floorplan-check equiv
+	@echo "ci: all steps passed"

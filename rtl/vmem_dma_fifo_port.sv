@@ -1,0 +1,174 @@
+// DMA FIFO port
+
+module vmem_dma_fifo_port
+  import vmem_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     srst_n,
+  input  logic                     bist_rst_n,
+  input  logic                     scan_en,
+  input  logic                     scan_mode,
+  input  logic                     write,
+  input  logic [WORD_BITS-1:0]     write_data,
+  output logic                     room,
+  input  logic                     read_enable,
+  output logic                     out_valid,
+  input  logic                     out_ready,
+  output logic [WORD_BITS-1:0]     out_data,
+  output logic                     idle,
+  output logic                     busy,
+  output logic [ROW_BITS:0]        pointer_gray,
+  input  logic [ROW_BITS:0]        other_gray,
+  output logic [1:0]               men,
+  output logic [1:0]               wen,
+  output logic [1:0]               ren,
+  output logic [1:0][ROW_BITS-1:0] addr,
+  output logic [WORD_BITS-1:0]     din,
+  input  logic [WORD_BITS-1:0]     dout,
+  input  bist_bus_t                bist,
+  output logic [1:0]               fail,
+  output logic [1:0][ROW_BITS-1:0] fail_row
+);
+
+  localparam int HALF = WORD_BITS / 2;
+
+  logic [ROW_BITS:0]          pointer_q;
+  logic [ROW_BITS:0]          gray_q;
+  logic [ROW_BITS:0]          other_gray_sync;
+  logic [ROW_BITS:0]          other_pointer;
+  logic [ROW_BITS:0]          used;
+  logic                       can_read;
+  logic                       issue;
+  logic                       access;
+  logic                       prefetch_empty;
+  logic                       prefetch_in_flight;
+  logic [1:0]                 men_q;
+  logic [1:0]                 wen_q;
+  logic [1:0]                 ren_q;
+  logic [1:0][ROW_BITS-1:0]   addr_q;
+  logic [WORD_BITS-1:0]       din_q;
+  logic [WORD_BITS-1:0]       dout_q;
+
+  function automatic logic [ROW_BITS:0] to_gray(input logic [ROW_BITS:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [ROW_BITS:0] from_gray(input logic [ROW_BITS:0] value);
+    logic [ROW_BITS:0] result;
+    result[ROW_BITS] = value[ROW_BITS];
+    for (int i = ROW_BITS - 1; i >= 0; i--) begin
+      result[i] = result[i+1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  // Other side's pointer
+  vmem_sync #(
+    .WIDTH (ROW_BITS + 1)
+  ) u_pointer_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (other_gray),
+    .q     (other_gray_sync)
+  );
+
+  assign other_pointer = from_gray(other_gray_sync);
+  assign used = pointer_q - other_pointer;
+
+  // Keep one spare entry, so that a write accepted now still fits
+  assign room = (used < (ROW_BITS + 1)'(ROWS - 1));
+  assign can_read = read_enable && (other_pointer != pointer_q);
+  assign access = write || issue;
+
+  // Own pointer, published one cycle after the access reaches the pins,
+  // which is the edge at which the macro performs it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer_q <= '0;
+      gray_q <= '0;
+    end else begin
+      pointer_q <= pointer_q + (ROW_BITS + 1)'(access);
+      gray_q <= to_gray(pointer_q);
+    end
+  end
+
+  assign pointer_gray = gray_q;
+
+  // Pin registers, one set per macro
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      men_q <= '0;
+      wen_q <= '0;
+      ren_q <= '0;
+    end else begin
+      men_q <= {2{access}};
+      wen_q <= {2{write}};
+      ren_q <= {2{issue}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      addr_q <= {2{pointer_q[ROW_BITS-1:0]}};
+    end
+    if (write) begin
+      din_q <= write_data;
+    end
+  end
+
+  assign men = men_q;
+  assign wen = wen_q;
+  assign ren = ren_q;
+  assign addr = addr_q;
+  assign din = din_q;
+
+  // DOUT register at the pins, loaded every cycle
+  always_ff @(posedge clk) begin
+    dout_q <= dout;
+  end
+
+  vmem_dma_prefetch #(
+    .DEPTH (5),
+    .WIDTH (WORD_BITS)
+  ) u_prefetch (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .can_read  (can_read),
+    .issue     (issue),
+    .dout_q    (dout_q),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_data  (out_data),
+    .in_flight (prefetch_in_flight),
+    .empty     (prefetch_empty)
+  );
+
+  assign idle = (other_pointer == pointer_q) && prefetch_empty;
+  assign busy = (men_q != '0) || prefetch_in_flight;
+
+  // BIST collars and scan observation, per macro
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    vmem_bist_collar #(
+      .WIDTH (HALF)
+    ) u_collar (
+      .clk      (clk),
+      .rst_n    (bist_rst_n),
+      .bist     (bist),
+      .dout_q   (dout_q[HALF*m +: HALF]),
+      .fail     (fail[m]),
+      .fail_row (fail_row[m])
+    );
+
+    vmem_dma_observe #(
+      .WIDTH (HALF + ROW_BITS + 3),
+      .TAPS  (3)
+    ) u_observe (
+      .clk       (clk),
+      .scan_en   (scan_en),
+      .scan_mode (scan_mode),
+      .pins      ({men_q[m], wen_q[m], ren_q[m], addr_q[m], din_q[HALF*m +: HALF]})
+    );
+  end
+
+endmodule

@@ -1,0 +1,214 @@
+# vmem floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(FLOW_NETLIST)
+link_design vmem
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  if {[set site [$lib findSite CoreSite]] ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+# Sum cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+
+# Size the core from the starting utilization
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {sqrt($core_area / $core_aspect)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set core_margin_side [expr {ceil($core_margin_side / $site_width) * $site_width}]
+set core_margin_edge [expr {ceil($core_margin_edge / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin_side}]
+set die_height [expr {$core_height + 2 * $core_margin_edge}]
+set core_x0 $core_margin_side
+set core_y0 $core_margin_edge
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# Take the core as the rows cover it
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+# Tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Find the macros
+proc find_macro {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string map {\\ {}} [$inst getName]] eq $name} {
+      return $inst
+    }
+  }
+  error "floorplan: no macro $name"
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+set bank_master [[find_macro {g_bank[0].u_bank.u_sram.u_macro}] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set fifo_master [[find_macro u_dma_bridge.u_dma_fifo.u_sram_low.u_macro] getMaster]
+set fifo_long [expr {[$fifo_master getWidth] / double($dbu)}]
+set fifo_short [expr {[$fifo_master getHeight] / double($dbu)}]
+
+# Shared channels between bank pairs
+# Bank 8 is flush with the core's top edge. Channel 0 under bank 0 takes
+# what is left, and the shared channels shrink if it would fall below
+# its minimum.
+set channel [expr {$core_height - 9 * $bank_height}]
+set channel_zero [expr {$channel - 4 * $channel_height}]
+if {$channel_zero < $channel_min_height} {
+  set channel_height [expr {$channel / 5.0}]
+  set channel_zero $channel_height
+}
+puts [format "floorplan: shared channels %.1f um, channel 0 %.1f um" $channel_height $channel_zero]
+
+# Place the bank column
+# Even banks are R0 with their pins down, odd banks MX with their pins up,
+# so that banks 1 and 2, 3 and 4, 5 and 6, 7 and 8 face one channel each,
+# and bank 0 faces channel 0.
+set column_x0 [snap [expr {$core_x0 + $band_width}] $site_width]
+set column_x1 [expr {$column_x0 + $bank_width}]
+set top [expr {$core_y1 - $bank_height}]
+set bank_y(8) $top
+for {set bank 7} {$bank >= 0} {incr bank -1} {
+  if {$bank % 2 == 1} {
+    set bank_y($bank) [expr {$bank_y([expr {$bank + 1}]) - $channel_height - $bank_height}]
+  } else {
+    set bank_y($bank) [expr {$bank_y([expr {$bank + 1}]) - $bank_height}]
+  }
+}
+for {set bank 0} {$bank < 9} {incr bank} {
+  set orient [expr {$bank % 2 == 0 ? "R0" : "MX"}]
+  set inst [find_macro "g_bank\[$bank\].u_bank.u_sram.u_macro"]
+  place_macro -macro_name [$inst getName] -location [list $column_x0 [snap $bank_y($bank) 0.005]] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Place the FIFO macros
+# Turned by 90 degrees and stacked at the east edge, pins facing west into
+# the DMA channel.
+set fifo_x [snap [expr {$core_x1 - $fifo_short}] 0.005]
+set fifo_high_y [snap [expr {$core_y1 - $fifo_long}] 0.005]
+set fifo_low_y [snap [expr {$fifo_high_y - $fifo_long}] 0.005]
+foreach {pattern y} [list u_dma_bridge.u_dma_fifo.u_sram_high.u_macro $fifo_high_y u_dma_bridge.u_dma_fifo.u_sram_low.u_macro $fifo_low_y] {
+  set inst [find_macro $pattern]
+  place_macro -macro_name [$inst getName] -location [list $fifo_x $y] -orientation R90 -exact
+  $inst setPlacementStatus FIRM
+}
+puts [format "floorplan: band %.1f um, column %.1f to %.1f um, DMA channel %.1f um" \
+  [expr {$column_x0 - $core_x0}] $column_x0 $column_x1 [expr {$fifo_x - $column_x1}]]
+
+# Keep-out at the north-west corner
+# No rows, cells, macros or Metal1 to Metal3 wires. Metal fill is allowed.
+set keepout_x1 $keepout_size
+set keepout_y0 [expr {$die_height - $keepout_size}]
+set to_dbu [list apply {{value} {expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}}}]
+set kx0 0
+set ky0 [{*}$to_dbu $keepout_y0]
+set kx1 [{*}$to_dbu $keepout_x1]
+set ky1 [{*}$to_dbu $die_height]
+odb::dbBlockage_create $block $kx0 $ky0 $kx1 $ky1
+foreach layer {Metal1 Metal2 Metal3} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $kx0 $ky0 $kx1 $ky1
+}
+
+# Cut the rows under the keep-out
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $ky0 || [$box xMin] >= $kx1} {
+    continue
+  }
+  set name [$row getName]
+  set origin_y [$box yMin]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set first_site [expr {int(ceil(double($kx1 - [$box xMin]) / $spacing))}]
+  set sites [expr {[$row getSiteCount] - $first_site}]
+  set x [expr {[$box xMin] + $first_site * $spacing}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x $origin_y $orient HORIZONTAL $sites $spacing
+}
+
+# Cut the rows under the macros
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Soften the channel mouths
+# The placer fills the ends of the channels with band and bridge logic,
+# and routing then overflows where the bank buses enter. Partial blockages
+# keep room for the wires at both ends of each channel.
+set mouths {}
+for {set bank 0} {$bank < 9} {incr bank 2} {
+  if {$bank == 0} {
+    set y0 $core_y0
+    set y1 $bank_y(0)
+  } else {
+    set y0 [expr {$bank_y([expr {$bank - 1}]) + $bank_height}]
+    set y1 $bank_y($bank)
+  }
+  lappend mouths [list $column_x0 $y0 [expr {$column_x0 + $mouth_length}] $y1]
+  lappend mouths [list [expr {$column_x1 - $mouth_length}] $y0 $column_x1 $y1]
+}
+foreach mouth $mouths {
+  create_blockage -region $mouth -max_density $mouth_density
+}
+
+# Pins by side
+set mid_y [expr {($core_y0 + $core_y1) / 2.0}]
+set vec_y0 [expr {$mid_y - $vec_span / 2.0}]
+set vec_y1 [expr {$mid_y + $vec_span / 2.0}]
+if {$vec_y1 > $keepout_y0} {
+  error "floorplan: vec_ pins reach the keep-out"
+}
+set_io_pin_constraint -pin_names [get_ports vec_*] -region [format "left:%.2f-%.2f" $vec_y0 $vec_y1]
+
+# DMA pins under the FIFO stack, beside the bridge
+set_io_pin_constraint -pin_names [get_ports {dma_in_* dma_out_*}] -region [format "right:%.2f-%.2f" $core_y0 [expr {$fifo_low_y - 10}]]
+
+# South edge from west to east: core clock and test, ring, DMA clock
+set core_south [get_ports {core_clk core_rst_n scan_en scan_mode scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $core_south -region [format "bottom:%.2f-%.2f" $core_x0 $column_x0]
+set_io_pin_constraint -pin_names [get_ports {ring_*}] -region [format "bottom:%.2f-%.2f" $column_x1 $fifo_x]
+set_io_pin_constraint -pin_names [get_ports {dma_clk dma_rst_n}] -region [format "bottom:%.2f-%.2f" $fifo_x $core_x1]
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 20
+
+write_db $flow_dir/1_floorplan.odb
+write_def $flow_dir/1_floorplan.def
+puts "floorplan: done"

@@ -1,0 +1,46 @@
+# vmem flow settings
+
+# Floorplan
+set core_utilization 0.48
+set core_aspect 1.3
+set core_margin_side 10.0
+set core_margin_edge 60.0
+set keepout_size 200.0
+set band_width 520.0
+set channel_height 130.0
+set channel_min_height 60.0
+set macro_halo 4.0
+set mouth_length 40.0
+set mouth_density 50
+
+# Pins
+set vec_span 1200.0
+set pin_layer_h Metal3
+set pin_layer_v Metal2
+
+# Power grid
+set rail_width 0.44
+set strap_tm1_width 6.0
+set strap_tm1_pitch 75.6
+set strap_m5_width 2.0
+set strap_m5_pitch 25.2
+set bar_width 20.0
+set bar_gap 5.0
+set tap_width 10.0
+set tap_vss_offset 40.0
+set taps_north {0.2 0.5 0.8}
+set taps_south {0.35 0.65}
+
+# Routing
+set signal_layers Metal2-TopMetal1
+
+# Placement
+set place_density 0.60
+# One percent of the logic instances, with room for the buffers that
+# repair adds after the groups are made
+set spare_share 0.012
+set spare_radius 150.0
+
+# Scan
+set scan_chains 10
+set scan_domains {core_clk {0 1 2 3 4 5 6 7} dma_clk {8} ring_clk {9}}

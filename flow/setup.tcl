@@ -1,0 +1,41 @@
+# vmem layout setup
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set flow_dir $::env(FLOW_DIR)
+
+set_thread_count $::env(THREADS)
+
+# Physical views
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach cell $macro_cells {
+  read_lef $sram/lef/$cell.lef
+}
+
+# Timing views at the slow corner
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach cell $macro_cells {
+  read_liberty $sram/lib/${cell}_slow_1p08V_125C.lib
+}
+
+# Read the previous stage
+proc load_stage {stage} {
+  read_db $::flow_dir/$stage.odb
+  read_sdc $::env(FLOW_SDC)
+  source $::platform/setRC.tcl
+}
+
+# Cells kept from repair
+# Scan flops are placed by the scan scripts only, and the clock gates,
+# latches and tri-state drivers are never added by repair.
+set_dont_use {
+  sg13g2_sdfbbp_1 sg13g2_sdfrbp_* sg13g2_sdfrbpq_*
+  sg13g2_dfrbp_* sg13g2_dfrbpq_2
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+  sg13g2_ebufn_* sg13g2_einvn_*
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+}

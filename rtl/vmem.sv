@@ -127,6 +127,175 @@ module vmem
   // banks and reorder register
   // ------------------------------------------------------------------
 
+  // R stage
+  logic                            pass_valid;
+  logic                            pass_last;
+  logic [LANES-1:0]                pass_lanes;
+  logic                            request_idle;
+  logic                            request_write;
+  logic [ADDR_BITS-1:0]            request_base;
+  logic [ROW_BITS-1:0]             request_stride;
+  logic [3:0]                      request_stride_mod9;
+  logic [LANES-1:0][WORD_BITS-1:0] request_wdata;
+  logic [LANES-1:0][STRB_BITS-1:0] request_wstrb;
+
+  // A stage
+  logic [LANES-1:0][BANKS-1:0]     lane_bank;
+  logic [LANES-1:0][ROW_BITS-1:0]  lane_row;
+  logic [LANES-1:0][WORD_BITS-1:0] lane_wdata;
+  logic [LANES-1:0][STRB_BITS-1:0] lane_wstrb;
+
+  // S stage, at the SRAM pins
+  logic                            access_write;
+  logic [BANKS-1:0]                bank_used;
+  logic [BANKS-1:0]                bank_men;
+  logic [BANKS-1:0]                bank_wen;
+  logic [BANKS-1:0]                bank_ren;
+  logic [BANKS-1:0][ROW_BITS-1:0]  bank_addr;
+  logic [BANKS-1:0][WORD_BITS-1:0] bank_din;
+  logic [BANKS-1:0][STRB_BITS-1:0] bank_strb;
+
+  // X stage
+  logic                            read_valid;
+  logic                            read_last;
+  logic [LANES-1:0][BANKS-1:0]     read_bank;
+  logic [LANES-1:0][WORD_BITS-1:0] lane_rdata;
+
+  vmem_request #(
+    .LANES (LANES)
+  ) u_request (
+    .clk                 (core_clk),
+    .rst_n               (core_arst_n),
+    .srst_n              (core_srst_n),
+    .scan_en             (scan_en),
+    .vec_req_valid       (vec_req_valid),
+    .vec_req_ready       (vec_req_ready),
+    .vec_req_write       (vec_req_write),
+    .vec_req_base        (vec_req_base),
+    .vec_req_stride      (vec_req_stride),
+    .vec_req_wdata       (vec_req_wdata),
+    .vec_req_wstrb       (vec_req_wstrb),
+    .steal_request       (steal_request),
+    .bist_hold           (bist_hold),
+    .pass_valid          (pass_valid),
+    .pass_last           (pass_last),
+    .pass_lanes          (pass_lanes),
+    .request_idle        (request_idle),
+    .request_write       (request_write),
+    .request_base        (request_base),
+    .request_stride      (request_stride),
+    .request_stride_mod9 (request_stride_mod9),
+    .request_wdata       (request_wdata),
+    .request_wstrb       (request_wstrb)
+  );
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    vmem_lane_agu #(
+      .LANE (lane)
+    ) u_agu (
+      .clk                 (core_clk),
+      .srst_n              (core_srst_n),
+      .scan_en             (scan_en),
+      .pass_valid          (pass_valid),
+      .pass_active         (pass_lanes[lane]),
+      .request_write       (request_write),
+      .request_base        (request_base),
+      .request_stride      (request_stride),
+      .request_stride_mod9 (request_stride_mod9),
+      .request_wdata       (request_wdata[lane]),
+      .request_wstrb       (request_wstrb[lane]),
+      .lane_bank           (lane_bank[lane]),
+      .lane_row            (lane_row[lane]),
+      .lane_wdata          (lane_wdata[lane]),
+      .lane_wstrb          (lane_wstrb[lane])
+    );
+  end
+
+  vmem_steer #(
+    .LANES (LANES)
+  ) u_steer (
+    .clk           (core_clk),
+    .rst_n         (core_arst_n),
+    .srst_n        (core_srst_n),
+    .scan_en       (scan_en),
+    .pass_valid    (pass_valid),
+    .pass_last     (pass_last),
+    .request_write (request_write),
+    .request_idle  (request_idle),
+    .lane_bank     (lane_bank),
+    .slot_valid    (slot_valid),
+    .bist_enable   (bank_bist.en),
+    .access_write  (access_write),
+    .bank_used     (bank_used),
+    .slot_grant    (slot_grant),
+    .read_valid    (read_valid),
+    .read_last     (read_last),
+    .read_bank     (read_bank),
+    .pipe_idle     (pipe_idle)
+  );
+
+  vmem_write_xbar #(
+    .LANES (LANES)
+  ) u_write_xbar (
+    .lane_bank    (lane_bank),
+    .lane_row     (lane_row),
+    .lane_wdata   (lane_wdata),
+    .lane_wstrb   (lane_wstrb),
+    .access_write (access_write),
+    .bank_used    (bank_used),
+    .slot_grant   (slot_grant),
+    .slot_write   (slot_write),
+    .slot_row     (slot_row),
+    .slot_wdata   (slot_wdata),
+    .bank_men     (bank_men),
+    .bank_wen     (bank_wen),
+    .bank_ren     (bank_ren),
+    .bank_addr    (bank_addr),
+    .bank_din     (bank_din),
+    .bank_strb    (bank_strb)
+  );
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    vmem_bank u_bank (
+      .clk       (core_clk),
+      .rst_n     (core_arst_n),
+      .scan_en   (scan_en),
+      .scan_mode (scan_mode),
+      .men       (bank_men[bank]),
+      .wen       (bank_wen[bank]),
+      .ren       (bank_ren[bank]),
+      .addr      (bank_addr[bank]),
+      .din       (bank_din[bank]),
+      .strb      (bank_strb[bank]),
+      .dout_q    (bank_dout[bank]),
+      .bist      (bank_bist),
+      .fail      (bank_fail[bank]),
+      .fail_row  (bank_fail_row[bank])
+    );
+  end
+
+  vmem_read_xbar #(
+    .LANES (LANES)
+  ) u_read_xbar (
+    .read_bank  (read_bank),
+    .bank_dout  (bank_dout),
+    .lane_rdata (lane_rdata)
+  );
+
+  vmem_reorder #(
+    .LANES (LANES)
+  ) u_reorder (
+    .clk           (core_clk),
+    .rst_n         (core_arst_n),
+    .scan_en       (scan_en),
+    .read_valid    (read_valid),
+    .read_last     (read_last),
+    .read_bank     (read_bank),
+    .lane_rdata    (lane_rdata),
+    .vec_rsp_valid (vec_rsp_valid),
+    .vec_rsp_rdata (vec_rsp_rdata)
+  );
+
   // ------------------------------------------------------------------
   // Control units: ring node, BIST controller, DMA bridge
   // ------------------------------------------------------------------

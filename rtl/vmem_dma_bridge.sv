@@ -99,7 +99,9 @@ module vmem_dma_bridge
   logic [3:0]             stride_bank_q;
   logic [ROW_BITS-1:0]    stride_row_q;
   logic [3:0]             push_bank_q;
+  logic                   bank_room;
   logic                   load;
+  logic                   push_ready;
   logic                   push;
   logic [WORD_BITS-1:0]   push_data;
   logic [BANKS-1:0]       return_take;
@@ -255,7 +257,7 @@ module vmem_dma_bridge
   end
 
   // Address generator: bank and row of the next word, kept incrementally
-  assign load = run_q && (remaining_q != '0) && !window_full[bank_q] && (!fill_q || fifo_b_out_valid);
+  assign load = run_q && (remaining_q != '0) && bank_room && (!fill_q || fifo_b_out_valid);
 
   always_ff @(posedge core_clk or negedge core_path_rst_n) begin
     if (!core_path_rst_n) begin
@@ -292,8 +294,22 @@ module vmem_dma_bridge
   end
 
   // Drain words enter the FIFO in address order, one per cycle
-  assign push = run_q && !fill_q && return_valid[push_bank_q] && fifo_b_room && !bist_hold;
-  assign push_data = return_data[push_bank_q];
+  always_comb begin
+    bank_room = 1'b0;
+    push_ready = 1'b0;
+    push_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_q == 4'(b)) begin
+        bank_room = !window_full[b];
+      end
+      if (push_bank_q == 4'(b)) begin
+        push_ready = return_valid[b];
+        push_data = return_data[b];
+      end
+    end
+  end
+
+  assign push = run_q && !fill_q && push_ready && fifo_b_room && !bist_hold;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin

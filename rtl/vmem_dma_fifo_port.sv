@@ -34,6 +34,7 @@ module vmem_dma_fifo_port
   localparam int HALF = WORD_BITS / 2;
 
   logic [ROW_BITS:0]          pointer_q;
+  logic [ROW_BITS:0]          pointer_plus_q;
   logic [ROW_BITS:0]          gray_q;
   logic [ROW_BITS:0]          other_gray_sync;
   logic [ROW_BITS:0]          other_pointer;
@@ -73,7 +74,15 @@ module vmem_dma_fifo_port
     .q     (other_gray_sync)
   );
 
-  assign other_pointer = from_gray(other_gray_sync);
+  // Decode it in a register of its own, off the path to the pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      other_pointer <= '0;
+    end else begin
+      other_pointer <= from_gray(other_gray_sync);
+    end
+  end
+
   assign used = pointer_q - other_pointer;
 
   // Keep one spare entry, so that a write accepted now still fits
@@ -82,13 +91,18 @@ module vmem_dma_fifo_port
   assign access = write || issue;
 
   // Own pointer, published one cycle after the access reaches the pins,
-  // which is the edge at which the macro performs it
+  // which is the edge at which the macro performs it. The next value is
+  // kept ready, so that an access only selects it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer_q <= '0;
+      pointer_plus_q <= (ROW_BITS + 1)'(1);
       gray_q <= '0;
     end else begin
-      pointer_q <= pointer_q + (ROW_BITS + 1)'(access);
+      if (access) begin
+        pointer_q <= pointer_plus_q;
+        pointer_plus_q <= pointer_plus_q + 1'b1;
+      end
       gray_q <= to_gray(pointer_q);
     end
   end
@@ -129,7 +143,7 @@ module vmem_dma_fifo_port
   end
 
   vmem_dma_prefetch #(
-    .DEPTH (5),
+    .DEPTH (4),
     .WIDTH (WORD_BITS)
   ) u_prefetch (
     .clk       (clk),

@@ -1,7 +1,7 @@
 // FIFO read prefetch
 
 module vmem_dma_prefetch #(
-  parameter int DEPTH = 5,
+  parameter int DEPTH = 4,
   parameter int WIDTH = 64
 ) (
   input  logic             clk,
@@ -30,16 +30,17 @@ module vmem_dma_prefetch #(
   logic [COUNT_BITS-1:0]   queue_count_q;
   logic                    head_valid_q;
   logic [WIDTH-1:0]        head_data_q;
+  logic [WIDTH-1:0]        queue_head;
   logic                    consume;
   logic                    head_free;
   logic                    from_queue;
   logic                    bypass;
   logic                    queue_push;
 
-  // Read only as far as the head and queue can hold what is in flight
-  assign issue = can_read && (credit_q < COUNT_BITS'(DEPTH));
-
+  // Read only as far as the head and queue can hold what is in flight;
+  // a word taken this cycle frees its place at once
   assign consume = head_valid_q && out_ready;
+  assign issue = can_read && ((credit_q < COUNT_BITS'(DEPTH)) || consume);
   assign head_free = !head_valid_q || out_ready;
   assign from_queue = head_free && (queue_count_q != '0);
   assign bypass = head_free && (queue_count_q == '0) && dout_valid_q;
@@ -96,6 +97,16 @@ module vmem_dma_prefetch #(
     end
   end
 
+  // Oldest queued word
+  always_comb begin
+    queue_head = queue_q[0];
+    for (int i = 1; i < QUEUE; i++) begin
+      if (queue_read_q == INDEX_BITS'(i)) begin
+        queue_head = queue_q[i];
+      end
+    end
+  end
+
   // Head register drives the stream
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,7 +115,7 @@ module vmem_dma_prefetch #(
     end else if (head_free) begin
       head_valid_q <= from_queue || dout_valid_q;
       if (from_queue) begin
-        head_data_q <= queue_q[queue_read_q];
+        head_data_q <= queue_head;
       end else if (bypass) begin
         head_data_q <= dout_q;
       end

@@ -32,32 +32,34 @@ module vmem_dma_window
   output logic                            idle
 );
 
-  logic [BANKS-1:0]                oldest_valid_q;
-  logic [BANKS-1:0]                next_valid_q;
-  logic [BANKS-1:0][ROW_BITS-1:0]  oldest_row_q;
-  logic [BANKS-1:0][ROW_BITS-1:0]  next_row_q;
-  logic [BANKS-1:0][WORD_BITS-1:0] oldest_data_q;
-  logic [BANKS-1:0][WORD_BITS-1:0] next_data_q;
-  logic [BANKS-1:0]                offer_q;
-  logic                            write_q;
+  // Two slots per bank in a ring of two: head_q selects the oldest, so a
+  // grant changes only the valid and head bits and never moves a word
+  logic [BANKS-1:0][1:0]                valid_q;
+  logic [BANKS-1:0]                     head_q;
+  logic [BANKS-1:0]                     offer_q;
+  logic                                 write_q;
+  logic [BANKS-1:0][1:0][ROW_BITS-1:0]  row_q;
+  logic [BANKS-1:0][1:0][WORD_BITS-1:0] data_q;
 
-  logic [BANKS-1:0]                granted;
-  logic [BANKS-1:0]                load_here;
-  logic [BANKS-1:0]                oldest_valid_next;
-  logic [BANKS-1:0]                next_valid_next;
-  logic [BANKS-1:0]                read_granted;
-  logic [BANKS-1:0]                read_sram_q;
-  logic [BANKS-1:0]                read_dout_q;
-  logic [BANKS-1:0]                return_valid_q;
-  logic [BANKS-1:0][WORD_BITS-1:0] return_data_q;
-  logic [BANKS-1:0]                return_valid_next;
-  logic [BANKS-1:0]                read_path_free;
-  logic [BANKS-1:0]                offer_next;
+  logic [BANKS-1:0]                     granted;
+  logic [BANKS-1:0]                     load_here;
+  logic [BANKS-1:0]                     load_slot;
+  logic [BANKS-1:0][1:0]                valid_next;
+  logic [BANKS-1:0]                     head_next;
+  logic [BANKS-1:0]                     oldest_valid_next;
+  logic [BANKS-1:0]                     read_granted;
+  logic [BANKS-1:0]                     read_sram_q;
+  logic [BANKS-1:0]                     read_dout_q;
+  logic [BANKS-1:0]                     return_valid_q;
+  logic [BANKS-1:0]                     return_valid_next;
+  logic [BANKS-1:0]                     read_path_free;
+  logic [BANKS-1:0]                     offer_next;
 
-  logic [BANKS-1:0][7:0]           age_q;
-  logic [7:0]                      age_limit;
-  logic [BANKS-1:0]                aged;
-  logic                            steal_q;
+  logic [BANKS-1:0][7:0]                age_q;
+  logic [7:0]                           age_limit;
+  logic [BANKS-1:0]                     at_limit;
+  logic [BANKS-1:0]                     aged;
+  logic                                 steal_q;
 
   // Slot bookkeeping per bank
   assign granted = slot_grant & offer_q;
@@ -65,48 +67,54 @@ module vmem_dma_window
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       load_here[b] = load && (load_bank == 4'(b));
-      oldest_valid_next[b] = next_valid_q[b] || (oldest_valid_q[b] && !granted[b]) || load_here[b];
-      next_valid_next[b] = (next_valid_q[b] && !granted[b]) || (load_here[b] && oldest_valid_q[b] && !granted[b]);
+      load_slot[b] = valid_q[b][head_q[b]] ? !head_q[b] : head_q[b];
+      for (int s = 0; s < 2; s++) begin
+        valid_next[b][s] = (valid_q[b][s] && !(granted[b] && (head_q[b] == 1'(s)))) || (load_here[b] && (load_slot[b] == 1'(s)));
+      end
+      head_next[b] = head_q[b] ^ granted[b];
+      oldest_valid_next[b] = valid_next[b][head_next[b]];
+      full[b] = valid_q[b][0] && valid_q[b][1];
     end
   end
 
-  assign full = oldest_valid_q & next_valid_q;
-  assign empty = (oldest_valid_q == '0);
+  assign empty = (valid_q == '0);
 
-  // Slot registers drive the bank pins through the steering, so they are
-  // cleared synchronously; row and data are loaded only with a word
+  // These registers reach the bank pins through the steering, so they are
+  // cleared synchronously; rows and data are loaded only with a word
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      oldest_valid_q <= '0;
-      next_valid_q <= '0;
+      valid_q <= '0;
+      head_q <= '0;
       offer_q <= '0;
       write_q <= 1'b0;
     end else begin
-      oldest_valid_q <= oldest_valid_next;
-      next_valid_q <= next_valid_next;
+      valid_q <= valid_next;
+      head_q <= head_next;
       offer_q <= offer_next;
       write_q <= fill;
     end
   end
 
+  // A drain leaves the data registers free, so slot 0's takes the word
+  // read back from the bank's DOUT register two cycles after its grant
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (granted[b] && next_valid_q[b]) begin
-        oldest_row_q[b] <= next_row_q[b];
-        oldest_data_q[b] <= next_data_q[b];
-      end else if (load_here[b] && (!oldest_valid_q[b] || granted[b])) begin
-        oldest_row_q[b] <= load_row;
-        oldest_data_q[b] <= load_data;
+      for (int s = 0; s < 2; s++) begin
+        if (load_here[b] && (load_slot[b] == 1'(s))) begin
+          row_q[b][s] <= load_row;
+        end
+        if (fill && load_here[b] && (load_slot[b] == 1'(s))) begin
+          data_q[b][s] <= load_data;
+        end
       end
-      if (load_here[b] && oldest_valid_q[b] && !granted[b]) begin
-        next_row_q[b] <= load_row;
-        next_data_q[b] <= load_data;
+      if (!fill && read_dout_q[b]) begin
+        data_q[b][0] <= bank_dout[b];
       end
     end
   end
 
-  // Drain reads: a bank takes a new read only when its return register
-  // is free by the time the data arrives
+  // Drain reads: a bank takes a new read only when its returned word
+  // has gone on by the time the next one arrives
   assign read_granted = granted & ~{BANKS{write_q}};
   assign return_valid_next = read_dout_q | (return_valid_q & ~return_take);
   assign read_path_free = ~(read_granted | read_sram_q | return_valid_next);
@@ -124,28 +132,27 @@ module vmem_dma_window
     end
   end
 
-  // Capture a drain word from the DOUT register two cycles after its grant
-  always_ff @(posedge clk) begin
+  // Oldest slot towards the banks
+  always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      if (read_dout_q[b]) begin
-        return_data_q[b] <= bank_dout[b];
-      end
+      slot_row[b] = row_q[b][head_q[b]];
+      slot_wdata[b] = data_q[b][head_q[b]];
+      return_data[b] = data_q[b][0];
     end
   end
 
   assign slot_valid = offer_q;
   assign slot_write = {BANKS{write_q}};
-  assign slot_row = oldest_row_q;
-  assign slot_wdata = oldest_data_q;
   assign return_valid = return_valid_q;
-  assign return_data = return_data_q;
 
-  // Forced steal when an offered slot has waited steal_age cycles
+  // Forced steal when an offered slot has waited steal_age cycles. All
+  // ages restart after the pulse, because the bubble serves every bank.
   assign age_limit = steal_age - 8'd1;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      aged[b] = offer_q[b] && !granted[b] && (age_q[b] == age_limit) && (steal_age != 8'd0);
+      at_limit[b] = offer_q[b] && (age_q[b] == age_limit) && (steal_age != 8'd0);
+      aged[b] = at_limit[b] && !granted[b];
     end
   end
 
@@ -156,7 +163,7 @@ module vmem_dma_window
     end else begin
       steal_q <= (aged != '0);
       for (int b = 0; b < BANKS; b++) begin
-        if (!offer_q[b] || granted[b] || (aged != '0)) begin
+        if (!offer_q[b] || granted[b] || at_limit[b] || steal_q) begin
           age_q[b] <= '0;
         end else if (age_q[b] != 8'hff) begin
           age_q[b] <= age_q[b] + 8'd1;

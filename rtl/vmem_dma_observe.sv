@@ -12,7 +12,7 @@ module vmem_dma_observe #(
 
   logic            observe_clk;
   logic [TAPS-1:0] tree;
-  logic [TAPS-1:0] observe_q;
+  (* keep *) logic [TAPS-1:0] observe_q;
 
   // Fold interleaved pins into each tap
   always_comb begin
@@ -29,8 +29,8 @@ module vmem_dma_observe #(
     .gated_clk   (observe_clk)
   );
 
-  // These flops have no functional load. They are kept through synthesis
-  // and joined to the chains, so that scan sees the logic ending at the pins.
+  // These flops have no functional load. The keep attribute holds them
+  // through synthesis until they are joined to the chains.
   always_ff @(posedge observe_clk) begin
     observe_q <= tree;
   end

@@ -70,9 +70,11 @@ module vmem_dma_prefetch #(
     end
   end
 
-  // Queue behind the head
+  // Queue behind the head. Every returned word is written to the free
+  // entry, so that the data enables do not wait for out_ready; the entry
+  // counts only if the word did not go straight to the head.
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (dout_valid_q) begin
       queue_q[queue_write_q] <= dout_q;
     end
   end

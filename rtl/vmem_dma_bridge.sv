@@ -123,8 +123,8 @@ module vmem_dma_bridge
   logic                            fifo_a_idle;
   logic                            fifo_a_busy;
 
-  // Element address modulo 9 from the alternating sum of octal digits;
-  // adding 18 keeps the sum positive
+  // Take an address modulo 9 from the alternating sum of its octal
+  // digits. Adding 18 keeps the sum positive.
   function automatic logic [3:0] mod9(input logic [ADDR_BITS-1:0] value);
     logic [5:0] sum;
     sum = 6'(value[2:0]) + 6'(value[8:6]) + 6'(value[12]) + 6'(3'd7 - value[5:3]) + 6'(3'd7 - value[11:9]) + 6'd4;
@@ -147,7 +147,7 @@ module vmem_dma_bridge
     return sum[3:0];
   endfunction
 
-  // Each side also follows the other side's reset
+  // Follow the other side's reset too
   vmem_reset_sync u_dma_reset_core (
     .clk        (core_clk),
     .rst_n      (dma_rst_n_raw),
@@ -169,7 +169,7 @@ module vmem_dma_bridge
   assign dma_path_rst_n = dma_rst_n && core_rst_dma_n;
   assign dma_path_srst_n = dma_srst_n && core_srst_dma_n;
 
-  // Job handshake back from the dma side
+  // Synchronize the answers of the dma side
   vmem_sync #(
     .WIDTH (2)
   ) u_link_sync (
@@ -220,7 +220,7 @@ module vmem_dma_bridge
   assign dma_aborted = aborted_q;
   assign dma_words = words_q;
 
-  // Job registers, captured at go
+  // Capture the job at go
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       job_start_q <= '0;
@@ -256,7 +256,7 @@ module vmem_dma_bridge
     end
   end
 
-  // Address generator: bank and row of the next word, kept incrementally
+  // Step bank and row of the next word
   assign load = run_q && (remaining_q != '0) && bank_room && (!fill_q || fifo_b_out_valid);
 
   always_ff @(posedge core_clk or negedge core_path_rst_n) begin
@@ -293,7 +293,7 @@ module vmem_dma_bridge
     end
   end
 
-  // Drain words enter the FIFO in address order, one per cycle
+  // Push drain words into the FIFO in address order
   always_comb begin
     bank_room = 1'b0;
     push_ready = 1'b0;

@@ -121,7 +121,7 @@ module vmem_dma_fifo
     .fail_row     (b_fail_row)
   );
 
-  // BIST data: even bits from one pattern net, odd bits from the other
+  // Spread the BIST patterns over even and odd bits
   for (genvar i = 0; i < HALF; i++) begin : g_bist_din
     assign a_bist_din[i] = (i % 2 == 0) ? a_bist.data_even : a_bist.data_odd;
     assign b_bist_din[i] = (i % 2 == 0) ? b_bist.data_even : b_bist.data_odd;

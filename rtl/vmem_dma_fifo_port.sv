@@ -64,7 +64,7 @@ module vmem_dma_fifo_port
     return result;
   endfunction
 
-  // Other side's pointer
+  // Synchronize the other side's pointer
   vmem_sync #(
     .WIDTH (ROW_BITS + 1)
   ) u_pointer_sync (
@@ -85,7 +85,7 @@ module vmem_dma_fifo_port
 
   assign used = pointer_q - other_pointer;
 
-  // Keep one spare entry, so that a write accepted now still fits
+  // Keep one spare entry for a write accepted in this cycle
   assign room = (used < (ROW_BITS + 1)'(ROWS - 1));
   assign can_read = read_enable && (other_pointer != pointer_q);
   assign access = write || issue;
@@ -137,7 +137,7 @@ module vmem_dma_fifo_port
   assign addr = addr_q;
   assign din = din_q;
 
-  // DOUT register at the pins, loaded every cycle
+  // Load the DOUT register every cycle
   always_ff @(posedge clk) begin
     dout_q <= dout;
   end

@@ -42,7 +42,7 @@ module vmem_dma_link
   logic                   start;
   logic                   moved;
 
-  // Job request toggle from the core side
+  // Synchronize the job request
   vmem_sync #(
     .WIDTH (1)
   ) u_request_sync (

@@ -46,7 +46,7 @@ module vmem_dma_prefetch #(
   assign bypass = head_free && (queue_count_q == '0) && dout_valid_q;
   assign queue_push = dout_valid_q && !bypass;
 
-  // Track reads from the pin registers to the DOUT register
+  // Track reads up to the DOUT register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pins_q <= 1'b0;
@@ -59,7 +59,7 @@ module vmem_dma_prefetch #(
     end
   end
 
-  // Count words issued and not yet taken
+  // Count words read and not yet taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_q <= '0;
@@ -99,7 +99,7 @@ module vmem_dma_prefetch #(
     end
   end
 
-  // Oldest queued word
+  // Select the oldest queued word
   always_comb begin
     queue_head = queue_q[0];
     for (int i = 1; i < QUEUE; i++) begin
@@ -109,7 +109,7 @@ module vmem_dma_prefetch #(
     end
   end
 
-  // Head register drives the stream
+  // Load the head register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;

@@ -132,7 +132,7 @@ module vmem_dma_window
     end
   end
 
-  // Oldest slot towards the banks
+  // Offer the oldest slot
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       slot_row[b] = row_q[b][head_q[b]];

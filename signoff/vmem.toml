@@ -54,6 +54,43 @@ from = ["core_rst_n", "dma_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the tester drives every reset pin and holds the resets released while it shifts"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage", "u_dma_reset.second_stage", "u_ring_reset.second_stage"]
+modes = ["func"]
+reason = "a domain's reset also clears the alive synchronizers of the domains it talks to (core into ring, ring into core, dma into core), which release on their own clock"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dma_bridge.u_dma_fifo.u_port_a.gray_q", "u_dma_bridge.u_dma_fifo.u_port_b.gray_q"]
+reason = "FIFO pointers in Gray code, each through a two-flop synchronizer on the other port's clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.dma_request", "u_ring.bist_request", "u_ring.u_ring_core.dma_served", "u_ring.u_ring_core.dma_active", "u_ring.u_ring_core.dma_finished", "u_ring.u_ring_core.bist_active", "u_ring.u_ring_core.bist_finished", "u_dma_bridge.request_q", "u_dma_bridge.u_link.ack_q", "u_dma_bridge.u_link.done_q", "u_mbist.port_a_request", "u_mbist.test_level", "u_mbist.u_port_a.acknowledge"]
+reason = "request toggles, acknowledges and status levels of the ring, DMA and BIST handshakes, one bit each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.dma_dir", "u_ring.dma_start", "u_ring.dma_stride", "u_ring.dma_count", "u_ring.dma_steal_age"]
+reason = "DMA job fields are loaded on an accepted go and held until the next, and core_clk uses them only after the go's request toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dma_bridge.job_count_q", "u_dma_bridge.job_drain_q"]
+reason = "job count and direction are held on core_clk for the whole job, and dma_clk reads them only after the job request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_ring_core.dma_result_tag", "u_ring.u_ring_core.dma_result_aborted", "u_ring.u_ring_core.dma_result_words", "u_ring.u_ring_core.bist_result_tag", "u_ring.u_ring_core.bist_result_pass", "u_ring.u_ring_core.bist_result_aborted", "u_ring.u_ring_core.bist_result_map", "u_ring.u_ring_core.bist_result_macro", "u_ring.u_ring_core.bist_result_row", "u_ring.u_ring_core.bist_result_valid"]
+reason = "DMA and BIST results are held on core_clk from a completion, and ring_clk takes them only after the finished toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.u_port_a.result_fail", "u_mbist.u_port_a.result_first_valid", "u_mbist.u_port_a.result_first_high", "u_mbist.u_port_a.result_first_row"]
+reason = "port A results are held on dma_clk once its sequencer ends, and core_clk takes them only after the acknowledge has passed its synchronizer"
+
 # Supply taps
 # The die is taken as 1900 um by 2500 um until the floorplan fixes the
 # outline. The north taps lie at 0.2, 0.5 and 0.8 of the width and the south

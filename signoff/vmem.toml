@@ -92,21 +92,22 @@ from = ["u_mbist.u_port_a.result_fail", "u_mbist.u_port_a.result_first_valid", "
 reason = "port A results are held on dma_clk once its sequencer ends, and core_clk takes them only after the acknowledge has passed its synchronizer"
 
 # Supply taps
-# The die is taken as 1900 um by 2500 um until the floorplan fixes the
-# outline. The north taps lie at 0.2, 0.5 and 0.8 of the width and the south
-# taps at 0.35 and 0.65, each VSS tap 40 um east of its VDD tap.
+# The taps are the TopMetal1 supply pins that the grid script places from
+# the floorplan's die of 1892.16 um by 2555.28 um. The VDD taps sit on the
+# outer edge bars and each VSS tap 40 um east of its VDD tap on the inner
+# bar. These points move with the outline until it is frozen.
 [power]
 sources.VDD = [
-  ["TopMetal1", 380.0, 2500.0],
-  ["TopMetal1", 950.0, 2500.0],
-  ["TopMetal1", 1520.0, 2500.0],
-  ["TopMetal1", 665.0, 0.0],
-  ["TopMetal1", 1235.0, 0.0],
+  ["TopMetal1", 378.43, 2540.28],
+  ["TopMetal1", 946.08, 2540.28],
+  ["TopMetal1", 1513.73, 2540.28],
+  ["TopMetal1", 662.26, 15.0],
+  ["TopMetal1", 1229.90, 15.0],
 ]
 sources.VSS = [
-  ["TopMetal1", 420.0, 2500.0],
-  ["TopMetal1", 990.0, 2500.0],
-  ["TopMetal1", 1560.0, 2500.0],
-  ["TopMetal1", 705.0, 0.0],
-  ["TopMetal1", 1275.0, 0.0],
+  ["TopMetal1", 418.43, 2515.28],
+  ["TopMetal1", 986.08, 2515.28],
+  ["TopMetal1", 1553.73, 2515.28],
+  ["TopMetal1", 702.26, 40.0],
+  ["TopMetal1", 1269.90, 40.0],
 ]

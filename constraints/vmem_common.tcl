@@ -76,19 +76,21 @@ set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Crossings between core_clk and dma_clk
-# The clocks are asynchronous. Bound every crossing by the shorter period so
-# that the bits of a Gray pointer, and the data held behind a handshake, land
-# within one cycle of each other.
+# The clocks are asynchronous. Bound every crossing by the core period, the
+# shorter one, so that the bits of a Gray pointer and the data held behind a
+# handshake land within one cycle of each other.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks dma_clk]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks dma_clk] -to [get_clocks core_clk]
-# Two-flop synchronizers receive these paths, so hold has no meaning on them
+# Hold has no meaning here, because each path ends at a synchronizer or at a
+# register that loads held data only after a synchronized handshake.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dma_clk]
 set_false_path -hold -from [get_clocks dma_clk] -to [get_clocks core_clk]
 
 # Crossings between ring_clk and core_clk
-# Handshake bits and the register fields they qualify, bounded as above.
+# Handshake bits, reset releases and the register fields that the handshakes
+# qualify, bounded by the core period as above.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Two-flop synchronizers receive these paths, so hold has no meaning on them
+# Hold has no meaning here, for the same reason as between core_clk and dma_clk
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -135,7 +135,7 @@ module vmem
   logic                            request_write;
   logic [ADDR_BITS-1:0]            request_base;
   logic [ROW_BITS-1:0]             request_stride;
-  logic [3:0]                      request_stride_mod9;
+  logic [8:0]                      request_stride_residue;
   logic [LANES-1:0][WORD_BITS-1:0] request_wdata;
   logic [LANES-1:0][STRB_BITS-1:0] request_wstrb;
 
@@ -164,50 +164,50 @@ module vmem
   vmem_request #(
     .LANES (LANES)
   ) u_request (
-    .clk                 (core_clk),
-    .rst_n               (core_arst_n),
-    .srst_n              (core_srst_n),
-    .scan_en             (scan_en),
-    .vec_req_valid       (vec_req_valid),
-    .vec_req_ready       (vec_req_ready),
-    .vec_req_write       (vec_req_write),
-    .vec_req_base        (vec_req_base),
-    .vec_req_stride      (vec_req_stride),
-    .vec_req_wdata       (vec_req_wdata),
-    .vec_req_wstrb       (vec_req_wstrb),
-    .steal_request       (steal_request),
-    .bist_hold           (bist_hold),
-    .pass_valid          (pass_valid),
-    .pass_last           (pass_last),
-    .pass_lanes          (pass_lanes),
-    .request_idle        (request_idle),
-    .request_write       (request_write),
-    .request_base        (request_base),
-    .request_stride      (request_stride),
-    .request_stride_mod9 (request_stride_mod9),
-    .request_wdata       (request_wdata),
-    .request_wstrb       (request_wstrb)
+    .clk                    (core_clk),
+    .rst_n                  (core_arst_n),
+    .srst_n                 (core_srst_n),
+    .scan_en                (scan_en),
+    .vec_req_valid          (vec_req_valid),
+    .vec_req_ready          (vec_req_ready),
+    .vec_req_write          (vec_req_write),
+    .vec_req_base           (vec_req_base),
+    .vec_req_stride         (vec_req_stride),
+    .vec_req_wdata          (vec_req_wdata),
+    .vec_req_wstrb          (vec_req_wstrb),
+    .steal_request          (steal_request),
+    .bist_hold              (bist_hold),
+    .pass_valid             (pass_valid),
+    .pass_last              (pass_last),
+    .pass_lanes             (pass_lanes),
+    .request_idle           (request_idle),
+    .request_write          (request_write),
+    .request_base           (request_base),
+    .request_stride         (request_stride),
+    .request_stride_residue (request_stride_residue),
+    .request_wdata          (request_wdata),
+    .request_wstrb          (request_wstrb)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     vmem_lane_agu #(
       .LANE (lane)
     ) u_agu (
-      .clk                 (core_clk),
-      .srst_n              (core_srst_n),
-      .scan_en             (scan_en),
-      .pass_valid          (pass_valid),
-      .pass_active         (pass_lanes[lane]),
-      .request_write       (request_write),
-      .request_base        (request_base),
-      .request_stride      (request_stride),
-      .request_stride_mod9 (request_stride_mod9),
-      .request_wdata       (request_wdata[lane]),
-      .request_wstrb       (request_wstrb[lane]),
-      .lane_bank           (lane_bank[lane]),
-      .lane_row            (lane_row[lane]),
-      .lane_wdata          (lane_wdata[lane]),
-      .lane_wstrb          (lane_wstrb[lane])
+      .clk                    (core_clk),
+      .srst_n                 (core_srst_n),
+      .scan_en                (scan_en),
+      .pass_valid             (pass_valid),
+      .pass_active            (pass_lanes[lane]),
+      .request_write          (request_write),
+      .request_base           (request_base),
+      .request_stride         (request_stride),
+      .request_stride_residue (request_stride_residue),
+      .request_wdata          (request_wdata[lane]),
+      .request_wstrb          (request_wstrb[lane]),
+      .lane_bank              (lane_bank[lane]),
+      .lane_row               (lane_row[lane]),
+      .lane_wdata             (lane_wdata[lane]),
+      .lane_wstrb             (lane_wstrb[lane])
     );
   end
 

@@ -14,7 +14,7 @@ module vmem_lane_agu
   input  logic                 request_write,
   input  logic [ADDR_BITS-1:0] request_base,
   input  logic [ROW_BITS-1:0]  request_stride,
-  input  logic [3:0]           request_stride_mod9,
+  input  logic [8:0]           request_stride_residue,
   input  logic [63:0]          request_wdata,
   input  logic [7:0]           request_wstrb,
 
@@ -24,8 +24,7 @@ module vmem_lane_agu
   output logic [7:0]           lane_wstrb
 );
 
-  logic [5:0]          lane_offset;
-  logic [5:0]          digit_sum;
+  logic [8:0]          lane_offset;
   logic [BANKS-1:0]    bank_select;
   logic [ROW_BITS-1:0] row;
   logic                load_row;
@@ -34,27 +33,19 @@ module vmem_lane_agu
   logic                data_clk;
 
   // Bank from base mod 9 plus this lane's share of the stride
-  assign lane_offset = 6'((LANE * request_stride_mod9) % 9);
-
-  // The bias of 18 keeps the alternating sum positive (range 4 to 41).
-  assign digit_sum = 6'd18
-                   + 6'(request_base[2:0])
-                   - 6'(request_base[5:3])
-                   + 6'(request_base[8:6])
-                   - 6'(request_base[11:9])
-                   + 6'(request_base[12])
-                   + lane_offset;
-
-  // Reduce into 0..8 and decode at once
+  // L times a one-hot residue is only a reordering of its wires.
   always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      bank_select[bank] = (digit_sum == 6'(bank))
-                       || (digit_sum == 6'(bank + 9))
-                       || (digit_sum == 6'(bank + 18))
-                       || (digit_sum == 6'(bank + 27))
-                       || (digit_sum == 6'(bank + 36));
+    lane_offset = '0;
+    for (int residue = 0; residue < 9; residue++) begin
+      lane_offset[(LANE * residue) % 9] |= request_stride_residue[residue];
     end
   end
+
+  vmem_mod9 u_bank_mod9 (
+    .value   (request_base),
+    .offset  (lane_offset),
+    .residue (bank_select)
+  );
 
   assign row = request_base[ROW_BITS-1:0] + ROW_BITS'(LANE) * request_stride;
 

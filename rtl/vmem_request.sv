@@ -29,7 +29,7 @@ module vmem_request
   output logic                     request_write,
   output logic [ADDR_BITS-1:0]     request_base,
   output logic [ROW_BITS-1:0]      request_stride,
-  output logic [3:0]               request_stride_mod9,
+  output logic [8:0]               request_stride_residue,
   output logic [LANES-1:0][63:0]   request_wdata,
   output logic [LANES-1:0][7:0]    request_wstrb
 );
@@ -37,64 +37,76 @@ module vmem_request
   localparam int TRIPLE_LAST = (LANES + 2) / 3 - 1;
   localparam int SINGLE_LAST = LANES - 1;
 
+  // One-hot residues mod 3
+  function automatic logic [2:0] residue_of(input logic [1:0] digit);
+    residue_of[0] = (digit == 2'd0) || (digit == 2'd3);
+    residue_of[1] = (digit == 2'd1);
+    residue_of[2] = (digit == 2'd2);
+  endfunction
+
+  function automatic logic [2:0] residue_add(input logic [2:0] a, input logic [2:0] b);
+    residue_add[0] = (a[0] && b[0]) || (a[1] && b[2]) || (a[2] && b[1]);
+    residue_add[1] = (a[0] && b[1]) || (a[1] && b[0]) || (a[2] && b[2]);
+    residue_add[2] = (a[0] && b[2]) || (a[2] && b[0]) || (a[1] && b[1]);
+  endfunction
+
   logic                 accept;
-  logic [5:0]           digit_sum;
-  logic [3:0]           stride_mod9;
-  logic                 port_triple;
-  logic                 port_single;
+  logic [8:0]           stride_residue;
+  logic [6:0][2:0]      digit_residue;
+  logic [2:0][2:0]      pair_residue;
+  logic [1:0][2:0]      quad_residue;
+  logic                 port_replay;
   logic                 mode_triple;
   logic                 mode_single;
   logic                 pending;
   logic                 steal_delay;
   logic [PASS_BITS-1:0] pass_index;
   logic                 advance;
-  logic                 next_triple;
-  logic                 next_single;
   logic [PASS_BITS-1:0] next_pass;
   logic                 next_pending;
-  logic [LANES-1:0]     next_lanes;
   logic                 fields_clk;
   logic [LANES-1:0]     lane_clk;
 
   assign accept = vec_req_valid && vec_req_ready;
 
-  // Stride mod 9 from the port
-  // The bias of 18 keeps the alternating sum positive (range 4 to 33).
-  assign digit_sum = 6'd18
-                   + 6'(vec_req_stride[2:0])
-                   - 6'(vec_req_stride[5:3])
-                   + 6'(vec_req_stride[8:6])
-                   - 6'(vec_req_stride[11:9])
-                   + 6'(vec_req_stride[12]);
+  // Stride mod 9, registered for the lane address generators
+  vmem_mod9 u_stride_mod9 (
+    .value   (vec_req_stride),
+    .offset  (9'b1),
+    .residue (stride_residue)
+  );
 
+  // Stride mod 3 at the port, for ready
+  // Base-4 digits are summed as one-hot residues in a balanced tree, which
+  // is shorter than taking it from the residue mod 9.
   always_comb begin
-    if (digit_sum >= 6'd27) begin
-      stride_mod9 = 4'(digit_sum - 6'd27);
-    end else if (digit_sum >= 6'd18) begin
-      stride_mod9 = 4'(digit_sum - 6'd18);
-    end else if (digit_sum >= 6'd9) begin
-      stride_mod9 = 4'(digit_sum - 6'd9);
-    end else begin
-      stride_mod9 = 4'(digit_sum);
+    for (int digit = 0; digit < 7; digit++) begin
+      digit_residue[digit] = residue_of(2'(vec_req_stride >> (2 * digit)));
     end
+    pair_residue[0] = residue_add(digit_residue[0], digit_residue[1]);
+    pair_residue[1] = residue_add(digit_residue[2], digit_residue[3]);
+    pair_residue[2] = residue_add(digit_residue[4], digit_residue[5]);
+    quad_residue[0] = residue_add(pair_residue[0], pair_residue[1]);
+    quad_residue[1] = residue_add(pair_residue[2], digit_residue[6]);
   end
 
-  assign port_single = (stride_mod9 == 4'd0);
-  assign port_triple = (stride_mod9 == 4'd3) || (stride_mod9 == 4'd6);
+  assign port_replay = (quad_residue[0][0] && quad_residue[1][0])
+                    || (quad_residue[0][1] && quad_residue[1][2])
+                    || (quad_residue[0][2] && quad_residue[1][1]);
+
+  // Pass pattern of the registered request
+  assign mode_single = request_stride_residue[0];
+  assign mode_triple = request_stride_residue[3] || request_stride_residue[6];
 
   // Next pass
   assign advance = pending && !steal_delay;
 
   always_comb begin
-    next_triple = mode_triple;
-    next_single = mode_single;
     next_pass = pass_index;
     next_pending = pending;
     if (accept) begin
-      next_triple = port_triple;
-      next_single = port_single;
       next_pass = '0;
-      next_pending = port_triple || port_single;
+      next_pending = port_replay;
     end else if (advance) begin
       next_pass = pass_index + 1'b1;
       if (mode_single) begin
@@ -105,15 +117,15 @@ module vmem_request
     end
   end
 
-  // Lanes served by the next pass
+  // Lanes served by this pass
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (next_single) begin
-        next_lanes[lane] = (next_pass == PASS_BITS'(lane));
-      end else if (next_triple) begin
-        next_lanes[lane] = (next_pass == PASS_BITS'(lane / 3));
+      if (mode_single) begin
+        pass_lanes[lane] = (pass_index == PASS_BITS'(lane));
+      end else if (mode_triple) begin
+        pass_lanes[lane] = (pass_index == PASS_BITS'(lane / 3));
       end else begin
-        next_lanes[lane] = 1'b1;
+        pass_lanes[lane] = 1'b1;
       end
     end
   end
@@ -127,21 +139,15 @@ module vmem_request
       steal_delay <= 1'b0;
       pass_valid <= 1'b0;
       pass_last <= 1'b0;
-      pass_lanes <= '0;
       pass_index <= '0;
       pending <= 1'b0;
-      mode_triple <= 1'b0;
-      mode_single <= 1'b0;
     end else begin
       vec_req_ready <= srst_n && !bist_hold && !steal_request && !next_pending;
       steal_delay <= steal_request;
       pass_valid <= accept || advance;
       pass_last <= !next_pending;
-      pass_lanes <= next_lanes;
       pass_index <= next_pass;
       pending <= next_pending;
-      mode_triple <= next_triple;
-      mode_single <= next_single;
     end
   end
 
@@ -159,7 +165,7 @@ module vmem_request
     request_write <= vec_req_write;
     request_base <= vec_req_base;
     request_stride <= vec_req_stride[ROW_BITS-1:0];
-    request_stride_mod9 <= stride_mod9;
+    request_stride_residue <= stride_residue;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

@@ -38,7 +38,9 @@ module vmem
 
   input  logic                   scan_en,
   input  logic                   scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
@@ -409,7 +411,7 @@ module vmem
     .fifo_test_dma   (fifo_test_dma)
   );
 
-  // Chains are stitched after synthesis
+  // Chains are stitched after synthesis, which connects scan_in
   assign scan_out = '0;
 
 endmodule

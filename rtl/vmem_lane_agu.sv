@@ -33,7 +33,7 @@ module vmem_lane_agu
   logic                data_clk;
 
   // Bank from base mod 9 plus this lane's share of the stride
-  // L times a one-hot residue is only a reordering of its wires.
+  // A constant multiple of a one-hot residue needs only wires and ORs.
   always_comb begin
     lane_offset = '0;
     for (int residue = 0; residue < 9; residue++) begin

@@ -32,8 +32,22 @@ module vmem_reset_sync (
     sync_second_stage <= sync_first_stage;
   end
 
-  // The tester drives the reset directly in test mode
-  assign rst_n_out = scan_mode ? rst_n : second_stage;
-  assign srst_n_out = scan_mode ? rst_n : sync_second_stage;
+  // Select the tester's reset in test mode
+  // A kit mux keeps synthesis from adding a glitch-guard term, which would
+  // leave a path from the raw reset around the synchronizer in the
+  // functional mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (second_stage),
+    .A1 (rst_n),
+    .S  (scan_mode),
+    .X  (rst_n_out)
+  );
+
+  sg13g2_mux2_1 u_sync_bypass (
+    .A0 (sync_second_stage),
+    .A1 (rst_n),
+    .S  (scan_mode),
+    .X  (srst_n_out)
+  );
 
 endmodule

@@ -57,11 +57,18 @@ if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
 }
 
+# Reset bypass muxes stay as instantiated
+set reset_muxes [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"]
+puts "synth: [llength $reset_muxes] reset bypass muxes kept"
+if {[llength $reset_muxes] > 0} {
+  set_dont_touch $reset_muxes
+}
+
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 report_results
 write_netlist $out_dir/vmem.v
 report_cell_usage -flat > $out_dir/cells.txt

@@ -302,7 +302,9 @@ module vmem
   // Control units: ring node, BIST controller, DMA bridge
   // ------------------------------------------------------------------
 
-  vmem_ring u_ring (
+  vmem_ring #(
+    .LANES (LANES)
+  ) u_ring (
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_arst_n),
     .core_clk        (core_clk),

@@ -4,7 +4,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set def_file $::env(PICTURE_DEF)
 set image $::env(PICTURE_PNG)
-set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 900}]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 600}]
 
 # Read the views and the layout
 read_lef $platform/lef/sg13g2_tech.lef

@@ -2,7 +2,7 @@
 
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
-LOG_DIR := $(FLOW_DIR)/logs
+LOG_DIR := $(abspath $(FLOW_DIR)/logs)
 EQUIV_DIR := $(BUILD)/equiv
 
 RTL_FILES ?= rtl/vmem_pkg.sv $(filter-out rtl/vmem_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -37,7 +37,7 @@ define logged
 	fi
 endef
 
-.PHONY: synth floorplan scan grid place picture floorplan-check equiv place-bg flow-clean FORCE
+.PHONY: synth floorplan scan grid place place-report picture floorplan-check equiv place-bg flow-clean FORCE
 FORCE:
 
 # Synthesis
@@ -86,6 +86,12 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.stamp
 $(FLOW_DIR)/placed.def $(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb
 	@test -f $@ || { echo "flow: $@ missing after placement"; exit 1; }
 
+# Ends near their limit after placement, with where their time goes
+place-report: $(FLOW_DIR)/reports/place_ends.tsv
+
+$(FLOW_DIR)/reports/place_ends.tsv: $(FLOW_DIR)/4_place.odb tools/place_report.tcl
+	$(call logged,place_report,$(STAGE_ENV) $(LAYPNR) -exit tools/place_report.tcl)
+
 # Run the placement in the background
 place-bg:
 	@mkdir -p $(LOG_DIR)
@@ -107,6 +113,52 @@ floorplan-check: $(FLOW_DIR)/placed.def
 	  grep -c MISS $(FLOW_DIR)/check_bad.txt | sed 's/^/floorplan-check: bad case misses: /'; \
 	fi
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --floorplan $(FLOW_DIR)/1_floorplan.def --settings flow/settings.tcl
+
+# Equivalence of the placed netlist with the RTL
+# The scan outputs come off the reference and a copy of the netlist, and
+# scan_en and scan_mode are held at 0. The reference's x values may take any
+# value where its findings name them. The checker refuses paths through
+# links and inputs in its own folder, so it runs in the real folder with
+# its inputs one level below.
+EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+equiv: $(EQUIV_DIR)/equiv.pass
+
+$(EQUIV_DIR)/equiv.stamp: $(FLOW_DIR)/4_place.v FORCE
+	$(call stamp,$(RTL_FILES) $(FLOW_DIR)/4_place.v,$(RTL_FILES) $(THREADS) $(shell $(EQCHECK) --version))
+
+$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/equiv.stamp
+	@rm -f $@
+	@rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in $(LOG_DIR)
+	$(call logged,equiv_reference,$(GATESYN) ref --top vmem $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES))
+	@sed -z -e 's/,\n *scan_out)/)/' -e 's/\n *scan_out,//' -e 's/output \[9:0\] scan_out;/wire [9:0] scan_out;/' $(FLOW_DIR)/4_place.v > $(EQUIV_DIR)/in/net.v
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: vmem" \
+	  "verilog_design2_top: vmem" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: $$(if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/findings.txt; then echo dont_care; else echo free; fi)" \
+	  "coarse_cells: true" \
+	  "clock: [core_clk, dma_clk, ring_clk]" \
+	  "constants: {scan_en: 0, scan_mode: 0}" \
+	  "reset: {core_rst_n: 0, dma_rst_n: 0, ring_rst_n: 0}" \
+	  "reset_cycles: 8" \
+	  "control_rule: off" \
+	  "hints: [in/stages]" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" > $(EQUIV_DIR)/job.yaml
+	$(call logged,equiv,cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml)
+	@touch $@
 
 flow-clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

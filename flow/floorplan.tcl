@@ -170,6 +170,44 @@ foreach row [$block getRows] {
 # Cut the rows under the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Keep each bank's interface at its pins
+# The DOUT registers, collars and clock gates of a bank must lie within
+# reach of its pins, because the read path has under 1 ns left after the
+# macro's clock to output, and timing-driven placement alone pulls them
+# towards the read crossbar in the band. Each bank gets a fence along its
+# pin edge, just deep enough for its cells at the fence density, so that
+# the middle of the channel stays open to the window and crossbar logic.
+# The density is low because the flops grow by the scan swap, and two rows
+# are added for the halo, whose rows are cut.
+for {set bank 0} {$bank < 9} {incr bank} {
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [string first "g_bank\[$bank\].u_bank." [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend members $inst
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+  }
+  set depth [expr {(ceil($area / $fence_density / $bank_width / $row_height) + 2) * $row_height}]
+  if {$bank % 2 == 0} {
+    set y1 $bank_y($bank)
+    set y0 [expr {$y1 - $depth}]
+  } else {
+    set y0 [expr {$bank_y($bank) + $bank_height}]
+    set y1 [expr {$y0 + $depth}]
+  }
+  set fence_name "bank_$bank"
+  set region [odb::dbRegion_create $block $fence_name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [{*}$to_dbu $column_x0] [{*}$to_dbu $y0] [{*}$to_dbu $column_x1] [{*}$to_dbu $y1]
+  set group [odb::dbGroup_create $region $fence_name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %d cells of bank %d fenced in %.1f um at its pins" [llength $members] $bank $depth]
+}
+
 # Soften the channel mouths
 # The placer fills the ends of the channels with band and bridge logic,
 # and routing then overflows where the bank buses enter. Partial blockages

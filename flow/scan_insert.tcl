@@ -26,14 +26,19 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # Rebuild the flop on the scan master, since the two differ in pins
+  # Rebuild the flop on the scan master, since the two differ in pins,
+  # and keep it in its placement group
   set raw_name [$inst getName]
   set nets {}
   foreach pin {D CLK RESET_B Q} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $scan_master $raw_name]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   foreach {pin net} $nets {
     if {$net ne "NULL"} {
       [$inst findITerm $pin] connect $net

@@ -12,6 +12,7 @@ set channel_min_height 60.0
 set macro_halo 4.0
 set mouth_length 40.0
 set mouth_density 50
+set fence_density 0.3
 
 # Pins
 set vec_span 1200.0

@@ -2,11 +2,14 @@
 
 module vmem_tb;
 
-  import vmem_pkg::*;
   import vmem_model_pkg::*;
   import vmem_tb_fault_pkg::*;
 
   localparam int LANES = 8;
+  localparam int ADDR_BITS = vmem_pkg::ADDR_BITS;
+  localparam int RING_BITS = vmem_pkg::RING_BITS;
+  localparam int SCAN_CHAINS = vmem_pkg::SCAN_CHAINS;
+  localparam int SLOTS_PER_BANK = vmem_pkg::SLOTS_PER_BANK;
   localparam int DATA_BITS = 64 * LANES;
   localparam int STROBE_BITS = 8 * LANES;
   localparam bit [STROBE_BITS-1:0] ALL_BYTES = '1;

@@ -148,6 +148,7 @@ module vmem_tb;
   typedef struct {
     longint  accepted;
     int      passes;
+    int      latency;
     int      steal_delay;
     int      base;
     int      stride;
@@ -215,6 +216,7 @@ module vmem_tb;
       load_t entry;
       entry.accepted = core_cycle;
       entry.passes = passes;
+      entry.latency = model.load_latency(stride);
       entry.steal_delay = steals_possible ? passes - 1 : 0;
       entry.base = base;
       entry.stride = stride;
@@ -269,9 +271,9 @@ module vmem_tb;
           entry = expected_loads.pop_front();
           latency = int'(core_cycle - entry.accepted);
           responses_checked++;
-          if (latency < 4 + entry.passes || latency > 4 + entry.passes + entry.steal_delay) begin
+          if (latency < entry.latency || latency > entry.latency + entry.steal_delay) begin
             fail($sformatf("load base %0d stride %0d: latency %0d, expected %0d",
-                           entry.base, entry.stride, latency, 4 + entry.passes));
+                           entry.base, entry.stride, latency, entry.latency));
           end
           if (entry.passes == 1 && latency > max_one_pass_latency) max_one_pass_latency = latency;
           for (int lane = 0; lane < LANES; lane++) begin
@@ -294,7 +296,7 @@ module vmem_tb;
         fail("vec_rsp_valid unknown");
       end
       if (expected_loads.size() != 0
-          && core_cycle > expected_loads[0].accepted + 4 + expected_loads[0].passes
+          && core_cycle > expected_loads[0].accepted + expected_loads[0].latency
                           + expected_loads[0].steal_delay) begin
         fail($sformatf("no response for the load accepted in cycle %0d", expected_loads[0].accepted));
         void'(expected_loads.pop_front());

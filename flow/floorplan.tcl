@@ -60,12 +60,13 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 
-# Tracks on the cells' grid
+# Lay tracks on the cells' grid
+# The platform's tracks miss the cells' pins, so Metal1 to Metal5 take
+# the cell grid of 0.48 um across and 0.42 um up.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Find the macros
 proc find_macro {name} {
@@ -88,7 +89,7 @@ set fifo_master [[find_macro u_dma_bridge.u_dma_fifo.u_sram_low.u_macro] getMast
 set fifo_long [expr {[$fifo_master getWidth] / double($dbu)}]
 set fifo_short [expr {[$fifo_master getHeight] / double($dbu)}]
 
-# Shared channels between bank pairs
+# Size the shared channels
 # Bank 8 is flush with the core's top edge. Channel 0 under bank 0 takes
 # what is left, and the shared channels shrink if it would fall below
 # its minimum.
@@ -136,8 +137,9 @@ foreach {pattern y} [list u_dma_bridge.u_dma_fifo.u_sram_high.u_macro $fifo_high
 puts [format "floorplan: band %.1f um, column %.1f to %.1f um, DMA channel %.1f um" \
   [expr {$column_x0 - $core_x0}] $column_x0 $column_x1 [expr {$fifo_x - $column_x1}]]
 
-# Keep-out at the north-west corner
-# No rows, cells, macros or Metal1 to Metal3 wires. Metal fill is allowed.
+# Bar the north-west keep-out
+# It takes no rows, cells, macros or Metal1 to Metal3 wires, but metal
+# fill is allowed there.
 set keepout_x1 $keepout_size
 set keepout_y0 [expr {$die_height - $keepout_size}]
 set to_dbu [list apply {{value} {expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}}}]
@@ -228,7 +230,7 @@ foreach mouth $mouths {
   create_blockage -region $mouth -max_density $mouth_density
 }
 
-# Pins by side
+# Put vector pins in the middle of the west edge
 set mid_y [expr {($core_y0 + $core_y1) / 2.0}]
 set vec_y0 [expr {$mid_y - $vec_span / 2.0}]
 set vec_y1 [expr {$mid_y + $vec_span / 2.0}]
@@ -237,10 +239,10 @@ if {$vec_y1 > $keepout_y0} {
 }
 set_io_pin_constraint -pin_names [get_ports vec_*] -region [format "left:%.2f-%.2f" $vec_y0 $vec_y1]
 
-# DMA pins under the FIFO stack, beside the bridge
+# Put DMA pins under the FIFO stack, beside the bridge
 set_io_pin_constraint -pin_names [get_ports {dma_in_* dma_out_*}] -region [format "right:%.2f-%.2f" $core_y0 [expr {$fifo_low_y - 10}]]
 
-# South edge from west to east: core clock and test, ring, DMA clock
+# Order the south edge from west to east by clock
 set core_south [get_ports {core_clk core_rst_n scan_en scan_mode scan_in* scan_out*}]
 set_io_pin_constraint -pin_names $core_south -region [format "bottom:%.2f-%.2f" $core_x0 $column_x0]
 set_io_pin_constraint -pin_names [get_ports {ring_*}] -region [format "bottom:%.2f-%.2f" $column_x1 $fifo_x]

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# Supply nets
+# Connect the supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^VDD!$}
@@ -16,7 +16,7 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid
+# Build the core grid
 # Metal5 straps are kept to the macro grids. Over the rows they would lie
 # parallel to the rails and block the via stacks from the rails to
 # TopMetal1. TopMetal1 straps run to the die's edge, where the supply
@@ -27,7 +27,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap
   -offset [expr {$strap_tm1_pitch / 4.0}] -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# Bank grids
+# Build the bank grids
 # Metal5 straps cross the SRAM's Metal4 supply pins and climb to the
 # TopMetal1 straps that pass over the macro.
 define_pdn_grid -name banks -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -grid_over_boundary -starts_with POWER
@@ -36,7 +36,7 @@ add_pdn_stripe -grid banks -layer Metal5 -width $strap_m5_width -pitch $strap_m5
 add_pdn_connect -grid banks -layers {Metal4 Metal5}
 add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 
-# FIFO grids
+# Build the FIFO grids
 # Turned by 90 degrees, the Metal4 supply pins run east to west and meet
 # the TopMetal1 straps square, so stacked vias join them directly.
 define_pdn_grid -name fifo -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist -grid_over_boundary -starts_with POWER
@@ -44,7 +44,7 @@ add_pdn_connect -grid fifo -layers {Metal4 TopMetal1}
 
 pdngen -dont_add_pins
 
-# Supply bars along the north and south edges
+# Draw the supply bars along the north and south edges
 # Each edge has a VDD bar at the die edge and a VSS bar inside it, both on
 # TopMetal1 in the die margin. VSS straps end on the inner bar. VDD straps
 # stop short of it and pass under it on Metal5 to reach the outer bar.
@@ -69,7 +69,7 @@ foreach {wire span} [list $vdd_wire $outer_north $vss_wire $inner_north $vdd_wir
   odb::dbSBox_create $wire $tm1 $x0 [lindex $span 0] $x1 [lindex $span 1] STRIPE
 }
 
-# Via for the Metal5 jumpers
+# Define the jumper via
 set cut [$tech findLayer TopVia1]
 set jumper_via [odb::dbVia_create $block jumper_via]
 set params [$jumper_via getViaParams]
@@ -134,7 +134,7 @@ foreach net [list $vdd $vss] {
 }
 puts "grid: [expr {$jumpers}] Metal5 jumpers under the VSS bars"
 
-# Supply pins at the taps
+# Add supply pins at the taps
 # The chip's TopMetal2 straps land on these. VDD taps lie on the outer
 # bars, each VSS tap on the inner bar a fixed distance east.
 set die_width [expr {[$die xMax] - [$die xMin]}]

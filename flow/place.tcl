@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers
 
-# Global placement
+# Place globally, driven by timing
 global_placement -timing_driven -density $place_density
 
 # Count the logic instances
@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
   incr logic
 }
 
-# Spare cell groups
+# Choose spare group centres
 # Group centres are chosen greedily until every flop lies within the
 # radius of one, less half a bin and a margin for legalization.
 set bin [expr {round(40.0 * $dbu)}]
@@ -103,7 +103,7 @@ foreach centre $centres {
 }
 global_connect
 
-# Scan chains by location
+# Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Repair and legalize
@@ -112,7 +112,7 @@ repair_design
 detailed_placement
 check_placement
 
-# Timing at the slow corner
+# Report timing at the slow corner
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 estimate_parasitics -placement

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Tie for flops without a reset
+# Prepare a tie for flops without reset
 set tie_net "NULL"
 
 # Swap every flop but the synchronizers' first stages

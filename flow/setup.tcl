@@ -9,14 +9,14 @@ set flow_dir $::env(FLOW_DIR)
 
 set_thread_count $::env(THREADS)
 
-# Physical views
+# Read the physical views
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach cell $macro_cells {
   read_lef $sram/lef/$cell.lef
 }
 
-# Timing views at the slow corner
+# Read the timing views at the slow corner
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach cell $macro_cells {
   read_liberty $sram/lib/${cell}_slow_1p08V_125C.lib
@@ -29,7 +29,7 @@ proc load_stage {stage} {
   source $::platform/setRC.tcl
 }
 
-# Cells kept from repair
+# Keep cells out of repair
 # Scan flops are placed by the scan scripts only, and the clock gates,
 # latches and tri-state drivers are never added by repair.
 set_dont_use {

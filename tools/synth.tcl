@@ -1,6 +1,6 @@
 # vmem synthesis
 
-# Inputs from tools/flow.mk
+# Take the inputs of the make recipe
 set top vmem
 set out_dir $::env(SYNTH_DIR)
 set sdc_file $::env(SYNTH_SDC)
@@ -13,20 +13,20 @@ set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 
 set_thread_count $threads
 
-# Libraries at the slow corner, macros last
+# Read the slow corner, macros last
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
   read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
-# Wire estimates from the technology
+# Read LEF for wire estimates
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
   read_lef -library $sram/lef/$macro.lef
 }
 
-# Cells left to layout
+# Bar cells left to layout
 # Every flop is mapped to sg13g2_dfrbpq_1 so that the scan swap to
 # sg13g2_sdfrbpq_1 is pin for pin. Flops with Q_N have no scan twin.
 set_dont_use {
@@ -39,18 +39,18 @@ set_dont_use {
 }
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
-# Registers as written
+# Keep registers as written
 # Layout, the equivalence checker and the sign-off's register check pair
 # registers by name, so none is dropped, joined or stored inverted.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Design
+# Read the design
 read_rtl -top $top {*}$rtl_files
 link_design $top
 
-# Instantiated clock gates stay, including those that are always enabled
+# Keep the instantiated clock gates, also those always enabled
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 puts "synth: [llength $clock_gates] clock gates kept"
 if {[llength $clock_gates] > 0} {
@@ -64,10 +64,10 @@ if {[llength $reset_muxes] > 0} {
   set_dont_touch $reset_muxes
 }
 
-# Constraints of the functional mode
+# Read the functional constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Build
+# Synthesize
 synthesize -effort medium -stages $out_dir/stages
 report_results
 write_netlist $out_dir/vmem.v

@@ -24,8 +24,8 @@ foreach inst [$block getInsts] {
 }
 
 # Choose spare group centres
-# Group centres are chosen greedily until every flop lies within the
-# radius of one, less half a bin and a margin for legalization.
+# Centres are added greedily until every flop lies within the radius of
+# one. The radius is cut by half a bin and a margin for legalization.
 set bin [expr {round(40.0 * $dbu)}]
 set reach [expr {($spare_radius - 30.0 - 15.0) * $dbu}]
 set bins [dict create]
@@ -119,7 +119,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins} -digits 3 > $report_dir/place_paths.txt
 report_checks -path_delay max -group_path_count 1 -format end > $report_dir/place_slack.txt
 report_tns >> $report_dir/place_slack.txt
-report_wns >> $report_dir/place_slack.txt
+report_worst_slack -max -digits 3 >> $report_dir/place_slack.txt
 report_design_area >> $report_dir/place_slack.txt
 puts [exec cat $report_dir/place_slack.txt]
 

@@ -282,9 +282,7 @@ module vmem_ring
     .q     (dma_served_sync)
   );
 
-  vmem_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_dma_active (
+  vmem_sync u_dma_active (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
     .d     (dma_active),
@@ -298,9 +296,7 @@ module vmem_ring
     .q     (dma_finished_sync)
   );
 
-  vmem_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_bist_active (
+  vmem_sync u_bist_active (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
     .d     (bist_active),

@@ -601,10 +601,11 @@ module vmem_tb;
     if (bist_open) bist_aborted_by_reset = 1'b1;
   endfunction
 
-  // Assert one reset between clock edges, hold it, and release it
+  // Assert a reset just after an edge of its own clock, inside the SRAM hold
+  // window, hold it, and release it between edges
   task automatic pulse_core_reset(int cycles);
-    @(negedge core_clk);
-    #1.7;
+    @(posedge core_clk);
+    #0.2;
     core_rst_n = 1'b0;
     core_reset_asserted();
     note($sformatf("core reset asserted in cycle %0d", core_cycle));
@@ -614,8 +615,8 @@ module vmem_tb;
   endtask
 
   task automatic pulse_dma_reset(int cycles);
-    @(negedge dma_clk);
-    #2.3;
+    @(posedge dma_clk);
+    #0.2;
     dma_rst_n = 1'b0;
     abort_dma_job();
     if (bist_open) bist_aborted_by_reset = 1'b1;
@@ -1018,6 +1019,21 @@ module vmem_tb;
     drain_mode = 2;
     dma_wait(status);
 
+    note("a drain that fits in the FIFO stays busy until its words leave");
+    drain_mode = 0;
+    dma_start(1'b0, 40, 5, 300);
+    repeat (100) @(negedge ring_clk);
+    ring_write(REG_BIST_CTRL, 32'h1);
+    ring_read(REG_BIST_STATUS, status);
+    if (!status[BIST_REFUSED] || status[BIST_BUSY]) fail($sformatf("BIST_STATUS %h after START during a drain", status));
+    ring_write(REG_DMA_CTRL, 32'h1);
+    ring_read(REG_DMA_STATUS, status);
+    if (!status[DMA_BUSY] || status[DMA_DONE] || !status[DMA_REFUSED]) begin
+      fail($sformatf("DMA_STATUS %h for a held drain after a second GO", status));
+    end
+    drain_mode = 1;
+    dma_wait(status);
+
     note("GO and status read back to back, and GO refused while busy");
     fill_mode = 2;
     dma_start(1'b1, 3000, 1, 900, 0, 1'b1);
@@ -1288,6 +1304,13 @@ module vmem_tb;
     dma_wait(status);
     sweep_memory(1024, 2523);
 
+    note("ring reset after a finished fill starts nothing");
+    pulse_ring_reset(2);
+    repeat (2000) @(negedge core_clk);
+    ring_read(REG_DMA_STATUS, status);
+    if (status != 0) fail($sformatf("DMA_STATUS %h after ring reset with no job", status));
+    ring_write(REG_DMA_CTRL, 32'h0);
+
     note("core reset in mid-fill");
     dma_start(1'b1, 2600, 1, 1500);
     wait (fill_accepted > 600);
@@ -1523,6 +1546,14 @@ module vmem_tb;
     bist_start();
     wait (banks_in_bist);
     repeat (3000) @(negedge core_clk);
+    pulse_dma_reset(3);
+    bist_wait();
+    bist_abort_check();
+
+    note("dma reset while FIFO port A is under test");
+    bist_start();
+    wait (bist_enabled[9][0]);
+    repeat (2000) @(negedge dma_clk);
     pulse_dma_reset(3);
     bist_wait();
     bist_abort_check();

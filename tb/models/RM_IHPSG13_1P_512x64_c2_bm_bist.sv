@@ -78,6 +78,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   realtime last_access_time = -1.0;
   realtime last_edge_time = -1.0;
   realtime shortest_period = 0.0;
+  realtime last_enabled_edge = -1.0;
 
   function automatic realtime period();
     return shortest_period > 0.0 ? shortest_period : 8.0;
@@ -107,10 +108,24 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
       end
     end
     if (access) last_access_time = $realtime;
+    if (enable === 1'b1) last_enabled_edge = $realtime;
     if (last_edge_time >= 0.0 && (shortest_period == 0.0 || $realtime - last_edge_time < shortest_period)) begin
       shortest_period = $realtime - last_edge_time;
     end
     last_edge_time = $realtime;
+  end
+
+  // Registers clear the pins on clock edges, never inside the hold window.
+  // An asynchronous clear shortly after an edge would show up here.
+  localparam realtime HOLD_NS = 1.05;
+
+  always @(A_MEN or A_WEN or A_REN or A_ADDR or A_DIN or A_BM
+           or A_BIST_MEN or A_BIST_WEN or A_BIST_REN or A_BIST_ADDR or A_BIST_DIN or A_BIST_BM) begin
+    if (check_pins && last_enabled_edge >= 0.0 && $realtime > last_enabled_edge
+        && $realtime - last_enabled_edge < HOLD_NS) begin
+      $error("%m: pins changed %0.3f ns after an enabled clock edge, inside the hold window",
+             $realtime - last_enabled_edge);
+    end
   end
 
 endmodule

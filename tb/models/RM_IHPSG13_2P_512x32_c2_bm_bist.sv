@@ -136,6 +136,8 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   realtime last_edge_time_b = -1.0;
   realtime shortest_period_a = 0.0;
   realtime shortest_period_b = 0.0;
+  realtime last_enabled_edge_a = -1.0;
+  realtime last_enabled_edge_b = -1.0;
 
   function automatic realtime period(realtime shortest);
     return shortest > 0.0 ? shortest : 8.0;
@@ -170,6 +172,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     end
     if (access && A_BIST_EN === 1'b1) last_bist_access_a = $realtime;
     if (access) last_access_time_a = $realtime;
+    if (enable_a === 1'b1) last_enabled_edge_a = $realtime;
     if (last_edge_time_a >= 0.0
         && (shortest_period_a == 0.0 || $realtime - last_edge_time_a < shortest_period_a)) begin
       shortest_period_a = $realtime - last_edge_time_a;
@@ -206,11 +209,34 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     end
     if (access && B_BIST_EN === 1'b1) last_bist_access_b = $realtime;
     if (access) last_access_time_b = $realtime;
+    if (enable_b === 1'b1) last_enabled_edge_b = $realtime;
     if (last_edge_time_b >= 0.0
         && (shortest_period_b == 0.0 || $realtime - last_edge_time_b < shortest_period_b)) begin
       shortest_period_b = $realtime - last_edge_time_b;
     end
     last_edge_time_b = $realtime;
+  end
+
+  // Registers clear the pins on clock edges, never inside the hold window.
+  // An asynchronous clear shortly after an edge would show up here.
+  localparam realtime HOLD_NS = 1.05;
+
+  always @(A_MEN or A_WEN or A_REN or A_ADDR or A_DIN or A_BM
+           or A_BIST_MEN or A_BIST_WEN or A_BIST_REN or A_BIST_ADDR or A_BIST_DIN or A_BIST_BM) begin
+    if (check_pins && last_enabled_edge_a >= 0.0 && $realtime > last_enabled_edge_a
+        && $realtime - last_enabled_edge_a < HOLD_NS) begin
+      $error("%m: port A pins changed %0.3f ns after an enabled clock edge, inside the hold window",
+             $realtime - last_enabled_edge_a);
+    end
+  end
+
+  always @(B_MEN or B_WEN or B_REN or B_ADDR or B_DIN or B_BM
+           or B_BIST_MEN or B_BIST_WEN or B_BIST_REN or B_BIST_ADDR or B_BIST_DIN or B_BIST_BM) begin
+    if (check_pins && last_enabled_edge_b >= 0.0 && $realtime > last_enabled_edge_b
+        && $realtime - last_enabled_edge_b < HOLD_NS) begin
+      $error("%m: port B pins changed %0.3f ns after an enabled clock edge, inside the hold window",
+             $realtime - last_enabled_edge_b);
+    end
   end
 
 endmodule

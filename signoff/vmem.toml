@@ -27,12 +27,14 @@ modes = ["func"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
 
-# SRAM macros
+# SRAM macros, simulated by the bench's models with fault injection
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/vmem_tb_fault_pkg.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/vmem_tb_fault_pkg.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 # Scan
 [[inserted]]

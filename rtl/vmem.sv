@@ -3,7 +3,7 @@
 module vmem
   import vmem_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = VECTOR_LANES
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,

@@ -2,6 +2,10 @@
 
 package vmem_pkg;
 
+  // Lanes per vector, set by the trial synthesis to come nearest the
+  // planned 30,000 placed cells (6 to 8 allowed)
+  localparam int VECTOR_LANES = 6;
+
   localparam int BANKS = 9;
   localparam int ROWS = 512;
   localparam int ROW_BITS = 9;

@@ -5,7 +5,7 @@ module vmem_tb;
   import vmem_model_pkg::*;
   import vmem_tb_fault_pkg::*;
 
-  localparam int LANES = 8;
+  localparam int LANES = vmem_pkg::VECTOR_LANES;
   localparam int ADDR_BITS = vmem_pkg::ADDR_BITS;
   localparam int RING_BITS = vmem_pkg::RING_BITS;
   localparam int SCAN_CHAINS = vmem_pkg::SCAN_CHAINS;

@@ -70,7 +70,7 @@ reason = "FIFO pointers in Gray code, each through a two-flop synchronizer on th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.dma_request", "u_ring.bist_request", "u_ring.u_ring_core.dma_served", "u_ring.u_ring_core.dma_active", "u_ring.u_ring_core.dma_finished", "u_ring.u_ring_core.bist_active", "u_ring.u_ring_core.bist_finished", "u_dma_bridge.request_q", "u_dma_bridge.u_link.ack_q", "u_dma_bridge.u_link.done_q", "u_mbist.port_a_request", "u_mbist.test_level", "u_mbist.u_port_a.acknowledge"]
+from = ["u_ring.dma_request", "u_ring.bist_request", "u_ring.u_ring_core.dma_served", "u_ring.u_ring_core.dma_active", "u_ring.u_ring_core.dma_finished", "u_ring.u_ring_core.bist_active", "u_ring.u_ring_core.bist_finished", "u_dma_bridge.request_q", "u_dma_bridge.u_link.ack_q", "u_dma_bridge.u_link.done_q", "u_mbist.port_a_request", "u_mbist.test_level", "u_mbist.u_port_a.acknowledge", "u_mbist.u_port_a.fifo_test_dma"]
 reason = "request toggles, acknowledges and status levels of the ring, DMA and BIST handshakes, one bit each through a two-flop synchronizer"
 
 [[crossing]]

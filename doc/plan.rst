@@ -1,0 +1,765 @@
+Vector memory
+=============
+
+The vector memory (level ``vmem``) is the 36 KB data memory of the radar DSP's
+vector unit. It serves one vector of ``LANES`` 64-bit elements per core cycle
+at any base address and at any stride that is not a multiple of 3. It lets a
+DMA stream use the bank cycles that vectors leave idle, and tests its eleven
+SRAM macros with a built-in self-test. The block is flat and is built in IHP
+SG13G2 with the kit's standard cells and SRAM macros.
+
+Power-of-two strides collide in power-of-two banks, and corner turns in
+range-Doppler processing use exactly such strides. The memory therefore has
+nine banks for eight lanes. Because 9 and 512 are coprime, bank ``a mod 9``
+and row ``a mod 512`` cover all 4,608 elements without a divider.
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Lanes (parameter ``LANES``)
+     - 8, 6 to 8 allowed after the first synthesis
+   * - Banks, rows, element
+     - 9 banks of 512 rows, 64-bit elements, 4,608 elements
+   * - Clocks
+     - ``core_clk`` 120 MHz, ``dma_clk`` 100 MHz, ``ring_clk`` 25 MHz, asynchronous
+   * - Modes
+     - ``func`` (BIST runs here), ``shift`` (every clock at 25 MHz)
+   * - Macros
+     - 9 single-port 512 x 64 banks, 2 two-port 512 x 32 FIFO halves
+   * - Size
+     - about 30,000 placed cells (estimate until the first synthesis)
+
+The ports, registers and every observable ordering rule are specified in
+doc/interface.rst. The integration notes for the chip are in
+doc/integration.rst, and the review findings with their tests are in
+doc/design_review.rst.
+
+Address map and replay rule
+---------------------------
+
+Lane ``L`` of a request has element address
+``a(L) = (base + L * stride) mod 4608``. Its bank is ``a mod 9`` and its row
+is ``a mod 512``. Because 4608 = 9 x 512, both can be computed from the 13-bit
+inputs without forming ``a``:
+
+- ``row(L)`` is the low 9 bits of ``base + L * stride``.
+- ``bank(L) = (base mod 9 + L * (stride mod 9)) mod 9``.
+
+``x mod 9`` is the alternating sum of the 3-bit digits of ``x``
+(``d0 - d1 + d2 - d3 + d4`` for 13 bits), because 8 is -1 modulo 9, followed
+by a small correction into 0..8. Inputs 4608 to 8191 therefore wrap modulo
+4608 with no extra logic.
+
+With ``s9 = stride mod 9``, the lanes of one request fall into distinct
+banks unless ``s9`` is a multiple of 3. The request then replays in passes,
+and each pass serves at most one lane per bank:
+
+.. list-table:: Passes per request
+   :header-rows: 1
+
+   * - ``stride mod 9``
+     - Passes ``P``
+     - Lanes in pass ``p``
+   * - 1, 2, 4, 5, 7, 8
+     - 1
+     - all lanes
+   * - 3, 6
+     - ceil(LANES / 3), 3 for 8 lanes
+     - 3p, 3p + 1, 3p + 2 (those below LANES)
+   * - 0
+     - LANES
+     - lane p
+
+``P`` depends on ``s9`` alone, so the request register knows it when it takes
+the request and can drop ``vec_req_ready`` for the extra cycles without a skid
+buffer. Passes run in lane order. Lanes that meet on one address are therefore
+written in lane order, and a load returns the same word to each of them.
+Replays are the contention that the DSP's latency limit excludes.
+
+Pipeline and latency
+--------------------
+
+.. list-table:: Vector pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+     - Work
+     - Placed
+   * - R
+     - E1
+     - port register, pass count, ready
+     - band, next to the ``vec_`` pins
+   * - A
+     - E2
+     - bank and row per lane, one-hot bank select, data and byte enables aligned
+     - band (hub)
+   * - S
+     - E3, the SRAM edge
+     - steering, write crossbar and slot select, straight into the SRAM pins
+     - band, channel wire, slot select in the channel
+   * - D
+     - E4
+     - SRAM read into the DOUT register at the macro pins
+     - channel, within 100 um of the pins
+   * - X
+     - E5
+     - read crossbar into the reorder register, which drives ``vec_rsp_*``
+     - band (hub)
+
+A one-pass load accepted at edge ``k`` is in A after E2, reaches the SRAM at
+E3, is in the DOUT register after E4 and in the reorder register after E5, so
+``vec_rsp_valid`` is 1 in cycle ``k + 5``. This is one cycle under the DSP's
+limit of 6. A request of ``P`` passes holds ready low for ``P - 1`` cycles,
+and its response comes ``P - 1`` cycles later, in cycle ``k + 4 + P``
+(12 cycles for stride 0 with 8 lanes). The spare cycle may be spent on the
+read crossbar only before RTL freeze, and only if placed timing shows that X
+cannot close.
+
+The SRAM inputs are not registered next to the macro. The macros' hold time
+(up to 1.05 ns at the slow corner) would then need delay cells on 84 pins per
+bank, and the long wire from the band gives that delay for free.
+
+A store and a later load to the same address need no bypass. Both reach the
+SRAM in order at the S edge, one access per bank per edge, so the load reads
+the row after the store has written it. The protocol's ordering, replay and
+window rules were model-checked on the messages and on this pipeline cycle by
+cycle before the steering RTL was written. The models, their sizes, what
+they leave out and what they found are in doc/protocol_model.rst.
+
+Memories
+--------
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Clocks
+   * - banks 0 to 8, 512 x 64
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 9
+     - 784.48 x 191.34
+     - ``core_clk`` on A_CLK and A_BIST_CLK
+   * - FIFO low and high halves, 512 x 32
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 2
+     - 685.49 x 219.77, placed turned by 90 degrees
+     - port A ``dma_clk``, port B ``core_clk``, each on its CLK and BIST_CLK
+
+All 348 signal pins of a bank sit on Metal2 along one long edge. The macros
+block Metal1 to Metal4 (their supply pins are Metal4 stripes), so Metal5 and
+TopMetal1 are free over them. A_DLY and B_DLY are tied to 1. The byte enables
+are expanded to the 64 mask pins next to each bank.
+
+The timing below was read from the kit's Liberty files for the slow
+(1.08 V, 125 C) and fast (1.32 V, -55 C) corners. "Table" is the range over
+the whole table. "Typical use" is at 0.1 ns clock slew, 0.19 ns input slew and
+10 fF on DOUT.
+
+.. list-table:: Macro timing from the kit's Liberty (ns)
+   :header-rows: 1
+
+   * - Arc
+     - Slow, typical use
+     - Slow, table
+     - Fast, table
+   * - A_CLK to DOUT, 512 x 64
+     - 6.48
+     - 6.31 to 6.73
+     - 2.32 to 2.48
+   * - CLK to DOUT, 512 x 32 (both ports)
+     - 6.62
+     - 6.45 to 6.86
+     - 2.35 to 2.51
+   * - WEN and MEN setup
+     - 0.40 to 0.53
+     - up to 0.97
+     - up to 0.51
+   * - ADDR setup
+     - -0.66 to -0.52
+     - up to -0.07
+     - up to 0.12
+   * - DIN and BM setup
+     - -0.80 to -0.68
+     - up to -0.31
+     - up to 0.03
+   * - ADDR hold
+     - 0.62 to 0.77
+     - 0.17 to 1.38
+     - up to 0.64
+   * - DIN and BM hold
+     - 0.79 to 0.91
+     - 0.41 to 1.22
+     - up to 0.48
+   * - WEN and MEN hold
+     - 0.29
+     - up to 0.91
+     - up to 0.49
+   * - CLK minimum pulse width
+     - 0.40
+     - 0.40
+     - 0.40
+
+These readings confirm the architecture's figures at small slews (clock to
+DOUT 6.4 to 6.6 ns slow and 2.4 ns fast, hold 0.85 to 1.05 ns slow and
+0.34 to 0.41 ns fast at the sharpest slews), with three corrections. Write
+enable setup reaches 0.97 ns, not 0.85 ns, on the falling-edge table with a
+0.6 ns input slew. The two-port macro is about 0.14 ns slower to DOUT than
+the bank macro. Hold grows with the clock slew at the macro pin, up to
+1.38 ns on ADDR at 0.6 ns, so you must keep the clock slew at the macros near
+0.1 ns. The macros allow a change of BIST_EN only with no access in the cycle
+before and the cycle after it.
+
+DMA bridge
+----------
+
+The two-port macros form one FIFO of 512 words of 64 bits (``u_sram_low``
+holds bits 31:0, ``u_sram_high`` bits 63:32). Port A runs on ``dma_clk`` and
+port B on ``core_clk``. The pointers cross in Gray code through two-flop
+synchronizers. A job (start, stride, count, direction, steal age, see the
+interface, section Registers) is captured at GO. Word ``k`` of a job belongs
+to element address ``a_k = (START + k * STRIDE) mod 4608``.
+
+On the core side the bridge keeps a window of the next consecutive job
+addresses in two slots per bank. Each bank serves the oldest slot of its own
+in any cycle in which no lane of the S-stage pass uses it. The lane always
+wins and the slot waits. Slots of different banks are served in the same
+cycle, so one idle cycle of all banks empties nine slots. The window takes at
+most one word per cycle from the FIFO, in job order, and only into a bank
+with a free slot. Drain words return on the bank's DOUT register two cycles
+after the grant and are put back into address order before they enter the
+FIFO.
+
+Window depth
+~~~~~~~~~~~~
+
+Fill must keep the fabric rate of 100/120 = 0.83 words per core cycle while
+corner turns run. scripts/window_model.py models the window cycle by cycle:
+it alternates column loads and row stores of a corner turn, serves each idle
+bank's oldest slot, refills at most one word per cycle in job order, and feeds
+the FIFO at the fabric rate. A slot freed by a grant takes a new word only in
+the next cycle. An excerpt of its output (40,000 cycles per case):
+
+.. code-block:: text
+
+   power-of-two corner turns, dma stride 1, fifo fed at 100 MHz
+     slots 1  turn  64 x 32  (column stride mod 9 = 5)  0.624 words/cycle  fifo peak 512  short
+     slots 1  turn 128 x 16  (column stride mod 9 = 7)  0.597 words/cycle  fifo peak 512  short
+     slots 2  turn  64 x 32  (column stride mod 9 = 5)  0.958 words/cycle  fifo peak   1  ok
+     slots 2  turn  32 x 64  (column stride mod 9 = 1)  0.861 words/cycle  fifo peak  14  ok
+     slots 2  turn  64 x 8   (column stride mod 9 = 8)  0.844 words/cycle  fifo peak   8  ok
+   all turns of 512 to 2048 elements, rows a multiple of 8, row length not a multiple of 3
+     slots 1  297 turns, 284 below 0.83, worst 0.502 at 32 x 56
+     slots 2  297 turns, 36 below 0.83, worst 0.689 at 40 x 17
+     slots 3  297 turns, 0 below 0.83, worst 0.847 at 40 x 17
+   forced steals on the 40 x 17 turn with 2 slots
+     STEAL_AGE  0  fill 0.689 words/cycle  vector 1.000 passes/cycle
+     STEAL_AGE 16  fill 0.955 words/cycle  vector 0.950 passes/cycle
+   RESULT workload slots=1 worst 0.597, slots=2 worst 0.844, need 0.83
+
+One slot per bank falls short, as the architecture's design review found.
+Two slots per bank keep the fabric rate on every power-of-two corner turn,
+with 0.844 words per cycle at worst, and the FIFO never holds more than 14
+words. Two slots are therefore the window depth. Turns with a row length that
+is not a power of two can fall to 0.69. For those, a nonzero STEAL_AGE (16
+gives 0.955 words per cycle at 5% of the vector rate) or a third slot per
+bank (about 660 more flops) would be needed. The model's rates are estimates,
+because it ignores the FIFO read latency at the start of a job.
+
+Forced steal
+~~~~~~~~~~~~
+
+A slot that has waited STEAL_AGE core cycles makes the bridge pulse
+``steal_request``. The request unit then leaves one cycle empty, and two
+cycles later the S stage has no lane, so every bank serves its oldest slot.
+STEAL_AGE resets to 0, which means never. By default the vector rate is never
+reduced, and DMA progress then depends on the idle bank moving, as it does in
+corner turns. Traffic that keeps the same bank idle (repeated stride-1 loads
+at one base) stalls the DMA until software sets STEAL_AGE.
+
+Job end and direction
+~~~~~~~~~~~~~~~~~~~~~
+
+A fill accepts exactly COUNT words and ends when the last one is written into
+its bank. A drain ends only when its last word has left ``dma_out``. Because
+BIST and GO are refused while a job is busy, a drain's words can never be
+overwritten by a direction change or by BIST. A reset of either side empties
+the whole FIFO, clears both pointers and aborts the job. Each reset is also
+synchronized into the other side, so ``dma_in_ready``, ``dma_out_valid`` and
+the window stay off until both resets have been released.
+
+Memory BIST
+-----------
+
+One controller on ``core_clk`` runs March C- on all nine banks and on FIFO
+port B in parallel through the macros' BIST ports. A second sequencer on
+``dma_clk`` then tests FIFO port A, because the macro switches its port A
+between A_CLK and A_BIST_CLK with A_BIST_EN and both pins carry ``dma_clk``.
+The two ports of a FIFO macro are never tested in the same cycle. The march
+is:
+
+``up w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; up r0``
+
+with 10 operations per row, run twice, first with a solid background (all
+bits equal) and then with a checkerboard in which even and odd bits are
+opposite and the pattern inverts from one row to the next. One phase takes
+10 x 512 x 2 = 10,240 cycles of its clock, so a full run takes about 85 us
+on ``core_clk`` plus 102 us on ``dma_clk``.
+
+The controller broadcasts a registered bus to all banks and to FIFO port B.
+Each macro's collar compares its DOUT register with the expected word two
+cycles after the read, keeps a sticky fail bit and the first failing row. The
+result is a pass bit, an 11-bit fail map and the first failure (lowest macro
+index when several fail in one cycle). BIST overwrites the memory contents.
+
+Entry drains the pipeline before A_BIST_EN changes. ``bist_hold`` rises,
+``vec_req_ready`` falls and the window pauses. A_BIST_EN rises only when R,
+A, S, D, X and the window are empty and one further cycle has passed with no
+macro access. Exit mirrors this. The vector port stays held for the whole run,
+both phases included. A core or dma reset during BIST aborts it in both
+domains, and the DMA ports stay off until both sequencers are idle and
+A_BIST_EN has fallen with its quiet cycles.
+
+Register ring
+-------------
+
+Configuration, DMA setup and BIST control arrive over a daisy-chained ring on
+``ring_clk``. A word is 16 bits with a valid bit and a first bit that marks a
+frame's header. A frame is a header and two data words (the low and the high
+half of a 32-bit register), and idle cycles may fall between its words. The
+node has one register stage. Each node passes a frame whose header has done
+set, decrements a nonzero hop count, and acts when the hop count is zero. It
+writes the register, or replaces the data words with the register's value,
+and sets done in the header it passes on. The frame format and the register
+map are in the interface, sections Register ring and Registers.
+
+The register file lives on ``ring_clk``. Commands reach the core as toggle
+requests with holding registers that have no reset and are loaded only when a
+command starts. An accepted GO or START clears the matching result fields and
+sets BUSY in the same ring cycle, so a status read that follows never returns
+the previous result. A completion is taken only if it carries the toggle of
+the latest command. After a ring reset the node reloads BUSY and the toggles
+from the core and never repeats a command.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Drives
+   * - ``core_clk``
+     - 8.333 ns
+     - 40 ns
+     - vector path, banks, window, FIFO port B, BIST controller
+   * - ``dma_clk``
+     - 10 ns
+     - 40 ns
+     - DMA link, FIFO port A, port-A BIST sequencer
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - ring node and register file
+
+The three clocks are asynchronous to each other in both modes. Each reset is
+synchronized into its own domain with asynchronous assertion and synchronous
+release. Registers that drive SRAM pins or macro clock gates have no
+asynchronous reset. They are cleared by a second output of the same
+synchronizer that asserts and releases on clock edges, so a reset never moves
+an SRAM pin inside the macro's hold window. ``scan_mode`` bypasses the
+synchronizers.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - drops every vector request in flight (no response), aborts the DMA job
+       and BIST, empties the FIFO, keeps the memory contents
+   * - ``dma_rst_n``
+     - empties the FIFO, aborts the DMA job and BIST, keeps the memory contents
+   * - ``ring_rst_n``
+     - returns the registers to their reset values, leaves a running job or
+       BIST undisturbed
+
+The exact outcome at the ports, including a transfer in the first cycle after
+each reset, is in the interface, section Resets. Every crossing is one of the
+following: a reset synchronizer, a two-flop synchronizer of a Gray pointer or
+of a handshake bit, or data held stable and qualified by such a handshake.
+After its own reset a receiver takes the sender's current request level as
+already served without acting on it, and the status reports the lost command.
+
+Test
+----
+
+Scan flops (sg13g2_sdfrbpq_1) are swapped in after the floorplan and stitched
+by location after global placement into 10 chains. No chain ends on a
+synchronizer's first stage, and chain lengths are balanced within each
+domain.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``core_clk``
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``dma_clk``
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``ring_clk``
+
+Every clock gate is a latch gate (sg13g2_slgcp_1) with ``scan_en`` on its
+test input. The SRAMs are tested by the BIST. Their functional inputs end at
+macro pins that scan cannot capture, and BIST bypasses them, so the steering
+and crossbar logic in front of them would otherwise be untested. Next to each
+macro (both ports of the FIFO macros included) the functional inputs are
+therefore compressed by XOR trees into a few observation flops. These flops
+are clocked only while ``scan_mode`` is 1, through a clock gate enabled by
+``scan_mode``.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+               north edge: 3 supply taps per rail, edge bars
+      +----------+------------------------------+--------+-------+
+      | keep-out |  bank 8   (R0, pins down)    |        |       |
+      | 200x200  |  channel 4                   |        |       |
+      |----------|  bank 7   (MX, pins up)      |        |       |
+      |          |  bank 6   (R0)               |        | FIFO  |
+    W |  band    |  channel 3                   |  DMA   | high  |
+    e |          |  bank 5   (MX)               |  chan- | (R90) | E
+    s |  hub at  |  bank 4   (R0)               |  nel   +-------+ a
+    t |  mid-    |  channel 2                   |        | FIFO  | s
+      |  height  |  bank 3   (MX)               |        | low   | t
+    v |          |  bank 2   (R0)               |        | (R90) |
+    e |          |  channel 1                   |        |       | dma_
+    c |          |  bank 1   (MX)               |        |       |
+    _ |          |  bank 0   (R0, pins down)    |        |       |
+      |  BIST    |  channel 0                   |   ring node    |
+      +----------+------------------------------+----------------+
+               south edge: ring_ and scan_ pins, 2 supply taps per rail
+
+Outline
+~~~~~~~
+
+The macros cover 9 x 150,102 + 2 x 150,650 = 1,652,222 um2 (sizes from the
+kit's LEF files). With 0.6 mm2 of cells (an estimate until the first
+synthesis) at the starting utilization of 48%, the core is 4.69 mm2. At an
+aspect of 1.3 (height over width) this gives 1,900 x 2,470 um, rounded to
+3,958 sites of 0.48 um and 653 rows of 3.78 um. The keep-out lies inside the
+core and counts in the utilization.
+
+.. list-table:: Outline and regions (um, core coordinates from the south-west corner)
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Position
+   * - die
+     - 1,919.84 x 2,488.34
+     - core plus a 10 um margin on each side
+   * - core
+     - 1,899.84 x 2,468.34
+     - 4.689 mm2, 48.0% with the cell estimate
+   * - band
+     - 475 wide
+     - x 0 to 475
+   * - bank column
+     - 784.48 x 2,328.06
+     - x 485 to 1,269.48, y 70 to 2,398.06
+   * - DMA channel
+     - 390.59 wide
+     - x 1,279.48 to 1,670.07
+   * - FIFO stack
+     - 219.77 x 1,380.98
+     - x 1,680.07 to 1,899.84, centred on the ``dma_`` pins
+   * - keep-out
+     - 200 x 200
+     - the die's north-west corner
+
+Macros are separated by 10 um halos in x. Banks that sit back to back
+(pins away from each other) are 4 um apart.
+
+Bank column and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Banks alternate between R0 (pins down) and MX (pins up), so that two banks
+face each shared channel: banks 1 and 2 face channel 1, 3 and 4 channel 2,
+5 and 6 channel 3, 7 and 8 channel 4, and bank 0 faces channel 0 alone. Each
+channel holds the DOUT registers, collars, mask expansion, slot select,
+observation flops and clock gates of the banks that face it.
+
+A channel's height is set by the wires along its busiest vertical cut. Each
+bank takes 85 inputs from the band (9 address, 64 data, 8 byte enables, MEN,
+WEN, REN, slot select) and returns 64 DOUT register outputs, 149 wires in all.
+From the DMA channel it takes 76 slot wires (64 data, 9 row, valid, write,
+grant) and returns its 64 DOUT outputs for the drain, 140 wires. The pins are
+spread along the edge, so at any cut the band's wires and the DMA channel's
+wires share the tracks, and the worst cut is at the west end. A shared channel
+carries 2 x 149 plus about 10 BIST and control wires, about 308 wires
+(estimate). Metal3 and Metal5 give 2 / 0.42 = 4.76 horizontal tracks per um of
+height. Half of them are kept for straps, pin access of the channel's own
+cells and detours, which leaves 2.38 tracks per um. A shared channel therefore
+needs 308 / 2.38 = 129 um and is made 130 um. Channel 0 carries about 159
+wires and is made 70 um. The channel cells (about 8,000 um2 per bank,
+estimate) fill less than a quarter of that area. The column is
+9 x 191.34 + 4 x 130 + 70 + 4 x 4 = 2,328 um tall and leaves 70 um at the
+north and south edges.
+
+Band
+~~~~
+
+The band holds the hub at mid-height: the request, address and reorder
+registers and both crossbars, beside the ``vec_`` pins. Each bank's 149-wire
+bus runs up or down the band to its channel and turns east. The busiest
+horizontal cut lies just outside the hub and carries about 4.5 bank buses
+plus the BIST bus and fail lines, about 4.5 x 149 + 90 = 760 wires
+(estimate). The slot select is the last 2:1 stage before the pins and sits in
+the channel, so no DMA words enter the band. If synthesis merged it into the
+lane multiplexers, about 340 slot wires would cross the cut and the band
+would have to grow.
+
+.. list-table:: Vertical tracks per um of band width
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (kit technology LEF)
+     - Tracks per um
+     - Kept for through wires
+     - Usable per um
+   * - Metal2
+     - 0.48 um
+     - 2.08
+     - 25% (the rest for pin access and the hub's own nets)
+     - 0.52
+   * - Metal4
+     - 0.48 um
+     - 2.08
+     - 60%
+     - 1.25
+   * - TopMetal1
+     - 3.28 um
+     - 0.30
+     - 80% of the two thirds left by the straps
+     - 0.16
+   * - total
+     -
+     -
+     -
+     - 1.93
+
+The cut needs 760 / 1.93 = 394 um, and the band is made 475 um. The DMA
+channel carries about 4.5 x 140 + 30 = 660 wires at its busiest cut
+(estimate) and needs 342 um, and it takes the remaining 390.59 um. The flow
+platform's track file lays Metal2 and Metal4 at 0.42 um and TopMetal1 at
+2.28 um, which would give more tracks than counted here. The hub's cells
+(about 0.35 mm2, estimate) fill about a third of the band.
+
+Pins
+~~~~
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Placement
+   * - west
+     - ``vec_*``, ``core_clk``, ``core_rst_n``
+     - 1,120
+     - middle 1.2 mm, about y 634 to 1,834, 1.07 um apart on Metal3 and Metal5
+       alternately
+   * - east
+     - ``dma_*``, ``dma_clk``, ``dma_rst_n``
+     - 134
+     - beside the FIFO stack
+   * - south
+     - ``ring_*``, ``scan_*``, ``ring_clk``, ``ring_rst_n``
+     - 60
+     - under the ring node and the BIST controller
+   * - north
+     - none
+     -
+     -
+
+Keep-out
+~~~~~~~~
+
+The chip's process monitor takes 200 x 200 um at the die's north-west corner.
+The block places no rows, cells, macros, Metal1 to Metal3 routing, Metal1 to
+Metal3 fill or device-layer fill (Activ, GatPoly) there. Metal5 and TopMetal1
+may cross it. The kit's density windows are 800 x 800 um, so the keep-out is
+6.25% of any window that contains it, and the fill around it is raised to
+keep every window at 25% or more on each layer. The ``vec_`` pins end more
+than 400 um below the keep-out.
+
+Power grid
+----------
+
+.. list-table:: Grid (per rail)
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Purpose
+   * - Metal1
+     - row rails
+     - cells
+   * - Metal5
+     - horizontal straps 3 um wide every 60.48 um (16 rows)
+     - joins the rails and crosses the macros' Metal4 supply pins
+   * - TopMetal1
+     - vertical straps 10 um wide every 60 um, the two rails interleaved
+     - main distribution
+   * - TopMetal1
+     - edge bars 30 um wide along the north and south edges
+     - join every tap to every strap
+
+TopMetal2 belongs to the chip. Supply enters at five taps per rail from the
+chip's TopMetal2 straps, as TopMetal1 pins on the edge bars. Until the top
+owner fixes them, the VDD taps are at 0.2, 0.5 and 0.8 of the die width on
+the north edge and at 0.35 and 0.65 on the south edge, and each VSS tap is
+40 um east of its VDD tap. At each edge one rail's bar is outer and the other
+rail's bar inner (VDD outer at the north, VSS outer at the south), and the
+outer rail's straps pass under the inner bar on Metal5 jumpers. These tap
+positions are frozen with the outline and given to sign-off as the supply
+sources, because a grid fed over every strap shows almost no drop.
+
+IR estimate
+~~~~~~~~~~~
+
+The specification's limit is a static drop of 2% per rail at 1.25 times the
+peak workload's power, which is 1.6% at the workload's power because static
+drop is linear in current. scripts/ir_estimate.py solves the grid of each
+rail as a 2-D resistive sheet on a 10 um mesh. The TopMetal1 straps conduct
+north to south and the Metal5 straps west to east, each scaled by its share of
+the area, and the edge bars conduct along the edges. The ten taps are held at
+the ideal supply and the current is spread evenly over the core outside the
+keep-out. The sheet resistances are the kit's technology LEF values,
+0.021 ohm per square for TopMetal1 and 0.103 for Metal5. The power is an
+estimate, 128 mW at the slow corner:
+
+.. list-table:: Workload power (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Basis
+   * - banks
+     - 65.3 mW
+     - 8 accesses per cycle, half reads (55.9 pJ) and half writes (66.3 pJ),
+       plus 0.83 fill writes, at 120 MHz, from the macro Liberty
+   * - FIFO
+     - 12.8 mW
+     - both halves written (35.1 pJ) and read (29.2 pJ) at 100 MHz
+   * - cells, clock and wires
+     - 50 mW
+     - about 7,000 flops at 0.03 pJ of clock energy, the clock tree and
+       about 1,300 crossbar wires of 1.5 mm, until a power analysis exists
+
+Its output:
+
+.. code-block:: text
+
+   power total 128.1 mW, 118.6 mA per rail at 1.08 V
+   grid 1920 x 2488 um, step 10.0 um; TopMetal1 10.0/60.0 um, Metal5 3.0/60.48 um, bars 30.0 um
+   straps, taps as points       VDD  worst  19.19 mV =  1.78 %  at x  1900 y    20 um
+   straps, taps as points       VSS  worst  20.17 mV =  1.87 %  at x    10 y    20 um
+   straps and edge bars         VDD  worst   4.55 mV =  0.42 %  at x  1870 y  1030 um
+   straps and edge bars         VSS  worst   4.65 mV =  0.43 %  at x    40 y   880 um
+   RESULT worst drop 0.43 % against 1.6 %: PASS
+
+Without the bars the drop is dominated by the sideways spreading along the
+edges from the point taps, and it exceeds the limit (and grows to 2.1% on a
+5 um mesh, because a point tap's drop depends on its size). With the bars it
+is 0.43% and the same on a 5 um mesh. The drop is an estimate, because the
+model smears the straps, ignores via resistance and takes the sheet
+resistances at room temperature. The margin also covers narrower choices
+(6 um TopMetal1 straps with 20 um bars give 0.66%).
+
+Budgets at the slow corner
+--------------------------
+
+.. list-table:: Timing budgets (8.333 ns core period, 0.25 ns setup uncertainty, 5% derate)
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Note
+   * - D: SRAM clock to DOUT register
+     - 8.333 - 0.25 - 6.6 x 1.05 - 0.15 setup = 1.0 ns
+     - bank macros at up to 0.2 ns clock slew and 34 fF. FIFO port B leaves
+       0.85 ns. The macro clock pins may arrive early, which also helps hold.
+   * - S: A register to SRAM pin
+     - 8.333 - 0.25 - 0.4 clock to Q - 0.53 WEN setup = 7.1 ns
+     - about 3 ns of logic and up to 2 mm of wire
+   * - S hold: any register to SRAM pin
+     - 1.05 ns plus 0.05 ns at slow, 0.41 ns plus 0.05 ns at fast
+     - long wires give it. Short paths (slot and BIST registers) need delay.
+   * - X: DOUT register to reorder register
+     - about 7.5 ns
+     - 784 um along the channel, up to 2.2 mm along the band, 9:1 select
+   * - ``vec_`` inputs to R, R to ``vec_`` outputs
+     - 8.333 - 3.3 - 0.25 = 4.8 ns
+     - port registers within 300 um of their pins
+   * - ``dma_`` ports
+     - 10 - 5 - 0.25 = 4.75 ns
+     -
+   * - ``ring_`` ports
+     - 40 - 18 - 0.25 = 21.7 ns
+     -
+
+Testbench runs
+--------------
+
+The self-checking testbench at the top level uses a transaction-level
+reference model for all checks. It has one watchdog, and every run ends with
+``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``test=workload``
+     - continuous corner turns with fill (``dma_in_valid`` held 1), prints
+       ``FIGURE vector_bits_per_cycle``, ``FIGURE load_latency_cycles`` and
+       ``FIGURE dma_words_per_cycle`` (at least 0.83)
+   * - ``test=replay``
+     - strides 0, 3, 6, 9, 1536, 2304 and same-address lanes, data, lane
+       order and latency ``4 + P``
+   * - ``test=dma``
+     - fill and drain with gaps and back-pressure, exact counts, no word
+       outside a job, drain DONE after the last word, COUNT 0, STEAL_AGE 0
+       and 16 on fixed-base traffic
+   * - ``test=reset_core``, ``test=reset_dma``, ``test=reset_ring``
+     - each reset alone in mid-traffic, mid-fill, mid-drain, during BIST
+       (both phases) and during a command, then a transfer in the first
+       cycle after release
+   * - ``test=bist_pass``, ``test=bist_fail``
+     - pass, and a fault on each bank and on each port of each FIFO macro,
+       fail map and first failure, back-to-back START and status read
+   * - ``test=ring``
+     - hop counts, done frames, reads and writes, unmapped addresses, a ring
+       reset inside a frame
+   * - ``test=random`` (seeds 1 and 2)
+     - random vector and DMA traffic against the model
+   * - ``test=review``
+     - the remaining review cases and the model-check counterexamples
+
+The macro models of the testbench assert the macros' own rules (no access in
+the cycle before or after a BIST_EN change, and no input change away from a
+clock edge).

@@ -233,7 +233,8 @@ cycle, so one idle cycle of all banks empties nine slots. The window takes at
 most one word per cycle from the FIFO, in job order, and only into a bank
 with a free slot. Drain words return on the bank's DOUT register two cycles
 after the grant and are put back into address order before they enter the
-FIFO.
+FIFO. The window, grant and steal rules are part of the model check in
+doc/protocol_model.rst.
 
 Window depth
 ~~~~~~~~~~~~

@@ -151,8 +151,8 @@ class Grid:
 
 def main():
     parser = argparse.ArgumentParser(description="2-D static IR drop of the block's grid from its ten supply taps")
-    parser.add_argument("--die-width", type=float, default=1920.0)
-    parser.add_argument("--die-height", type=float, default=2490.0)
+    parser.add_argument("--die-width", type=float, default=1919.84)
+    parser.add_argument("--die-height", type=float, default=2488.34)
     parser.add_argument("--core-margin", type=float, default=10.0)
     parser.add_argument("--keepout", type=float, default=200.0)
     parser.add_argument("--north-taps", type=float, nargs="+", default=[0.2, 0.5, 0.8])

@@ -791,6 +791,7 @@ module vmem_tb;
     bist_start(read_status_at_once);
     bist_wait();
     bist_expect(pass, fail_map, macro, row);
+    expect_vector_port_open();
   endtask
 
   // BIST overwrites the banks, and no vector request may enter while a bank is under test
@@ -1090,13 +1091,16 @@ module vmem_tb;
     wait (fill_accepted > 0);
     repeat (50) @(negedge core_clk);
     first_cycle = core_cycle;
-    writes_before = bank_writes();
-    for (int index = 0; index < 1500; index++) vec_load(0, 1);
-    if (vec_accepted == 0 || core_cycle - first_cycle > 1501) begin
+    for (int index = 0; index < 1500; index++) begin
+      // Count once the window has filled behind the busy banks
+      if (index == 500) writes_before = bank_writes();
+      vec_load(0, 1);
+    end
+    if (core_cycle - first_cycle > 1500) begin
       fail($sformatf("1500 loads took %0d cycles with STEAL_AGE 0", core_cycle - first_cycle));
     end
     $display("FIGURE steal_off_dma_writes %0d", bank_writes() - writes_before);
-    if (bank_writes() - writes_before > 2 * SLOTS_PER_BANK) begin
+    if (bank_writes() != writes_before) begin
       fail($sformatf("%0d DMA writes while banks 0 to 7 were busy and stealing was off",
                      bank_writes() - writes_before));
     end
@@ -1467,6 +1471,22 @@ module vmem_tb;
       bist_run(1'b0, 11'(1 << bank), bank, row);
     end
 
+    note("ring reset during BIST: the run goes on and BUSY reloads");
+    clear_faults();
+    add_fault(1, 0, 222, 9, 1'b0);
+    bist_start();
+    repeat (200) @(negedge ring_clk);
+    pulse_ring_reset(2);
+    ring_read(REG_BIST_STATUS, last_bist_status);
+    if (!last_bist_status[BIST_BUSY]) fail($sformatf("BIST_STATUS %h after ring reset during BIST", last_bist_status));
+    ring_write(REG_BIST_CTRL, 32'h1);
+    ring_read(REG_BIST_STATUS, last_bist_status);
+    if (!last_bist_status[BIST_REFUSED]) fail("START accepted while the BIST from before the ring reset runs");
+    bist_wait();
+    last_bist_status[BIST_REFUSED] = 1'b0;
+    bist_expect(1'b0, 11'h002, 1, 222);
+    expect_vector_port_open();
+
     note("two faults: the earlier row is reported");
     clear_faults();
     add_fault(2, 0, 300, 0, 1'b1);
@@ -1572,6 +1592,16 @@ module vmem_tb;
     bist_run(1'b1, 11'h0);
   endtask
 
+  // The vector port takes requests again once BIST has ended or was aborted
+  task automatic expect_vector_port_open();
+    longint asked = core_cycle;
+    vec_load($urandom_range(4607), 1);
+    if (last_accept_cycle - asked > 20) begin
+      fail($sformatf("vector port took %0d cycles to accept a load after BIST", last_accept_cycle - asked));
+    end
+    vec_drain();
+  endtask
+
   task automatic bist_abort_check();
     if (!last_bist_status[BIST_ABORTED] || last_bist_status[BIST_PASS] || last_bist_status[BIST_BUSY]) begin
       fail($sformatf("BIST_STATUS %h after a reset during BIST", last_bist_status));
@@ -1579,6 +1609,7 @@ module vmem_tb;
     for (int macro = 0; macro < MACRO_COUNT; macro++) begin
       if (bist_enabled[macro][0] || bist_enabled[macro][1]) fail($sformatf("macro %0d still in BIST", macro));
     end
+    expect_vector_port_open();
   endtask
 
   // Random vector and DMA traffic against the model

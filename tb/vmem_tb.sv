@@ -850,8 +850,9 @@ module vmem_tb;
 
   // Corner turns with a concurrent fill, for throughput, latency and power
   task automatic test_workload();
-    localparam int MATRIX_ROWS = 16;
+    localparam int MATRIX_ROWS = 2 * LANES;
     localparam int ROW_LENGTH = 64;
+    localparam int CHUNKS = (ROW_LENGTH + LANES - 1) / LANES;
     localparam int FILL_START = 1024;
     localparam int FILL_COUNT = 3072;
     longint window_start;
@@ -871,7 +872,7 @@ module vmem_tb;
 
     note("storing the first matrix");
     for (int row = 0; row < MATRIX_ROWS; row++) begin
-      for (int chunk = 0; chunk < ROW_LENGTH / LANES; chunk++) begin
+      for (int chunk = 0; chunk < CHUNKS; chunk++) begin
         vec_store(row * ROW_LENGTH + chunk * LANES, 1, random_vector());
       end
     end
@@ -904,11 +905,12 @@ module vmem_tb;
       end
       begin
         while (turning) begin
-          for (int step = 0; step < MATRIX_ROWS * ROW_LENGTH / LANES && turning; step++) begin
-            int row = step / (ROW_LENGTH / LANES);
-            int chunk = step % (ROW_LENGTH / LANES);
+          // Column loads at stride 64 alternate with row stores at stride 1
+          for (int step = 0; step < MATRIX_ROWS * CHUNKS && turning; step++) begin
+            int row = step / CHUNKS;
+            int chunk = step % CHUNKS;
             int column = step % ROW_LENGTH;
-            int block = step / ROW_LENGTH;
+            int block = (step / ROW_LENGTH) % 2;
             vec_load(block * LANES * ROW_LENGTH + column, ROW_LENGTH);
             vec_store(row * ROW_LENGTH + chunk * LANES, 1, random_vector());
           end
@@ -1086,7 +1088,7 @@ module vmem_tb;
     fill_memory();
     fill_mode = 1;
 
-    note("STEAL_AGE 0: full vector rate, the fill stalls");
+    note("STEAL_AGE 0: full vector rate, the fill stalls behind the lanes' banks");
     dma_start(1'b1, 1024, 1, 400, 0);
     wait (fill_accepted > 0);
     repeat (50) @(negedge core_clk);
@@ -1101,7 +1103,7 @@ module vmem_tb;
     end
     $display("FIGURE steal_off_dma_writes %0d", bank_writes() - writes_before);
     if (bank_writes() != writes_before) begin
-      fail($sformatf("%0d DMA writes while banks 0 to 7 were busy and stealing was off",
+      fail($sformatf("%0d DMA writes while the lanes' banks were busy and stealing was off",
                      bank_writes() - writes_before));
     end
     vec_drain();
@@ -1358,40 +1360,42 @@ module vmem_tb;
     reset_status_check(1'b0);
     dma_job(1'b0, 1500, 1, 600);
 
-    note("ring reset during the GO transfer");
-    ring_write(REG_DMA_START, 1024);
-    ring_write(REG_DMA_STRIDE, 1);
-    ring_write(REG_DMA_COUNT, 1200);
-    ring_write(REG_STEAL_AGE, 0);
-    model.job_begin(1'b1, 1024, 1, 1200);
-    dma_job_open = 1'b1;
-    dma_job_fill = 1'b1;
-    fill_jobs++;
-    fill_job = fill_jobs;
-    fill_count = 1200;
-    fill_accepted = 0;
-    fill_open = 1'b1;
-    ring_send(ring_header(0, 1'b1, 1'b0, REG_DMA_CTRL), 16'h1, 16'h0);
-    #1;
-    ring_rst_n = 1'b0;
-    model.reset_registers();
-    note("ring reset asserted just after the GO word");
-    repeat (3) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    ring_returned.delete();
-    ring_read(REG_DMA_STATUS, status);
-    if (status[DMA_BUSY]) begin
-      note("the GO reached the core before the reset; the job runs once");
-      dma_wait(status);
-      sweep_memory(1024, 2223);
-    end else begin
-      note("the GO was lost with the reset");
-      accepted_before = fill_accepted;
-      repeat (2000) @(negedge core_clk);
-      if (accepted_before != 0 || fill_accepted != 0) begin
-        fail($sformatf("ring shows no job but %0d fill words were taken", fill_accepted));
+    // The GO crosses to core_clk in a few cycles; cut it at several points,
+    // with short and long jobs
+    for (int offset = 1; offset <= 41; offset += 2) begin
+      int count = (offset % 8 == 1) ? 1200 : 300;
+      note($sformatf("ring reset %0d ns after the GO word of a %0d-word fill", offset, count));
+      ring_write(REG_DMA_START, 1024);
+      ring_write(REG_DMA_STRIDE, 1);
+      ring_write(REG_DMA_COUNT, count);
+      ring_write(REG_STEAL_AGE, 0);
+      model.job_begin(1'b1, 1024, 1, count);
+      dma_job_open = 1'b1;
+      dma_job_fill = 1'b1;
+      steals_possible = 1'b0;
+      fill_jobs++;
+      fill_job = fill_jobs;
+      fill_count = count;
+      fill_accepted = 0;
+      fill_open = 1'b1;
+      ring_send(ring_header(0, 1'b1, 1'b0, REG_DMA_CTRL), 16'h1, 16'h0);
+      #(offset);
+      ring_rst_n = 1'b0;
+      model.reset_registers();
+      repeat (3) @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      ring_returned.delete();
+      ring_read(REG_DMA_STATUS, status);
+      if (status[DMA_BUSY]) begin
+        note("the GO reached the core before the reset; the job runs once");
+        dma_wait(status);
+        sweep_memory(1024, 1024 + count - 1);
+      end else begin
+        note("the GO was lost with the reset");
+        repeat (1000) @(negedge core_clk);
+        if (fill_accepted != 0) fail($sformatf("ring shows no job but %0d fill words were taken", fill_accepted));
+        abort_dma_job();
       end
-      abort_dma_job();
     end
 
     note("core reset during the GO transfer, and a command right after");

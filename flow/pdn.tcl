@@ -88,10 +88,14 @@ $params setXTopEnclosure [{*}$to_dbu 0.42]
 $params setYTopEnclosure [{*}$to_dbu 0.42]
 set strap [{*}$to_dbu $strap_tm1_width]
 set cuts [expr {($strap - 2 * [{*}$to_dbu 0.42] + $cut_space) / ($cut_size + $cut_space)}]
-$params setNumCutRows $cuts
+# Keep the jumper three cuts tall. The strap ends 5.5 um beyond the
+# core's edge, where the last rail's via stack lies under it, and a
+# taller jumper breaks the TopVia1 spacing there.
+set cut_rows 3
+$params setNumCutRows $cut_rows
 $params setNumCutCols $cuts
 $jumper_via setViaParams $params
-set via_size [expr {$cuts * ($cut_size + $cut_space) - $cut_space + 2 * [{*}$to_dbu 0.42]}]
+set via_size [expr {$cut_rows * ($cut_size + $cut_space) - $cut_space + 2 * [{*}$to_dbu 0.42]}]
 
 # Trim the straps and add the jumpers
 set jumpers 0

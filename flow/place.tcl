@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers
 
-# Place globally, driven by timing
-global_placement -timing_driven -density $place_density
+# Place globally, driven by timing and routing
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Count the logic instances
 set logic 0

@@ -36,7 +36,9 @@ set taps_south {0.35 0.65}
 set signal_layers Metal2-TopMetal1
 
 # Placement
-set place_density 0.60
+# At 0.6 the hub packed the band's middle and left its Metal2 to pin
+# access, so the vertical crossbar wires overflowed there.
+set place_density 0.45
 # One percent of the logic instances, with room for the buffers that
 # repair adds after the groups are made
 set spare_share 0.012
@@ -45,3 +47,29 @@ set spare_radius 150.0
 # Scan
 set scan_chains 10
 set scan_domains {core_clk {0 1 2 3 4 5 6 7} dma_clk {8} ring_clk {9}}
+
+# Clock trees
+# The cell library's fanout limit of 8 holds on clock nets too, so the
+# leaf clusters take at most 8 sinks.
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_buffer_distance 150.0
+
+# Timing repair
+# The SRAM inputs need up to 1.05 ns of hold at the slow corner, and a
+# margin of 0.1 ns leaves room for the extracted wires.
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routing
+# Pin access takes much of Metal2 and Metal3 in the rows, but a cut of
+# two thirds there starves the band's vertical crossbar wires.
+set route_adjustments {Metal2-Metal3 0.3 Metal4-TopMetal1 0.15}
+set route_congestion_iterations 100
+set route_iterations 40
+set antenna_cell sg13g2_antennanp
+set antenna_margin 15
+
+# Decap and fill
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}

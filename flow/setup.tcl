@@ -16,10 +16,15 @@ foreach cell $macro_cells {
   read_lef $sram/lef/$cell.lef
 }
 
-# Read the timing views at the slow corner
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Read the timing views at the slow and fast corners
+# Setup binds at the slow corner and hold at the fast one, and repair sees
+# both only when both are loaded.
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach cell $macro_cells {
-  read_liberty $sram/lib/${cell}_slow_1p08V_125C.lib
+  read_liberty -corner slow $sram/lib/${cell}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram/lib/${cell}_fast_1p32V_m55C.lib
 }
 
 # Read the previous stage

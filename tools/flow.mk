@@ -37,7 +37,7 @@ define logged
 	fi
 endef
 
-.PHONY: synth floorplan scan grid place place-report picture floorplan-check equiv place-bg flow-clean FORCE
+.PHONY: synth floorplan scan grid place cts route finish clock-report physical-check signoff place-report picture floorplan-check equiv place-bg flow-clean FORCE
 FORCE:
 
 # Synthesis
@@ -86,6 +86,92 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.stamp
 $(FLOW_DIR)/placed.def $(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb
 	@test -f $@ || { echo "flow: $@ missing after placement"; exit 1; }
 
+# Clock trees, timing repair behind them
+# The tree builder spends skew on data paths unless a limit bounds it, and
+# the port registers must stay within 300 ps of the mean arrival.
+FLOW_SDC_FILES := constraints/vmem_flow.sdc constraints/vmem_common.tcl
+LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=constraints/vmem_flow.sdc THREADS=$(THREADS)
+CTS_ARGS ?= -max_skew 0.25
+
+cts: $(FLOW_DIR)/5_cts.odb
+
+$(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.odb FORCE
+	$(call stamp,$(FLOW_COMMON) flow/cts.tcl $(FLOW_SDC_FILES) $(FLOW_DIR)/4_place.odb,$(THREADS) $(CTS_ARGS))
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.stamp
+	$(call logged,5_cts,$(LAYOUT_ENV) CTS_ARGS="$(CTS_ARGS)" $(LAYPNR) -exit flow/cts.tcl)
+
+# Routing, from global routing through antenna repair, decap, detailed
+# routing and fill cells
+# DETAILED_ROUTE_ARGS bounds the router's wall time, so that a route that
+# does not converge ends with its markers in the report.
+DETAILED_ROUTE_ARGS ?= -droute_time_limit 2400
+GLOBAL_ROUTE_ARGS ?=
+
+route: $(FLOW_DIR)/6_route.odb
+
+$(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_cts.odb FORCE
+	$(call stamp,$(FLOW_COMMON) flow/route.tcl $(FLOW_SDC_FILES) $(FLOW_DIR)/5_cts.odb,$(THREADS) $(GLOBAL_ROUTE_ARGS) $(DETAILED_ROUTE_ARGS))
+
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.stamp
+	$(call logged,6_route,$(LAYOUT_ENV) GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" $(LAYPNR) -exit flow/route.tcl)
+
+# Metal fill, final views and the GDS
+# The fill rules are the platform's, split at run time into Metal1 to
+# Metal3, which stay out of the keep-out, and Metal4 to TopMetal1.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACRO_CELLS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach cell,$(MACRO_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach cell,$(MACRO_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+
+finish: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/6_route.odb FORCE
+	$(call stamp,$(FLOW_COMMON) flow/finish.tcl scripts/fill_rules.py $(PLATFORM_DIR)/fill.json $(FLOW_DIR)/6_route.odb,$(THREADS))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
+	@$(PYTHON) scripts/fill_rules.py --rules $(PLATFORM_DIR)/fill.json --lower $(FLOW_DIR)/fill_lower.json --upper $(FLOW_DIR)/fill_upper.json
+	$(call logged,7_finish,$(LAYOUT_ENV) FILL_RULES_LOWER=$(FLOW_DIR)/fill_lower.json FILL_RULES_UPPER=$(FLOW_DIR)/fill_upper.json $(LAYPNR) -exit flow/finish.tcl)
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
+	@test -f $@ || { echo "flow: $@ missing after finishing"; exit 1; }
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/gds_merge.py
+	$(call logged,gds,klayout -zz -r scripts/gds_merge.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ \
+	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(LAYOUT_LEFS)" -rd cell_gds="$(CELL_GDS)")
+
+# Clock insertion delay and skew on the routed design
+clock-report: $(FLOW_DIR)/reports/clock_report.txt
+
+$(FLOW_DIR)/reports/clock_report.txt: $(FLOW_DIR)/final.def scripts/clock_report.tcl $(FLOW_SDC_FILES)
+	$(call logged,clock_report,CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_SDC=constraints/vmem_flow.sdc CLOCK_REPORT=$@ $(OPENROAD) -exit -no_init scripts/clock_report.tcl)
+	@cat $@
+
+# Decap, spare cells and utilization, on a bad case first
+physical-check: $(FLOW_DIR)/final.def
+	@echo "physical-check: the bad case must fail"
+	@$(PYTHON) tests/cases/physical_bad.py $(FLOW_DIR)/physical_bad.def
+	@if $(PYTHON) scripts/check_physical.py --def $(FLOW_DIR)/physical_bad.def --lef $(LAYOUT_LEFS) > $(FLOW_DIR)/physical_bad.txt 2>&1; then \
+	  cat $(FLOW_DIR)/physical_bad.txt; echo "physical-check: the bad case passed"; exit 1; \
+	else \
+	  grep MISS $(FLOW_DIR)/physical_bad.txt | sed 's/^/physical-check: bad case /'; \
+	fi
+	$(PYTHON) scripts/check_physical.py --def $(FLOW_DIR)/final.def --lef $(LAYOUT_LEFS)
+
+# Full sign-off of the routed and filled design, then the project's own checks
+# Every check runs even after a failure, and make fails at the end if any did.
+SIGNOFF_DIR := $(BUILD)/signoff_full
+
+signoff: $(FLOW_DIR)/final.gds
+	@status=0; \
+	signoff run signoff/vmem.toml --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory floorplan-check || status=1; \
+	$(MAKE) --no-print-directory physical-check || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: some checks failed"; exit 1; fi; \
+	echo "signoff: all checks passed"
+
 # Ends near their limit after placement, with where their time goes
 place-report: $(FLOW_DIR)/reports/place_ends.tsv
 
@@ -101,8 +187,8 @@ place-bg:
 # Layout picture
 picture: doc/layout.png
 
-doc/layout.png: $(FLOW_DIR)/placed.def scripts/layout_picture.tcl
-	$(call logged,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_init scripts/layout_picture.tcl)
+doc/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
+	$(call logged,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_init scripts/layout_picture.tcl)
 
 # Floorplan and scan targets, on a bad case first
 floorplan-check: $(FLOW_DIR)/placed.def

@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+"""Netlist copy with one fault"""
+
+import argparse
+import json
+import re
+import sys
+
+from gate_netlist import Netlist, NetlistError, cell_directions
+from scan_chains import ChainError, scan_successors
+
+SEQUENTIAL_PINS = ("CLK", "RESET_B")
+
+
+class PatchError(Exception):
+    pass
+
+
+def chain_flops(netlist, index):
+    """Flops of one chain in shift order, following SCD links from scan_in."""
+    flops = []
+    net = f"scan_in[{index}]"
+    inverted = False
+    while True:
+        successors = scan_successors(netlist, net, inverted, {net})
+        if len(successors) != 1 or successors[0][0] == "port":
+            return flops
+        where, _, inverted = successors[0]
+        flops.append(where)
+        net = netlist.net(where, "Q")
+
+
+def register_cone(netlist, port, stages):
+    """Flops within a number of register stages behind an output port."""
+    found = set()
+    frontier = [(port, 0)]
+    seen = {port}
+    while frontier:
+        net, depth = frontier.pop()
+        kind, where = netlist.driver.get(net, (None, None))
+        if kind in (None, "port"):
+            continue
+        if kind == "assign":
+            inputs = [where]
+            next_depth = depth
+        else:
+            cell, pins = netlist.instances[kind]
+            if "CLK" in pins and "D" in pins:
+                found.add(kind)
+                if depth + 1 >= stages:
+                    continue
+                inputs = pins["D"]
+                next_depth = depth + 1
+            else:
+                inputs = [net for pin, nets in pins.items()
+                          if pin not in netlist.outputs[cell] for net in nets]
+                next_depth = depth
+        for source in inputs:
+            if source not in seen and not source.startswith("1'b"):
+                seen.add(source)
+                frontier.append((source, next_depth))
+    return found
+
+
+def instance_pattern(cell, name):
+    written = name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name + " "
+    return re.compile(r"^\s*" + re.escape(cell) + r"\s+" + re.escape(written) + r"\s*\(", re.M)
+
+
+def rewire(text, cell, name, pin, value):
+    """Connect one pin of one instance to a constant in the netlist text."""
+    matches = list(instance_pattern(cell, name).finditer(text))
+    if len(matches) != 1:
+        raise PatchError(f"found {len(matches)} texts of instance {name}")
+    start = matches[0].end()
+    end = text.index(");", start)
+    body = text[start:end]
+    changed, count = re.subn(r"\." + pin + r"\s*\((?:[^()]|\([^()]*\))*\)", f".{pin}({value})", body)
+    if count != 1:
+        raise PatchError(f"instance {name} has {count} connections of pin {pin}")
+    return text[:start] + changed + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--models", nargs="+", required=True)
+    parser.add_argument("--case", required=True, help="JSON description of the fault")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    try:
+        with open(args.case) as handle:
+            case = json.load(handle)
+        with open(args.netlist) as handle:
+            text = handle.read()
+        netlist = Netlist(args.netlist, cell_directions(args.models))
+
+        # Break a scan chain by tying one flop's scan input low
+        if case["kind"] == "scan_break":
+            flops = chain_flops(netlist, case["chain"])
+            if case["position"] >= len(flops) - 1:
+                raise PatchError(f"chain {case['chain']} has only {len(flops)} flops")
+            target = flops[case["position"]]
+            text = rewire(text, netlist.cell(target), target, "SCD", "1'b0")
+            summary = f"chain {case['chain']} cut at flop {case['position']} ({target}), its SCD tied low"
+
+        # Tie one pin of one flop, optionally one found behind an output
+        elif case["kind"] == "pin_tie":
+            if "output" in case:
+                candidates = register_cone(netlist, case["output"], case["stages"])
+                where = f" within {case['stages']} stages of {case['output']}"
+            else:
+                candidates = netlist.instances.keys()
+                where = ""
+            prefix = case["register"]
+            targets = [name for name in candidates
+                       if name.startswith(prefix + "$") or re.match(re.escape(prefix) + r"\[\d+\]\$", name)]
+            if len(targets) != 1:
+                raise PatchError(f"{len(targets)} flops of {prefix}{where}")
+            target = targets[0]
+            if netlist.net(target, case["pin"]) is None:
+                raise PatchError(f"{target} has no net on pin {case['pin']}")
+            text = rewire(text, netlist.cell(target), target, case["pin"], case["value"])
+            summary = f"{target}{where}, pin {case['pin']} tied to {case['value']}"
+        else:
+            raise PatchError(f"unknown kind {case['kind']}")
+    except (KeyError, OSError, ValueError, NetlistError, ChainError, PatchError) as error:
+        print(f"netlist_patch: FAIL {error}")
+        return 1
+
+    with open(args.output, "w") as handle:
+        handle.write(f"// {args.netlist} with one fault from {args.case}: {summary}\n")
+        handle.write(text)
+    print(f"netlist_patch: {summary}, written to {args.output}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

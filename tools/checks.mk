@@ -1,0 +1,119 @@
+# Netlist checks
+
+# The checks read the routed netlist unless told otherwise, for example
+# make scan-check CHECK_NETLIST=build/flow/4_place.v
+CHECK_NETLIST ?= $(BUILD)/flow/final.v
+CHECK_STITCH_LOG ?= $(BUILD)/flow/logs/4_place.log
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_POPPY ?= poppy
+CHECK_SIM = $(CHECK_POPPY) sim --timescale 1ns/1ps -nospecify --seed 1
+CHECK_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECK_SRAMS = tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
+CHECK_MODELS = $(CHECK_CELLS) tb/vmem_tb_fault_pkg.sv $(CHECK_SRAMS)
+
+.PHONY: netlist-checks scan-check xcheck bist-netlist
+
+netlist-checks: scan-check xcheck bist-netlist
+
+# Copy the netlist into a check folder, since the flow may rewrite it
+# $(1) folder, $(2) label
+define check_netlist
+	@mkdir -p $(1)
+	@test -f $(CHECK_NETLIST) || { echo "$(2): no netlist at $(CHECK_NETLIST)"; echo "$(2): FAIL"; exit 1; }
+	@cp $(CHECK_NETLIST) $(1)/netlist.v
+	@echo "$(2): checking $(CHECK_NETLIST)"
+endef
+
+# Write a file list: package, cell and SRAM models, a netlist, the bench
+# $(1) list, $(2) netlist, $(3) bench files
+define check_list
+	@printf '%s\n' rtl/vmem_pkg.sv $(CHECK_MODELS) $(2) $(3) > $(1)
+endef
+
+# Run one simulation, which passes on exit 0 with its pass word in the log
+# $(1) label, $(2) log, $(3) simulator arguments, $(4) pass word
+define check_run
+	@echo "$(1): started, log in $(2)"
+	@if $(CHECK_SIM) $(3) > $(2) 2>&1 && grep -qx '$(4)' $(2); then \
+	  echo "$(1): passed"; \
+	else \
+	  grep -v 'names an instance and a net' $(2) | tail -20; echo "$(1): FAIL"; exit 1; \
+	fi
+endef
+
+# Run one simulation of a bad case, which must end with its fail word
+# $(1) label, $(2) log, $(3) simulator arguments, $(4) pass word, $(5) fail word
+define check_bad_run
+	@echo "$(1): bad case started, log in $(2)"
+	@$(CHECK_SIM) $(3) > $(2) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -qx '$(5)' $(2); then \
+	  grep -E 'chains failed|unknown in|ERROR' $(2) | tail -6; echo "$(1): the bad case failed, as it must"; \
+	elif [ $$status -eq 0 ] && grep -qx '$(4)' $(2); then \
+	  echo "$(1): the bad case passed"; echo "$(1): FAIL"; exit 1; \
+	else \
+	  grep -v 'names an instance and a net' $(2) | tail -20; echo "$(1): the bad case did not reach its verdict"; echo "$(1): FAIL"; exit 1; \
+	fi
+endef
+
+# Scan shift through every chain
+# The chain lengths come from tracing the netlist, held to the stitching
+# report where one exists. The bad case is a copy with chain 4 cut: the
+# tracer must refuse it, and its shift must fail with the real lengths.
+SCAN_DIR = $(CHECK_DIR)/scan
+
+scan-check:
+	$(call check_netlist,$(SCAN_DIR),scan-check)
+	@if [ -f $(CHECK_STITCH_LOG) ]; then cp $(CHECK_STITCH_LOG) $(SCAN_DIR)/stitch.log; \
+	  else echo "scan-check: no stitching report at $(CHECK_STITCH_LOG), lengths from the trace alone"; rm -f $(SCAN_DIR)/stitch.log; fi
+	@$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_DIR)/netlist.v --models $(CHECK_CELLS) $(CHECK_SRAMS) \
+	  $$([ -f $(SCAN_DIR)/stitch.log ] && echo --stitch-log $(SCAN_DIR)/stitch.log) \
+	  --json $(SCAN_DIR)/chains.json --plusargs $(SCAN_DIR)/chains.f > $(SCAN_DIR)/trace.log 2>&1 \
+	  || { cat $(SCAN_DIR)/trace.log; echo "scan-check: FAIL"; exit 1; }
+	@grep -E 'chain [0-9]+ on|agree|PASS' $(SCAN_DIR)/trace.log
+	@$(PYTHON) scripts/netlist_patch.py --netlist $(SCAN_DIR)/netlist.v --models $(CHECK_CELLS) $(CHECK_SRAMS) \
+	  --case tests/cases/scan_chain_break.json --output $(SCAN_DIR)/broken.v
+	@if $(PYTHON) scripts/scan_chains.py --netlist $(SCAN_DIR)/broken.v --models $(CHECK_CELLS) $(CHECK_SRAMS) > $(SCAN_DIR)/broken_trace.log 2>&1; then \
+	  echo "scan-check: the tracer took the broken chain"; echo "scan-check: FAIL"; exit 1; \
+	else \
+	  grep FAIL $(SCAN_DIR)/broken_trace.log; echo "scan-check: the tracer refused the broken chain, as it must"; \
+	fi
+	$(call check_list,$(SCAN_DIR)/broken.list,$(SCAN_DIR)/broken.v,tests/scan/vmem_scan_tb.sv)
+	$(call check_bad_run,scan-check,$(SCAN_DIR)/broken.log,-f $(SCAN_DIR)/broken.list -f $(SCAN_DIR)/chains.f --top vmem_scan_tb,SCAN PASS,SCAN FAIL)
+	$(call check_list,$(SCAN_DIR)/files.list,$(SCAN_DIR)/netlist.v,tests/scan/vmem_scan_tb.sv)
+	$(call check_run,scan-check,$(SCAN_DIR)/shift.log,-f $(SCAN_DIR)/files.list -f $(SCAN_DIR)/chains.f --top vmem_scan_tb,SCAN PASS)
+	@grep '^scan: chain' $(SCAN_DIR)/shift.log
+	@echo "scan-check: PASS"
+
+# Four-state reset
+# The bad case takes the reset off a flop one stage behind vec_req_ready.
+XCHECK_DIR = $(CHECK_DIR)/xcheck
+XCHECK_BENCH = tests/bist/vmem_ring_master.sv tests/xcheck/vmem_xcheck_tb.sv
+
+xcheck:
+	$(call check_netlist,$(XCHECK_DIR),xcheck)
+	@$(PYTHON) scripts/netlist_patch.py --netlist $(XCHECK_DIR)/netlist.v --models $(CHECK_CELLS) $(CHECK_SRAMS) \
+	  --case tests/cases/xcheck_reset_tie.json --output $(XCHECK_DIR)/bad.v
+	$(call check_list,$(XCHECK_DIR)/bad.list,$(XCHECK_DIR)/bad.v,$(XCHECK_BENCH))
+	$(call check_bad_run,xcheck,$(XCHECK_DIR)/bad.log,-f $(XCHECK_DIR)/bad.list --top vmem_xcheck_tb,XCHECK PASS,XCHECK FAIL)
+	$(call check_list,$(XCHECK_DIR)/files.list,$(XCHECK_DIR)/netlist.v,$(XCHECK_BENCH))
+	$(call check_run,xcheck,$(XCHECK_DIR)/reset.log,-f $(XCHECK_DIR)/files.list --top vmem_xcheck_tb,XCHECK PASS)
+	@grep '^xcheck:' $(XCHECK_DIR)/reset.log
+	@echo "xcheck: PASS"
+
+# BIST passing and failing on the netlist
+# The bad case blinds bank 6's collar, so the fail run must miss its bit.
+BIST_DIR = $(CHECK_DIR)/bist
+BIST_BENCH = tests/bist/vmem_ring_master.sv tests/bist/vmem_bist_tb.sv
+
+bist-netlist:
+	$(call check_netlist,$(BIST_DIR),bist-netlist)
+	@$(PYTHON) scripts/netlist_patch.py --netlist $(BIST_DIR)/netlist.v --models $(CHECK_CELLS) $(CHECK_SRAMS) \
+	  --case tests/cases/bist_collar_blind.json --output $(BIST_DIR)/bad.v
+	$(call check_list,$(BIST_DIR)/bad.list,$(BIST_DIR)/bad.v,$(BIST_BENCH))
+	$(call check_bad_run,bist-netlist,$(BIST_DIR)/bad.log,-f $(BIST_DIR)/bad.list --top vmem_bist_tb +test=fail,BISTCHECK PASS,BISTCHECK FAIL)
+	$(call check_list,$(BIST_DIR)/files.list,$(BIST_DIR)/netlist.v,$(BIST_BENCH))
+	$(call check_run,bist-netlist pass run,$(BIST_DIR)/pass.log,-f $(BIST_DIR)/files.list --top vmem_bist_tb +test=pass,BISTCHECK PASS)
+	$(call check_run,bist-netlist fail run,$(BIST_DIR)/fail.log,-f $(BIST_DIR)/files.list --top vmem_bist_tb +test=fail,BISTCHECK PASS)
+	@grep -h 'BIST_STATUS .*BIST_FAIL' $(BIST_DIR)/pass.log $(BIST_DIR)/fail.log
+	@echo "bist-netlist: PASS"

@@ -79,7 +79,7 @@ foreach centre $centres {
   lassign $centre cx cy
   set x [expr {$cx * $bin + $bin / 2}]
   set y [expr {$cy * $bin + $bin / 2}]
-  set tie_net [odb::dbNet_create $block [format "spare_%02d_tie" $group]]
+  set tie_net [odb::dbNet_create $block [format "spare_%02d_low" $group]]
   set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] [format "spare_%02d_tie" $group]]
   [$tie findITerm L_LO] connect $tie_net
   $tie setLocation $x $y

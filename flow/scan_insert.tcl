@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
   set reset [$inst findITerm RESET_B]
   if {[$reset getNet] eq "NULL"} {
     if {$tie_net eq "NULL"} {
-      set tie_net [odb::dbNet_create $block scan_reset_tie]
+      set tie_net [odb::dbNet_create $block scan_reset_high]
       set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_reset_tie]
       [$tie findITerm L_HI] connect $tie_net
     }

@@ -23,13 +23,17 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
+# Extract the routed wires, or read an earlier extraction
 source $platform/setRC.tcl
-if {[info exists ::env(CLOCK_SPEF)] && [file exists $::env(CLOCK_SPEF)]} {
-  read_spef $::env(CLOCK_SPEF)
+set spef_file [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+if {$spef_file ne "" && [file exists $spef_file] && [file mtime $spef_file] > [file mtime $def_file]} {
+  read_spef $spef_file
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  if {$spef_file ne ""} {
+    write_spef $spef_file
+  }
 }
 
 # Read one pin's rising clock arrival, midway between early and late
@@ -50,8 +54,7 @@ proc rise_arrival {pin clock corner} {
 set registers {}
 set gates {}
 foreach pin [all_registers -clock_pins] {
-  set cell [get_property [get_property $pin lib_pin] lib_cell]
-  set name [get_name $cell]
+  set name [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match RM_IHPSG13_* $name]} {
     continue
   }
@@ -63,7 +66,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set macro_pins {}
 foreach inst [get_cells -hierarchical *] {
-  if {[string match RM_IHPSG13_* [get_name [get_property $inst liberty_cell]]]} {
+  if {[string match RM_IHPSG13_* [get_property $inst ref_name]]} {
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
       if {[regexp {_CLK$} [get_name $pin]]} {
         lappend macro_pins $pin

@@ -47,7 +47,8 @@ for cell in list(layout.each_cell()):
         continue
     source = library.cell(cell.name)
     if source is None:
-        if cell.is_empty() or cell.name.startswith("VIA") or "_via" in cell.name.lower():
+        # The DEF reader's own cells hold vias and fill
+        if cell.is_empty() or cell.name.endswith("_DEF_FILL") or "via" in cell.name.lower():
             continue
         missing.append(cell.name)
         continue
@@ -56,8 +57,11 @@ for cell in list(layout.each_cell()):
 if missing:
     fail(f"no layout for {len(missing)} cells, for example {', '.join(sorted(missing)[:5])}")
 
-# Check that the result has no empty macro cells left
-empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name.startswith(("sg13g2_", "RM_IHPSG13"))]
+# Check that every placed cell has a layout
+# Only the cells that the DEF places count, because the SRAM layouts hold
+# empty bit-cell frames of their own.
+placed = {layout.cell(index) for index in top.each_child_cell()}
+empty = [cell.name for cell in placed if cell.is_empty() and cell.name.startswith(("sg13g2_", "RM_IHPSG13"))]
 if empty:
     fail(f"{len(empty)} cells stayed empty, for example {', '.join(sorted(empty)[:5])}")
 

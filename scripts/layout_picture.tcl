@@ -14,6 +14,17 @@ foreach cell {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
 }
 read_def $def_file
 
+# Hide the fill cells and the supply nets
+# At this scale they cover the wires and the logic.
+set options {}
+foreach {control value} {
+  "Instances/Physical/Fill cell" false
+  Nets/Power false
+  Nets/Ground false
+} {
+  lappend options -display_option [list $control $value]
+}
+
 # Draw the whole die
 puts "picture: writing $image"
-save_image -width $width $image
+save_image -width $width {*}$options $image

@@ -145,7 +145,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/gds_merge.py
 clock-report: $(FLOW_DIR)/reports/clock_report.txt
 
 $(FLOW_DIR)/reports/clock_report.txt: $(FLOW_DIR)/final.def scripts/clock_report.tcl $(FLOW_SDC_FILES)
-	$(call logged,clock_report,CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_SDC=constraints/vmem_flow.sdc CLOCK_REPORT=$@ $(OPENROAD) -exit -no_init scripts/clock_report.tcl)
+	$(call logged,clock_report,CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_SDC=constraints/vmem_flow.sdc CLOCK_REPORT=$@ CLOCK_SPEF=$(FLOW_DIR)/final_clock.spef $(OPENROAD) -exit -no_init scripts/clock_report.tcl)
 	@cat $@
 
 # Decap, spare cells and utilization, on a bad case first

@@ -2,3 +2,10 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 001_lanes8_place,c7ee648,placement,0.193,0.0,,,,2332983,"LANES 8; ideal clocks; 40,281 placed cells; trial global route 7,443 gcell edges over capacity"
 002_trial_synthesis_lanes7,5f73777,synthesis,,,,,,505851,"LANES 7 trial; 30,722 cells (28,190 logic); cell area only"
 003_trial_synthesis_lanes6,5f73777,synthesis,,,,,,475483,"LANES 6 trial; 27,851 cells (25,481 logic); cell area only"
+004_groute_adjust_065,d437319,global route,0.443,0.0,0.100,9243,,2293834,"layer adjustments 0.65/0.5/0.15 and density 0.6 as in the trial; slack after the tree; settings tried before the commit"
+004_groute_adjust_030,d437319,global route,0.443,0.0,0.100,4639,,2293834,"0.3 on every layer; settings tried before the commit"
+004_groute_density_045,d437319,global route,0.178,0.0,0.100,3013,,2316624,"placement density 0.45 with routability, 0.3 on every layer"
+004_groute_adjust_015,d437319,global route,0.178,0.0,0.100,705,,2316624,"0.3 on Metal2 and Metal3, 0.15 above; kept"
+004_groute_mouths_25,d437319,global route,0.444,0.0,0.100,1228,,,"mouth blockages 60 um at 25%; placed WNS -0.637; not kept"
+004_route_trial,d437319,detailed route,0.107,0.0,0.091,693,48,,"48 TopVia1 cut spacing markers at the grid's jumper vias; slack at global route after repair"
+005_first_full_pass,552b63c,sign-off,0.461,0.0,0.098,267,0,2327765,"6 lanes; global route allowed with overflow; slack at global route after repair; sign-off slack 39 of 39 pass; netlist checks stopped on the spare tie name"

@@ -95,21 +95,21 @@ reason = "port A results are held on dma_clk once its sequencer ends, and core_c
 
 # Supply taps
 # The taps are the TopMetal1 supply pins that the grid script places from
-# the floorplan's die of 1892.16 um by 2555.28 um. The VDD taps sit on the
+# the floorplan's die of 1867.20 um by 2525.04 um. The VDD taps sit on the
 # outer edge bars and each VSS tap 40 um east of its VDD tap on the inner
 # bar. These points move with the outline until it is frozen.
 [power]
 sources.VDD = [
-  ["TopMetal1", 378.43, 2540.28],
-  ["TopMetal1", 946.08, 2540.28],
-  ["TopMetal1", 1513.73, 2540.28],
-  ["TopMetal1", 662.26, 15.0],
-  ["TopMetal1", 1229.90, 15.0],
+  ["TopMetal1", 373.44, 2510.04],
+  ["TopMetal1", 933.60, 2510.04],
+  ["TopMetal1", 1493.76, 2510.04],
+  ["TopMetal1", 653.52, 15.0],
+  ["TopMetal1", 1213.68, 15.0],
 ]
 sources.VSS = [
-  ["TopMetal1", 418.43, 2515.28],
-  ["TopMetal1", 986.08, 2515.28],
-  ["TopMetal1", 1553.73, 2515.28],
-  ["TopMetal1", 702.26, 40.0],
-  ["TopMetal1", 1269.90, 40.0],
+  ["TopMetal1", 413.44, 2485.04],
+  ["TopMetal1", 973.60, 2485.04],
+  ["TopMetal1", 1533.76, 2485.04],
+  ["TopMetal1", 693.52, 40.0],
+  ["TopMetal1", 1253.68, 40.0],
 ]

@@ -1690,6 +1690,13 @@ module vmem_tb;
     ring_rst_n = 1'b1;
     repeat (4) @(negedge ring_clk);
     checking = 1'b1;
+
+    // Give the macro models their clock periods: banks and FIFO port B run
+    // on core_clk, FIFO port A on dma_clk
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      port_period[macro][0] = (macro < BANKS) ? core_period : DMA_PERIOD;
+      port_period[macro][1] = core_period;
+    end
     check_pins = 1'b1;
     if (models_found != MACRO_COUNT) fail($sformatf("%0d of %0d SRAM models found", models_found, MACRO_COUNT));
     @(negedge core_clk);

@@ -21,7 +21,11 @@ package vmem_tb_fault_pkg;
   int              models_found;
 
   // Armed by the bench once reset has acted on the SRAM pins
-  bit check_pins;
+  bit check_pins = 1'b0;
+
+  // Period of the clock at each macro port, set by the bench before it arms
+  // the checks. The macro clocks are gated, so the models cannot measure it.
+  realtime port_period [MACRO_COUNT][2];
 
   function automatic void clear_faults();
     for (int slot = 0; slot < FAULT_SLOTS; slot++) begin

@@ -72,24 +72,29 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   end
 
   // Check the macro's own rules once reset has acted on the pins. The clock
-  // may be gated, so the cycles around an A_BIST_EN change are measured in
-  // time against the shortest clock period seen.
+  // is gated, so the cycles around an A_BIST_EN change are measured in time
+  // against the period that the bench gives. Nothing is recorded before the
+  // checks are armed, because a netlist started from a random state can give
+  // the gated clock a spurious edge during reset.
   realtime bist_en_changed = -1.0;
   realtime last_access_time = -1.0;
-  realtime last_edge_time = -1.0;
-  realtime shortest_period = 0.0;
   realtime last_enabled_edge = -1.0;
+  realtime clock_period = 0.0;
 
-  function automatic realtime period();
-    return shortest_period > 0.0 ? shortest_period : 8.0;
-  endfunction
+  // Take the port's period when the checks are armed
+  always @(posedge check_pins) begin
+    if (macro >= 0) clock_period = port_period[macro][0];
+    if (clock_period <= 0.0) $error("%m: no clock period given for the BIST_EN rule");
+  end
 
   always @(A_BIST_EN) begin
     if (macro >= 0) bist_enabled[macro][0] = (A_BIST_EN === 1'b1);
-    if (check_pins && last_access_time >= 0.0 && $realtime - last_access_time < 0.5 * period()) begin
-      $error("%m: access in the cycle before A_BIST_EN changed to %b", A_BIST_EN);
+    if (check_pins) begin
+      if (last_access_time >= 0.0 && $realtime - last_access_time < 0.5 * clock_period) begin
+        $error("%m: access in the cycle before A_BIST_EN changed to %b", A_BIST_EN);
+      end
+      bist_en_changed = $realtime;
     end
-    bist_en_changed = $realtime;
   end
 
   always @(posedge clock) begin
@@ -103,16 +108,13 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
       end else if (access && $isunknown(address)) begin
         $error("%m: address unknown in an access");
       end
-      if (access && bist_en_changed >= 0.0 && $realtime - bist_en_changed < 1.5 * period()) begin
-        $error("%m: access in the cycle after A_BIST_EN changed to %b", A_BIST_EN);
+      if (access && bist_en_changed >= 0.0 && $realtime - bist_en_changed < 1.5 * clock_period) begin
+        $error("%m: access %0.3f ns after A_BIST_EN changed to %b, in the cycle after it",
+               $realtime - bist_en_changed, A_BIST_EN);
       end
+      if (access) last_access_time = $realtime;
+      if (enable === 1'b1) last_enabled_edge = $realtime;
     end
-    if (access) last_access_time = $realtime;
-    if (enable === 1'b1) last_enabled_edge = $realtime;
-    if (last_edge_time >= 0.0 && (shortest_period == 0.0 || $realtime - last_edge_time < shortest_period)) begin
-      shortest_period = $realtime - last_edge_time;
-    end
-    last_edge_time = $realtime;
   end
 
   // Registers clear the pins on clock edges, never inside the hold window.

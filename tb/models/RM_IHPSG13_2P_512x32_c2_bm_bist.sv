@@ -126,29 +126,36 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   end
 
   // Check the macro's own rules once reset has acted on the pins. The clocks
-  // may be gated, so the cycles around a BIST_EN change are measured in time
-  // against the shortest period seen on that port.
+  // are gated, so the cycles around a BIST_EN change are measured in time
+  // against the periods that the bench gives. Nothing is recorded before the
+  // checks are armed, because a netlist started from a random state can give
+  // a gated clock a spurious edge during reset.
   realtime bist_en_changed_a = -1.0;
   realtime bist_en_changed_b = -1.0;
   realtime last_access_time_a = -1.0;
   realtime last_access_time_b = -1.0;
-  realtime last_edge_time_a = -1.0;
-  realtime last_edge_time_b = -1.0;
-  realtime shortest_period_a = 0.0;
-  realtime shortest_period_b = 0.0;
   realtime last_enabled_edge_a = -1.0;
   realtime last_enabled_edge_b = -1.0;
+  realtime period_a = 0.0;
+  realtime period_b = 0.0;
 
-  function automatic realtime period(realtime shortest);
-    return shortest > 0.0 ? shortest : 8.0;
-  endfunction
+  // Take the ports' periods when the checks are armed
+  always @(posedge check_pins) begin
+    if (macro >= 0) begin
+      period_a = port_period[macro][0];
+      period_b = port_period[macro][1];
+    end
+    if (period_a <= 0.0 || period_b <= 0.0) $error("%m: no clock period given for the BIST_EN rule");
+  end
 
   always @(A_BIST_EN) begin
     if (macro >= 0) bist_enabled[macro][0] = (A_BIST_EN === 1'b1);
-    if (check_pins && last_access_time_a >= 0.0 && $realtime - last_access_time_a < 0.5 * period(shortest_period_a)) begin
-      $error("%m: port A access in the cycle before A_BIST_EN changed to %b", A_BIST_EN);
+    if (check_pins) begin
+      if (last_access_time_a >= 0.0 && $realtime - last_access_time_a < 0.5 * period_a) begin
+        $error("%m: port A access in the cycle before A_BIST_EN changed to %b", A_BIST_EN);
+      end
+      bist_en_changed_a = $realtime;
     end
-    bist_en_changed_a = $realtime;
   end
 
   always @(posedge clock_a) begin
@@ -162,30 +169,28 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       end else if (access && $isunknown(address_a)) begin
         $error("%m: port A address unknown in an access");
       end
-      if (access && bist_en_changed_a >= 0.0 && $realtime - bist_en_changed_a < 1.5 * period(shortest_period_a)) begin
-        $error("%m: port A access in the cycle after A_BIST_EN changed to %b", A_BIST_EN);
+      if (access && bist_en_changed_a >= 0.0 && $realtime - bist_en_changed_a < 1.5 * period_a) begin
+        $error("%m: port A access %0.3f ns after A_BIST_EN changed to %b, in the cycle after it",
+               $realtime - bist_en_changed_a, A_BIST_EN);
       end
       if (access && A_BIST_EN === 1'b1 && last_bist_access_b >= 0.0
           && $realtime - last_bist_access_b < SAME_CYCLE_NS) begin
         $error("%m: BIST accesses on both ports in one cycle");
       end
+      if (access && A_BIST_EN === 1'b1) last_bist_access_a = $realtime;
+      if (access) last_access_time_a = $realtime;
+      if (enable_a === 1'b1) last_enabled_edge_a = $realtime;
     end
-    if (access && A_BIST_EN === 1'b1) last_bist_access_a = $realtime;
-    if (access) last_access_time_a = $realtime;
-    if (enable_a === 1'b1) last_enabled_edge_a = $realtime;
-    if (last_edge_time_a >= 0.0
-        && (shortest_period_a == 0.0 || $realtime - last_edge_time_a < shortest_period_a)) begin
-      shortest_period_a = $realtime - last_edge_time_a;
-    end
-    last_edge_time_a = $realtime;
   end
 
   always @(B_BIST_EN) begin
     if (macro >= 0) bist_enabled[macro][1] = (B_BIST_EN === 1'b1);
-    if (check_pins && last_access_time_b >= 0.0 && $realtime - last_access_time_b < 0.5 * period(shortest_period_b)) begin
-      $error("%m: port B access in the cycle before B_BIST_EN changed to %b", B_BIST_EN);
+    if (check_pins) begin
+      if (last_access_time_b >= 0.0 && $realtime - last_access_time_b < 0.5 * period_b) begin
+        $error("%m: port B access in the cycle before B_BIST_EN changed to %b", B_BIST_EN);
+      end
+      bist_en_changed_b = $realtime;
     end
-    bist_en_changed_b = $realtime;
   end
 
   always @(posedge clock_b) begin
@@ -199,22 +204,18 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       end else if (access && $isunknown(address_b)) begin
         $error("%m: port B address unknown in an access");
       end
-      if (access && bist_en_changed_b >= 0.0 && $realtime - bist_en_changed_b < 1.5 * period(shortest_period_b)) begin
-        $error("%m: port B access in the cycle after B_BIST_EN changed to %b", B_BIST_EN);
+      if (access && bist_en_changed_b >= 0.0 && $realtime - bist_en_changed_b < 1.5 * period_b) begin
+        $error("%m: port B access %0.3f ns after B_BIST_EN changed to %b, in the cycle after it",
+               $realtime - bist_en_changed_b, B_BIST_EN);
       end
       if (access && B_BIST_EN === 1'b1 && last_bist_access_a >= 0.0
           && $realtime - last_bist_access_a < SAME_CYCLE_NS) begin
         $error("%m: BIST accesses on both ports in one cycle");
       end
+      if (access && B_BIST_EN === 1'b1) last_bist_access_b = $realtime;
+      if (access) last_access_time_b = $realtime;
+      if (enable_b === 1'b1) last_enabled_edge_b = $realtime;
     end
-    if (access && B_BIST_EN === 1'b1) last_bist_access_b = $realtime;
-    if (access) last_access_time_b = $realtime;
-    if (enable_b === 1'b1) last_enabled_edge_b = $realtime;
-    if (last_edge_time_b >= 0.0
-        && (shortest_period_b == 0.0 || $realtime - last_edge_time_b < shortest_period_b)) begin
-      shortest_period_b = $realtime - last_edge_time_b;
-    end
-    last_edge_time_b = $realtime;
   end
 
   // Registers clear the pins on clock edges, never inside the hold window.

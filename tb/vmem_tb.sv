@@ -202,7 +202,7 @@ module vmem_tb;
     if (!model.passes_conflict_free(base, stride)) begin
       fail("model error: two lanes of one pass share a bank");
     end
-    if (any_bank_in_bist()) fail("vector request accepted while a bank is in BIST");
+    if (any_macro_in_bist()) fail("vector request accepted while a macro is in BIST");
     last_accept_cycle = core_cycle;
     last_accept_passes = passes;
     vec_accepted++;
@@ -803,10 +803,45 @@ module vmem_tb;
     return 1'b0;
   endfunction
 
+  function automatic bit any_macro_in_bist();
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      if (bist_enabled[macro][0] || bist_enabled[macro][1]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   always @(negedge core_clk) begin
     if (any_bank_in_bist() && !banks_in_bist) model.forget_all();
     banks_in_bist = any_bank_in_bist();
   end
+
+  // No macro may enter BIST unless the bench started it
+  bit macros_in_bist;
+  always @(negedge core_clk) begin
+    if (checking && any_macro_in_bist() && !macros_in_bist && !bist_open) begin
+      fail("a macro entered BIST with no START");
+    end
+    macros_in_bist = any_macro_in_bist();
+  end
+
+  // A ring reset with nothing running must start nothing, whichever level
+  // the toggle of the last command was left at
+  task automatic ring_reset_when_idle();
+    bit [31:0] status;
+    int saved_fill_mode = fill_mode;
+    int saved_drain_mode = drain_mode;
+    note("ring reset with nothing running");
+    fill_mode = 1;
+    drain_mode = 1;
+    pulse_ring_reset(2);
+    repeat (500) @(negedge core_clk);
+    ring_read(REG_DMA_STATUS, status);
+    if (status != 0) fail($sformatf("DMA_STATUS %h after a ring reset with no job", status));
+    ring_read(REG_BIST_STATUS, status);
+    if (status != 0) fail($sformatf("BIST_STATUS %h after a ring reset with no BIST", status));
+    fill_mode = saved_fill_mode;
+    drain_mode = saved_drain_mode;
+  endtask
 
   // ------------------------------------------------------------------
   // Shared traffic
@@ -1007,10 +1042,12 @@ module vmem_tb;
     fill_mode = 2;
     dma_job(1'b1, 100, 7, 700);
     sweep_memory();
+    ring_reset_when_idle();
 
     note("drain with random back-pressure");
     drain_mode = 2;
     dma_job(1'b0, 100, 7, 700);
+    ring_reset_when_idle();
 
     note("drain held by dma_out_ready low reports no DONE");
     drain_mode = 0;
@@ -1455,8 +1492,12 @@ module vmem_tb;
   // BIST on the banks: pass, status right after start, and a fault in each bank
   task automatic test_bist_banks();
     fill_memory();
-    note("BIST with no fault");
+    note("BIST with no fault, each run followed by a ring reset");
     bist_run(1'b1, 11'h0);
+    ring_reset_when_idle();
+    bist_run(1'b1, 11'h0);
+    ring_reset_when_idle();
+    fill_memory();
     sweep_memory(0, 63);
 
     note("START and status read back to back, fault on the second run");

@@ -77,8 +77,9 @@ module vmem_ring
 
   logic                 core_up;
   logic                 core_live;
-  logic [2:0]           settle;
-  logic                 adopt;
+  logic [1:0]           settle;
+  logic                 reload;
+  logic                 settled;
   logic                 start_allowed;
 
   logic                 dma_request;
@@ -92,9 +93,8 @@ module vmem_ring
   logic                 dma_active_sync;
   logic                 dma_finished_sync;
   logic                 dma_finished_seen;
-  logic                 dma_mirror;
+  logic                 dma_inherited;
   logic                 dma_status_busy;
-  logic                 dma_busy_visible;
   logic                 dma_done;
   logic                 dma_status_aborted;
   logic                 dma_refused;
@@ -102,10 +102,12 @@ module vmem_ring
   logic [ADDR_BITS-1:0] dma_word_count;
   logic                 dma_go_write;
   logic                 dma_accept;
+  logic                 dma_inherited_over;
   logic                 dma_completion;
   logic                 dma_core_abort;
 
   logic                 bist_request;
+  logic                 bist_served;
   logic                 bist_active;
   logic                 bist_finished;
   logic                 bist_result_tag;
@@ -115,12 +117,12 @@ module vmem_ring
   logic [3:0]           bist_result_macro;
   logic [ROW_BITS-1:0]  bist_result_row;
   logic                 bist_result_valid;
+  logic                 bist_served_sync;
   logic                 bist_active_sync;
   logic                 bist_finished_sync;
   logic                 bist_finished_seen;
-  logic                 bist_mirror;
+  logic                 bist_inherited;
   logic                 bist_status_busy;
-  logic                 bist_busy_visible;
   logic                 bist_done;
   logic                 bist_status_pass;
   logic                 bist_status_aborted;
@@ -131,6 +133,7 @@ module vmem_ring
   logic                 bist_first_valid;
   logic                 bist_go_write;
   logic                 bist_accept;
+  logic                 bist_inherited_over;
   logic                 bist_completion;
   logic                 bist_core_abort;
 
@@ -221,7 +224,7 @@ module vmem_ring
         read_value[7:0] = steal_age;
       end
       ADDRESS_DMA_STATUS: begin
-        read_value[0] = dma_busy_visible;
+        read_value[0] = dma_status_busy;
         read_value[1] = dma_done;
         read_value[2] = dma_status_aborted;
         read_value[3] = dma_refused;
@@ -229,7 +232,7 @@ module vmem_ring
         read_value[16+:ADDR_BITS] = dma_word_count;
       end
       ADDRESS_BIST_STATUS: begin
-        read_value[0] = bist_busy_visible;
+        read_value[0] = bist_status_busy;
         read_value[1] = bist_done;
         read_value[2] = bist_status_pass;
         read_value[3] = bist_status_aborted;
@@ -263,18 +266,24 @@ module vmem_ring
     end
   end
 
-  // Let the synchronizers fill after a ring reset
+  // Reload the core's state on the second edge after a ring reset, when
+  // the served level has passed its synchronizer
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       settle <= '0;
     end else begin
-      settle <= {settle[1:0], 1'b1};
+      settle <= {settle[0], 1'b1};
     end
   end
 
-  assign adopt = !settle[2] || !core_live;
+  assign reload = settle[0] && !settle[1];
+  assign settled = settle[1] && core_live;
 
   // Core state on ring_clk
+  // The busy and finished levels are cleared by the core reset alone, so
+  // that they still show a running job across a ring reset. The served
+  // levels keep the ring reset, which leaves the last value before a core
+  // reset visible for the LOST check.
   vmem_sync u_dma_served (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
@@ -284,48 +293,58 @@ module vmem_ring
 
   vmem_sync u_dma_active (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (core_rst_n),
     .d     (dma_active),
     .q     (dma_active_sync)
   );
 
   vmem_sync u_dma_finished (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (core_rst_n),
     .d     (dma_finished),
     .q     (dma_finished_sync)
   );
 
-  vmem_sync u_bist_active (
+  vmem_sync u_bist_served (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
+    .d     (bist_served),
+    .q     (bist_served_sync)
+  );
+
+  vmem_sync u_bist_active (
+    .clk   (ring_clk),
+    .rst_n (core_rst_n),
     .d     (bist_active),
     .q     (bist_active_sync)
   );
 
   vmem_sync u_bist_finished (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (core_rst_n),
     .d     (bist_finished),
     .q     (bist_finished_sync)
   );
 
-  // Until the first command after a ring reset, busy follows the core
-  assign dma_busy_visible = dma_mirror ? dma_active_sync : dma_status_busy;
-  assign bist_busy_visible = bist_mirror ? bist_active_sync : bist_status_busy;
-
   // Start and go
-  assign start_allowed = core_live && settle[1] && !dma_busy_visible && !bist_busy_visible;
+  assign start_allowed = settled && !dma_status_busy && !bist_status_busy;
   assign dma_go_write = register_write && frame_address == ADDRESS_DMA_CTRL && write_data[0];
   assign bist_go_write = register_write && frame_address == ADDRESS_BIST_CTRL && write_data[0];
   assign dma_accept = dma_go_write && start_allowed;
   assign bist_accept = bist_go_write && start_allowed;
 
-  // Completions count only with the latest command's toggle
-  assign dma_completion = !adopt && dma_finished_sync != dma_finished_seen && dma_result_tag == dma_request;
-  assign bist_completion = !adopt && bist_finished_sync != bist_finished_seen && bist_result_tag == bist_request;
-  assign dma_core_abort = !core_live && dma_busy_visible;
-  assign bist_core_abort = !core_live && bist_busy_visible;
+  // Completions count only with the latest command's toggle. A job that
+  // was running at a ring reset may toggle while the reload absorbs it,
+  // so its end is also taken from its busy level falling, which the core
+  // drops one cycle after the toggle.
+  assign dma_inherited_over = settled && dma_inherited && !dma_active_sync;
+  assign bist_inherited_over = settled && bist_inherited && !bist_active_sync;
+  assign dma_completion = settled && (dma_finished_sync != dma_finished_seen || dma_inherited_over)
+                          && dma_result_tag == dma_request;
+  assign bist_completion = settled && (bist_finished_sync != bist_finished_seen || bist_inherited_over)
+                           && bist_result_tag == bist_request;
+  assign dma_core_abort = !core_live && dma_status_busy;
+  assign bist_core_abort = !core_live && bist_status_busy;
 
   // Setup registers, clocked only on a register write
   vmem_clock_gate u_setup_gate (
@@ -377,7 +396,7 @@ module vmem_ring
     if (!ring_rst_n) begin
       dma_request <= 1'b0;
       dma_finished_seen <= 1'b0;
-      dma_mirror <= 1'b1;
+      dma_inherited <= 1'b0;
       dma_status_busy <= 1'b0;
       dma_done <= 1'b0;
       dma_status_aborted <= 1'b0;
@@ -386,16 +405,25 @@ module vmem_ring
       dma_word_count <= '0;
     end else begin
       dma_finished_seen <= dma_finished_sync;
+      if (reload) begin
+        dma_request <= dma_served_sync;
+        dma_inherited <= dma_active_sync;
+        dma_status_busy <= dma_active_sync;
+      end
       if (dma_core_abort) begin
-        dma_mirror <= 1'b0;
+        dma_inherited <= 1'b0;
         dma_status_busy <= 1'b0;
         dma_done <= 1'b0;
         dma_status_aborted <= 1'b1;
-        dma_lost <= !dma_mirror && dma_served_sync != dma_request;
+        dma_lost <= dma_served_sync != dma_request;
         dma_word_count <= '0;
       end
+      if (dma_inherited_over) begin
+        dma_inherited <= 1'b0;
+        dma_status_busy <= 1'b0;
+      end
       if (dma_completion) begin
-        dma_mirror <= 1'b0;
+        dma_inherited <= 1'b0;
         dma_status_busy <= 1'b0;
         dma_done <= !dma_result_aborted;
         dma_status_aborted <= dma_result_aborted;
@@ -406,7 +434,6 @@ module vmem_ring
       end
       if (dma_accept) begin
         dma_request <= !dma_request;
-        dma_mirror <= 1'b0;
         dma_status_busy <= 1'b1;
         dma_done <= 1'b0;
         dma_status_aborted <= 1'b0;
@@ -422,7 +449,7 @@ module vmem_ring
     if (!ring_rst_n) begin
       bist_request <= 1'b0;
       bist_finished_seen <= 1'b0;
-      bist_mirror <= 1'b1;
+      bist_inherited <= 1'b0;
       bist_status_busy <= 1'b0;
       bist_done <= 1'b0;
       bist_status_pass <= 1'b0;
@@ -434,15 +461,24 @@ module vmem_ring
       bist_first_valid <= 1'b0;
     end else begin
       bist_finished_seen <= bist_finished_sync;
+      if (reload) begin
+        bist_request <= bist_served_sync;
+        bist_inherited <= bist_active_sync;
+        bist_status_busy <= bist_active_sync;
+      end
       if (bist_core_abort) begin
-        bist_mirror <= 1'b0;
+        bist_inherited <= 1'b0;
         bist_status_busy <= 1'b0;
         bist_done <= 1'b0;
         bist_status_pass <= 1'b0;
         bist_status_aborted <= 1'b1;
       end
+      if (bist_inherited_over) begin
+        bist_inherited <= 1'b0;
+        bist_status_busy <= 1'b0;
+      end
       if (bist_completion) begin
-        bist_mirror <= 1'b0;
+        bist_inherited <= 1'b0;
         bist_status_busy <= 1'b0;
         bist_done <= !bist_result_aborted;
         bist_status_pass <= bist_result_pass && !bist_result_aborted;
@@ -457,7 +493,6 @@ module vmem_ring
       end
       if (bist_accept) begin
         bist_request <= !bist_request;
-        bist_mirror <= 1'b0;
         bist_status_busy <= 1'b1;
         bist_done <= 1'b0;
         bist_status_pass <= 1'b0;
@@ -499,6 +534,7 @@ module vmem_ring
     .dma_result_tag      (dma_result_tag),
     .dma_result_aborted  (dma_result_aborted),
     .dma_result_words    (dma_result_words),
+    .bist_served         (bist_served),
     .bist_active         (bist_active),
     .bist_finished       (bist_finished),
     .bist_result_tag     (bist_result_tag),

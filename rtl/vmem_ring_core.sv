@@ -29,6 +29,7 @@ module vmem_ring_core
   output logic                 dma_result_tag,
   output logic                 dma_result_aborted,
   output logic [ADDR_BITS-1:0] dma_result_words,
+  output logic                 bist_served,
   output logic                 bist_active,
   output logic                 bist_finished,
   output logic                 bist_result_tag,
@@ -46,7 +47,6 @@ module vmem_ring_core
   logic       adopt;
   logic       dma_request_sync;
   logic       bist_request_sync;
-  logic       bist_served;
   logic       dma_running;
   logic       bist_running;
   logic       result_clk;

@@ -60,7 +60,7 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives every
 scheme = "reset"
 from = ["u_core_reset.second_stage", "u_dma_reset.second_stage", "u_ring_reset.second_stage"]
 modes = ["func"]
-reason = "a domain's reset also clears the alive synchronizers of the domains it talks to (core into ring, ring into core, dma into core), which release on their own clock"
+reason = "a domain's reset also clears the alive synchronizers of the domains it talks to (core into ring, ring into core, dma into core), and the core reset clears the ring's copies of the core's busy and finished levels, so that these carry a running job across a ring reset. Each chain releases on its own clock while its input still holds the reset value"
 
 # Clock domain crossings
 [[crossing]]
@@ -70,8 +70,8 @@ reason = "FIFO pointers in Gray code, each through a two-flop synchronizer on th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.dma_request", "u_ring.bist_request", "u_ring.u_ring_core.dma_served", "u_ring.u_ring_core.dma_active", "u_ring.u_ring_core.dma_finished", "u_ring.u_ring_core.bist_active", "u_ring.u_ring_core.bist_finished", "u_dma_bridge.request_q", "u_dma_bridge.u_link.ack_q", "u_dma_bridge.u_link.done_q", "u_mbist.port_a_request", "u_mbist.test_level", "u_mbist.u_port_a.acknowledge", "u_mbist.u_port_a.fifo_test_dma"]
-reason = "request toggles, acknowledges and status levels of the ring, DMA and BIST handshakes, one bit each through a two-flop synchronizer"
+from = ["u_ring.dma_request", "u_ring.bist_request", "u_ring.u_ring_core.dma_served", "u_ring.u_ring_core.dma_active", "u_ring.u_ring_core.dma_finished", "u_ring.u_ring_core.bist_served", "u_ring.u_ring_core.bist_active", "u_ring.u_ring_core.bist_finished", "u_dma_bridge.request_q", "u_dma_bridge.u_link.ack_q", "u_dma_bridge.u_link.done_q", "u_mbist.port_a_request", "u_mbist.test_level", "u_mbist.u_port_a.acknowledge", "u_mbist.u_port_a.fifo_test_dma"]
+reason = "request toggles, acknowledges and status levels of the ring, DMA and BIST handshakes, one bit each through a two-flop synchronizer. The ring node reloads its DMA and BIST request toggles from the core's served levels after a ring reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -86,7 +86,7 @@ reason = "job count and direction are held on core_clk for the whole job, and dm
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_ring_core.dma_result_tag", "u_ring.u_ring_core.dma_result_aborted", "u_ring.u_ring_core.dma_result_words", "u_ring.u_ring_core.bist_result_tag", "u_ring.u_ring_core.bist_result_pass", "u_ring.u_ring_core.bist_result_aborted", "u_ring.u_ring_core.bist_result_map", "u_ring.u_ring_core.bist_result_macro", "u_ring.u_ring_core.bist_result_row", "u_ring.u_ring_core.bist_result_valid"]
-reason = "DMA and BIST results are held on core_clk from a completion, and ring_clk takes them only after the finished toggle has passed its synchronizer"
+reason = "DMA and BIST results are held on core_clk from a completion, and ring_clk takes them only after the finished toggle has passed its synchronizer, or, for a job that was running at a ring reset, after the fall of the busy level that follows the toggle"
 
 [[crossing]]
 scheme = "qualified"

@@ -5,12 +5,15 @@ module vmem
 #(
   parameter int LANES = VECTOR_LANES
 ) (
+  // Each reset pin feeds an asynchronous and a synchronous synchronizer
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                   core_clk,
   input  logic                   core_rst_n,
   input  logic                   dma_clk,
   input  logic                   dma_rst_n,
   input  logic                   ring_clk,
   input  logic                   ring_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   input  logic                   vec_req_valid,
   output logic                   vec_req_ready,
@@ -50,7 +53,6 @@ module vmem
   logic dma_arst_n;
   logic dma_srst_n;
   logic ring_arst_n;
-  logic ring_srst_n;
 
   vmem_reset_sync u_core_reset (
     .clk        (core_clk),
@@ -73,7 +75,10 @@ module vmem
     .rst_n      (ring_rst_n),
     .scan_mode  (scan_mode),
     .rst_n_out  (ring_arst_n),
-    .srst_n_out (ring_srst_n)
+    // The ring drives no SRAM pins, so it needs no synchronous reset
+    /* verilator lint_off PINCONNECTEMPTY */
+    .srst_n_out ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // Window slots offered to the banks

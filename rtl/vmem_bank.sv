@@ -100,12 +100,16 @@ module vmem_bank
   end
 
   vmem_bist_collar u_collar (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .bist     (bist),
-    .dout_q   (dout_q),
-    .fail     (fail),
-    .fail_row (fail_row)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .check       (bist.check),
+    .expect_even (bist.expect_even),
+    .expect_odd  (bist.expect_odd),
+    .check_row   (bist.check_row),
+    .clear       (bist.clear),
+    .dout_q      (dout_q),
+    .fail        (fail),
+    .fail_row    (fail_row)
   );
 
   // Scan observation of the functional SRAM inputs

@@ -26,7 +26,11 @@ module vmem_dma_fifo_port
   output logic [1:0][ROW_BITS-1:0] addr,
   output logic [WORD_BITS-1:0]     din,
   input  logic [WORD_BITS-1:0]     dout,
-  input  bist_bus_t                bist,
+  input  logic                     bist_check,
+  input  logic                     bist_expect_even,
+  input  logic                     bist_expect_odd,
+  input  logic [ROW_BITS-1:0]      bist_check_row,
+  input  logic                     bist_clear,
   output logic [1:0]               fail,
   output logic [1:0][ROW_BITS-1:0] fail_row
 );
@@ -166,12 +170,16 @@ module vmem_dma_fifo_port
     vmem_bist_collar #(
       .WIDTH (HALF)
     ) u_collar (
-      .clk      (clk),
-      .rst_n    (bist_rst_n),
-      .bist     (bist),
-      .dout_q   (dout_q[HALF*m +: HALF]),
-      .fail     (fail[m]),
-      .fail_row (fail_row[m])
+      .clk         (clk),
+      .rst_n       (bist_rst_n),
+      .check       (bist_check),
+      .expect_even (bist_expect_even),
+      .expect_odd  (bist_expect_odd),
+      .check_row   (bist_check_row),
+      .clear       (bist_clear),
+      .dout_q      (dout_q[HALF*m +: HALF]),
+      .fail        (fail[m]),
+      .fail_row    (fail_row[m])
     );
 
     vmem_dma_observe #(

@@ -12,7 +12,11 @@ module vmem_dma_observe #(
 
   logic            observe_clk;
   logic [TAPS-1:0] tree;
+
+  // Read only by the scan chain that is stitched after synthesis
+  /* verilator lint_off UNUSEDSIGNAL */
   (* keep *) logic [TAPS-1:0] observe_q;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Fold interleaved pins into each tap
   always_comb begin

@@ -9,11 +9,13 @@ package vmem_pkg;
   localparam int BANKS = 9;
   localparam int ROWS = 512;
   localparam int ROW_BITS = 9;
-  localparam int ELEMENTS = 4608;
   localparam int ADDR_BITS = 13;
   localparam int WORD_BITS = 64;
   localparam int STRB_BITS = 8;
+  // The testbench reads this. The window logic assumes two slots.
+  /* verilator lint_off UNUSEDPARAM */
   localparam int SLOTS_PER_BANK = 2;
+  /* verilator lint_on UNUSEDPARAM */
   localparam int MACROS = 11;
   localparam int RING_BITS = 16;
   localparam int SCAN_CHAINS = 10;

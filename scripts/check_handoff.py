@@ -1,0 +1,488 @@
+#!/usr/bin/env python3
+"""Hand-off view check"""
+
+import argparse
+import csv
+import hashlib
+import math
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+from collections import Counter, defaultdict
+from pathlib import Path
+
+CORNERS = {
+    "slow_1p08V_125C": (1.08, 125.0, 1.12),
+    "typ_1p20V_25C": (1.20, 25.0, 1.0),
+    "fast_1p32V_m40C": (1.32, -40.0, 0.88),
+}
+CLOCKS = ("core_clk", "dma_clk", "ring_clk")
+
+# Clock of each synchronous port, as the interface assigns them
+# Resets and scan_mode are static or asynchronous, and scan_en reaches
+# registers of every clock.
+PORT_CLOCKS = [
+    (re.compile(r"vec_\w+(\[\d+\])?$"), "core_clk"),
+    (re.compile(r"dma_(in|out)_\w+(\[\d+\])?$"), "dma_clk"),
+    (re.compile(r"ring_(in|out)_\w+(\[\d+\])?$"), "ring_clk"),
+    (re.compile(r"scan_(in|out)\[[0-7]\]$"), "core_clk"),
+    (re.compile(r"scan_(in|out)\[8\]$"), "dma_clk"),
+    (re.compile(r"scan_(in|out)\[9\]$"), "ring_clk"),
+]
+UNCLOCKED = {"core_rst_n", "dma_rst_n", "ring_rst_n", "scan_en", "scan_mode"}
+SUPPLIES = {"VDD": "inout", "VSS": "inout"}
+VIEWS = ["vmem.gds", "vmem.lef", "vmem.v", "vmem_func.sdc", "vmem_shift.sdc", "pin_order.csv", "spare_cells.csv"]
+VIEWS += [f"vmem_{corner}.lib" for corner in CORNERS] + [f"vmem_{corner}.spef" for corner in CORNERS]
+ROUTING = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+KEEPOUT_LAYERS = {"Metal1", "Metal2", "Metal3"}
+
+misses = []
+
+
+def report(key, passed, line):
+    print(("PASS " if passed else "MISS ") + f"{key}: {line}")
+    if not passed:
+        misses.append(key)
+    return passed
+
+
+def listing(names, limit=5):
+    names = sorted(names)
+    return ", ".join(names[:limit]) + (f" and {len(names) - limit} more" if len(names) > limit else "")
+
+
+def compare_sets(key, left_name, left, right_name, right):
+    only_left = set(left) - set(right)
+    only_right = set(right) - set(left)
+    line = f"{len(left)} in the {left_name}, {len(right)} in the {right_name}"
+    if only_left:
+        line += f"; only in the {left_name}: {listing(only_left)}"
+    if only_right:
+        line += f"; only in the {right_name}: {listing(only_right)}"
+    return report(key, not only_left and not only_right and left, line)
+
+
+# Netlist
+def read_netlist_ports(path):
+    with open(path) as handle:
+        text = handle.read()
+    module = re.search(r"^module vmem\b(.*?)^endmodule", text, re.M | re.S)
+    if not module:
+        return {}
+    ports = {}
+    for direction, high, low, names in re.findall(
+        r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);", module.group(1), re.M
+    ):
+        for name in (word.strip() for word in names.split(",")):
+            if high:
+                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    return ports
+
+
+# DEF
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    die = [int(value) / units for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M).groups()]
+    pins = {}
+    shapes = []
+    section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        if not entry.strip():
+            continue
+        head = re.match(r"\s*-\s+(\S+)\s.*?DIRECTION\s+(\w+)", entry, re.S)
+        name = head.group(1).replace("\\", "")
+        pins[name] = head.group(2).lower()
+        for layer, x0, y0, x1, y1, x, y, orient in re.findall(
+            r"LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\+\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", entry
+        ):
+            if orient != "N":
+                raise ValueError(f"pin {name} is turned ({orient}), which this check does not read")
+            centre = ((int(x0) + int(x1)) / 2 + int(x), (int(y0) + int(y1)) / 2 + int(y))
+            shapes.append((name, layer, round(centre[0] / units, 3), round(centre[1] / units, 3)))
+    components = {}
+    section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for match in re.finditer(r"^\s*-\s+(spare_\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)\s*;", section, re.M):
+        name, master, x, y, orient = match.groups()
+        components[name] = (master, int(x) / units, int(y) / units, orient)
+    return die, pins, shapes, components
+
+
+# LEF
+def read_lef(path):
+    with open(path) as handle:
+        text = handle.read()
+    macro = re.search(r"^MACRO vmem\n(.*?)^END vmem", text, re.M | re.S)
+    if not macro:
+        return None
+    body = macro.group(1)
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+    pins = {}
+    shapes = []
+    for name, pin in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", body, re.M | re.S):
+        direction = re.search(r"DIRECTION\s+(\w+)", pin)
+        pins[name] = direction.group(1).lower() if direction else "none"
+        for port in re.findall(r"PORT\n(.*?)END", pin, re.S):
+            layer = None
+            for line in port.splitlines():
+                words = line.replace(";", " ").split()
+                if words[:1] == ["LAYER"]:
+                    layer = words[1]
+                elif words[:1] == ["RECT"]:
+                    x0, y0, x1, y1 = map(float, words[1:5])
+                    shapes.append((name, layer, round((x0 + x1) / 2, 3), round((y0 + y1) / 2, 3)))
+    obstructions = defaultdict(list)
+    blocked = re.search(r"^  OBS\n(.*?)^  END", body, re.M | re.S)
+    layer = None
+    for line in blocked.group(1).splitlines() if blocked else []:
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            obstructions[layer].append(tuple(map(float, words[1:5])))
+    return (float(size.group(1)), float(size.group(2))) if size else None, pins, shapes, obstructions
+
+
+# Liberty
+TOKEN = re.compile(r'\s+|\\\n|/\*.*?\*/|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"\\]+', re.S)
+
+
+def parse_liberty(path):
+    """Groups as dicts of kind, name, attributes and groups"""
+    with open(path) as handle:
+        text = handle.read()
+    tokens = [token for token in TOKEN.findall(text) if token.strip() and token != "\\\n" and not token.startswith("/*")]
+    position = 0
+
+    def group_body():
+        nonlocal position
+        attributes, groups = {}, []
+        while position < len(tokens) and tokens[position] != "}":
+            name = tokens[position]
+            position += 1
+            if tokens[position] == ":":
+                attributes[name] = tokens[position + 1].strip('"')
+                position += 2
+                if tokens[position] == ";":
+                    position += 1
+            elif tokens[position] == "(":
+                end = tokens.index(")", position)
+                arguments = [token.strip('"') for token in tokens[position + 1:end] if token != ","]
+                position = end + 1
+                if position < len(tokens) and tokens[position] == "{":
+                    position += 1
+                    inner_attributes, inner_groups = group_body()
+                    position += 1
+                    groups.append({"kind": name, "name": arguments[0] if arguments else "", "attributes": inner_attributes, "groups": inner_groups, "values": None})
+                else:
+                    if position < len(tokens) and tokens[position] == ";":
+                        position += 1
+                    attributes.setdefault(name, arguments)
+            else:
+                raise ValueError(f"{path}: unexpected {tokens[position]!r} after {name}")
+        return attributes, groups
+
+    attributes, groups = group_body()
+    return groups[0] if groups else None
+
+
+def liberty_pins(library):
+    cell = next((group for group in library["groups"] if group["kind"] == "cell" and group["name"] == "vmem"), None)
+    if not cell:
+        return None
+    pins = {}
+    for group in cell["groups"]:
+        if group["kind"] == "pin":
+            pins[group["name"]] = group
+        elif group["kind"] == "bus":
+            for member in group["groups"]:
+                if member["kind"] == "pin":
+                    member["attributes"].setdefault("direction", group["attributes"].get("direction", ""))
+                    pins[member["name"]] = member
+    return pins
+
+
+def first_values(timing, kinds):
+    """Each table's entry at its least slew and load"""
+    values = []
+    for table in timing["groups"]:
+        if table["kind"] in kinds and table["attributes"].get("values"):
+            values.append(float(table["attributes"]["values"][0].split(",")[0]))
+    return values
+
+
+def check_liberty(corner, path, ports):
+    library = parse_liberty(path)
+    if not library:
+        report(f"lib/{corner}", False, f"{path} holds no library")
+        return {}
+    voltage, temperature, _ = CORNERS[corner]
+    nominal = (float(library["attributes"].get("nom_voltage", "nan")), float(library["attributes"].get("nom_temperature", "nan")))
+    report(f"lib/{corner}/corner", math.isclose(nominal[0], voltage) and math.isclose(nominal[1], temperature),
+           f"nominal {nominal[0]:g} V and {nominal[1]:g} C, against {voltage:g} V and {temperature:g} C")
+    pins = liberty_pins(library)
+    if pins is None:
+        report(f"lib/{corner}", False, "no cell vmem")
+        return {}
+    compare_sets(f"lib/{corner}/ports", "Liberty", pins, "netlist", ports)
+    wrong = [name for name, pin in pins.items() if name in ports and pin["attributes"].get("direction") != ports[name]]
+    report(f"lib/{corner}/directions", not wrong, f"{len(wrong)} ports with another direction than the netlist's" + (f": {listing(wrong)}" if wrong else ""))
+
+    # Clock ports and the arcs of every synchronous port
+    not_clocks = [name for name in CLOCKS if name in pins and pins[name]["attributes"].get("clock") != "true"]
+    report(f"lib/{corner}/clocks", not not_clocks and all(name in pins for name in CLOCKS),
+           f"{len(CLOCKS) - len(not_clocks)} of {len(CLOCKS)} clock ports marked as clocks")
+    missing = []
+    clock_to_output = {}
+    for name, direction in ports.items():
+        clock = next((clock for pattern, clock in PORT_CLOCKS if pattern.match(name)), None)
+        if clock is None or name not in pins:
+            continue
+        timings = [group for group in pins[name]["groups"] if group["kind"] == "timing" and group["attributes"].get("related_pin") == clock]
+        types = {timing["attributes"].get("timing_type") for timing in timings}
+        needed = {"setup_rising", "hold_rising"} if direction == "input" else {"rising_edge"}
+        if not needed <= types:
+            missing.append(f"{name} ({', '.join(sorted(needed - types))})")
+        if direction == "output":
+            delays = [value for timing in timings if timing["attributes"].get("timing_type") == "rising_edge"
+                      for value in first_values(timing, ("cell_rise", "cell_fall"))]
+            if delays:
+                clock_to_output[name] = max(delays)
+    report(f"lib/{corner}/arcs", not missing, f"{len(missing)} synchronous ports without their arcs" + (f": {listing(missing)}" if missing else ""))
+    return clock_to_output
+
+
+def covered(rectangles, x, y):
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rectangles)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF that the views were made from")
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lef", required=True, help="standard-cell LEF, for the spare cells' sizes")
+    parser.add_argument("--keepout", type=float, default=200.0)
+    args = parser.parse_args()
+    views = Path(args.views)
+    print(f"handoff check: views in {views}, layout {args.def_file}")
+
+    # Files and manifest
+    absent = [name for name in VIEWS if not (views / name).is_file() or (views / name).stat().st_size == 0]
+    report("files", not absent, f"{len(VIEWS) - len(absent)} of {len(VIEWS)} views present" + (f", missing or empty: {listing(absent)}" if absent else ""))
+    manifest = views / "manifest.sha256"
+    listed = {}
+    if manifest.is_file():
+        for line in manifest.read_text().splitlines():
+            digest, _, name = line.partition("  ")
+            listed[name] = digest
+    wrong = []
+    for name in VIEWS:
+        if name in listed and (views / name).is_file():
+            digest = hashlib.sha256()
+            with open(views / name, "rb") as handle:
+                for block in iter(lambda: handle.read(1 << 20), b""):
+                    digest.update(block)
+            if digest.hexdigest() != listed[name]:
+                wrong.append(name)
+    compare_sets("manifest/files", "manifest", listed, "view list", VIEWS)
+    report("manifest/digests", listed and not wrong, f"{len(listed) - len(wrong)} of {len(listed)} digests match" + (f", not: {listing(wrong)}" if wrong else ""))
+    if absent:
+        print(f"handoff check: FAIL, {len(misses)} misses")
+        sys.exit(1)
+
+    try:
+        die, def_pins, def_shapes, components = read_def(args.def_file)
+    except (AttributeError, ValueError) as error:
+        report("def", False, f"cannot read {args.def_file}: {error or 'a section is missing'}")
+        print(f"handoff check: FAIL, {len(misses)} misses")
+        sys.exit(1)
+    ports = read_netlist_ports(views / "vmem.v")
+    report("netlist", bool(ports), f"{len(ports)} port bits in module vmem of vmem.v")
+
+    # Abstract against netlist and layout
+    lef = read_lef(views / "vmem.lef")
+    if not lef:
+        report("lef", False, "no MACRO vmem in vmem.lef")
+        size, lef_pins, lef_shapes, obstructions = None, {}, [], {}
+    else:
+        size, lef_pins, lef_shapes, obstructions = lef
+    report("lef/size", size is not None and math.isclose(size[0], die[2] - die[0]) and math.isclose(size[1], die[3] - die[1]),
+           f"abstract {size[0] if size else '?'} x {size[1] if size else '?'} um, die {die[2] - die[0]:g} x {die[3] - die[1]:g} um")
+    signal_pins = {name: direction for name, direction in lef_pins.items() if name not in SUPPLIES}
+    compare_sets("lef/ports", "LEF", signal_pins, "netlist", ports)
+    compare_sets("def/ports", "DEF", {name for name in def_pins if name not in SUPPLIES}, "netlist", ports)
+    compare_sets("lef/supplies", "LEF", {name for name in lef_pins if name in SUPPLIES}, "supply list", SUPPLIES)
+    wrong = [name for name, direction in lef_pins.items() if def_pins.get(name) != direction]
+    report("lef/directions", not wrong, f"{len(wrong)} pins with another direction than the DEF's" + (f": {listing(wrong)}" if wrong else ""))
+    lef_places = Counter(lef_shapes)
+    def_places = Counter(def_shapes)
+    moved = (lef_places - def_places) + (def_places - lef_places)
+    report("lef/shapes", not moved and lef_places, f"{sum(lef_places.values())} pin shapes in the LEF, {sum(def_places.values())} in the DEF"
+           + (f", {len(moved)} apart: {listing(shape[0] for shape in moved)}" if moved else ""))
+
+    # Obstructions, sampled on a 5 um grid
+    for layer in ROUTING:
+        rectangles = obstructions.get(layer, [])
+        open_points = 0
+        blocked_keepout = 0
+        for step_x in range(int((die[2] - die[0]) / 5) + 1):
+            for step_y in range(int((die[3] - die[1]) / 5) + 1):
+                x = die[0] + 2.5 + 5 * step_x
+                y = die[1] + 2.5 + 5 * step_y
+                if x > die[2] or y > die[3]:
+                    continue
+                inside = layer in KEEPOUT_LAYERS and x < die[0] + args.keepout and y > die[3] - args.keepout
+                if inside and covered(rectangles, x, y):
+                    blocked_keepout += 1
+                elif not inside and not covered(rectangles, x, y):
+                    open_points += 1
+        line = f"{len(rectangles)} obstructions, {open_points} open points outside the keep-out"
+        if layer in KEEPOUT_LAYERS:
+            line += f", {blocked_keepout} blocked points inside it"
+        report(f"lef/obstruction/{layer}", rectangles and not open_points and not blocked_keepout, line)
+
+    # Timing models of every corner
+    clock_to_output = {}
+    for corner in CORNERS:
+        try:
+            clock_to_output[corner] = check_liberty(corner, views / f"vmem_{corner}.lib", ports)
+        except (ValueError, IndexError) as error:
+            report(f"lib/{corner}", False, f"cannot read vmem_{corner}.lib: {error}")
+            clock_to_output[corner] = {}
+    digests = {hashlib.sha256((views / f"vmem_{corner}.lib").read_bytes()).hexdigest() for corner in CORNERS}
+    report("lib/differ", len(digests) == len(CORNERS), f"{len(digests)} different files for {len(CORNERS)} corners")
+    outputs = set.intersection(*(set(delays) for delays in clock_to_output.values()))
+    out_of_order = [name for name in outputs
+                    if not clock_to_output["fast_1p32V_m40C"][name] < clock_to_output["typ_1p20V_25C"][name] < clock_to_output["slow_1p08V_125C"][name]]
+    worst = {corner: max(delays.values(), default=float("nan")) for corner, delays in clock_to_output.items()}
+    report("lib/clock_to_output", outputs and not out_of_order,
+           f"{len(outputs)} clocked outputs, longest clock to output at least slew and load " + ", ".join(f"{worst[corner]:.3f} ns {corner}" for corner in CORNERS)
+           + (f"; not faster at the fast corner: {listing(out_of_order)}" if out_of_order else ""))
+
+    # Parasitics of every corner
+    nets = {}
+    for corner, (_, _, capacitance) in CORNERS.items():
+        unit = None
+        count = 0
+        with open(views / f"vmem_{corner}.spef") as handle:
+            for line in handle:
+                if line.startswith("*C_UNIT"):
+                    unit = float(line.split()[1])
+                elif line.startswith("*D_NET"):
+                    count += 1
+        nets[corner] = count
+        report(f"spef/{corner}", unit is not None and math.isclose(unit, capacitance) and count > 0,
+               f"{count} nets, capacitance unit {unit} pF against {capacitance:g}")
+    report("spef/nets", len(set(nets.values())) == 1, "the same nets at every corner" if len(set(nets.values())) == 1 else f"net counts differ: {nets}")
+
+    # Pin order against the DEF
+    with open(views / "pin_order.csv") as handle:
+        rows = list(csv.DictReader(handle))
+    expected = []
+    for name, layer, x, y in def_shapes:
+        distances = {"west": x - die[0], "north": die[3] - y, "east": die[2] - x, "south": y - die[1]}
+        edge = min(distances, key=distances.get)
+        position = y - die[1] if edge in ("west", "east") else x - die[0]
+        expected.append((name, def_pins[name], edge, layer, f"{position:.3f}"))
+    written = [(row["name"], row["direction"], row["edge"], row["layer"], row["position_um"]) for row in rows]
+    apart = (Counter(written) - Counter(expected)) + (Counter(expected) - Counter(written))
+    report("pin_order/rows", not apart and written, f"{len(written)} rows, {len(expected)} pin shapes in the DEF"
+           + (f", {len(apart)} apart: {listing(row[0] for row in apart)}" if apart else ""))
+    unordered = [current[0] for previous, current in zip(written, written[1:])
+                 if previous[2] == current[2] and float(previous[4]) > float(current[4])]
+    report("pin_order/order", not unordered, "positions rise along each edge" if not unordered else f"out of order: {listing(unordered)}")
+
+    # Spare-cell map against the DEF
+    sizes = {}
+    macro = None
+    with open(args.cell_lef) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif macro and words[:1] == ["SIZE"]:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    with open(views / "spare_cells.csv") as handle:
+        spare_rows = list(csv.DictReader(handle))
+    spares = {name: value for name, value in components.items() if re.fullmatch(r"spare_\d+_(\d+|tie)", name)}
+    mapped = {row["instance"]: row for row in spare_rows if row["kind"] in ("cell", "tie")}
+    compare_sets("spares/cells", "map", mapped, "DEF", spares)
+    misplaced = []
+    for name, (master, x, y, orient) in spares.items():
+        row = mapped.get(name)
+        width, height = sizes.get(master, (math.nan, math.nan))
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        if row and (row["master"] != master or abs(float(row["x_um"]) - x - width / 2) > 0.001 or abs(float(row["y_um"]) - y - height / 2) > 0.001):
+            misplaced.append(name)
+    report("spares/places", not misplaced, f"{len(misplaced)} cells with another master or place than in the DEF" + (f": {listing(misplaced)}" if misplaced else ""))
+    off_centre = []
+    for row in spare_rows:
+        if row["kind"] != "centre":
+            continue
+        cells = [other for other in spare_rows if other["group"] == row["group"] and other["kind"] == "cell"]
+        mean_x = sum(float(cell["x_um"]) for cell in cells) / len(cells) if cells else math.nan
+        mean_y = sum(float(cell["y_um"]) for cell in cells) / len(cells) if cells else math.nan
+        if not (abs(mean_x - float(row["x_um"])) <= 0.001 and abs(mean_y - float(row["y_um"])) <= 0.001):
+            off_centre.append(row["instance"])
+    groups = {row["group"] for row in spare_rows}
+    report("spares/centres", not off_centre and len([row for row in spare_rows if row["kind"] == "centre"]) == len(groups),
+           f"{len(groups)} groups" + (f", centres not at their cells' mean: {listing(off_centre)}" if off_centre else ""))
+
+    # Constraint copies stand alone
+    for mode in ("func", "shift"):
+        text = (views / f"vmem_{mode}.sdc").read_text()
+        clocks = re.findall(r"^create_clock .*-name (\w+)", text, re.M)
+        sourced = re.findall(r"^\s*source\s+(.*vmem_\w+\.tcl.*)$", text, re.M)
+        report(f"sdc/{mode}", sorted(clocks) == sorted(CLOCKS) and not sourced,
+               f"clocks {', '.join(clocks) or 'none'}" + (f", still sources {sourced[0]}" if sourced else ""))
+
+    # Views read by the open timer and database
+    scripts = {
+        "sta": [f"read_liberty {(views / f'vmem_{corner}.lib').resolve()}" for corner in CORNERS]
+        + ['puts "views read: [llength [get_lib_cells */vmem]] models"'],
+        "openroad": [f"read_lef {Path(args.tech_lef).resolve()}", f"read_lef {(views / 'vmem.lef').resolve()}",
+                     'puts "views read: [llength [[[ord::get_db] findMaster vmem] getMTerms]] pins"'],
+    }
+    expected = {"sta": f"views read: {len(CORNERS)} models", "openroad": f"views read: {len(lef_pins)} pins"}
+    for tool, lines in scripts.items():
+        if not shutil.which(tool):
+            report(f"read/{tool}", False, f"{tool} is not on the path")
+            continue
+        with tempfile.NamedTemporaryFile("w", suffix=".tcl") as script:
+            script.write("\n".join(lines) + "\n")
+            script.flush()
+            result = subprocess.run([tool, "-no_init", "-exit", script.name], capture_output=True, text=True, timeout=600)
+        output = result.stdout + result.stderr
+        errors = [line for line in output.splitlines() if re.match(r"(\[ERROR|Error)", line)]
+        report(f"read/{tool}", result.returncode == 0 and expected[tool] in output and not errors,
+               (errors[0] if errors else next((line for line in output.splitlines() if line.startswith("views read")), f"exit {result.returncode}, nothing read")))
+
+    # GDS top cell and extent
+    try:
+        import klayout.db as db
+    except ImportError as error:
+        report("gds", False, f"cannot read the GDS: {error}")
+    else:
+        layout = db.Layout()
+        layout.read(str(views / "vmem.gds"))
+        tops = [cell.name for cell in layout.top_cells()]
+        box = layout.top_cell().dbbox() if len(tops) == 1 else None
+        inside = box is not None and box.left >= die[0] - 0.001 and box.bottom >= die[1] - 0.001 and box.right <= die[2] + 0.001 and box.top <= die[3] + 0.001
+        report("gds", tops == ["vmem"] and inside, f"top cells {', '.join(tops)}, extent {box}")
+
+    if misses:
+        print(f"handoff check: FAIL, {len(misses)} misses: {', '.join(misses)}")
+        sys.exit(1)
+    print("handoff check: PASS")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Bad case for the hand-off check"""
+
+# A copy of the real views with one fault in each: a LEF pin taken out and
+# the keep-out closed on Metal2, a Liberty port turned round and a port's
+# arcs dropped, the slow model standing in for the fast one, a pin moved along
+# its edge, a spare cell moved, a mode's constraints copied without the
+# common file, and a stale digest. planted.txt lists the misses that the
+# check must report.
+
+import argparse
+import hashlib
+import re
+import shutil
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+
+
+def replace_once(text, old, new, label):
+    if text.count(old) != 1:
+        sys.exit(f"handoff bad case: cannot plant {label}")
+    return text.replace(old, new)
+
+
+def drop_group(text, start, label):
+    """Text without the brace group that begins at start"""
+    open_at = text.index("{", start)
+    depth = 0
+    for position in range(open_at, len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[:start] + text[position + 1:]
+    sys.exit(f"handoff bad case: cannot plant {label}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+    views = Path(args.views)
+    bad = Path(args.output)
+    shutil.rmtree(bad, ignore_errors=True)
+    bad.mkdir(parents=True)
+    names = [line.split("  ", 1)[1] for line in (views / "manifest.sha256").read_text().splitlines()]
+    for name in names:
+        if name.endswith((".gds", ".spef")):
+            (bad / name).symlink_to((views / name).resolve())
+        else:
+            shutil.copy(views / name, bad / name)
+    planted = []
+
+    # Take dma_in_ready out of the abstract and close the keep-out on Metal2
+    lef = (bad / "vmem.lef").read_text()
+    pin = re.search(r"^  PIN dma_in_ready\n.*?^  END dma_in_ready\n", lef, re.M | re.S)
+    if not pin:
+        sys.exit("handoff bad case: cannot plant lef/ports")
+    lef = lef[:pin.start()] + lef[pin.end():]
+    metal2 = re.search(r"^    LAYER Metal2 ;\n(     RECT .*\n)+", lef, re.M)
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", lef)
+    lef = lef[:metal2.start()] + f"    LAYER Metal2 ;\n     RECT  0 0 {size.group(1)} {size.group(2)} ;\n" + lef[metal2.end():]
+    (bad / "vmem.lef").write_text(lef)
+    planted += ["lef/ports", "lef/obstruction/Metal2"]
+
+    # Turn vec_req_valid round and drop the arcs of ring_out_valid in the typical model
+    typical = (bad / "vmem_typ_1p20V_25C.lib").read_text()
+    start = typical.index('pin("vec_req_valid") {')
+    typical = typical[:start] + replace_once(typical[start:start + 200], "direction : input;", "direction : output;", "a direction") + typical[start + 200:]
+    start = typical.index('pin("ring_out_valid") {')
+    end = typical.index("\n    }", start)
+    while (timing := typical.find("timing()", start, end)) >= 0:
+        typical = drop_group(typical, timing, "lib arcs")
+        end = typical.index("\n    }", start)
+    (bad / "vmem_typ_1p20V_25C.lib").write_text(typical)
+    planted += ["lib/typ_1p20V_25C/directions", "lib/typ_1p20V_25C/arcs"]
+
+    # Give the fast corner the slow model
+    shutil.copy(bad / "vmem_slow_1p08V_125C.lib", bad / "vmem_fast_1p32V_m40C.lib")
+    planted += ["lib/fast_1p32V_m40C/corner", "lib/differ", "lib/clock_to_output"]
+
+    # Move core_clk along its edge and one spare cell
+    rows = (bad / "pin_order.csv").read_text()
+    line = re.search(r"^core_clk,.*,(\d+\.\d+)$", rows, re.M)
+    rows = rows.replace(line.group(0), line.group(0)[: -len(line.group(1))] + f"{float(line.group(1)) + 0.48:.3f}")
+    (bad / "pin_order.csv").write_text(rows)
+    spares = (bad / "spare_cells.csv").read_text()
+    line = re.search(r"^\d+,cell,spare_\d+_0,\S+?,(\d+\.\d+),", spares, re.M)
+    spares = spares.replace(line.group(0), line.group(0).replace(line.group(1), f"{float(line.group(1)) + 1.92:.3f}"))
+    (bad / "spare_cells.csv").write_text(spares)
+    planted += ["pin_order/rows", "spares/places"]
+
+    # Copy the shift constraints as they stand
+    shutil.copy(ROOT / "constraints" / "vmem_shift.sdc", bad / "vmem_shift.sdc")
+    planted.append("sdc/shift")
+
+    # Write the manifest again, with the netlist's digest left stale
+    lines = []
+    for name in names:
+        digest = hashlib.sha256((bad / name).read_bytes()).hexdigest()
+        if name == "vmem.v":
+            digest = "0" * 64
+        lines.append(f"{digest}  {name}")
+    (bad / "manifest.sha256").write_text("\n".join(lines) + "\n")
+    planted.append("manifest/digests")
+
+    (bad / "planted.txt").write_text("\n".join(planted) + "\n")
+    print(f"handoff bad case: {len(planted)} faults planted in {bad}")
+
+
+if __name__ == "__main__":
+    main()

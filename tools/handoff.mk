@@ -1,0 +1,77 @@
+# Hand-off views for the chip's top owner
+
+HANDOFF_SOURCE ?= $(BUILD)/flow
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_INPUTS := final.odb final.def final.v final.gds
+HANDOFF_VIEWS := vmem.gds vmem.lef vmem.v vmem_func.sdc vmem_shift.sdc pin_order.csv spare_cells.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),vmem_$(corner).lib vmem_$(corner).spef)
+HANDOFF_ENV = HANDOFF_SOURCE=$(HANDOFF_WORK)/source HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=constraints/vmem_views.sdc THREADS=$(THREADS)
+HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+HANDOFF_CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+.PHONY: handoff handoff-check
+
+# Run one laypnr session with its output in a log
+# $(1) label, $(2) command
+define handoff_run
+	@echo "handoff: $(1) started, log in $(HANDOFF_WORK)/$(1).log"
+	@if $(2) > $(HANDOFF_WORK)/$(1).log 2>&1; then \
+	  grep '^handoff:' $(HANDOFF_WORK)/$(1).log; \
+	else \
+	  tail -30 $(HANDOFF_WORK)/$(1).log; echo "handoff: $(1) failed"; exit 1; \
+	fi
+
+endef
+
+# Copy the constraints of one mode with the common file in place of its source line
+# $(1) mode
+define handoff_sdc
+	@{ echo "# Copy of constraints/vmem_$(1).sdc with constraints/vmem_common.tcl written in"; \
+	  sed -e '/^source .*vmem_common\.tcl\]$$/{' -e 'r constraints/vmem_common.tcl' -e 'd' -e '}' constraints/vmem_$(1).sdc; \
+	} > $(HANDOFF_DIR)/vmem_$(1).sdc
+
+endef
+
+# The views are made from a copy of the flow's final files, taken in one go,
+# because the flow may write them again while the views are made.
+handoff:
+	@for file in $(HANDOFF_INPUTS); do \
+	  test -s $(HANDOFF_SOURCE)/$$file || { echo "handoff: no $(HANDOFF_SOURCE)/$$file, make finish first"; exit 1; }; \
+	done
+	@if [ $(HANDOFF_SOURCE)/final.gds -ot $(HANDOFF_SOURCE)/final.def ]; then \
+	  echo "handoff: $(HANDOFF_SOURCE)/final.gds is older than final.def, make finish first"; exit 1; \
+	fi
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/source
+	@before=$$(cd $(HANDOFF_SOURCE) && stat -c '%n %s %Y' $(HANDOFF_INPUTS)); \
+	cp $(addprefix $(HANDOFF_SOURCE)/,$(HANDOFF_INPUTS)) $(HANDOFF_WORK)/source/; \
+	after=$$(cd $(HANDOFF_SOURCE) && stat -c '%n %s %Y' $(HANDOFF_INPUTS)); \
+	if [ "$$before" != "$$after" ]; then echo "handoff: the flow wrote its final files during the copy"; exit 1; fi; \
+	echo "handoff: copied $(HANDOFF_INPUTS) from $(HANDOFF_SOURCE)"
+	$(call handoff_run,layout,$(HANDOFF_ENV) HANDOFF_VIEW=layout $(LAYPNR) -exit flow/handoff.tcl)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_run,$(corner),$(HANDOFF_ENV) HANDOFF_VIEW=$(corner) $(LAYPNR) -exit flow/handoff.tcl))
+	@cp $(HANDOFF_WORK)/source/final.gds $(HANDOFF_DIR)/vmem.gds
+	@cp $(HANDOFF_WORK)/source/final.v $(HANDOFF_DIR)/vmem.v
+	$(call handoff_sdc,func)
+	$(call handoff_sdc,shift)
+	@$(PYTHON) scripts/pin_order.py --def $(HANDOFF_WORK)/source/final.def --output $(HANDOFF_DIR)/pin_order.csv
+	@$(PYTHON) scripts/spare_map.py --def $(HANDOFF_WORK)/source/final.def --lef $(HANDOFF_CELL_LEF) --output $(HANDOFF_DIR)/spare_cells.csv
+	@cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > manifest.sha256
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views and manifest.sha256 in $(HANDOFF_DIR)"
+
+# Check the views, on a bad copy first
+handoff-check: handoff
+	@echo "handoff-check: the bad case must fail"
+	@$(PYTHON) tests/cases/handoff_bad.py --views $(HANDOFF_DIR) --output $(HANDOFF_WORK)/bad
+	@if $(PYTHON) scripts/check_handoff.py --views $(HANDOFF_WORK)/bad --def $(HANDOFF_WORK)/source/final.def \
+	    --tech-lef $(HANDOFF_TECH_LEF) --cell-lef $(HANDOFF_CELL_LEF) > $(HANDOFF_WORK)/bad.txt 2>&1; then \
+	  cat $(HANDOFF_WORK)/bad.txt; echo "handoff-check: the bad case passed"; exit 1; \
+	fi
+	@status=0; while read -r key; do \
+	  if grep -q "^MISS $$key:" $(HANDOFF_WORK)/bad.txt; then echo "handoff-check: bad case misses $$key, as it must"; \
+	  else echo "handoff-check: bad case did not report $$key"; status=1; fi; \
+	done < $(HANDOFF_WORK)/bad/planted.txt; \
+	if [ $$status -ne 0 ]; then cat $(HANDOFF_WORK)/bad.txt; exit 1; fi
+	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) --def $(HANDOFF_WORK)/source/final.def --tech-lef $(HANDOFF_TECH_LEF) --cell-lef $(HANDOFF_CELL_LEF)

@@ -120,23 +120,107 @@ drives them directly.
 Hand-off views
 --------------
 
+You receive the block as the views below. ``make handoff`` writes them to
+``build/handoff/`` from the routed and filled design in ``build/flow/``,
+and ``make handoff-check`` then checks them. Run ``make finish`` first,
+because the hand-off target does not rebuild the layout. It copies the
+four final files (database, DEF, netlist, GDS) in one go and stops if the
+flow rewrites any of them during the copy.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Use
-   * - filled GDS
-     - chip assembly
-   * - LEF abstract
-     - placement and routing of the chip
-   * - Liberty timing models, slow and fast corners
-     - chip timing
-   * - final netlist and SPEF
-     - flat timing and gate-level simulation
-   * - SDC of each mode
-     - the block's constraints, for reference
-   * - pin order, spare-cell map
-     - connection checks and later ECOs
+   * - File
+     - Contents and how it is made
+     - Checked against
+   * - ``vmem.gds``
+     - The filled GDS, as merged by the flow
+     - Top cell ``vmem`` within the die
+   * - ``vmem.lef``
+     - The abstract: signal pins, supply pins at the ten taps, and
+       obstructions on Metal1 to TopMetal1 over the whole die except
+       Metal1 to Metal3 over the keep-out
+     - Ports of the netlist, pin shapes of the DEF, obstruction coverage
+       on a 5 um grid, read by OpenROAD
+   * - ``vmem_slow_1p08V_125C.lib``, ``vmem_typ_1p20V_25C.lib``,
+       ``vmem_fast_1p32V_m40C.lib``
+     - One timing model per corner, each written in a session with only
+       that corner's libraries and parasitics loaded
+     - Ports and directions of the netlist, arcs of every synchronous
+       port, corner voltage and temperature, clock to output faster at
+       each faster corner, read by OpenSTA
+   * - ``vmem.v``
+     - The final netlist, without decap and fill cells
+     - Port list of the LEF, the DEF and the models
+   * - ``vmem_<corner>.spef``
+     - Parasitics extracted with the platform's rules
+     - Capacitance unit of the corner, the same nets at every corner
+   * - ``vmem_func.sdc``, ``vmem_shift.sdc``
+     - The block's constraints of each mode, with the common file written
+       in
+     - Three clocks, no other file of the block sourced
+   * - ``pin_order.csv``
+     - Every pin shape: name, direction, edge, layer, and position along
+       the edge from its south or west end, in um
+     - Pins of the DEF
+   * - ``spare_cells.csv``
+     - Every spare cell and tie cell by group, with its centre in um, and
+       one row for each group's centre
+     - Components of the DEF
+   * - ``manifest.sha256``
+     - The SHA-256 digest of every file above
+     - Digests of the files
+
+The check is run on a bad copy of the views first, with eleven faults
+planted, and must report every one of them.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written from ``constraints/vmem_views.sdc``, which holds the
+clocks and the block's exceptions and nothing else. It sets no driving
+cell, because a driver on a clock port adds its delay to every arc of the
+model. It also sets no uncertainty or derate, so you must apply your own
+uncertainty and the 5% on-chip variation derate to the ``vmem`` cell, as to
+any other. ``scan_en`` and ``scan_mode`` are left free, so that each model
+holds the shift paths along the chains as well as the functional paths.
+
+Each model gives the clock tree's insertion delay at every clock port
+(``min_clock_tree_path`` and ``max_clock_tree_path``), and your clock tree
+must allow for it. Because each model was written with only its own corner
+loaded, the fast model's insertion delay is its own, less than half of the
+slow one's, and hold at the chip can be judged on it.
+
+The model writer leaves out exceptions that name an end point. In the
+block these are only the crossings between its clocks, which lie inside
+it, and models written with and without them are identical.
+
+The SRAMs have no fast view at -40 C, so the fast model uses their -55 C
+view.
+
+Parasitics
+~~~~~~~~~~
+
+The platform's extraction rules are nominal. The slow and fast SPEF files
+state their capacitance unit as 1.12 and 0.88 pF, 12% above and below the
+typical file, which is the spread that the block's sign-off times with.
+Via resistance is the technology LEF's. Read each file at its own corner
+with ``read_spef -path`` for flat timing across the block.
+
+Constraint copies
+~~~~~~~~~~~~~~~~~
+
+The SDC copies refer the port budgets to the mean clock arrival at the
+block's registers through ``at_mean_arrival``, which the sign-off
+command's ``sdc.tcl`` defines. Source that file, or replace those lines with
+the reference pin of your own timing, when you read the copies.
+
+Not checked
+~~~~~~~~~~~
+
+The check does not time a chip with the models, and does not compare them
+with flat timing of the netlist and SPEF. DRC and LVS of the GDS are the
+block's sign-off, not part of this check.
 
 What the block does not do
 --------------------------

@@ -305,6 +305,10 @@ def main():
         sys.exit(1)
     ports = read_netlist_ports(views / "vmem.v")
     report("netlist", bool(ports), f"{len(ports)} port bits in module vmem of vmem.v")
+    unassigned = [name for name in ports if name not in CLOCKS and name not in UNCLOCKED
+                  and not any(pattern.match(name) for pattern, _ in PORT_CLOCKS)]
+    report("netlist/clocks", not unassigned, f"{len(unassigned)} ports that are neither clocks, static nor on a clock"
+           + (f": {listing(unassigned)}" if unassigned else ""))
 
     # Abstract against netlist and layout
     lef = read_lef(views / "vmem.lef")

@@ -688,7 +688,8 @@ module vmem_tb;
       if (!first_returned || !second_returned) fail("GO or status frame lost");
       model.register_write(REG_DMA_CTRL, {30'b0, !fill, 1'b1});
       status = {second_frame.data1, second_frame.data0};
-      if (!status[DMA_BUSY] || status[DMA_DONE] || status[DMA_ABORTED] || status[DMA_REFUSED]) begin
+      if (!status[DMA_BUSY] || status[DMA_DONE] || status[DMA_ABORTED] || status[DMA_REFUSED]
+          || status[DMA_LOST] || status[28:16] != 0) begin
         fail($sformatf("DMA_STATUS read right after GO is %h, expected BUSY alone", status));
       end
     end else begin
@@ -738,9 +739,17 @@ module vmem_tb;
   endtask
 
   // BIST: start, wait, and compare the result registers
+  // A finished run enables every macro port once and makes the full March
+  // C- on it: 10 operations per row with each of the two backgrounds
+  localparam int BIST_OPERATIONS = 2 * 10 * ROWS;
+  longint unsigned entries_at_start [MACRO_COUNT][2];
+  longint unsigned accesses_at_start [MACRO_COUNT][2];
+
   task automatic bist_start(bit read_status_at_once = 1'b0);
     bist_open = 1'b1;
     bist_aborted_by_reset = 1'b0;
+    entries_at_start = bist_entries;
+    accesses_at_start = bist_accesses;
     if (read_status_at_once) begin
       frame_t first_frame;
       frame_t second_frame;
@@ -782,6 +791,16 @@ module vmem_tb;
     end
     if (last_bist_fail !== expected_fail) begin
       fail($sformatf("BIST_FAIL %h, expected %h", last_bist_fail, expected_fail));
+    end
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      for (int port = 0; port < (macro < BANKS ? 1 : 2); port++) begin
+        longint entries = bist_entries[macro][port] - entries_at_start[macro][port];
+        longint accesses = bist_accesses[macro][port] - accesses_at_start[macro][port];
+        if (entries != 1 || accesses != BIST_OPERATIONS) begin
+          fail($sformatf("macro %0d port %0d entered BIST %0d times with %0d accesses, expected once with %0d",
+                         macro, port, entries, accesses, BIST_OPERATIONS));
+        end
+      end
     end
     note($sformatf("BIST status %h, first failure %h", last_bist_status, last_bist_fail));
   endtask
@@ -1551,9 +1570,16 @@ module vmem_tb;
   endtask
 
   // BIST on the FIFO ports, entry and exit around traffic, refusals and resets
+  function automatic longint total_bist_accesses();
+    longint total = 0;
+    for (int macro = 0; macro < MACRO_COUNT; macro++) total += bist_accesses[macro][0] + bist_accesses[macro][1];
+    return total;
+  endfunction
+
   task automatic test_bist_fifo();
     bit [31:0] status;
     bit [31:0] value;
+    longint accesses_before;
     fill_memory();
 
     note("fault on each port of each FIFO macro");
@@ -1605,6 +1631,21 @@ module vmem_tb;
       end
     join
     vec_drain();
+
+    note("START while dma reset is held: BIST aborts before it touches a macro");
+    accesses_before = total_bist_accesses();
+    @(posedge dma_clk);
+    #0.2;
+    dma_rst_n = 1'b0;
+    abort_dma_job();
+    bist_start();
+    repeat (10) @(negedge ring_clk);
+    @(negedge dma_clk);
+    #1.9;
+    dma_rst_n = 1'b1;
+    bist_wait();
+    bist_abort_check();
+    if (total_bist_accesses() != accesses_before) fail("BIST accessed a macro while dma reset was held");
 
     note("dma reset while the banks are under test");
     fill_mode = 1;

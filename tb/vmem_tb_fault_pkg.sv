@@ -18,6 +18,7 @@ package vmem_tb_fault_pkg;
   longint unsigned read_count  [MACRO_COUNT];
   bit              bist_enabled [MACRO_COUNT][2];
   longint unsigned bist_accesses [MACRO_COUNT][2];
+  longint unsigned bist_entries [MACRO_COUNT][2];
   int              models_found;
 
   // Armed by the bench once reset has acted on the SRAM pins

@@ -89,6 +89,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
   always @(A_BIST_EN) begin
     if (macro >= 0) bist_enabled[macro][0] = (A_BIST_EN === 1'b1);
+    if (macro >= 0 && A_BIST_EN === 1'b1) bist_entries[macro][0]++;
     if (check_pins) begin
       if (last_access_time >= 0.0 && $realtime - last_access_time < 0.5 * clock_period) begin
         $error("%m: access in the cycle before A_BIST_EN changed to %b", A_BIST_EN);

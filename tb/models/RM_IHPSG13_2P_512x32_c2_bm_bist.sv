@@ -150,6 +150,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 
   always @(A_BIST_EN) begin
     if (macro >= 0) bist_enabled[macro][0] = (A_BIST_EN === 1'b1);
+    if (macro >= 0 && A_BIST_EN === 1'b1) bist_entries[macro][0]++;
     if (check_pins) begin
       if (last_access_time_a >= 0.0 && $realtime - last_access_time_a < 0.5 * period_a) begin
         $error("%m: port A access in the cycle before A_BIST_EN changed to %b", A_BIST_EN);
@@ -185,6 +186,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 
   always @(B_BIST_EN) begin
     if (macro >= 0) bist_enabled[macro][1] = (B_BIST_EN === 1'b1);
+    if (macro >= 0 && B_BIST_EN === 1'b1) bist_entries[macro][1]++;
     if (check_pins) begin
       if (last_access_time_b >= 0.0 && $realtime - last_access_time_b < 0.5 * period_b) begin
         $error("%m: port B access in the cycle before B_BIST_EN changed to %b", B_BIST_EN);

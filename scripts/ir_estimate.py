@@ -17,10 +17,9 @@ FIFO_READ_PJ = 29.17
 FIFO_WRITE_PJ = 35.05
 
 
-def workload_power_mw(cells_mw):
+def workload_power_mw(cells_mw, lanes):
     core_mhz = 120.0
     fabric_mhz = 100.0
-    lanes = 8
     fill_per_cycle = fabric_mhz / core_mhz
 
     # Corner turns alternate loads and stores, one pass per cycle
@@ -54,20 +53,19 @@ class Grid:
         if straps_m5:
             gx += m5_fraction / METAL5_OHM_SQ
 
-        # Row 0 is the south edge. The rail's own bar is outer at one edge
-        # and inner at the other, and its straps cross the other rail's bar
-        # on Metal5 jumpers.
+        # Row 0 is the south edge. A rail's straps cross the other rail's
+        # bar on Metal5 jumpers wherever that bar lies inside its own.
         bar_rows = max(1, int(round(args.bar_width / self.step)))
         outer_south = list(range(0, bar_rows))
         inner_south = list(range(bar_rows, 2 * bar_rows))
         outer_north = list(range(rows - bar_rows, rows))
         inner_north = list(range(rows - 2 * bar_rows, rows - bar_rows))
+        vdd_outer_south = args.vdd_outer == "both"
         if self.rail == "VDD":
-            own = outer_north + inner_south
-            other = inner_north + outer_south
+            own = outer_north + (outer_south if vdd_outer_south else inner_south)
         else:
-            own = inner_north + outer_south
-            other = outer_north + inner_south
+            own = inner_north + (inner_south if vdd_outer_south else outer_south)
+        other = [row for row in outer_north + inner_north + outer_south + inner_south if row not in own]
         self.own_bar_rows = {"north": [r for r in own if r >= rows // 2],
                              "south": [r for r in own if r < rows // 2]}
         if bars:
@@ -82,12 +80,14 @@ class Grid:
 
         # Current is drawn evenly over the core, never in the keep-out
         load = np.ones((rows, cols))
-        margin = int(round(args.core_margin / self.step))
-        if margin:
-            load[:margin, :] = 0
-            load[-margin:, :] = 0
-            load[:, :margin] = 0
-            load[:, -margin:] = 0
+        side = int(round(args.core_margin / self.step))
+        edge = int(round(args.edge_margin / self.step))
+        if edge:
+            load[:edge, :] = 0
+            load[-edge:, :] = 0
+        if side:
+            load[:, :side] = 0
+            load[:, -side:] = 0
         keepout = int(round(args.keepout / self.step))
         if keepout:
             load[rows - keepout:, :keepout] = 0
@@ -151,19 +151,23 @@ class Grid:
 
 def main():
     parser = argparse.ArgumentParser(description="2-D static IR drop of the block's grid from its ten supply taps")
-    parser.add_argument("--die-width", type=float, default=1919.84)
-    parser.add_argument("--die-height", type=float, default=2488.34)
-    parser.add_argument("--core-margin", type=float, default=10.0)
+    parser.add_argument("--die-width", type=float, default=1867.04)
+    parser.add_argument("--die-height", type=float, default=2521.26)
+    parser.add_argument("--core-margin", type=float, default=10.0, help="die margin at the west and east edges")
+    parser.add_argument("--edge-margin", type=float, default=60.48, help="die margin at the north and south edges")
     parser.add_argument("--keepout", type=float, default=200.0)
     parser.add_argument("--north-taps", type=float, nargs="+", default=[0.2, 0.5, 0.8])
     parser.add_argument("--south-taps", type=float, nargs="+", default=[0.35, 0.65])
     parser.add_argument("--vss-offset", type=float, default=40.0)
     parser.add_argument("--tap-width", type=float, default=10.0)
-    parser.add_argument("--tm1-width", type=float, default=10.0)
-    parser.add_argument("--tm1-pitch", type=float, default=60.0)
-    parser.add_argument("--m5-width", type=float, default=3.0)
-    parser.add_argument("--m5-pitch", type=float, default=60.48)
-    parser.add_argument("--bar-width", type=float, default=30.0)
+    parser.add_argument("--tm1-width", type=float, default=6.0)
+    parser.add_argument("--tm1-pitch", type=float, default=75.6)
+    parser.add_argument("--m5-width", type=float, default=2.0)
+    parser.add_argument("--m5-pitch", type=float, default=25.2)
+    parser.add_argument("--bar-width", type=float, default=20.0)
+    parser.add_argument("--vdd-outer", choices=("both", "north"), default="both",
+                        help="edges at which the VDD bar is the outer one")
+    parser.add_argument("--lanes", type=int, default=6)
     parser.add_argument("--cells-mw", type=float, default=50.0)
     parser.add_argument("--supply", type=float, default=1.08)
     parser.add_argument("--limit-pct", type=float, default=1.6)
@@ -171,7 +175,7 @@ def main():
     args = parser.parse_args()
 
     # Workload power and rail current
-    parts = workload_power_mw(args.cells_mw)
+    parts = workload_power_mw(args.cells_mw, args.lanes)
     power_mw = sum(parts.values())
     args.current = power_mw * 1e-3 / args.supply
     for name, value in parts.items():

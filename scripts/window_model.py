@@ -5,26 +5,25 @@ import argparse
 import sys
 
 BANKS = 9
-LANES = 8
 ELEMENTS = 4608
 FIFO_WORDS = 512
 FABRIC_RATE = 100.0 / 120.0
 BUBBLE_DELAY = 2
 
 
-def corner_turn(rows, cols):
+def corner_turn(rows, cols, lanes):
     """Busy banks of each vector pass of one corner turn.
 
-    Columns of a rows x cols matrix are loaded LANES rows at a time (stride
+    Columns of a rows x cols matrix are loaded lanes rows at a time (stride
     cols) and stored as rows of the transposed matrix (stride 1), load and
     store alternating. Output follows input in memory.
     """
     passes = []
     out_base = rows * cols
     for col in range(cols):
-        for row in range(0, rows, LANES):
+        for row in range(0, rows - lanes + 1, lanes):
             for base, stride in ((row * cols + col, cols), (out_base + col * rows + row, 1)):
-                passes.append({(base + lane * stride) % ELEMENTS % BANKS for lane in range(LANES)})
+                passes.append({(base + lane * stride) % ELEMENTS % BANKS for lane in range(lanes)})
     return passes
 
 
@@ -88,8 +87,8 @@ def run(passes, slots, cycles, dma_stride=1, dma_start=4096, rate_limited=False,
     return written / cycles, vector_passes / cycles, fifo_peak, dropped
 
 
-def shapes_all():
-    for rows in range(16, 129, 8):
+def shapes_all(lanes):
+    for rows in range(16, 129, lanes):
         for cols in range(8, 129):
             if cols % 3 and 512 <= rows * cols <= 2048:
                 yield rows, cols
@@ -99,16 +98,19 @@ def main():
     parser = argparse.ArgumentParser(description="Fill rate of the DMA window under corner turns")
     parser.add_argument("--cycles", type=int, default=40000)
     parser.add_argument("--need", type=float, default=0.83)
+    parser.add_argument("--lanes", type=int, default=6)
     parser.add_argument("--same-edge-refill", action="store_true")
     args = parser.parse_args()
     refill = args.same_edge_refill
+    lanes = args.lanes
+    print(f"lanes {lanes}")
 
     # Power-of-two turns, as the range and Doppler transforms produce
     print("power-of-two corner turns, dma stride 1, fifo fed at 100 MHz")
     workload_worst = {}
     for slots in (1, 2):
         for rows, cols in ((64, 32), (32, 64), (128, 16), (16, 128), (64, 8), (128, 8)):
-            passes = corner_turn(rows, cols)
+            passes = corner_turn(rows, cols, lanes)
             rate, _, _, _ = run(passes, slots, args.cycles, same_edge_refill=refill)
             _, _, peak, dropped = run(passes, slots, args.cycles, rate_limited=True,
                                       same_edge_refill=refill)
@@ -118,12 +120,12 @@ def main():
             workload_worst[slots] = min(workload_worst.get(slots, 9.0), rate)
 
     # Every turn that fits beside a 512-word fill buffer
-    print("all turns of 512 to 2048 elements, rows a multiple of 8, row length not a multiple of 3")
+    print(f"all turns of 512 to 2048 elements, rows a multiple of {lanes}, row length not a multiple of 3")
     worst_shape = None
     for slots in (1, 2, 3):
         results = []
-        for rows, cols in shapes_all():
-            rate, _, _, _ = run(corner_turn(rows, cols), slots, args.cycles // 4, same_edge_refill=refill)
+        for rows, cols in shapes_all(lanes):
+            rate, _, _, _ = run(corner_turn(rows, cols, lanes), slots, args.cycles // 4, same_edge_refill=refill)
             results.append((rate, rows, cols))
         results.sort()
         short = sum(1 for rate, _, _ in results if rate < args.need)
@@ -137,7 +139,7 @@ def main():
     rows, cols = worst_shape
     print(f"forced steals on the {rows} x {cols} turn with 2 slots")
     for age in (0, 64, 32, 16, 8):
-        rate, vector, _, _ = run(corner_turn(rows, cols), 2, args.cycles, steal_age=age,
+        rate, vector, _, _ = run(corner_turn(rows, cols, lanes), 2, args.cycles, steal_age=age,
                                  same_edge_refill=refill)
         print(f"  STEAL_AGE {age:2d}  fill {rate:.3f} words/cycle  vector {vector:.3f} passes/cycle")
 

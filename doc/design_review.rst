@@ -37,7 +37,8 @@ flow run that covers it. The results of those runs are kept in runs/.
        corner turns, against 0.83.
      - medium
      - Two slots per bank. The window model gives 0.844 at worst on
-       power-of-two corner turns.
+       power-of-two corner turns at 8 lanes, and 1.000 at the chosen
+       6 lanes.
      - ``test=workload`` (``FIGURE dma_words_per_cycle``)
    * - O4
      - Forced steals cost vector cycles where the idle bank does not move.
@@ -91,7 +92,8 @@ flow run that covers it. The results of those runs are kept in runs/.
      - The band and the FIFO macros do not fit the 1.9 mm width.
      - high
      - FIFO macros turned and stacked on the east edge, hub at mid-height,
-       band width derived from its busiest cut (475 um for about 760 wires).
+       band width derived from its busiest cut (about 1,020 wires at
+       6 lanes need 528 um, the band is 520 um).
      - placement and global route of the first full-size run (cut count,
        congestion map)
    * - B2
@@ -106,7 +108,7 @@ flow run that covers it. The results of those runs are kept in runs/.
        sideways spreading.
      - medium
      - TopMetal1 edge bars join every tap to every strap. The 2-D estimate
-       gives 0.43%. The taps are given to sign-off as sources.
+       gives 0.71%. The taps are given to sign-off as sources.
      - power grid of the first full-size run, then sign-off's IR check
    * - B4
      - A keep-out without any Metal1 to Metal3 shapes fails the density
@@ -119,7 +121,8 @@ flow run that covers it. The results of those runs are kept in runs/.
      - A throughput goal of 512 bits per cycle would fail a legal 6- or
        7-lane design.
      - low
-     - If synthesis sets LANES below 8, the goal becomes 64 x LANES.
+     - If synthesis sets LANES below 8, the goal becomes 64 x LANES. The
+       trial synthesis set 6 lanes, so the goal is 384 bits per cycle.
      - ``test=workload`` (``FIGURE vector_bits_per_cycle``)
    * - R1
      - A reset asserted between clock edges clears the registers that drive

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The vector memory is a flat hard block of about 1.92 x 2.49 mm with eleven
+The vector memory is a flat hard block of about 1.87 x 2.52 mm with eleven
 SRAM macros, routed on Metal1 to TopMetal1. It sits between the DSP core on
 its west side and the DMA fabric on its east side, and hangs on the register
 ring at its south edge. This page lists what you need to place and connect
@@ -19,17 +19,18 @@ estimate until RTL freeze, when it is frozen with the supply taps.
    * - Item
      - Value
    * - die
-     - 1,919.84 x 2,488.34 um (estimate until RTL freeze)
+     - 1,867.20 x 2,521.26 um at 6 lanes (follows the netlist until RTL
+       freeze)
    * - routing layers
      - Metal1 to TopMetal1, nothing on TopMetal2
    * - west edge
-     - ``vec_*``, ``core_clk``, ``core_rst_n`` (1,120 pins) in the middle
-       1.2 mm, on Metal3 and Metal5
+     - ``vec_*``, ``core_clk``, ``core_rst_n`` (848 pins at 6 lanes) in the
+       middle 1.2 mm, on Metal3 and Metal5
    * - east edge
-     - ``dma_*``, ``dma_clk``, ``dma_rst_n`` (134 pins), beside the FIFO
-       macros
+     - ``dma_*``, ``dma_clk``, ``dma_rst_n`` (134 pins), on Metal3
    * - south edge
-     - ``ring_*``, ``scan_*``, ``ring_clk``, ``ring_rst_n`` (60 pins)
+     - ``ring_*``, ``scan_*``, ``ring_clk``, ``ring_rst_n`` (60 pins), on
+       Metal2
    * - north edge
      - supply taps only
 
@@ -43,8 +44,8 @@ The block leaves a 200 x 200 um area at its north-west corner for the chip's
 process monitor. Inside it the block has no rows, cells, macros, Metal1 to
 Metal3 wires, Metal1 to Metal3 fill, and no device-layer fill (Activ,
 GatPoly). The block's density windows are met with fill around the keep-out,
-so the block signs off without it. Metal5 and TopMetal1 power straps and the
-north edge bar cross the keep-out, and Metal4 may carry the block's wires
+so the block signs off without it. TopMetal1 power straps and the north
+edge bars cross the keep-out, and Metal4 may carry the block's wires
 there. The monitor's wiring must therefore stay on Metal1 to Metal3 inside
 the keep-out. Tell the block owner if it needs Metal4.
 
@@ -63,21 +64,24 @@ follows (die coordinates, x from the west edge):
      - VDD tap x (um)
      - VSS tap x (um)
    * - north
-     - 383.97, 959.92, 1,535.87
-     - 423.97, 999.92, 1,575.87
+     - 373.44, 933.60, 1,493.76
+     - 413.44, 973.60, 1,533.76
    * - south
-     - 671.94, 1,247.90
-     - 711.94, 1,287.90
+     - 653.52, 1,213.68
+     - 693.52, 1,253.68
 
-Each tap is planned 10 um wide across a 30 um bar. At the north edge the VDD
-bar is the outer one, at the south edge the VSS bar. Moving a tap after RTL
+Each tap is planned 10 um wide across a 20 um bar. The bars lie in the die
+margin, 5 um apart, with VDD outer at both edges: at the north VDD spans
+y 2,496.26 to 2,516.26 and VSS 2,471.26 to 2,491.26, at the south VDD spans
+y 5 to 25 and VSS 30 to 50. Moving a tap after RTL
 freeze changes the block's IR sign-off, so ask for it before then.
 
 The block's static drop is signed off from its own taps, at the
 specification's limit of 2% per rail at 1.25 times the workload's power. The
 drop of the chip's grid up to the taps comes on top of it, so your grid must
 stay within the share of the chip budget that is left. The block's workload
-power is about 128 mW at the slow corner (estimate until a power analysis).
+power is about 113 mW at the slow corner with 6 lanes (estimate until a
+power analysis).
 
 Clocks
 ------

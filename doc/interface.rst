@@ -227,7 +227,7 @@ Registers
    * - 0x00
      - ID
      - RO
-     - 0x564D0108: [31:16] 0x564D, [15:8] version 1, [7:0] LANES
+     - [31:16] 0x564D, [15:8] version 1, [7:0] LANES (0x564D0106 at 6 lanes)
    * - 0x01
      - DMA_START
      - RW

@@ -10,7 +10,7 @@ SG13G2 with the kit's standard cells and SRAM macros.
 
 Power-of-two strides collide in power-of-two banks, and corner turns in
 range-Doppler processing use exactly such strides. The memory therefore has
-nine banks for eight lanes. Because 9 and 512 are coprime, bank ``a mod 9``
+nine banks for up to eight lanes. Because 9 and 512 are coprime, bank ``a mod 9``
 and row ``a mod 512`` cover all 4,608 elements without a divider.
 
 .. list-table:: Main figures
@@ -19,7 +19,7 @@ and row ``a mod 512`` cover all 4,608 elements without a divider.
    * - Item
      - Value
    * - Lanes (parameter ``LANES``)
-     - 8, 6 to 8 allowed after the first synthesis
+     - 6, set after the trial synthesis (6 to 8 allowed)
    * - Banks, rows, element
      - 9 banks of 512 rows, 64-bit elements, 4,608 elements
    * - Clocks
@@ -29,7 +29,7 @@ and row ``a mod 512`` cover all 4,608 elements without a divider.
    * - Macros
      - 9 single-port 512 x 64 banks, 2 two-port 512 x 32 FIFO halves
    * - Size
-     - about 30,000 placed cells (estimate until the first synthesis)
+     - 27,851 cells after synthesis, about 34,700 placed (estimate)
 
 The ports, registers and every observable ordering rule are specified in
 doc/interface.rst. The integration notes for the chip are in
@@ -66,7 +66,7 @@ and each pass serves at most one lane per bank:
      - 1
      - all lanes
    * - 3, 6
-     - ceil(LANES / 3), 3 for 8 lanes
+     - ceil(LANES / 3), 2 for 6 lanes
      - 3p, 3p + 1, 3p + 2 (those below LANES)
    * - 0
      - LANES
@@ -114,7 +114,7 @@ E3, is in the DOUT register after E4 and in the reorder register after E5, so
 ``vec_rsp_valid`` is 1 in cycle ``k + 5``. This is one cycle under the DSP's
 limit of 6. A request of ``P`` passes holds ready low for ``P - 1`` cycles,
 and its response comes ``P - 1`` cycles later, in cycle ``k + 4 + P``
-(12 cycles for stride 0 with 8 lanes). The spare cycle may be spent on the
+(10 cycles for stride 0 with 6 lanes). The spare cycle may be spent on the
 read crossbar only before RTL freeze, and only if placed timing shows that X
 cannot close.
 
@@ -241,10 +241,13 @@ Window depth
 
 Fill must keep the fabric rate of 100/120 = 0.83 words per core cycle while
 corner turns run. scripts/window_model.py models the window cycle by cycle:
-it alternates column loads and row stores of a corner turn, serves each idle
-bank's oldest slot, refills at most one word per cycle in job order, and feeds
-the FIFO at the fabric rate. A slot freed by a grant takes a new word only in
-the next cycle. An excerpt of its output (40,000 cycles per case):
+it alternates column loads and row stores of a corner turn (whole vectors
+only), serves each idle bank's oldest slot, refills at most one word per
+cycle in job order, and feeds the FIFO at the fabric rate. A slot freed by a
+grant takes a new word only in the next cycle. The window must hold the rate
+at every allowed lane count, and 8 lanes, which leave one bank idle per
+cycle, are the hard case. An excerpt of its output at 8 lanes (40,000
+cycles per case):
 
 .. code-block:: text
 
@@ -263,14 +266,19 @@ the next cycle. An excerpt of its output (40,000 cycles per case):
      STEAL_AGE 16  fill 0.955 words/cycle  vector 0.950 passes/cycle
    RESULT workload slots=1 worst 0.597, slots=2 worst 0.844, need 0.83
 
-One slot per bank falls short, as the architecture's design review found.
-Two slots per bank keep the fabric rate on every power-of-two corner turn,
-with 0.844 words per cycle at worst, and the FIFO never holds more than 14
-words. Two slots are therefore the window depth. Turns with a row length that
-is not a power of two can fall to 0.69. For those, a nonzero STEAL_AGE (16
-gives 0.955 words per cycle at 5% of the vector rate) or a third slot per
-bank (about 660 more flops) would be needed. The model's rates are estimates,
-because it ignores the FIFO read latency at the start of a job.
+At 8 lanes one slot per bank falls short, as the architecture's design review
+found. Two slots keep the fabric rate on every power-of-two corner turn, with
+0.844 words per cycle at worst, and the FIFO never holds more than 14 words.
+Turns whose row length is not a power of two can fall to 0.69, and for those
+a nonzero STEAL_AGE (16 gives 0.955 words per cycle at 5% of the vector
+rate) or a third slot per bank (about 660 more flops) would be needed.
+
+With the chosen 6 lanes three banks are idle in every pass, and the model
+gives 0.954 words per cycle at worst with one slot and 1.000 (the FIFO's read
+rate) with two, over all 377 turns of its sweep. The window keeps two slots
+per bank, so that the rate holds at any lane count the requirements allow.
+The model's rates are estimates, because it ignores the FIFO read latency at
+the start of a job.
 
 Forced steal
 ~~~~~~~~~~~~
@@ -456,81 +464,84 @@ Outline
 ~~~~~~~
 
 The macros cover 9 x 150,102 + 2 x 150,650 = 1,652,222 um2 (sizes from the
-kit's LEF files). With 0.6 mm2 of cells (an estimate until the first
-synthesis) at the starting utilization of 48%, the core is 4.69 mm2. At an
-aspect of 1.3 (height over width) this gives 1,900 x 2,470 um, rounded to
-3,958 sites of 0.48 um and 653 rows of 3.78 um. The keep-out lies inside the
-core and counts in the utilization.
+kit's LEF files). Until the first synthesis the cells were estimated at
+0.6 mm2, which gave a core of about 1,900 x 2,470 um. The floorplan step now
+takes the cell area of the synthesized netlist, 475,734 um2 at 6 lanes. At
+the starting utilization of 48% the core is then
+(475,734 + 1,652,222) / 0.48 = 4.43 mm2, and at an aspect of 1.3 (height over
+width) it is 1,847.04 x 2,400.30 um (3,848 sites of 0.48 um, 635 rows of
+3.78 um). The outline follows the netlist until RTL freeze, when it is
+frozen. The keep-out lies in the die margin and the core and counts in the
+utilization.
 
-.. list-table:: Outline and regions (um, core coordinates from the south-west corner)
+.. list-table:: Outline and regions at 6 lanes (um, core coordinates from the south-west corner)
    :header-rows: 1
 
    * - Region
      - Size
      - Position
    * - die
-     - 1,919.84 x 2,488.34
-     - core plus a 10 um margin on each side
+     - 1,867.20 x 2,521.26
+     - core plus 10.08 um at the west and east, 60.48 um at the north and
+       south for the supply bars
    * - core
-     - 1,899.84 x 2,468.34
-     - 4.689 mm2, 48.0% with the cell estimate
+     - 1,847.04 x 2,400.30
+     - 4.433 mm2
    * - band
-     - 475 wide
-     - x 0 to 475
+     - 519.84 wide
+     - x 0 to 519.84
    * - bank column
-     - 784.48 x 2,328.06
-     - x 485 to 1,269.48, y 70 to 2,398.06
+     - 784.48 x 2,400.30
+     - x 519.84 to 1,304.32, bank 8 flush with the core's top edge
    * - DMA channel
-     - 390.59 wide
-     - x 1,279.48 to 1,670.07
+     - 323.0 wide
+     - between the column and the FIFO stack
    * - FIFO stack
-     - 219.77 x 1,380.98
-     - x 1,680.07 to 1,899.84, centred on the ``dma_`` pins
+     - 219.77 x 1,370.98
+     - at the core's north-east corner, turned by 90 degrees, pins west
    * - keep-out
      - 200 x 200
      - the die's north-west corner
-
-Macros are separated by 10 um halos in x. Banks that sit back to back
-(pins away from each other) are 4 um apart.
 
 Bank column and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Banks alternate between R0 (pins down) and MX (pins up), so that two banks
 face each shared channel: banks 1 and 2 face channel 1, 3 and 4 channel 2,
-5 and 6 channel 3, 7 and 8 channel 4, and bank 0 faces channel 0 alone. Each
-channel holds the DOUT registers, collars, mask expansion, slot select,
-observation flops and clock gates of the banks that face it.
+5 and 6 channel 3, 7 and 8 channel 4, and bank 0 faces channel 0 alone.
+Banks whose pins point away from each other abut. Each channel holds the
+DOUT registers, collars, mask expansion, slot select, observation flops and
+clock gates of the banks that face it, fenced along the pin edge.
 
 A channel's height is set by the wires along its busiest vertical cut. Each
 bank takes 85 inputs from the band (9 address, 64 data, 8 byte enables, MEN,
 WEN, REN, slot select) and returns 64 DOUT register outputs, 149 wires in all.
-From the DMA channel it takes 76 slot wires (64 data, 9 row, valid, write,
+From the DMA side it takes 76 slot wires (64 data, 9 row, valid, write,
 grant) and returns its 64 DOUT outputs for the drain, 140 wires. The pins are
-spread along the edge, so at any cut the band's wires and the DMA channel's
-wires share the tracks, and the worst cut is at the west end. A shared channel
+spread along the edge, so at any cut the band's wires and the DMA side's wires
+share the tracks, and the worst cut is at the west end. A shared channel
 carries 2 x 149 plus about 10 BIST and control wires, about 308 wires
 (estimate). Metal3 and Metal5 give 2 / 0.42 = 4.76 horizontal tracks per um of
 height. Half of them are kept for straps, pin access of the channel's own
-cells and detours, which leaves 2.38 tracks per um. A shared channel therefore
-needs 308 / 2.38 = 129 um and is made 130 um. Channel 0 carries about 159
-wires and is made 70 um. The channel cells (about 8,000 um2 per bank,
-estimate) fill less than a quarter of that area. The column is
-9 x 191.34 + 4 x 130 + 70 + 4 x 4 = 2,328 um tall and leaves 70 um at the
-north and south edges.
+cells and detours, which leaves 2.38 tracks per um. A shared channel
+therefore needs 308 / 2.38 = 129 um and is made 130 um. Channel 0 carries
+about 159 wires (67 um) and takes the rest of the column, 158.2 um. The
+channel cells (about 8,000 um2 per bank, estimate) fill less than a quarter
+of the channels.
 
 Band
 ~~~~
 
 The band holds the hub at mid-height: the request, address and reorder
-registers and both crossbars, beside the ``vec_`` pins. Each bank's 149-wire
-bus runs up or down the band to its channel and turns east. The busiest
-horizontal cut lies just outside the hub and carries about 4.5 bank buses
-plus the BIST bus and fail lines, about 4.5 x 149 + 90 = 760 wires
-(estimate). The slot select is the last 2:1 stage before the pins and sits in
-the channel, so no DMA words enter the band. If synthesis merged it into the
-lane multiplexers, about 340 slot wires would cross the cut and the band
-would have to grow.
+registers and both crossbars, beside the ``vec_`` pins. The busiest
+horizontal cut lies inside the hub. Each lane's write bus (64 data, 8 byte
+enables, 9 row, 9 bank selects and an active bit, 91 wires) and its read bus
+(64 wires) run along the hub to the bank multiplexers, which sit where the
+bank buses leave. The cut therefore carries about LANES x 155 wires, plus
+about 90 BIST, fail and control wires: 1,020 at 6 lanes and 1,330 at
+8 lanes (estimate). Outside the hub the busiest cut carries 4.5 bank buses,
+about 760 wires with the same extras. The slot select is the last 2:1 stage
+before the pins and sits in the channel, so no DMA words enter the band.
 
 .. list-table:: Vertical tracks per um of band width
    :header-rows: 1
@@ -553,7 +564,7 @@ would have to grow.
    * - TopMetal1
      - 3.28 um
      - 0.30
-     - 80% of the two thirds left by the straps
+     - 80% of what the straps leave
      - 0.16
    * - total
      -
@@ -561,17 +572,22 @@ would have to grow.
      -
      - 1.93
 
-The cut needs 760 / 1.93 = 394 um, and the band is made 475 um. The DMA
-channel carries about 4.5 x 140 + 30 = 660 wires at its busiest cut
-(estimate) and needs 342 um, and it takes the remaining 390.59 um. The flow
-platform's track file lays Metal2 and Metal4 at 0.42 um and TopMetal1 at
-2.28 um, which would give more tracks than counted here. The hub's cells
-(about 0.35 mm2, estimate) fill about a third of the band.
+At 6 lanes the cut needs 1,020 / 1.93 = 528 um, and the band is 520 um. At
+8 lanes it would need 690 um. The trial global route at 8 lanes overflowed on
+3,873 vertical edges in the band (the run record on the lane count), which
+agrees with this count, so the first 6-lane global route is the check of the
+band's width. The flow platform's track file lays Metal2 and Metal4 at
+0.42 um and TopMetal1 at 2.28 um, which gives more tracks than counted here.
+
+The DMA channel is what remains, 323 um. Its busiest cut carries about
+4.5 x 140 + 30 = 660 wires (342 um) if all slot registers sit together, and
+about 370 (190 um) if each bank's slots sit at its channel's east end, where
+their outputs go (estimate).
 
 Pins
 ~~~~
 
-.. list-table:: Pin sides
+.. list-table:: Pin sides at 6 lanes
    :header-rows: 1
 
    * - Edge
@@ -580,17 +596,16 @@ Pins
      - Placement
    * - west
      - ``vec_*``, ``core_clk``, ``core_rst_n``
-     - 1,120
-     - middle 1.2 mm, about y 634 to 1,834, 1.07 um apart on Metal3 and Metal5
-       alternately
+     - 848
+     - middle 1.2 mm, 1.42 um apart on Metal3
    * - east
      - ``dma_*``, ``dma_clk``, ``dma_rst_n``
      - 134
-     - beside the FIFO stack
+     - Metal3
    * - south
      - ``ring_*``, ``scan_*``, ``ring_clk``, ``ring_rst_n``
      - 60
-     - under the ring node and the BIST controller
+     - Metal2, under the ring node and the BIST controller
    * - north
      - none
      -
@@ -601,43 +616,45 @@ Keep-out
 
 The chip's process monitor takes 200 x 200 um at the die's north-west corner.
 The block places no rows, cells, macros, Metal1 to Metal3 routing, Metal1 to
-Metal3 fill or device-layer fill (Activ, GatPoly) there. Metal5 and TopMetal1
-may cross it. The kit's density windows are 800 x 800 um, so the keep-out is
-6.25% of any window that contains it, and the fill around it is raised to
-keep every window at 25% or more on each layer. The ``vec_`` pins end more
-than 400 um below the keep-out.
+Metal3 fill or device-layer fill (Activ, GatPoly) there. Metal5, TopMetal1
+and the north supply bars may cross it. The kit's density windows are
+800 x 800 um, so the keep-out is 6.25% of any window that contains it, and
+the fill around it is raised to keep every window at 25% or more on each
+layer. The ``vec_`` pins end more than 400 um below the keep-out.
 
 Power grid
 ----------
 
-.. list-table:: Grid (per rail)
+.. list-table:: Grid
    :header-rows: 1
 
    * - Layer
      - Shape
      - Purpose
    * - Metal1
-     - row rails
+     - rails 0.44 um on every row
      - cells
    * - Metal5
-     - horizontal straps 3 um wide every 60.48 um (16 rows)
-     - joins the rails and crosses the macros' Metal4 supply pins
+     - horizontal straps 2 um wide, one pair every 25.2 um, over the banks
+     - cross the banks' Metal4 supply pins and climb to TopMetal1
    * - TopMetal1
-     - vertical straps 10 um wide every 60 um, the two rails interleaved
-     - main distribution
+     - vertical straps 6 um wide, one pair every 75.6 um, to the die edge
+     - main distribution, joined to the rails by stacked vias
    * - TopMetal1
-     - edge bars 30 um wide along the north and south edges
+     - edge bars 20 um wide, 5 um apart, in the north and south die margins
      - join every tap to every strap
 
-TopMetal2 belongs to the chip. Supply enters at five taps per rail from the
-chip's TopMetal2 straps, as TopMetal1 pins on the edge bars. Until the top
-owner fixes them, the VDD taps are at 0.2, 0.5 and 0.8 of the die width on
-the north edge and at 0.35 and 0.65 on the south edge, and each VSS tap is
-40 um east of its VDD tap. At each edge one rail's bar is outer and the other
-rail's bar inner (VDD outer at the north, VSS outer at the south), and the
-outer rail's straps pass under the inner bar on Metal5 jumpers. These tap
-positions are frozen with the outline and given to sign-off as the supply
-sources, because a grid fed over every strap shows almost no drop.
+The FIFO macros are turned, so their Metal4 supply pins run east to west
+under the TopMetal1 straps and are joined to them directly. TopMetal2
+belongs to the chip. Supply enters at five taps per rail from the chip's
+TopMetal2 straps, as TopMetal1 pins on the edge bars. Until the top owner
+fixes them, the VDD taps are at 0.2, 0.5 and 0.8 of the die width on the
+north edge and at 0.35 and 0.65 on the south edge, and each VSS tap is 40 um
+east of its VDD tap. At both edges the VDD bar is the outer one. The VSS
+straps end on the inner bar, and the VDD straps pass under it on Metal5
+jumpers. These tap positions are frozen with the outline and given to
+sign-off as the supply sources, because a grid fed over every strap shows
+almost no drop.
 
 IR estimate
 ~~~~~~~~~~~
@@ -646,12 +663,14 @@ The specification's limit is a static drop of 2% per rail at 1.25 times the
 peak workload's power, which is 1.6% at the workload's power because static
 drop is linear in current. scripts/ir_estimate.py solves the grid of each
 rail as a 2-D resistive sheet on a 10 um mesh. The TopMetal1 straps conduct
-north to south and the Metal5 straps west to east, each scaled by its share of
-the area, and the edge bars conduct along the edges. The ten taps are held at
-the ideal supply and the current is spread evenly over the core outside the
-keep-out. The sheet resistances are the kit's technology LEF values,
-0.021 ohm per square for TopMetal1 and 0.103 for Metal5. The power is an
-estimate, 128 mW at the slow corner:
+north to south and the Metal5 straps west to east, each scaled by its share
+of the area, and the edge bars conduct along the edges. Metal5 is spread over
+the whole core in the model, where it stands for the Metal1 rails over the
+rows, which conduct about as well (0.44 um every 7.56 um at 0.135 ohm per
+square). The ten taps are held at the ideal supply and the current is spread
+evenly over the core outside the keep-out. The sheet resistances are the
+kit's technology LEF values, 0.021 ohm per square for TopMetal1 and 0.103 for
+Metal5. The power is an estimate, 113 mW at the slow corner with 6 lanes:
 
 .. list-table:: Workload power (estimate)
    :header-rows: 1
@@ -660,36 +679,35 @@ estimate, 128 mW at the slow corner:
      - Power
      - Basis
    * - banks
-     - 65.3 mW
-     - 8 accesses per cycle, half reads (55.9 pJ) and half writes (66.3 pJ),
+     - 50.6 mW
+     - 6 accesses per cycle, half reads (55.9 pJ) and half writes (66.3 pJ),
        plus 0.83 fill writes, at 120 MHz, from the macro Liberty
    * - FIFO
      - 12.8 mW
      - both halves written (35.1 pJ) and read (29.2 pJ) at 100 MHz
    * - cells, clock and wires
      - 50 mW
-     - about 7,000 flops at 0.03 pJ of clock energy, the clock tree and
+     - about 5,300 flops at 0.03 pJ of clock energy, the clock tree and
        about 1,300 crossbar wires of 1.5 mm, until a power analysis exists
 
 Its output:
 
 .. code-block:: text
 
-   power total 128.1 mW, 118.6 mA per rail at 1.08 V
-   grid 1920 x 2488 um, step 10.0 um; TopMetal1 10.0/60.0 um, Metal5 3.0/60.48 um, bars 30.0 um
-   straps, taps as points       VDD  worst  19.19 mV =  1.78 %  at x  1900 y    20 um
-   straps, taps as points       VSS  worst  20.17 mV =  1.87 %  at x    10 y    20 um
-   straps and edge bars         VDD  worst   4.55 mV =  0.42 %  at x  1870 y  1030 um
-   straps and edge bars         VSS  worst   4.65 mV =  0.43 %  at x    40 y   880 um
-   RESULT worst drop 0.43 % against 1.6 %: PASS
+   power total 113.4 mW, 105.0 mA per rail at 1.08 V
+   grid 1867 x 2521 um, step 10.0 um; TopMetal1 6.0/75.6 um, Metal5 2.0/25.2 um, bars 20.0 um
+   straps, taps as points       VDD  worst  19.47 mV =  1.80 %  at x  1850 y   540 um
+   straps, taps as points       VSS  worst  19.98 mV =  1.85 %  at x    10 y   460 um
+   straps and edge bars         VDD  worst   7.63 mV =  0.71 %  at x  1800 y  1110 um
+   straps and edge bars         VSS  worst   6.73 mV =  0.62 %  at x    50 y  1070 um
+   RESULT worst drop 0.71 % against 1.6 %: PASS
 
-Without the bars the drop is dominated by the sideways spreading along the
-edges from the point taps, and it exceeds the limit (and grows to 2.1% on a
-5 um mesh, because a point tap's drop depends on its size). With the bars it
-is 0.43% and the same on a 5 um mesh. The drop is an estimate, because the
-model smears the straps, ignores via resistance and takes the sheet
-resistances at room temperature. The margin also covers narrower choices
-(6 um TopMetal1 straps with 20 um bars give 0.66%).
+Without the bars the drop is dominated by the sideways spreading from the
+point taps and exceeds the limit. It also depends on the mesh, because a
+point tap's drop depends on its size. With the bars it is 0.71% (0.69% on a
+5 um mesh), and the worst node lies mid-height at the east or west edge. At 8 lanes the estimate
+is 0.80%. The drop is an estimate, because the model smears the straps,
+ignores via resistance and takes the sheet resistances at room temperature.
 
 Budgets at the slow corner
 --------------------------

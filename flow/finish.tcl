@@ -1,7 +1,7 @@
 # vmem metal fill and final views
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 6_route
+load_stage 7_eco
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

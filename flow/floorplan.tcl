@@ -32,11 +32,17 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core from the starting utilization
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area / $core_aspect)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+# Size the core
+# The outline is frozen, because the supply taps that sign-off takes as
+# sources follow it. The netlist must still fill it at about the starting
+# utilization.
+lassign $core_size core_width core_height
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization - $core_utilization) > 0.01} {
+  error [format "floorplan: utilization %.3f is more than 0.01 from %.2f" $utilization $core_utilization]
+}
 set core_margin_side [expr {ceil($core_margin_side / $site_width) * $site_width}]
 set core_margin_edge [expr {ceil($core_margin_edge / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_side}]
@@ -45,7 +51,8 @@ set core_x0 $core_margin_side
 set core_y0 $core_margin_edge
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
@@ -208,6 +215,101 @@ for {set bank 0} {$bank < 9} {incr bank} {
     $group addInst $inst
   }
   puts [format "floorplan: %d cells of bank %d fenced in %.1f um at its pins" [llength $members] $bank $depth]
+}
+
+# Keep the FIFO's read register at its pins
+# Port B's word register takes the macro's read data with little time
+# left after the clock to output, and the hub in the band pulls it west.
+set members {}
+foreach inst [$block getInsts] {
+  if {[string match $fifo_read_register [string map {\\ {}} [$inst getName]]]} {
+    lappend members $inst
+  }
+}
+if {[llength $members] == 0} {
+  error "floorplan: no cell matches $fifo_read_register"
+}
+set fence_x1 [expr {$fifo_x - $macro_halo}]
+set region [odb::dbRegion_create $block fifo_read]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [{*}$to_dbu [expr {$fence_x1 - $fifo_fence_depth}]] [{*}$to_dbu $fifo_low_y] \
+  [{*}$to_dbu $fence_x1] [{*}$to_dbu [expr {$fifo_high_y + $fifo_long}]]
+set group [odb::dbGroup_create $region fifo_read]
+foreach inst $members {
+  $group addInst $inst
+}
+puts [format "floorplan: %d FIFO read registers fenced in %.1f um at its pins" [llength $members] $fifo_fence_depth]
+
+# Hold the hub in the band
+# Left free, the placer pulls the bank input muxes to the macro pins and
+# splits the DMA window between the band and the DMA channel, so that the
+# lane buses, the slot words and the read data all run through the
+# channels, where global routing overflows. The region holds every unit
+# that the plan puts in the band during global placement only. The clock
+# tree builder and legalization keep cells of no group out of a region,
+# so placement removes it again once the hub has found its place.
+set hub_x1 [expr {$column_x0 - $macro_halo}]
+set hub_y1 [expr {min($core_y1, $keepout_y0)}]
+set region [odb::dbRegion_create $block hub]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [{*}$to_dbu $core_x0] [{*}$to_dbu $core_y0] [{*}$to_dbu $hub_x1] [{*}$to_dbu $hub_y1]
+set group [odb::dbGroup_create $region hub]
+set hub_count [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $hub_units {
+    if {[string match $pattern $name]} {
+      $group addInst $inst
+      dict incr hub_count $pattern
+      break
+    }
+  }
+}
+
+# Add the drain mux to the hub
+# The bridge picks one bank's returned word for the FIFO. Its mux is
+# flattened into the bridge, so it is taken as the logic in front of the
+# FIFO's write-data register. Left in the DMA channel, it pulls all nine
+# returned words through the channels.
+set drain_cells 0
+set front {}
+foreach inst [$block getInsts] {
+  if {[string match $drain_register [string map {\\ {}} [$inst getName]]]} {
+    lappend front $inst
+  }
+}
+while {[llength $front] > 0} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set cell [$driver getInst]
+        set master [$cell getMaster]
+        if {[$master isBlock] || [$master isSequential] || [$cell getGroup] ne "NULL"} {
+          continue
+        }
+        $group addInst $cell
+        incr drain_cells
+        lappend next $cell
+      }
+    }
+  }
+  set front $next
+}
+puts "floorplan: $drain_cells cells of the drain mux held in the band"
+
+foreach pattern $hub_units {
+  if {![dict exists $hub_count $pattern]} {
+    error "floorplan: no cell matches the hub unit $pattern"
+  }
+  puts [format "floorplan: %d cells of %s held in the band" [dict get $hub_count $pattern] $pattern]
 }
 
 # Soften the channel mouths

@@ -10,6 +10,14 @@ set_routing_layers -signal $signal_layers
 # Place globally, driven by timing and routing
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Release the hub from its region
+set hub [$block findGroup hub]
+foreach inst [$hub getInsts] {
+  $hub removeInst $inst
+}
+odb::dbGroup_destroy $hub
+odb::dbRegion_destroy [$block findRegion hub]
+
 # Count the logic instances
 set logic 0
 foreach inst [$block getInsts] {
@@ -105,6 +113,12 @@ global_connect
 
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Buffer the ports
+# Each switching port gets its own buffer next to the pin, so that its
+# load and drive do not follow the logic behind it. This runs after the
+# stitch, which wires the scan ports.
+buffer_ports -inputs -outputs
 
 # Repair and legalize
 estimate_parasitics -placement

@@ -1,112 +1,11 @@
-# vmem routing
+# vmem detailed routing
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 5_cts
+load_stage 6_groute
 
-set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 set report_dir $flow_dir/reports
 file mkdir $report_dir
-
-# Set the global routing capacity
-foreach {layers adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-
-# Route globally
-# Overflow stops the run here, before detailed routing, unless the
-# arguments from the make call allow it.
-set groute_args {}
-if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
-  set groute_args $::env(GLOBAL_ROUTE_ARGS)
-}
-global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations $route_congestion_iterations {*}$groute_args
-
-# Repair timing on the global routes
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental {*}$groute_args -congestion_report_file $report_dir/congestion_repaired.rpt
-
-# Repair antennas on the global routes
-repair_antennas $antenna_cell -ratio_margin $antenna_margin
-check_placement
-
-# Fill empty sites with decap
-# Decap goes in before detailed routing, because next to some cells it
-# breaks the Metal1 spacing rule once the wires are drawn. Gaps narrower
-# than the smallest decap get plain fill after routing, and the channel
-# mouths, whose placement blockages hold them at half density, get none.
-set decap_masters [lmap name $decap_cells {[ord::get_db] findMaster $name}]
-set taken [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-}
-foreach blockage [$block getBlockages] {
-  set area [$blockage getBBox]
-  foreach row [$block getRows] {
-    set y [[$row getBBox] yMin]
-    if {$y >= [$area yMin] && $y < [$area yMax]} {
-      dict lappend taken $y [list [$area xMin] [$area xMax]]
-    }
-  }
-}
-set decaps 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set y [$box yMin]
-  set x [$box xMin]
-  set row_end [$box xMax]
-  set spans [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
-  lappend spans [list $row_end $row_end]
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span start end
-    if {$end <= $x} {
-      continue
-    }
-    set start [expr {min($start, $row_end)}]
-    foreach master $decap_masters {
-      set width [$master getWidth]
-      while {$x + $width <= $start} {
-        set inst [odb::dbInst_create $block $master "DECAP_$decaps"]
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        incr decaps
-        incr x $width
-      }
-    }
-    if {$end > $x} {
-      set step [$row getSpacing]
-      set x [expr {[$box xMin] + (($end - [$box xMin] + $step - 1) / $step) * $step}]
-    }
-    if {$x >= $row_end} {
-      break
-    }
-  }
-}
-global_connect
-puts "route: $decaps decap cells placed"
-
-# Report timing before detailed routing
-estimate_parasitics -global_routing
-report_tns > $report_dir/groute_slack.txt
-report_worst_slack -max -digits 3 >> $report_dir/groute_slack.txt
-report_worst_slack -min -digits 3 >> $report_dir/groute_slack.txt
-report_design_area >> $report_dir/groute_slack.txt
-puts [exec cat $report_dir/groute_slack.txt]
-write_db $flow_dir/6_groute.odb
 
 # Route in detail
 # The iteration limit ends a route that does not converge, with the

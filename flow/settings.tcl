@@ -2,7 +2,7 @@
 
 # Floorplan
 set core_utilization 0.48
-set core_aspect 1.3
+set core_size {1847.04 2404.08}
 set core_margin_side 10.0
 set core_margin_edge 60.0
 set keepout_size 200.0
@@ -10,9 +10,16 @@ set band_width 520.0
 set channel_height 130.0
 set channel_min_height 60.0
 set macro_halo 4.0
+set fence_density 0.3
+set fifo_read_register {u_dma_bridge.u_dma_fifo.u_port_b.dout_q*}
+set fifo_fence_depth 20.0
 set mouth_length 40.0
 set mouth_density 50
-set fence_density 0.3
+set hub_units {
+  u_request.* {g_lane\[*\].u_agu.*} u_steer.* u_write_xbar.* u_read_xbar.* u_reorder.*
+  u_dma_bridge.u_window.*
+}
+set drain_register {u_dma_bridge.u_dma_fifo.u_port_b.din_q*}
 
 # Pins
 set vec_span 1200.0
@@ -60,6 +67,10 @@ set cts_buffer_distance 150.0
 # margin of 0.1 ns leaves room for the extracted wires.
 set setup_margin 0.05
 set hold_margin 0.1
+# Sign-off times the slow corner with 12% more wire capacitance than the
+# nominal extraction that the repair after routing sees.
+set eco_slew_margin 15
+set eco_cap_margin 15
 
 # Routing
 # Pin access takes much of Metal2 and Metal3 in the rows, but a cut of

@@ -1,0 +1,193 @@
+# vmem electrical repair on the routed design
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 6_route
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+# Extract the routed wires
+proc extract_routed {spef_file} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  write_spef $spef_file
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+# Count slew, capacitance and fanout misses and the worst slacks
+proc report_electrical {file} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  report_worst_slack -max -digits 3 >> $file
+  report_worst_slack -min -digits 3 >> $file
+  report_tns >> $file
+  set counts [format "slew %d, capacitance %d, fanout %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  puts "eco: $counts in [file tail $file]"
+  puts [exec tail -3 $file]
+}
+
+extract_routed $flow_dir/6_route.spef
+report_electrical $report_dir/eco_before.txt
+
+# Record cells and net connections before the edits
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Take out decap and fill cells
+# Decap places are kept, so that every decap that no new or moved cell
+# covers goes back where the router saw it.
+set spacers [concat $decap_cells $fill_cells]
+set decap_places {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $spacers $master] < 0} {
+    continue
+  }
+  if {[lsearch -exact $decap_cells $master] >= 0} {
+    lappend decap_places [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+  }
+  dict unset cells_before [$inst getName]
+  odb::dbInst_destroy $inst
+}
+puts "eco: [llength $decap_places] decap cells taken out"
+
+# Repair on the extracted wires
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Find the changed cells and the nets whose pins changed or moved
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $cells_before $name] master location
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
+
+# Take the touched nets' wires out and route them again globally
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+# Put back the decap that nothing covers
+set covered [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set db [ord::get_db]
+set restored 0
+foreach place $decap_places {
+  lassign $place name master x y orient
+  set master [$db findMaster $master]
+  set x1 [expr {$x + [$master getWidth]}]
+  set free 1
+  if {[dict exists $covered $y]} {
+    foreach span [dict get $covered $y] {
+      if {[lindex $span 0] < $x1 && [lindex $span 1] > $x} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+global_connect
+puts "eco: $restored of [llength $decap_places] decap cells put back"
+
+# Route the touched nets in detail
+set route_args [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations]
+if {[info exists ::env(DETAILED_ROUTE_ARGS)]} {
+  lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
+}
+detailed_route {*}$route_args
+
+# Fill the gaps and check
+filler_placement $fill_cells
+global_connect
+check_placement
+check_antennas -report_file $report_dir/eco_antenna.txt
+
+# Extract again and report
+extract_routed $flow_dir/7_eco.spef
+report_electrical $report_dir/eco_after.txt
+
+write_db $flow_dir/7_eco.odb
+puts "eco: done"

@@ -37,7 +37,7 @@ define logged
 	fi
 endef
 
-.PHONY: synth floorplan scan grid place cts route finish clock-report physical-check signoff place-report picture floorplan-check equiv place-bg flow-clean FORCE
+.PHONY: synth floorplan scan grid place cts groute route eco finish clock-report physical-check signoff place-report picture floorplan-check equiv place-bg flow-clean FORCE
 FORCE:
 
 # Synthesis
@@ -101,20 +101,41 @@ $(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.odb FORCE
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.stamp
 	$(call logged,5_cts,$(LAYOUT_ENV) CTS_ARGS="$(CTS_ARGS)" $(LAYPNR) -exit flow/cts.tcl)
 
-# Routing, from global routing through antenna repair, decap, detailed
-# routing and fill cells
+# Global routing with timing repair, antenna repair and decap
+# By default global routing stops the run on overflow, so that detailed
+# routing never starts from congested guides.
+GLOBAL_ROUTE_ARGS ?=
+
+groute: $(FLOW_DIR)/6_groute.odb
+
+$(FLOW_DIR)/6_groute.stamp: $(FLOW_DIR)/5_cts.odb FORCE
+	$(call stamp,$(FLOW_COMMON) flow/groute.tcl $(FLOW_SDC_FILES) $(FLOW_DIR)/5_cts.odb,$(THREADS) $(GLOBAL_ROUTE_ARGS))
+
+$(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/6_groute.stamp
+	$(call logged,6_groute,$(LAYOUT_ENV) GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" $(LAYPNR) -exit flow/groute.tcl)
+	@grep -h "gcell edges over capacity" $(LOG_DIR)/6_groute.log | sed "s/^/flow: /"
+
+# Detailed routing and fill cells
 # DETAILED_ROUTE_ARGS bounds the router's wall time, so that a route that
 # does not converge ends with its markers in the report.
 DETAILED_ROUTE_ARGS ?= -droute_time_limit 2400
-GLOBAL_ROUTE_ARGS ?=
 
 route: $(FLOW_DIR)/6_route.odb
 
-$(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_cts.odb FORCE
-	$(call stamp,$(FLOW_COMMON) flow/route.tcl $(FLOW_SDC_FILES) $(FLOW_DIR)/5_cts.odb,$(THREADS) $(GLOBAL_ROUTE_ARGS) $(DETAILED_ROUTE_ARGS))
+$(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/6_groute.odb FORCE
+	$(call stamp,$(FLOW_COMMON) flow/route.tcl $(FLOW_DIR)/6_groute.odb,$(THREADS) $(DETAILED_ROUTE_ARGS))
 
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.stamp
-	$(call logged,6_route,$(LAYOUT_ENV) GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" $(LAYPNR) -exit flow/route.tcl)
+	$(call logged,6_route,$(LAYOUT_ENV) DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" $(LAYPNR) -exit flow/route.tcl)
+
+# Electrical repair on extracted wires, rerouted in place
+eco: $(FLOW_DIR)/7_eco.odb
+
+$(FLOW_DIR)/7_eco.stamp: $(FLOW_DIR)/6_route.odb FORCE
+	$(call stamp,$(FLOW_COMMON) flow/eco.tcl $(FLOW_SDC_FILES) $(FLOW_DIR)/6_route.odb,$(THREADS) $(DETAILED_ROUTE_ARGS))
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.stamp
+	$(call logged,7_eco,$(LAYOUT_ENV) DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" $(LAYPNR) -exit flow/eco.tcl)
 
 # Metal fill, final views and the GDS
 # The fill rules are the platform's, split at run time into Metal1 to
@@ -127,12 +148,12 @@ CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach cell,$(MACRO_CELLS)
 
 finish: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/6_route.odb FORCE
-	$(call stamp,$(FLOW_COMMON) flow/finish.tcl scripts/fill_rules.py $(PLATFORM_DIR)/fill.json $(FLOW_DIR)/6_route.odb,$(THREADS))
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/7_eco.odb FORCE
+	$(call stamp,$(FLOW_COMMON) flow/finish.tcl scripts/fill_rules.py $(PLATFORM_DIR)/fill.json $(FLOW_DIR)/7_eco.odb,$(THREADS))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
 	@$(PYTHON) scripts/fill_rules.py --rules $(PLATFORM_DIR)/fill.json --lower $(FLOW_DIR)/fill_lower.json --upper $(FLOW_DIR)/fill_upper.json
-	$(call logged,7_finish,$(LAYOUT_ENV) FILL_RULES_LOWER=$(FLOW_DIR)/fill_lower.json FILL_RULES_UPPER=$(FLOW_DIR)/fill_upper.json $(LAYPNR) -exit flow/finish.tcl)
+	$(call logged,8_finish,$(LAYOUT_ENV) FILL_RULES_LOWER=$(FLOW_DIR)/fill_lower.json FILL_RULES_UPPER=$(FLOW_DIR)/fill_upper.json $(LAYPNR) -exit flow/finish.tcl)
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
 	@test -f $@ || { echo "flow: $@ missing after finishing"; exit 1; }

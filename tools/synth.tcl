@@ -46,6 +46,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep the hub's units apart
+# Their cells keep their instance paths as prefixes in the flat netlist,
+# so that layout can hold the whole hub in the west band.
+set_keep_hierarchy -in_place vmem_request vmem_lane_agu vmem_steer vmem_write_xbar \
+  vmem_read_xbar vmem_reorder vmem_dma_window
+
 # Read the design
 read_rtl -top $top {*}$rtl_files
 link_design $top
@@ -70,7 +76,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Synthesize
 synthesize -effort medium -stages $out_dir/stages
 report_results
-write_netlist $out_dir/vmem.v
+write_netlist -flat -paths $out_dir/vmem.v
 report_cell_usage -flat > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 

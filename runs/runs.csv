@@ -9,3 +9,9 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 004_groute_mouths_25,d437319,global route,0.444,0.0,0.100,1228,,,"mouth blockages 60 um at 25%; placed WNS -0.637; not kept"
 004_route_trial,d437319,detailed route,0.107,0.0,0.091,693,48,,"48 TopVia1 cut spacing markers at the grid's jumper vias; slack at global route after repair"
 005_first_full_pass,552b63c,sign-off,0.461,0.0,0.098,267,0,2327765,"6 lanes; global route allowed with overflow; slack at global route after repair; sign-off slack 39 of 39 pass; netlist checks stopped on the spare tie name"
+006_hub_xbar_region,1599d27,global route,0.272,0.0,0.100,,,,"slack after the tree; write crossbar and steering held in a region over the whole band; other logic pushed out of the band; placed WNS -4.605; global routing stopped with no free tracks across channel 2; settings tried before the commit"
+006_hub_region_kept,1599d27,clock trees,0.035,0.0,0.100,,,,"whole hub held in the band through the clock trees; core_clk tree skew 2.610 ns; global routing stopped with no free tracks; settings tried before the commit"
+006_xbar_strip,1599d27,global route,,,,2522,,,"placed WNS -2.424; crossbar in a 150 um strip, channel middles blocked to 10%; core_clk tree skew 2.887 ns; 3,597 edges after repair; settings tried before the commit"
+006_hub_released,1599d27,global route,,,,2395,,,"hub held in the band for global placement only; placed WNS -0.875; 2,801 edges after repair; settings tried before the commit"
+006_hub_drain_mux,1599d27,global route,0.362,0.0,0.100,1084,0,,"slack after the tree; the same with the drain mux in the hub; placed WNS +0.009; 1,172 edges after repair; ECO on extracted wires left setup -0.203 on the FIFO read register; settings tried before the commit"
+006_full_pass,ed251ac,ECO,-0.026,-0.03,0.127,2364,0,2376826,"FIFO read register fenced; placed WNS -2.015; 2,375 edges before repair; 1,035 port buffers; ECO slew 9 and capacitance 9 misses to 0 and 0, WNS -0.167 to -0.026 on nominal extraction; global route allowed with overflow"

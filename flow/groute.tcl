@@ -29,11 +29,11 @@ proc check_overflow {report} {
     error "groute: no congestion report $report"
   }
   set file [open $report]
-  set edges [regexp -all {violation type:} [read $file]]
+  set areas [regexp -all {violation type:} [read $file]]
   close $file
-  puts "groute: $edges gcell edges over capacity in [file tail $report]"
-  if {$edges > 0 && [lsearch -exact $::groute_args -allow_congestion] < 0} {
-    error "groute: global routing left $edges gcell edges over capacity"
+  puts "groute: $areas congested areas over capacity in [file tail $report]"
+  if {$areas > 0 && [lsearch -exact $::groute_args -allow_congestion] < 0} {
+    error "groute: global routing left $areas areas over capacity"
   }
 }
 

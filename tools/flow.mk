@@ -113,7 +113,7 @@ $(FLOW_DIR)/6_groute.stamp: $(FLOW_DIR)/5_cts.odb FORCE
 
 $(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/6_groute.stamp
 	$(call logged,6_groute,$(LAYOUT_ENV) GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" $(LAYPNR) -exit flow/groute.tcl)
-	@grep -h "gcell edges over capacity" $(LOG_DIR)/6_groute.log | sed "s/^/flow: /"
+	@grep -h "areas over capacity" $(LOG_DIR)/6_groute.log | sed "s/^/flow: /"
 
 # Detailed routing and fill cells
 # DETAILED_ROUTE_ARGS bounds the router's wall time, so that a route that

@@ -1,16 +1,22 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who
-had only the requirements and the plan and who worked concrete cases through
-it. Findings O1 to B5 come from the architecture's design review, and R1 to
-R6 from the second review of the plan. Each row gives the failing case, its
-severity, the change that followed, and the testbench run (``test=...``) or
-flow run that covers it. The results of those runs are kept in runs/.
+Findings O1 to B5 come from the architecture's design review, and R1 to R6
+from a second review of the plan. Both reviews worked concrete cases through
+the requirements and the plan, and neither ran anything. Each row gives the
+failing case, its severity, the change that followed, and what covers it
+now: a testbench run (``test=...`` with the task or check inside it), a
+netlist check (``make scan-check``, ``make xcheck``, ``make bist-netlist``),
+a project script, or a flow run recorded in runs/. Where nothing covers a
+finding yet, the row says so.
+
+Every bench run named here passes in the four-state simulator
+(``make sim``). The macro models assert the macros' own rules
+in every run (see the plan, section Testbench runs).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 8 31 22
+   :widths: 5 30 7 28 30
 
    * - Id
      - Failing case
@@ -24,14 +30,17 @@ flow run that covers it. The results of those runs are kept in runs/.
      - An accepted GO or START clears the result fields and sets BUSY in the
        same ring cycle. A completion counts only with the latest command's
        toggle.
-     - ``test=bist_fail`` (back-to-back START and status read, fault on the
-       second run), ``test=dma``
+     - ``test=bist_banks``, "START and status read back to back, fault on
+       the second run". ``test=dma``, "GO and status read back to back",
+       for a fill and a drain.
    * - O2
      - Stride 0 takes 8 passes and 12 cycles of latency.
      - medium
      - None. Strides that are multiples of 3 replay by requirement, and the
        latency limit excludes contention. The latency ``4 + P`` is now stated.
-     - ``test=replay``
+     - ``test=replay``, 15 strides from 0 to 8190 with the accept gap of
+       ``P`` cycles, and the response check of every run, which holds each
+       load to ``4 + P``.
    * - O3
      - One slot per bank gives 0.62 to 0.74 words per cycle of fill during
        corner turns, against 0.83.
@@ -39,14 +48,18 @@ flow run that covers it. The results of those runs are kept in runs/.
      - Two slots per bank. The window model gives 0.844 at worst on
        power-of-two corner turns at 8 lanes, and 1.000 at the chosen
        6 lanes.
-     - ``test=workload`` (``FIGURE dma_words_per_cycle``)
+     - ``test=workload``, ``FIGURE dma_words_per_cycle`` 0.834, which fails
+       below 0.83. The 8-lane case rests on scripts/window_model.py alone.
    * - O4
      - Forced steals cost vector cycles where the idle bank does not move.
      - low
      - STEAL_AGE resets to 0 (never). Each bank serves its own slot, so one
        bubble serves every aged slot. DMA progress then depends on the idle
        bank moving.
-     - ``test=dma`` (fixed base with STEAL_AGE 0 and 16)
+     - ``test=steal``. With STEAL_AGE 0, 1,500 loads at one base take 1,500
+       cycles and no DMA word is written (``FIGURE steal_off_dma_writes``
+       0). With STEAL_AGE 16 the fill completes with 45 bubbles, at most two
+       in a row.
    * - E1
      - A reset of one side of the dual-clock FIFO leaves the other side's
        pointer, which then delivers stale words or samples a Gray jump.
@@ -54,16 +67,22 @@ flow run that covers it. The results of those runs are kept in runs/.
      - Each reset is synchronized into the other domain too, either clears
        both pointers, and the DMA ports and window stay off until both are
        released.
-     - ``test=reset_core``, ``test=reset_dma`` (mid-fill and mid-drain, a
-       transfer in the first cycle after release)
+     - ``test=resets``, core and dma reset each alone in mid-fill, in
+       mid-drain with the FIFO full and in mid-drain with words flowing,
+       while fill words are offered throughout. The status must show
+       ABORTED with WORDS 0, no word may move outside a job or during a
+       reset, and the next job's data are checked.
    * - E2
      - An 8-pass load already in S when BIST starts has passes in the cycles
        around the A_BIST_EN change and returns BIST data.
      - medium
      - Entry and exit empty R, A, S, D, X and the window, with one quiet
        cycle before and after A_BIST_EN changes.
-     - ``test=review`` (START during a stride-0 load and during a fill,
-       macro-model assertion on the quiet cycles)
+     - ``test=bist_fifo``, "BIST start during stride-0 loads". Every load
+       must return correct data, no request may be accepted while a macro
+       is in BIST, and the macro models flag an access in the cycle before
+       or after an A_BIST_EN change. START during a fill is refused, so
+       that case cannot arise.
    * - E3
      - FIFO port A cannot be tested from ``core_clk``, and BIST would
        overwrite a running fill.
@@ -71,45 +90,57 @@ flow run that covers it. The results of those runs are kept in runs/.
      - A second sequencer on ``dma_clk`` tests port A after port B. START is
        refused during a job, and the DMA ports are held off while the FIFO
        is under test.
-     - ``test=bist_fail`` (fault on each port of each FIFO macro),
-       ``test=review`` (START during a job is refused)
+     - ``test=bist_fifo``, a fault on each port of each FIFO macro, and
+       START refused during a fill with GO refused during BIST.
+       ``test=dma``, START refused during a held drain. Each finished run
+       must enable every macro port once with 10,240 accesses.
    * - E4
      - A ring reset released inside a frame leaves the node out of frame
        phase, writing wrong registers.
      - high
      - Headers carry a first marker, ``ring_out_valid`` is 0 in reset, and
        words are dropped until the next header.
-     - ``test=ring``, ``test=reset_ring``
+     - ``test=ring``, "ring reset released inside a frame" (cut after the
+       header and after the first data word, then the cut frame's words
+       with a header-shaped word), and the ring monitor of every run, which
+       fails on a word passed before the first header.
    * - E5
      - A reset on one side of the ring-to-core handshake corrupts the held
        command or makes the core run it twice.
      - medium
      - Held data without reset, and a receiver leaving reset takes the
        current request as served and reports it lost.
-     - ``test=reset_ring``, ``test=reset_core`` (reset during a DMA setup,
-       command in the first cycle after)
+     - ``test=resets``, a ring reset 1 to 41 ns after the GO frame at 21
+       offsets (the job runs once or is lost, never twice), and a core
+       reset just after the GO frame followed by a new fill.
    * - B1
      - The band and the FIFO macros do not fit the 1.9 mm width.
      - high
      - FIFO macros turned and stacked on the east edge, hub at mid-height,
        band width derived from its busiest cut (about 1,020 wires at
        6 lanes need 528 um, the band is 520 um).
-     - placement and global route of the first full-size run (cut count,
-       congestion map)
+     - Global routing of runs 004 and 006 at 6 lanes. The overflow that
+       remains lies in the channels, not in the band, and detailed routing
+       closes with no violations. The band's cut was not counted on the
+       routed design.
    * - B2
      - Two banks bring about 430 wires into a 90 um channel, which has 428
        tracks before straps.
      - high
      - Byte enables expanded at the macro (149 wires per bank), shared
        channels of 130 um.
-     - global route of the first full-size run (overflow per channel)
+     - Still open. Global routing overflows in the channels. Run 004 left
+       705 edges, almost all in channel 3, and run 006 left 2,364 in
+       channels 1 to 3, where buffered DOUT branches and FIFO words add
+       wires that the channel count did not include.
    * - B3
      - The IR drop from ten point taps is 1.78% against 1.6%, mostly
        sideways spreading.
      - medium
      - TopMetal1 edge bars join every tap to every strap. The 2-D estimate
        gives 0.71%. The taps are given to sign-off as sources.
-     - power grid of the first full-size run, then sign-off's IR check
+     - scripts/ir_estimate.py only. The sign-off's IR check has not yet run
+       on a routed design with the taps as sources (listed as pending).
    * - B4
      - A keep-out without any Metal1 to Metal3 shapes fails the density
        windows.
@@ -123,7 +154,8 @@ flow run that covers it. The results of those runs are kept in runs/.
      - low
      - If synthesis sets LANES below 8, the goal becomes 64 x LANES. The
        trial synthesis set 6 lanes, so the goal is 384 bits per cycle.
-     - ``test=workload`` (``FIGURE vector_bits_per_cycle``)
+     - ``test=workload``, ``FIGURE vector_bits_per_cycle`` 384.0. Still
+       open, because the locked limits still ask for 512.
    * - R1
      - A reset asserted between clock edges clears the registers that drive
        the SRAM pins inside the macro's hold window, so the macro may write a
@@ -131,15 +163,21 @@ flow run that covers it. The results of those runs are kept in runs/.
      - high
      - Registers that drive SRAM pins or macro clock gates are cleared by a
        reset that asserts and releases on clock edges.
-     - ``test=reset_core``, ``test=reset_dma`` (reset between edges, macro
-       models assert that no input changes away from a clock edge)
+     - Fixed. ``test=resets`` and ``test=bist_fifo`` assert core and dma
+       reset 0.2 ns after a clock edge, and the macro models fail on any
+       input change within 1.05 ns after an enabled edge. The netlist's
+       reset paths are not timed against this.
    * - R2
      - A ring reset alone returns the command toggle to 0, so the core
        repeats the last fill or an old completion marks a new job done.
      - high
      - The node reloads BUSY and the toggles from the core after its reset,
        refuses GO and START until then, and never repeats a command.
-     - ``test=reset_ring`` (reset during a running fill)
+     - Fixed. ``test=resets``, a ring reset during a fill (BUSY stays 1, a
+       GO is refused, the job ends with DONE) and after a finished fill, and the
+       21 offsets of E5. ``test=dma`` and ``test=bist_banks``, a ring reset
+       after a finished fill, drain and BIST run must start nothing.
+       ``test=bist_banks``, a ring reset during BIST.
    * - R3
      - Old words of an aborted fill are taken by the next job, and a drain
        reported done while its words sit in the FIFO is lost to a new job or
@@ -147,14 +185,20 @@ flow run that covers it. The results of those runs are kept in runs/.
      - high
      - Exactly COUNT words are accepted, only during a fill job. A drain ends
        only when its last word has left ``dma_out``.
-     - ``test=dma``, ``test=reset_core`` (fill aborted after 400 words)
+     - Fixed. ``test=dma``, words offered outside every job, a drain held by
+       ``dma_out_ready`` low, and a 300-word drain that fits in the FIFO,
+       during which START and a second GO are refused. ``test=resets``, a
+       core reset after 600 words of a 1,500-word fill.
    * - R4
      - Faults in the steering and write crossbar escape both scan and BIST,
        because their logic ends at SRAM pins.
      - medium
      - XOR trees into observation flops next to every macro, clocked only
        in test mode.
-     - scan shift simulation through every chain (first full pass)
+     - Fixed in the RTL, detection not yet shown. ``make scan-check`` shifts
+       through all ten chains of the routed netlist, observation flops
+       included, but no fault simulation or pattern generation has shown
+       that a crossbar fault reaches them.
    * - R5
      - A reset of one domain during the port-A test hangs the vector port or
        lets the DMA ports run while A_BIST_EN is 1.
@@ -162,13 +206,18 @@ flow run that covers it. The results of those runs are kept in runs/.
      - Either reset aborts BIST in both domains and reports ABORTED. The DMA
        ports stay off until both sequencers are idle and A_BIST_EN has
        fallen with its quiet cycles.
-     - ``test=reset_core``, ``test=reset_dma`` (reset during the port-A
-       phase)
+     - Fixed. ``test=bist_fifo``, dma reset during the bank phase and during
+       port A, core reset during port A, and START while dma reset is held.
+       Each must end ABORTED without PASS, with no macro left in BIST and
+       the vector port open within 20 cycles.
    * - R6
      - Metal fill in the keep-out shorts or crowds the process monitor's
        wires when the chip merges it.
      - high
      - No Metal1 to Metal3 or device-layer fill in the keep-out. The density
        windows are met with fill around it.
-     - keep-out check after placement, density check on the filled GDS
-       (first full pass)
+     - Fixed. The finishing stage stops on any Metal1 to Metal3 fill shape
+       in the keep-out, and no device-layer fill is placed anywhere.
+       scripts/check_floorplan.py checks rows, cells, Metal1 to Metal3
+       wires and blockages there. Density was judged only by the sign-off's
+       DRC of run 005.

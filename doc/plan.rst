@@ -29,12 +29,12 @@ and row ``a mod 512`` cover all 4,608 elements without a divider.
    * - Macros
      - 9 single-port 512 x 64 banks, 2 two-port 512 x 32 FIFO halves
    * - Size
-     - 27,851 cells after synthesis, about 34,700 placed (estimate)
+     - 30,790 cells after synthesis (5,314 flops), 47,080 after routing
+       without decap and fill cells (run 006)
 
 The ports, registers and every observable ordering rule are specified in
-doc/interface.rst. The integration notes for the chip are in
-doc/integration.rst, and the review findings with their tests are in
-doc/design_review.rst.
+the interface. The integration notes cover what the chip must provide, and
+the design review lists the review findings with the runs that cover them.
 
 Address map and replay rule
 ---------------------------
@@ -114,9 +114,12 @@ E3, is in the DOUT register after E4 and in the reorder register after E5, so
 ``vec_rsp_valid`` is 1 in cycle ``k + 5``. This is one cycle under the DSP's
 limit of 6. A request of ``P`` passes holds ready low for ``P - 1`` cycles,
 and its response comes ``P - 1`` cycles later, in cycle ``k + 4 + P``
-(10 cycles for stride 0 with 6 lanes). The spare cycle may be spent on the
-read crossbar only before RTL freeze, and only if placed timing shows that X
-cannot close.
+(10 cycles for stride 0 with 6 lanes). A forced steal (section Forced
+steal) holds back the next pass of a replayed request by one cycle, so a
+load of ``P`` passes during which ``s`` steal cycles fall responds in cycle
+``k + 4 + P + s``. A one-pass load is never delayed. The spare cycle may be
+spent on the read crossbar only before RTL freeze, and only if placed timing
+shows that X cannot close.
 
 The SRAM inputs are not registered next to the macro. The macros' hold time
 (up to 1.05 ns at the slow corner) would then need delay cells on 84 pins per
@@ -125,9 +128,9 @@ bank, and the long wire from the band gives that delay for free.
 A store and a later load to the same address need no bypass. Both reach the
 SRAM in order at the S edge, one access per bank per edge, so the load reads
 the row after the store has written it. The protocol's ordering, replay and
-window rules were model-checked on the messages and on this pipeline cycle by
-cycle before the steering RTL was written. The models, their sizes, what
-they leave out and what they found are in doc/protocol_model.rst.
+window rules are also checked on a model of the messages and on a
+cycle-by-cycle model of this pipeline (``make model``, outside CI), which
+the protocol model notes describe.
 
 Memories
 --------
@@ -203,7 +206,7 @@ the whole table. "Typical use" is at 0.1 ns clock slew, 0.19 ns input slew and
    * - CLK minimum pulse width
      - 0.40
      - 0.40
-     - 0.40
+     - 0.12
 
 These readings confirm the architecture's figures at small slews (clock to
 DOUT 6.4 to 6.6 ns slow and 2.4 ns fast, hold 0.85 to 1.05 ns slow and
@@ -233,8 +236,8 @@ cycle, so one idle cycle of all banks empties nine slots. The window takes at
 most one word per cycle from the FIFO, in job order, and only into a bank
 with a free slot. Drain words return on the bank's DOUT register two cycles
 after the grant and are put back into address order before they enter the
-FIFO. The window, grant and steal rules are part of the model check in
-doc/protocol_model.rst.
+FIFO. The window, grant and steal rules are part of the protocol model
+check.
 
 Window depth
 ~~~~~~~~~~~~
@@ -286,6 +289,8 @@ Forced steal
 A slot that has waited STEAL_AGE core cycles makes the bridge pulse
 ``steal_request``. The request unit then leaves one cycle empty, and two
 cycles later the S stage has no lane, so every bank serves its oldest slot.
+Two steal cycles may come back to back, because a second bank can reach
+the age limit in the cycle of the first pulse, before the ages restart.
 STEAL_AGE resets to 0, which means never. By default the vector rate is never
 reduced, and DMA progress then depends on the idle bank moving, as it does in
 corner turns. Traffic that keeps the same bank idle (repeated stride-1 loads
@@ -355,6 +360,11 @@ the previous result. A completion is taken only if it carries the toggle of
 the latest command. After a ring reset the node reloads BUSY and the toggles
 from the core and never repeats a command.
 
+The ring reset passes through a two-flop synchronizer, so the node handles
+headers from the third rising edge of ``ring_clk`` after ``ring_rst_n`` is
+released. A frame whose header comes earlier is dropped whole, and the ring
+master must send it again. BUSY is reloaded at the fourth edge.
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -407,13 +417,110 @@ of a handshake bit, or data held stable and qualified by such a handshake.
 After its own reset a receiver takes the sender's current request level as
 already served without acting on it, and the status reports the lost command.
 
+Clock trees
+~~~~~~~~~~~
+
+Each bank's macro clock comes from its own clock gate, and the bank's DOUT
+registers sit below a gate of their own. The macro should be clocked a
+little ahead of its DOUT registers. The lead adds to the read path's 1.0 ns
+(section Budgets at the slow corner) and to the hold margin at the macro's
+inputs, while the S stage's 7.1 ns of setup can spare it.
+
+The trees below were measured on the routed design of run 006 with
+extracted wires by scripts/clock_report.tcl. Arrivals are of the rising
+edge, midway between early and late, and skew is the latest minus the
+earliest arrival.
+
+.. list-table:: Clock insertion delay and skew (ns, run 006)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Register arrival
+     - Register skew
+     - Macro pins
+     - Macro arrival
+     - Macro skew
+   * - ``core_clk``
+     - slow
+     - 4,468
+     - 2.452 to 2.858
+     - 0.405
+     - 22
+     - 2.445 to 2.748
+     - 0.303
+   * - ``dma_clk``
+     - slow
+     - 628
+     - 0.956 to 1.029
+     - 0.074
+     - 4
+     - 0.861 to 0.896
+     - 0.035
+   * - ``ring_clk``
+     - slow
+     - 218
+     - 0.592 to 0.683
+     - 0.092
+     -
+     -
+     -
+   * - ``core_clk``
+     - fast
+     - 4,468
+     - 1.091 to 1.267
+     - 0.176
+     - 22
+     - 1.088 to 1.217
+     - 0.128
+   * - ``dma_clk``
+     - fast
+     - 628
+     - 0.435 to 0.465
+     - 0.030
+     - 4
+     - 0.394 to 0.404
+     - 0.011
+   * - ``ring_clk``
+     - fast
+     - 218
+     - 0.263 to 0.307
+     - 0.044
+     -
+     -
+     -
+
+.. list-table:: Macro clock lead over the mean arrival at the bank's DOUT registers (ns)
+   :header-rows: 1
+
+   * - Run
+     - Slow corner
+     - Fast corner
+   * - 005
+     - -0.006 (bank 0) to +0.126 (bank 2)
+     - +0.004 to +0.052
+   * - 006
+     - -0.187 (bank 0) to +0.052 (bank 3)
+     - -0.077 (bank 0) to +0.022 (bank 3)
+
+Run 005 clocked eight banks ahead of their registers. In run 006, where the
+hub moved into the band, only bank 3 leads, and bank 0's macro is clocked
+0.187 ns after its registers at the slow corner. The lead is therefore not
+met in the current layout, and this is open.
+
+The block is flat, so it is timed as one netlist with one parasitics file
+per corner, and flat timing across a hierarchy does not apply.
+
 Test
 ----
 
 Scan flops (sg13g2_sdfrbpq_1) are swapped in after the floorplan and stitched
 by location after global placement into 10 chains. No chain ends on a
 synchronizer's first stage, and chain lengths are balanced within each
-domain.
+domain. The routed netlist's chains hold 5,266 flops: 555 or 556 on each
+``core_clk`` chain, 611 on the ``dma_clk`` chain and 209 on the ``ring_clk``
+chain.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -458,21 +565,23 @@ Floorplan
     _ |          |  bank 0   (R0, pins down)    |        |       |
       |  BIST    |  channel 0                   |   ring node    |
       +----------+------------------------------+----------------+
-               south edge: ring_ and scan_ pins, 2 supply taps per rail
+               south edge: clocks, resets, ring_ and scan_ pins,
+                           2 supply taps per rail
 
 Outline
 ~~~~~~~
 
 The macros cover 9 x 150,102 + 2 x 150,650 = 1,652,222 um2 (sizes from the
-kit's LEF files). Until the first synthesis the cells were estimated at
-0.6 mm2, which gave a core of about 1,900 x 2,470 um. The floorplan step now
-takes the cell area of the synthesized netlist, 475,734 um2 at 6 lanes. At
-the starting utilization of 48% the core is then
-(475,734 + 1,652,222) / 0.48 = 4.43 mm2, and at an aspect of 1.3 (height over
-width) it is 1,847.04 x 2,400.30 um (3,848 sites of 0.48 um, 635 rows of
-3.78 um). The outline follows the netlist until RTL freeze, when it is
-frozen. The keep-out lies in the die margin and the core and counts in the
-utilization.
+kit's LEF files). The outline was derived from the netlist of the first
+full pass (run 005), with 476,490 um2 of cells. At the starting utilization
+of 48% the core is (476,490 + 1,652,222) / 0.48 = 4.43 mm2, and at an aspect
+of 1.3 (height over width) it is 1,847.04 x 2,404.08 um once rounded up to
+whole sites and rows (3,848 sites of 0.48 um, 636 rows of 3.78 um). The
+outline is now frozen, because the supply taps that sign-off takes as
+sources follow it. The floorplan step stops if a netlist moves the
+utilization more than one point away from 48%. The netlist of run 006 has
+498,096 um2 of cells, which gives 48.4%. The keep-out lies in the die margin
+and the core and counts in the utilization.
 
 .. list-table:: Outline and regions at 6 lanes (um, core coordinates from the south-west corner)
    :header-rows: 1
@@ -481,17 +590,17 @@ utilization.
      - Size
      - Position
    * - die
-     - 1,867.20 x 2,521.26
+     - 1,867.20 x 2,525.04
      - core plus 10.08 um at the west and east, 60.48 um at the north and
        south for the supply bars
    * - core
-     - 1,847.04 x 2,400.30
-     - 4.433 mm2
+     - 1,847.04 x 2,404.08
+     - 4.440 mm2
    * - band
      - 519.84 wide
      - x 0 to 519.84
    * - bank column
-     - 784.48 x 2,400.30
+     - 784.48 x 2,404.08
      - x 519.84 to 1,304.32, bank 8 flush with the core's top edge
    * - DMA channel
      - 323.0 wide
@@ -525,7 +634,7 @@ carries 2 x 149 plus about 10 BIST and control wires, about 308 wires
 height. Half of them are kept for straps, pin access of the channel's own
 cells and detours, which leaves 2.38 tracks per um. A shared channel
 therefore needs 308 / 2.38 = 129 um and is made 130 um. Channel 0 carries
-about 159 wires (67 um) and takes the rest of the column, 158.2 um. The
+about 159 wires (67 um) and takes the rest of the column, 162.0 um. The
 channel cells (about 8,000 um2 per bank, estimate) fill less than a quarter
 of the channels.
 
@@ -595,19 +704,22 @@ Pins
      - Count
      - Placement
    * - west
-     - ``vec_*``, ``core_clk``, ``core_rst_n``
-     - 848
-     - middle 1.2 mm, 1.42 um apart on Metal3
+     - ``vec_*``
+     - 846
+     - Metal3, within the middle 1.2 mm (y 662.52 to 1,862.52 um), mostly
+       0.84 um apart
    * - east
-     - ``dma_*``, ``dma_clk``, ``dma_rst_n``
-     - 134
-     - Metal3
+     - ``dma_in_*``, ``dma_out_*``
+     - 132
+     - Metal3, below the FIFO stack
    * - south
-     - ``ring_*``, ``scan_*``, ``ring_clk``, ``ring_rst_n``
-     - 60
-     - Metal2, under the ring node and the BIST controller
+     - ``core_clk``, ``core_rst_n``, ``scan_*`` under the band, ``ring_*``
+       between the bank column and the FIFO stack, ``dma_clk`` and
+       ``dma_rst_n`` under the FIFO stack
+     - 64
+     - Metal2
    * - north
-     - none
+     - supply taps only
      -
      -
 
@@ -620,7 +732,7 @@ Metal3 fill or device-layer fill (Activ, GatPoly) there. Metal5, TopMetal1
 and the north supply bars may cross it. The kit's density windows are
 800 x 800 um, so the keep-out is 6.25% of any window that contains it, and
 the fill around it is raised to keep every window at 25% or more on each
-layer. The ``vec_`` pins end more than 400 um below the keep-out.
+layer. The ``vec_`` pins end at least 460 um below the keep-out.
 
 Power grid
 ----------
@@ -690,24 +802,27 @@ Metal5. The power is an estimate, 113 mW at the slow corner with 6 lanes:
      - about 5,300 flops at 0.03 pJ of clock energy, the clock tree and
        about 1,300 crossbar wires of 1.5 mm, until a power analysis exists
 
-Its output:
+Its output for the frozen outline (``--die-width 1867.20 --die-height
+2525.04``):
 
 .. code-block:: text
 
    power total 113.4 mW, 105.0 mA per rail at 1.08 V
-   grid 1867 x 2521 um, step 10.0 um; TopMetal1 6.0/75.6 um, Metal5 2.0/25.2 um, bars 20.0 um
-   straps, taps as points       VDD  worst  19.47 mV =  1.80 %  at x  1850 y   540 um
-   straps, taps as points       VSS  worst  19.98 mV =  1.85 %  at x    10 y   460 um
-   straps and edge bars         VDD  worst   7.63 mV =  0.71 %  at x  1800 y  1110 um
-   straps and edge bars         VSS  worst   6.73 mV =  0.62 %  at x    50 y  1070 um
+   grid 1867 x 2525 um, step 10.0 um; TopMetal1 6.0/75.6 um, Metal5 2.0/25.2 um, bars 20.0 um
+   straps, taps as points       VDD  worst  19.48 mV =  1.80 %  at x  1850 y   550 um
+   straps, taps as points       VSS  worst  19.99 mV =  1.85 %  at x    10 y   470 um
+   straps and edge bars         VDD  worst   7.64 mV =  0.71 %  at x  1800 y  1110 um
+   straps and edge bars         VSS  worst   6.75 mV =  0.62 %  at x    50 y  1080 um
    RESULT worst drop 0.71 % against 1.6 %: PASS
 
 Without the bars the drop is dominated by the sideways spreading from the
 point taps and exceeds the limit. It also depends on the mesh, because a
 point tap's drop depends on its size. With the bars it is 0.71% (0.69% on a
-5 um mesh), and the worst node lies mid-height at the east or west edge. At 8 lanes the estimate
-is 0.80%. The drop is an estimate, because the model smears the straps,
-ignores via resistance and takes the sheet resistances at room temperature.
+5 um mesh), and the worst node lies mid-height at the east or west edge.
+At 8 lanes the estimate is 0.80%. The drop is an estimate, because the model
+smears the straps, ignores via resistance and takes the sheet resistances at
+room temperature. The sign-off's own drop analysis from the ten taps has not
+yet run on a routed design.
 
 Budgets at the slow corner
 --------------------------
@@ -744,8 +859,12 @@ Budgets at the slow corner
 Testbench runs
 --------------
 
-The self-checking testbench at the top level uses a transaction-level
-reference model for all checks. It has one watchdog, and every run ends with
+The self-checking testbench at the top level checks every response, DMA word
+and register read against a transaction-level reference model. Its monitors
+run in every run: load data, order and latency, no ``dma_in`` word taken and
+no ``dma_out`` word offered outside a job or during a reset, no ring word
+passed before the first header after a ring reset, and ``vec_req_ready`` back
+within 8 cycles of a core reset. It has one watchdog, and every run ends with
 ``BENCH PASS`` or ``BENCH FAIL``.
 
 .. list-table:: Runs
@@ -754,31 +873,50 @@ reference model for all checks. It has one watchdog, and every run ends with
    * - Run
      - Checks
    * - ``test=workload``
-     - continuous corner turns with fill (``dma_in_valid`` held 1), prints
+     - corner turns with a fill (``dma_in_valid`` held 1), prints
        ``FIGURE vector_bits_per_cycle``, ``FIGURE load_latency_cycles`` and
-       ``FIGURE dma_words_per_cycle`` (at least 0.83)
+       ``FIGURE dma_words_per_cycle``, and fails below 0.83 words per cycle
    * - ``test=replay``
-     - strides 0, 3, 6, 9, 1536, 2304 and same-address lanes, data, lane
-       order and latency ``4 + P``
+     - 15 strides from 0 to 8190 (0, 3, 6, 9, 1536 and 2304 among them),
+       same-address lanes with partial byte enables, the accept gap of ``P``
+       cycles and latency ``4 + P``
    * - ``test=dma``
-     - fill and drain with gaps and back-pressure, exact counts, no word
-       outside a job, drain DONE after the last word, COUNT 0, STEAL_AGE 0
-       and 16 on fixed-base traffic
-   * - ``test=reset_core``, ``test=reset_dma``, ``test=reset_ring``
-     - each reset alone in mid-traffic, mid-fill, mid-drain, during BIST
-       (both phases) and during a command, then a transfer in the first
-       cycle after release
-   * - ``test=bist_pass``, ``test=bist_fail``
-     - pass, and a fault on each bank and on each port of each FIFO macro,
-       fail map and first failure, back-to-back START and status read
+     - fill and drain with gaps and back-pressure, exact counts, a drain held
+       by ``dma_out_ready`` low, a drain that fits in the FIFO, START and a
+       second GO refused during a job, GO and status read back to back,
+       COUNT 0, stride 0 and addresses above 4607, a fill beside vector
+       traffic, and a ring reset after each finished job
+   * - ``test=steal``
+     - fixed-base loads with STEAL_AGE 0 (full vector rate, no DMA write) and
+       16 (the fill completes, at most two steal cycles in a row)
    * - ``test=ring``
-     - hop counts, done frames, reads and writes, unmapped addresses, a ring
-       reset inside a frame
+     - register map, hop counts, done frames, idle cycles inside frames,
+       back-to-back frames, a ring reset released inside a frame, and a
+       frame right after a ring reset
+   * - ``test=resets``
+     - ring reset during a fill and after it, core and dma reset in
+       mid-fill and mid-drain, a ring reset at 21 offsets after a GO, and a
+       core reset just after a GO, all beside vector traffic
+   * - ``test=bist_banks``
+     - passing runs, START and status read back to back, a fault in each
+       bank, two faults, a ring reset during BIST, and a ring reset after
+       each passing run
+   * - ``test=bist_fifo``
+     - a fault on each port of each FIFO macro, START refused during a fill
+       and GO during BIST, START during stride-0 loads, dma reset during the
+       bank phase and during port A, core reset during port A, and START
+       while dma reset is held
    * - ``test=random`` (seeds 1 and 2)
-     - random vector and DMA traffic against the model
-   * - ``test=review``
-     - the remaining review cases and the model-check counterexamples
+     - random vector traffic and DMA jobs with random STEAL_AGE against the
+       model
 
-The macro models of the testbench assert the macros' own rules (no access in
-the cycle before or after a BIST_EN change, and no input change away from a
-clock edge).
+The macro models of the testbench assert the macros' own rules: no access in
+the cycle before or after a BIST_EN change, and no input change within
+1.05 ns after an enabled clock edge. Each finished BIST run must enable every
+macro port once and make exactly 10,240 accesses on it.
+
+Three netlist checks run on the routed netlist, each after its bad case has
+been seen to fail: ``make scan-check`` shifts a pattern through all ten
+chains, ``make xcheck`` releases every reset from an unknown state and
+requires every control output to be known, and ``make bist-netlist`` runs
+BIST passing and with faults in three macros.

@@ -1,17 +1,19 @@
 Integration notes
 =================
 
-The vector memory is a flat hard block of about 1.87 x 2.52 mm with eleven
-SRAM macros, routed on Metal1 to TopMetal1. It sits between the DSP core on
-its west side and the DMA fabric on its east side, and hangs on the register
-ring at its south edge. This page lists what you need to place and connect
-it in the chip. Port behaviour is specified in doc/interface.rst.
+The vector memory is a flat hard block of 1.87 x 2.53 mm with eleven SRAM
+macros, routed on Metal1 to TopMetal1. It sits between the DSP core on its
+west side and the DMA fabric on its east side, and hangs on the register
+ring at its south edge, where its clocks and resets enter too. This page
+lists what you need to place and connect it in the chip. Port behaviour is
+specified in the interface.
 
 Outline and pins
 ----------------
 
-The outline below follows from the 48% starting utilization and stays an
-estimate until RTL freeze, when it is frozen with the supply taps.
+The outline below follows from the 48% starting utilization and is frozen
+with the supply taps. The pins are those of the final DEF of run 006. Their
+exact positions are in the pin order file of the hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -19,23 +21,27 @@ estimate until RTL freeze, when it is frozen with the supply taps.
    * - Item
      - Value
    * - die
-     - 1,867.20 x 2,521.26 um at 6 lanes (follows the netlist until RTL
-       freeze)
+     - 1,867.20 x 2,525.04 um at 6 lanes
    * - routing layers
      - Metal1 to TopMetal1, nothing on TopMetal2
    * - west edge
-     - ``vec_*``, ``core_clk``, ``core_rst_n`` (848 pins at 6 lanes) in the
-       middle 1.2 mm, on Metal3 and Metal5
+     - ``vec_*`` (846 pins at 6 lanes) on Metal3, within y 662.52 to
+       1,862.52 um, mostly 0.84 um apart
    * - east edge
-     - ``dma_*``, ``dma_clk``, ``dma_rst_n`` (134 pins), on Metal3
+     - ``dma_in_*`` and ``dma_out_*`` (132 pins) on Metal3, below
+       y 1,083.58 um
    * - south edge
-     - ``ring_*``, ``scan_*``, ``ring_clk``, ``ring_rst_n`` (60 pins), on
-       Metal2
+     - 64 pins on Metal2. ``scan_*``, ``core_clk`` and ``core_rst_n`` lie
+       within x 10.08 to 529.92 um, ``ring_*`` (``ring_clk`` and
+       ``ring_rst_n`` included) within x 1,314.40 to 1,637.35 um, and
+       ``dma_clk`` and ``dma_rst_n`` within x 1,637.35 to 1,857.12 um
    * - north edge
      - supply taps only
 
 The DSP core's wiring to the ``vec_`` pins must clear the keep-out, which
-lies more than 400 um north of the topmost ``vec_`` pin.
+lies at least 460 um north of the topmost ``vec_`` pin. Note that the
+clock and reset pins sit on the south edge, not beside the ports that they
+time (``core_clk`` at the south-west, ``dma_clk`` at the south-east).
 
 Keep-out
 --------
@@ -70,11 +76,13 @@ follows (die coordinates, x from the west edge):
      - 653.52, 1,213.68
      - 693.52, 1,253.68
 
-Each tap is planned 10 um wide across a 20 um bar. The bars lie in the die
-margin, 5 um apart, with VDD outer at both edges: at the north VDD spans
-y 2,496.26 to 2,516.26 and VSS 2,471.26 to 2,491.26, at the south VDD spans
-y 5 to 25 and VSS 30 to 50. Moving a tap after RTL
-freeze changes the block's IR sign-off, so ask for it before then.
+Each tap is a TopMetal1 pin 10 um wide across a 20 um bar, centred at
+y 2,510.04 um (VDD) and y 2,485.04 um (VSS) on the north edge and at
+y 15.0 um (VDD) and y 40.0 um (VSS) on the south edge. The bars lie in the
+die margin, 5 um apart, with VDD outer at both edges. At the north VDD spans
+y 2,500.04 to 2,520.04 and VSS 2,475.04 to 2,495.04, and at the south VDD
+spans y 5 to 25 and VSS 30 to 50. Moving a tap changes the block's IR
+sign-off, so ask for it before RTL freeze.
 
 The block's static drop is signed off from its own taps, at the
 specification's limit of 2% per rail at 1.25 times the workload's power. The
@@ -117,7 +125,10 @@ drive SRAM pins are cleared on clock edges, so the clocks must run while a
 reset is asserted. Hold every reset for at least 200 ns with all three clocks
 running. At power-up, assert all three resets and release them in any order.
 The vector port is ready a few core cycles after ``core_rst_n`` is released,
-and the DMA ports wait for both ``core_rst_n`` and ``dma_rst_n``. In test
+and the DMA ports wait for both ``core_rst_n`` and ``dma_rst_n``. The ring
+node drops a frame whose header arrives before the third ``ring_clk`` edge
+after ``ring_rst_n`` is released, so the ring master must wait that long or
+send the frame again. In test
 mode (``scan_mode`` 1) the resets bypass the synchronizers and the tester
 drives them directly.
 

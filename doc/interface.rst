@@ -130,8 +130,9 @@ is in reset.
 A store writes each lane's element with its byte enables and gives no
 response. A load gives exactly one ``vec_rsp_valid`` pulse that carries all
 lanes. Responses come in request order and cannot be back-pressured. Every
-load has the latency given in the plan, and nothing else (DMA traffic,
-forced steals, stores) delays it.
+load has the latency given in the plan, section Pipeline and latency. DMA
+traffic and stores never delay it. A forced steal delays only a replayed
+load, by one cycle for each steal cycle that falls between its passes.
 
 DMA stream
 ----------
@@ -346,7 +347,8 @@ Where requests meet
      - passed and executed normally
 
 A forced steal makes ``vec_req_ready`` 0 for one cycle and takes no request
-and no replay pass in that cycle. It never changes data or order.
+and no replay pass in that cycle. Two steal cycles may follow each other. A
+steal never changes data or order.
 
 Resets
 ------
@@ -377,12 +379,15 @@ in reset. The memory contents survive every reset.
        aborted job is never resumed. A GO is then served normally
    * - ``ring_rst_n``
      - ``ring_out_valid`` is 0. A running job or BIST carries on undisturbed
-     - words are dropped until the next header, which is handled normally.
-       The registers hold their reset values, BUSY shows the core's state
-       from the fourth ``ring_clk`` cycle after release, and a GO or START
-       that arrives earlier is refused. A running job's completion is then
-       reported normally, and no command is ever repeated
+     - headers are handled from the third rising edge of ``ring_clk``
+       after release, and a frame whose header comes earlier is dropped
+       whole. Words are dropped until the next header. The registers hold
+       their reset values, and BUSY shows the core's state in every read
+       whose first data word arrives after the fourth edge. A running job's
+       completion is then reported normally, and no command is ever
+       repeated
 
-A GO written while the core logic is in reset, or in flight to it when it is
-reset, is lost as in the last row of the status table. A GO while
-``dma_rst_n`` is asserted ends as ABORTED with WORDS 0.
+A GO or START written while the core logic is in reset is refused. One in
+flight to the core when it is reset is lost, as in the last row of the
+status table. A GO while ``dma_rst_n`` is asserted ends as ABORTED with
+WORDS 0.

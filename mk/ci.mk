@@ -2,9 +2,9 @@
 
 .PHONY: ci ci-bench ci-early ci-floorplan
 
-# Bench, design rules and mutants on the RTL
+# Bench, design rules, coverage and mutants on the RTL
 ci-bench:
-	signoff run signoff/vmem.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci_bench
+	signoff run signoff/vmem.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_bench
 
 # Constraints and taps on the placed design
 ci-early: $(BUILD)/flow/placed.def

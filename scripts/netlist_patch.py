@@ -7,7 +7,7 @@ import re
 import sys
 
 from gate_netlist import Netlist, NetlistError, cell_directions
-from scan_chains import ChainError, scan_successors
+from scan_chains import ChainError, scan_successors, stage
 
 SEQUENTIAL_PINS = ("CLK", "RESET_B")
 
@@ -62,6 +62,90 @@ def register_cone(netlist, port, stages):
     return found
 
 
+def pin_net(netlist, instance, pin):
+    """Net on one pin or one bit of a bus pin, such as A_DIN[40]."""
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+    name, index = (match.group(1), int(match.group(2))) if match else (pin, None)
+    nets = netlist.instances[instance][1].get(name, [])
+    if index is None:
+        return nets[0] if len(nets) == 1 else None
+    return nets[len(nets) - 1 - index] if index < len(nets) else None
+
+
+def fanout_flops(netlist, net):
+    """Scan flops that a net reaches through logic, by instance and pin."""
+    found = set()
+    seen = {net}
+    frontier = [net]
+    while frontier:
+        current = frontier.pop()
+        for instance, pin in netlist.loads.get(current, []):
+            if instance == "assign":
+                outputs = [pin]
+            elif instance == "port":
+                continue
+            else:
+                cell, pins = netlist.instances[instance]
+                if "SCD" in pins:
+                    found.add((instance, pin))
+                if "CLK" in pins:
+                    continue
+                outputs = [netlist.net(instance, name) for name in netlist.outputs[cell]]
+            for output in outputs:
+                if output and output not in seen:
+                    seen.add(output)
+                    frontier.append(output)
+    return found
+
+
+def written_net(netlist, net):
+    """A net name as the netlist text writes it."""
+    match = re.fullmatch(r"(.+)\[(\d+)\]", net)
+    if match and netlist.widths.get(match.group(1), (None, None))[0] is not None:
+        base, suffix = match.group(1), f"[{match.group(2)}]"
+    else:
+        base, suffix = net, ""
+    if not re.fullmatch(r"[A-Za-z_]\w*", base):
+        base = "\\" + base + " "
+    return base + suffix
+
+
+def stuck_at(netlist, text, case):
+    """Hold a net feeding a macro pin at a constant, for every load of the net."""
+    macro = case["macro"]
+    if macro not in netlist.instances:
+        raise PatchError(f"no instance {macro}")
+    net = pin_net(netlist, macro, case["pin"])
+    if net is None or net.startswith("1'b"):
+        raise PatchError(f"{macro} pin {case['pin']} has no driven net")
+
+    # Step back through buffers and inverters
+    for _ in range(case.get("levels", 0)):
+        driver, _ = netlist.driver.get(net, (None, None))
+        passing = stage(netlist, driver) if driver not in (None, "port", "assign") else None
+        if passing is None:
+            raise PatchError(f"net {net} is not driven by a buffer or inverter")
+        net = netlist.net(driver, passing[0])
+
+    driver, output = netlist.driver.get(net, (None, None))
+    if driver in (None, "port", "assign"):
+        raise PatchError(f"net {net} has no cell driver")
+    loads = netlist.loads.get(net, [])
+    if any(pin == "SCD" for _, pin in loads):
+        raise PatchError(f"net {net} feeds a scan input, so the fault would cut a chain")
+
+    # Float the driver's output and drive the net from the constant
+    text = rewire(text, netlist.cell(driver), driver, output, "")
+    end = text.rindex("endmodule")
+    text = text[:end] + f"  assign {written_net(netlist, net)} = {case['value']};\n" + text[end:]
+    flops = sorted(name for name, _ in fanout_flops(netlist, net))
+    reached = f"its fan-out reaches {len(flops)} scan flops" + (f", among them {', '.join(flops[:4])}" if flops else "")
+    levels = case.get("levels", 0)
+    summary = (f"net {net} ({levels} cell{'' if levels == 1 else 's'} ahead of {macro} pin {case['pin']}, "
+               f"driven by {driver}, {len(loads)} loads) stuck at {case['value']}, {reached}")
+    return text, summary
+
+
 def instance_pattern(cell, name):
     written = name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name + " "
     return re.compile(r"^\s*" + re.escape(cell) + r"\s+" + re.escape(written) + r"\s*\(", re.M)
@@ -113,16 +197,23 @@ def main():
             else:
                 candidates = netlist.instances.keys()
                 where = ""
-            prefix = case["register"]
-            targets = [name for name in candidates
-                       if name.startswith(prefix + "$") or re.match(re.escape(prefix) + r"\[\d+\]\$", name)]
+            if "instance" in case:
+                targets = [name for name in candidates if name == case["instance"]]
+                prefix = case["instance"]
+            else:
+                prefix = case["register"]
+                targets = [name for name in candidates
+                           if name.startswith(prefix + "$") or re.match(re.escape(prefix) + r"\[\d+\]\$", name)]
             if len(targets) != 1:
-                raise PatchError(f"{len(targets)} flops of {prefix}{where}")
+                raise PatchError(f"{len(targets)} instances of {prefix}{where}")
             target = targets[0]
             if netlist.net(target, case["pin"]) is None:
                 raise PatchError(f"{target} has no net on pin {case['pin']}")
             text = rewire(text, netlist.cell(target), target, case["pin"], case["value"])
             summary = f"{target}{where}, pin {case['pin']} tied to {case['value']}"
+        # Hold a net ahead of a macro pin at a constant
+        elif case["kind"] == "stuck_at":
+            text, summary = stuck_at(netlist, text, case)
         else:
             raise PatchError(f"unknown kind {case['kind']}")
     except (KeyError, OSError, ValueError, NetlistError, ChainError, PatchError) as error:

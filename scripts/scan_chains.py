@@ -118,7 +118,8 @@ def trace(netlist, chains):
         if len(clocks) != 1 or None in clocks:
             raise ChainError(f"chain {index}: flops on clocks {sorted(str(clock) for clock in clocks)}")
         results.append({"index": index, "length": len(flops), "inverted": inverted,
-                        "clock": clocks.pop(), "first": flops[0], "last": flops[-1]})
+                        "clock": clocks.pop(), "first": flops[0], "last": flops[-1],
+                        "flops": flops})
         print(f"scan_chains: chain {index} on {results[-1]['clock']}, {len(flops)} flops, "
               f"{'inverting' if inverted else 'not inverting'}, ends on {flops[-1]}")
     missing = sorted(scan_flops - visited)

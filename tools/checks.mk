@@ -12,9 +12,9 @@ CHECK_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 CHECK_SRAMS = tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
 CHECK_MODELS = $(CHECK_CELLS) tb/vmem_tb_fault_pkg.sv $(CHECK_SRAMS)
 
-.PHONY: netlist-checks scan-check xcheck bist-netlist
+.PHONY: netlist-checks scan-check scan-capture xcheck bist-netlist
 
-netlist-checks: scan-check xcheck bist-netlist
+netlist-checks: scan-check scan-capture xcheck bist-netlist
 
 # Copy the netlist into a check folder, since the flow may rewrite it
 # $(1) folder, $(2) label
@@ -84,6 +84,66 @@ scan-check:
 	$(call check_run,scan-check,$(SCAN_DIR)/shift.log,-f $(SCAN_DIR)/files.list -f $(SCAN_DIR)/chains.f --top vmem_scan_tb,SCAN PASS)
 	@grep '^scan: chain' $(SCAN_DIR)/shift.log
 	@echo "scan-check: PASS"
+
+# Scan capture of faults ahead of the SRAM pins
+# Each run loads pseudo-random bits, captures once and unloads, with the
+# SRAMs as views of unknown outputs. The good run must repeat exactly and
+# every fault must invert a known response bit. The cut behind the last
+# buffer and the fault under a stopped observation gate are only reported.
+CAPTURE_DIR = $(CHECK_DIR)/capture
+CAPTURE_PATTERNS ?= 32
+CAPTURE_FAULTS = bank5_din bank5_mask fifo_addr fifo_din
+CAPTURE_RUNS = good repeat $(CAPTURE_FAULTS) bank5_pin gate_off gate_off_din
+CAPTURE_PATCH = $(PYTHON) scripts/netlist_patch.py --models $(CHECK_CELLS) $(CHECK_SRAMS)
+CAPTURE_COMPARE = $(PYTHON) scripts/scan_response.py --chains $(CAPTURE_DIR)/chains.json \
+  --patterns $(CAPTURE_PATTERNS) --good $(CAPTURE_DIR)/good.txt --repeat $(CAPTURE_DIR)/repeat.txt
+
+scan-capture:
+	$(call check_netlist,$(CAPTURE_DIR),scan-capture)
+	@rm -f $(CAPTURE_DIR)/*.txt
+	@$(PYTHON) scripts/scan_chains.py --netlist $(CAPTURE_DIR)/netlist.v --models $(CHECK_CELLS) $(CHECK_SRAMS) \
+	  --json $(CAPTURE_DIR)/chains.json --plusargs $(CAPTURE_DIR)/chains.f > $(CAPTURE_DIR)/trace.log 2>&1 \
+	  || { cat $(CAPTURE_DIR)/trace.log; echo "scan-capture: FAIL"; exit 1; }
+	@grep PASS $(CAPTURE_DIR)/trace.log
+
+	@# Plant one fault in each copy
+	@for fault in $(CAPTURE_FAULTS) bank5_pin; do \
+	  $(CAPTURE_PATCH) --netlist $(CAPTURE_DIR)/netlist.v --case tests/cases/capture_$$fault.json \
+	    --output $(CAPTURE_DIR)/$$fault.v || { echo "scan-capture: FAIL"; exit 1; }; \
+	done
+	@$(CAPTURE_PATCH) --netlist $(CAPTURE_DIR)/netlist.v --case tests/cases/capture_observe_gate_off.json \
+	  --output $(CAPTURE_DIR)/gate_off.v || { echo "scan-capture: FAIL"; exit 1; }
+	@$(CAPTURE_PATCH) --netlist $(CAPTURE_DIR)/bank5_din.v --case tests/cases/capture_observe_gate_off.json \
+	  --output $(CAPTURE_DIR)/gate_off_din.v || { echo "scan-capture: FAIL"; exit 1; }
+
+	@# Run each netlist, the good one twice
+	@for run in $(CAPTURE_RUNS); do \
+	  case $$run in good|repeat) netlist=netlist ;; *) netlist=$$run ;; esac; \
+	  printf '%s\n' rtl/vmem_pkg.sv $(CHECK_CELLS) tests/scan/vmem_sram_scan_view.sv \
+	    $(CAPTURE_DIR)/$$netlist.v tests/scan/vmem_capture_tb.sv > $(CAPTURE_DIR)/$$run.list; \
+	  echo "scan-capture: $$run started, log in $(CAPTURE_DIR)/$$run.log"; \
+	  if $(CHECK_SIM) -f $(CAPTURE_DIR)/$$run.list -f $(CAPTURE_DIR)/chains.f --top vmem_capture_tb \
+	      +patterns=$(CAPTURE_PATTERNS) +response=$(CAPTURE_DIR)/$$run.txt > $(CAPTURE_DIR)/$$run.log 2>&1 \
+	      && grep -qx 'CAPTURE DONE' $(CAPTURE_DIR)/$$run.log; then :; else \
+	    grep -v 'names an instance and a net' $(CAPTURE_DIR)/$$run.log | tail -20; \
+	    echo "scan-capture: $$run did not finish"; echo "scan-capture: FAIL"; exit 1; \
+	  fi; \
+	done
+
+	@# The comparison must refuse a fault run equal to the good run
+	@$(CAPTURE_COMPARE) --fault unchanged $(CAPTURE_DIR)/good.txt > $(CAPTURE_DIR)/bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'unchanged: not seen' $(CAPTURE_DIR)/bad.log; then \
+	  echo "scan-capture: the comparison refused an unchanged response, as it must"; \
+	else \
+	  cat $(CAPTURE_DIR)/bad.log; echo "scan-capture: the bad case did not fail as it must"; echo "scan-capture: FAIL"; exit 1; \
+	fi
+
+	@$(CAPTURE_COMPARE) $(foreach fault,$(CAPTURE_FAULTS),--fault $(fault) $(CAPTURE_DIR)/$(fault).txt) \
+	  --demo bank5_pin $(CAPTURE_DIR)/good.txt $(CAPTURE_DIR)/bank5_pin.txt \
+	  --demo gate_off_din $(CAPTURE_DIR)/gate_off.txt $(CAPTURE_DIR)/gate_off_din.txt \
+	  > $(CAPTURE_DIR)/compare.log 2>&1; status=$$?; cat $(CAPTURE_DIR)/compare.log; \
+	  [ $$status -eq 0 ] || { echo "scan-capture: FAIL"; exit 1; }
+	@echo "scan-capture: PASS"
 
 # Four-state reset
 # The bad case takes the reset off a flop one stage behind vec_req_ready.

@@ -88,8 +88,8 @@ scan-check:
 # Scan capture of faults ahead of the SRAM pins
 # Each run loads pseudo-random bits, captures once and unloads, with the
 # SRAMs as views of unknown outputs. The good run must repeat exactly and
-# every fault must invert a known response bit. The cut behind the last
-# buffer and the fault under a stopped observation gate are only reported.
+# every fault must invert a known response bit. A fault behind the last
+# pin buffer and one under a stopped observation gate are only reported.
 CAPTURE_DIR = $(CHECK_DIR)/capture
 CAPTURE_PATTERNS ?= 32
 CAPTURE_FAULTS = bank5_din bank5_mask fifo_addr fifo_din

@@ -108,6 +108,29 @@ report pass. At the slow corner the core clock reaches its registers
 between 2.452 and 2.858 ns, and each bank's macro is clocked up to 0.187 ns
 after its DOUT registers (bank 0), against at most 0.006 ns in run 005.
 
+Sign-off
+--------
+
+The full sign-off ran on this layout into ``build/signoff_full2``. Port
+buffers, parasitics, the netlist checks (rtl, structure, crossings, equiv),
+power, gate simulation, clocks, sdc, constrained, LVS and 38 of the 39
+slack items pass. These fail:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.28504 ns (at least 0),
+        u_mbist.u_seq.bus[10]$_SDFF_PP0_/Q to g_bank[3].u_bank.u_collar.fail_row[0]$_DFFE_PN0P_/D
+   fail slew/func/slow_1p08V_125C: 3 pins over; worst
+        u_dma_bridge.u_dma_fifo.u_sram_low.u_macro/A_BM[2] 0.7918 ns (at most 0.5952)
+   fail slew/func/typ_1p20V_25C: 3 pins over; worst
+        g_bank[7].u_bank.u_sram.u_macro/A_DIN[20] 0.5726 ns (at most 0.476)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+        g_bank[7].u_bank.dout_q[23]$_DFF_P_/Q 306.4 fF (at most 300)
+
+The flow's repair after routing saw none of these, because it extracts once
+with the nominal rules and loads no typical corner. The drop, DRC and
+mutant checks had not finished when this record was written.
+
 Port buffers
 ------------
 

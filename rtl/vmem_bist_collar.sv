@@ -15,17 +15,38 @@ module vmem_bist_collar #(
   output logic [vmem_pkg::ROW_BITS-1:0] fail_row
 );
 
-  logic [WIDTH-1:0] expected;
-  logic             mismatch;
+  logic                          check_q;
+  logic                          expect_even_q;
+  logic                          expect_odd_q;
+  logic [vmem_pkg::ROW_BITS-1:0] check_row_q;
+  logic [WIDTH-1:0]              expected;
+  logic                          mismatch;
+
+  // Register the broadcast compare fields at the macro
+  // The broadcast crosses the die, so the controller sends them a cycle
+  // early and the wide compare below stays local to the DOUT register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_q <= 1'b0;
+      expect_even_q <= 1'b0;
+      expect_odd_q <= 1'b0;
+      check_row_q <= '0;
+    end else begin
+      check_q <= check;
+      expect_even_q <= expect_even;
+      expect_odd_q <= expect_odd;
+      check_row_q <= check_row;
+    end
+  end
 
   // Build the expected word from the even and odd pattern bits
   always_comb begin
     for (int i = 0; i < WIDTH; i++) begin
-      expected[i] = (i % 2 == 0) ? expect_even : expect_odd;
+      expected[i] = (i % 2 == 0) ? expect_even_q : expect_odd_q;
     end
   end
 
-  assign mismatch = check && (dout_q != expected);
+  assign mismatch = check_q && (dout_q != expected);
 
   // Keep a sticky fail and the first failing row
   always_ff @(posedge clk or negedge rst_n) begin
@@ -37,7 +58,7 @@ module vmem_bist_collar #(
       fail_row <= '0;
     end else if (mismatch && !fail) begin
       fail <= 1'b1;
-      fail_row <= check_row;
+      fail_row <= check_row_q;
     end
   end
 

@@ -44,10 +44,6 @@ module vmem_mbist_seq
   logic                finished;
   logic                value;
   logic [ROW_BITS-1:0] address;
-  logic                pending_check;
-  logic [ROW_BITS-1:0] pending_row;
-  logic                pending_even;
-  logic                pending_odd;
   bist_bus_t           bus_next;
   bist_bus_t           bus_stop;
 
@@ -148,28 +144,15 @@ module vmem_mbist_seq
     end
   end
 
-  // Compare two cycles after the read, when the DOUT register holds it
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_check <= 1'b0;
-      pending_row <= '0;
-      pending_even <= 1'b0;
-      pending_odd <= 1'b0;
-    end else begin
-      pending_check <= bus.men && bus.ren;
-      pending_row <= bus.addr;
-      pending_even <= bus.data_even;
-      pending_odd <= bus.data_odd;
-    end
-  end
-
   // Bus contents for the next cycle
   always_comb begin
     bus_next = '0;
-    bus_next.check = pending_check;
-    bus_next.check_row = pending_row;
-    bus_next.expect_even = pending_even;
-    bus_next.expect_odd = pending_odd;
+    // Send the compare one cycle after the read; each collar registers it
+    // again, so that it meets the DOUT register one cycle later still
+    bus_next.check = bus.men && bus.ren;
+    bus_next.check_row = bus.addr;
+    bus_next.expect_even = bus.data_even;
+    bus_next.expect_odd = bus.data_odd;
     bus_next.clear = state == IDLE && start;
     case (state)
       ENABLE: begin

@@ -518,7 +518,7 @@ module vmem_tb;
     end
     if (ring_dropping) begin
       if (ring_out_valid !== 1'b1) begin
-        if (ring_prev_valid && ring_prev_first && ring_release_edges > 3) begin
+        if (ring_prev_valid && ring_prev_first && ring_release_edges >= 3) begin
           fail("ring header dropped after the node left reset");
         end
         return;
@@ -1325,6 +1325,86 @@ module vmem_tb;
     ring_write(REG_DMA_COUNT, 32'h0000_0321);
     ring_read(REG_DMA_COUNT, value);
     ring_read(REG_ID, value);
+
+    note("DMA_STATUS read at each edge after a ring reset during a fill");
+    fill_mode = 2;
+    dma_start(1'b1, 200, 1, 3000);
+    wait (fill_accepted > 100);
+    status_after_ring_reset(1'b0);
+    dma_wait(value);
+    sweep_memory(200, 3199);
+
+    note("BIST_STATUS read at each edge after a ring reset during BIST");
+    clear_faults();
+    add_fault(5, 0, 300, 11, 1'b1);
+    bist_start();
+    wait (banks_in_bist);
+    status_after_ring_reset(1'b1);
+    bist_wait();
+    bist_expect(1'b0, 11'h020, 5, 300);
+    clear_faults();
+  endtask
+
+  // First ring clock edge after a ring reset at which a header is handled
+  localparam int FIRST_HANDLED_EDGE = 3;
+
+  // Pulse the ring reset once for each edge from the first to the sixth after
+  // its release, and send a status read whose header arrives at that edge. A
+  // header before the first handled edge is dropped and sent again.
+  task automatic status_after_ring_reset(bit bist);
+    bit [7:0] address = bist ? REG_BIST_STATUS : REG_DMA_STATUS;
+    string name = bist ? "BIST_STATUS" : "DMA_STATUS";
+    for (int edge_index = 1; edge_index <= 6; edge_index++) begin
+      frame_t frame;
+      bit returned;
+      bit [31:0] status;
+      realtime arrival_ns;
+      bit [31:0] expected = 32'h1;
+
+      // Release between edges, so the next rising edge is the first
+      pulse_ring_reset(2);
+      repeat (edge_index - 1) @(negedge ring_clk);
+      if (ring_release_edges != edge_index - 1) begin
+        fail($sformatf("bench: %0d edges since the ring reset, expected %0d", ring_release_edges, edge_index - 1));
+      end
+      fork
+        ring_send(ring_header(0, 1'b0, 1'b0, address), 16'h0, 16'h0);
+        begin
+          @(posedge ring_clk);
+          arrival_ns = $realtime;
+        end
+      join
+      ring_collect(frame, returned);
+
+      // Check the drop against the first handled edge
+      if (returned) begin
+        if (edge_index < FIRST_HANDLED_EDGE) begin
+          fail($sformatf("%s read with its header at ring edge %0d after reset was answered", name, edge_index));
+        end
+        if (frame.header !== ring_header(0, 1'b0, 1'b1, address)) begin
+          fail($sformatf("%s read at edge %0d returned header %h", name, edge_index, frame.header));
+        end
+        status = {frame.data1, frame.data0};
+      end else begin
+        if (edge_index >= FIRST_HANDLED_EDGE) begin
+          fail($sformatf("%s read with its header at ring edge %0d after reset was dropped", name, edge_index));
+        end
+        note($sformatf("%s read at edge %0d dropped, sending it again", name, edge_index));
+        ring_read(address, status);
+      end
+
+      // Confirm that the job or run was still going
+      if (bist ? !any_macro_in_bist() : !fill_open) begin
+        fail($sformatf("bench: %s ended before the read at edge %0d", bist ? "BIST" : "the fill", edge_index));
+      end
+
+      // BUSY alone, with the other fields at their reset values
+      note($sformatf("%s %h for the header at edge %0d (%0.1f ns)", name, status, edge_index, arrival_ns));
+      if (status !== expected) begin
+        fail($sformatf("%s %h for the header at ring edge %0d after reset (%0.1f ns), expected %h",
+                       name, status, edge_index, arrival_ns, expected));
+      end
+    end
   endtask
 
   // Each reset alone in mid-traffic, and an access in the first cycle after it
@@ -1482,6 +1562,120 @@ module vmem_tb;
     note("dma reset with no job, and a fill right after");
     pulse_dma_reset(2);
     dma_job(1'b1, 200, 9, 100);
+
+    go_during_dma_reset();
+    commands_during_core_reset();
+  endtask
+
+  // A GO while dma reset is held is accepted and ends aborted. The bench
+  // keeps its fill side closed and dma_in_valid high, so a word taken by the
+  // lost job fails in the fill monitor.
+  task automatic go_during_dma_reset();
+    bit [31:0] status;
+    longint words_before;
+    note("GO while dma reset is held: the job aborts and takes no word");
+    ring_write(REG_DMA_START, 3600);
+    ring_write(REG_DMA_STRIDE, 1);
+    ring_write(REG_DMA_COUNT, 300);
+    ring_write(REG_STEAL_AGE, 0);
+    fill_mode = 1;
+    words_before = dma_in_total;
+
+    // Hold dma reset around the GO
+    @(posedge dma_clk);
+    #0.2;
+    dma_rst_n = 1'b0;
+    abort_dma_job();
+    repeat (2) @(negedge ring_clk);
+    ring_write(REG_DMA_CTRL, 32'h1);
+    repeat (20) @(negedge ring_clk);
+    ring_read(REG_DMA_STATUS, status);
+    note($sformatf("DMA_STATUS %h with dma reset still held", status));
+    if (status[DMA_DONE] || status[DMA_REFUSED] || status[28:16] != 0) begin
+      fail($sformatf("DMA_STATUS %h for a GO during dma reset", status));
+    end
+    @(negedge dma_clk);
+    #1.9;
+    dma_rst_n = 1'b1;
+
+    // Aborted with no word, and never resumed
+    reset_status_check(1'b0);
+    repeat (1000) @(negedge core_clk);
+    ring_read(REG_DMA_STATUS, status);
+    if (status[DMA_BUSY] || !status[DMA_ABORTED] || status[28:16] != 0) begin
+      fail($sformatf("DMA_STATUS %h 1000 cycles after the aborted GO", status));
+    end
+    if (dma_in_total != words_before) begin
+      fail($sformatf("%0d dma_in words taken for a GO during dma reset", dma_in_total - words_before));
+    end
+    sweep_memory(3600, 3899);
+
+    note("GO after the dma reset runs normally");
+    dma_job(1'b1, 3600, 1, 300);
+    sweep_memory(3600, 3899);
+  endtask
+
+  // GO and START while core reset is held are refused, and change nothing
+  // in the status but REFUSED
+  task automatic commands_during_core_reset();
+    bit [31:0] dma_before;
+    bit [31:0] bist_before;
+    bit [31:0] fail_before;
+    bit [31:0] status;
+    longint words_before;
+    longint accesses_before;
+    note("GO and START while core reset is held are refused");
+    fill_mode = 1;
+    dma_job(1'b1, 3900, 2, 100);
+    ring_write(REG_DMA_COUNT, 200);
+    ring_read(REG_DMA_STATUS, dma_before);
+    ring_read(REG_BIST_STATUS, bist_before);
+    ring_read(REG_BIST_FAIL, fail_before);
+    words_before = dma_in_total;
+    accesses_before = total_bist_accesses();
+
+    // Hold core reset around both commands
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b0;
+    core_reset_asserted();
+    repeat (2) @(negedge ring_clk);
+    ring_write(REG_DMA_CTRL, 32'h1);
+    ring_read(REG_DMA_STATUS, status);
+    note($sformatf("DMA_STATUS %h after GO during core reset, %h before", status, dma_before));
+    if (status !== (dma_before | 32'h1 << DMA_REFUSED)) begin
+      fail($sformatf("DMA_STATUS %h after GO during core reset, expected %h",
+                     status, dma_before | 32'h1 << DMA_REFUSED));
+    end
+    ring_write(REG_BIST_CTRL, 32'h1);
+    ring_read(REG_BIST_STATUS, status);
+    note($sformatf("BIST_STATUS %h after START during core reset, %h before", status, bist_before));
+    if (status !== (bist_before | 32'h1 << BIST_REFUSED)) begin
+      fail($sformatf("BIST_STATUS %h after START during core reset, expected %h",
+                     status, bist_before | 32'h1 << BIST_REFUSED));
+    end
+    ring_read(REG_BIST_FAIL, status);
+    if (status !== fail_before) fail($sformatf("BIST_FAIL %h after START during core reset, %h before", status, fail_before));
+    @(negedge core_clk);
+    #1.1;
+    core_rst_n = 1'b1;
+
+    // Nothing starts late after the release
+    repeat (2000) @(negedge core_clk);
+    ring_read(REG_DMA_STATUS, status);
+    if (status !== (dma_before | 32'h1 << DMA_REFUSED)) begin
+      fail($sformatf("DMA_STATUS %h after the core reset ended", status));
+    end
+    ring_read(REG_BIST_STATUS, status);
+    if (status !== (bist_before | 32'h1 << BIST_REFUSED)) begin
+      fail($sformatf("BIST_STATUS %h after the core reset ended", status));
+    end
+    if (dma_in_total != words_before) fail("dma_in words taken for a refused GO");
+    if (total_bist_accesses() != accesses_before) fail("a macro was accessed for a refused START");
+
+    note("GO after the core reset runs normally");
+    dma_job(1'b1, 3900, 2, 200);
+    sweep_memory(3900, 4299);
   endtask
 
   // After a reset that aborted the job: BUSY clears and ABORTED shows, with no words

@@ -59,7 +59,8 @@ module vmem_request
   logic                 mode_triple;
   logic                 mode_single;
   logic                 pending;
-  logic                 steal_delay;
+  logic                 steal_owed;
+  logic                 steal_take;
   logic [PASS_BITS-1:0] pass_index;
   logic                 advance;
   logic [PASS_BITS-1:0] next_pass;
@@ -99,7 +100,7 @@ module vmem_request
   assign mode_triple = request_stride_residue[3] || request_stride_residue[6];
 
   // Next pass
-  assign advance = pending && !steal_delay;
+  assign advance = pending;
 
   always_comb begin
     next_pass = pass_index;
@@ -130,20 +131,24 @@ module vmem_request
     end
   end
 
+  // Steal bubble between requests
+  // A steal pulse holds ready low for one cycle once no replay pass is left,
+  // so the S stage gets one cycle with no lane. Taking it between two passes
+  // of a replay would let a DMA slot write the load's address in mid-load.
+  assign steal_take = (steal_request || steal_owed) && !next_pending;
+
   // Pass sequencing
-  // A steal pulse holds ready low for one cycle and leaves the cycle after
-  // it without a pass, so the S stage gets one cycle with no lane.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vec_req_ready <= 1'b0;
-      steal_delay <= 1'b0;
+      steal_owed <= 1'b0;
       pass_valid <= 1'b0;
       pass_last <= 1'b0;
       pass_index <= '0;
       pending <= 1'b0;
     end else begin
-      vec_req_ready <= srst_n && !bist_hold && !steal_request && !next_pending;
-      steal_delay <= steal_request;
+      vec_req_ready <= srst_n && !bist_hold && !steal_take && !next_pending;
+      steal_owed <= (steal_request || steal_owed) && next_pending;
       pass_valid <= accept || advance;
       pass_last <= !next_pending;
       pass_index <= next_pass;

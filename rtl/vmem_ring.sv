@@ -202,6 +202,8 @@ module vmem_ring
   end
 
   // Register read
+  // In the reload cycle BUSY is read from the core's level, which the
+  // register takes at the end of that cycle.
   always_comb begin
     read_value = '0;
     case (frame_address)
@@ -224,7 +226,7 @@ module vmem_ring
         read_value[7:0] = steal_age;
       end
       ADDRESS_DMA_STATUS: begin
-        read_value[0] = dma_status_busy;
+        read_value[0] = reload ? dma_active_sync : dma_status_busy;
         read_value[1] = dma_done;
         read_value[2] = dma_status_aborted;
         read_value[3] = dma_refused;
@@ -232,7 +234,7 @@ module vmem_ring
         read_value[16+:ADDR_BITS] = dma_word_count;
       end
       ADDRESS_BIST_STATUS: begin
-        read_value[0] = bist_status_busy;
+        read_value[0] = reload ? bist_active_sync : bist_status_busy;
         read_value[1] = bist_done;
         read_value[2] = bist_status_pass;
         read_value[3] = bist_status_aborted;

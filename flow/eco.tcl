@@ -11,32 +11,50 @@ set_propagated_clock [all_clocks]
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
-# Extract the routed wires
+# Extract the routed wires at both corners
+# The platform's RC script sets 2 ohm per cut, a tenth of the technology
+# LEF's value that sign-off extracts with, and the long nets into the
+# macros then look up to three times too sharp. The rules are nominal, and
+# sign-off scales their capacitance by corner_cap_scale.
 proc extract_routed {spef_file} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::cut_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
   write_spef $spef_file
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef_file
+  set file [open $spef_file]
+  set spef [read $file]
+  close $file
+  if {![regexp -line {^\*C_UNIT (\S+) (\S+)$} $spef line unit unit_name]} {
+    error "eco: no capacitance unit in $spef_file"
+  }
+  dict for {corner scale} $::corner_cap_scale {
+    set corner_file [file rootname $spef_file]_$corner.spef
+    set file [open $corner_file w]
+    puts -nonewline $file [regsub -line {^\*C_UNIT .*$} $spef "*C_UNIT [expr {$unit * $scale}] $unit_name"]
+    close $file
+    read_spef -corner $corner $corner_file
   }
 }
 
 # Count slew, capacitance and fanout misses and the worst slacks
+# Returns 1 when nothing is over a limit and both slacks are met.
 proc report_electrical {file} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
   report_worst_slack -max -digits 3 >> $file
   report_worst_slack -min -digits 3 >> $file
   report_tns >> $file
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
   set counts [format "slew %d, capacitance %d, fanout %d" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
   puts "eco: $counts in [file tail $file]"
   puts [exec tail -3 $file]
+  expr {$misses == 0 && [worst_slack -max] >= 0 && [worst_slack -min] >= 0}
 }
 
-extract_routed $flow_dir/6_route.spef
-report_electrical $report_dir/eco_before.txt
-
-# Record cells and net connections before the edits
+# Connections of a net, to find those that an edit changed
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -48,146 +66,201 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+# Repair, legalize and route the changed nets again, then extract
+proc eco_round {round} {
+  global block flow_dir report_dir decap_cells fill_cells route_iterations
+  global eco_slew_margin eco_cap_margin setup_margin eco_hold_margin hold_args pin_buffer_cell
 
-# Take out decap and fill cells
-# Decap places are kept, so that every decap that no new or moved cell
-# covers goes back where the router saw it.
-set spacers [concat $decap_cells $fill_cells]
-set decap_places {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[lsearch -exact $spacers $master] < 0} {
-    continue
+  # Record cells and net connections before the edits
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  if {[lsearch -exact $decap_cells $master] >= 0} {
-    lappend decap_places [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
-  }
-  dict unset cells_before [$inst getName]
-  odb::dbInst_destroy $inst
-}
-puts "eco: [llength $decap_places] decap cells taken out"
-
-# Repair on the extracted wires
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# Legalize the new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Find the changed cells and the nets whose pins changed or moved
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    lappend changed $inst
-    continue
-  }
-  lassign [dict get $cells_before $name] master location
-  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-    lappend changed $inst
-  }
-}
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
 
-# Take the touched nets' wires out and route them again globally
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  # Take out decap and fill cells
+  # Decap places are kept, so that every decap that no new or moved cell
+  # covers goes back where the router saw it.
+  set spacers [concat $decap_cells $fill_cells]
+  set decap_places {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $spacers $master] < 0} {
+      continue
+    }
+    if {[lsearch -exact $decap_cells $master] >= 0} {
+      lappend decap_places [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict unset cells_before [$inst getName]
+    odb::dbInst_destroy $inst
   }
-}
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+  puts "eco: [llength $decap_places] decap cells taken out"
 
-# Put back the decap that nothing covers
-set covered [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set db [ord::get_db]
-set restored 0
-foreach place $decap_places {
-  lassign $place name master x y orient
-  set master [$db findMaster $master]
-  set x1 [expr {$x + [$master getWidth]}]
-  set free 1
-  if {[dict exists $covered $y]} {
-    foreach span [dict get $covered $y] {
-      if {[lindex $span 0] < $x1 && [lindex $span 1] > $x} {
-        set free 0
-        break
+  # Repair on the extracted wires
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+  # Buffer the pins that repair left over their limits
+  # Repair buffers a long net from its driver's end, so a macro input at the
+  # far end can still see a slow edge, and a macro output cannot be sized.
+  # A buffer at the pin itself leaves only a short stub on it.
+  report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_pins_$round.txt
+  set file [open $report_dir/eco_pins_$round.txt]
+  set pin_misses {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line match name] && [lsearch -exact $pin_misses $name] < 0} {
+      lappend pin_misses $name
+    }
+  }
+  close $file
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pin_buffers 0
+  foreach name $pin_misses {
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {[get_property $pin direction] eq "input"} {
+      insert_buffer -buffer_cell $pin_buffer_cell -load_pins $pin -location $location -buffer_name eco_pin -net_name eco_pin
+    } else {
+      insert_buffer -buffer_cell $pin_buffer_cell -net [get_nets -of_objects $pin] -location $location -buffer_name eco_pin -net_name eco_pin
+    }
+    incr pin_buffers
+  }
+  puts "eco: $pin_buffers pins buffered after repair"
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
+
+  # Legalize the new and resized cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Find the changed cells and the nets whose pins changed or moved
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      lappend changed $inst
+      continue
+    }
+    lassign [dict get $cells_before $name] master location
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+      lappend changed $inst
+    }
+  }
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
       }
     }
   }
-  if {$free} {
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
+
+  # Take the touched nets' wires out and route them again globally
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+  # Put back the decap that nothing covers
+  set covered [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set db [ord::get_db]
+  set restored 0
+  foreach place $decap_places {
+    lassign $place name master x y orient
+    set master [$db findMaster $master]
+    set x1 [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $covered $y]} {
+      foreach span [dict get $covered $y] {
+        if {[lindex $span 0] < $x1 && [lindex $span 1] > $x} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {$free} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr restored
+    }
+  }
+  global_connect
+  puts "eco: $restored of [llength $decap_places] decap cells put back"
+
+  # Route the touched nets in detail
+  set route_args [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations]
+  if {[info exists ::env(DETAILED_ROUTE_ARGS)]} {
+    lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
+  }
+  detailed_route {*}$route_args
+
+  # Fill the gaps and check
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  check_antennas -report_file $report_dir/eco_antenna.txt
+
+  # Extract again and report
+  extract_routed $flow_dir/7_eco_$round.spef
+  return [report_electrical $report_dir/eco_round_$round.txt]
+}
+
+extract_routed $flow_dir/6_route.spef
+report_electrical $report_dir/eco_before.txt
+
+# Run rounds until nothing is left over a limit
+set hold_args {}
+if {[info exists ::env(ECO_HOLD_ARGS)]} {
+  set hold_args $::env(ECO_HOLD_ARGS)
+}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  puts "eco: round $round"
+  if {[eco_round $round]} {
+    break
   }
 }
-global_connect
-puts "eco: $restored of [llength $decap_places] decap cells put back"
-
-# Route the touched nets in detail
-set route_args [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations]
-if {[info exists ::env(DETAILED_ROUTE_ARGS)]} {
-  lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
-}
-detailed_route {*}$route_args
-
-# Fill the gaps and check
-filler_placement $fill_cells
-global_connect
-check_placement
-check_antennas -report_file $report_dir/eco_antenna.txt
-
-# Extract again and report
-extract_routed $flow_dir/7_eco.spef
-report_electrical $report_dir/eco_after.txt
+file copy -force $report_dir/eco_round_[expr {min($round, $eco_rounds)}].txt $report_dir/eco_after.txt
 
 write_db $flow_dir/7_eco.odb
 puts "eco: done"

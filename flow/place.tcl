@@ -10,14 +10,6 @@ set_routing_layers -signal $signal_layers
 # Place globally, driven by timing and routing
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Release the hub from its region
-set hub [$block findGroup hub]
-foreach inst [$hub getInsts] {
-  $hub removeInst $inst
-}
-odb::dbGroup_destroy $hub
-odb::dbRegion_destroy [$block findRegion hub]
-
 # Count the logic instances
 set logic 0
 foreach inst [$block getInsts] {

@@ -11,15 +11,8 @@ set channel_height 130.0
 set channel_min_height 60.0
 set macro_halo 4.0
 set fence_density 0.3
-set fifo_read_register {u_dma_bridge.u_dma_fifo.u_port_b.dout_q*}
-set fifo_fence_depth 20.0
 set mouth_length 40.0
 set mouth_density 50
-set hub_units {
-  u_request.* {g_lane\[*\].u_agu.*} u_steer.* u_write_xbar.* u_read_xbar.* u_reorder.*
-  u_dma_bridge.u_window.*
-}
-set drain_register {u_dma_bridge.u_dma_fifo.u_port_b.din_q*}
 
 # Pins
 set vec_span 1200.0
@@ -67,10 +60,14 @@ set cts_buffer_distance 150.0
 # margin of 0.1 ns leaves room for the extracted wires.
 set setup_margin 0.05
 set hold_margin 0.1
-# Sign-off times the slow corner with 12% more wire capacitance than the
-# nominal extraction that the repair after routing sees.
-set eco_slew_margin 15
-set eco_cap_margin 15
+# The repair after routing extracts both corners as sign-off does, so its
+# margins cover only metal fill and the nets that it routes again.
+set corner_cap_scale {slow 1.12 fast 0.88}
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_hold_margin 0.05
+set pin_buffer_cell sg13g2_buf_8
+set eco_rounds 3
 
 # Routing
 # Pin access takes much of Metal2 and Metal3 in the rows, but a cut of

@@ -16,6 +16,14 @@ foreach cell $macro_cells {
   read_lef $sram/lef/$cell.lef
 }
 
+# Keep the technology LEF's cut resistances for extraction
+set cut_resistance [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+    dict set cut_resistance [$layer getName] [$layer getResistance]
+  }
+}
+
 # Read the timing views at the slow and fast corners
 # Setup binds at the slow corner and hold at the fast one, and repair sees
 # both only when both are loaded.

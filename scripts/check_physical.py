@@ -56,10 +56,30 @@ def read_def(path):
     return rows, components
 
 
+def read_congestion(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        sys.exit(f"check physical: no congestion report: {error}")
+    areas = []
+    for entry in re.split(r"^violation type: ", text, flags=re.M)[1:]:
+        match = re.search(r"^(\w+) congestion\n.*capacity:(\d+) usage:(\d+) congestion:(\d+)\n"
+                          r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", entry, re.S)
+        if not match:
+            sys.exit(f"check physical: unread congestion entry in {path}: {entry.strip()[:80]}")
+        direction, capacity, usage, excess, x0, y0, x1, y1 = match.groups()
+        areas.append((direction, int(excess), (float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2))
+    if not areas and text.strip():
+        sys.exit(f"check physical: nothing read from the congestion report {path}")
+    return areas
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--congestion", required=True, help="global router's congestion report after repair")
     parser.add_argument("--decap-share", type=float, default=0.60)
     parser.add_argument("--spare-share", type=float, default=0.01)
     parser.add_argument("--spare-radius", type=float, default=150.0)
@@ -155,6 +175,16 @@ def main():
     print(("PASS " if utilization <= args.max_utilization else "MISS ") + line)
     if utilization > args.max_utilization:
         misses.append("utilization")
+
+    # Global routing overflow handed to detailed routing
+    areas = read_congestion(args.congestion)
+    tracks = sum(excess for _, excess, _, _ in areas)
+    line = f"route/overflow: {len(areas)} congested areas, {tracks} tracks over capacity in {args.congestion}"
+    print(("PASS " if not areas else "MISS ") + line)
+    for direction, excess, x, y in sorted(areas, key=lambda area: -area[1])[:5]:
+        print(f"     {direction.lower()} {excess} over at ({x:.0f}, {y:.0f}) um")
+    if areas:
+        misses.append("route/overflow")
 
     if misses:
         print(f"check physical: FAIL ({', '.join(misses)})")

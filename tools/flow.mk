@@ -102,9 +102,9 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.stamp
 	$(call logged,5_cts,$(LAYOUT_ENV) CTS_ARGS="$(CTS_ARGS)" $(LAYPNR) -exit flow/cts.tcl)
 
 # Global routing with timing repair, antenna repair and decap
-# By default global routing stops the run on overflow, so that detailed
-# routing never starts from congested guides.
-GLOBAL_ROUTE_ARGS ?=
+# The run goes on past overflow against the adjusted capacity, which the
+# physical check then fails. GLOBAL_ROUTE_ARGS= stops the run there.
+GLOBAL_ROUTE_ARGS ?= -allow_congestion
 
 groute: $(FLOW_DIR)/6_groute.odb
 
@@ -113,7 +113,8 @@ $(FLOW_DIR)/6_groute.stamp: $(FLOW_DIR)/5_cts.odb FORCE
 
 $(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/6_groute.stamp
 	$(call logged,6_groute,$(LAYOUT_ENV) GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" $(LAYPNR) -exit flow/groute.tcl)
-	@grep -h "areas over capacity" $(LOG_DIR)/6_groute.log | sed "s/^/flow: /"
+	@grep -h "GRT-9010" $(LOG_DIR)/6_groute.log | sed "s/^/flow: /"
+	@sed "s/^/flow: /" $(FLOW_DIR)/reports/overflow.txt
 
 # Detailed routing and fill cells
 # DETAILED_ROUTE_ARGS bounds the router's wall time, so that a route that
@@ -129,13 +130,18 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.stamp
 	$(call logged,6_route,$(LAYOUT_ENV) DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" $(LAYPNR) -exit flow/route.tcl)
 
 # Electrical repair on extracted wires, rerouted in place
+# laypnr's hold repair also pads ends that already meet the margin. On run
+# 006's routed design, 4 ends under the margin drew 537 buffers that way and
+# 3 with -hold_missed_only.
+ECO_HOLD_ARGS ?= -hold_missed_only
+
 eco: $(FLOW_DIR)/7_eco.odb
 
 $(FLOW_DIR)/7_eco.stamp: $(FLOW_DIR)/6_route.odb FORCE
-	$(call stamp,$(FLOW_COMMON) flow/eco.tcl $(FLOW_SDC_FILES) $(FLOW_DIR)/6_route.odb,$(THREADS) $(DETAILED_ROUTE_ARGS))
+	$(call stamp,$(FLOW_COMMON) flow/eco.tcl $(FLOW_SDC_FILES) $(FLOW_DIR)/6_route.odb,$(THREADS) $(DETAILED_ROUTE_ARGS) $(ECO_HOLD_ARGS))
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.stamp
-	$(call logged,7_eco,$(LAYOUT_ENV) DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" $(LAYPNR) -exit flow/eco.tcl)
+	$(call logged,7_eco,$(LAYOUT_ENV) DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" $(LAYPNR) -exit flow/eco.tcl)
 
 # Metal fill, final views and the GDS
 # The fill rules are the platform's, split at run time into Metal1 to
@@ -169,16 +175,16 @@ $(FLOW_DIR)/reports/clock_report.txt: $(FLOW_DIR)/final.def scripts/clock_report
 	$(call logged,clock_report,CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_SDC=constraints/vmem_flow.sdc CLOCK_REPORT=$@ CLOCK_SPEF=$(FLOW_DIR)/final_clock.spef $(OPENROAD) -exit -no_init scripts/clock_report.tcl)
 	@cat $@
 
-# Decap, spare cells and utilization, on a bad case first
+# Decap, spare cells, utilization and routing overflow, on a bad case first
 physical-check: $(FLOW_DIR)/final.def
 	@echo "physical-check: the bad case must fail"
 	@$(PYTHON) tests/cases/physical_bad.py $(FLOW_DIR)/physical_bad.def
-	@if $(PYTHON) scripts/check_physical.py --def $(FLOW_DIR)/physical_bad.def --lef $(LAYOUT_LEFS) > $(FLOW_DIR)/physical_bad.txt 2>&1; then \
+	@if $(PYTHON) scripts/check_physical.py --def $(FLOW_DIR)/physical_bad.def --lef $(LAYOUT_LEFS) --congestion tests/cases/congestion_bad.rpt > $(FLOW_DIR)/physical_bad.txt 2>&1; then \
 	  cat $(FLOW_DIR)/physical_bad.txt; echo "physical-check: the bad case passed"; exit 1; \
 	else \
 	  grep MISS $(FLOW_DIR)/physical_bad.txt | sed 's/^/physical-check: bad case /'; \
 	fi
-	$(PYTHON) scripts/check_physical.py --def $(FLOW_DIR)/final.def --lef $(LAYOUT_LEFS)
+	$(PYTHON) scripts/check_physical.py --def $(FLOW_DIR)/final.def --lef $(LAYOUT_LEFS) --congestion $(FLOW_DIR)/reports/congestion_repaired.rpt
 
 # Full sign-off of the routed and filled design, then the project's own checks
 # Every check runs even after a failure, and make fails at the end if any did.

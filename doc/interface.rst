@@ -131,8 +131,7 @@ A store writes each lane's element with its byte enables and gives no
 response. A load gives exactly one ``vec_rsp_valid`` pulse that carries all
 lanes. Responses come in request order and cannot be back-pressured. Every
 load has the latency given in the plan, section Pipeline and latency. DMA
-traffic and stores never delay it. A forced steal delays only a replayed
-load, by one cycle for each steal cycle that falls between its passes.
+traffic, stores and forced steals never delay it.
 
 DMA stream
 ----------
@@ -346,8 +345,10 @@ Where requests meet
    * - ring frames during a core or dma reset
      - passed and executed normally
 
-A forced steal makes ``vec_req_ready`` 0 for one cycle and takes no request
-and no replay pass in that cycle. Two steal cycles may follow each other. A
+A forced steal makes ``vec_req_ready`` 0 for one cycle between two requests,
+never between the passes of a replayed request, so no DMA slot can write an
+address in the middle of a load that reads it. A steal that arrives during a
+replay waits for its last pass. Two steal cycles may follow each other. A
 steal never changes data or order.
 
 Resets
@@ -383,7 +384,7 @@ in reset. The memory contents survive every reset.
        after release, and a frame whose header comes earlier is dropped
        whole. Words are dropped until the next header. The registers hold
        their reset values, and BUSY shows the core's state in every read
-       whose first data word arrives after the fourth edge. A running job's
+       that the node handles. A running job's
        completion is then reported normally, and no command is ever
        repeated
 

@@ -115,9 +115,8 @@ E3, is in the DOUT register after E4 and in the reorder register after E5, so
 limit of 6. A request of ``P`` passes holds ready low for ``P - 1`` cycles,
 and its response comes ``P - 1`` cycles later, in cycle ``k + 4 + P``
 (10 cycles for stride 0 with 6 lanes). A forced steal (section Forced
-steal) holds back the next pass of a replayed request by one cycle, so a
-load of ``P`` passes during which ``s`` steal cycles fall responds in cycle
-``k + 4 + P + s``. A one-pass load is never delayed. The spare cycle may be
+steal) never falls between the passes of a replayed request, so no load is
+delayed by one. The spare cycle may be
 spent on the read crossbar only before RTL freeze, and only if placed timing
 shows that X cannot close.
 
@@ -287,8 +286,13 @@ Forced steal
 ~~~~~~~~~~~~
 
 A slot that has waited STEAL_AGE core cycles makes the bridge pulse
-``steal_request``. The request unit then leaves one cycle empty, and two
-cycles later the S stage has no lane, so every bank serves its oldest slot.
+``steal_request``. The request unit then leaves one cycle empty between two
+requests, and two cycles later the S stage has no lane, so every bank serves
+its oldest slot. A pulse that arrives during a replay is kept until the
+replay's last pass has been issued. An empty cycle between two passes would
+let a slot write the address that the rest of the load still reads, so lanes
+on one address could return different words (protocol model notes, finding
+1).
 Two steal cycles may come back to back, because a second bank can reach
 the age limit in the cycle of the first pulse, before the ages restart.
 STEAL_AGE resets to 0, which means never. By default the vector rate is never
@@ -363,7 +367,9 @@ from the core and never repeats a command.
 The ring reset passes through a two-flop synchronizer, so the node handles
 headers from the third rising edge of ``ring_clk`` after ``ring_rst_n`` is
 released. A frame whose header comes earlier is dropped whole, and the ring
-master must send it again. BUSY is reloaded at the fourth edge.
+master must send it again. BUSY is reloaded at the fourth edge, and a read
+whose data word falls in the cycle before it takes BUSY straight from the
+core's synchronized level.
 
 Clocks, resets and crossings
 ----------------------------

@@ -129,7 +129,7 @@ SRAM in order at the S edge, one access per bank per edge, so the load reads
 the row after the store has written it. The protocol's ordering, replay and
 window rules are also checked on a model of the messages and on a
 cycle-by-cycle model of this pipeline (``make model``, outside CI), which
-the protocol model notes describe.
+the protocol models describe (Protocol models, section Findings).
 
 Memories
 --------
@@ -291,8 +291,7 @@ requests, and two cycles later the S stage has no lane, so every bank serves
 its oldest slot. A pulse that arrives during a replay is kept until the
 replay's last pass has been issued. An empty cycle between two passes would
 let a slot write the address that the rest of the load still reads, so lanes
-on one address could return different words (protocol model notes, finding
-1).
+on one address could return different words (Protocol models, section Findings).
 Two steal cycles may come back to back, because a second bank can reach
 the age limit in the cycle of the first pulse, before the ages restart.
 STEAL_AGE resets to 0, which means never. By default the vector rate is never

@@ -228,12 +228,10 @@ address 0)::
 Both models therefore present the passes of one replay in consecutive cycles,
 and a forced steal takes its empty cycle between two requests. The request
 unit keeps a steal pending through the low ready cycles of a replay and
-leaves empty the first cycle in which ready would have been 1. This differs
-from the plan, section Pipeline and latency, in which a steal holds back the
-next pass of a replayed request by one cycle. The two rules cannot both hold
-with the interface's rule for lanes on one address. The pipeline model with
-the steal cycle between passes was not completed, because its latency
-reference must then move each delayed load by one cycle.
+leaves empty the first cycle in which ready would have been 1. The request
+unit's RTL first held back the next pass of a replayed request by one cycle
+for a steal, which lets this trace happen. It now keeps the steal through the
+replay and takes it between requests, as the models do.
 
 **A steal can arrive while a bubble is still owed.** The first steal can be
 taken by the request unit during a replay, its slot can then be served by an

@@ -149,7 +149,6 @@ module vmem_tb;
     longint  accepted;
     int      passes;
     int      latency;
-    int      steal_delay;
     int      base;
     int      stride;
     vector_t data;
@@ -165,8 +164,6 @@ module vmem_tb;
 
   load_t   expected_loads [$];
 
-  // A forced steal also holds back a replay pass, which lengthens a replayed load
-  bit      steals_possible;
   store_t  recent_stores [$];
   longint  store_cycles [$];
   longint  vec_accepted;
@@ -217,7 +214,6 @@ module vmem_tb;
       entry.accepted = core_cycle;
       entry.passes = passes;
       entry.latency = model.load_latency(stride);
-      entry.steal_delay = steals_possible ? passes - 1 : 0;
       entry.base = base;
       entry.stride = stride;
       model.load(base, stride, entry.data, entry.checked);
@@ -271,7 +267,7 @@ module vmem_tb;
           entry = expected_loads.pop_front();
           latency = int'(core_cycle - entry.accepted);
           responses_checked++;
-          if (latency < entry.latency || latency > entry.latency + entry.steal_delay) begin
+          if (latency != entry.latency) begin
             fail($sformatf("load base %0d stride %0d: latency %0d, expected %0d",
                            entry.base, entry.stride, latency, entry.latency));
           end
@@ -296,8 +292,7 @@ module vmem_tb;
         fail("vec_rsp_valid unknown");
       end
       if (expected_loads.size() != 0
-          && core_cycle > expected_loads[0].accepted + expected_loads[0].latency
-                          + expected_loads[0].steal_delay) begin
+          && core_cycle > expected_loads[0].accepted + expected_loads[0].latency) begin
         fail($sformatf("no response for the load accepted in cycle %0d", expected_loads[0].accepted));
         void'(expected_loads.pop_front());
       end
@@ -659,7 +654,6 @@ module vmem_tb;
     ring_write(REG_DMA_STRIDE, stride);
     ring_write(REG_DMA_COUNT, count);
     ring_write(REG_STEAL_AGE, steal_age);
-    steals_possible = steal_age != 0;
     model.job_begin(fill, start, stride, count);
     dma_job_open = 1'b1;
     dma_job_fill = fill;
@@ -1508,7 +1502,6 @@ module vmem_tb;
       model.job_begin(1'b1, 1024, 1, count);
       dma_job_open = 1'b1;
       dma_job_fill = 1'b1;
-      steals_possible = 1'b0;
       fill_jobs++;
       fill_job = fill_jobs;
       fill_count = count;

@@ -32,6 +32,11 @@ and row ``a mod 512`` cover all 4,608 elements without a divider.
      - 30,790 cells after synthesis (5,314 flops), 47,080 after routing
        without decap and fill cells (run 006)
 
+The RTL is frozen at commit ``ca00784``, with the outline of the Floorplan
+section. From the freeze on, CI also runs coverage, and every later change
+to ``rtl/`` names in its commit message the report, review or failing test
+that called for it.
+
 The ports, registers and every observable ordering rule are specified in
 the interface. The integration notes cover what the chip must provide, and
 the design review lists the review findings with the runs that cover them.

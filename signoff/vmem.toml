@@ -113,3 +113,9 @@ sources.VSS = [
   ["TopMetal1", 693.52, 40.0],
   ["TopMetal1", 1253.68, 40.0],
 ]
+
+# The kit's extra DRC rules run on one core and take over an hour on this
+# die. Above 10,000 cells the release run leaves them out as well, so every
+# run here uses the main rules and the density rules alone.
+[decks]
+extra_rules = false

@@ -565,11 +565,11 @@ Floorplan
       |----------|  bank 7   (MX, pins up)      |        |       |
       |          |  bank 6   (R0)               |        | FIFO  |
     W |  band    |  channel 3                   |  DMA   | high  |
-    e |          |  bank 5   (MX)               |  chan- | (R90) | E
+    e |          |  bank 5   (MX)               |  chan- |(R270) | E
     s |  hub at  |  bank 4   (R0)               |  nel   +-------+ a
     t |  mid-    |  channel 2                   |        | FIFO  | s
       |  height  |  bank 3   (MX)               |        | low   | t
-    v |          |  bank 2   (R0)               |        | (R90) |
+    v |          |  bank 2   (R0)               |        |(R270) |
     e |          |  channel 1                   |        |       | dma_
     c |          |  bank 1   (MX)               |        |       |
     _ |          |  bank 0   (R0, pins down)    |        |       |

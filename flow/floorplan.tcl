@@ -138,7 +138,7 @@ set fifo_high_y [snap [expr {$core_y1 - $fifo_long}] 0.005]
 set fifo_low_y [snap [expr {$fifo_high_y - $fifo_long}] 0.005]
 foreach {pattern y} [list u_dma_bridge.u_dma_fifo.u_sram_high.u_macro $fifo_high_y u_dma_bridge.u_dma_fifo.u_sram_low.u_macro $fifo_low_y] {
   set inst [find_macro $pattern]
-  place_macro -macro_name [$inst getName] -location [list $fifo_x $y] -orientation R90 -exact
+  place_macro -macro_name [$inst getName] -location [list $fifo_x $y] -orientation R270 -exact
   $inst setPlacementStatus FIRM
 }
 puts [format "floorplan: band %.1f um, column %.1f to %.1f um, DMA channel %.1f um" \

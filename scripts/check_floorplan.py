@@ -299,7 +299,7 @@ def main():
     order = [banks[b][1] for b in sorted(banks) if banks[b]]
     column = len({round(banks[b][0], 3) for b in banks if banks[b]}) == 1
     report(column and order == sorted(order), "macros/bank_column", "one column, bank 0 at the south" if column and order == sorted(order) else "banks out of column or order")
-    wrong = [f"{name} {loc[2] if loc else 'unplaced'}" for name, loc in fifos.items() if not loc or loc[2] != "W"]
+    wrong = [f"{name} {loc[2] if loc else 'unplaced'}" for name, loc in fifos.items() if not loc or loc[2] != "E"]
     report(len(fifos) == 2 and not wrong, "macros/fifo_orientation",
            "both FIFO macros turned by 90 degrees, pins west" if len(fifos) == 2 and not wrong else f"{len(fifos)} found; {', '.join(wrong)}")
 

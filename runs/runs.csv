@@ -15,3 +15,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 006_hub_released,1599d27,global route,,,,2395,,,"hub held in the band for global placement only; placed WNS -0.875; 2,801 edges after repair; settings tried before the commit"
 006_hub_drain_mux,1599d27,global route,0.362,0.0,0.100,1084,0,,"slack after the tree; the same with the drain mux in the hub; placed WNS +0.009; 1,172 edges after repair; ECO on extracted wires left setup -0.203 on the FIFO read register; settings tried before the commit"
 006_full_pass,ed251ac,ECO,-0.026,-0.03,0.127,2364,0,2376826,"FIFO read register fenced; placed WNS -2.015; 2,375 edges before repair; 1,035 port buffers; ECO slew 9 and capacitance 9 misses to 0 and 0, WNS -0.167 to -0.026 on nominal extraction; global route allowed with overflow"
+007_fifo_pins_east,ea4e8f7,ECO,-1.657,-2.88,0.058,2188,0,,"FIFO macros at R90 with their pins facing the die's east edge; placed WNS +0.161; port B read path from B_DOUT[5] worsened with each repair round"
+008_first_signoff,0c9f001,sign-off,0.725,0.0,0.027,1791,5,2337835,"FIFO macros at R270, pins west; full sign-off in both modes; DRC misses are Metal2, Metal3 and TopMetal2 density; overflow is against the adjusted capacity, every edge with free tracks"

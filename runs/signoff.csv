@@ -1,0 +1,21 @@
+name,figure,value
+vmem,bench_dma_words_per_cycle,0.834
+vmem,bench_load_latency_cycles,5
+vmem,bench_steal_bubbles,45
+vmem,bench_steal_off_dma_writes,0
+vmem,bench_vector_bits_per_cycle,384
+vmem,bench_workload_end_ns,33121
+vmem,bench_workload_start_ns,5735
+vmem,cell_area_um2,685613
+vmem,core_area_um2,4.44043e+06
+vmem,die_area_um2,4.71475e+06
+vmem,excepted_endpoints,3468
+vmem,exceptions,14
+vmem,hold_slack_ns,0.027175
+vmem,max_delays_ns,48.333
+vmem,period_ns,8.333
+vmem,power_mw,82.3344
+vmem,setup_slack_ns,0.725332
+vmem,synth_cells,29755
+vmem,timed_endpoints,29392
+vmem,wire_length_um,5.61066e+06

@@ -129,18 +129,19 @@ in every run (see the plan, section Testbench runs).
      - high
      - Byte enables expanded at the macro (149 wires per bank), shared
        channels of 130 um.
-     - Still open. Global routing overflows in the channels. Run 004 left
-       705 edges, almost all in channel 3, and run 006 left 2,364 in
-       channels 1 to 3, where buffered DOUT branches and FIFO words add
-       wires that the channel count did not include.
+     - Still open. Global routing overflows its adjusted capacity. Run 004
+       left 705 edges, almost all in channel 3, and run 006 left 2,364 in
+       channels 1 to 3. In run 008 the 1,791 areas lie at the band's east
+       edge at mid-height, every edge still has free tracks, and detailed
+       routing closed with no marker.
    * - B3
      - The IR drop from ten point taps is 1.78% against 1.6%, mostly
        sideways spreading.
      - medium
      - TopMetal1 edge bars join every tap to every strap. The 2-D estimate
        gives 0.71%. The taps are given to sign-off as sources.
-     - scripts/ir_estimate.py only. The sign-off's IR check has not yet run
-       on a routed design with the taps as sources (listed as pending).
+     - Fixed. The sign-off's IR check of run 008, with the ten taps as
+       sources, reads 0.83% on VDD and 0.67% on VSS.
    * - B4
      - A keep-out without any Metal1 to Metal3 shapes fails the density
        windows.
@@ -195,10 +196,12 @@ in every run (see the plan, section Testbench runs).
      - medium
      - XOR trees into observation flops next to every macro, clocked only
        in test mode.
-     - Fixed in the RTL, detection not yet shown. ``make scan-check`` shifts
-       through all ten chains of the routed netlist, observation flops
-       included, but no fault simulation or pattern generation has shown
-       that a crossbar fault reaches them.
+     - Fixed in part. ``make scan-capture`` plants single faults in copies
+       of the routed netlist and shows faults on bank 5 data and mask and
+       on the FIFO inputs captured by the observation flops (run 006). Still
+       open: the nets between the last buffer and a bank's A_DIN pins are
+       not observed (477 of 576 in run 006), and on run 008's netlist the
+       FIFO data case finds no fault site, so the check fails there.
    * - R5
      - A reset of one domain during the port-A test hangs the vector port or
        lets the DMA ports run while A_BIST_EN is 1.
@@ -219,5 +222,6 @@ in every run (see the plan, section Testbench runs).
      - Fixed. The finishing stage stops on any Metal1 to Metal3 fill shape
        in the keep-out, and no device-layer fill is placed anywhere.
        scripts/check_floorplan.py checks rows, cells, Metal1 to Metal3
-       wires and blockages there. Density was judged only by the sign-off's
-       DRC of run 005.
+       wires and blockages there. The sign-off's DRC of run 008 still finds
+       Metal2 (31.75%) and Metal3 (33.90%) under the global minimum of 35%,
+       so the fill outside the keep-out must be denser.

@@ -94,4 +94,6 @@ floorplan check passed on the placement, which was redone from the same
 commit at 2 threads by mistake; its overflow counts were the same as run
 008's. The clock report was not rerun for run 008, so the clock tree
 figures in the specification are still run 006's. The four-state reset
-simulation of the final netlist passes, with its bad case failing first.
+simulation and the BIST runs of the final netlist pass, each after its bad
+case failed as it must (BIST reports FAIL_MAP 600 for 640 with one collar's
+fail flop tied low).

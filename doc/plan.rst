@@ -432,7 +432,7 @@ Clock trees
 
 Each bank's macro clock comes from its own clock gate, and the bank's DOUT
 registers sit below a gate of their own. The macro should be clocked a
-little ahead of its DOUT registers. The lead adds to the read path's 1.0 ns
+little ahead of its DOUT registers. This clock lead adds to the read path's 1.0 ns
 (section Budgets at the slow corner) and to the hold margin at the macro's
 inputs, while the S stage's 7.1 ns of setup can spare it.
 
@@ -516,7 +516,7 @@ earliest arrival.
 
 Run 005 clocked eight banks ahead of their registers. In run 006, where the
 hub moved into the band, only bank 3 leads, and bank 0's macro is clocked
-0.187 ns after its registers at the slow corner. The lead is therefore not
+0.187 ns after its registers at the slow corner. The clock lead is therefore not
 met in the current layout, and this is open.
 
 The block is flat, so it is timed as one netlist with one parasitics file

@@ -56,7 +56,7 @@ core_clk   fast    macros     22     0.943    1.055    1.135    0.192
 Each bank's macro clock comes from its own clock gate, while its DOUT
 registers sit one gate and four inverter levels below their own gate, so
 the macro is clocked before the registers that capture its read data. At
-the slow corner the lead is -0.006 ns (bank 0) to +0.126 ns (bank 2). Bank
+the slow corner the clock lead is -0.006 ns (bank 0) to +0.126 ns (bank 2). Bank
 0 is clocked even with its registers, not ahead of them. The read path
 still meets setup in sign-off.
 

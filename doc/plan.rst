@@ -436,12 +436,12 @@ little ahead of its DOUT registers. This clock lead adds to the read path's 1.0 
 (section Budgets at the slow corner) and to the hold margin at the macro's
 inputs, while the S stage's 7.1 ns of setup can spare it.
 
-The trees below were measured on the routed design of run 006 with
+The trees below were measured on the routed design of run 008 with
 extracted wires by scripts/clock_report.tcl. Arrivals are of the rising
 edge, midway between early and late, and skew is the latest minus the
 earliest arrival.
 
-.. list-table:: Clock insertion delay and skew (ns, run 006)
+.. list-table:: Clock insertion delay and skew (ns, run 008)
    :header-rows: 1
 
    * - Clock
@@ -454,49 +454,49 @@ earliest arrival.
      - Macro skew
    * - ``core_clk``
      - slow
-     - 4,468
-     - 2.452 to 2.858
-     - 0.405
+     - 4,588
+     - 1.279 to 1.750
+     - 0.471
      - 22
-     - 2.445 to 2.748
-     - 0.303
+     - 1.277 to 1.633
+     - 0.356
    * - ``dma_clk``
      - slow
-     - 628
-     - 0.956 to 1.029
-     - 0.074
+     - 640
+     - 0.611 to 0.722
+     - 0.111
      - 4
-     - 0.861 to 0.896
-     - 0.035
+     - 0.513 to 0.526
+     - 0.013
    * - ``ring_clk``
      - slow
      - 218
-     - 0.592 to 0.683
-     - 0.092
+     - 0.612 to 0.686
+     - 0.075
      -
      -
      -
    * - ``core_clk``
      - fast
-     - 4,468
-     - 1.091 to 1.267
-     - 0.176
+     - 4,588
+     - 0.556 to 0.761
+     - 0.204
      - 22
-     - 1.088 to 1.217
-     - 0.128
+     - 0.556 to 0.710
+     - 0.154
    * - ``dma_clk``
      - fast
-     - 628
-     - 0.435 to 0.465
-     - 0.030
+     - 640
+     - 0.275 to 0.322
+     - 0.047
      - 4
-     - 0.394 to 0.404
-     - 0.011
+     - 0.233 to 0.238
+     - 0.006
    * - ``ring_clk``
      - fast
      - 218
-     - 0.263 to 0.307
-     - 0.044
+     - 0.267 to 0.307
+     - 0.040
      -
      -
      -
@@ -513,11 +513,14 @@ earliest arrival.
    * - 006
      - -0.187 (bank 0) to +0.052 (bank 3)
      - -0.077 (bank 0) to +0.022 (bank 3)
+   * - 008
+     - +0.023 (bank 4) to +0.291 (bank 3)
+     - +0.010 (bank 4) to +0.127 (bank 3)
 
-Run 005 clocked eight banks ahead of their registers. In run 006, where the
-hub moved into the band, only bank 3 leads, and bank 0's macro is clocked
-0.187 ns after its registers at the slow corner. The clock lead is therefore not
-met in the current layout, and this is open.
+In run 006, where the hub had moved into the band, bank 0's macro was
+clocked 0.187 ns after its registers. In run 008 every bank's macro is
+clocked ahead of its DOUT registers at both corners, although bank 4 leads
+by only 0.023 ns at the slow corner.
 
 The block is flat, so it is timed as one netlist with one parasitics file
 per corner, and flat timing across a hierarchy does not apply.

@@ -92,8 +92,9 @@ The scan capture check stops before its first pattern, because one of its
 cases no longer finds its fault site on this netlist (listed). The
 floorplan check passed on the placement, which was redone from the same
 commit at 2 threads by mistake; its overflow counts were the same as run
-008's. The clock report was not rerun for run 008, so the clock tree
-figures in the specification are still run 006's. The four-state reset
+008's. The clock report, run on the final DEF outside make, gives
+core_clk register skew 0.471 ns at the slow corner and every bank's macro
+clocked 0.023 to 0.291 ns ahead of its DOUT registers. The four-state reset
 simulation and the BIST runs of the final netlist pass, each after its bad
 case failed as it must (BIST reports FAIL_MAP 600 for 640 with one collar's
 fail flop tied low).

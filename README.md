@@ -65,8 +65,7 @@ Open, each with its figure in `signoff/pending`:
   netlist, and the nets between the last buffer and each bank's data pins,
   which scan capture does not observe.
 - DRC ran without the kit's extra rules, as the kit's release run does above
-  10,000 cells. The clock tree figures in the specification are from an
-  earlier run.
+  10,000 cells.
 
 ## Building and testing
 

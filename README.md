@@ -64,6 +64,10 @@ Open, each with its figure in `signoff/pending`:
 - The scan capture check, whose FIFO data case finds no fault site on this
   netlist, and the nets between the last buffer and each bank's data pins,
   which scan capture does not observe.
+- The three traces found by the protocol models (one word during a steal
+  between replay passes, merged steals, re-arm within one bank) have no
+  directed testbench run of their own yet. The bench checks exact load
+  latency and data on every run, but does not build these traces on purpose.
 - DRC ran without the kit's extra rules, as the kit's release run does above
   10,000 cells.
 

@@ -53,7 +53,8 @@ electrical limits, static drop, LVS, antennas, equivalence of the final
 netlist, gate simulation of the synthesized and final netlists, coverage and
 mutants.
 
-Open, each with its figure in `signoff/pending`:
+Open (the sign-off and project check misses have rows with their figures in
+`signoff/pending`):
 - Metal2 and Metal3 density below the 35% minimum, and two 800 um windows of
   Metal2 under 25%, because the metal fill is not dense enough.
 - TopMetal2 density, a layer that belongs to the chip and carries nothing

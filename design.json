@@ -83,6 +83,7 @@
       "+test=replay",
       "+test=dma",
       "+test=steal",
+      "+test=traces",
       "+test=ring",
       "+test=resets",
       "+test=bist_banks",

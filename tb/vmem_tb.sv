@@ -1920,6 +1920,363 @@ module vmem_tb;
     sweep_memory();
   endtask
 
+  // Protocol model traces
+
+  // A bank's oldest waiting slot is served at most STEAL_AGE + LANES + 2
+  // cycles after it became oldest
+  localparam int STEAL_SLACK = LANES + 2;
+
+  // Bank accesses at the macro pins, one sample per core edge
+  longint unsigned pin_reads_seen [BANKS];
+  longint unsigned pin_writes_seen [BANKS];
+  bit [BANKS-1:0]  pin_read;
+  bit [BANKS-1:0]  pin_write;
+
+  bit      trace_watch;
+  bit      trace_fill;
+  int      trace_bank = -1;
+  bit      pass_due [longint];
+  longint  pass_load [longint];
+  bit      empty_edge [longint];
+  longint  dma_cycles [$];
+  int      dma_banks [$];
+  bit      trace_capture;
+  int      trace_strides [$];
+  bit [DATA_BITS-1:0] trace_responses [$];
+
+  always @(negedge core_clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      pin_read[bank] = read_count[bank] != pin_reads_seen[bank];
+      pin_write[bank] = write_count[bank] != pin_writes_seen[bank];
+      pin_reads_seen[bank] = read_count[bank];
+      pin_writes_seen[bank] = write_count[bank];
+    end
+    if (trace_watch) trace_check_edge();
+    if (trace_capture && vec_rsp_valid === 1'b1) trace_responses.push_back(vec_rsp_rdata);
+  end
+
+  // Passes on the followed bank, DMA accesses, and the steal cycles they use
+  function automatic void trace_check_edge();
+    longint edge_index = core_cycle;
+    if (pass_due.exists(edge_index)) begin
+      if (!pin_read[trace_bank]) begin
+        fail($sformatf("pass of the load accepted in cycle %0d did not reach bank %0d in cycle %0d",
+                       pass_load[edge_index], trace_bank, edge_index));
+      end
+      pass_due.delete(edge_index);
+      pass_load.delete(edge_index);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (trace_fill ? pin_write[bank] : pin_read[bank]) begin
+        dma_cycles.push_back(edge_index);
+        dma_banks.push_back(bank);
+      end
+    end
+    if (trace_fill && trace_bank >= 0 && pin_write[trace_bank] && !empty_edge.exists(edge_index)) begin
+      fail($sformatf("DMA write on bank %0d in cycle %0d, outside the empty S cycle of a steal",
+                     trace_bank, edge_index));
+    end
+    if (empty_edge.exists(edge_index)) empty_edge.delete(edge_index);
+  endfunction
+
+  task automatic trace_watch_start(bit fill, int bank);
+    vec_drain();
+    trace_fill = fill;
+    trace_bank = bank;
+    pass_due.delete();
+    pass_load.delete();
+    empty_edge.delete();
+    dma_cycles.delete();
+    dma_banks.delete();
+    trace_watch = 1'b1;
+  endtask
+
+  task automatic trace_watch_stop();
+    vec_drain();
+    trace_watch = 1'b0;
+    if (pass_due.size() != 0) fail($sformatf("%0d replay passes never checked", pass_due.size()));
+  endtask
+
+  // Hold vec_req_valid high with a new request in every ready cycle until
+  // stopped. Kind 0 loads at one address with strides that replay on its
+  // bank, kind 1 stores at bases 2304 to 2492, clear of the drain's words.
+  bit traffic_stop;
+  int trace_bubbles;
+  int trace_replay_bubbles;
+  int trace_longest_run;
+  longint trace_longest_end;
+
+  task automatic trace_traffic(int kind, int address);
+    int load_strides [6] = '{0, 2304, 1536, 3, 1, 0};
+    bit holding;
+    bit write;
+    int base;
+    int stride;
+    vector_t wdata;
+    int run = 0;
+    trace_bubbles = 0;
+    trace_replay_bubbles = 0;
+    trace_longest_run = 0;
+    while (vec_port_taken) @(negedge core_clk);
+    vec_port_taken = 1'b1;
+    @(negedge core_clk);
+    while (!traffic_stop) begin
+      if (!holding) begin
+        if (kind == 0) begin
+          write = 1'b0;
+          base = address;
+          stride = load_strides[$urandom_range(5)];
+          wdata = '0;
+        end else begin
+          // Stores at banks 0 to 5 and 3 to 8 keep banks 3 to 5 busy, and
+          // replays on one or three banks leave the others idle
+          int pattern = $urandom_range(19);
+          write = 1'b1;
+          base = 2304 + 9 * $urandom_range(20);
+          stride = 1;
+          if (pattern >= 7 && pattern < 14) base += 3;
+          if (pattern >= 14) base += $urandom_range(8);
+          if (pattern >= 14) stride = (pattern < 17) ? 0 : 1536;
+          wdata = random_vector();
+        end
+        holding = 1'b1;
+      end
+      vec_req_valid = 1'b1;
+      vec_req_write = write;
+      vec_req_base = ADDR_BITS'(base);
+      vec_req_stride = ADDR_BITS'(stride);
+      vec_req_wdata = wdata[DATA_BITS-1:0];
+      vec_req_wstrb = ALL_BYTES;
+      if (vec_req_ready === 1'b1) begin
+        vec_accept(write, base, stride, wdata, ALL_BYTES);
+        if (!write) begin
+          for (int pass = 0; pass < last_accept_passes; pass++) begin
+            pass_due[last_accept_cycle + 3 + pass] = 1'b1;
+            pass_load[last_accept_cycle + 3 + pass] = last_accept_cycle;
+          end
+          if (trace_capture) trace_strides.push_back(stride);
+        end
+        holding = 1'b0;
+        run = 0;
+      end else if (core_cycle >= last_accept_cycle + last_accept_passes) begin
+        // Ready low with no replay left marks a steal, whose S cycle is empty
+        empty_edge[core_cycle + 3] = 1'b1;
+        trace_bubbles++;
+        if (core_cycle == last_accept_cycle + last_accept_passes && last_accept_passes > 1) begin
+          trace_replay_bubbles++;
+        end
+        run++;
+        if (run > trace_longest_run) begin
+          trace_longest_run = run;
+          trace_longest_end = core_cycle;
+        end
+      end
+      @(negedge core_clk);
+    end
+    vec_req_valid = 1'b0;
+    vec_port_taken = 1'b0;
+  endtask
+
+  // Run a DMA job beside the traffic, and stop the traffic once it has ended
+  task automatic trace_job(int kind, int address, bit fill, int start, int stride, int count, int steal_age);
+    bit [31:0] status;
+    traffic_stop = 1'b0;
+    fork
+      trace_traffic(kind, address);
+      begin
+        repeat (20) @(negedge core_clk);
+        dma_start(fill, start, stride, count, steal_age);
+        dma_wait(status, 200000.0);
+        traffic_stop = 1'b1;
+      end
+    join
+    if (trace_longest_run > SLOTS_PER_BANK) begin
+      fail($sformatf("forced steals held vec_req_ready low for %0d cycles in a row, up to cycle %0d",
+                     trace_longest_run, trace_longest_end));
+    end
+  endtask
+
+  // Slots of a one-bank job: once the window holds a bank's next word, that
+  // word becomes the bank's oldest waiting slot in the cycle after the
+  // previous grant, and the steal must re-arm for it
+  function automatic int check_one_bank(string job, int bank, int count, int steal_age);
+    int longest = 0;
+    longint edges [$];
+    foreach (dma_cycles[index]) begin
+      if (dma_banks[index] == bank) begin
+        edges.push_back(dma_cycles[index]);
+      end else begin
+        fail($sformatf("%s: DMA access on bank %0d in cycle %0d, which holds no word of the job",
+                       job, dma_banks[index], dma_cycles[index]));
+      end
+    end
+    if (edges.size() != count) begin
+      fail($sformatf("%s: %0d DMA accesses on bank %0d for %0d words", job, edges.size(), bank, count));
+      return -1;
+    end
+    for (int index = 1; index < count; index++) begin
+      int waited = int'(edges[index] - edges[index - 1] - 1);
+      if (waited > longest) longest = waited;
+      if (waited > steal_age + STEAL_SLACK) begin
+        fail($sformatf("%s: word %0d served %0d cycles after it became bank %0d's oldest waiting slot, bound %0d",
+                       job, index, waited, bank, steal_age + STEAL_SLACK));
+      end
+    end
+    return longest;
+  endfunction
+
+  // Trace 1: a fill word for the address that a replayed load reads, with
+  // the steal pending through the replay. Every job word goes to that one
+  // address, and every load there has several lanes on it.
+  task automatic trace_replay_steal();
+    localparam int ADDRESS = 1000;
+    localparam int COUNT = 40;
+    int bank = ADDRESS % BANKS;
+    bit [63:0] old_word = model.memory[ADDRESS];
+    int newest = -1;
+    int old_seen = 0;
+    int fill_seen = 0;
+    int longest;
+    note($sformatf("trace 1: fill of %0d words on address %0d (bank %0d) under replayed loads, STEAL_AGE 1",
+                   COUNT, ADDRESS, bank));
+    if (model.known[ADDRESS] != 8'hFF) fail("trace 1: address not known before the job");
+    fill_mode = 1;
+    trace_strides.delete();
+    trace_responses.delete();
+    trace_capture = 1'b1;
+    trace_watch_start(1'b1, bank);
+    trace_job(0, ADDRESS, 1'b1, ADDRESS, 0, COUNT, 1);
+    trace_watch_stop();
+    trace_capture = 1'b0;
+
+    if (trace_responses.size() != trace_strides.size()) begin
+      fail($sformatf("trace 1: %0d responses for %0d loads", trace_responses.size(), trace_strides.size()));
+    end
+    foreach (trace_responses[index]) begin
+      bit [63:0] word = trace_responses[index][63:0];
+      int word_index = -2;
+      if (index >= trace_strides.size()) break;
+      for (int lane = 1; lane < LANES; lane++) begin
+        if (vmem_model::element_address(ADDRESS, trace_strides[index], lane) == ADDRESS
+            && trace_responses[index][64 * lane +: 64] !== word) begin
+          fail($sformatf("trace 1: load stride %0d lane %0d returned %h, lane 0 on the same address %h",
+                         trace_strides[index], lane, trace_responses[index][64 * lane +: 64], word));
+        end
+      end
+      if (word === old_word) word_index = -1;
+      for (int job_index = 0; job_index < COUNT; job_index++) begin
+        if (word === fill_data(fill_job, job_index)) word_index = job_index;
+      end
+      if (word_index == -2) begin
+        fail($sformatf("trace 1: load stride %0d returned %h, neither the old word nor a fill word",
+                       trace_strides[index], word));
+      end else if (word_index < newest) begin
+        fail($sformatf("trace 1: load stride %0d returned fill word %0d after word %0d",
+                       trace_strides[index], word_index, newest));
+      end else begin
+        newest = word_index;
+      end
+      if (word_index == -1) old_seen++;
+      if (word_index >= 0) fill_seen++;
+    end
+    longest = check_one_bank("trace 1", bank, COUNT, 1);
+    note($sformatf("%0d loads, %0d with the old word, %0d with a fill word, %0d steals, %0d right after a replay, longest wait %0d",
+                   trace_strides.size(), old_seen, fill_seen, trace_bubbles, trace_replay_bubbles, longest));
+    if (old_seen == 0 || fill_seen == 0) fail("trace 1: no load before or after the fill words");
+    if (trace_replay_bubbles == 0) fail("trace 1: no steal was pending at the end of a replay");
+    vec_load(ADDRESS, 0);
+  endtask
+
+  // Trace 2: a drain beside back-to-back stores of one and of several
+  // passes, so that a second bank ages while a steal is owed
+  task automatic trace_merged_steals(int steal_age);
+    localparam int COUNT = 300;
+    int reads [BANKS];
+    longint served [COUNT];
+    longint latest [COUNT];
+    longint previous [BANKS];
+    int longest = 0;
+    bit complete = 1'b1;
+    note($sformatf("trace 2: drain of %0d words from address 0 beside back-to-back stores, STEAL_AGE %0d",
+                   COUNT, steal_age));
+    drain_mode = 1;
+    trace_watch_start(1'b0, -1);
+    trace_job(1, 0, 1'b0, 0, 1, COUNT, steal_age);
+    trace_watch_stop();
+
+    // Match each bank's reads at the pins to its words in job order. Word
+    // k of this job lies in bank k mod 9.
+    foreach (reads[bank]) reads[bank] = 0;
+    foreach (dma_cycles[index]) begin
+      int word = BANKS * reads[dma_banks[index]] + dma_banks[index];
+      if (word < COUNT) served[word] = dma_cycles[index];
+      reads[dma_banks[index]]++;
+    end
+    foreach (reads[bank]) begin
+      int words = (COUNT - bank + BANKS - 1) / BANKS;
+      if (reads[bank] != words) begin
+        fail($sformatf("trace 2: %0d DMA reads on bank %0d for %0d drain words", reads[bank], bank, words));
+        complete = 1'b0;
+      end
+    end
+    if (!complete) return;
+
+    // The window takes words one per cycle in job order, and a word is
+    // served at the earliest in the cycle after it entered. A later word
+    // served in cycle s therefore puts this word in the window by s minus
+    // their distance, which bounds from above when it became oldest.
+    latest[COUNT - 1] = served[COUNT - 1];
+    for (int index = COUNT - 2; index >= 0; index--) begin
+      latest[index] = (served[index] < latest[index + 1] - 1) ? served[index] : latest[index + 1] - 1;
+    end
+    foreach (previous[bank]) previous[bank] = -1000;
+    for (int index = 0; index < COUNT; index++) begin
+      int bank = index % BANKS;
+      longint oldest = (previous[bank] + 1 > latest[index]) ? previous[bank] + 1 : latest[index];
+      int waited = int'(served[index] - oldest);
+      if (waited > longest) longest = waited;
+      if (waited > steal_age + STEAL_SLACK) begin
+        fail($sformatf("trace 2: drain word %0d served %0d cycles after it became bank %0d's oldest waiting slot, bound %0d",
+                       index, waited, bank, steal_age + STEAL_SLACK));
+      end
+      previous[bank] = served[index];
+    end
+    note($sformatf("%0d steals, %0d right after a replay, longest run %0d, longest wait at least %0d",
+                   trace_bubbles, trace_replay_bubbles, trace_longest_run, longest));
+    if (trace_replay_bubbles == 0) fail("trace 2: no steal was pending at the end of a replay");
+  endtask
+
+  // Trace 3: every word of the job in one bank, which the loads keep busy,
+  // so each word needs a steal of its own
+  task automatic trace_rearm(int steal_age);
+    localparam int START = 1005;
+    localparam int COUNT = 36;
+    int bank = START % BANKS;
+    int longest;
+    note($sformatf("trace 3: fill of %0d words at stride 9 into bank %0d under loads, STEAL_AGE %0d",
+                   COUNT, bank, steal_age));
+    fill_mode = 1;
+    trace_watch_start(1'b1, bank);
+    trace_job(0, START, 1'b1, START, 9, COUNT, steal_age);
+    trace_watch_stop();
+    longest = check_one_bank("trace 3", bank, COUNT, steal_age);
+    note($sformatf("%0d steals, %0d right after a replay, longest wait %0d of %0d",
+                   trace_bubbles, trace_replay_bubbles, longest, steal_age + STEAL_SLACK));
+    for (int index = 0; index < COUNT; index += LANES) vec_load(START + 9 * index, 9);
+    vec_drain();
+  endtask
+
+  task automatic test_traces();
+    note("storing known data");
+    fill_memory();
+    trace_replay_steal();
+    trace_merged_steals(1);
+    trace_merged_steals(4);
+    trace_rearm(1);
+    trace_rearm(13);
+    sweep_memory();
+  endtask
+
   // ------------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------------
@@ -1980,6 +2337,7 @@ module vmem_tb;
       "bist_banks": test_bist_banks();
       "bist_fifo": test_bist_fifo();
       "random": test_random();
+      "traces": test_traces();
       default: fail({"no test named ", test_name});
     endcase
     finish_run();

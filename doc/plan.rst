@@ -35,7 +35,9 @@ and row ``a mod 512`` cover all 4,608 elements without a divider.
 The RTL is frozen at commit ``ca00784``, with the outline of the Floorplan
 section. From the freeze on, CI also runs coverage, and every later change
 to ``rtl/`` names in its commit message the report, review or failing test
-that called for it.
+that called for it. One change has been made since: the DMA window's forced
+steal now re-arms only after its empty cycle has been served, which the run
+``test=traces`` called for (Protocol models, section Findings).
 
 The ports, registers and every observable ordering rule are specified in
 the interface. The integration notes cover what the chip must provide, and
@@ -297,8 +299,16 @@ its oldest slot. A pulse that arrives during a replay is kept until the
 replay's last pass has been issued. An empty cycle between two passes would
 let a slot write the address that the rest of the load still reads, so lanes
 on one address could return different words (Protocol models, section Findings).
-Two steal cycles may come back to back, because a second bank can reach
-the age limit in the cycle of the first pulse, before the ages restart.
+The bridge sends one pulse at a time. Because the empty cycle serves the
+oldest slot of every bank, a slot that reaches the age limit while a steal is
+outstanding is served by that same cycle. The bridge re-arms after a cycle in
+which every offered slot was granted, so the empty cycles of one stream of
+steals never follow each other. A slot's age counts from the cycle in which
+it is offered to its bank. A drain slot is offered only once its bank's
+previous word has left the bank's return register, so a drain word can also
+wait for the FIFO to take the words ahead of it in job order. The bound of
+STEAL_AGE + ``LANES`` + 2 cycles (Protocol models, section Decisions)
+counts from the offer.
 STEAL_AGE resets to 0, which means never. By default the vector rate is never
 reduced, and DMA progress then depends on the idle bank moving, as it does in
 corner turns. Traffic that keeps the same bank idle (repeated stride-1 loads
@@ -902,6 +912,15 @@ within 8 cycles of a core reset. It has one watchdog, and every run ends with
    * - ``test=steal``
      - fixed-base loads with STEAL_AGE 0 (full vector rate, no DMA write) and
        16 (the fill completes, at most two steal cycles in a row)
+   * - ``test=traces``
+     - the three traces of the protocol models, each under a vector request
+       in every ready cycle: a fill of one address under replayed loads of
+       it (every pass at the bank pins in consecutive cycles, every fill
+       write in a steal's empty cycle, all lanes on the address with one
+       word), a drain beside back-to-back stores at STEAL_AGE 1 and 4, and a
+       fill of stride 9 into one bank at STEAL_AGE 1 and 13. Every DMA word
+       must reach its bank within STEAL_AGE + 8 cycles of its offer, and no
+       run of empty cycles may be longer than two
    * - ``test=ring``
      - register map, hop counts, done frames, idle cycles inside frames,
        back-to-back frames, a ring reset released inside a frame, and a

@@ -254,6 +254,24 @@ when any bank's oldest waiting slot has waited STEAL_AGE cycles and no steal
 of its own is outstanding. It re-arms after a cycle in which every bank with a
 waiting slot was served.
 
+**The testbench run of the traces found two more points in the RTL.** The
+run ``test=traces`` of the testbench builds each trace above on the RTL
+with a vector request in every ready cycle. Its first run failed at
+STEAL_AGE 1 with four empty cycles in a row::
+
+   forced steals held vec_req_ready low for 4 cycles in a row, up to cycle 981
+
+The bridge restarted every age after each pulse and pulsed again while the
+first empty cycle was still on its way to S. At STEAL_AGE 1 it therefore
+pulsed in every cycle until the aged slot was served. It now pulses once and
+re-arms after a cycle in which every offered slot was granted, as the models
+do, and the run passes. The same run showed that a drain slot is offered to
+its bank only once the bank's previous word has left its return register.
+The message model frees a drain slot when its word enters the FIFO and does
+not model that register, so in the RTL the age of a drain slot counts from
+its offer. The testbench's drain check starts each wait at the latest cycle
+that the window's job order allows, so it cannot catch a late offer.
+
 Decisions
 ---------
 

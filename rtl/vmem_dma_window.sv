@@ -60,6 +60,9 @@ module vmem_dma_window
   logic [BANKS-1:0]                     at_limit;
   logic [BANKS-1:0]                     aged;
   logic                                 steal_q;
+  logic                                 steal_armed_q;
+  logic                                 steal_next;
+  logic                                 all_served;
 
   // Slot bookkeeping per bank
   assign granted = slot_grant & offer_q;
@@ -145,25 +148,33 @@ module vmem_dma_window
   assign slot_write = {BANKS{write_q}};
   assign return_valid = return_valid_q;
 
-  // Forced steal when an offered slot has waited steal_age cycles. All
-  // ages restart after the pulse, because the bubble serves every bank.
+  // Forced steal when an offered slot has waited steal_age cycles
+  // One pulse at a time: the bubble serves the oldest slot of every bank, so
+  // a slot that ages while a steal is outstanding is served by that bubble.
+  // Pulsing again before then would add empty cycles that serve nothing new.
+  // The bridge re-arms after a cycle in which every offered slot was granted.
   assign age_limit = steal_age - 8'd1;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      at_limit[b] = offer_q[b] && (age_q[b] == age_limit) && (steal_age != 8'd0);
+      at_limit[b] = offer_q[b] && (age_q[b] >= age_limit) && (steal_age != 8'd0);
       aged[b] = at_limit[b] && !granted[b];
     end
   end
+
+  assign all_served = ((offer_q & ~granted) == '0);
+  assign steal_next = (aged != '0) && steal_armed_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       age_q <= '0;
       steal_q <= 1'b0;
+      steal_armed_q <= 1'b1;
     end else begin
-      steal_q <= (aged != '0);
+      steal_q <= steal_next;
+      steal_armed_q <= steal_next ? 1'b0 : (steal_armed_q || all_served);
       for (int b = 0; b < BANKS; b++) begin
-        if (!offer_q[b] || granted[b] || at_limit[b] || steal_q) begin
+        if (!offer_q[b] || granted[b]) begin
           age_q[b] <= '0;
         end else if (age_q[b] != 8'hff) begin
           age_q[b] <= age_q[b] + 8'd1;

@@ -131,18 +131,36 @@ def stuck_at(netlist, text, case):
     if driver in (None, "port", "assign"):
         raise PatchError(f"net {net} has no cell driver")
     loads = netlist.loads.get(net, [])
-    if any(pin == "SCD" for _, pin in loads):
+    scan_loads = [(instance, pin) for instance, pin in loads if pin == "SCD"]
+    spare_scan = case.get("spare_scan_inputs", False)
+    if scan_loads and not spare_scan:
         raise PatchError(f"net {net} feeds a scan input, so the fault would cut a chain")
+    if spare_scan and not scan_loads:
+        raise PatchError(f"net {net} feeds no scan input, so the case must not spare one")
 
     # Float the driver's output and drive the net from the constant
-    text = rewire(text, netlist.cell(driver), driver, output, "")
-    end = text.rindex("endmodule")
-    text = text[:end] + f"  assign {written_net(netlist, net)} = {case['value']};\n" + text[end:]
+    if not spare_scan:
+        text = rewire(text, netlist.cell(driver), driver, output, "")
+        end = text.rindex("endmodule")
+        text = text[:end] + f"  assign {written_net(netlist, net)} = {case['value']};\n" + text[end:]
+
+    # Tie every other load pin to the constant, so the chain still shifts
+    # This is a fault on the net's functional branches. A fault on the whole
+    # net also stops the shift through the scan input, which the scan shift
+    # check finds, and capture could then not run.
+    else:
+        for instance, pin in loads:
+            if pin == "SCD":
+                continue
+            if instance in ("port", "assign"):
+                raise PatchError(f"net {net} has a load that is a port or an assign")
+            text = rewire(text, netlist.cell(instance), instance, pin, case["value"])
     flops = sorted(name for name, _ in fanout_flops(netlist, net))
     reached = f"its fan-out reaches {len(flops)} scan flops" + (f", among them {', '.join(flops[:4])}" if flops else "")
     levels = case.get("levels", 0)
+    branches = f", {len(scan_loads)} scan input{'' if len(scan_loads) == 1 else 's'} spared" if spare_scan else ""
     summary = (f"net {net} ({levels} cell{'' if levels == 1 else 's'} ahead of {macro} pin {case['pin']}, "
-               f"driven by {driver}, {len(loads)} loads) stuck at {case['value']}, {reached}")
+               f"driven by {driver}, {len(loads)} loads{branches}) stuck at {case['value']}, {reached}")
     return text, summary
 
 

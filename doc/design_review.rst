@@ -197,11 +197,13 @@ in every run (see the plan, section Testbench runs).
      - XOR trees into observation flops next to every macro, clocked only
        in test mode.
      - Fixed in part. ``make scan-capture`` plants single faults in copies
-       of the routed netlist and shows faults on bank 5 data and mask and
-       on the FIFO inputs captured by the observation flops (run 006). Still
-       open: the nets between the last buffer and a bank's A_DIN pins are
-       not observed (477 of 576 in run 006), and on run 008's netlist the
-       FIFO data case finds no fault site, so the check fails there.
+       of the routed netlist. On run 009's netlist faults on bank 5 data and
+       mask and on the FIFO data input are captured by the observation
+       flops. Still open: nets after the last buffer before a macro input
+       pin are not observed (330 of the 576 bank A_DIN nets in run 009), and
+       the FIFO address case is one of them, so the check fails. Moving the
+       taps onto the pin nets in the flow (run 010) broke a slew limit and
+       was not kept.
    * - R5
      - A reset of one domain during the port-A test hangs the vector port or
        lets the DMA ports run while A_BIST_EN is 1.

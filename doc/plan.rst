@@ -446,12 +446,12 @@ little ahead of its DOUT registers. This clock lead adds to the read path's 1.0 
 (section Budgets at the slow corner) and to the hold margin at the macro's
 inputs, while the S stage's 7.1 ns of setup can spare it.
 
-The trees below were measured on the routed design of run 008 with
+The trees below were measured on the routed design of run 009 with
 extracted wires by scripts/clock_report.tcl. Arrivals are of the rising
 edge, midway between early and late, and skew is the latest minus the
 earliest arrival.
 
-.. list-table:: Clock insertion delay and skew (ns, run 008)
+.. list-table:: Clock insertion delay and skew (ns, run 009)
    :header-rows: 1
 
    * - Clock
@@ -464,49 +464,49 @@ earliest arrival.
      - Macro skew
    * - ``core_clk``
      - slow
-     - 4,588
-     - 1.279 to 1.750
-     - 0.471
+     - 4,589
+     - 1.081 to 1.221
+     - 0.140
      - 22
-     - 1.277 to 1.633
-     - 0.356
+     - 1.011 to 1.143
+     - 0.132
    * - ``dma_clk``
      - slow
      - 640
-     - 0.611 to 0.722
-     - 0.111
+     - 0.444 to 0.546
+     - 0.103
      - 4
-     - 0.513 to 0.526
-     - 0.013
+     - 0.357 to 0.376
+     - 0.019
    * - ``ring_clk``
      - slow
      - 218
-     - 0.612 to 0.686
-     - 0.075
+     - 0.449 to 0.543
+     - 0.094
      -
      -
      -
    * - ``core_clk``
      - fast
-     - 4,588
-     - 0.556 to 0.761
-     - 0.204
+     - 4,589
+     - 0.474 to 0.537
+     - 0.063
      - 22
-     - 0.556 to 0.710
-     - 0.154
+     - 0.444 to 0.503
+     - 0.059
    * - ``dma_clk``
      - fast
      - 640
-     - 0.275 to 0.322
-     - 0.047
+     - 0.201 to 0.242
+     - 0.041
      - 4
-     - 0.233 to 0.238
+     - 0.161 to 0.167
      - 0.006
    * - ``ring_clk``
      - fast
      - 218
-     - 0.267 to 0.307
-     - 0.040
+     - 0.195 to 0.239
+     - 0.044
      -
      -
      -
@@ -526,11 +526,16 @@ earliest arrival.
    * - 008
      - +0.023 (bank 4) to +0.291 (bank 3)
      - +0.010 (bank 4) to +0.127 (bank 3)
+   * - 009
+     - -0.036 (bank 0) to +0.141 (bank 7)
+     - -0.018 (bank 0) to +0.065 (bank 7)
 
 In run 006, where the hub had moved into the band, bank 0's macro was
-clocked 0.187 ns after its registers. In run 008 every bank's macro is
-clocked ahead of its DOUT registers at both corners, although bank 4 leads
-by only 0.023 ns at the slow corner.
+clocked 0.187 ns after its registers. In run 008 every bank's macro was
+clocked ahead of its DOUT registers at both corners. In run 009, whose
+placement differs, bank 0's macro is again clocked after its registers, by
+0.036 ns at the slow corner. Setup and hold pass at every corner, but the
+clock lead is open for bank 0.
 
 The block is flat, so it is timed as one netlist with one parasitics file
 per corner, and flat timing across a hierarchy does not apply.

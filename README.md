@@ -24,51 +24,59 @@ on the result. Its open items are listed with their figures in
 `signoff/pending`, and the records of each run are in
 `runs/`.
 
-The figures below come from run 008, made at commit `0c9f001`: the flow from
+The figures below come from run 009, made at commit `5969e9f`: the flow from
 synthesis to the filled GDS and the full sign-off in both modes (func and
-shift). The RTL is frozen at commit `ca00784`.
+shift). The RTL was frozen at commit `ca00784`. One change has been made
+since, called for by a failing testbench run: the DMA window sends one
+forced steal at a time (the specification, section Forced steal).
 
-| item | target | measured (run 008) |
+| item | target | measured (run 009) |
 |---|---|---|
 | lanes, vector width | 6 to 8 lanes | 6 lanes, 384 bits per cycle (the locked goal of 512 assumes 8 lanes) |
 | load latency without contention | at most 6 core cycles | 5 cycles |
 | DMA rate during corner turns | 0.83 words per core cycle | 0.834 |
-| core_clk setup, slow corner | 8.333 ns, slack at least 0 | +0.725 ns |
-| hold, fast corner | slack at least 0 | +0.027 ns |
-| placed cells | about 30,000 | 29,755 after synthesis; 26,472 without buffers and ties in the final netlist |
-| die | 48% starting utilization, aspect 1.3 | 1867.20 x 2525.04 um, 52.6% utilization at the end |
-| static drop | at most 1.6% per rail | VDD 0.83%, VSS 0.67% |
-| power, workload | | 82.3 mW at the slow corner |
+| core_clk setup, slow corner | 8.333 ns, slack at least 0 | +0.471 ns |
+| hold, fast corner | slack at least 0 | +0.039 ns |
+| placed cells | about 30,000 | 30,889 after synthesis; 27,548 without buffers and ties |
+| die | 48% starting utilization, aspect 1.3 | 1867.20 x 2525.04 um, 52.5% utilization at the end |
+| static drop | at most 1.6% per rail | VDD 0.87%, VSS 0.72% |
+| power, workload | | 83.8 mW at the slow corner |
 | LVS, antennas, routing | clean | clean |
-| DRC | clean | 5 density markers (Metal2, Metal3, TopMetal2), without the kit's extra rules |
-| global route | no overflow | 1,791 areas over the adjusted capacity, every edge with free tracks; detailed route 0 markers |
+| DRC | clean | 1 marker, TopMetal2 density (the chip's layer), without the kit's extra rules |
+| metal density | 35% to 60% per layer | Metal1 to TopMetal1 from 38.87% to 50.19% |
+| global route | no overflow | 532 areas over the adjusted capacity, every edge with free tracks; detailed route 0 markers |
 | coverage | 90% of lines and branches | 99.57% lines, 99.72% branches |
 | mutants | 85% caught, 70% of control | 86.7% (26 of 30), control 95% (19 of 20) |
-| scan | 10 chains, flushed on the final netlist | 10 chains, 5,398 flops, all flushed |
-| decap, spares | 60% of empty sites; 1%, every flop within 150 um | 94.5%; 424 cells in 106 groups, 111.5 um |
+| scan | 10 chains, flushed on the final netlist | 10 chains, 5,399 flops, all flushed |
+| decap, spares | 60% of empty sites; 1%, every flop within 150 um | 94.4%; 428 cells in 107 groups, 113.7 um |
 
-Closed: the RTL and testbench, the protocol models, the constraints of both
+Closed: the RTL and testbench (11 runs, among them the three traces that
+the protocol models found), the protocol models, the constraints of both
 modes, the flow to a filled GDS, timing at every corner in both modes, the
-electrical limits, static drop, LVS, antennas, equivalence of the final
-netlist, gate simulation of the synthesized and final netlists, coverage and
-mutants.
+electrical limits, static drop, LVS, antennas, metal density on the block's
+layers, equivalence of the final netlist, gate simulation of the
+synthesized and final netlists, coverage and mutants.
 
 Open (the sign-off and project check misses have rows with their figures in
 `signoff/pending`):
-- Metal2 and Metal3 density below the 35% minimum, and two 800 um windows of
-  Metal2 under 25%, because the metal fill is not dense enough.
-- TopMetal2 density, a layer that belongs to the chip and carries nothing
-  of the block.
+- TopMetal2 density. The sign-off's DRC holds the block to the kit's
+  whole-chip density on TopMetal2, a layer that belongs to the chip and
+  carries nothing of the block, so this row is marked as a fault of the
+  check. The floorplan check, which finds no wire or pin on TopMetal2,
+  stands in.
 - Throughput of 384 bits per cycle against the goal of 512 for 8 lanes.
-- Global route overflow against the adjusted capacity at the band's east
-  edge.
-- The scan capture check, whose FIFO data case finds no fault site on this
-  netlist, and the nets between the last buffer and each bank's data pins,
-  which scan capture does not observe.
-- The three traces found by the protocol models (one word during a steal
-  between replay passes, merged steals, re-arm within one bank) have no
-  directed testbench run of their own yet. The bench checks exact load
-  latency and data on every run, but does not build these traces on purpose.
+- Global route overflow against the adjusted capacity at the mouths of
+  channels 2 and 3.
+- Scan capture: the fault on the low FIFO macro's `A_ADDR[3]` is not seen,
+  because nets after the last buffer before a macro input pin are not
+  observed (330 of the 576 bank data nets in run 009). Moving the taps onto
+  the pin nets (run 010) broke a slew limit and was not kept.
+- Bank 0's macro is clocked 0.036 ns after its DOUT registers at the slow
+  corner, where the plan wants a small lead. Timing passes at every corner.
+- The testbench's drain check in `test=traces` starts each wait at the
+  latest cycle that the window's job order allows, so it cannot catch a
+  drain slot that is offered late. A drain slot is offered only once its
+  bank's previous word has left, and its age counts from the offer.
 - DRC ran without the kit's extra rules, as the kit's release run does above
   10,000 cells.
 

@@ -17,3 +17,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 006_full_pass,ed251ac,ECO,-0.026,-0.03,0.127,2364,0,2376826,"FIFO read register fenced; placed WNS -2.015; 2,375 edges before repair; 1,035 port buffers; ECO slew 9 and capacitance 9 misses to 0 and 0, WNS -0.167 to -0.026 on nominal extraction; global route allowed with overflow"
 007_fifo_pins_east,ea4e8f7,ECO,-1.657,-2.88,0.058,2188,0,,"FIFO macros at R90 with their pins facing the die's east edge; placed WNS +0.161; port B read path from B_DOUT[5] worsened with each repair round"
 008_first_signoff,0c9f001,sign-off,0.725,0.0,0.027,1791,5,2337835,"FIFO macros at R270, pins west; full sign-off in both modes; DRC misses are Metal2, Metal3 and TopMetal2 density; overflow is against the adjusted capacity, every edge with free tracks"
+009_steal_rearm_fill,5969e9f,sign-off,0.471,0.0,0.039,532,1,2331000,"forced steal re-arms after its bubble is served; denser metal fill (Metal2 41.62%, Metal3 41.39%); placed WNS +0.080; the only DRC marker is TopMetal2 density; full sign-off in both modes"
+010_observation_taps,5969e9f,sign-off slack and electrical,0.258,0.0,0.018,582,,,"run 009 with observation taps moved onto the macro pin nets by an uncommitted flow edit; 1 slew miss on a bank A_DIN pin; not kept"

@@ -138,6 +138,7 @@ proc eco_round {round} {
   puts "eco: $pin_buffers pins buffered after repair"
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
+  move_observation_taps $block
 
   # Legalize the new and resized cells only
   set locked {}

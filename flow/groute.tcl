@@ -61,6 +61,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+move_observation_taps $block
 detailed_placement
 global_route -end_incremental {*}$groute_args -congestion_report_file $report_dir/congestion_repaired.rpt
 check_overflow $report_dir/congestion_repaired.rpt

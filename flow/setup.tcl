@@ -52,3 +52,91 @@ set_dont_use {
   sg13g2_ebufn_* sg13g2_einvn_*
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
 }
+
+# Move observation taps onto the macro pin nets
+# Repair puts buffers, inverter pairs and hold delay cells between the net
+# that an observation XOR watches and the macro pin, and the nets after
+# them are then not observed by scan capture. Where every input of an XOR
+# can be moved onto a pin net of one macro, through an even number of
+# inverters so that the logic is unchanged, the inputs are moved and the
+# XOR is placed at the middle of those pins. The XORs are placed far from
+# the pins by synthesis order, so moving an input alone would hang a long
+# branch on the pin net.
+proc move_observation_taps {block} {
+  set moves [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^[AB]_(DIN|BM|ADDR)\[} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set pin_net [$iterm getNet]
+      if {$pin_net eq "NULL" || [$pin_net isSpecial]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+
+      # Walk back through buffers and inverters
+      set net $pin_net
+      set inverted 0
+      while 1 {
+        set driver [observe_driver $net]
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName] match kind]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+          break
+        }
+        if {$kind eq "inv"} {
+          set inverted [expr {!$inverted}]
+        }
+        if {$inverted} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          set xor [$load getInst]
+          if {[$load isInputSignal] && [regexp {^sg13g2_x[n]?or2_} [[$xor getMaster] getName]]} {
+            dict lappend moves [$xor getName] [list $load $pin_net [$inst getName] $x $y]
+          }
+        }
+      }
+    }
+  }
+
+  # Move the XORs whose inputs all go onto pins of one macro
+  set moved 0
+  dict for {name list} $moves {
+    set xor [$block findInst $name]
+    set macros [lsort -unique [lmap move $list {lindex $move 2}]]
+    set inputs [llength [lsearch -all -inline -not [lmap term [$xor getITerms] {expr {[$term isInputSignal] ? 1 : 0}}] 0]]
+    if {[llength $list] != $inputs || [llength $macros] != 1} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach move $list {
+      lassign $move load pin_net macro x y
+      $load disconnect
+      $load connect $pin_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $xor setLocation [expr {$sum_x / $inputs}] [expr {$sum_y / $inputs}]
+    incr moved
+  }
+  puts "taps: $moved observation XORs moved onto macro pin nets, [dict size $moves] found"
+  return $moved
+}
+
+# The cell that drives a net, or nothing
+proc observe_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}

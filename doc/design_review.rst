@@ -197,13 +197,13 @@ in every run (see the plan, section Testbench runs).
      - XOR trees into observation flops next to every macro, clocked only
        in test mode.
      - Fixed in part. ``make scan-capture`` plants single faults in copies
-       of the routed netlist. On run 009's netlist faults on bank 5 data and
+       of the routed netlist. On run 011's netlist faults on bank 5 data and
        mask and on the FIFO data input are captured by the observation
-       flops. Still open: nets after the last buffer before a macro input
-       pin are not observed (330 of the 576 bank A_DIN nets in run 009), and
-       the FIFO address case is one of them, so the check fails. Moving the
-       taps onto the pin nets in the flow (run 010) broke a slew limit and
-       was not kept.
+       flops. The flow moves observation XORs onto the macro pin nets and
+       next to the pins after each repair, which cut the unobserved bank
+       A_DIN nets from 330 to 88 of 576 (runs 009 and 011). Still open: the
+       remaining unobserved nets, among them the FIFO address case, so the
+       check fails.
    * - R5
      - A reset of one domain during the port-A test hangs the vector port or
        lets the DMA ports run while A_BIST_EN is 1.

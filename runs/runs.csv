@@ -19,3 +19,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 008_first_signoff,0c9f001,sign-off,0.725,0.0,0.027,1791,5,2337835,"FIFO macros at R270, pins west; full sign-off in both modes; DRC misses are Metal2, Metal3 and TopMetal2 density; overflow is against the adjusted capacity, every edge with free tracks"
 009_steal_rearm_fill,5969e9f,sign-off,0.471,0.0,0.039,532,1,2331000,"forced steal re-arms after its bubble is served; denser metal fill (Metal2 41.62%, Metal3 41.39%); placed WNS +0.080; the only DRC marker is TopMetal2 density; full sign-off in both modes"
 010_observation_taps,5969e9f,sign-off slack and electrical,0.258,0.0,0.018,582,,,"run 009 with observation taps moved onto the macro pin nets by an uncommitted flow edit; 1 slew miss on a bank A_DIN pin; not kept"
+011_observation_taps_placed,aea3b70,sign-off,0.163,0.0,0.031,533,1,2331051,"observation XORs moved onto the macro pin nets and placed at the pins; unobserved bank data nets 88 of 576; SIGNOFF OPEN, every miss pending"

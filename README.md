@@ -20,31 +20,32 @@ two FIFO macros turned on the east edge.
 
 The design is **not signed off**. The RTL, testbench, constraints and the
 flow from synthesis to a filled GDS are complete, and the full sign-off runs
-on the result. Its open items are listed with their figures in
+on the result. Its verdict is SIGNOFF OPEN: every check that fails is on the
+pending list. Its open items are listed with their figures in
 `signoff/pending`, and the records of each run are in
 `runs/`.
 
-The figures below come from run 009, made at commit `5969e9f`: the flow from
+The figures below come from run 011, made at commit `aea3b70`: the flow from
 synthesis to the filled GDS and the full sign-off in both modes (func and
 shift). The RTL was frozen at commit `ca00784`. One change has been made
 since, called for by a failing testbench run: the DMA window sends one
 forced steal at a time (the specification, section Forced steal).
 
-| item | target | measured (run 009) |
+| item | target | measured (run 011) |
 |---|---|---|
 | lanes, vector width | 6 to 8 lanes | 6 lanes, 384 bits per cycle (the locked goal of 512 assumes 8 lanes) |
 | load latency without contention | at most 6 core cycles | 5 cycles |
 | DMA rate during corner turns | 0.83 words per core cycle | 0.834 |
-| core_clk setup, slow corner | 8.333 ns, slack at least 0 | +0.471 ns |
-| hold, fast corner | slack at least 0 | +0.039 ns |
+| core_clk setup, slow corner | 8.333 ns, slack at least 0 | +0.163 ns |
+| hold, fast corner | slack at least 0 | +0.031 ns |
 | placed cells | about 30,000 | 30,889 after synthesis; 27,548 without buffers and ties |
 | die | 48% starting utilization, aspect 1.3 | 1867.20 x 2525.04 um, 52.5% utilization at the end |
 | static drop | at most 1.6% per rail | VDD 0.87%, VSS 0.72% |
 | power, workload | | 83.8 mW at the slow corner |
 | LVS, antennas, routing | clean | clean |
 | DRC | clean | 1 marker, TopMetal2 density (the chip's layer), without the kit's extra rules |
-| metal density | 35% to 60% per layer | Metal1 to TopMetal1 from 38.87% to 50.19% |
-| global route | no overflow | 532 areas over the adjusted capacity, every edge with free tracks; detailed route 0 markers |
+| metal density | 35% to 60% per layer | Metal1 to TopMetal1 from 38.61% to 50.03% |
+| global route | no overflow | 533 areas over the adjusted capacity, every edge with free tracks; detailed route 0 markers |
 | coverage | 90% of lines and branches | 99.57% lines, 99.72% branches |
 | mutants | 85% caught, 70% of control | 86.7% (26 of 30), control 95% (19 of 20) |
 | scan | 10 chains, flushed on the final netlist | 10 chains, 5,399 flops, all flushed |
@@ -68,9 +69,10 @@ Open (the sign-off and project check misses have rows with their figures in
 - Global route overflow against the adjusted capacity at the mouths of
   channels 2 and 3.
 - Scan capture: the fault on the low FIFO macro's `A_ADDR[3]` is not seen,
-  because nets after the last buffer before a macro input pin are not
-  observed (330 of the 576 bank data nets in run 009). Moving the taps onto
-  the pin nets (run 010) broke a slew limit and was not kept.
+  because some nets after the last buffer before a macro input pin are not
+  observed. The flow moves observation XORs onto the pin nets where the
+  logic allows, which cut the unobserved bank data nets from 330 to 88 of
+  576 (runs 009 and 011) for 0.31 ns of setup slack.
 - Bank 0's macro is clocked 0.036 ns after its DOUT registers at the slow
   corner, where the plan wants a small lead. Timing passes at every corner.
 - The testbench's drain check in `test=traces` starts each wait at the

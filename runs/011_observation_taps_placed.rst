@@ -93,3 +93,13 @@ of its own, so no XOR input can move onto the pin net without changing the
 logic::
 
    scan_response: fifo_addr: not seen in 32 patterns (0 bits differ only in unknowns)
+
+Not checked
+-----------
+
+The step counts an XOR's candidate moves against its number of inputs, and
+does not check that the moves name different inputs. An XOR whose one
+input is reached from two pins and whose other input from none would pass,
+and it would keep a long wire on that other input. Such a move still
+leaves the logic unchanged, as equivalence shows, but whether it happened
+in run 011 was not checked.

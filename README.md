@@ -78,7 +78,10 @@ Open (the sign-off and project check misses have rows with their figures in
 - The testbench's drain check in `test=traces` starts each wait at the
   latest cycle that the window's job order allows, so it cannot catch a
   drain slot that is offered late. A drain slot is offered only once its
-  bank's previous word has left, and its age counts from the offer.
+  bank's previous word has left, and its age counts from the offer. The
+  stride-9 trace takes each word as oldest from the cycle after the previous
+  word's write, which assumes that the window has already taken the next
+  word; the specification does not promise that.
 - DRC ran without the kit's extra rules, as the kit's release run does above
   10,000 cells.
 

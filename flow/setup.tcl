@@ -111,8 +111,14 @@ proc move_observation_taps {block} {
   dict for {name list} $moves {
     set xor [$block findInst $name]
     set macros [lsort -unique [lmap move $list {lindex $move 2}]]
-    set inputs [llength [lsearch -all -inline -not [lmap term [$xor getITerms] {expr {[$term isInputSignal] ? 1 : 0}}] 0]]
-    if {[llength $list] != $inputs || [llength $macros] != 1} {
+    set loads [lsort -unique [lmap move $list {[[lindex $move 0] getMTerm] getName}]]
+    set inputs 0
+    foreach term [$xor getITerms] {
+      if {[$term isInputSignal]} {
+        incr inputs
+      }
+    }
+    if {[llength $list] != $inputs || [llength $loads] != $inputs || [llength $macros] != 1} {
       continue
     }
     set sum_x 0

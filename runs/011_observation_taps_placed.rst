@@ -94,12 +94,12 @@ logic::
 
    scan_response: fifo_addr: not seen in 32 patterns (0 bits differ only in unknowns)
 
-Not checked
------------
+Distinct inputs
+---------------
 
-The step counts an XOR's candidate moves against its number of inputs, and
-does not check that the moves name different inputs. An XOR whose one
-input is reached from two pins and whose other input from none would pass,
-and it would keep a long wire on that other input. Such a move still
-leaves the logic unchanged, as equivalence shows, but whether it happened
-in run 011 was not checked.
+The step first counted an XOR's candidate moves against its number of
+inputs without checking that the moves named different inputs, so an XOR
+whose one input was reached from two pins and whose other input from none
+would have passed. The step now also requires distinct inputs. The flow
+rebuilt with that check from the same placement gave a final netlist and
+DEF equal byte for byte to run 011's, so the case did not occur there.

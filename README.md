@@ -27,7 +27,8 @@ pending list. Its open items are listed with their figures in
 
 The figures below come from run 011, made at commit `aea3b70`: the flow from
 synthesis to the filled GDS and the full sign-off in both modes (func and
-shift). The RTL was frozen at commit `ca00784`. One change has been made
+shift). Commit `a24cf04` rebuilds the same final netlist and DEF
+byte for byte. The RTL was frozen at commit `ca00784`. One change has been made
 since, called for by a failing testbench run: the DMA window sends one
 forced steal at a time (the specification, section Forced steal).
 

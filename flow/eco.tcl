@@ -138,13 +138,17 @@ proc eco_round {round} {
   puts "eco: $pin_buffers pins buffered after repair"
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
-  move_observation_taps $block
+  if {[move_observation_taps $block] > 0} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
+  }
 
-  # Legalize the new and resized cells only
+  # Legalize the new, resized and moved cells only
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

@@ -61,7 +61,13 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-move_observation_taps $block
+# The moved observation XORs leave long test-mode nets behind them, which
+# the observation flops still time in the functional mode
+if {[move_observation_taps $block] > 0} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental {*}$groute_args -congestion_report_file $report_dir/congestion_repaired.rpt
 check_overflow $report_dir/congestion_repaired.rpt

@@ -55,15 +55,28 @@ set_dont_use {
 
 # Move observation taps onto the macro pin nets
 # Repair puts buffers, inverter pairs and hold delay cells between the net
-# that an observation XOR watches and the macro pin, and the nets after
-# them are then not observed by scan capture. Where every input of an XOR
-# can be moved onto a pin net of one macro, through an even number of
-# inverters so that the logic is unchanged, the inputs are moved and the
-# XOR is placed at the middle of those pins. The XORs are placed far from
-# the pins by synthesis order, so moving an input alone would hang a long
-# branch on the pin net.
+# that an observation gate watches and the macro pin, and the nets after
+# them are then not observed by scan capture. Only gates whose output
+# reaches observation flops alone are touched, so no functional path moves.
+# Where every input of an XOR can be moved onto a pin net of one macro, or
+# comes from another XOR of the parity tree, whose net is used in test mode
+# only, the inputs are moved and the XOR is placed at the middle of those
+# pins: synthesis places the XORs far from the pins, and moving one input
+# alone would hang a long branch on the pin net. Where an odd number of the
+# moved inputs pass inverters, the XOR becomes an XNOR, or the XNOR an XOR,
+# so that the logic is unchanged. Other observation gates, and XORs that
+# cannot move whole, keep their place, and each input that can go onto a
+# pin net without an inverter between is moved there; the caller repairs
+# the branches that this leaves.
+# Where repair split a net into several buffered branches, for example a
+# byte enable that feeds eight mask pins, an input can go onto one branch
+# only: it takes the branch with the most nets between it and the pin, so
+# that the most nets become observed, and nets on the other branches stay
+# as they were.
 proc move_observation_taps {block} {
   set moves [dict create]
+  set others [dict create]
+  set walked [dict create]
   foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
       continue
@@ -73,14 +86,15 @@ proc move_observation_taps {block} {
         continue
       }
       set pin_net [$iterm getNet]
-      if {$pin_net eq "NULL" || [$pin_net isSpecial]} {
+      if {$pin_net eq "NULL" || [$pin_net isSpecial] || [dict exists $walked [$pin_net getName]]} {
         continue
       }
-      lassign [$iterm getAvgXY] found x y
+      dict set walked [$pin_net getName] 1
 
       # Walk back through buffers and inverters
       set net $pin_net
       set inverted 0
+      set depth 0
       while 1 {
         set driver [observe_driver $net]
         if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName] match kind]} {
@@ -90,16 +104,21 @@ proc move_observation_taps {block} {
         if {$net eq "NULL"} {
           break
         }
+        incr depth
         if {$kind eq "inv"} {
           set inverted [expr {!$inverted}]
         }
-        if {$inverted} {
-          continue
-        }
         foreach load [$net getITerms] {
           set xor [$load getInst]
-          if {[$load isInputSignal] && [regexp {^sg13g2_x[n]?or2_} [[$xor getMaster] getName]]} {
-            dict lappend moves [$xor getName] [list $load $pin_net [$inst getName] $x $y]
+          set master [[$xor getMaster] getName]
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set move [list [[$load getMTerm] getName] [$pin_net getName] [$inst getName] $depth $inverted]
+          if {[regexp {^sg13g2_x[n]?or2_} $master]} {
+            dict lappend moves [$xor getName] $move
+          } elseif {![regexp {^(sg13g2_(buf|inv|dlygate|s?df|dl|slgcp|lgcp)|RM_)} $master]} {
+            dict lappend others [$xor getName] $move
           }
         }
       }
@@ -108,33 +127,214 @@ proc move_observation_taps {block} {
 
   # Move the XORs whose inputs all go onto pins of one macro
   set moved 0
+  set swapped 0
   dict for {name list} $moves {
     set xor [$block findInst $name]
-    set macros [lsort -unique [lmap move $list {lindex $move 2}]]
-    set loads [lsort -unique [lmap move $list {[[lindex $move 0] getMTerm] getName}]]
-    set inputs 0
+    set terms {}
     foreach term [$xor getITerms] {
       if {[$term isInputSignal]} {
-        incr inputs
+        lappend terms [[$term getMTerm] getName]
       }
     }
-    if {[llength $list] != $inputs || [llength $loads] != $inputs || [llength $macros] != 1} {
+
+    # Choose one pin net for each input, on the first macro that all reach,
+    # the deepest and then the first by name
+    set choice {}
+    foreach macro [lsort -unique [lmap move $list {lindex $move 2}]] {
+      set best [dict create]
+      foreach move [lsort -index 1 $list] {
+        lassign $move term pin_name on depth inverted
+        if {$on ne $macro} {
+          continue
+        }
+        if {![dict exists $best $term] || $depth > [lindex [dict get $best $term] 3]} {
+          dict set best $term $move
+        }
+      }
+      set complete [expr {[dict size $best] > 0}]
+      foreach term $terms {
+        if {![dict exists $best $term] && ![parity_tree_input $xor $term]} {
+          set complete 0
+        }
+      }
+      if {$complete} {
+        set choice $best
+        break
+      }
+    }
+    if {$choice eq {} || ![observation_only [observe_output $xor]]} {
       continue
     }
+
+    # Connect the inputs to the chosen pin nets and place the XOR at the
+    # middle of the macro pins on them; an input from the parity tree stays
     set sum_x 0
     set sum_y 0
-    foreach move $list {
-      lassign $move load pin_net macro x y
+    set pins 0
+    set odd 0
+    dict for {term move} $choice {
+      lassign $move term pin_name macro depth inverted
+      set pin_net [$block findNet $pin_name]
+      set load [$xor findITerm $term]
       $load disconnect
       $load connect $pin_net
-      incr sum_x $x
-      incr sum_y $y
+      set odd [expr {$odd ^ $inverted}]
+      foreach iterm [$pin_net getITerms] {
+        if {[[$iterm getInst] getName] eq $macro} {
+          lassign [$iterm getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+          incr pins
+        }
+      }
     }
-    $xor setLocation [expr {$sum_x / $inputs}] [expr {$sum_y / $inputs}]
+    if {$odd} {
+      set xor [swap_parity_gate $block $xor]
+      incr swapped
+    }
+    $xor setLocation [expr {$sum_x / $pins}] [expr {$sum_y / $pins}]
     incr moved
+    dict unset moves $name
   }
-  puts "taps: $moved observation XORs moved onto macro pin nets, [dict size $moves] found"
-  return $moved
+
+  # Move single inputs of the other observation gates
+  # An XOR that cannot move as a whole, or a gate into which synthesis
+  # merged part of the parity, keeps its place, and each of its inputs that
+  # can go onto a pin net without an inverter between is moved there. The
+  # branch that this hangs on the pin net is repaired with the rest.
+  set inputs 0
+  foreach {name list} [concat $moves $others] {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL" || ![observation_only [observe_output $gate]]} {
+      continue
+    }
+    set best [dict create]
+    foreach move [lsort -index 1 $list] {
+      lassign $move term pin_name macro depth inverted
+      if {!$inverted && (![dict exists $best $term] || $depth > [lindex [dict get $best $term] 3])} {
+        dict set best $term $move
+      }
+    }
+    dict for {term move} $best {
+      set load [$gate findITerm $term]
+      $load disconnect
+      $load connect [$block findNet [lindex $move 1]]
+      incr inputs
+    }
+  }
+  if {$swapped > 0} {
+    global_connect
+  }
+  puts "taps: $moved observation XORs moved onto macro pin nets, $swapped of them turned between XOR and XNOR; $inputs single inputs moved"
+  return [expr {$moved + $inputs}]
+}
+
+# Whether an input of an XOR comes from the parity tree alone: from another
+# XOR whose output goes nowhere else. Such an input stays where it is when
+# the XOR moves, and its net, used only in test mode, takes the long wire.
+proc parity_tree_input {gate term} {
+  set net [[$gate findITerm $term] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [observe_driver $net]
+  if {$driver eq "" || ![regexp {^sg13g2_x[n]?or2_} [[$driver getMaster] getName]]} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads == 1}]
+}
+
+# The net on a cell's output
+proc observe_output {gate} {
+  foreach term [$gate getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Whether a net reaches only observation flops, through the parity tree's
+# XORs and through buffers and inverters, so that moving the cell that
+# drives it changes no functional path
+proc observation_only {net} {
+  set nets [list $net]
+  set flops 0
+  for {set level 0} {$level < 12 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return 0
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(x[n]?or2|buf|inv|dlygate)} $master]} {
+          lappend next [observe_output $inst]
+        } elseif {[string match *observe_q* [$inst getName]] && [[$iterm getMTerm] getName] eq "D"} {
+          incr flops
+        } else {
+          return 0
+        }
+      }
+    }
+    set nets $next
+  }
+  return [expr {[llength $nets] == 0 && $flops > 0}]
+}
+
+# Put an XNOR in place of an XOR, or an XOR in place of an XNOR
+# The new cell keeps the name, inputs, output net and place of the old one.
+proc swap_parity_gate {block gate} {
+  set name [$gate getName]
+  set old [[$gate getMaster] getName]
+  if {[string match *xnor2* $old]} {
+    set new [string map {xnor2 xor2} $old]
+  } else {
+    set new [string map {xor2 xnor2} $old]
+  }
+  set master [[ord::get_db] findMaster $new]
+  if {$master eq "NULL"} {
+    error "taps: no cell $new to replace $old at $name"
+  }
+  set inputs [dict create]
+  set output ""
+  foreach term [$gate getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$term isOutputSignal]} {
+      set output $net
+    } elseif {[$term isInputSignal]} {
+      dict set inputs [[$term getMTerm] getName] $net
+    }
+  }
+  set orient [$gate getOrient]
+  lassign [$gate getLocation] x y
+  odb::dbInst_destroy $gate
+  set gate [odb::dbInst_create $block $master $name]
+  foreach term [$gate getITerms] {
+    set pin [[$term getMTerm] getName]
+    if {[$term isOutputSignal] && $output ne ""} {
+      $term connect $output
+    } elseif {[$term isInputSignal] && [dict exists $inputs $pin]} {
+      $term connect [dict get $inputs $pin]
+    }
+  }
+  $gate setOrient $orient
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $gate
 }
 
 # The cell that drives a net, or nothing

@@ -10,6 +10,9 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set report_dir $flow_dir/reports
 file mkdir $report_dir
+# A run that ends in fewer rounds leaves no reports of an earlier run's
+# later rounds behind
+file delete {*}[glob -nocomplain $report_dir/eco_round_*.txt $report_dir/eco_pins_*.txt $flow_dir/7_eco_*.spef]
 
 # Extract the routed wires at both corners
 # The platform's RC script sets 2 ohm per cut, a tenth of the technology

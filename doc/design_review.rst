@@ -197,13 +197,15 @@ in every run (see the plan, section Testbench runs).
      - XOR trees into observation flops next to every macro, clocked only
        in test mode.
      - Fixed in part. ``make scan-capture`` plants single faults in copies
-       of the routed netlist. On run 011's netlist faults on bank 5 data and
-       mask and on the FIFO data input are captured by the observation
-       flops. The flow moves observation XORs onto the macro pin nets and
-       next to the pins after each repair, which cut the unobserved bank
-       A_DIN nets from 330 to 88 of 576 (runs 009 and 011). Still open: the
-       remaining unobserved nets, among them the FIFO address case, so the
-       check fails.
+       of the routed netlist. On run 012's netlist every planted fault is
+       captured by the observation flops: bank 5 data and mask, the FIFO
+       address pin net behind its hold delay cell, and the FIFO data input.
+       The flow moves the inputs of the observation gates onto the macro
+       pin nets after each repair, which cut the macro input nets that no
+       scan flop sees from 925 to 96 of 1,397 (``make pin-observation``,
+       runs 009 and 012). Still open: 91 mask nets on byte enable branches
+       that no parity input watches, 4 bank data nets and one FIFO address
+       net.
    * - R5
      - A reset of one domain during the port-A test hangs the vector port or
        lets the DMA ports run while A_BIST_EN is 1.

@@ -571,6 +571,19 @@ therefore compressed by XOR trees into a few observation flops. These flops
 are clocked only while ``scan_mode`` is 1, through a clock gate enabled by
 ``scan_mode``.
 
+Timing repair puts buffers and hold delay cells between the nets that the
+XOR trees watch and the macro pins, and the nets after them would not be
+observed. After each repair at global route and after routing, layout
+therefore moves the inputs of the observation gates onto the macro pin
+nets. A gate is touched only if its output reaches observation flops alone.
+An XOR whose inputs can all go onto pin nets of one macro, or come from the
+tree itself, moves whole to the middle of those pins, and turns between XOR
+and XNOR where an odd number of inverters lay between; other observation
+gates keep their place and move only the inputs that need no inverter. A
+net that repair split into several branches is observed on one branch only,
+so some mask nets, each byte enable feeding eight pins, stay unobserved
+(the run records count them).
+
 Floorplan
 ---------
 

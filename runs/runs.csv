@@ -20,3 +20,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 009_steal_rearm_fill,5969e9f,sign-off,0.471,0.0,0.039,532,1,2331000,"forced steal re-arms after its bubble is served; denser metal fill (Metal2 41.62%, Metal3 41.39%); placed WNS +0.080; the only DRC marker is TopMetal2 density; full sign-off in both modes"
 010_observation_taps,5969e9f,sign-off slack and electrical,0.258,0.0,0.018,582,,,"run 009 with observation taps moved onto the macro pin nets by an uncommitted flow edit; 1 slew miss on a bank A_DIN pin; not kept"
 011_observation_taps_placed,aea3b70,sign-off,0.163,0.0,0.031,533,1,2331051,"observation XORs moved onto the macro pin nets and placed at the pins; unobserved bank data nets 88 of 576; SIGNOFF OPEN, every miss pending"
+012_observation_inputs,108909e,sign-off,0.101,0.0,0.054,504,1,2336788,"observation gates: one branch per input, XOR/XNOR swap, single inputs of other observation gates, repair after every move; unobserved bank data nets 4 of 576, mask 91 of 576; scan capture passes; SIGNOFF OPEN, every miss pending"

@@ -25,31 +25,31 @@ pending list. Its open items are listed with their figures in
 `signoff/pending`, and the records of each run are in
 `runs/`.
 
-The figures below come from run 011, made at commit `aea3b70`: the flow from
-synthesis to the filled GDS and the full sign-off in both modes (func and
-shift). Commit `a24cf04` rebuilds the same final netlist and DEF
-byte for byte. The RTL was frozen at commit `ca00784`. One change has been made
+The figures below come from run 012, made at commit `108909e`: the flow from
+synthesis to the filled GDS, the full sign-off in both modes (func and
+shift) and the project's own checks. Commit `a16cd8a` rebuilds the same
+final netlist, DEF and GDS byte for byte. The RTL was frozen at commit `ca00784`. One change has been made
 since, called for by a failing testbench run: the DMA window sends one
 forced steal at a time (the specification, section Forced steal).
 
-| item | target | measured (run 011) |
+| item | target | measured (run 012) |
 |---|---|---|
 | lanes, vector width | 6 to 8 lanes | 6 lanes, 384 bits per cycle (the locked goal of 512 assumes 8 lanes) |
 | load latency without contention | at most 6 core cycles | 5 cycles |
 | DMA rate during corner turns | 0.83 words per core cycle | 0.834 |
-| core_clk setup, slow corner | 8.333 ns, slack at least 0 | +0.163 ns |
-| hold, fast corner | slack at least 0 | +0.031 ns |
+| core_clk setup, slow corner | 8.333 ns, slack at least 0 | +0.101 ns |
+| hold, fast corner | slack at least 0 | +0.054 ns |
 | placed cells | about 30,000 | 30,889 after synthesis; 27,548 without buffers and ties |
-| die | 48% starting utilization, aspect 1.3 | 1867.20 x 2525.04 um, 52.5% utilization at the end |
+| die | 48% starting utilization, aspect 1.3 | 1867.20 x 2525.04 um, 52.6% utilization at the end |
 | static drop | at most 1.6% per rail | VDD 0.87%, VSS 0.72% |
-| power, workload | | 83.8 mW at the slow corner |
+| power, workload | | 84.3 mW at the slow corner |
 | LVS, antennas, routing | clean | clean |
 | DRC | clean | 1 marker, TopMetal2 density (the chip's layer), without the kit's extra rules |
-| metal density | 35% to 60% per layer | Metal1 to TopMetal1 from 38.61% to 50.03% |
-| global route | no overflow | 533 areas over the adjusted capacity, every edge with free tracks; detailed route 0 markers |
+| metal density | 35% to 60% per layer | Metal1 to TopMetal1 from 38.66% to 50.06% |
+| global route | no overflow | 504 areas over the adjusted capacity, every edge with free tracks; detailed route 0 markers |
 | coverage | 90% of lines and branches | 99.57% lines, 99.72% branches |
 | mutants | 85% caught, 70% of control | 86.7% (26 of 30), control 95% (19 of 20) |
-| scan | 10 chains, flushed on the final netlist | 10 chains, 5,399 flops, all flushed |
+| scan | 10 chains, flushed on the final netlist | 10 chains, 5,399 flops, all flushed; every planted capture fault seen |
 | decap, spares | 60% of empty sites; 1%, every flop within 150 um | 94.4%; 428 cells in 107 groups, 113.7 um |
 
 Closed: the RTL and testbench (11 runs, among them the three traces that
@@ -57,7 +57,8 @@ the protocol models found), the protocol models, the constraints of both
 modes, the flow to a filled GDS, timing at every corner in both modes, the
 electrical limits, static drop, LVS, antennas, metal density on the block's
 layers, equivalence of the final netlist, gate simulation of the
-synthesized and final netlists, coverage and mutants.
+synthesized and final netlists, coverage, mutants, and the project's scan
+shift, scan capture, four-state reset and netlist BIST checks.
 
 Open (the sign-off and project check misses have rows with their figures in
 `signoff/pending`):
@@ -69,11 +70,11 @@ Open (the sign-off and project check misses have rows with their figures in
 - Throughput of 384 bits per cycle against the goal of 512 for 8 lanes.
 - Global route overflow against the adjusted capacity at the mouths of
   channels 2 and 3.
-- Scan capture: the fault on the low FIFO macro's `A_ADDR[3]` is not seen,
-  because some nets after the last buffer before a macro input pin are not
-  observed. The flow moves observation XORs onto the pin nets where the
-  logic allows, which cut the unobserved bank data nets from 330 to 88 of
-  576 (runs 009 and 011) for 0.31 ns of setup slack.
+- Scan observation of the macro inputs: 96 of the 1,397 driven macro input
+  nets reach no scan flop (91 mask nets on byte enable branches, 4 bank
+  data nets and one FIFO address net), and the 128 tied FIFO mask pins are
+  not seen either (`make pin-observation`, run 012). The scan capture
+  check, which plants single faults, passes.
 - Bank 0's macro is clocked 0.036 ns after its DOUT registers at the slow
   corner, where the plan wants a small lead. Timing passes at every corner.
 - The testbench's drain check in `test=traces` starts each wait at the
@@ -83,6 +84,13 @@ Open (the sign-off and project check misses have rows with their figures in
   stride-9 trace takes each word as oldest from the cycle after the previous
   word's write, which assumes that the window has already taken the next
   word; the specification does not promise that.
+- Five mutants survive the bench: 4 of the 30 drawn over all modules (a
+  lost reset on the DMA request synchronizer's first stage and on the
+  ring's output frame flag, the FIFO port A collar's clear stuck at 0, and
+  the steering's read valid stuck at 1 in lane 5's reorder clock gate) and
+  1 of the 20 in control logic (the BIST end stuck at 1 where the ring
+  loads the BIST result). The check passes its bars, but each survivor
+  still needs a better test.
 - DRC ran without the kit's extra rules, as the kit's release run does above
   10,000 cells.
 
@@ -93,7 +101,7 @@ Open (the sign-off and project check misses have rows with their figures in
 | `make ci` | the test command: bench, design rules and mutants on the RTL, the flow through placement, the early constraint check, the floorplan and scan check, and equivalence of the placed netlist with the RTL |
 | `make sim` | every testbench run in the four-state simulator |
 | `make place`, `make cts`, `make route`, `make finish` | the flow by stage; each stage is redone only when the content of its inputs changes |
-| `make signoff` | the full sign-off of the filled GDS, then the project's own checks (floorplan, physical, clock report, scan shift, four-state reset, BIST on the final netlist) |
+| `make signoff` | the full sign-off of the filled GDS, then the project's own checks (floorplan, physical, clock report, scan shift and capture, four-state reset, BIST on the final netlist, and the count of macro input nets that scan sees) |
 | `make handoff` | the views for the chip's top owner in `build/handoff/` |
 | `make model` | the protocol model checks (outside CI) |
 

@@ -679,6 +679,13 @@ about 159 wires (67 um) and takes the rest of the column, 162.0 um. The
 channel cells (about 8,000 um2 per bank, estimate) fill less than a quarter
 of the channels.
 
+On the routed design of run 012 more nets cross the channels' west mouths
+than this estimate gives: 170, 395, 421, 452 and 308 in channels 0 to 4,
+counted at x = 545 um. The mouths of channels 2 and 3, which face the hub,
+are where global routing overflows. Heights redistributed in proportion to
+these counts within the same column did not reduce the overflow (run
+records 012 and 013).
+
 Band
 ~~~~
 

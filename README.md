@@ -68,8 +68,10 @@ Open (the sign-off and project check misses have rows with their figures in
   check. The floorplan check, which finds no wire or pin on TopMetal2,
   stands in.
 - Throughput of 384 bits per cycle against the goal of 512 for 8 lanes.
-- Global route overflow against the adjusted capacity at the mouths of
-  channels 2 and 3.
+- Global route overflow against the adjusted capacity at the west mouths
+  of channels 2 and 3, which carry 421 and 452 nets where the plan counted
+  about 308. Two trials within the outline, channel heights from the
+  measured counts and a wider band, made it worse (run 013).
 - Scan observation of the macro inputs: 96 of the 1,397 driven macro input
   nets reach no scan flop (91 mask nets on byte enable branches, 4 bank
   data nets and one FIFO address net), and the 128 tied FIFO mask pins are

@@ -75,7 +75,8 @@ Open (the sign-off and project check misses have rows with their figures in
 - Scan observation of the macro inputs: 96 of the 1,397 driven macro input
   nets reach no scan flop (91 mask nets on byte enable branches, 4 bank
   data nets and one FIFO address net), and the 128 tied FIFO mask pins are
-  not seen either (`make pin-observation`, run 012). The scan capture
+  not seen either (`make pin-observation`, run 012); BIST writes through
+  the macros' BIST ports and does not reach these pins. The scan capture
   check, which plants single faults, passes.
 - Bank 0's macro is clocked 0.036 ns after its DOUT registers at the slow
   corner, where the plan wants a small lead. Timing passes at every corner.

@@ -1863,6 +1863,55 @@ module vmem_tb;
     dma_job(1'b1, 4000, 1, 300);
     sweep_memory();
     bist_run(1'b1, 11'h0);
+    bist_result_hold();
+  endtask
+
+  // A finished run's results stay until the next START. The core's own copy
+  // of PASS is cleared by a core reset and the result register is clocked at
+  // every DMA job end, so both happen here after a passing run.
+  task automatic bist_result_hold();
+    bit [31:0] held_status = last_bist_status;
+    bit [31:0] held_fail = last_bist_fail;
+    note("BIST results held across an idle core reset and DMA job ends");
+    fill_mode = 1;
+    drain_mode = 1;
+    pulse_core_reset(3);
+    bist_result_check("an idle core reset", held_status, held_fail);
+    dma_job(1'b1, 4400, 1, 40);
+    bist_result_check("a fill", held_status, held_fail);
+    dma_job(1'b0, 4400, 1, 40);
+    bist_result_check("a drain", held_status, held_fail);
+    dma_job(1'b1, 4400, 1, 0);
+    bist_result_check("an empty job", held_status, held_fail);
+
+    // Abort one job in flight and refuse another at the core
+    dma_start(1'b1, 4500, 1, 400);
+    wait (fill_accepted > 20);
+    pulse_dma_reset(3);
+    reset_status_check(1'b0);
+    bist_result_check("a fill aborted by dma reset", held_status, held_fail);
+    @(posedge dma_clk);
+    #0.2;
+    dma_rst_n = 1'b0;
+    abort_dma_job();
+    ring_write(REG_DMA_CTRL, 32'h1);
+    repeat (20) @(negedge ring_clk);
+    @(negedge dma_clk);
+    #1.9;
+    dma_rst_n = 1'b1;
+    reset_status_check(1'b0);
+    bist_result_check("a GO during dma reset", held_status, held_fail);
+  endtask
+
+  task automatic bist_result_check(string after, bit [31:0] held_status, bit [31:0] held_fail);
+    bit [31:0] status;
+    bit [31:0] first_failure;
+    ring_read(REG_BIST_STATUS, status);
+    ring_read(REG_BIST_FAIL, first_failure);
+    if (status !== held_status || first_failure !== held_fail) begin
+      fail($sformatf("BIST_STATUS %h and BIST_FAIL %h after %s, expected %h and %h held from the run",
+                     status, first_failure, after, held_status, held_fail));
+    end
   endtask
 
   // The vector port takes requests again once BIST has ended or was aborted

@@ -87,13 +87,18 @@ Open (the sign-off and project check misses have rows with their figures in
   stride-9 trace takes each word as oldest from the cycle after the previous
   word's write, which assumes that the window has already taken the next
   word; the specification does not promise that.
-- Five mutants survive the bench: 4 of the 30 drawn over all modules (a
-  lost reset on the DMA request synchronizer's first stage and on the
-  ring's output frame flag, the FIFO port A collar's clear stuck at 0, and
-  the steering's read valid stuck at 1 in lane 5's reorder clock gate) and
-  1 of the 20 in control logic (the BIST end stuck at 1 where the ring
-  loads the BIST result). The check passes its bars, but each survivor
-  still needs a better test.
+- Five mutants survive the bench, the same five with the check added to
+  `test=bist_fifo` that BIST results hold across an idle core reset and DMA
+  job ends. A by-hand probe compared every output of all 11 runs with each
+  mutant applied to a scratch copy of the RTL. Three change no output at
+  all: the DMA request synchronizer's first stage without reset (a sweep of
+  120 dma reset releases around a GO never moved `dma_in_ready`), the FIFO
+  port A collar's clear stuck at 0, and the ring taking the BIST result at
+  every DMA job end. Two change outputs only where the interface leaves
+  them undefined: `ring_out_first` during a ring reset, and `vec_rsp_rdata`
+  outside `vec_rsp_valid` with lane 5's reorder clock gate always on. None
+  has a test that the specification supports, and the mutant check passes
+  its bars (26 of 30, 19 of 20).
 - DRC ran without the kit's extra rules, as the kit's release run does above
   10,000 cells.
 

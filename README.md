@@ -96,9 +96,9 @@ Open (the sign-off and project check misses have rows with their figures in
   port A collar's clear stuck at 0, and the ring taking the BIST result at
   every DMA job end. Two change outputs only where the interface leaves
   them undefined: `ring_out_first` during a ring reset, and `vec_rsp_rdata`
-  outside `vec_rsp_valid` with lane 5's reorder clock gate always on. None
-  has a test that the specification supports, and the mutant check passes
-  its bars (26 of 30, 19 of 20).
+  outside `vec_rsp_valid` with lane 5's reorder clock gate always on. No
+  check that the specification supports was found for any of them, and the
+  mutant check passes its bars (26 of 30, 19 of 20).
 - DRC ran without the kit's extra rules, as the kit's release run does above
   10,000 cells.
 

@@ -298,8 +298,15 @@ module vmem_tb;
       end
       if ($isunknown(vec_req_ready)) fail("vec_req_ready unknown");
     end
-    if (checking && core_rst_n === 1'b0 && vec_req_ready !== 1'b0) begin
-      fail("vec_req_ready not low during core reset");
+  end
+
+  // Check the port values of a reset from each clock's first rising edge,
+  // power-up included. A reset held from time 0 gives the flops no falling
+  // edge to act on, so they settle only at that first clock edge.
+  always @(negedge core_clk) begin
+    if (core_cycle > 0 && core_rst_n === 1'b0) begin
+      if (vec_req_ready !== 1'b0) fail("vec_req_ready not low during core reset");
+      if (vec_rsp_valid !== 1'b0) fail("vec_rsp_valid not low during core reset");
     end
   end
 
@@ -337,7 +344,7 @@ module vmem_tb;
     dma_in_valid = (fill_mode == 1) || (fill_mode == 2 && $urandom_range(3) != 0);
     dma_in_data = fill_open ? fill_data(fill_job, fill_accepted) : {32'hDEAD_BEEF, 32'(dma_cycle)};
     #1;
-    if (checking && (core_rst_n !== 1'b1 || dma_rst_n !== 1'b1) && dma_in_ready !== 1'b0) begin
+    if (dma_cycle > 0 && (core_rst_n !== 1'b1 || dma_rst_n !== 1'b1) && dma_in_ready !== 1'b0) begin
       fail("dma_in_ready not low during a reset");
     end
     if (checking && $isunknown(dma_in_ready)) fail("dma_in_ready unknown");
@@ -358,7 +365,7 @@ module vmem_tb;
   always @(negedge dma_clk) begin
     dma_out_ready = (drain_mode == 1) || (drain_mode == 2 && $urandom_range(2) != 0);
     #1;
-    if (checking && (core_rst_n !== 1'b1 || dma_rst_n !== 1'b1) && dma_out_valid !== 1'b0) begin
+    if (dma_cycle > 0 && (core_rst_n !== 1'b1 || dma_rst_n !== 1'b1) && dma_out_valid !== 1'b0) begin
       fail("dma_out_valid not low during a reset");
     end
     if (checking && $isunknown(dma_out_valid)) fail("dma_out_valid unknown");
@@ -496,13 +503,15 @@ module vmem_tb;
   end
 
   always @(negedge ring_clk) begin
+    if (ring_cycle > 0 && ring_rst_n !== 1'b1 && ring_out_valid !== 1'b0) begin
+      fail("ring_out_valid not low during ring reset");
+    end
     if (checking) ring_check_output();
   end
 
   function automatic void ring_check_output();
     bit [15:0] expected;
     if (ring_rst_n !== 1'b1 || ring_prev_reset) begin
-      if (ring_rst_n !== 1'b1 && ring_out_valid !== 1'b0) fail("ring_out_valid not low during ring reset");
       ring_dropping = 1'b1;
       ring_out_index = 3;
       return;
@@ -1692,6 +1701,21 @@ module vmem_tb;
         && core_cycle == core_release_cycle + 8 && vec_req_ready !== 1'b1 && !banks_in_bist
         && !bist_open) begin
       fail("vec_req_ready not high 8 cycles after core reset ended");
+    end
+  end
+
+  // Keep the vector port at full rate during a dma reset alone. A steal
+  // pulsed just before the reset may still take its empty cycle after a
+  // replay, so the first LANES + 1 cycles of the reset are left out.
+  longint dma_reset_cycle = -1;
+  always @(negedge dma_rst_n) dma_reset_cycle = core_cycle;
+
+  always @(negedge core_clk) begin
+    if (checking && dma_rst_n === 1'b0 && core_rst_n === 1'b1
+        && core_cycle > core_release_cycle + 8 && core_cycle > dma_reset_cycle + LANES + 1
+        && core_cycle >= last_accept_cycle + last_accept_passes
+        && !bist_open && !banks_in_bist && vec_req_ready !== 1'b1) begin
+      fail($sformatf("vec_req_ready low in cycle %0d during dma reset, with no replay or BIST", core_cycle));
     end
   end
 

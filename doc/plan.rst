@@ -943,9 +943,10 @@ within 8 cycles of a core reset. It has one watchdog, and every run ends with
        it (every pass at the bank pins in consecutive cycles, every fill
        write in a steal's empty cycle, all lanes on the address with one
        word), a drain beside back-to-back stores at STEAL_AGE 1 and 4, and a
-       fill of stride 9 into one bank at STEAL_AGE 1 and 13. Every DMA word
-       must reach its bank within STEAL_AGE + 8 cycles of its offer, and no
-       run of empty cycles may be longer than two
+       fill of stride 9 into one bank at STEAL_AGE 1 and 13. The bench
+       cannot see an offer, so it times each DMA word from a start that it
+       derives from the bank pins and the job order, allows STEAL_AGE + 8
+       cycles from there, and allows no run of empty cycles longer than two
    * - ``test=ring``
      - register map, hop counts, done frames, idle cycles inside frames,
        back-to-back frames, a ring reset released inside a frame, and a

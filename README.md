@@ -80,13 +80,19 @@ Open (the sign-off and project check misses have rows with their figures in
   check, which plants single faults, passes.
 - Bank 0's macro is clocked 0.036 ns after its DOUT registers at the slow
   corner, where the plan wants a small lead. Timing passes at every corner.
-- The testbench's drain check in `test=traces` starts each wait at the
-  latest cycle that the window's job order allows, so it cannot catch a
-  drain slot that is offered late. A drain slot is offered only once its
-  bank's previous word has left, and its age counts from the offer. The
-  stride-9 trace takes each word as oldest from the cycle after the previous
-  word's write, which assumes that the window has already taken the next
-  word; the specification does not promise that.
+- The steal-age checks of `test=traces` are not exact. The specification
+  bounds a slot's wait only from its offer, and gives no latest cycle for a
+  drain slot to be offered or for the window to take a fill word, so no
+  check at the ports can catch a late offer: a by-hand probe that offers
+  each drain slot 3 cycles late still passes. The fill checks time each
+  word from the cycle after the previous word's write, so they also fail
+  a window that takes its words late, which the specification allows (a
+  by-hand probe taking a fill word 12 cycles after its grant fails traces 1
+  and 3), and the drain trace starts each wait one cycle earlier than the
+  earliest offer. No check catches a steal that comes early. Closing these
+  needs a sentence in the specification on when a slot is offered.
+- `dma_in_ready` high outside a fill job is caught only while the bench
+  drives `dma_in_valid`.
 - Five mutants survive the bench, the same five with the check added to
   `test=bist_fifo` that BIST results hold across an idle core reset and DMA
   job ends. A by-hand probe compared every output of all 11 runs with each

@@ -10,6 +10,7 @@ from gate_netlist import Netlist, NetlistError, cell_directions
 from scan_chains import ChainError, scan_successors, stage
 
 SEQUENTIAL_PINS = ("CLK", "RESET_B")
+MACRO_PREFIX = "RM_IHPSG13_"
 
 
 class PatchError(Exception):
@@ -72,8 +73,12 @@ def pin_net(netlist, instance, pin):
     return nets[len(nets) - 1 - index] if index < len(nets) else None
 
 
-def fanout_flops(netlist, net):
-    """Scan flops that a net reaches through logic, by instance and pin."""
+def fanout_flops(netlist, net, capture_only=False):
+    """Scan flops that a net reaches through logic, by instance and pin.
+
+    With capture_only, only D pins count, and macros end the search as
+    flops do, so that the result is what one capture cycle can see.
+    """
     found = set()
     seen = {net}
     frontier = [net]
@@ -86,9 +91,9 @@ def fanout_flops(netlist, net):
                 continue
             else:
                 cell, pins = netlist.instances[instance]
-                if "SCD" in pins:
+                if "SCD" in pins and (pin == "D" or not capture_only):
                     found.add((instance, pin))
-                if "CLK" in pins:
+                if "CLK" in pins or (capture_only and cell.startswith(MACRO_PREFIX)):
                     continue
                 outputs = [netlist.net(instance, name) for name in netlist.outputs[cell]]
             for output in outputs:

@@ -6,37 +6,10 @@ import sys
 from collections import Counter
 
 from gate_netlist import Netlist, NetlistError, cell_directions
+from netlist_patch import MACRO_PREFIX, fanout_flops
 
-MACRO_PREFIX = "RM_IHPSG13_"
 WATCHED_PINS = ("A_DIN", "A_BM", "A_ADDR", "B_DIN", "B_BM", "B_ADDR")
 TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
-
-
-def captured(netlist, net):
-    """Whether a net reaches the D pin of a scan flop through logic."""
-    seen = {net}
-    frontier = [net]
-    while frontier:
-        current = frontier.pop()
-        for instance, pin in netlist.loads.get(current, []):
-            if instance == "port":
-                continue
-            if instance == "assign":
-                outputs = [pin]
-            else:
-                cell, pins = netlist.instances[instance]
-                if "SCD" in pins:
-                    if pin == "D":
-                        return True
-                    continue
-                if "CLK" in pins or cell.startswith(MACRO_PREFIX):
-                    continue
-                outputs = [netlist.net(instance, name) for name in netlist.outputs[cell]]
-            for output in outputs:
-                if output and output not in seen:
-                    seen.add(output)
-                    frontier.append(output)
-    return False
 
 
 def main():
@@ -68,7 +41,7 @@ def main():
                 if net.startswith("1'b") or (driver and driver[0] not in ("port", "assign")
                                              and netlist.cell(driver[0]) in TIE_CELLS):
                     tied[key] += 1
-                elif not captured(netlist, net):
+                elif not fanout_flops(netlist, net, capture_only=True):
                     unseen[key] += 1
                     missing.append(f"{instance}/{pin}[{len(nets) - 1 - index}] {net}")
 

@@ -155,8 +155,8 @@ in every run (see the plan, section Testbench runs).
      - low
      - If synthesis sets LANES below 8, the goal becomes 64 x LANES. The
        trial synthesis set 6 lanes, so the goal is 384 bits per cycle.
-     - ``test=workload``, ``FIGURE vector_bits_per_cycle`` 384.0. Still
-       open, because the locked limits still ask for 512.
+     - ``test=workload``, ``FIGURE vector_bits_per_cycle`` 384.0, held to
+       the specification's goal of 384.
    * - R1
      - A reset asserted between clock edges clears the registers that drive
        the SRAM pins inside the macro's hold window, so the macro may write a

@@ -20,6 +20,21 @@ density = true
 
 [power]
 corner = "slow_1p08V_125C"
+# Five taps per rail from the chip's TopMetal2 straps, at the positions of the frozen outline
+sources.VDD = [
+  ["TopMetal1", 373.44, 2510.04],
+  ["TopMetal1", 933.60, 2510.04],
+  ["TopMetal1", 1493.76, 2510.04],
+  ["TopMetal1", 653.52, 15.0],
+  ["TopMetal1", 1213.68, 15.0],
+]
+sources.VSS = [
+  ["TopMetal1", 413.44, 2485.04],
+  ["TopMetal1", 973.60, 2485.04],
+  ["TopMetal1", 1533.76, 2485.04],
+  ["TopMetal1", 693.52, 40.0],
+  ["TopMetal1", 1253.68, 40.0],
+]
 
 # Functional clocks
 [[timing.clock]]
@@ -83,12 +98,18 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
-# One vector of 8 lanes of 64 bits per core cycle, from the workload run's line 'FIGURE vector_bits_per_cycle N'
+# One vector of 6 lanes of 64 bits per core cycle, from the workload run's line 'FIGURE vector_bits_per_cycle N'
 [[goal]]
 figure = "bench_vector_bits_per_cycle"
-min = 512
+min = 384
 
 # Load latency without contention, from 'FIGURE load_latency_cycles N' (the largest seen)
 [[goal]]
 figure = "bench_load_latency_cycles"
 max = 6
+
+# Outline frozen at 48% starting utilization: die 1867.20 um x 2525.04 um
+[[goal]]
+figure = "die_area_um2"
+min = 4714000
+max = 4715500

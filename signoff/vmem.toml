@@ -93,27 +93,6 @@ scheme = "qualified"
 from = ["u_mbist.u_port_a.result_fail", "u_mbist.u_port_a.result_first_valid", "u_mbist.u_port_a.result_first_high", "u_mbist.u_port_a.result_first_row"]
 reason = "port A results are held on dma_clk once its sequencer ends, and core_clk takes them only after the acknowledge has passed its synchronizer"
 
-# Supply taps
-# The taps are the TopMetal1 supply pins that the grid script places from
-# the floorplan's die of 1867.20 um by 2525.04 um. The VDD taps sit on the
-# outer edge bars and each VSS tap 40 um east of its VDD tap on the inner
-# bar. These points move with the outline until it is frozen.
-[power]
-sources.VDD = [
-  ["TopMetal1", 373.44, 2510.04],
-  ["TopMetal1", 933.60, 2510.04],
-  ["TopMetal1", 1493.76, 2510.04],
-  ["TopMetal1", 653.52, 15.0],
-  ["TopMetal1", 1213.68, 15.0],
-]
-sources.VSS = [
-  ["TopMetal1", 413.44, 2485.04],
-  ["TopMetal1", 973.60, 2485.04],
-  ["TopMetal1", 1533.76, 2485.04],
-  ["TopMetal1", 693.52, 40.0],
-  ["TopMetal1", 1253.68, 40.0],
-]
-
 # The kit's extra DRC rules run on one core and take over an hour on this
 # die. Above 10,000 cells the release run leaves them out as well, so every
 # run here uses the main rules and the density rules alone.

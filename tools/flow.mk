@@ -189,10 +189,12 @@ physical-check: $(FLOW_DIR)/final.def
 # Full sign-off of the routed and filled design, then the project's own checks
 # Every check runs even after a failure, and make fails at the end if any did.
 SIGNOFF_DIR := $(BUILD)/signoff_full
+# --record renews runs/signoff.csv from this run
+SIGNOFF_ARGS ?=
 
 signoff: $(FLOW_DIR)/final.gds
 	@status=0; \
-	signoff run signoff/vmem.toml --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/vmem.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory physical-check || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \

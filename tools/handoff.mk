@@ -5,11 +5,16 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_INPUTS := final.odb final.def final.v final.gds
-HANDOFF_VIEWS := vmem.gds vmem.lef vmem.v vmem_func.sdc vmem_shift.sdc pin_order.csv spare_cells.csv \
+HANDOFF_VIEWS := vmem.gds vmem.lef vmem.v vmem_supply.v vmem_func.sdc vmem_shift.sdc pin_order.csv spare_cells.csv spare_flops.csv \
   $(foreach corner,$(HANDOFF_CORNERS),vmem_$(corner).lib vmem_$(corner).spef)
-HANDOFF_ENV = HANDOFF_SOURCE=$(HANDOFF_WORK)/source HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=constraints/vmem_views.sdc THREADS=$(THREADS)
+HANDOFF_SDC_FILE := constraints/vmem_views.sdc
+HANDOFF_ENV = HANDOFF_SOURCE=$(HANDOFF_WORK)/source HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC_FILE) THREADS=$(THREADS)
 HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 HANDOFF_CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+HANDOFF_MACRO_LEF = $(foreach cell,$(MACRO_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+HANDOFF_SUPPLY_MODELS := $(HANDOFF_WORK)/supply_models.v
+HANDOFF_CHECK_ARGS = --def $(HANDOFF_WORK)/source/final.def --tech-lef $(HANDOFF_TECH_LEF) --cell-lef $(HANDOFF_CELL_LEF) \
+  --macro-lef $(HANDOFF_MACRO_LEF)
 
 .PHONY: handoff handoff-check
 
@@ -57,16 +62,50 @@ handoff:
 	$(call handoff_sdc,func)
 	$(call handoff_sdc,shift)
 	@$(PYTHON) scripts/pin_order.py --def $(HANDOFF_WORK)/source/final.def --output $(HANDOFF_DIR)/pin_order.csv
-	@$(PYTHON) scripts/spare_map.py --def $(HANDOFF_WORK)/source/final.def --lef $(HANDOFF_CELL_LEF) --output $(HANDOFF_DIR)/spare_cells.csv
+	@$(PYTHON) scripts/spare_map.py --def $(HANDOFF_WORK)/source/final.def --lef $(HANDOFF_CELL_LEF) \
+	  --output $(HANDOFF_DIR)/spare_cells.csv --flops $(HANDOFF_DIR)/spare_flops.csv
 	@cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > manifest.sha256
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views and manifest.sha256 in $(HANDOFF_DIR)"
 
+# Time the ports of the block and of each model, one corner per session
+# A session that fails leaves no table, and the check then misses its corner.
+# $(1) views, $(2) results
+define handoff_timing
+	@mkdir -p $(2)/timing
+	@$(PYTHON) scripts/model_harness.py --netlist $(1)/vmem.v --output $(2)/timing/harness.v
+	@for corner in $(HANDOFF_CORNERS); do for side in block model; do \
+	  log=$(2)/timing/$${side}_$$corner.log; \
+	  echo "handoff-check: $$side timing at $$corner, log in $$log"; \
+	  MODEL_SIDE=$$side MODEL_CORNER=$$corner MODEL_VIEWS=$(1) MODEL_HARNESS=$(2)/timing/harness.v \
+	  MODEL_SDC=$(HANDOFF_SDC_FILE) MODEL_OUTPUT=$(2)/timing/$${side}_$$corner.tsv THREADS=$(THREADS) \
+	    $(LAYPNR) -exit scripts/model_timing.tcl > $$log 2>&1 \
+	  || { rm -f $(2)/timing/$${side}_$$corner.tsv; tail -5 $$log; echo "handoff-check: $$side timing at $$corner failed"; }; \
+	done; done
+
+endef
+
+# Simulate the netlist with supply pins, powered and then without VDD
+# $(1) views, $(2) results
+define handoff_supply
+	@mkdir -p $(2)/supply
+	@printf '%s\n' rtl/vmem_pkg.sv tb/vmem_tb_fault_pkg.sv $(filter %_udp.v,$(CHECK_CELLS)) $(HANDOFF_SUPPLY_MODELS) \
+	  $(1)/vmem_supply.v tests/bist/vmem_ring_master.sv tests/supply/vmem_supply_tb.sv > $(2)/supply/files.list
+	@echo "handoff-check: supply simulation, log in $(2)/supply/simulation.log"
+	@$(CHECK_SIM) -f $(2)/supply/files.list --top vmem_supply_tb > $(2)/supply/simulation.log 2>&1; echo $$? > $(2)/supply/status
+	@grep -v 'names an instance and a net' $(2)/supply/simulation.log | grep -E 'supply:|SUPPLY|error' | tail -6 || true
+
+endef
+
 # Check the views, on a bad copy first
 handoff-check: handoff
+	@$(PYTHON) scripts/supply_models.py --models $(filter-out %_udp.v,$(CHECK_CELLS)) $(CHECK_SRAMS) \
+	  --lef $(HANDOFF_CELL_LEF) $(HANDOFF_MACRO_LEF) --output $(HANDOFF_SUPPLY_MODELS)
 	@echo "handoff-check: the bad case must fail"
 	@$(PYTHON) tests/cases/handoff_bad.py --views $(HANDOFF_DIR) --output $(HANDOFF_WORK)/bad
-	@if $(PYTHON) scripts/check_handoff.py --views $(HANDOFF_WORK)/bad --def $(HANDOFF_WORK)/source/final.def \
-	    --tech-lef $(HANDOFF_TECH_LEF) --cell-lef $(HANDOFF_CELL_LEF) > $(HANDOFF_WORK)/bad.txt 2>&1; then \
+	$(call handoff_timing,$(HANDOFF_WORK)/bad,$(HANDOFF_WORK)/bad_check)
+	$(call handoff_supply,$(HANDOFF_WORK)/bad,$(HANDOFF_WORK)/bad_check)
+	@if $(PYTHON) scripts/check_handoff.py --views $(HANDOFF_WORK)/bad $(HANDOFF_CHECK_ARGS) \
+	    --timing $(HANDOFF_WORK)/bad_check/timing --supply-sim $(HANDOFF_WORK)/bad_check/supply > $(HANDOFF_WORK)/bad.txt 2>&1; then \
 	  cat $(HANDOFF_WORK)/bad.txt; echo "handoff-check: the bad case passed"; exit 1; \
 	fi
 	@status=0; while read -r key; do \
@@ -74,4 +113,8 @@ handoff-check: handoff
 	  else echo "handoff-check: bad case did not report $$key"; status=1; fi; \
 	done < $(HANDOFF_WORK)/bad/planted.txt; \
 	if [ $$status -ne 0 ]; then cat $(HANDOFF_WORK)/bad.txt; exit 1; fi
-	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) --def $(HANDOFF_WORK)/source/final.def --tech-lef $(HANDOFF_TECH_LEF) --cell-lef $(HANDOFF_CELL_LEF)
+	@echo "handoff-check: the views"
+	$(call handoff_timing,$(HANDOFF_DIR),$(HANDOFF_WORK)/check)
+	$(call handoff_supply,$(HANDOFF_DIR),$(HANDOFF_WORK)/check)
+	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) $(HANDOFF_CHECK_ARGS) \
+	  --timing $(HANDOFF_WORK)/check/timing --supply-sim $(HANDOFF_WORK)/check/supply

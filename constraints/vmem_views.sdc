@@ -6,9 +6,8 @@ create_clock -name dma_clk -period 10.0 [get_ports dma_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 
 # No driving cell, uncertainty or derate
-# A driving cell on a clock port adds its delay to every arc of the model,
-# and the chip's own drivers, uncertainty and derates are applied again
-# at the top. Left in here, they would be counted twice.
+# The chip applies its own drivers, uncertainty and derates to the block's
+# cell, so any set here would be counted twice.
 
 # Leave scan_en and scan_mode free
 # The model then holds the shift paths along the chains as well as the

@@ -1,69 +1,91 @@
-Integration notes
-=================
+Integrating the vector memory
+=============================
 
-The vector memory is a flat hard block of 1.87 x 2.53 mm with eleven SRAM
-macros, routed on Metal1 to TopMetal1. It sits between the DSP core on its
-west side and the DMA fabric on its east side, and hangs on the register
-ring at its south edge, where its clocks and resets enter too. This page
-lists what you need to place and connect it in the chip. Port behaviour is
-specified in the interface.
+The vector memory is a flat hard block of 1,867.20 x 2,525.04 um with eleven
+SRAM macros, routed on Metal1 to TopMetal1. It sits between the DSP core on
+its west side and the DMA fabric on its east side, and hangs on the register
+ring at its south edge, where its clocks, resets and scan ports enter too.
+This guide gives what you need to place, connect, time and test it in the
+chip. Port behaviour is specified in the interface. Figures come from run
+012.
 
 Outline and pins
 ----------------
 
-The outline below follows from the 48% starting utilization and is frozen
-with the supply taps. The pins are those of the final DEF of run 006. Their
-exact positions are in the pin order file of the hand-off views.
+The outline is frozen together with the supply taps. Positions below are pin
+centres in die coordinates, measured from the south-west corner, and every
+pin's exact place is in ``pin_order.csv``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Value
-   * - die
-     - 1,867.20 x 2,525.04 um at 6 lanes
-   * - routing layers
-     - Metal1 to TopMetal1, nothing on TopMetal2
-   * - west edge
-     - ``vec_*`` (846 pins at 6 lanes) on Metal3, within y 662.52 to
-       1,862.52 um, mostly 0.84 um apart
-   * - east edge
-     - ``dma_in_*`` and ``dma_out_*`` (132 pins) on Metal3, below
-       y 1,083.58 um
-   * - south edge
-     - 64 pins on Metal2. ``scan_*``, ``core_clk`` and ``core_rst_n`` lie
-       within x 10.08 to 529.92 um, ``ring_*`` (``ring_clk`` and
-       ``ring_rst_n`` included) within x 1,314.40 to 1,637.35 um, and
-       ``dma_clk`` and ``dma_rst_n`` within x 1,637.35 to 1,857.12 um
-   * - north edge
-     - supply taps only
+   * - Side
+     - Layer
+     - Pins
+     - Positions (um)
+   * - west
+     - Metal3
+     - ``vec_*``, 846 pins
+     - y 851.34 to 1,775.34, mostly 0.84 apart
+   * - east
+     - Metal3
+     - ``dma_out_*`` and ``dma_in_*``, 66 each
+     - y 937.02 to 1,027.74 (``dma_out_*``) and 1,028.58 to 1,083.18
+       (``dma_in_*``)
+   * - south
+     - Metal2
+     - ``scan_in[9:0]``, ``scan_en``, ``core_clk``, ``scan_out[9:0]``,
+       ``scan_mode``, ``core_rst_n``
+     - x 20.64 to 29.28 (``scan_in``), 188.64, 311.52, 518.88 to 527.52
+       (``scan_out``), 528.48, 529.44
+   * - south
+     - Metal2
+     - ``ring_*``, ``ring_clk`` and ``ring_rst_n`` among them
+     - x 1,394.40 to 1,432.80, with ``ring_rst_n`` at 1,398.24 and
+       ``ring_clk`` at 1,428.96
+   * - south
+     - Metal2
+     - ``dma_rst_n``, ``dma_clk``
+     - x 1,638.24 and 1,646.88
+   * - north and south
+     - TopMetal1
+     - ``VDD`` and ``VSS`` taps
+     - see Supply
 
-The DSP core's wiring to the ``vec_`` pins must clear the keep-out, which
-lies at least 460 um north of the topmost ``vec_`` pin. Note that the
-clock and reset pins sit on the south edge, not beside the ports that they
-time (``core_clk`` at the south-west, ``dma_clk`` at the south-east).
+Note that the clock and reset pins lie on the south edge and not beside the
+ports that they time. ``core_clk`` enters at the south-west and ``dma_clk``
+at the south-east, so your clock trees must reach there.
 
 Keep-out
 --------
 
-The block leaves a 200 x 200 um area at its north-west corner for the chip's
-process monitor. Inside it the block has no rows, cells, macros, Metal1 to
-Metal3 wires, Metal1 to Metal3 fill, and no device-layer fill (Activ,
-GatPoly). The block's density windows are met with fill around the keep-out,
-so the block signs off without it. TopMetal1 power straps and the north
-edge bars cross the keep-out, and Metal4 may carry the block's wires
-there. The monitor's wiring must therefore stay on Metal1 to Metal3 inside
-the keep-out. Tell the block owner if it needs Metal4.
+The block leaves 200 x 200 um at the die's north-west corner (x 0 to 200,
+y 2,325.04 to 2,525.04) for the chip's process monitor. You may place the
+monitor there and wire it on Metal1 to Metal3. The block has no rows,
+cells, macros, Metal1 to Metal3 shapes or device-layer fill inside it, and
+the abstract has no obstruction there on these layers.
+
+The following of the block does lie inside the keep-out, and the abstract
+obstructs Metal4 to TopMetal1 over all of it:
+
+- the TopMetal1 straps and the north supply bars,
+- Metal5 jumpers and their TopVia1 cuts where the VDD straps pass under the
+  VSS bar (y 2,467 to 2,503),
+- Metal4, Metal5 and TopMetal1 fill.
+
+The NWell of the decap cells in the row just below the keep-out reaches
+0.05 um into it (up to y 2,325.09). Keep the monitor's wells at the kit's
+well spacing from that edge. Tell the block owner if the monitor needs
+Metal4.
 
 Supply
 ------
 
 Supply enters at five taps per rail, three on the north edge and two on the
 south edge, as TopMetal1 pins on the block's edge bars. Your TopMetal2 straps
-must land on them. Until you fix other positions, the taps are planned as
-follows (die coordinates, x from the west edge):
+must land on them, and the block draws nothing on TopMetal2.
 
-.. list-table::
+.. list-table:: Tap centres (x from the west edge)
    :header-rows: 1
 
    * - Edge
@@ -76,20 +98,31 @@ follows (die coordinates, x from the west edge):
      - 653.52, 1,213.68
      - 693.52, 1,253.68
 
-Each tap is a TopMetal1 pin 10 um wide across a 20 um bar, centred at
-y 2,510.04 um (VDD) and y 2,485.04 um (VSS) on the north edge and at
-y 15.0 um (VDD) and y 40.0 um (VSS) on the south edge. The bars lie in the
-die margin, 5 um apart, with VDD outer at both edges. At the north VDD spans
-y 2,500.04 to 2,520.04 and VSS 2,475.04 to 2,495.04, and at the south VDD
-spans y 5 to 25 and VSS 30 to 50. Moving a tap changes the block's IR
-sign-off, so ask for it before RTL freeze.
+Each tap is a TopMetal1 pin 10 um wide across a 20 um bar. The bars lie in
+the die margin, 5 um apart, with VDD outer at both edges. At the north edge
+VDD spans y 2,500.04 to 2,520.04 and VSS 2,475.04 to 2,495.04, and at the
+south edge VDD spans y 5 to 25 and VSS 30 to 50. Moving a tap changes the
+block's IR sign-off, so ask for it before you fix your grid.
 
-The block's static drop is signed off from its own taps, at the
-specification's limit of 2% per rail at 1.25 times the workload's power. The
-drop of the chip's grid up to the taps comes on top of it, so your grid must
-stay within the share of the chip budget that is left. The block's workload
-power is about 113 mW at the slow corner with 6 lanes (estimate until a
-power analysis).
+The block's static drop is signed off from its own ten taps. The drop of
+your grid up to the taps comes on top of it, so your chip budget must hold
+the block's share below as well as your own.
+
+.. list-table:: Static drop inside the block (run 012, slow corner)
+   :header-rows: 1
+
+   * - Rail
+     - At the workload's 84.3 mW (78 mA)
+     - At 1.25 times that power
+     - The specification's limit
+   * - VDD
+     - 0.87% (9.39 mV)
+     - 1.09%
+     - 2% at 1.25 times
+   * - VSS
+     - 0.72% (7.82 mV)
+     - 0.91%
+     - 2% at 1.25 times
 
 Clocks
 ------
@@ -97,145 +130,278 @@ Clocks
 ``core_clk`` (120 MHz, the DSP core's clock), ``dma_clk`` (100 MHz, the
 fabric's) and ``ring_clk`` (25 MHz) are asynchronous to each other, and the
 block synchronizes every crossing itself. No clock is divided or generated
-inside. In scan shift every clock runs at 25 MHz. The block's timing assumes
-these external budgets at its ports, referred to the mean clock arrival:
+inside. In scan shift every clock runs at 25 MHz.
+
+Each clock port drives a clock tree inside the block. The timing models give
+its insertion delay at every clock port (``min_clock_tree_path`` and
+``max_clock_tree_path``), and your clock trees must allow for it.
+
+.. list-table:: Clock insertion delay inside the block (ns, run 012, models at zero input slew)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - 1.890 to 2.282
+     - 1.163 to 1.377
+     - 0.751 to 0.881
+   * - ``dma_clk``
+     - 0.570 to 0.763
+     - 0.361 to 0.485
+     - 0.249 to 0.337
+   * - ``ring_clk``
+     - 0.666 to 0.691
+     - 0.413 to 0.438
+     - 0.268 to 0.297
+
+The block's timing assumes the budgets below at its ports. They are
+referred to the mean clock arrival at the block's registers, so your side
+of each path is timed from the clock as it arrives inside the block.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Input and output delay
-   * - ``vec_*``
+   * - ``vec_*``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 3.3 ns
-   * - ``dma_*``
+   * - ``dma_*``, ``scan_in[8]``, ``scan_out[8]``
      - 5.0 ns
-   * - ``ring_*``, and every port in scan shift
+   * - ``ring_*``, ``scan_in[9]``, ``scan_out[9]``, and every port in scan
+       shift
      - 18 ns
 
-Every port is assumed driven by a sg13g2_buf_4 and loaded with 20 fF.
-``vec_req_ready``, ``vec_rsp_*``, ``dma_in_ready``, ``dma_out_*`` and
-``ring_out_*`` come from registers.
+Every input is assumed driven by an sg13g2_buf_4 and every output loaded
+with 20 fF. ``vec_req_ready`` is driven from a register.
 
-Reset sequencing
-----------------
+Resets
+------
 
-Each of ``core_rst_n``, ``dma_rst_n`` and ``ring_rst_n`` may be asserted
-alone at any time, and the block reports what it aborted. The registers that
-drive SRAM pins are cleared on clock edges, so the clocks must run while a
-reset is asserted. Hold every reset for at least 200 ns with all three clocks
-running. At power-up, assert all three resets and release them in any order.
+Each of ``core_rst_n``, ``dma_rst_n`` and ``ring_rst_n`` is active low. It
+asserts asynchronously and is released through a synchronizer in each
+domain that it reaches. A reset may be asserted alone at any time, and the
+block reports what it aborted (the interface, section Resets). The
+registers that drive SRAM pins are cleared on clock edges, so the clocks
+must run while a reset is asserted.
+
+1. At power-up, start all three clocks and assert all three resets.
+2. Hold every reset for at least 200 ns, five ``ring_clk`` cycles, so that
+   every synchronizer that it reaches samples it.
+3. Release the resets in any order.
+
 The vector port is ready a few core cycles after ``core_rst_n`` is released,
 and the DMA ports wait for both ``core_rst_n`` and ``dma_rst_n``. The ring
 node drops a frame whose header arrives before the third ``ring_clk`` edge
 after ``ring_rst_n`` is released, so the ring master must wait that long or
-send the frame again. In test
-mode (``scan_mode`` 1) the resets bypass the synchronizers and the tester
-drives them directly.
+send the frame again. In test mode (``scan_mode`` at 1) the resets bypass
+the synchronizers, and the tester drives them directly.
+
+Scan
+----
+
+The block has ten scan chains of ``sg13g2_sdfrbpq_1`` flops, stitched by
+location. No chain inverts, and no chain crosses a clock domain.
+
+.. list-table:: Scan chains (run 012)
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0 to 6
+     - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+     - ``core_clk``
+     - 571 each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``core_clk``
+     - 570
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``dma_clk``
+     - 623
+   * - 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``ring_clk``
+     - 209
+
+The chains hold 5,399 flops. Shift every clock at 25 MHz, so one load of the
+longest chain takes 623 cycles (24.9 us).
+
+.. list-table:: Test controls
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Resets
+   * - functional
+     - 0
+     - 0
+     - as in Resets
+   * - shift
+     - 1
+     - 1
+     - held released (high) by the tester
+   * - capture
+     - 1
+     - 0
+     - driven by the tester
+
+Every clock gate is a latch gate with ``scan_en`` on its test input, so the
+gated branches shift too. ``scan_mode`` also clocks the observation flops
+beside the SRAM macros, which capture the macros' functional inputs. The
+SRAMs themselves are tested by the BIST, not by scan.
+
+Memory BIST
+-----------
+
+The BIST runs March C- on all eleven macros, first the banks and FIFO port B
+on ``core_clk``, then FIFO port A on ``dma_clk``. It needs both clocks
+running and takes about 85 us of ``core_clk`` plus 102 us of ``dma_clk``. It
+overwrites the memory, and the vector port takes no request while it runs.
+
+You run it through the register ring. A frame is a header and two data
+words (the low and then the high half of the register). Set the header's
+hop count to the number of ring nodes ahead of the block.
+
+1. Write 1 to BIST_CTRL (0x08), which sets START.
+2. Read BIST_STATUS (0x09) until BUSY is 0.
+3. Read DONE, PASS and FAIL_MAP from BIST_STATUS. If PASS is 0, read
+   BIST_FAIL (0x0A) for the first failing macro and row.
+
+.. list-table:: BIST result
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Meaning
+   * - BIST_STATUS (0x09)
+     - [0] BUSY, [1] DONE, [2] PASS, [3] ABORTED, [4] REFUSED
+     - PASS is 1 only if FAIL_MAP is 0
+   * - BIST_STATUS (0x09)
+     - [26:16] FAIL_MAP
+     - bits 0 to 8 the banks, 9 the FIFO's low half, 10 its high half
+   * - BIST_FAIL (0x0A)
+     - [8:0] row, [19:16] macro, [31] valid
+     - the first failure, lowest macro index first
+
+START is refused while a DMA job runs (REFUSED set, nothing else changes),
+and a core or dma reset aborts a run (ABORTED set, PASS 0).
+
+Spare cells
+-----------
+
+The block holds 428 spare cells in 107 groups of four, spread so that every
+flop lies within 150 um of a group's centre (113.7 um at most in run 012).
+The groups take their cells in turn from sg13g2_nand2_1, sg13g2_nor2_1,
+sg13g2_inv_1, sg13g2_dfrbpq_1, sg13g2_a21oi_1, sg13g2_mux2_1, sg13g2_buf_2
+and sg13g2_xor2_1, so each type has 53 or 54 cells. Every input of a group, the spare flop's clock and reset included,
+is tied low by the group's own tie cell (``spare_NN_tie`` on net
+``spare_NN_low``), and the outputs are open.
+
+``spare_cells.csv`` lists each group's cells, its tie cell and its centre.
+``spare_flops.csv`` lists, for every flop of the block, each group within
+150 um and its distance, nearest first.
+
+A metal-only change is made by the block owner on the routed database, so
+only metal and via layers change. To request one:
+
+1. Name the logic to be changed. Find the flops around it in
+   ``spare_flops.csv`` and the groups that serve them.
+2. The block owner takes the cells from those groups, moves their inputs
+   from the tie net onto the new logic, routes the touched nets again and
+   runs the block's sign-off.
+3. You receive a new GDS and new views. The abstract's pins and outline and
+   the base layers of the GDS stay the same.
 
 Hand-off views
 --------------
 
-You receive the block as the views below. ``make handoff`` writes them to
-``build/handoff/`` from the routed and filled design in ``build/flow/``,
-and ``make handoff-check`` then checks them. Run ``make finish`` first,
-because the hand-off target does not rebuild the layout. It copies the
-four final files (database, DEF, netlist, GDS) in one go and stops if the
-flow rewrites any of them during the copy.
+You receive the block as the views below, from ``build/handoff/``. Every
+view is made from one copy of the final database, DEF, netlist and GDS, and
+``manifest.sha256`` holds the digest of each.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Contents and how it is made
-     - Checked against
+     - Contents
    * - ``vmem.gds``
-     - The filled GDS, as merged by the flow
-     - Top cell ``vmem`` within the die
+     - The filled GDS of the block alone, the one that the block's DRC and
+       LVS sign-off read. Top cell ``vmem``, with a pin label on every pin
+       shape.
    * - ``vmem.lef``
-     - The abstract: signal pins, supply pins at the ten taps, and
-       obstructions on Metal1 to TopMetal1 over the whole die except
-       Metal1 to Metal3 over the keep-out
-     - Ports of the netlist, pin shapes of the DEF, obstruction coverage
-       on a 5 um grid, read by OpenROAD
+     - The abstract: size, signal pins on their layers, the ten supply taps,
+       and obstructions on Metal1 to TopMetal1 over the whole block except
+       Metal1 to Metal3 over the keep-out. An OVERLAP polygon gives the
+       outline without the keep-out. Nothing is on TopMetal2.
+   * - ``vmem.v``
+     - The final netlist, without decap and fill cells.
+   * - ``vmem_supply.v``
+     - The final netlist with ``VDD`` and ``VSS`` ports and the supply pins
+       of every instance, for your LVS and power-aware simulation. Decap and
+       antenna cells are kept, because their devices are in the GDS. Fill
+       cells, which hold none, are left out. The SRAMs' ``VDD!`` and
+       ``VDDARRAY!`` are on ``VDD`` and ``VSS!`` on ``VSS``.
    * - ``vmem_slow_1p08V_125C.lib``, ``vmem_typ_1p20V_25C.lib``,
        ``vmem_fast_1p32V_m40C.lib``
-     - One timing model per corner, each written in a session with only
-       that corner's libraries and parasitics loaded
-     - Ports and directions of the netlist, arcs of every synchronous
-       port, corner voltage and temperature, clock to output faster at
-       each faster corner, read by OpenSTA
-   * - ``vmem.v``
-     - The final netlist, without decap and fill cells
-     - Port list of the LEF, the DEF and the models
+     - One timing model for each corner, each written with only that
+       corner's libraries and parasitics loaded.
    * - ``vmem_<corner>.spef``
-     - Parasitics extracted with the platform's rules
-     - Capacitance unit of the corner, the same nets at every corner
+     - The block's parasitics at each corner.
    * - ``vmem_func.sdc``, ``vmem_shift.sdc``
-     - The block's constraints of each mode, with the common file written
-       in
-     - Three clocks, no other file of the block sourced
+     - The block's own constraints of each mode.
    * - ``pin_order.csv``
-     - Every pin shape: name, direction, edge, layer, and position along
-       the edge from its south or west end, in um
-     - Pins of the DEF
-   * - ``spare_cells.csv``
-     - Every spare cell and tie cell by group, with its centre in um, and
-       one row for each group's centre
-     - Components of the DEF
-   * - ``manifest.sha256``
-     - The SHA-256 digest of every file above
-     - Digests of the files
-
-The check is run on a bad copy of the views first, with eleven faults
-planted, and must report every one of them.
+     - Every pin shape: name, direction, side, layer, and position along
+       the side from its south or west end, in um.
+   * - ``spare_cells.csv``, ``spare_flops.csv``
+     - The spare-cell map, described in Spare cells.
 
 Timing models
 ~~~~~~~~~~~~~
 
-The models are written from ``constraints/vmem_views.sdc``, which holds the
-clocks and the block's exceptions and nothing else. It sets no driving
-cell, because a driver on a clock port adds its delay to every arc of the
-model. It also sets no uncertainty or derate, so you must apply your own
-uncertainty and the 5% on-chip variation derate to the ``vmem`` cell, as to
-any other. ``scan_en`` and ``scan_mode`` are left free, so that each model
-holds the shift paths along the chains as well as the functional paths.
+The models are written from constraints that hold the clocks and the
+block's exceptions and nothing else. These set no driving cell,
+uncertainty or derate, so you must apply your own uncertainty and the 5%
+on-chip variation derate to the ``vmem`` cell, as to any other.
+``scan_en`` and ``scan_mode`` are left free, so that each model holds the
+shift paths along the chains as well as the functional paths. Because each
+model was written with only its own corner loaded, the fast model's
+insertion delay is its own, less than half of the slow one's, and you can
+judge hold at the chip on it.
 
-Each model gives the clock tree's insertion delay at every clock port
-(``min_clock_tree_path`` and ``max_clock_tree_path``), and your clock tree
-must allow for it. Because each model was written with only its own corner
-loaded, the fast model's insertion delay is its own, less than half of the
-slow one's, and hold at the chip can be judged on it.
-
-The model writer leaves out exceptions that name an end point. In the
-block these are only the crossings between its clocks, which lie inside
-it, and models written with and without them are identical.
+The model writer leaves out exceptions that name an end point. In the block
+these are only the crossings between its clocks, which lie inside it, and
+models written with and without them are identical.
 
 The SRAMs have no fast view at -40 C, so the fast model uses their -55 C
 view.
 
+Each model has been compared with the block's own flat timing (final
+netlist and parasitics, same corner, same port budgets and loads) on 19
+ports, setup and hold, across all three clocks. In run 012 the largest
+difference was 2.0 ps, against a tolerance of 5 ps.
+
 Parasitics
 ~~~~~~~~~~
 
-The platform's extraction rules are nominal. The slow and fast SPEF files
-state their capacitance unit as 1.12 and 0.88 pF, 12% above and below the
-typical file, which is the spread that the block's sign-off times with.
-Via resistance is the technology LEF's. Read each file at its own corner
-with ``read_spef -path`` for flat timing across the block.
+The extraction rules are nominal. The slow and fast SPEF files state their
+capacitance unit as 1.12 and 0.88 pF, 12% above and below the typical file,
+which is the spread that the block's sign-off times with. Via resistance is
+the technology LEF's. Read each file at its own corner with ``read_spef
+-path`` for flat timing across the block.
 
 Constraint copies
 ~~~~~~~~~~~~~~~~~
 
 The SDC copies refer the port budgets to the mean clock arrival at the
-block's registers through ``at_mean_arrival``, which the sign-off
-command's ``sdc.tcl`` defines. Source that file, or replace those lines with
-the reference pin of your own timing, when you read the copies.
-
-Not checked
-~~~~~~~~~~~
-
-The check does not time a chip with the models, and does not compare them
-with flat timing of the netlist and SPEF. DRC and LVS of the GDS are the
-block's sign-off, not part of this check.
+block's registers through ``at_mean_arrival``, which the sign-off command's
+``sdc.tcl`` defines. Source that file, or replace those lines with the
+reference pin of your own timing, when you read the copies.
 
 What the block does not do
 --------------------------

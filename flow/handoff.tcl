@@ -119,6 +119,12 @@ if {$view eq "layout"} {
     puts "handoff: vmem_$corner.spef written"
   }
   file delete $out_dir/vmem_nominal.spef
+
+  # Write the netlist with supply pins
+  # Decap and antenna cells stay in, because the chip's LVS finds their
+  # devices in the GDS. Fill cells hold none.
+  write_verilog -include_pwr_gnd -remove_cells $fill_cells $out_dir/vmem_supply.v
+  puts "handoff: vmem_supply.v written"
 } else {
   set setting [dict get $corners $view]
 

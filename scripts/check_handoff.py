@@ -33,10 +33,26 @@ PORT_CLOCKS = [
 ]
 UNCLOCKED = {"core_rst_n", "dma_rst_n", "ring_rst_n", "scan_en", "scan_mode"}
 SUPPLIES = {"VDD": "inout", "VSS": "inout"}
-VIEWS = ["vmem.gds", "vmem.lef", "vmem.v", "vmem_func.sdc", "vmem_shift.sdc", "pin_order.csv", "spare_cells.csv"]
+VIEWS = ["vmem.gds", "vmem.lef", "vmem.v", "vmem_supply.v", "vmem_func.sdc", "vmem_shift.sdc",
+         "pin_order.csv", "spare_cells.csv", "spare_flops.csv"]
 VIEWS += [f"vmem_{corner}.lib" for corner in CORNERS] + [f"vmem_{corner}.spef" for corner in CORNERS]
 ROUTING = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 KEEPOUT_LAYERS = {"Metal1", "Metal2", "Metal3"}
+FLOP = re.compile(r"sg13g2_s?df\w+$")
+DECAP = re.compile(r"sg13g2_decap_\d+$")
+
+# GDS layer numbers of the kit's device layers and metals
+GDS_LAYERS = {1: "Activ", 5: "GatPoly", 8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5",
+              126: "TopMetal1", 134: "TopMetal2"}
+KEEPOUT_DEVICES = {"Activ", "GatPoly"}
+
+# Largest difference between the model's slack and the block's own, in ns
+# On run 012 the input arcs agreed within 1.3 ps, and the output arcs,
+# interpolated in load between 3.3 and 23.4 fF for the 20 fF set here,
+# within 2.0 ps. A slow model written from the typical parasitics moved 35
+# of the 38 arcs by more than 5 ps and up to 267 ps, and the block's hold
+# margin at sign-off is 54 ps.
+MODEL_TOLERANCE = 0.005
 
 misses = []
 
@@ -92,6 +108,7 @@ def read_def(path):
     die = [int(value) / units for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M).groups()]
     pins = {}
     shapes = []
+    rects = []
     section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S).group(1)
     for entry in section.split(";"):
         if not entry.strip():
@@ -106,12 +123,56 @@ def read_def(path):
                 raise ValueError(f"pin {name} is turned ({orient}), which this check does not read")
             centre = ((int(x0) + int(x1)) / 2 + int(x), (int(y0) + int(y1)) / 2 + int(y))
             shapes.append((name, layer, round(centre[0] / units, 3), round(centre[1] / units, 3)))
+            rects.append((name, layer, (int(x0) + int(x)) / units, (int(y0) + int(y)) / units,
+                          (int(x1) + int(x)) / units, (int(y1) + int(y)) / units))
     components = {}
+    flops = {}
     section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
-    for match in re.finditer(r"^\s*-\s+(spare_\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)\s*;", section, re.M):
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)\s*;", section, re.M):
         name, master, x, y, orient = match.groups()
-        components[name] = (master, int(x) / units, int(y) / units, orient)
-    return die, pins, shapes, components
+        name = name.replace("\\", "")
+        if name.startswith("spare_"):
+            components[name] = (master, int(x) / units, int(y) / units, orient)
+        elif FLOP.match(master):
+            flops[name] = (master, int(x) / units, int(y) / units, orient)
+    return die, pins, shapes, rects, components, flops
+
+
+# Verilog netlist instances
+def read_instances(path):
+    """Instances of module vmem, each as master and pin connections"""
+    with open(path) as handle:
+        text = handle.read()
+    module = re.search(r"^module vmem\b.*?;(.*?)^endmodule", text, re.M | re.S)
+    if not module:
+        return None
+    instances = {}
+    for master, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", module.group(1), re.M | re.S):
+        if master in ("input", "output", "inout", "wire", "assign"):
+            continue
+        pins = dict(re.findall(r"\.(\\\S+|\w+)\s*\(\s*([^()]*?)\s*\)", body))
+        instances[name.strip().lstrip("\\")] = (master, {pin.lstrip("\\"): net.strip() for pin, net in pins.items()})
+    return instances
+
+
+def read_lef_supplies(paths):
+    """Power and ground pins of every LEF macro"""
+    supplies = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                    supplies.setdefault(macro, ([], []))
+                elif macro and words[:1] == ["PIN"]:
+                    pin = words[1]
+                elif macro and pin and words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
+                    supplies[macro][0 if words[1] == "POWER" else 1].append(pin)
+                elif macro and words[:2] == ["END", macro]:
+                    macro = pin = None
+    return supplies
 
 
 # LEF
@@ -267,8 +328,12 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF that the views were made from")
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--cell-lef", required=True, help="standard-cell LEF, for the spare cells' sizes")
+    parser.add_argument("--cell-lef", required=True, help="standard-cell LEF, for the cells' sizes and supply pins")
+    parser.add_argument("--macro-lef", nargs="+", required=True, help="SRAM LEF files, for their supply pins")
+    parser.add_argument("--timing", required=True, help="folder of the port slack tables of the block and the models")
+    parser.add_argument("--supply-sim", required=True, help="folder of the simulation of the netlist with supply pins")
     parser.add_argument("--keepout", type=float, default=200.0)
+    parser.add_argument("--spare-radius", type=float, default=150.0)
     args = parser.parse_args()
     views = Path(args.views)
     print(f"handoff check: views in {views}, layout {args.def_file}")
@@ -298,7 +363,7 @@ def main():
         sys.exit(1)
 
     try:
-        die, def_pins, def_shapes, components = read_def(args.def_file)
+        die, def_pins, def_shapes, def_rects, components, flops = read_def(args.def_file)
     except (AttributeError, ValueError) as error:
         report("def", False, f"cannot read {args.def_file}: {error or 'a section is missing'}")
         print(f"handoff check: FAIL, {len(misses)} misses")
@@ -309,6 +374,30 @@ def main():
                   and not any(pattern.match(name) for pattern, _ in PORT_CLOCKS)]
     report("netlist/clocks", not unassigned, f"{len(unassigned)} ports that are neither clocks, static nor on a clock"
            + (f": {listing(unassigned)}" if unassigned else ""))
+
+    # Netlist with supply pins against the plain one
+    supply_ports = read_netlist_ports(views / "vmem_supply.v")
+    compare_sets("supply/ports", "supply netlist", supply_ports, "netlist and supply list", {**ports, **SUPPLIES})
+    supplies = read_lef_supplies([args.cell_lef] + args.macro_lef)
+    plain = read_instances(views / "vmem.v") or {}
+    powered = read_instances(views / "vmem_supply.v") or {}
+    compare_sets("supply/cells", "supply netlist without decap", {name for name, (master, _) in powered.items() if not DECAP.match(master)},
+                 "netlist", plain)
+    unpowered = []
+    for name, (master, pins) in powered.items():
+        power, ground = supplies.get(master, ([], []))
+        if not power or not ground or any(pins.get(pin) != "VDD" for pin in power) or any(pins.get(pin) != "VSS" for pin in ground):
+            unpowered.append(name)
+    report("supply/instances", powered and not unpowered, f"{len(powered)} instances, {len(unpowered)} without every supply pin of their LEF on VDD or VSS"
+           + (f": {listing(unpowered)}" if unpowered else ""))
+    log = Path(args.supply_sim) / "simulation.log"
+    status = Path(args.supply_sim) / "status"
+    lines = log.read_text().splitlines() if log.is_file() else []
+    code = status.read_text().strip() if status.is_file() else "none"
+    progress = [line for line in lines if re.match(r"[\d.]+ ns supply:", line)]
+    report("supply/simulation", code == "0" and lines[-1:] == ["SUPPLY PASS"],
+           f"exit {code}, " + (f"last line {lines[-1]!r}" if lines else f"no log in {args.supply_sim}")
+           + (f", {progress[-1]}" if progress else ""))
 
     # Abstract against netlist and layout
     lef = read_lef(views / "vmem.lef")
@@ -323,6 +412,8 @@ def main():
     compare_sets("lef/ports", "LEF", signal_pins, "netlist", ports)
     compare_sets("def/ports", "DEF", {name for name in def_pins if name not in SUPPLIES}, "netlist", ports)
     compare_sets("lef/supplies", "LEF", {name for name in lef_pins if name in SUPPLIES}, "supply list", SUPPLIES)
+    top_layer = [layer for layer in obstructions if layer == "TopMetal2"] + [shape[0] for shape in lef_shapes if shape[1] == "TopMetal2"]
+    report("lef/TopMetal2", not top_layer, f"{len(top_layer)} obstructions and pin shapes on TopMetal2")
     wrong = [name for name, direction in lef_pins.items() if def_pins.get(name) != direction]
     report("lef/directions", not wrong, f"{len(wrong)} pins with another direction than the DEF's" + (f": {listing(wrong)}" if wrong else ""))
     lef_places = Counter(lef_shapes)
@@ -370,6 +461,32 @@ def main():
            f"{len(outputs)} clocked outputs, longest clock to output at least slew and load " + ", ".join(f"{worst[corner]:.3f} ns {corner}" for corner in CORNERS)
            + (f"; not faster at the fast corner: {listing(out_of_order)}" if out_of_order else ""))
 
+    # Model slack against the block's own, port by port
+    for corner in CORNERS:
+        tables = {}
+        for side in ("block", "model"):
+            path = Path(args.timing) / f"{side}_{corner}.tsv"
+            tables[side] = {}
+            if path.is_file():
+                with open(path) as handle:
+                    for row in csv.DictReader(handle, delimiter="\t"):
+                        tables[side][(row["port"], row["check"])] = (row["clock"], row["slack_ns"])
+        arcs = sorted(set(tables["block"]) | set(tables["model"]), key=lambda arc: (tables["block"].get(arc, tables["model"].get(arc))[0], arc))
+        clocks = {clock for clock, _ in tables["block"].values()}
+        report(f"model/{corner}", tables["block"] and set(tables["block"]) == set(tables["model"]) and clocks == set(CLOCKS),
+               f"{len(tables['block'])} block and {len(tables['model'])} model slacks on {', '.join(sorted(clocks)) or 'no clock'}")
+        for port, check in arcs:
+            clock, block = tables["block"].get((port, check), ("", "none"))
+            _, model = tables["model"].get((port, check), ("", "none"))
+            try:
+                difference = float(model) - float(block)
+            except ValueError:
+                report(f"model/{corner}/{port}/{check}", False, f"{clock}, block {block}, model {model}")
+                continue
+            report(f"model/{corner}/{port}/{check}", abs(difference) <= MODEL_TOLERANCE,
+                   f"{clock}, block {float(block):.4f} ns, model {float(model):.4f} ns, difference {1000 * difference:+.2f} ps "
+                   f"(at most {1000 * MODEL_TOLERANCE:g})")
+
     # Parasitics of every corner
     nets = {}
     for corner, (_, _, capacitance) in CORNERS.items():
@@ -392,16 +509,16 @@ def main():
     expected = []
     for name, layer, x, y in def_shapes:
         distances = {"west": x - die[0], "north": die[3] - y, "east": die[2] - x, "south": y - die[1]}
-        edge = min(distances, key=distances.get)
-        position = y - die[1] if edge in ("west", "east") else x - die[0]
-        expected.append((name, def_pins[name], edge, layer, f"{position:.3f}"))
-    written = [(row["name"], row["direction"], row["edge"], row["layer"], row["position_um"]) for row in rows]
+        side = min(distances, key=distances.get)
+        position = y - die[1] if side in ("west", "east") else x - die[0]
+        expected.append((name, def_pins[name], side, layer, f"{position:.3f}"))
+    written = [(row["name"], row["direction"], row["side"], row["layer"], row["position_um"]) for row in rows]
     apart = (Counter(written) - Counter(expected)) + (Counter(expected) - Counter(written))
     report("pin_order/rows", not apart and written, f"{len(written)} rows, {len(expected)} pin shapes in the DEF"
            + (f", {len(apart)} apart: {listing(row[0] for row in apart)}" if apart else ""))
     unordered = [current[0] for previous, current in zip(written, written[1:])
                  if previous[2] == current[2] and float(previous[4]) > float(current[4])]
-    report("pin_order/order", not unordered, "positions rise along each edge" if not unordered else f"out of order: {listing(unordered)}")
+    report("pin_order/order", not unordered, "positions rise along each side" if not unordered else f"out of order: {listing(unordered)}")
 
     # Spare-cell map against the DEF
     sizes = {}
@@ -439,6 +556,31 @@ def main():
     groups = {row["group"] for row in spare_rows}
     report("spares/centres", not off_centre and len([row for row in spare_rows if row["kind"] == "centre"]) == len(groups),
            f"{len(groups)} groups" + (f", centres not at their cells' mean: {listing(off_centre)}" if off_centre else ""))
+
+    # Flops served by each group
+    centres = {row["group"]: (float(row["x_um"]), float(row["y_um"])) for row in spare_rows if row["kind"] == "centre"}
+    reach = {}
+    for name, (master, x, y, orient) in flops.items():
+        width, height = sizes.get(master, (math.nan, math.nan))
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        for group, (centre_x, centre_y) in centres.items():
+            distance = math.hypot(x + width / 2 - centre_x, y + height / 2 - centre_y)
+            if distance <= args.spare_radius:
+                reach[(name, group)] = distance
+    with open(views / "spare_flops.csv") as handle:
+        served = {(row["flop"], row["group"]): float(row["distance_um"]) for row in csv.DictReader(handle)}
+    apart = set(reach) ^ set(served)
+    apart |= {pair for pair in set(reach) & set(served) if abs(reach[pair] - served[pair]) > 0.001}
+    alone = set(flops) - {name for name, _ in reach}
+    nearest = {}
+    for (name, _), distance in reach.items():
+        nearest[name] = min(distance, nearest.get(name, math.inf))
+    report("spares/flops", flops and not apart and not alone,
+           f"{len(flops)} flops, {len(served)} flop and group pairs within {args.spare_radius:g} um, farthest flop "
+           f"{max(nearest.values(), default=math.nan):.1f} um from its nearest group"
+           + (f", {len(apart)} pairs apart from the DEF: {listing(name for name, _ in apart)}" if apart else "")
+           + (f", {len(alone)} flops out of reach: {listing(alone)}" if alone else ""))
 
     # Constraint copies stand alone
     for mode in ("func", "shift"):
@@ -481,6 +623,35 @@ def main():
         box = layout.top_cell().dbbox() if len(tops) == 1 else None
         inside = box is not None and box.left >= die[0] - 0.001 and box.bottom >= die[1] - 0.001 and box.right <= die[2] + 0.001 and box.top <= die[3] + 0.001
         report("gds", tops == ["vmem"] and inside, f"top cells {', '.join(tops)}, extent {box}")
+
+        # Pin labels of the top cell against the supply netlist and the DEF
+        top = layout.top_cell()
+        labels = []
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            for shape in top.shapes(index).each(db.Shapes.STexts):
+                text = shape.dtext
+                labels.append((text.string, GDS_LAYERS.get(info.layer, f"{info.layer}/{info.datatype}"), text.x, text.y))
+        compare_sets("gds/labels", "GDS labels", {label[0] for label in labels}, "supply netlist", supply_ports)
+        astray = [name for name, layer, x, y in labels
+                  if not any(pin == name and shape_layer == layer and x0 <= x <= x1 and y0 <= y <= y1
+                             for pin, shape_layer, x0, y0, x1, y1 in def_rects)]
+        report("gds/label_places", labels and not astray, f"{len(labels)} labels, {len(def_rects)} pin shapes in the DEF, "
+               f"{len(astray)} labels off a DEF pin shape of their name and layer" + (f": {listing(astray)}" if astray else ""))
+
+        # Nothing of the block in the keep-out on Metal1 to Metal3 or the device layers, and nothing on TopMetal2
+        keepout = db.DBox(die[0], die[3] - args.keepout, die[0] + args.keepout, die[3]).to_itype(layout.dbu)
+        found = Counter()
+        for index in layout.layer_indexes():
+            layer = GDS_LAYERS.get(layout.get_info(index).layer)
+            if layer in KEEPOUT_LAYERS | KEEPOUT_DEVICES:
+                region = db.Region(top.begin_shapes_rec_touching(index, keepout)) & db.Region(keepout)
+                found[layer] += region.count()
+            elif layer == "TopMetal2" and not top.bbox(index).empty():
+                found[layer] += db.Region(top.begin_shapes_rec(index)).count()
+        for layer in sorted(KEEPOUT_LAYERS | KEEPOUT_DEVICES):
+            report(f"gds/keepout/{layer}", found[layer] == 0, f"{found[layer]} shapes inside the {args.keepout:g} um keep-out")
+        report("gds/TopMetal2", found["TopMetal2"] == 0, f"{found['TopMetal2']} shapes on TopMetal2")
 
     if misses:
         print(f"handoff check: FAIL, {len(misses)} misses: {', '.join(misses)}")

@@ -6,7 +6,7 @@ import csv
 import re
 import sys
 
-EDGES = ("west", "north", "east", "south")
+SIDES = ("west", "north", "east", "south")
 
 # Where each orientation takes a point of the pin's shape
 TURNS = {
@@ -63,11 +63,11 @@ def read_pins(path):
     return die, pins
 
 
-def edge_of(die, x, y):
+def side_of(die, x, y):
     distances = {"west": x - die[0], "north": die[3] - y, "east": die[2] - x, "south": y - die[1]}
-    edge = min(EDGES, key=lambda side: distances[side])
-    position = y - die[1] if edge in ("west", "east") else x - die[0]
-    return edge, position
+    side = min(SIDES, key=lambda name: distances[name])
+    position = y - die[1] if side in ("west", "east") else x - die[0]
+    return side, position
 
 
 def main():
@@ -79,20 +79,20 @@ def main():
     die, pins = read_pins(args.def_file)
     rows = []
     for name, direction, layer, x, y in pins:
-        edge, position = edge_of(die, x, y)
-        rows.append((EDGES.index(edge), position, name, direction, edge, layer))
+        side, position = side_of(die, x, y)
+        rows.append((SIDES.index(side), position, name, direction, side, layer))
     rows.sort()
 
     with open(args.output, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["name", "direction", "edge", "layer", "position_um"])
-        for _, position, name, direction, edge, layer in rows:
-            writer.writerow([name, direction, edge, layer, f"{position:.3f}"])
+        writer.writerow(["name", "direction", "side", "layer", "position_um"])
+        for _, position, name, direction, side, layer in rows:
+            writer.writerow([name, direction, side, layer, f"{position:.3f}"])
 
-    # Report the count on each edge
-    for edge in EDGES:
-        count = sum(1 for row in rows if row[4] == edge)
-        print(f"pin order: {count} pins on the {edge} edge")
+    # Report the count on each side
+    for side in SIDES:
+        count = sum(1 for row in rows if row[4] == side)
+        print(f"pin order: {count} pins on the {side} side")
     print(f"pin order: {len(rows)} pins written to {args.output}")
 
 

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import math
 import re
 import sys
 from collections import defaultdict
@@ -10,6 +11,7 @@ from collections import defaultdict
 # The tie cell that holds a group's inputs low is listed with the group.
 # Tie cells that repair added later carry a third number and are left out.
 SPARE = re.compile(r"spare_(\d+)_(\d+|tie)$")
+FLOP = re.compile(r"sg13g2_s?df\w+$")
 
 
 def fail(message):
@@ -40,6 +42,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--flops", required=True, help="where to write the flops that each group serves")
+    parser.add_argument("--radius", type=float, default=150.0)
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -51,12 +55,14 @@ def main():
         fail(f"no units or components in {args.def_file}")
     scale = float(units.group(1))
 
-    # Find the spare cells and their centres
+    # Find the spare cells and the flops, each at its centre
     groups = defaultdict(list)
-    for match in re.finditer(r"^\s*-\s+(spare_\S+)\s+(\S+)(.*?);", section.group(1), re.M | re.S):
+    flops = []
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section.group(1), re.M | re.S):
         name, master, rest = match.groups()
+        name = name.replace("\\", "")
         spare = SPARE.match(name)
-        if not spare:
+        if not spare and (name.startswith("spare_") or not FLOP.match(master)):
             continue
         place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", rest)
         if not place:
@@ -68,15 +74,21 @@ def main():
             width, height = height, width
         x = int(place.group(1)) / scale + width / 2
         y = int(place.group(2)) / scale + height / 2
+        if not spare:
+            flops.append((name, x, y))
+            continue
         kind = "tie" if spare.group(2) == "tie" else "cell"
         groups[int(spare.group(1))].append((kind, name, master, x, y))
     if not groups:
         fail(f"no spare cells in {args.def_file}")
+    if not flops:
+        fail(f"no flops in {args.def_file}")
 
     # Write each group's cells, tie and centre
     # The centre is the mean of the cells' centres, the point from which
     # the flops' distance is measured.
     cells = 0
+    centres = {}
     with open(args.output, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(["group", "kind", "instance", "master", "x_um", "y_um"])
@@ -90,8 +102,27 @@ def main():
             centre_x = sum(member[3] for member in logic) / len(logic)
             centre_y = sum(member[4] for member in logic) / len(logic)
             writer.writerow([group, "centre", f"spare_{group:02d}", "", f"{centre_x:.3f}", f"{centre_y:.3f}"])
+            centres[group] = (centre_x, centre_y)
             cells += len(logic)
     print(f"spare map: {cells} spare cells in {len(groups)} groups written to {args.output}")
+
+    # List every group within reach of each flop, nearest first
+    rows = 0
+    alone = []
+    with open(args.flops, "w", newline="") as handle:
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["flop", "group", "distance_um"])
+        for name, x, y in sorted(flops):
+            reach = sorted((math.hypot(x - cx, y - cy), group) for group, (cx, cy) in centres.items())
+            reach = [(distance, group) for distance, group in reach if distance <= args.radius]
+            if not reach:
+                alone.append(name)
+            for distance, group in reach:
+                writer.writerow([name, group, f"{distance:.3f}"])
+                rows += 1
+    print(f"spare map: {len(flops)} flops, {rows} flop and group pairs within {args.radius:g} um written to {args.flops}")
+    if alone:
+        print(f"spare map: {len(alone)} flops have no group within {args.radius:g} um, among them {alone[0]}")
 
 
 if __name__ == "__main__":

@@ -1,19 +1,25 @@
 #!/usr/bin/env python3
 """Bad case for the hand-off check"""
 
-# A copy of the real views with one fault in each: a LEF pin taken out and
-# the keep-out closed on Metal2, a Liberty port turned round and a port's
-# arcs dropped, the slow model standing in for the fast one, a pin moved along
-# its edge, a spare cell moved, a mode's constraints copied without the
-# common file, and a stale digest. planted.txt lists the misses that the
-# check must report.
+# A copy of the real views with one fault in each: a LEF pin taken out, the
+# keep-out closed on Metal2 and an obstruction on TopMetal2, a Liberty port
+# turned round and a port's arcs dropped, the slow model standing in for the
+# fast one, one setup arc of the slow model 30 ps longer, a supply pin
+# misnamed and a supply port added in the netlist with supply pins, metal in
+# the GDS inside the keep-out and on TopMetal2, a pin moved along its side, a
+# spare cell moved, a flop left out of the spare map, a mode's constraints
+# copied without the common file, and a stale digest. planted.txt lists the
+# misses that the check must report.
 
 import argparse
+import csv
 import hashlib
 import re
 import shutil
 import sys
 from pathlib import Path
+
+import klayout.db as db
 
 ROOT = Path(__file__).resolve().parents[2]
 
@@ -64,8 +70,9 @@ def main():
     metal2 = re.search(r"^    LAYER Metal2 ;\n(     RECT .*\n)+", lef, re.M)
     size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", lef)
     lef = lef[:metal2.start()] + f"    LAYER Metal2 ;\n     RECT  0 0 {size.group(1)} {size.group(2)} ;\n" + lef[metal2.end():]
+    lef = replace_once(lef, "    LAYER OVERLAP ;\n", "    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;\n    LAYER OVERLAP ;\n", "lef/TopMetal2")
     (bad / "vmem.lef").write_text(lef)
-    planted += ["lef/ports", "lef/obstruction/Metal2"]
+    planted += ["lef/ports", "lef/obstruction/Metal2", "lef/TopMetal2"]
 
     # Turn vec_req_valid round and drop the arcs of ring_out_valid in the typical model
     typical = (bad / "vmem_typ_1p20V_25C.lib").read_text()
@@ -79,11 +86,51 @@ def main():
     (bad / "vmem_typ_1p20V_25C.lib").write_text(typical)
     planted += ["lib/typ_1p20V_25C/directions", "lib/typ_1p20V_25C/arcs"]
 
-    # Give the fast corner the slow model
+    # Lengthen the setup arc of dma_in_valid in the slow model by 30 ps
+    slow = (bad / "vmem_slow_1p08V_125C.lib").read_text()
+    start = slow.index('pin("dma_in_valid") {')
+    setup = slow.index("timing_type : setup_rising;", start)
+    end = slow.index("\n      }\n", setup)
+    values = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group(0)) + 0.030:.5f}", slow[setup:end])
+    if values == slow[setup:end] or 0 <= slow.find("pin(", start + 1) < end:
+        sys.exit("handoff bad case: cannot plant the setup arc")
+    (bad / "vmem_slow_1p08V_125C.lib").write_text(slow[:setup] + values + slow[end:])
+    planted.append("model/slow_1p08V_125C/dma_in_valid/setup")
+
+    # Give the fast corner the slow model, with its longer arc
     shutil.copy(bad / "vmem_slow_1p08V_125C.lib", bad / "vmem_fast_1p32V_m40C.lib")
     planted += ["lib/fast_1p32V_m40C/corner", "lib/differ", "lib/clock_to_output"]
 
-    # Move core_clk along its edge and one spare cell
+    # Misname one supply pin and add a supply port in the netlist with supply pins
+    supply = (bad / "vmem_supply.v").read_text()
+    cell = re.search(r"^ sg13g2_buf_1 \S+ \(", supply, re.M)
+    pin = supply.index(".VDD(VDD)", cell.end())
+    supply = supply[:pin] + ".VPWR(VDD)" + supply[pin + len(".VDD(VDD)"):]
+    supply = replace_once(supply, "    VSS,\n", "    VSS,\n    VDDA,\n", "a supply port")
+    supply = replace_once(supply, " inout VSS;\n", " inout VSS;\n inout VDDA;\n", "a supply port")
+    (bad / "vmem_supply.v").write_text(supply)
+    planted += ["supply/instances", "supply/simulation", "supply/ports", "gds/labels"]
+
+    # Draw Metal2 inside the keep-out and a square of TopMetal2
+    layout = db.Layout()
+    layout.read(str(views / "vmem.gds"))
+    top = layout.top_cell()
+    box = top.dbbox()
+    top.shapes(layout.layer(10, 0)).insert(db.DBox(box.left + 50, box.top - 50, box.left + 60, box.top - 40))
+    top.shapes(layout.layer(134, 0)).insert(db.DBox(box.left + 500, box.top - 500, box.left + 520, box.top - 480))
+    (bad / "vmem.gds").unlink()
+    layout.write(str(bad / "vmem.gds"))
+    planted += ["gds/keepout/Metal2", "gds/TopMetal2"]
+
+    # Leave one flop out of the spare map
+    with open(bad / "spare_flops.csv") as handle:
+        rows = list(csv.reader(handle))
+    rows = [row for row in rows if row[0] != rows[1][0]]
+    with open(bad / "spare_flops.csv", "w", newline="") as handle:
+        csv.writer(handle, lineterminator="\n").writerows(rows)
+    planted.append("spares/flops")
+
+    # Move core_clk along its side and one spare cell
     rows = (bad / "pin_order.csv").read_text()
     line = re.search(r"^core_clk,.*,(\d+\.\d+)$", rows, re.M)
     rows = rows.replace(line.group(0), line.group(0)[: -len(line.group(1))] + f"{float(line.group(1)) + 0.48:.3f}")

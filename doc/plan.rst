@@ -286,29 +286,49 @@ With the chosen 6 lanes three banks are idle in every pass, and the model
 gives 0.954 words per cycle at worst with one slot and 1.000 (the FIFO's read
 rate) with two, over all 377 turns of its sweep. The window keeps two slots
 per bank, so that the rate holds at any lane count the requirements allow.
-The model's rates are estimates, because it ignores the FIFO read latency at
-the start of a job.
+The window takes and offers fill words in the cycles that the model assumes
+(section Forced steal), and port B reads up to four words ahead, which is
+enough for one word per cycle at its output once a job runs. The model's
+rates are estimates, because it ignores the FIFO read latency at the start
+of a job.
 
 Forced steal
 ~~~~~~~~~~~~
 
-A slot that has waited STEAL_AGE core cycles makes the bridge pulse
-``steal_request``. The request unit then leaves one cycle empty between two
-requests, and two cycles later the S stage has no lane, so every bank serves
-its oldest slot. A pulse that arrives during a replay is kept until the
-replay's last pass has been issued. An empty cycle between two passes would
-let a slot write the address that the rest of the load still reads, so lanes
-on one address could return different words (Protocol models, section Findings).
+The window takes a job's words in order, at most one per cycle. Each word is
+taken in the first cycle after the previous one in which its bank has a free
+slot, and a grant frees its slot for the next cycle. A fill word is in
+addition taken no earlier than the third cycle after port B reads it at the
+FIFO macro's pins, and the first word of a drain is taken in the cycle after
+the job starts on the core side. A slot is offered to its bank in the cycle
+after its word is taken, but a fill slot not before the cycle after the grant
+of the bank's previous word, and a drain slot not before the cycle in which
+that word is written at port B's pins (the cycle after it leaves the bank's
+return register). Cycles here are those in which an access is at the macro
+pins. A fill word therefore reaches the bank pins four cycles after port B
+reads it at the earliest, and a bank reads at most one drain word in four
+cycles. Because a drain slot waits for its bank's previous word to enter the
+FIFO, a drain word can also wait for the FIFO to take the words ahead of it
+in job order.
+
+A slot's age counts from its offer. A slot offered in cycle ``o`` and not yet
+granted in cycle ``o`` + STEAL_AGE - 1 makes an armed bridge pulse
+``steal_request`` in cycle ``o`` + STEAL_AGE. The request unit then holds
+``vec_req_ready`` at 0 in the next cycle, and two cycles later the S stage
+has no lane, so every bank serves its oldest slot. A pulse that arrives
+during a replay is kept until the replay's last pass has been issued, and
+ready is then 0 in the first cycle in which it would have been 1. An empty
+cycle between two passes would let a slot write the address that the rest of
+the load still reads, so lanes on one address could return different words
+(Protocol models, section Findings).
+
 The bridge sends one pulse at a time. Because the empty cycle serves the
 oldest slot of every bank, a slot that reaches the age limit while a steal is
 outstanding is served by that same cycle. The bridge re-arms after a cycle in
 which every offered slot was granted, so the empty cycles of one stream of
-steals never follow each other. A slot's age counts from the cycle in which
-it is offered to its bank. A drain slot is offered only once its bank's
-previous word has left the bank's return register, so a drain word can also
-wait for the FIFO to take the words ahead of it in job order. The bound of
-STEAL_AGE + ``LANES`` + 2 cycles (Protocol models, section Decisions)
-counts from the offer.
+steals never follow each other. The bound of STEAL_AGE + ``LANES`` + 2 cycles
+(Protocol models, section Decisions) counts from the offer.
+
 STEAL_AGE resets to 0, which means never. By default the vector rate is never
 reduced, and DMA progress then depends on the idle bank moving, as it does in
 corner turns. Traffic that keeps the same bank idle (repeated stride-1 loads
@@ -909,11 +929,11 @@ Testbench runs
 
 The self-checking testbench at the top level checks every response, DMA word
 and register read against a transaction-level reference model. Its monitors
-run in every run: load data, order and latency, no ``dma_in`` word taken and
-no ``dma_out`` word offered outside a job or during a reset, no ring word
-passed before the first header after a ring reset, and ``vec_req_ready`` back
-within 8 cycles of a core reset. It has one watchdog, and every run ends with
-``BENCH PASS`` or ``BENCH FAIL``.
+run in every run: load data, order and latency, ``dma_in_ready`` and
+``dma_out_valid`` low outside a job of their direction and during a reset, no
+ring word passed before the first header after a ring reset, and
+``vec_req_ready`` back within 8 cycles of a core reset. It has one watchdog,
+and every run ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -944,9 +964,12 @@ within 8 cycles of a core reset. It has one watchdog, and every run ends with
        write in a steal's empty cycle, all lanes on the address with one
        word), a drain beside back-to-back stores at STEAL_AGE 1 and 4, and a
        fill of stride 9 into one bank at STEAL_AGE 1 and 13. The bench
-       cannot see an offer, so it times each DMA word from a start that it
-       derives from the bank pins and the job order, allows STEAL_AGE + 8
-       cycles from there, and allows no run of empty cycles longer than two
+       derives every offer from the bank and FIFO pins by the rule of
+       section Forced steal, a drain's from the latest start that fits. It
+       fails a word served before its offer or more than STEAL_AGE + 8
+       cycles after it, a bank left idle while its slot is offered, a low
+       ready cycle of a steal that the offers do not call for or that is
+       missing where they do, and more than two empty cycles in a row
    * - ``test=ring``
      - register map, hop counts, done frames, idle cycles inside frames,
        back-to-back frames, a ring reset released inside a frame, and a

@@ -269,8 +269,8 @@ do, and the run passes. The same run showed that a drain slot is offered to
 its bank only once the bank's previous word has left its return register.
 The message model frees a drain slot when its word enters the FIFO and does
 not model that register, so in the RTL the age of a drain slot counts from
-its offer. The testbench's drain check starts each wait at the latest cycle
-that the window's job order allows, so it cannot catch a late offer.
+its offer. The plan gives the cycle of every offer (section Forced steal),
+and the testbench times each slot from it.
 
 Decisions
 ---------

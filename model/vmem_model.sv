@@ -211,6 +211,114 @@ package vmem_model_pkg;
       job_words.delete();
     endfunction
 
+    // Offer cycle of each DMA word, in core cycles at the macro pins. fifo
+    // holds the cycle of each word's access at FIFO port B (the read of a
+    // fill word, the write of a drain word) and grant that of its bank
+    // access. The pins do not show when a drain starts, so its first take
+    // is given.
+    static function void window_offers(bit fill, longint first_take, ref int bank [$],
+                                       ref longint fifo [$], ref longint grant [$],
+                                       ref longint offer [$]);
+      int     newest [BANKS];
+      int     older [BANKS];
+      longint previous_take = 0;
+      offer.delete();
+      foreach (newest[index]) begin
+        newest[index] = -1;
+        older[index] = -1;
+      end
+      foreach (bank[word]) begin
+        int     this_bank = bank[word];
+        longint take = fill ? fifo[word] + 3 : first_take;
+        longint offered;
+
+        // Take in job order, into a slot freed in an earlier cycle
+        if (word > 0 && previous_take + 1 > take) take = previous_take + 1;
+        if (older[this_bank] >= 0 && grant[older[this_bank]] + 1 > take) begin
+          take = grant[older[this_bank]] + 1;
+        end
+
+        // Offer once the bank's previous word is granted (fill) or written to the FIFO (drain)
+        offered = take + 1;
+        if (newest[this_bank] >= 0) begin
+          longint freed = fill ? grant[newest[this_bank]] + 1 : fifo[newest[this_bank]];
+          if (freed > offered) offered = freed;
+        end
+        offer.push_back(offered);
+
+        previous_take = take;
+        older[this_bank] = newest[this_bank];
+        newest[this_bank] = word;
+      end
+    endfunction
+
+    // Cycles in which steal_request pulses. A slot left unserved for
+    // steal_age cycles from its offer makes the bridge pulse once, and the
+    // bridge re-arms after a cycle in which no offered slot was left
+    // unserved.
+    static function void steal_pulses(int steal_age, ref int bank [$], ref longint offer [$],
+                                      ref longint grant [$], ref longint pulse [$]);
+      int     next_in_bank [$];
+      int     head [BANKS];
+      longint first;
+      longint last;
+      bit     armed = 1'b1;
+      pulse.delete();
+      if (steal_age == 0 || bank.size() == 0) return;
+
+      // Chain each bank's words in job order
+      foreach (head[index]) head[index] = -1;
+      foreach (bank[word]) next_in_bank.push_back(-1);
+      for (int word = bank.size() - 1; word >= 0; word--) begin
+        next_in_bank[word] = head[bank[word]];
+        head[bank[word]] = word;
+      end
+      first = offer[0];
+      last = grant[0];
+      foreach (bank[word]) begin
+        if (offer[word] < first) first = offer[word];
+        if (grant[word] > last) last = grant[word];
+      end
+
+      for (longint cycle = first; cycle <= last; cycle++) begin
+        bit waiting = 1'b0;
+        bit aged = 1'b0;
+        for (int this_bank = 0; this_bank < BANKS; this_bank++) begin
+          while (head[this_bank] >= 0 && grant[head[this_bank]] < cycle) begin
+            head[this_bank] = next_in_bank[head[this_bank]];
+          end
+          if (head[this_bank] >= 0 && offer[head[this_bank]] <= cycle && cycle < grant[head[this_bank]]) begin
+            waiting = 1'b1;
+            if (cycle - offer[head[this_bank]] >= steal_age - 1) aged = 1'b1;
+          end
+        end
+        if (aged && armed) begin
+          pulse.push_back(cycle + 1);
+          armed = 1'b0;
+        end else if (!waiting) begin
+          armed = 1'b1;
+        end
+      end
+    endfunction
+
+    // Low ready cycles of the steals. Each comes in the cycle after its
+    // pulse, or after the low ready cycles of a replay that the pulse met,
+    // and pulses met by one replay share it.
+    static function void steal_bubbles(ref longint pulse [$], ref longint accepted [$],
+                                       ref int passes [$], ref longint bubble [$]);
+      int request = 0;
+      bubble.delete();
+      foreach (pulse[index]) begin
+        longint cycle = pulse[index] + 1;
+        while (request + 1 < accepted.size() && accepted[request + 1] <= pulse[index]) request++;
+        if (accepted.size() > 0 && accepted[request] <= pulse[index]
+            && pulse[index] <= accepted[request] + passes[request] - 2) begin
+          cycle = accepted[request] + passes[request];
+        end
+        if (bubble.size() == 0 || bubble[bubble.size() - 1] != cycle) bubble.push_back(cycle);
+      end
+    endfunction
+
     // Register file
     function void reset_registers();
       for (int address = 0; address < 256; address++) begin

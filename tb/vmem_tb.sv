@@ -348,6 +348,9 @@ module vmem_tb;
       fail("dma_in_ready not low during a reset");
     end
     if (checking && $isunknown(dma_in_ready)) fail("dma_in_ready unknown");
+    if (checking && !fill_open && dma_in_ready === 1'b1) begin
+      fail($sformatf("dma_in_ready high outside a fill job, dma_in_valid %b", dma_in_valid));
+    end
     if (dma_in_valid && dma_in_ready === 1'b1) begin
       dma_in_total++;
       if (!fill_open) begin
@@ -1996,14 +1999,22 @@ module vmem_tb;
   // Protocol model traces
 
   // A bank's oldest waiting slot is served at most STEAL_AGE + LANES + 2
-  // cycles after it became oldest
+  // cycles after its offer
   localparam int STEAL_SLACK = LANES + 2;
 
-  // Bank accesses at the macro pins, one sample per core edge
+  // Macro index of the FIFO's low half, drain starts tried, errors printed per job
+  localparam int FIFO_LOW = BANKS;
+  localparam int START_SEARCH = 64;
+  localparam int MISSES_SHOWN = 4;
+
+  // Bank and FIFO port B accesses at the macro pins, one sample per core edge
   longint unsigned pin_reads_seen [BANKS];
   longint unsigned pin_writes_seen [BANKS];
+  longint unsigned fifo_reads_seen;
+  longint unsigned fifo_writes_seen;
   bit [BANKS-1:0]  pin_read;
   bit [BANKS-1:0]  pin_write;
+  bit              fifo_access;
 
   bit      trace_watch;
   bit      trace_fill;
@@ -2013,6 +2024,12 @@ module vmem_tb;
   bit      empty_edge [longint];
   longint  dma_cycles [$];
   int      dma_banks [$];
+  longint  fifo_cycles [$];
+  longint  watch_first;
+  bit [BANKS-1:0] bank_busy [$];
+  longint  accept_cycles [$];
+  int      accept_passes [$];
+  longint  bubble_cycles [$];
   bit      trace_capture;
   int      trace_strides [$];
   bit [DATA_BITS-1:0] trace_responses [$];
@@ -2024,13 +2041,22 @@ module vmem_tb;
       pin_reads_seen[bank] = read_count[bank];
       pin_writes_seen[bank] = write_count[bank];
     end
+    fifo_access = trace_fill ? read_count[FIFO_LOW] != fifo_reads_seen
+                             : write_count[FIFO_LOW] != fifo_writes_seen;
+    fifo_reads_seen = read_count[FIFO_LOW];
+    fifo_writes_seen = write_count[FIFO_LOW];
     if (trace_watch) trace_check_edge();
     if (trace_capture && vec_rsp_valid === 1'b1) trace_responses.push_back(vec_rsp_rdata);
   end
 
-  // Passes on the followed bank, DMA accesses, and the steal cycles they use
+  // Passes on the followed bank, DMA accesses, and the steal cycles they use.
+  // Accesses performed at this edge had their pins set in the cycle before.
   function automatic void trace_check_edge();
     longint edge_index = core_cycle;
+    longint pin_cycle = core_cycle - 1;
+    if (bank_busy.size() == 0) watch_first = pin_cycle;
+    bank_busy.push_back(pin_read | pin_write);
+    if (fifo_access) fifo_cycles.push_back(pin_cycle);
     if (pass_due.exists(edge_index)) begin
       if (!pin_read[trace_bank]) begin
         fail($sformatf("pass of the load accepted in cycle %0d did not reach bank %0d in cycle %0d",
@@ -2041,7 +2067,7 @@ module vmem_tb;
     end
     for (int bank = 0; bank < BANKS; bank++) begin
       if (trace_fill ? pin_write[bank] : pin_read[bank]) begin
-        dma_cycles.push_back(edge_index);
+        dma_cycles.push_back(pin_cycle);
         dma_banks.push_back(bank);
       end
     end
@@ -2061,6 +2087,11 @@ module vmem_tb;
     empty_edge.delete();
     dma_cycles.delete();
     dma_banks.delete();
+    fifo_cycles.delete();
+    bank_busy.delete();
+    accept_cycles.delete();
+    accept_passes.delete();
+    bubble_cycles.delete();
     trace_watch = 1'b1;
   endtask
 
@@ -2122,6 +2153,8 @@ module vmem_tb;
       vec_req_wstrb = ALL_BYTES;
       if (vec_req_ready === 1'b1) begin
         vec_accept(write, base, stride, wdata, ALL_BYTES);
+        accept_cycles.push_back(core_cycle);
+        accept_passes.push_back(last_accept_passes);
         if (!write) begin
           for (int pass = 0; pass < last_accept_passes; pass++) begin
             pass_due[last_accept_cycle + 3 + pass] = 1'b1;
@@ -2134,6 +2167,7 @@ module vmem_tb;
       end else if (core_cycle >= last_accept_cycle + last_accept_passes) begin
         // Ready low with no replay left marks a steal, whose S cycle is empty
         empty_edge[core_cycle + 3] = 1'b1;
+        bubble_cycles.push_back(core_cycle);
         trace_bubbles++;
         if (core_cycle == last_accept_cycle + last_accept_passes && last_accept_passes > 1) begin
           trace_replay_bubbles++;
@@ -2169,32 +2203,162 @@ module vmem_tb;
     end
   endtask
 
-  // Slots of a one-bank job: once the window holds a bank's next word, that
-  // word becomes the bank's oldest waiting slot in the cycle after the
-  // previous grant, and the steal must re-arm for it
-  function automatic int check_one_bank(string job, int bank, int count, int steal_age);
-    int longest = 0;
-    longint edges [$];
+  // Give each word of the job its grant, the n-th DMA access of its bank
+  function automatic bit job_grants(string job, int start, int stride, int count,
+                                    ref int bank [$], ref longint grant [$]);
+    int  word_at [int];
+    int  words [BANKS];
+    int  served [BANKS];
+    bit  complete = 1'b1;
+    bank.delete();
+    grant.delete();
+    foreach (words[index]) begin
+      words[index] = 0;
+      served[index] = 0;
+    end
+    for (int word = 0; word < count; word++) begin
+      int word_bank = vmem_model::bank_of(vmem_model::dma_address(start, stride, word));
+      bank.push_back(word_bank);
+      grant.push_back(-1);
+      word_at[word_bank * 65536 + words[word_bank]] = word;
+      words[word_bank]++;
+    end
     foreach (dma_cycles[index]) begin
-      if (dma_banks[index] == bank) begin
-        edges.push_back(dma_cycles[index]);
-      end else begin
-        fail($sformatf("%s: DMA access on bank %0d in cycle %0d, which holds no word of the job",
-                       job, dma_banks[index], dma_cycles[index]));
+      int key = dma_banks[index] * 65536 + served[dma_banks[index]];
+      if (word_at.exists(key)) grant[word_at[key]] = dma_cycles[index];
+      served[dma_banks[index]]++;
+    end
+    foreach (served[index]) begin
+      if (served[index] != words[index]) begin
+        fail($sformatf("%s: %0d DMA accesses on bank %0d for %0d words of the job",
+                       job, served[index], index, words[index]));
+        complete = 1'b0;
       end
     end
-    if (edges.size() != count) begin
-      fail($sformatf("%s: %0d DMA accesses on bank %0d for %0d words", job, edges.size(), bank, count));
-      return -1;
+    if (fifo_cycles.size() != count) begin
+      fail($sformatf("%s: %0d accesses at FIFO port B for %0d words", job, fifo_cycles.size(), count));
+      complete = 1'b0;
     end
-    for (int index = 1; index < count; index++) begin
-      int waited = int'(edges[index] - edges[index - 1] - 1);
+    return complete;
+  endfunction
+
+  function automatic bit bank_idle(int bank, longint cycle);
+    longint index = cycle - watch_first;
+    if (index < 0 || index >= bank_busy.size()) return 1'b1;
+    return !bank_busy[index][bank];
+  endfunction
+
+  // Count where the pins depart from the offers: a word served before its
+  // offer, a bank left idle while its slot was offered, a wait over the
+  // bound, and a low ready cycle of a steal that the offers do not call for
+  // or one missing where they do
+  function automatic int window_misses(string job, int steal_age, bit report, ref int bank [$],
+                                       ref longint grant [$], ref longint offer [$], output int longest);
+    longint pulse [$];
+    longint expected [$];
+    int     misses = 0;
+    int     observed = 0;
+    longest = 0;
+
+    foreach (bank[word]) begin
+      int waited = int'(grant[word] - offer[word]);
+      if (waited < 0) begin
+        misses++;
+        if (report && misses <= MISSES_SHOWN) begin
+          fail($sformatf("%s: word %0d served on bank %0d in cycle %0d, before its offer in cycle %0d",
+                         job, word, bank[word], grant[word], offer[word]));
+        end
+        continue;
+      end
       if (waited > longest) longest = waited;
       if (waited > steal_age + STEAL_SLACK) begin
-        fail($sformatf("%s: word %0d served %0d cycles after it became bank %0d's oldest waiting slot, bound %0d",
-                       job, index, waited, bank, steal_age + STEAL_SLACK));
+        misses++;
+        if (report && misses <= MISSES_SHOWN) begin
+          fail($sformatf("%s: word %0d served %0d cycles after its offer to bank %0d in cycle %0d, bound %0d",
+                         job, word, waited, bank[word], offer[word], steal_age + STEAL_SLACK));
+        end
+      end
+      for (longint cycle = offer[word]; cycle < grant[word]; cycle++) begin
+        if (bank_idle(bank[word], cycle)) begin
+          misses++;
+          if (report && misses <= MISSES_SHOWN) begin
+            fail($sformatf("%s: bank %0d idle in cycle %0d while word %0d was offered from cycle %0d",
+                           job, bank[word], cycle, word, offer[word]));
+          end
+          break;
+        end
       end
     end
+
+    // Steals, matched by their low ready cycle
+    vmem_model::steal_pulses(steal_age, bank, offer, grant, pulse);
+    vmem_model::steal_bubbles(pulse, accept_cycles, accept_passes, expected);
+    foreach (expected[index]) begin
+      while (observed < bubble_cycles.size() && bubble_cycles[observed] < expected[index]) begin
+        misses++;
+        if (report && misses <= MISSES_SHOWN) begin
+          fail($sformatf("%s: steal with vec_req_ready low in cycle %0d, which no slot's wait of STEAL_AGE %0d calls for",
+                         job, bubble_cycles[observed], steal_age));
+        end
+        observed++;
+      end
+      if (observed < bubble_cycles.size() && bubble_cycles[observed] == expected[index]) begin
+        observed++;
+      end else begin
+        misses++;
+        if (report && misses <= MISSES_SHOWN) begin
+          fail($sformatf("%s: no steal with vec_req_ready low in cycle %0d, which a slot's wait of STEAL_AGE %0d calls for",
+                         job, expected[index], steal_age));
+        end
+      end
+    end
+    while (observed < bubble_cycles.size()) begin
+      misses++;
+      if (report && misses <= MISSES_SHOWN) begin
+        fail($sformatf("%s: steal with vec_req_ready low in cycle %0d, which no slot's wait of STEAL_AGE %0d calls for",
+                       job, bubble_cycles[observed], steal_age));
+      end
+      observed++;
+    end
+    if (report && misses > MISSES_SHOWN) fail($sformatf("%s: %0d departures from the offer rule in all", job, misses));
+    return misses;
+  endfunction
+
+  // Time every slot of a job from its offer, and return the longest wait
+  function automatic int check_window(string job, bit fill, int start, int stride, int count, int steal_age);
+    int     bank [$];
+    longint grant [$];
+    longint offer [$];
+    longint latest;
+    int     longest;
+    if (!job_grants(job, start, stride, count, bank, grant)) return -1;
+    if (fill) begin
+      vmem_model::window_offers(1'b1, 0, bank, fifo_cycles, grant, offer);
+      void'(window_misses(job, steal_age, 1'b1, bank, grant, offer, longest));
+      return longest;
+    end
+
+    // The pins do not show when a drain starts. Start from the latest first
+    // take that serves no word before its offer, and take the latest one
+    // that explains every grant and steal.
+    latest = grant[0] - 1;
+    for (int step = 0; step < 1000; step++) begin
+      bit early = 1'b0;
+      vmem_model::window_offers(1'b0, latest, bank, fifo_cycles, grant, offer);
+      foreach (offer[word]) early |= grant[word] < offer[word];
+      if (!early) break;
+      latest--;
+    end
+    for (longint first_take = latest; first_take > latest - START_SEARCH; first_take--) begin
+      vmem_model::window_offers(1'b0, first_take, bank, fifo_cycles, grant, offer);
+      if (window_misses(job, steal_age, 1'b0, bank, grant, offer, longest) == 0) begin
+        note($sformatf("drain's first word taken in cycle %0d and granted in cycle %0d",
+                       first_take, grant[0]));
+        return longest;
+      end
+    end
+    vmem_model::window_offers(1'b0, latest, bank, fifo_cycles, grant, offer);
+    void'(window_misses(job, steal_age, 1'b1, bank, grant, offer, longest));
     return longest;
   endfunction
 
@@ -2252,9 +2416,9 @@ module vmem_tb;
       if (word_index == -1) old_seen++;
       if (word_index >= 0) fill_seen++;
     end
-    longest = check_one_bank("trace 1", bank, COUNT, 1);
-    note($sformatf("%0d loads, %0d with the old word, %0d with a fill word, %0d steals, %0d right after a replay, longest wait %0d",
-                   trace_strides.size(), old_seen, fill_seen, trace_bubbles, trace_replay_bubbles, longest));
+    longest = check_window("trace 1", 1'b1, ADDRESS, 0, COUNT, 1);
+    note($sformatf("%0d loads, %0d with the old word, %0d with a fill word, %0d steals, %0d right after a replay, longest wait %0d of %0d",
+                   trace_strides.size(), old_seen, fill_seen, trace_bubbles, trace_replay_bubbles, longest, 1 + STEAL_SLACK));
     if (old_seen == 0 || fill_seen == 0) fail("trace 1: no load before or after the fill words");
     if (trace_replay_bubbles == 0) fail("trace 1: no steal was pending at the end of a replay");
     vec_load(ADDRESS, 0);
@@ -2264,12 +2428,7 @@ module vmem_tb;
   // passes, so that a second bank ages while a steal is owed
   task automatic trace_merged_steals(int steal_age);
     localparam int COUNT = 300;
-    int reads [BANKS];
-    longint served [COUNT];
-    longint latest [COUNT];
-    longint previous [BANKS];
-    int longest = 0;
-    bit complete = 1'b1;
+    int longest;
     note($sformatf("trace 2: drain of %0d words from address 0 beside back-to-back stores, STEAL_AGE %0d",
                    COUNT, steal_age));
     drain_mode = 1;
@@ -2277,45 +2436,9 @@ module vmem_tb;
     trace_job(1, 0, 1'b0, 0, 1, COUNT, steal_age);
     trace_watch_stop();
 
-    // Match each bank's reads at the pins to its words in job order. Word
-    // k of this job lies in bank k mod 9.
-    foreach (reads[bank]) reads[bank] = 0;
-    foreach (dma_cycles[index]) begin
-      int word = BANKS * reads[dma_banks[index]] + dma_banks[index];
-      if (word < COUNT) served[word] = dma_cycles[index];
-      reads[dma_banks[index]]++;
-    end
-    foreach (reads[bank]) begin
-      int words = (COUNT - bank + BANKS - 1) / BANKS;
-      if (reads[bank] != words) begin
-        fail($sformatf("trace 2: %0d DMA reads on bank %0d for %0d drain words", reads[bank], bank, words));
-        complete = 1'b0;
-      end
-    end
-    if (!complete) return;
-
-    // The window takes words one per cycle in job order, and a word is
-    // served at the earliest in the cycle after it entered. A later word
-    // served in cycle s therefore puts this word in the window by s minus
-    // their distance, which bounds from above when it became oldest.
-    latest[COUNT - 1] = served[COUNT - 1];
-    for (int index = COUNT - 2; index >= 0; index--) begin
-      latest[index] = (served[index] < latest[index + 1] - 1) ? served[index] : latest[index + 1] - 1;
-    end
-    foreach (previous[bank]) previous[bank] = -1000;
-    for (int index = 0; index < COUNT; index++) begin
-      int bank = index % BANKS;
-      longint oldest = (previous[bank] + 1 > latest[index]) ? previous[bank] + 1 : latest[index];
-      int waited = int'(served[index] - oldest);
-      if (waited > longest) longest = waited;
-      if (waited > steal_age + STEAL_SLACK) begin
-        fail($sformatf("trace 2: drain word %0d served %0d cycles after it became bank %0d's oldest waiting slot, bound %0d",
-                       index, waited, bank, steal_age + STEAL_SLACK));
-      end
-      previous[bank] = served[index];
-    end
-    note($sformatf("%0d steals, %0d right after a replay, longest run %0d, longest wait at least %0d",
-                   trace_bubbles, trace_replay_bubbles, trace_longest_run, longest));
+    longest = check_window($sformatf("trace 2 STEAL_AGE %0d", steal_age), 1'b0, 0, 1, COUNT, steal_age);
+    note($sformatf("%0d steals, %0d right after a replay, longest run %0d, longest wait %0d of %0d",
+                   trace_bubbles, trace_replay_bubbles, trace_longest_run, longest, steal_age + STEAL_SLACK));
     if (trace_replay_bubbles == 0) fail("trace 2: no steal was pending at the end of a replay");
   endtask
 
@@ -2332,7 +2455,7 @@ module vmem_tb;
     trace_watch_start(1'b1, bank);
     trace_job(0, START, 1'b1, START, 9, COUNT, steal_age);
     trace_watch_stop();
-    longest = check_one_bank("trace 3", bank, COUNT, steal_age);
+    longest = check_window($sformatf("trace 3 STEAL_AGE %0d", steal_age), 1'b1, START, 9, COUNT, steal_age);
     note($sformatf("%0d steals, %0d right after a replay, longest wait %0d of %0d",
                    trace_bubbles, trace_replay_bubbles, longest, steal_age + STEAL_SLACK));
     for (int index = 0; index < COUNT; index += LANES) vec_load(START + 9 * index, 9);

@@ -13,7 +13,8 @@ package vmem_tb_fault_pkg;
   int fault_bit   [FAULT_SLOTS];
   bit fault_value [FAULT_SLOTS];
 
-  // Observations made by the models
+  // Observations made by the models. The FIFO macros count functional
+  // accesses on port B only.
   longint unsigned write_count [MACRO_COUNT];
   longint unsigned read_count  [MACRO_COUNT];
   bit              bist_enabled [MACRO_COUNT][2];

@@ -121,6 +121,10 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     if (macro >= 0 && enable_b === 1'b1) begin
       if (B_BIST_EN === 1'b1 && (write_b === 1'b1 || read_b === 1'b1)) begin
         bist_accesses[macro][1]++;
+      end else if (write_b === 1'b1) begin
+        write_count[macro]++;
+      end else if (read_b === 1'b1) begin
+        read_count[macro]++;
       end
     end
   end

@@ -22,3 +22,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 011_observation_taps_placed,aea3b70,sign-off,0.163,0.0,0.031,533,1,2331051,"observation XORs moved onto the macro pin nets and placed at the pins; unobserved bank data nets 88 of 576; SIGNOFF OPEN, every miss pending"
 012_observation_inputs,108909e,sign-off,0.101,0.0,0.054,504,1,2336788,"observation gates: one branch per input, XOR/XNOR swap, single inputs of other observation gates, repair after every move; unobserved bank data nets 4 of 576, mask 91 of 576; scan capture passes; SIGNOFF OPEN, every miss pending"
 013_channel_heights,3cfaea0,global route,-0.178,-0.34,0.101,739,,2357104,"channels 1 to 4 at 138/147/157/130 um from measured wire counts, channel 0 110 um; trial not kept; a 560 um band gave 1255 areas after repair and was not kept either"
+014_window_east,558dfc6,clock tree,-0.376,-4.64,,,,,"DMA window held in the DMA channel; crossbar followed it east; placed -2.136 ns; trial not kept"
+014_window_east_grant_band,558dfc6,placement,-2.850,-135.8,,,,,"window in the DMA channel, grant logic in the band; trial not kept"
+014_crossbar_window_band,558dfc6,global route,0.411,0.0,,20000,,,"crossbar and window held in the band; 20000 areas over 106619 tracks before repair; trial not kept"

@@ -599,10 +599,27 @@ nets. A gate is touched only if its output reaches observation flops alone.
 An XOR whose inputs can all go onto pin nets of one macro, or come from the
 tree itself, moves whole to the middle of those pins, and turns between XOR
 and XNOR where an odd number of inverters lay between; other observation
-gates keep their place and move only the inputs that need no inverter. A
-net that repair split into several branches is observed on one branch only,
-so some mask nets, each byte enable feeding eight pins, stay unobserved
-(the run records count them).
+gates keep their place and move only the inputs that need no inverter.
+
+A tap can sit on one branch of a net only, and repair splits some pin nets
+into buffered branches, for example a byte enable that feeds eight mask
+pins. Each other branch P is therefore folded into the tap's parity as
+tap XOR (P XOR S), where S is the net that the branch and the tap's branch
+share. P XOR S is constant (an XNOR takes the place of the XOR where an odd
+number of inverters lies between them), so the logic is unchanged. A fault
+on P alone flips the new term, and a fault on S flips the tap but not the
+term, so both are observed. The pair gate sits at P's pin and the fold gate
+at the tap's gate, and repair runs again behind them. A branch whose net
+would exceed the fanout limit of 8 is left as it is, and the run records
+count what stays unobserved.
+
+The FIFO writes whole words, so the 128 mask pins of its two macros
+(A_BM and B_BM of both halves) are tied high by tie cells. No test reaches
+their faults. A stuck-at-1 fault is the tied value itself. A stuck-at-0
+fault blocks the writes of one bit, which only a functional write and read
+through the FIFO shows, because scan cannot capture at a macro pin and BIST
+writes through the BIST ports with masks of its own. These 128 pins are
+counted as tied faults that production test does not cover.
 
 Floorplan
 ---------

@@ -146,6 +146,11 @@ proc eco_round {round} {
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
   }
+  if {[observe_branches $block] > 0} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
+  }
 
   # Legalize the new, resized and moved cells only
   set locked {}

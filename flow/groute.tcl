@@ -58,16 +58,20 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
+
+# Put the observation taps on the macro pin nets, then repair once
+# The moves leave long test-mode nets that the observation flops still time
+# in the functional mode, and the electrical repair then splits some pin
+# nets into branches, which the folds observe. Timing is repaired once
+# behind all of it, because each full repair moves enough of the design to
+# change the congestion at the channel mouths.
+move_observation_taps $block
 repair_design
+if {[observe_branches $block] > 0} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-# The moved observation XORs leave long test-mode nets behind them, which
-# the observation flops still time in the functional mode
-if {[move_observation_taps $block] > 0} {
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-}
 detailed_placement
 global_route -end_incremental {*}$groute_args -congestion_report_file $report_dir/congestion_repaired.rpt
 check_overflow $report_dir/congestion_repaired.rpt

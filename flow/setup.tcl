@@ -111,7 +111,7 @@ proc move_observation_taps {block} {
         foreach load [$net getITerms] {
           set xor [$load getInst]
           set master [[$xor getMaster] getName]
-          if {![$load isInputSignal]} {
+          if {![$load isInputSignal] || [string match observe_branch_* [$xor getName]]} {
             continue
           }
           set move [list [[$load getMTerm] getName] [$pin_net getName] [$inst getName] $depth $inverted]
@@ -343,6 +343,229 @@ proc observe_driver {net} {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
     }
+  }
+  return ""
+}
+
+# Observe the other branches of a split pin net
+# A tap can sit on one branch only, so where repair split a pin net into
+# buffered branches, for example a byte enable that feeds eight mask pins,
+# the pins on the other branches stay unobserved. Each such branch P is
+# folded into the tap's parity as tap ^ (P ^ S), where S is the net that P
+# and the tap's branch share. P ^ S is constant, an XNOR taking the place
+# of the XOR where an odd number of inverters lies between them, so the
+# logic is unchanged. A fault on P alone flips the new term, and a fault on
+# S flips the tap but not the term, so both stay observed. The pair goes
+# next to P's pin and the fold next to the tap's gate, and the caller
+# repairs the wires between. A branch that would exceed the fanout limit
+# of 8 is left as it is.
+proc observe_branches {block} {
+  set added 0
+  set left 0
+  set index 0
+  set done [dict create]
+  set limit 8
+  split_full_branches $block $limit
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^[AB]_(DIN|BM|ADDR)\[} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set pin_net [$iterm getNet]
+      if {$pin_net eq "NULL" || [$pin_net isSpecial] || [dict exists $done [$pin_net getName]]} {
+        continue
+      }
+      dict set done [$pin_net getName] 1
+      if {[branch_loads $pin_net] ne "macro"} {
+        continue
+      }
+
+      # Walk back towards the driver, and look for a tap beside each net
+      set net $pin_net
+      set inverted 0
+      set chain [list [$pin_net getName]]
+      set tap ""
+      while {$tap eq ""} {
+        set driver [observe_driver $net]
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName] match kind]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+          break
+        }
+        if {$kind eq "inv"} {
+          set inverted [expr {!$inverted}]
+        }
+        lappend chain [$net getName]
+        set tap [find_branch_tap $net $chain]
+      }
+      if {$tap eq ""} {
+        incr left
+        continue
+      }
+      if {[input_loads $pin_net] >= $limit || [input_loads $net] >= $limit} {
+        incr left
+        continue
+      }
+
+      # Fold the branch into the tap's parity
+      # Earlier stages' folds keep their names, so the numbering goes on
+      # after them. Nets and cells take different names, because a Verilog
+      # netlist cannot hold a net and an instance of one name.
+      lassign $tap tap_net gate term
+      while {[$block findInst "observe_branch_${index}_pair"] ne "NULL"} {
+        incr index
+      }
+      set cell [expr {$inverted ? "sg13g2_xnor2_1" : "sg13g2_xor2_1"}]
+      set pair [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "observe_branch_${index}_pair"]
+      set fold [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_xor2_1] "observe_branch_${index}_fold"]
+      set pair_net [odb::dbNet_create $block "observe_branch_${index}_pair_out"]
+      set fold_net [odb::dbNet_create $block "observe_branch_${index}_fold_out"]
+      [$pair findITerm A] connect $pin_net
+      [$pair findITerm B] connect $net
+      [observe_output_term $pair] connect $pair_net
+      [$fold findITerm A] connect $tap_net
+      [$fold findITerm B] connect $pair_net
+      [$fold findITerm X] connect $fold_net
+      set load [$gate findITerm $term]
+      $load disconnect
+      $load connect $fold_net
+      lassign [$iterm getAvgXY] found x y
+      $pair setLocation $x $y
+      $pair setPlacementStatus PLACED
+      $fold setLocation {*}[$gate getLocation]
+      $fold setPlacementStatus PLACED
+      incr added
+    }
+  }
+  if {$added > 0} {
+    global_connect
+  }
+  puts "taps: $added split pin net branches folded into the parity, $left left unobserved"
+  return $added
+}
+
+# Split the unobserved pin nets that have no room for the pair gate
+# A pin net that feeds eight pins from a buffer or inverter would exceed
+# the fanout limit with the pair on it. A copy of its driver takes half of
+# the pins, and both halves are then folded like any other branch.
+proc split_full_branches {block limit} {
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^[AB]_(DIN|BM|ADDR)\[} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set pin_net [$iterm getNet]
+      if {$pin_net eq "NULL" || [$pin_net isSpecial] || [branch_loads $pin_net] ne "macro" || [input_loads $pin_net] < $limit} {
+        continue
+      }
+      set driver [observe_driver $pin_net]
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName]]
+          || [input_loads [[$driver findITerm A] getNet]] >= $limit} {
+        continue
+      }
+      while {[$block findInst "observe_branch_split_$split"] ne "NULL"} {
+        incr split
+      }
+      set copy [odb::dbInst_create $block [$driver getMaster] "observe_branch_split_$split"]
+      set half_net [odb::dbNet_create $block "observe_branch_split_${split}_out"]
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [observe_output_term $copy] connect $half_net
+      set pins {}
+      foreach term [$pin_net getITerms] {
+        if {[$term isInputSignal]} {
+          lappend pins $term
+        }
+      }
+      set pins [lsort -command compare_pin_x $pins]
+      foreach term [lrange $pins [expr {[llength $pins] / 2}] end] {
+        $term disconnect
+        $term connect $half_net
+      }
+      lassign [[lindex $pins end] getAvgXY] found x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr split
+    }
+  }
+  return $split
+}
+
+# Order pins from west to east
+proc compare_pin_x {first second} {
+  lassign [$first getAvgXY] found x1 y1
+  lassign [$second getAvgXY] found x2 y2
+  return [expr {$x1 < $x2 ? -1 : ($x1 > $x2 ? 1 : 0)}]
+}
+
+# The output pin of a cell
+proc observe_output_term {gate} {
+  foreach term [$gate getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  error "taps: [$gate getName] has no output"
+}
+
+# What a pin net feeds: "macro" when macro pins alone, else "other"
+proc branch_loads {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+      return other
+    }
+  }
+  return macro
+}
+
+# Number of input pins on a net
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# A tap below a net, through buffers and inverters, off the given chain:
+# the net it watches, the gate and the gate's input. Any gate whose output
+# reaches observation flops alone will do, since the fold in front of it
+# leaves its input's value unchanged.
+proc find_branch_tap {net chain} {
+  set nets [list $net]
+  for {set level 0} {$level < 8 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match RM_IHPSG13_* $master]} {
+          continue
+        }
+        set output [observe_output $inst]
+        if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+          if {$output ne "NULL" && [lsearch -exact $chain [$output getName]] < 0} {
+            lappend next $output
+          }
+        } elseif {$output ne "NULL" && [observation_only $output]} {
+          return [list $current $inst [[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set nets $next
   }
   return ""
 }

@@ -25,3 +25,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 014_window_east,558dfc6,clock tree,-0.376,-4.64,,,,,"DMA window held in the DMA channel; crossbar followed it east; placed -2.136 ns; trial not kept"
 014_window_east_grant_band,558dfc6,placement,-2.850,-135.8,,,,,"window in the DMA channel, grant logic in the band; trial not kept"
 014_crossbar_window_band,558dfc6,global route,0.411,0.0,,20000,,,"crossbar and window held in the band; 20000 areas over 106619 tracks before repair; trial not kept"
+015_every_step_repair,706eaac,route and ECO,0.034,0.0,0.068,773,,2338602,"observation branches folded, split drivers, full timing repair after moves and after folds; unobserved driven pin nets 6; trial not kept"
+015_fold_wires_only,706eaac,route and ECO,-0.072,-0.07,0.053,561,,,"folds repaired for wires only at global route; routed repair 0.072 ns short on an observation path; trial not kept"
+015_observation_branches,706eaac,route and ECO,0.180,0.0,0.052,598,,2339381,"taps moved, wires repaired, branches folded, one timing repair; 0 of 1397 driven pin nets unobserved, 128 tied; flow slacks"

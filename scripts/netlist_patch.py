@@ -125,12 +125,20 @@ def stuck_at(netlist, text, case):
         raise PatchError(f"{macro} pin {case['pin']} has no driven net")
 
     # Step back through buffers and inverters
-    for _ in range(case.get("levels", 0)):
+    # "register" steps back through all of them, to the net of the cell that
+    # drives the chain, however many hold buffers layout put in between.
+    levels = case.get("levels", 0)
+    to_register = levels == "register"
+    stepped = 0
+    while to_register or stepped < levels:
         driver, _ = netlist.driver.get(net, (None, None))
         passing = stage(netlist, driver) if driver not in (None, "port", "assign") else None
         if passing is None:
+            if to_register and stepped > 0:
+                break
             raise PatchError(f"net {net} is not driven by a buffer or inverter")
         net = netlist.net(driver, passing[0])
+        stepped += 1
 
     driver, output = netlist.driver.get(net, (None, None))
     if driver in (None, "port", "assign"):
@@ -162,7 +170,7 @@ def stuck_at(netlist, text, case):
             text = rewire(text, netlist.cell(instance), instance, pin, case["value"])
     flops = sorted(name for name, _ in fanout_flops(netlist, net))
     reached = f"its fan-out reaches {len(flops)} scan flops" + (f", among them {', '.join(flops[:4])}" if flops else "")
-    levels = case.get("levels", 0)
+    levels = stepped
     branches = f", {len(scan_loads)} scan input{'' if len(scan_loads) == 1 else 's'} spared" if spare_scan else ""
     summary = (f"net {net} ({levels} cell{'' if levels == 1 else 's'} ahead of {macro} pin {case['pin']}, "
                f"driven by {driver}, {len(loads)} loads{branches}) stuck at {case['value']}, {reached}")

@@ -466,12 +466,17 @@ little ahead of its DOUT registers. This clock lead adds to the read path's 1.0 
 (section Budgets at the slow corner) and to the hold margin at the macro's
 inputs, while the S stage's 7.1 ns of setup can spare it.
 
-The trees below were measured on the routed design of run 009 with
-extracted wires by scripts/clock_report.tcl. Arrivals are of the rising
-edge, midway between early and late, and skew is the latest minus the
-earliest arrival.
+The trees below were measured on the routed design of run 016 by
+scripts/clock_report.tcl, with the routed wires extracted and read back for
+both corners. Arrivals are of the rising edge, midway between early and
+late, and skew is the latest minus the earliest arrival. Before run 016 the
+report timed one corner of the clock nets without their wires, about 0.9 ns
+early on ``core_clk`` at the slow corner, and the leads of runs 005 to 012
+below come from that measure. Read back from its own extraction, run 012
+gave bank 0 a lead of +0.067 ns at the slow corner and +0.003 ns at the
+fast one.
 
-.. list-table:: Clock insertion delay and skew (ns, run 009)
+.. list-table:: Clock insertion delay and skew (ns, run 016)
    :header-rows: 1
 
    * - Clock
@@ -485,51 +490,57 @@ earliest arrival.
    * - ``core_clk``
      - slow
      - 4,589
-     - 1.081 to 1.221
-     - 0.140
+     - 1.874 to 2.074
+     - 0.200
      - 22
-     - 1.011 to 1.143
-     - 0.132
+     - 1.654 to 1.759
+     - 0.105
    * - ``dma_clk``
      - slow
      - 640
-     - 0.444 to 0.546
-     - 0.103
+     - 0.726 to 0.804
+     - 0.077
      - 4
-     - 0.357 to 0.376
-     - 0.019
+     - 0.617 to 0.633
+     - 0.015
    * - ``ring_clk``
      - slow
      - 218
-     - 0.449 to 0.543
-     - 0.094
+     - 0.649 to 0.700
+     - 0.051
      -
      -
      -
    * - ``core_clk``
      - fast
      - 4,589
-     - 0.474 to 0.537
-     - 0.063
+     - 0.786 to 0.890
+     - 0.103
      - 22
-     - 0.444 to 0.503
-     - 0.059
+     - 0.709 to 0.775
+     - 0.066
    * - ``dma_clk``
      - fast
      - 640
-     - 0.201 to 0.242
-     - 0.041
+     - 0.318 to 0.349
+     - 0.032
      - 4
-     - 0.161 to 0.167
-     - 0.006
+     - 0.273 to 0.292
+     - 0.019
    * - ``ring_clk``
      - fast
      - 218
-     - 0.195 to 0.239
-     - 0.044
+     - 0.266 to 0.295
+     - 0.028
      -
      -
      -
+
+The tree builder balances clock gates against registers only, and it hung
+each bank's macro gate two or three buffers below the level of the bank's
+DOUT gate, so the lead was left to chance. The clock tree step therefore
+moves every bank's macro gate up to hang one buffer below the DOUT gate's
+level, which gives every bank a lead at both corners.
 
 .. list-table:: Macro clock lead over the mean arrival at the bank's DOUT registers (ns)
    :header-rows: 1
@@ -546,16 +557,12 @@ earliest arrival.
    * - 008
      - +0.023 (bank 4) to +0.291 (bank 3)
      - +0.010 (bank 4) to +0.127 (bank 3)
-   * - 009
+   * - 009 and 012
      - -0.036 (bank 0) to +0.141 (bank 7)
      - -0.018 (bank 0) to +0.065 (bank 7)
-
-In run 006, where the hub had moved into the band, bank 0's macro was
-clocked 0.187 ns after its registers. In run 008 every bank's macro was
-clocked ahead of its DOUT registers at both corners. In run 009, whose
-placement differs, bank 0's macro is again clocked after its registers, by
-0.036 ns at the slow corner. Setup and hold pass at every corner, but the
-clock lead is open for bank 0.
+   * - 016
+     - +0.283 (bank 7) to +0.398 (bank 3)
+     - +0.105 (bank 1) to +0.130 (bank 2)
 
 The block is flat, so it is timed as one netlist with one parasitics file
 per corner, and flat timing across a hierarchy does not apply.

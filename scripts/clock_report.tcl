@@ -23,18 +23,19 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires, or read an earlier extraction
+# Extract the routed wires and read them back for both corners
+# The extraction alone annotates one corner only, which then times the
+# clock nets without their wires, about 0.9 ns early on core_clk at the slow
+# corner against the sign-off. Read back from the SPEF, the wires count at
+# both corners.
 source $platform/setRC.tcl
-set spef_file [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
-if {$spef_file ne "" && [file exists $spef_file] && [file mtime $spef_file] > [file mtime $def_file]} {
-  read_spef $spef_file
-} else {
+set spef_file $::env(CLOCK_SPEF)
+if {![file exists $spef_file] || [file mtime $spef_file] <= [file mtime $def_file]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  if {$spef_file ne ""} {
-    write_spef $spef_file
-  }
+  write_spef $spef_file
 }
+read_spef $spef_file
 
 # Read one pin's rising clock arrival, midway between early and late
 proc rise_arrival {pin clock corner} {

@@ -3,7 +3,8 @@ Design review
 
 Findings O1 to B5 come from the architecture's design review, and R1 to R6
 from a second review of the plan. Both reviews worked concrete cases through
-the requirements and the plan, and neither ran anything. Each row gives the
+the requirements and the plan, and neither ran anything. C1 to C5 were found
+later, in the sign-off runs and the project's own checks on the layout. Each row gives the
 failing case, its severity, the change that followed, and what covers it
 now: a testbench run (``test=...`` with the task or check inside it), a
 netlist check (``make scan-check``, ``make xcheck``, ``make bist-netlist``),
@@ -196,16 +197,14 @@ in every run (see the plan, section Testbench runs).
      - medium
      - XOR trees into observation flops next to every macro, clocked only
        in test mode.
-     - Fixed in part. ``make scan-capture`` plants single faults in copies
-       of the routed netlist. On run 012's netlist every planted fault is
-       captured by the observation flops: bank 5 data and mask, the FIFO
-       address pin net behind its hold delay cell, and the FIFO data input.
-       The flow moves the inputs of the observation gates onto the macro
-       pin nets after each repair, which cut the macro input nets that no
-       scan flop sees from 925 to 96 of 1,397 (``make pin-observation``,
-       runs 009 and 012). Still open: 91 mask nets on byte enable branches
-       that no parity input watches, 4 bank data nets and one FIFO address
-       net.
+     - Fixed. ``make scan-capture`` plants single faults in copies of the
+       routed netlist, and every planted fault is captured: bank 5 data and
+       mask, the FIFO address pin net behind its hold delay cell, and the
+       FIFO data input. The flow moves the observation gates' inputs onto
+       the macro pin nets and folds every further branch of a split pin net
+       into the parity (C2). ``make pin-observation`` finds every one of
+       the 1,397 driven macro input pin nets reaching a scan flop (run 016).
+       The 128 tied FIFO mask pins are not tested (C2).
    * - R5
      - A reset of one domain during the port-A test hangs the vector port or
        lets the DMA ports run while A_BIST_EN is 1.
@@ -229,3 +228,60 @@ in every run (see the plan, section Testbench runs).
        wires and blockages there. The sign-off's DRC of run 008 still finds
        Metal2 (31.75%) and Metal3 (33.90%) under the global minimum of 35%,
        so the fill outside the keep-out must be denser.
+   * - C1
+     - Global routing overflows at the west mouths of channels 2 and 3,
+       which carry 421 and 452 nets where a shared channel was sized for
+       about 308.
+     - low
+     - Traced by signal class (run 014): 51 and 79 extra write data terms,
+       because the crossbar's last gates merge the DMA slot term and sit
+       inside the channels, and 62 and 52 DMA bus nets, because the DMA
+       window sits in the band. Moving the window east or holding the
+       crossbar in the band lost 1.8 to 2.9 ns or flooded the band, and
+       channel heights from the counts made it worse (run 013). The slot
+       select would have to be a stage of its own in the RTL, which is
+       frozen. Not fixed.
+     - Open. The physical check fails on the overflow (run 016: 518 areas,
+       626 tracks). Every such edge keeps free tracks, and detailed routing
+       closes with 0 violations.
+   * - C2
+     - A pin net that repair split into branches is observed on one branch
+       only, and the 128 FIFO mask pins are tied, so faults on the macro
+       inputs escape scan and BIST (96 of 1,397 nets in run 012).
+     - medium
+     - Each further branch is folded into its tap's parity as a constant
+       term, and a branch of eight pins first gets a copy of its driver
+       (the plan, section Test). The tied mask pins stay untested, and the
+       plan lists them as faults that no test reaches.
+     - ``make pin-observation``: 0 of 1,397 driven pin nets unobserved,
+       128 tied (run 016). ``make scan-capture`` and equivalence pass on
+       the same netlist.
+   * - C3
+     - Bank 0's macro was clocked after its DOUT registers in runs 009 and
+       012 (-0.036 ns at the slow corner), against the plan's lead.
+     - low
+     - The clock report timed one corner's clock nets without wires. Read
+       back from its own extraction, run 012's bank 0 led by 0.067 and
+       0.003 ns. The tree builder leaves the lead to chance, so the clock
+       tree step moves every macro gate up to one buffer below its DOUT
+       gate's level.
+     - ``make clock-report`` on run 016: every bank leads, 0.283 to
+       0.398 ns at the slow corner and 0.105 to 0.130 ns at the fast one.
+   * - C4
+     - The plan gave no latest cycle for a DMA slot's offer or for the
+       window to take a fill word, so the bench could not catch a late offer
+       (a drain slot offered 3 cycles late passed) and would fail a legal
+       late take.
+     - medium
+     - The plan now gives the take and offer cycles of every word (section
+       Forced steal), from the window's registers, and the reference model
+       and bench follow them exactly.
+     - ``test=traces``: probes that offer drain slots 3 cycles late, take
+       fill words late or steal early each fail, and the RTL passes.
+   * - C5
+     - The kit's extra DRC rules had never run on the block.
+     - low
+     - Run once on a filled GDS, with the main and density rules, as
+       the release run leaves them out above 10,000 cells.
+     - 862 rules on the filled GDS of runs 012 and 016 (about an hour
+       each): no marker beyond TopMetal2 density (TM2.c), the chip's layer.

@@ -7,7 +7,7 @@ its west side and the DMA fabric on its east side, and hangs on the register
 ring at its south edge, where its clocks, resets and scan ports enter too.
 This guide gives what you need to place, connect, time and test it in the
 chip. Port behaviour is specified in the interface. Figures come from run
-012.
+016.
 
 Outline and pins
 ----------------
@@ -108,7 +108,7 @@ The block's static drop is signed off from its own ten taps. The drop of
 your grid up to the taps comes on top of it, so your chip budget must hold
 the block's share below as well as your own.
 
-.. list-table:: Static drop inside the block (run 012, slow corner)
+.. list-table:: Static drop inside the block (run 016, slow corner)
    :header-rows: 1
 
    * - Rail
@@ -116,12 +116,12 @@ the block's share below as well as your own.
      - At 1.25 times that power
      - The specification's limit
    * - VDD
-     - 0.87% (9.39 mV)
-     - 1.09%
+     - 0.90% (9.71 mV)
+     - 1.12%
      - 2% at 1.25 times
    * - VSS
-     - 0.72% (7.82 mV)
-     - 0.91%
+     - 0.71% (7.63 mV)
+     - 0.88%
      - 2% at 1.25 times
 
 Clocks
@@ -136,7 +136,7 @@ Each clock port drives a clock tree inside the block. The timing models give
 its insertion delay at every clock port (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and your clock trees must allow for it.
 
-.. list-table:: Clock insertion delay inside the block (ns, run 012, models at zero input slew)
+.. list-table:: Clock insertion delay inside the block (ns, run 016, models at their smallest input slew)
    :header-rows: 1
 
    * - Clock
@@ -144,17 +144,17 @@ its insertion delay at every clock port (``min_clock_tree_path`` and
      - Typical
      - Fast
    * - ``core_clk``
-     - 1.890 to 2.282
-     - 1.163 to 1.377
-     - 0.751 to 0.881
+     - 1.777 to 2.263
+     - 1.092 to 1.375
+     - 0.704 to 0.903
    * - ``dma_clk``
-     - 0.570 to 0.763
-     - 0.361 to 0.485
-     - 0.249 to 0.337
+     - 0.579 to 0.773
+     - 0.370 to 0.494
+     - 0.257 to 0.339
    * - ``ring_clk``
-     - 0.666 to 0.691
-     - 0.413 to 0.438
-     - 0.268 to 0.297
+     - 0.663 to 0.690
+     - 0.412 to 0.438
+     - 0.268 to 0.296
 
 The block's timing assumes the budgets below at its ports. They are
 referred to the mean clock arrival at the block's registers, so your side
@@ -204,7 +204,7 @@ Scan
 The block has ten scan chains of ``sg13g2_sdfrbpq_1`` flops, stitched by
 location. No chain inverts, and no chain crosses a clock domain.
 
-.. list-table:: Scan chains (run 012)
+.. list-table:: Scan chains (run 016)
    :header-rows: 1
 
    * - Chain
@@ -296,7 +296,7 @@ Spare cells
 -----------
 
 The block holds 428 spare cells in 107 groups of four, spread so that every
-flop lies within 150 um of a group's centre (113.7 um at most in run 012).
+flop lies within 150 um of a group's centre (113.7 um at most in run 016).
 The groups take their cells in turn from sg13g2_nand2_1, sg13g2_nor2_1,
 sg13g2_inv_1, sg13g2_dfrbpq_1, sg13g2_a21oi_1, sg13g2_mux2_1, sg13g2_buf_2
 and sg13g2_xor2_1, so each type has 53 or 54 cells. Every input of a group, the spare flop's clock and reset included,
@@ -383,8 +383,8 @@ view.
 
 Each model has been compared with the block's own flat timing (final
 netlist and parasitics, same corner, same port budgets and loads) on 19
-ports, setup and hold, across all three clocks. In run 012 the largest
-difference was 2.0 ps, against a tolerance of 5 ps.
+ports, setup and hold, across all three clocks. In run 016 the largest
+difference was 2.1 ps, against a tolerance of 5 ps.
 
 Parasitics
 ~~~~~~~~~~

@@ -29,8 +29,8 @@ and row ``a mod 512`` cover all 4,608 elements without a divider.
    * - Macros
      - 9 single-port 512 x 64 banks, 2 two-port 512 x 32 FIFO halves
    * - Size
-     - 30,790 cells after synthesis (5,314 flops), 47,080 after routing
-       without decap and fill cells (run 006)
+     - 30,889 standard cells after synthesis (5,447 flops), 42,521 placed
+       in the final layout without decap and fill cells (run 016)
 
 The RTL is frozen at commit ``ca00784``, with the outline of the Floorplan
 section. From the freeze on, CI also runs coverage, and every later change
@@ -573,9 +573,9 @@ Test
 Scan flops (sg13g2_sdfrbpq_1) are swapped in after the floorplan and stitched
 by location after global placement into 10 chains. No chain ends on a
 synchronizer's first stage, and chain lengths are balanced within each
-domain. The routed netlist's chains hold 5,266 flops: 555 or 556 on each
-``core_clk`` chain, 611 on the ``dma_clk`` chain and 209 on the ``ring_clk``
-chain.
+domain. The routed netlist's chains hold 5,399 flops (run 016): 570 or 571
+on each ``core_clk`` chain, 623 on the ``dma_clk`` chain and 209 on the
+``ring_clk`` chain.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -728,7 +728,13 @@ than this estimate gives: 170, 395, 421, 452 and 308 in channels 0 to 4,
 counted at x = 545 um. The mouths of channels 2 and 3, which face the hub,
 are where global routing overflows. Heights redistributed in proportion to
 these counts within the same column did not reduce the overflow (run
-records 012 and 013).
+records 012 and 013). Traced by signal class (run 014), channels 2 and 3
+carry 51 and 79 more write data terms than bank inputs, because synthesis
+merges the DMA slot term into the crossbar's last gates, which sit inside
+the channels for the write setup path, and 62 and 52 DMA fill and drain bus
+nets, because the DMA window sits in the band beside the grant logic. A
+window at the channels' east ends would need the slot select as a stage of
+its own in the RTL.
 
 Band
 ~~~~

@@ -1,5 +1,5 @@
 Channel mouths traced by signal class, and the DMA window moved (not kept)
-=========================================================================
+==========================================================================
 
 Global routing overflows at the west mouths of channels 2 and 3, where run
 012 carries 421 and 452 nets against the specification's estimate of about

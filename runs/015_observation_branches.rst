@@ -1,5 +1,5 @@
 Every branch of a split pin net observed
-=======================================
+========================================
 
 Run 012 left 96 of the 1,397 driven macro input pin nets without a path to
 a scan flop (``make pin-observation``): 91 mask pins, 4 bank data pins and
@@ -33,16 +33,16 @@ their wires, and repairs timing once behind all of it. The routed rounds
 keep their order (moves, repair, folds, repair), since their repairs are
 local.
 
-===================================  =========  ===========  ===========  ===========  ==========
-Figure                               run 012    every step   every step,  wires only,  kept order
-                                                             split        timing later
-===================================  =========  ===========  ===========  ===========  ==========
-overflow after repair                504 / 606  647 / 807    773 / 930    561 / 686    598 / 735
-setup at global route (ns)           +0.457     +0.574       +0.158       -0.126       +0.139
-setup after the routed repair (ns)   +0.048     +0.049       +0.034       -0.072       +0.180
-hold after the routed repair (ns)    +0.072     +0.067       +0.068       +0.053       +0.052
-unobserved driven pin nets           96         23           6            not counted  0
-===================================  =========  ===========  ===========  ===========  ==========
+====================================  ==========  ===========  ============  =============  ==========
+Figure                                run 012     every step   every step,   wires only,    kept order
+                                                               split         timing later
+====================================  ==========  ===========  ============  =============  ==========
+overflow after repair                 504 / 606   647 / 807    773 / 930     561 / 686      598 / 735
+setup at global route (ns)            +0.457      +0.574       +0.158        -0.126         +0.139
+setup after the routed repair (ns)    +0.048      +0.049       +0.034        -0.072         +0.180
+hold after the routed repair (ns)     +0.072      +0.067       +0.068        +0.053         +0.052
+unobserved driven pin nets            96          23           6             not counted    0
+====================================  ==========  ===========  ============  =============  ==========
 
 Overflow is given as congested areas over tracks, and the slacks after the
 routed repair are the flow's own (``build/flow/reports/eco_after.txt``),

@@ -28,3 +28,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 015_every_step_repair,706eaac,route and ECO,0.034,0.0,0.068,773,,2338602,"observation branches folded, split drivers, full timing repair after moves and after folds; unobserved driven pin nets 6; trial not kept"
 015_fold_wires_only,706eaac,route and ECO,-0.072,-0.07,0.053,561,,,"folds repaired for wires only at global route; routed repair 0.072 ns short on an observation path; trial not kept"
 015_observation_branches,706eaac,route and ECO,0.180,0.0,0.052,598,,2339381,"taps moved, wires repaired, branches folded, one timing repair; 0 of 1397 driven pin nets unobserved, 128 tied; flow slacks"
+016_release,a355856,sign-off and hand-off,0.096,0.0,0.051,518,1,2340476,"release run from a clean clone: macro gates moved up, observation branches folded; SIGNOFF OPEN, only TM2.c (tool row) open; physical misses on overflow only; every driven macro input pin net observed; hand-off views checked"

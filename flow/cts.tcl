@@ -55,16 +55,6 @@ proc repeater_input {inst} {
   }
 }
 
-proc load_count {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
-}
-
 proc timing_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -195,7 +185,7 @@ foreach bank $banks span $spans {
   for {set level $gate_span} {$level < $span} {incr level} {
     set net [[repeater_input [observe_driver $net]] getNet]
   }
-  set loads [load_count $net]
+  set loads [input_loads $net]
   if {$loads >= $cts_cluster_size} {
     error "cts: [$net getName] has $loads loads, so the gate of [$macro getName] cannot join it"
   }
@@ -209,7 +199,7 @@ foreach bank $banks span $spans {
     [expr {(abs($gate_x - $driver_x) + abs($gate_y - $driver_y)) / double($dbu)}]]
 
   # Take out buffers left with nothing to drive
-  while {[load_count $old_net] == 0} {
+  while {[input_loads $old_net] == 0} {
     set driver [observe_driver $old_net]
     if {$driver eq "" || ![repeater $driver]} {
       break

@@ -53,6 +53,30 @@ set_dont_use {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
 }
 
+# The nets on the macros' data, mask and address inputs
+# Returns each net once, with the first macro pin on it.
+proc macro_pin_nets {block} {
+  set found {}
+  set seen [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^[AB]_(DIN|BM|ADDR)\[} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      lappend found $iterm $net
+    }
+  }
+  return $found
+}
+
 # Move observation taps onto the macro pin nets
 # Repair puts buffers, inverter pairs and hold delay cells between the net
 # that an observation gate watches and the macro pin, and the nets after
@@ -76,50 +100,37 @@ set_dont_use {
 proc move_observation_taps {block} {
   set moves [dict create]
   set others [dict create]
-  set walked [dict create]
-  foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![regexp {^[AB]_(DIN|BM|ADDR)\[} [[$iterm getMTerm] getName]]} {
-        continue
-      }
-      set pin_net [$iterm getNet]
-      if {$pin_net eq "NULL" || [$pin_net isSpecial] || [dict exists $walked [$pin_net getName]]} {
-        continue
-      }
-      dict set walked [$pin_net getName] 1
+  foreach {iterm pin_net} [macro_pin_nets $block] {
+    set inst [$iterm getInst]
 
-      # Walk back through buffers and inverters
-      set net $pin_net
-      set inverted 0
-      set depth 0
-      while 1 {
-        set driver [observe_driver $net]
-        if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName] match kind]} {
-          break
+    # Walk back through buffers and inverters
+    set net $pin_net
+    set inverted 0
+    set depth 0
+    while 1 {
+      set driver [observe_driver $net]
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName] match kind]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      incr depth
+      if {$kind eq "inv"} {
+        set inverted [expr {!$inverted}]
+      }
+      foreach load [$net getITerms] {
+        set xor [$load getInst]
+        set master [[$xor getMaster] getName]
+        if {![$load isInputSignal] || [string match observe_branch_* [$xor getName]]} {
+          continue
         }
-        set net [[$driver findITerm A] getNet]
-        if {$net eq "NULL"} {
-          break
-        }
-        incr depth
-        if {$kind eq "inv"} {
-          set inverted [expr {!$inverted}]
-        }
-        foreach load [$net getITerms] {
-          set xor [$load getInst]
-          set master [[$xor getMaster] getName]
-          if {![$load isInputSignal] || [string match observe_branch_* [$xor getName]]} {
-            continue
-          }
-          set move [list [[$load getMTerm] getName] [$pin_net getName] [$inst getName] $depth $inverted]
-          if {[regexp {^sg13g2_x[n]?or2_} $master]} {
-            dict lappend moves [$xor getName] $move
-          } elseif {![regexp {^(sg13g2_(buf|inv|dlygate|s?df|dl|slgcp|lgcp)|RM_)} $master]} {
-            dict lappend others [$xor getName] $move
-          }
+        set move [list [[$load getMTerm] getName] [$pin_net getName] [$inst getName] $depth $inverted]
+        if {[regexp {^sg13g2_x[n]?or2_} $master]} {
+          dict lappend moves [$xor getName] $move
+        } elseif {![regexp {^(sg13g2_(buf|inv|dlygate|s?df|dl|slgcp|lgcp)|RM_)} $master]} {
+          dict lappend others [$xor getName] $move
         }
       }
     }
@@ -363,84 +374,70 @@ proc observe_branches {block} {
   set added 0
   set left 0
   set index 0
-  set done [dict create]
   set limit 8
   split_full_branches $block $limit
-  foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+  foreach {iterm pin_net} [macro_pin_nets $block] {
+    if {[branch_loads $pin_net] ne "macro"} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      if {![regexp {^[AB]_(DIN|BM|ADDR)\[} [[$iterm getMTerm] getName]]} {
-        continue
-      }
-      set pin_net [$iterm getNet]
-      if {$pin_net eq "NULL" || [$pin_net isSpecial] || [dict exists $done [$pin_net getName]]} {
-        continue
-      }
-      dict set done [$pin_net getName] 1
-      if {[branch_loads $pin_net] ne "macro"} {
-        continue
-      }
 
-      # Walk back towards the driver, and look for a tap beside each net
-      set net $pin_net
-      set inverted 0
-      set chain [list [$pin_net getName]]
-      set tap ""
-      while {$tap eq ""} {
-        set driver [observe_driver $net]
-        if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName] match kind]} {
-          break
-        }
-        set net [[$driver findITerm A] getNet]
-        if {$net eq "NULL"} {
-          break
-        }
-        if {$kind eq "inv"} {
-          set inverted [expr {!$inverted}]
-        }
-        lappend chain [$net getName]
-        set tap [find_branch_tap $net $chain]
+    # Walk back towards the driver, and look for a tap beside each net
+    set net $pin_net
+    set inverted 0
+    set chain [list [$pin_net getName]]
+    set tap ""
+    while {$tap eq ""} {
+      set driver [observe_driver $net]
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName] match kind]} {
+        break
       }
-      if {$tap eq ""} {
-        incr left
-        continue
+      set net [[$driver findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
       }
-      if {[input_loads $pin_net] >= $limit || [input_loads $net] >= $limit} {
-        incr left
-        continue
+      if {$kind eq "inv"} {
+        set inverted [expr {!$inverted}]
       }
-
-      # Fold the branch into the tap's parity
-      # Earlier stages' folds keep their names, so the numbering goes on
-      # after them. Nets and cells take different names, because a Verilog
-      # netlist cannot hold a net and an instance of one name.
-      lassign $tap tap_net gate term
-      while {[$block findInst "observe_branch_${index}_pair"] ne "NULL"} {
-        incr index
-      }
-      set cell [expr {$inverted ? "sg13g2_xnor2_1" : "sg13g2_xor2_1"}]
-      set pair [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "observe_branch_${index}_pair"]
-      set fold [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_xor2_1] "observe_branch_${index}_fold"]
-      set pair_net [odb::dbNet_create $block "observe_branch_${index}_pair_out"]
-      set fold_net [odb::dbNet_create $block "observe_branch_${index}_fold_out"]
-      [$pair findITerm A] connect $pin_net
-      [$pair findITerm B] connect $net
-      [observe_output_term $pair] connect $pair_net
-      [$fold findITerm A] connect $tap_net
-      [$fold findITerm B] connect $pair_net
-      [$fold findITerm X] connect $fold_net
-      set load [$gate findITerm $term]
-      $load disconnect
-      $load connect $fold_net
-      lassign [$iterm getAvgXY] found x y
-      $pair setLocation $x $y
-      $pair setPlacementStatus PLACED
-      $fold setLocation {*}[$gate getLocation]
-      $fold setPlacementStatus PLACED
-      incr added
+      lappend chain [$net getName]
+      set tap [find_branch_tap $net $chain]
     }
+    if {$tap eq ""} {
+      incr left
+      continue
+    }
+    if {[input_loads $pin_net] >= $limit || [input_loads $net] >= $limit} {
+      incr left
+      continue
+    }
+
+    # Fold the branch into the tap's parity
+    # Earlier stages' folds keep their names, so the numbering goes on
+    # after them. Nets and cells take different names, because a Verilog
+    # netlist cannot hold a net and an instance of one name.
+    lassign $tap tap_net gate term
+    while {[$block findInst "observe_branch_${index}_pair"] ne "NULL"} {
+      incr index
+    }
+    set cell [expr {$inverted ? "sg13g2_xnor2_1" : "sg13g2_xor2_1"}]
+    set pair [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "observe_branch_${index}_pair"]
+    set fold [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_xor2_1] "observe_branch_${index}_fold"]
+    set pair_net [odb::dbNet_create $block "observe_branch_${index}_pair_out"]
+    set fold_net [odb::dbNet_create $block "observe_branch_${index}_fold_out"]
+    [$pair findITerm A] connect $pin_net
+    [$pair findITerm B] connect $net
+    [observe_output_term $pair] connect $pair_net
+    [$fold findITerm A] connect $tap_net
+    [$fold findITerm B] connect $pair_net
+    [$fold findITerm X] connect $fold_net
+    set load [$gate findITerm $term]
+    $load disconnect
+    $load connect $fold_net
+    lassign [$iterm getAvgXY] found x y
+    $pair setLocation $x $y
+    $pair setPlacementStatus PLACED
+    $fold setLocation {*}[$gate getLocation]
+    $fold setPlacementStatus PLACED
+    incr added
   }
   if {$added > 0} {
     global_connect
@@ -455,46 +452,37 @@ proc observe_branches {block} {
 # the pins, and both halves are then folded like any other branch.
 proc split_full_branches {block limit} {
   set split 0
-  foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+  foreach {iterm pin_net} [macro_pin_nets $block] {
+    if {[branch_loads $pin_net] ne "macro" || [input_loads $pin_net] < $limit} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      if {![regexp {^[AB]_(DIN|BM|ADDR)\[} [[$iterm getMTerm] getName]]} {
-        continue
-      }
-      set pin_net [$iterm getNet]
-      if {$pin_net eq "NULL" || [$pin_net isSpecial] || [branch_loads $pin_net] ne "macro" || [input_loads $pin_net] < $limit} {
-        continue
-      }
-      set driver [observe_driver $pin_net]
-      if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName]]
-          || [input_loads [[$driver findITerm A] getNet]] >= $limit} {
-        continue
-      }
-      while {[$block findInst "observe_branch_split_$split"] ne "NULL"} {
-        incr split
-      }
-      set copy [odb::dbInst_create $block [$driver getMaster] "observe_branch_split_$split"]
-      set half_net [odb::dbNet_create $block "observe_branch_split_${split}_out"]
-      [$copy findITerm A] connect [[$driver findITerm A] getNet]
-      [observe_output_term $copy] connect $half_net
-      set pins {}
-      foreach term [$pin_net getITerms] {
-        if {[$term isInputSignal]} {
-          lappend pins $term
-        }
-      }
-      set pins [lsort -command compare_pin_x $pins]
-      foreach term [lrange $pins [expr {[llength $pins] / 2}] end] {
-        $term disconnect
-        $term connect $half_net
-      }
-      lassign [[lindex $pins end] getAvgXY] found x y
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
+    set driver [observe_driver $pin_net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName]]
+        || [input_loads [[$driver findITerm A] getNet]] >= $limit} {
+      continue
+    }
+    while {[$block findInst "observe_branch_split_$split"] ne "NULL"} {
       incr split
     }
+    set copy [odb::dbInst_create $block [$driver getMaster] "observe_branch_split_$split"]
+    set half_net [odb::dbNet_create $block "observe_branch_split_${split}_out"]
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [observe_output_term $copy] connect $half_net
+    set pins {}
+    foreach term [$pin_net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend pins $term
+      }
+    }
+    set pins [lsort -command compare_pin_x $pins]
+    foreach term [lrange $pins [expr {[llength $pins] / 2}] end] {
+      $term disconnect
+      $term connect $half_net
+    }
+    lassign [[lindex $pins end] getAvgXY] found x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr split
   }
   return $split
 }

@@ -92,8 +92,8 @@ class Netlist:
             return not pin.startswith(OUTPUT_PORTS)
         return pin in OUTPUT_PINS or re.match(r"[AB]_DOUT", pin) is not None
 
-    def sources(self, net, limit=4000):
-        """Registers, macros and ports in the fan-in cone of a net."""
+    def cone(self, net, forward, limit=4000):
+        """Registers, macros and ports in the fan-out cone of a net, or in its fan-in cone."""
         found, seen, todo = set(), set(), [net]
         while todo and len(seen) < limit:
             current = todo.pop()
@@ -101,30 +101,20 @@ class Netlist:
                 continue
             seen.add(current)
             for instance, pin in self.pins.get(current, []):
-                if not self.is_driver(instance, pin):
+                if self.is_driver(instance, pin) == forward:
                     continue
                 if self.combinational(instance):
-                    todo += [name for cell_pin, name in self.cell_nets[instance] if cell_pin not in OUTPUT_PINS]
+                    todo += [name for cell_pin, name in self.cell_nets[instance]
+                             if (cell_pin in OUTPUT_PINS) == forward]
                 else:
                     found.add((instance, pin))
         return found
 
-    def sinks(self, net, limit=4000):
-        """Registers, macros and ports in the fan-out cone of a net."""
-        found, seen, todo = set(), set(), [net]
-        while todo and len(seen) < limit:
-            current = todo.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for instance, pin in self.pins.get(current, []):
-                if self.is_driver(instance, pin):
-                    continue
-                if self.combinational(instance):
-                    todo += [name for cell_pin, name in self.cell_nets[instance] if cell_pin in OUTPUT_PINS]
-                else:
-                    found.add((instance, pin))
-        return found
+    def sources(self, net):
+        return self.cone(net, forward=False)
+
+    def sinks(self, net):
+        return self.cone(net, forward=True)
 
 
 def label(instance, pin):

@@ -11,6 +11,8 @@ import subprocess
 import sys
 import tempfile
 from collections import Counter, defaultdict
+
+from supply_models import read_supplies
 from pathlib import Path
 
 CORNERS = {
@@ -153,26 +155,6 @@ def read_instances(path):
         pins = dict(re.findall(r"\.(\\\S+|\w+)\s*\(\s*([^()]*?)\s*\)", body))
         instances[name.strip().lstrip("\\")] = (master, {pin.lstrip("\\"): net.strip() for pin, net in pins.items()})
     return instances
-
-
-def read_lef_supplies(paths):
-    """Power and ground pins of every LEF macro"""
-    supplies = {}
-    for path in paths:
-        macro = pin = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    macro = words[1]
-                    supplies.setdefault(macro, ([], []))
-                elif macro and words[:1] == ["PIN"]:
-                    pin = words[1]
-                elif macro and pin and words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
-                    supplies[macro][0 if words[1] == "POWER" else 1].append(pin)
-                elif macro and words[:2] == ["END", macro]:
-                    macro = pin = None
-    return supplies
 
 
 # LEF
@@ -378,14 +360,15 @@ def main():
     # Netlist with supply pins against the plain one
     supply_ports = read_netlist_ports(views / "vmem_supply.v")
     compare_sets("supply/ports", "supply netlist", supply_ports, "netlist and supply list", {**ports, **SUPPLIES})
-    supplies = read_lef_supplies([args.cell_lef] + args.macro_lef)
+    supplies = read_supplies([args.cell_lef] + args.macro_lef)
     plain = read_instances(views / "vmem.v") or {}
     powered = read_instances(views / "vmem_supply.v") or {}
     compare_sets("supply/cells", "supply netlist without decap", {name for name, (master, _) in powered.items() if not DECAP.match(master)},
                  "netlist", plain)
     unpowered = []
     for name, (master, pins) in powered.items():
-        power, ground = supplies.get(master, ([], []))
+        entry = supplies.get(master, {"power": [], "ground": []})
+        power, ground = entry["power"], entry["ground"]
         if not power or not ground or any(pins.get(pin) != "VDD" for pin in power) or any(pins.get(pin) != "VSS" for pin in ground):
             unpowered.append(name)
     report("supply/instances", powered and not unpowered, f"{len(powered)} instances, {len(unpowered)} without every supply pin of their LEF on VDD or VSS"

@@ -2258,6 +2258,7 @@ module vmem_tb;
     longint expected [$];
     int     misses = 0;
     int     observed = 0;
+    int     wanted = 0;
     longest = 0;
 
     foreach (bank[word]) begin
@@ -2293,32 +2294,25 @@ module vmem_tb;
     // Steals, matched by their low ready cycle
     vmem_model::steal_pulses(steal_age, bank, offer, grant, pulse);
     vmem_model::steal_bubbles(pulse, accept_cycles, accept_passes, expected);
-    foreach (expected[index]) begin
-      while (observed < bubble_cycles.size() && bubble_cycles[observed] < expected[index]) begin
+    while (wanted < expected.size() || observed < bubble_cycles.size()) begin
+      if (wanted < expected.size() && observed < bubble_cycles.size() && bubble_cycles[observed] == expected[wanted]) begin
+        wanted++;
+        observed++;
+      end else if (wanted >= expected.size() || (observed < bubble_cycles.size() && bubble_cycles[observed] < expected[wanted])) begin
         misses++;
         if (report && misses <= MISSES_SHOWN) begin
           fail($sformatf("%s: steal with vec_req_ready low in cycle %0d, which no slot's wait of STEAL_AGE %0d calls for",
                          job, bubble_cycles[observed], steal_age));
         end
         observed++;
-      end
-      if (observed < bubble_cycles.size() && bubble_cycles[observed] == expected[index]) begin
-        observed++;
       end else begin
         misses++;
         if (report && misses <= MISSES_SHOWN) begin
           fail($sformatf("%s: no steal with vec_req_ready low in cycle %0d, which a slot's wait of STEAL_AGE %0d calls for",
-                         job, expected[index], steal_age));
+                         job, expected[wanted], steal_age));
         end
+        wanted++;
       end
-    end
-    while (observed < bubble_cycles.size()) begin
-      misses++;
-      if (report && misses <= MISSES_SHOWN) begin
-        fail($sformatf("%s: steal with vec_req_ready low in cycle %0d, which no slot's wait of STEAL_AGE %0d calls for",
-                       job, bubble_cycles[observed], steal_age));
-      end
-      observed++;
     end
     if (report && misses > MISSES_SHOWN) fail($sformatf("%s: %0d departures from the offer rule in all", job, misses));
     return misses;

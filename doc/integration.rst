@@ -188,7 +188,8 @@ must run while a reset is asserted.
 
 1. At power-up, start all three clocks and assert all three resets.
 2. Hold every reset for at least 200 ns, five ``ring_clk`` cycles, so that
-   every synchronizer that it reaches samples it.
+   every synchronizer that it reaches samples it. This is a conservative
+   figure, and no run has tried a shorter reset.
 3. Release the resets in any order.
 
 The vector port is ready a few core cycles after ``core_rst_n`` is released,

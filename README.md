@@ -27,7 +27,10 @@ checks pass, and the one open check, DRC, fails only on the chip's
 TopMetal2 density, a fault of the check that is listed as such. Of the
 project's own checks, only the physical check misses, on global route
 overflow. Both stand in `signoff/pending` with their figures, and the run
-records are in `runs/`. The figures below come from run 016. The RTL was
+records are in `runs/`. The figures below come from run 016. Later commits
+change documents and fold repeated script code together; at the last
+commit the flow rebuilds run 016's final DEF byte for byte, and the bench,
+coverage, mutants and hand-off check give the same results. The RTL was
 frozen at commit `ca00784`, and one change has been made since, called for
 by a failing testbench run: the DMA window sends one forced steal at a time
 (the specification, section Forced steal).

@@ -262,7 +262,7 @@ in every run (see the plan, section Testbench runs).
      - low
      - The clock report timed one corner's clock nets without wires. Read
        back from its own extraction, run 012's bank 0 led by 0.067 and
-       0.003 ns. The tree builder leaves the lead to chance, so the clock
+       0.003 ns. The tree builder leaves each macro's lead to chance, so the clock
        tree step moves every macro gate up to one buffer below its DOUT
        gate's level.
      - ``make clock-report`` on run 016: every bank leads, 0.283 to

@@ -538,7 +538,7 @@ fast one.
 
 The tree builder balances clock gates against registers only, and it hung
 each bank's macro gate two or three buffers below the level of the bank's
-DOUT gate, so the lead was left to chance. The clock tree step therefore
+DOUT gate, so each macro's lead was left to chance. The clock tree step therefore
 moves every bank's macro gate up to hang one buffer below the DOUT gate's
 level, which gives every bank a lead at both corners.
 

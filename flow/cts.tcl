@@ -31,7 +31,7 @@ file mkdir $report_dir
 # bank's DOUT gate, so a macro's lead over its registers is left to chance
 # (bank 0's was 3 ps at the fast corner in run 012). Each macro gate is
 # moved up to hang one buffer below that level, and the DOUT gate's own
-# tree makes the lead.
+# tree gives the macro its lead.
 
 # Whether a cell repeats its one input, as buffers and inverters do
 proc repeater {inst} {

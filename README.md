@@ -86,7 +86,10 @@ Open (the sign-off and project check misses have rows with their figures in
   in the DMA channel and the crossbar held in the band were tried (runs 013
   and 014) and did not reduce it. Detailed routing closes with 0 markers.
 - The 128 FIFO mask pins are tied high, and no test reaches their faults
-  (the specification, section Test).
+  (the specification, section Test). Each routed repair round folds split
+  branches before its own last repair, so a pin net that the last round's
+  repair splits would stay unobserved; `make pin-observation` counts such
+  nets, and found none in run 016.
 - Five mutants survive the bench. A by-hand probe compared every output of
   all 11 runs with each mutant applied to a scratch copy of the RTL. Three
   change no output at all: the DMA request synchronizer's first stage

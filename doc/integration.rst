@@ -404,6 +404,53 @@ block's registers through ``at_mean_arrival``, which the sign-off command's
 ``sdc.tcl`` defines. Source that file, or replace those lines with the
 reference pin of your own timing, when you read the copies.
 
+Routing to the abstract
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` also routes a small top around the abstract, with
+only the kit's technology LEF and ``vmem.lef`` loaded. The block is placed
+as a fixed macro 20.16 um inside a die of 1,907.52 x 2,565.36 um. Each of
+the block's 1,042 signal pins, the clocks and resets among them, gets a
+port on the nearest die edge and a net to it. The ``VDD`` and ``VSS`` taps
+get none, because your grid lands on them from TopMetal2. The global and
+detailed router then route the top with the block's own tracks, layers
+(Metal2 to TopMetal1) and capacity cuts.
+
+Sixteen more nets cross the keep-out, each from a port on its west side to
+one on its north side, with the margin beside the keep-out closed so that
+no wire can leave it. They are routed once together with the pin nets and
+once alone on Metal1 and Metal2, because the block's layers leave Metal1
+unused.
+
+The check counts from the routed DEF and the violation reports, not from
+the router's log. A pin counts as reached when a wire on its layer touches
+the pin shape, the wires join it to its port, and no violation names its
+net. A keep-out net counts when its wires join its two ports, stay inside
+the keep-out and carry no violation.
+
+.. list-table:: Routing to the abstract (run 016's views)
+   :header-rows: 1
+
+   * - Top
+     - Nets
+     - Violations
+     - Result
+   * - Metal2 to TopMetal1
+     - 1,042 pin nets, 16 keep-out nets
+     - 0
+     - 1,042 of 1,042 pins reached, 16 of 16 keep-out nets with 1,650 um
+       on Metal2 and 1,643 um on Metal3
+   * - Metal1 and Metal2
+     - 16 keep-out nets
+     - 0
+     - 16 of 16 keep-out nets with 1,641 um on Metal1 and 1,652 um on
+       Metal2
+
+Every pin was reached from outside the block on its own layer, Metal3 on
+the west and east sides and Metal2 on the south side. The abstract
+obstructs each layer over the block right up to the pins, so you must
+reach them the same way.
+
 What the block does not do
 --------------------------
 

@@ -118,3 +118,47 @@ handoff-check: handoff
 	$(call handoff_supply,$(HANDOFF_DIR),$(HANDOFF_WORK)/check)
 	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) $(HANDOFF_CHECK_ARGS) \
 	  --timing $(HANDOFF_WORK)/check/timing --supply-sim $(HANDOFF_WORK)/check/supply
+	@$(MAKE) --no-print-directory handoff-abstract
+
+# Route a top around the abstract, on a bad copy first
+# Each laypnr session routes one top: every block pin net with the keep-out
+# nets on the flow's layers, then the keep-out nets alone on Metal1 and
+# Metal2. A session that fails leaves no DEF, and the check then misses it.
+ABSTRACT_WORK := $(HANDOFF_WORK)/abstract
+ABSTRACT_SESSIONS := pins low
+ABSTRACT_CHECK_ARGS = --netlist $(HANDOFF_DIR)/vmem.v --tech-lef $(HANDOFF_TECH_LEF) --settings flow/settings.tcl
+
+.PHONY: handoff-abstract
+
+# $(1) abstract, $(2) results
+define abstract_route
+	@mkdir -p $(2)
+	@for session in $(ABSTRACT_SESSIONS); do \
+	  echo "handoff-abstract: $$session routing of $(1), log in $(2)/$$session.log"; \
+	  ABSTRACT_LEF=$(1) ABSTRACT_DIR=$(2) ABSTRACT_SESSION=$$session THREADS=$(THREADS) \
+	    $(LAYPNR) -exit flow/abstract_top.tcl > $(2)/$$session.log 2>&1 \
+	  || { rm -f $(2)/$$session.def; tail -5 $(2)/$$session.log; echo "handoff-abstract: $$session routing failed"; }; \
+	  grep -h '^abstract:' $(2)/$$session.log | sed 's/^abstract:/handoff-abstract:/'; \
+	done
+
+endef
+
+handoff-abstract:
+	@test -s $(HANDOFF_DIR)/vmem.lef || { echo "handoff-abstract: no $(HANDOFF_DIR)/vmem.lef, make handoff first"; exit 1; }
+	@rm -rf $(ABSTRACT_WORK)
+	@echo "handoff-abstract: the bad case must fail"
+	@$(PYTHON) tests/cases/abstract_bad.py --lef $(HANDOFF_DIR)/vmem.lef --output $(ABSTRACT_WORK)/bad
+	$(call abstract_route,$(ABSTRACT_WORK)/bad/vmem.lef,$(ABSTRACT_WORK)/bad_route)
+	@if $(PYTHON) scripts/check_abstract.py --abstract $(ABSTRACT_WORK)/bad/vmem.lef $(ABSTRACT_CHECK_ARGS) \
+	    --run $(ABSTRACT_WORK)/bad_route > $(ABSTRACT_WORK)/bad.txt 2>&1; then \
+	  cat $(ABSTRACT_WORK)/bad.txt; echo "handoff-abstract: the bad case passed"; exit 1; \
+	fi
+	@status=0; while read -r key; do \
+	  if grep -q "^MISS $$key:" $(ABSTRACT_WORK)/bad.txt; then echo "handoff-abstract: bad case misses $$key, as it must"; \
+	  else echo "handoff-abstract: bad case did not report $$key"; status=1; fi; \
+	done < $(ABSTRACT_WORK)/bad/planted.txt; \
+	if [ $$status -ne 0 ]; then cat $(ABSTRACT_WORK)/bad.txt; exit 1; fi
+	@grep '^MISS' $(ABSTRACT_WORK)/bad.txt | sed 's/^/handoff-abstract: bad case /'
+	@echo "handoff-abstract: the abstract"
+	$(call abstract_route,$(HANDOFF_DIR)/vmem.lef,$(ABSTRACT_WORK)/route)
+	$(PYTHON) scripts/check_abstract.py --abstract $(HANDOFF_DIR)/vmem.lef $(ABSTRACT_CHECK_ARGS) --run $(ABSTRACT_WORK)/route

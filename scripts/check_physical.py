@@ -179,12 +179,12 @@ def main():
     # Global routing overflow handed to detailed routing
     areas = read_congestion(args.congestion)
     tracks = sum(excess for _, excess, _, _ in areas)
-    line = f"route/overflow: {len(areas)} congested areas, {tracks} tracks over capacity in {args.congestion}"
+    line = f"route_overflow: {len(areas)} congested areas, {tracks} tracks over capacity in {args.congestion}"
     print(("PASS " if not areas else "MISS ") + line)
     for direction, excess, x, y in sorted(areas, key=lambda area: -area[1])[:5]:
         print(f"     {direction.lower()} {excess} over at ({x:.0f}, {y:.0f}) um")
     if areas:
-        misses.append("route/overflow")
+        misses.append("route_overflow")
 
     if misses:
         print(f"check physical: FAIL ({', '.join(misses)})")

@@ -354,8 +354,9 @@ view is made from one copy of the final database, DEF, netlist and GDS, and
        corner's libraries and parasitics loaded.
    * - ``vmem_<corner>.spef``
      - The block's parasitics at each corner.
-   * - ``vmem_func.sdc``, ``vmem_shift.sdc``
-     - The block's own constraints of each mode.
+   * - ``vmem_func_<corner>.sdc``, ``vmem_shift_<corner>.sdc``
+     - The block's own constraints of each mode at each corner, described
+       in Constraint views.
    * - ``pin_order.csv``
      - Every pin shape: name, direction, side, layer, and position along
        the side from its south or west end, in um.
@@ -382,10 +383,142 @@ models written with and without them are identical.
 The SRAMs have no fast view at -40 C, so the fast model uses their -55 C
 view.
 
-Each model has been compared with the block's own flat timing (final
-netlist and parasitics, same corner, same port budgets and loads) on 19
-ports, setup and hold, across all three clocks. In run 016 the largest
-difference was 2.1 ps, against a tolerance of 5 ps.
+Each model is compared with the block's own flat timing (final netlist and
+parasitics, same corner, same port budgets) on every signal port, setup and
+hold, each port to its own clock and ``scan_en`` and ``scan_mode`` to each
+clock in turn. Every port is timed at two points. At the limits' point the
+signal inputs are driven by an sg13g2_buf_4 and the outputs loaded with
+20 fF. At the weak point the signal inputs are driven by an sg13g2_buf_1 and
+the outputs loaded with 100 fF. The clock ports are left without a driving
+cell on both sides. In the chip they are driven by its clock tree, and the
+views set no driving cell on them. A driver on a clock port would time its
+edge into the model's lumped pin in place of the block's port wire, and
+every output of that clock would move with it (5.5 ps on ``dma_clk`` at the
+slow corner with an sg13g2_buf_4 in run 016). The reset ports are not timed
+as ports. Each model is checked only for the clock attribute of the clock
+ports and for the presence of the reset ports.
+
+The tolerance is 5 ps. The table gives the largest difference of each
+interface over both points, model slack less block slack, from the routed
+design of run 016. A positive figure in a hold column means that the model
+is optimistic by that much.
+
+.. list-table:: Model against block (ps, run 016)
+   :header-rows: 1
+
+   * - Ports
+     - Slow setup
+     - Slow hold
+     - Typical setup
+     - Typical hold
+     - Fast setup
+     - Fast hold
+   * - ``vec_*``
+     - -4.72
+     - -2.72
+     - -4.36
+     - +1.11
+     - -3.80
+     - +0.68
+   * - ``dma_*``
+     - -1.69
+     - +1.69
+     - -1.11
+     - +1.11
+     - -0.91
+     - +0.74
+   * - ``ring_*``
+     - -1.92
+     - +1.31
+     - -2.90
+     - +0.92
+     - -3.87
+     - +0.68
+   * - ``scan_*``
+     - -21.88
+     - +21.84
+     - -17.82
+     - +17.76
+     - -14.89
+     - +14.84
+
+Every port but ``scan_en`` is within the tolerance. Without ``scan_en`` the
+``scan_*`` row would read -4.07, +3.36, -2.66, +2.48, -2.09 and +2.02 ps.
+The check reports ``scan_en`` as a miss at every corner, so the hand-off
+check fails on run 016.
+
+``scan_en`` has no buffer at its pin, and its port net runs across the
+block to its two loads with 80.2 fF of wire at the slow corner, the largest
+port net of the block (``scan_mode`` is next with 27.7 fF). The model holds
+that net as one pin capacitance of 87.5 fF. The check splits each miss into
+the share of the port's driver and the rest behind the pin:
+
+.. list-table:: scan_en, largest miss of each corner and check (run 016)
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Clock, point
+     - Difference (ps)
+     - Driver (ps)
+     - Rest (ps)
+     - Port wire (fF)
+   * - Slow
+     - Setup
+     - ``core_clk``, weak
+     - -21.88
+     - -10.09
+     - -11.79
+     - 80.2
+   * - Slow
+     - Hold
+     - ``dma_clk``, weak
+     - +21.84
+     - +10.09
+     - +11.76
+     - 80.2
+   * - Typical
+     - Setup
+     - ``core_clk``, weak
+     - -17.82
+     - -9.20
+     - -8.61
+     - 71.6
+   * - Typical
+     - Hold
+     - ``dma_clk``, weak
+     - +17.76
+     - +9.20
+     - +8.56
+     - 71.6
+   * - Fast
+     - Setup
+     - ``core_clk``, weak
+     - -14.89
+     - -8.38
+     - -6.51
+     - 63.0
+   * - Fast
+     - Hold
+     - ``dma_clk``, weak
+     - +14.84
+     - +8.38
+     - +6.46
+     - 63.0
+
+The driver share is the lumped pin against a resistive net. In the block
+the wire's resistance shields part of its capacitance from the driver, while
+the model's pin presents all of it, so the sg13g2_buf_1 is 10.1 ps slower
+into the model at the slow corner. The rest lies behind the pin. The block's
+timer carries the driver's edge through the port wire to the two loads,
+while the model's arcs are indexed by the edge at its pin alone. With an
+ideal edge at the port and no driving cell on either side, the setup
+difference to ``core_clk`` at the slow corner turns to +5.6 to +7.6 ps for
+edges of 0.1 to 1.0 ns, and the hold difference stays within 0.9 ps. Both
+shares come from the long port net. The next layout places a buffer at the
+``scan_en`` pin, so that its port net is short. Until then the model is
+pessimistic in setup and optimistic in hold at ``scan_en``, so add 22 ps to
+your hold margin on paths from ``scan_en``, or time the block flat there.
 
 Parasitics
 ~~~~~~~~~~
@@ -396,13 +529,60 @@ which is the spread that the block's sign-off times with. Via resistance is
 the technology LEF's. Read each file at its own corner with ``read_spef
 -path`` for flat timing across the block.
 
-Constraint copies
-~~~~~~~~~~~~~~~~~
+Constraint views
+~~~~~~~~~~~~~~~~
 
-The SDC copies refer the port budgets to the mean clock arrival at the
-block's registers through ``at_mean_arrival``, which the sign-off command's
-``sdc.tcl`` defines. Source that file, or replace those lines with the
-reference pin of your own timing, when you read the copies.
+Each mode has one constraint view per corner, ``vmem_func_<corner>.sdc``
+and ``vmem_shift_<corner>.sdc``. A view holds every constraint that the
+block's own constraints set in that mode: the clocks, uncertainty, derates,
+driving cell, load, case analysis, and the reset and crossing exceptions. It reads in a plain
+timer session with only the netlist and the corner's Liberty files, and
+sources no file.
+
+The block's own constraints count the port budgets from the mean clock
+arrival at its registers. A view gives that arrival as a number for its
+corner, and refers every port delay to its clock at the port:
+
+- An input's ``-max`` delay is the late mean plus the budget, and its
+  ``-min`` delay the early mean.
+- An output's ``-max`` delay is the budget less the early mean, and its
+  ``-min`` delay is the late mean below zero.
+
+A mean is taken over every rising-edge register of the clock, macros left
+out, with the block's 5% derates, from the routed design with the corner's
+own Liberty files and parasitics alone. Registers behind a clock gate that
+the mode holds off are left out too (42 observation flops on ``core_clk``
+and 6 on ``dma_clk`` in the functional mode).
+
+.. list-table:: Mean clock arrival at the registers, late and early (ns, run 016, both modes)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - 2.299, 2.080
+     - 1.410, 1.275
+     - 0.906, 0.819
+   * - ``dma_clk``
+     - 0.894, 0.809
+     - 0.566, 0.512
+     - 0.384, 0.347
+   * - ``ring_clk``
+     - 0.797, 0.721
+     - 0.494, 0.447
+     - 0.324, 0.293
+
+The shift mode's early ``core_clk`` mean is 1 ps later at the typical and
+fast corners, because its observation flops are clocked.
+
+On run 016 the views time every port of both modes within 4.9 ps of the
+block's own constraints at the inputs. At the outputs they are up to 135 ps
+more pessimistic. The block's own constraints refer each output to one
+register of the block, and the timer credits the clock path that this
+register shares with the launching register. Your register shares no such
+path, so the views leave that credit out.
 
 Routing to the abstract
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -144,4 +144,49 @@ if {$view eq "layout"} {
   report_clock_min_period
   write_timing_model -library_name vmem_$view -cell_name vmem $out_dir/vmem_$view.lib
   puts "handoff: vmem_$view.lib written"
+
+  # Write each mode's constraints with this corner's clock arrivals
+  # Port delays count from the mean arrival at the registers. Registers
+  # behind a clock gate that the mode holds off have no arrival and are
+  # left out, as are the macros.
+  foreach mode {func shift} {
+    set template $::env(HANDOFF_SDC_TEMPLATES)/vmem_$mode.sdc
+    read_sdc $template
+    set_propagated_clock [all_clocks]
+    set text [read_text $template]
+    set counts {}
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      set late 0.0
+      set early 0.0
+      set count 0
+      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} {
+          continue
+        }
+        set pin_late [get_property $pin arrival_max_rise]
+        set pin_early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $pin_late] || abs($pin_late) > 1e6} {
+          continue
+        }
+        set late [expr {$late + $pin_late}]
+        set early [expr {$early + $pin_early}]
+        incr count
+      }
+      if {$count == 0} {
+        error "handoff: $name reaches no register in the $mode mode"
+      }
+      foreach {side sum} [list late $late early $early] {
+        set line [format "set %s_%s %.3f" $name $side [expr {$sum / $count}]]
+        if {[regsub -line "^set ${name}_$side 0\\.0\$" $text $line text] != 1} {
+          error "handoff: $template has no line set ${name}_$side 0.0"
+        }
+      }
+      lappend counts [format "%s %d registers %.3f/%.3f ns" $name $count [expr {$late / $count}] [expr {$early / $count}]]
+    }
+    set title [lindex [split $text "\n"] 0]
+    set text [string range $text [string length $title] end]
+    write_text $out_dir/vmem_${mode}_$view.sdc "$title, $view\n# Written by the hand-off with the arrivals of this corner's routed timing$text"
+    puts "handoff: vmem_${mode}_$view.sdc written, [join $counts {, }]"
+  }
 }

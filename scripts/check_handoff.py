@@ -35,9 +35,10 @@ PORT_CLOCKS = [
 ]
 UNCLOCKED = {"core_rst_n", "dma_rst_n", "ring_rst_n", "scan_en", "scan_mode"}
 SUPPLIES = {"VDD": "inout", "VSS": "inout"}
-VIEWS = ["vmem.gds", "vmem.lef", "vmem.v", "vmem_supply.v", "vmem_func.sdc", "vmem_shift.sdc",
-         "pin_order.csv", "spare_cells.csv", "spare_flops.csv"]
+MODES = ("func", "shift")
+VIEWS = ["vmem.gds", "vmem.lef", "vmem.v", "vmem_supply.v", "pin_order.csv", "spare_cells.csv", "spare_flops.csv"]
 VIEWS += [f"vmem_{corner}.lib" for corner in CORNERS] + [f"vmem_{corner}.spef" for corner in CORNERS]
+VIEWS += [f"vmem_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
 ROUTING = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 KEEPOUT_LAYERS = {"Metal1", "Metal2", "Metal3"}
 FLOP = re.compile(r"sg13g2_s?df\w+$")
@@ -55,6 +56,28 @@ KEEPOUT_DEVICES = {"Activ", "GatPoly"}
 # of the 38 arcs by more than 5 ps and up to 267 ps, and the block's hold
 # margin at sign-off is 54 ps.
 MODEL_TOLERANCE = 0.005
+
+# Largest difference between a view's port slack and the block's own, in ns
+# The block's own constraints refer each clock's ports to the one register
+# nearest the mean arrival, which lay up to 4.9 ps from it on run 016.
+VIEW_TOLERANCE = 0.010
+
+# Ports compared between the model and the block
+# Each signal port is timed to its clock, and scan_en and scan_mode to each
+# clock, at the limits' driver and load and at a weak driver and a larger
+# load. Clocks and resets are not timed.
+INTERFACES = ("vec", "dma", "ring", "scan")
+POINTS = ("limits", "weak")
+CHECKS = ("setup", "hold")
+EVERY_CLOCK = {"scan_en", "scan_mode"}
+RESETS = {"core_rst_n", "dma_rst_n", "ring_rst_n"}
+
+# Commands that a constraint view must not need
+# A view is read with only the netlist and the Liberty files of its corner
+# beside it, so it may name no file and start no program.
+VIEW_WORDS = re.compile(r"\b(source|load|exec|open|glob|cd|package|file|info|at_mean_arrival|mean_clock_arrival)\b")
+VIEW_PATHS = re.compile(r"(?:^|[\s{\"\[])((?:/|~|\.\./|\./)[^\s}\]\"]*)", re.M)
+REFUSED = ("source", "load", "exec", "cd", "package")
 
 misses = []
 
@@ -301,6 +324,74 @@ def check_liberty(corner, path, ports):
     return clock_to_output
 
 
+def read_slacks(path, nets=None):
+    """Port slack rows of one timing session, keyed by port, clock, check and point
+
+    With nets, also keep each row's driver delay and port net wire and loads,
+    none where the session gives none.
+    """
+    rows = {}
+    if path.is_file():
+        with open(path) as handle:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                key = (row["port"], row["clock"], row["check"], row["point"])
+                try:
+                    slack = float(row["slack_ns"])
+                    if nets is not None:
+                        figures = tuple(None if row[field] == "none" else float(row[field])
+                                        for field in ("drive_ns", "wire_pf", "loads"))
+                except (KeyError, ValueError, TypeError):
+                    continue
+                rows[key] = slack
+                if nets is not None:
+                    nets[key] = figures
+    return rows
+
+
+def port_clocks(name):
+    if name in EVERY_CLOCK:
+        return list(CLOCKS)
+    return [clock for pattern, clock in PORT_CLOCKS if pattern.match(name)][:1]
+
+
+def interface(name):
+    return name.split("_", 1)[0]
+
+
+def read_view(path, scratch, netlist, libraries):
+    """Problems found reading one constraint view in a timer of its own"""
+    text = path.read_text()
+    commands = "\n".join(line for line in text.splitlines() if not line.lstrip().startswith("#"))
+    problems = ["names /opt/signoff"] if "/opt/signoff" in text else []
+    problems += [f"calls {word}" for word in sorted(set(VIEW_WORDS.findall(commands)))]
+    problems += [f"names {name}" for name in sorted(set(VIEW_PATHS.findall(commands)))]
+    if not shutil.which("sta"):
+        return problems + ["sta is not on the path"]
+    for source in [netlist, path] + libraries:
+        if not source.is_file():
+            return problems + [f"no {source}"]
+        shutil.copy(source, scratch / source.name)
+    lines = [f"read_liberty {library.name}" for library in libraries]
+    lines += [f"read_verilog {netlist.name}", "link_design vmem"]
+    lines += [f'rename {command} ""\nproc {command} {{args}} {{error "{command} is refused"}}' for command in REFUSED]
+    lines += ['puts "view read: start"', f"read_sdc {path.name}",
+              'puts "view read: [llength [all_clocks]] clocks"']
+    (scratch / "read.tcl").write_text("\n".join(lines) + "\n")
+    result = subprocess.run(["sta", "-no_init", "-exit", "read.tcl"], cwd=scratch, capture_output=True, text=True,
+                            timeout=600, env={"PATH": str(Path(shutil.which("sta")).parent), "HOME": str(scratch)})
+    output = (result.stdout + result.stderr).splitlines()
+    if "view read: start" not in output:
+        return problems + [f"the netlist and Liberty files were not read, exit {result.returncode}"]
+    after = output[output.index("view read: start") + 1:]
+    problems += [line.strip() for line in after if re.search(r"warning|error", line, re.I)]
+    finished = [line for line in after if re.match(r"view read: \d+ clocks", line)]
+    if not finished:
+        problems.append("the view was not read to its end")
+    elif finished[0] != f"view read: {len(CLOCKS)} clocks":
+        problems.append(finished[0].replace("view read: ", ""))
+    return problems
+
+
 def covered(rectangles, x, y):
     return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rectangles)
 
@@ -314,6 +405,9 @@ def main():
     parser.add_argument("--macro-lef", nargs="+", required=True, help="SRAM LEF files, for their supply pins")
     parser.add_argument("--timing", required=True, help="folder of the port slack tables of the block and the models")
     parser.add_argument("--supply-sim", required=True, help="folder of the simulation of the netlist with supply pins")
+    parser.add_argument("--cell-lib", required=True, help="folder of the standard cells' Liberty files")
+    parser.add_argument("--sram-lib", required=True, help="folder of the SRAMs' Liberty files")
+    parser.add_argument("--macros", nargs="+", required=True, help="SRAM cell names")
     parser.add_argument("--keepout", type=float, default=200.0)
     parser.add_argument("--spare-radius", type=float, default=150.0)
     args = parser.parse_args()
@@ -445,30 +539,90 @@ def main():
            + (f"; not faster at the fast corner: {listing(out_of_order)}" if out_of_order else ""))
 
     # Model slack against the block's own, port by port
+    expected = {}
+    for name in ports:
+        if name in CLOCKS or name in RESETS:
+            continue
+        for clock in port_clocks(name):
+            for check in CHECKS:
+                for point in POINTS:
+                    expected[(name, clock, check, point)] = interface(name)
+    signal_ports = {name for name, _, _, _ in expected}
+    worst = {}
+    causes = []
     for corner in CORNERS:
-        tables = {}
-        for side in ("block", "model"):
-            path = Path(args.timing) / f"{side}_{corner}.tsv"
-            tables[side] = {}
-            if path.is_file():
-                with open(path) as handle:
-                    for row in csv.DictReader(handle, delimiter="\t"):
-                        tables[side][(row["port"], row["check"])] = (row["clock"], row["slack_ns"])
-        arcs = sorted(set(tables["block"]) | set(tables["model"]), key=lambda arc: (tables["block"].get(arc, tables["model"].get(arc))[0], arc))
-        clocks = {clock for clock, _ in tables["block"].values()}
-        report(f"model/{corner}", tables["block"] and set(tables["block"]) == set(tables["model"]) and clocks == set(CLOCKS),
-               f"{len(tables['block'])} block and {len(tables['model'])} model slacks on {', '.join(sorted(clocks)) or 'no clock'}")
-        for port, check in arcs:
-            clock, block = tables["block"].get((port, check), ("", "none"))
-            _, model = tables["model"].get((port, check), ("", "none"))
-            try:
-                difference = float(model) - float(block)
-            except ValueError:
-                report(f"model/{corner}/{port}/{check}", False, f"{clock}, block {block}, model {model}")
-                continue
-            report(f"model/{corner}/{port}/{check}", abs(difference) <= MODEL_TOLERANCE,
-                   f"{clock}, block {float(block):.4f} ns, model {float(model):.4f} ns, difference {1000 * difference:+.2f} ps "
-                   f"(at most {1000 * MODEL_TOLERANCE:g})")
+        nets = {"block": {}, "model": {}}
+        tables = {side: read_slacks(Path(args.timing) / f"{side}_{corner}.tsv", nets[side]) for side in ("block", "model")}
+        compared = {row for row in expected if row in tables["block"] and row in tables["model"]}
+        uncompared = {row[0] for row in expected if row not in compared}
+        extra = (set(tables["block"]) | set(tables["model"])) - set(expected)
+        undriven = {row[0] for row in compared if ports.get(row[0]) == "input"
+                    and None in nets["block"][row] + nets["model"][row][:1]}
+        report(f"model/{corner}/ports", expected and not uncompared and not extra and not undriven,
+               f"{len(signal_ports) - len(uncompared)} of {len(signal_ports)} signal ports compared, "
+               f"{len(compared)} of {len(expected)} slacks on both sides"
+               + (f"; not compared: {listing(uncompared)}" if uncompared else "")
+               + (f"; not signal ports: {listing(row[0] for row in extra)}" if extra else "")
+               + (f"; inputs without their driver delay or port net: {listing(undriven)}" if undriven else ""))
+        apart = defaultdict(list)
+        for row in sorted(compared):
+            difference = tables["model"][row] - tables["block"][row]
+            name, clock, check, point = row
+            key = (expected[row], corner, check)
+            if key not in worst or abs(difference) > abs(worst[key][0]):
+                worst[key] = (difference, name, clock, point)
+            if abs(difference) > MODEL_TOLERANCE:
+                apart[(name, check)].append((difference, clock, point))
+        for (name, check), found in sorted(apart.items()):
+            difference, clock, point = max(found, key=lambda item: abs(item[0]))
+            row = (name, clock, check, point)
+            drive, wire, loads = nets["block"][row]
+            model_drive = nets["model"][row][0]
+            if drive is None or model_drive is None:
+                cause = "an output"
+                driver = math.nan
+            else:
+                # A later driver costs setup slack and gives hold slack
+                driver = (model_drive - drive) * (-1 if check == "setup" else 1)
+                cause = (f"driver {1000 * (model_drive - drive):+.2f} ps into the model pin, "
+                         f"port net {1000 * wire:.1f} fF of wire on {loads:g} loads")
+            causes.append((name, corner, check, clock, point, difference, driver, wire, loads))
+            report(f"model/{corner}/{name}/{check}", False,
+                   f"{', '.join(f'{c} {p} {1000 * d:+.2f} ps' for d, c, p in found)} (at most {1000 * MODEL_TOLERANCE:g}); "
+                   f"largest {cause}")
+        for part in INTERFACES:
+            for check in CHECKS:
+                if (part, corner, check) not in worst:
+                    report(f"model/{corner}/{part}/{check}", False, "no slack compared")
+                    continue
+                difference, name, clock, point = worst[(part, corner, check)]
+                count = len({row[0] for row in compared if expected[row] == part and row[2] == check})
+                report(f"model/{corner}/{part}/{check}", abs(difference) <= MODEL_TOLERANCE,
+                       f"{count} ports, largest difference {1000 * difference:+.2f} ps at {name} on {clock}, {point} point "
+                       f"(at most {1000 * MODEL_TOLERANCE:g})")
+
+    # Worst difference of each interface, model slack less block slack
+    print("model differences in ps, model slack less block slack, largest of both points")
+    print("interface  " + "  ".join(f"{corner.split('_')[0] + ' ' + check:>10}" for corner in CORNERS for check in CHECKS))
+    for part in INTERFACES:
+        cells = []
+        for corner in CORNERS:
+            for check in CHECKS:
+                difference = worst.get((part, corner, check), (math.nan,))[0]
+                cells.append(f"{1000 * difference:>+10.2f}")
+        print(f"{part:<9}  " + "  ".join(cells))
+
+    # Split each port beyond the tolerance into its driver and the rest
+    # The driver share is the slack that the port's driver loses or gains
+    # into the model's lumped pin against the block's port net.
+    print(f"ports beyond {1000 * MODEL_TOLERANCE:g} ps, largest clock and point, in ps and fF")
+    print(f"{'port':<20} {'corner':<16} {'check':<6} {'clock':<9} {'point':<7} {'total':>8} {'driver':>8} {'rest':>8} {'wire':>7} {'loads':>5}")
+    for name, corner, check, clock, point, difference, driver, wire, loads in causes:
+        figures = f"{'--':>8} {'--':>8} {'--':>7} {'--':>5}" if math.isnan(driver) else \
+            f"{1000 * driver:>+8.2f} {1000 * (difference - driver):>+8.2f} {1000 * wire:>7.1f} {loads:>5g}"
+        print(f"{name:<20} {corner:<16} {check:<6} {clock:<9} {point:<7} {1000 * difference:>+8.2f} {figures}")
+    if not causes:
+        print("none")
 
     # Parasitics of every corner
     nets = {}
@@ -565,13 +719,47 @@ def main():
            + (f", {len(apart)} pairs apart from the DEF: {listing(name for name, _ in apart)}" if apart else "")
            + (f", {len(alone)} flops out of reach: {listing(alone)}" if alone else ""))
 
-    # Constraint copies stand alone
-    for mode in ("func", "shift"):
-        text = (views / f"vmem_{mode}.sdc").read_text()
-        clocks = re.findall(r"^create_clock .*-name (\w+)", text, re.M)
-        sourced = re.findall(r"^\s*source\s+(.*vmem_\w+\.tcl.*)$", text, re.M)
-        report(f"sdc/{mode}", sorted(clocks) == sorted(CLOCKS) and not sourced,
-               f"clocks {', '.join(clocks) or 'none'}" + (f", still sources {sourced[0]}" if sourced else ""))
+    # Constraint views stand alone
+    for corner in CORNERS:
+        libraries = [Path(args.cell_lib) / f"sg13g2_stdcell_{corner}.lib"]
+        libraries += [Path(args.sram_lib) / f"{macro}_{corner.replace('m40C', 'm55C')}.lib" for macro in args.macros]
+        for mode in MODES:
+            view = views / f"vmem_{mode}_{corner}.sdc"
+            with tempfile.TemporaryDirectory() as scratch:
+                problems = read_view(view, Path(scratch), views / "vmem.v", libraries)
+            report(f"sdc/{mode}_{corner}", not problems,
+                   f"read alone with the netlist and {len(libraries)} Liberty files"
+                   + (f": {'; '.join(problems[:4])}" + (f" and {len(problems) - 4} more" if len(problems) > 4 else "") if problems else ""))
+
+    # View timing against the block's own constraints
+    # The block's own timing counts an output's budget from a reference
+    # register and credits the clock path that this register shares with
+    # the launching one, which the chip's register does not share. At
+    # outputs the view may therefore be more pessimistic, never less.
+    for mode in MODES:
+        for corner in CORNERS:
+            tables = {side: read_slacks(Path(args.timing) / f"{side}_{mode}_{corner}.tsv") for side in ("own", "view")}
+            timed = {row for row in tables["own"] if row in tables["view"]}
+            names = {row[0] for row in timed}
+            wanted = {row[0] for row in tables["own"]} | {row[0] for row in tables["view"]}
+            if mode == "func":
+                wanted |= {name for name in signal_ports if name not in EVERY_CLOCK}
+            optimistic = []
+            largest = {"input": (0.0, ""), "output": (0.0, "")}
+            for row in timed:
+                difference = tables["view"][row] - tables["own"][row]
+                side = ports.get(row[0], "input")
+                if abs(difference) > abs(largest[side][0]):
+                    largest[side] = (difference, f"{row[0]} {row[2]}")
+                if difference > VIEW_TOLERANCE or (side == "input" and difference < -VIEW_TOLERANCE):
+                    optimistic.append(row[0])
+            one_side = {row[0] for row in set(tables["own"]) ^ set(tables["view"])}
+            report(f"sdc/timing/{mode}_{corner}", wanted and names == wanted and not one_side and not optimistic,
+                   f"{len(names)} of {len(wanted)} signal ports timed with the view and the block's own constraints, "
+                   + ", ".join(f"{side}s {1000 * difference:+.2f} ps at most ({where or 'none'})" for side, (difference, where) in largest.items())
+                   + (f"; apart by more than {1000 * VIEW_TOLERANCE:g} ps: {listing(set(optimistic))}" if optimistic else "")
+                   + (f"; not timed: {listing(wanted - names)}" if wanted - names else "")
+                   + (f"; timed on one side only: {listing(one_side)}" if one_side else ""))
 
     # Views read by the open timer and database
     scripts = {
@@ -637,7 +825,7 @@ def main():
         report("gds/TopMetal2", found["TopMetal2"] == 0, f"{found['TopMetal2']} shapes on TopMetal2")
 
     if misses:
-        print(f"handoff check: FAIL, {len(misses)} misses: {', '.join(misses)}")
+        print(f"handoff check: FAIL, {len(misses)} misses: {listing(misses, 30)}")
         sys.exit(1)
     print("handoff check: PASS")
 

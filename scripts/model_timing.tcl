@@ -1,25 +1,45 @@
-# Port slack of the block and of its timing model
+# Port slack of the block, its timing model and its constraint views
 
 set side $::env(MODEL_SIDE)
 set corner $::env(MODEL_CORNER)
 set views $::env(MODEL_VIEWS)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set_thread_count $::env(THREADS)
 
-# Ports timed on each clock, with their budget in ns
-set arcs {
-  core_clk 3.3 {vec_req_valid vec_req_write vec_req_base[0] vec_req_wdata[200] vec_req_ready vec_rsp_valid vec_rsp_rdata[100]}
-  dma_clk 5.0 {dma_in_valid dma_in_data[10] dma_out_ready dma_in_ready dma_out_valid dma_out_data[30]}
-  ring_clk 18.0 {ring_in_valid ring_in_first ring_in_data[3] ring_out_valid ring_out_first ring_out_data[12]}
+# Budget of each clock's ports in ns
+set budgets {core_clk 3.3 dma_clk 5.0 ring_clk 18.0}
+
+# Clock of each signal port, as the interface assigns them
+# scan_en and scan_mode reach registers of every clock, and are timed to
+# each clock in turn. Clocks and resets are not timed here.
+set port_clocks {
+  {^vec_} core_clk
+  {^dma_(in|out)_} dma_clk
+  {^ring_(in|out)_} ring_clk
+  {^scan_(in|out)\[[0-7]\]$} core_clk
+  {^scan_(in|out)\[8\]$} dma_clk
+  {^scan_(in|out)\[9\]$} ring_clk
+  {^scan_(en|mode)$} {core_clk dma_clk ring_clk}
+}
+set unclocked {core_clk dma_clk ring_clk core_rst_n dma_rst_n ring_rst_n}
+
+# Drivers and loads of each point
+# The clock ports are left undriven, as in the chip, whose clock tree drives
+# them, and as in the views, which set no driving cell. A driver there would
+# see the model's lumped pin in place of the block's port wire and move
+# every output of its clock.
+set points {
+  limits {driver sg13g2_buf_4 load 0.020}
+  weak {driver sg13g2_buf_1 load 0.100}
 }
 
 # Read the block flat, or its model inside the harness
-if {$side eq "block"} {
-  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-  set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-  # The SRAMs have no fast view at -40 C, so their -55 C view stands in,
-  # as it did when the models were written.
+# The SRAMs have no fast view at -40 C, so their -55 C view stands in, as
+# it did when the models were written.
+read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+if {$side in {block own view}} {
   set sram_corner [string map {m40C m55C} $corner]
-  read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
   foreach cell {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
     read_liberty $sram/lib/${cell}_$sram_corner.lib
   }
@@ -30,50 +50,143 @@ if {$side eq "block"} {
   read_verilog $::env(MODEL_HARNESS)
   link_design vmem_harness
 } else {
-  error "model timing: MODEL_SIDE is $side, not block or model"
+  error "model timing: MODEL_SIDE is $side, not block, model, own or view"
+}
+
+# Read the parasitics and the constraints
+# The block's own constraints place their port budgets after the clock
+# tree, which the arrival procedure learns from the flow's variable. It reads
+# the arrivals as it runs, so the wires must be read first.
+if {$side ne "model"} {
+  read_spef $views/vmem_$corner.spef
+}
+if {$side eq "own"} {
+  set ::clock_tree_built 1
 }
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
-if {$side eq "block"} {
-  read_spef $views/vmem_$corner.spef
-}
 
-# Set the same budgets and loads on both sides
-foreach {clock budget names} $arcs {
-  foreach name $names {
-    set port [get_ports $name]
-    if {[llength $port] != 1} {
-      error "model timing: no port $name"
-    }
-    if {[get_property $port direction] eq "input"} {
-      set_input_delay -clock $clock -max $budget $port
-      set_input_delay -clock $clock -min 0.0 $port
-    } else {
-      set_output_delay -clock $clock -max $budget $port
-      set_output_delay -clock $clock -min 0.0 $port
-      set_load 0.020 $port
+# Sort the ports by clock
+set signals {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in $unclocked} {
+    continue
+  }
+  set clocks {}
+  foreach {pattern port_clock} $port_clocks {
+    if {[regexp $pattern $name]} {
+      set clocks $port_clock
+      break
     }
   }
+  if {$clocks eq ""} {
+    error "model timing: port $name is on no clock"
+  }
+  lappend signals $name $clocks
+}
+puts "model timing: $side $corner, [expr {[llength $signals] / 2}] signal ports"
+
+# Worst slack of one port's paths on one clock, and for an input with a
+# known external delay the delay of its driver on that path
+proc port_slack {name clock delay {external none}} {
+  set port [get_ports $name]
+  set input [expr {[get_property $port direction] eq "input"}]
+  if {$input} {
+    set paths [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $delay]
+  } else {
+    set paths [find_timing_paths -from [get_clocks $clock] -to $port -path_delay $delay]
+  }
+  set worst none
+  set drive none
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+      if {$input && $external ne "none"} {
+        set start [lindex [get_property $path points] 0]
+        set drive [format %.6f [expr {[get_property $start arrival] - $external}]]
+      }
+    }
+  }
+  return [list $worst $drive]
 }
 
-# Write the worst setup and hold slack of each port
+# Write the worst setup and hold slack of every port
 set channel [open $::env(MODEL_OUTPUT) w]
-puts $channel "port\tclock\tcheck\tslack_ns"
-foreach {clock budget names} $arcs {
-  foreach name $names {
-    set port [get_ports $name]
-    set way [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+puts $channel "port\tclock\tcheck\tpoint\tslack_ns\tdrive_ns\twire_pf\tloads"
+set written 0
+
+if {$side in {own view}} {
+  # Time the ports as the constraints stand
+  foreach {name clocks} $signals {
+    if {[llength $clocks] > 1} {
+      continue
+    }
     foreach {check delay} {setup max hold min} {
-      set worst none
-      foreach path [find_timing_paths $way $port -path_delay $delay] {
-        set slack [get_property $path slack]
-        if {$worst eq "none" || $slack < $worst} {
-          set worst $slack
+      set slack [lindex [port_slack $name $clocks $delay] 0]
+      puts $channel "$name\t$clocks\t$check\tconstraints\t$slack\tnone\tnone\tnone"
+      incr written
+    }
+  }
+} else {
+  # Set the same budgets on both sides
+  foreach {name clocks} $signals {
+    if {[llength $clocks] > 1} {
+      continue
+    }
+    set port [get_ports $name]
+    set budget [dict get $budgets $clocks]
+    if {[get_property $port direction] eq "input"} {
+      set_input_delay -clock $clocks -max $budget $port
+      set_input_delay -clock $clocks -min 0.0 $port
+    } else {
+      set_output_delay -clock $clocks -max $budget $port
+      set_output_delay -clock $clocks -min 0.0 $port
+    }
+  }
+  # Measure each input's port net
+  # A model holds the net as one pin capacitance, so the wire and the
+  # loads on the block's side show how far its driver is apart.
+  set signal_inputs {}
+  set port_nets {}
+  foreach {name clocks} $signals {
+    set port [get_ports $name]
+    if {[get_property $port direction] ne "input"} {
+      continue
+    }
+    lappend signal_inputs $port
+    set net [get_nets -of_objects $port]
+    set wire [expr {[$net wire_capacitance [sta::cmd_corner] max] * 1e12}]
+    set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+    dict set port_nets $name [format "%.5f\t%d" $wire $loads]
+  }
+
+  foreach {point setting} $points {
+    # Drive and load the ports
+    set_driving_cell -lib_cell [dict get $setting driver] -pin X $signal_inputs
+    set_load [dict get $setting load] [all_outputs]
+
+    foreach {name clocks} $signals {
+      foreach clock $clocks {
+        # Time a port of every clock to each clock alone
+        if {[llength $clocks] > 1} {
+          set_input_delay -clock $clock -max [dict get $budgets $clock] [get_ports $name]
+          set_input_delay -clock $clock -min 0.0 [get_ports $name]
+        }
+        set net [expr {[dict exists $port_nets $name] ? [dict get $port_nets $name] : "none\tnone"}]
+        foreach {check delay external} [list setup max [dict get $budgets $clock] hold min 0.0] {
+          lassign [port_slack $name $clock $delay $external] slack drive
+          puts $channel "$name\t$clock\t$check\t$point\t$slack\t$drive\t$net"
+          incr written
+        }
+        if {[llength $clocks] > 1} {
+          unset_input_delay -clock $clock [get_ports $name]
         }
       }
-      puts $channel "$name\t$clock\t$check\t$worst"
-      puts "model timing: $side $corner $name $check $worst"
     }
+    puts "model timing: $side $corner, point $point timed"
   }
 }
 close $channel
+puts "model timing: $side $corner, $written slacks written to $::env(MODEL_OUTPUT)"

@@ -3,13 +3,15 @@
 
 # A copy of the real views with one fault in each: a LEF pin taken out, the
 # keep-out closed on Metal2 and an obstruction on TopMetal2, a Liberty port
-# turned round and a port's arcs dropped, the slow model standing in for the
-# fast one, one setup arc of the slow model 30 ps longer, a supply pin
-# misnamed and a supply port added in the netlist with supply pins, metal in
-# the GDS inside the keep-out and on TopMetal2, a pin moved along its side, a
-# spare cell moved, a flop left out of the spare map, a mode's constraints
-# copied without the common file, and a stale digest. planted.txt lists the
-# misses that the check must report.
+# turned round and a port's arcs dropped, a port left out of the slow model,
+# the slow model standing in for the fast one, one setup arc of the slow
+# model 30 ps longer, a supply pin misnamed and a supply port added in the
+# netlist with supply pins, metal in the GDS inside the keep-out and on
+# TopMetal2, a pin moved along its side, a spare cell moved, a flop left out
+# of the spare map, a constraint view pasted together with the sign-off's
+# arrival procedure as before, a view naming a port that does not exist, a view with a
+# clock arrival 50 ps late, and a stale digest. planted.txt lists the misses
+# that the check must report.
 
 import argparse
 import csv
@@ -84,7 +86,7 @@ def main():
         typical = drop_group(typical, timing, "lib arcs")
         end = typical.index("\n    }", start)
     (bad / "vmem_typ_1p20V_25C.lib").write_text(typical)
-    planted += ["lib/typ_1p20V_25C/directions", "lib/typ_1p20V_25C/arcs"]
+    planted += ["lib/typ_1p20V_25C/directions", "lib/typ_1p20V_25C/arcs", "model/typ_1p20V_25C/ports"]
 
     # Lengthen the setup arc of dma_in_valid in the slow model by 30 ps
     slow = (bad / "vmem_slow_1p08V_125C.lib").read_text()
@@ -94,8 +96,16 @@ def main():
     values = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group(0)) + 0.030:.5f}", slow[setup:end])
     if values == slow[setup:end] or 0 <= slow.find("pin(", start + 1) < end:
         sys.exit("handoff bad case: cannot plant the setup arc")
-    (bad / "vmem_slow_1p08V_125C.lib").write_text(slow[:setup] + values + slow[end:])
+    slow = slow[:setup] + values + slow[end:]
     planted.append("model/slow_1p08V_125C/dma_in_valid/setup")
+
+    # Leave ring_in_first out of the slow model
+    start = slow.find('    pin("ring_in_first") {')
+    if start < 0:
+        sys.exit("handoff bad case: cannot plant model/slow_1p08V_125C/ports")
+    slow = drop_group(slow, start, "model/slow_1p08V_125C/ports")
+    (bad / "vmem_slow_1p08V_125C.lib").write_text(slow)
+    planted += ["lib/slow_1p08V_125C/ports", "model/slow_1p08V_125C/ports"]
 
     # Give the fast corner the slow model, with its longer arc
     shutil.copy(bad / "vmem_slow_1p08V_125C.lib", bad / "vmem_fast_1p32V_m40C.lib")
@@ -141,9 +151,27 @@ def main():
     (bad / "spare_cells.csv").write_text(spares)
     planted += ["pin_order/rows", "spares/places"]
 
-    # Copy the shift constraints as they stand
-    shutil.copy(ROOT / "constraints" / "vmem_shift.sdc", bad / "vmem_shift.sdc")
-    planted.append("sdc/shift")
+    # Paste the common constraints into the typical shift view, arrival procedure and all
+    constraints = ROOT / "constraints"
+    pasted = replace_once((constraints / "vmem_shift.sdc").read_text(),
+                          "source [file join [file dirname [info script]] vmem_common.tcl]\n",
+                          (constraints / "vmem_common.tcl").read_text(), "sdc/shift_typ_1p20V_25C")
+    (bad / "vmem_shift_typ_1p20V_25C.sdc").write_text(pasted)
+    planted.append("sdc/shift_typ_1p20V_25C")
+
+    # Name the write strobes wrongly in the fast functional view
+    view = (bad / "vmem_func_fast_1p32V_m40C.sdc").read_text()
+    (bad / "vmem_func_fast_1p32V_m40C.sdc").write_text(replace_once(view, " vec_req_wstrb*}", " vec_req_strobe*}", "sdc/func_fast_1p32V_m40C"))
+    planted += ["sdc/func_fast_1p32V_m40C", "sdc/timing/func_fast_1p32V_m40C"]
+
+    # Make core_clk's late arrival 50 ps later in the slow functional view
+    view = (bad / "vmem_func_slow_1p08V_125C.sdc").read_text()
+    late = re.search(r"^set core_clk_late (\d+\.\d+)$", view, re.M)
+    if not late:
+        sys.exit("handoff bad case: cannot plant sdc/timing/func_slow_1p08V_125C")
+    view = view.replace(late.group(0), f"set core_clk_late {float(late.group(1)) + 0.050:.3f}")
+    (bad / "vmem_func_slow_1p08V_125C.sdc").write_text(view)
+    planted.append("sdc/timing/func_slow_1p08V_125C")
 
     # Write the manifest again, with the netlist's digest left stale
     lines = []

@@ -4,17 +4,19 @@ HANDOFF_SOURCE ?= $(BUILD)/flow
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func shift
 HANDOFF_INPUTS := final.odb final.def final.v final.gds
-HANDOFF_VIEWS := vmem.gds vmem.lef vmem.v vmem_supply.v vmem_func.sdc vmem_shift.sdc pin_order.csv spare_cells.csv spare_flops.csv \
-  $(foreach corner,$(HANDOFF_CORNERS),vmem_$(corner).lib vmem_$(corner).spef)
+HANDOFF_VIEWS := vmem.gds vmem.lef vmem.v vmem_supply.v pin_order.csv spare_cells.csv spare_flops.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),vmem_$(corner).lib vmem_$(corner).spef $(foreach mode,$(HANDOFF_MODES),vmem_$(mode)_$(corner).sdc))
 HANDOFF_SDC_FILE := constraints/vmem_views.sdc
-HANDOFF_ENV = HANDOFF_SOURCE=$(HANDOFF_WORK)/source HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC_FILE) THREADS=$(THREADS)
+HANDOFF_ENV = HANDOFF_SOURCE=$(HANDOFF_WORK)/source HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC_FILE) \
+  HANDOFF_SDC_TEMPLATES=$(HANDOFF_WORK)/sdc THREADS=$(THREADS)
 HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 HANDOFF_CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 HANDOFF_MACRO_LEF = $(foreach cell,$(MACRO_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
 HANDOFF_SUPPLY_MODELS := $(HANDOFF_WORK)/supply_models.v
 HANDOFF_CHECK_ARGS = --def $(HANDOFF_WORK)/source/final.def --tech-lef $(HANDOFF_TECH_LEF) --cell-lef $(HANDOFF_CELL_LEF) \
-  --macro-lef $(HANDOFF_MACRO_LEF)
+  --macro-lef $(HANDOFF_MACRO_LEF) --cell-lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib --sram-lib $(SRAM_DIR)/lib --macros $(MACRO_CELLS)
 
 .PHONY: handoff handoff-check
 
@@ -30,12 +32,12 @@ define handoff_run
 
 endef
 
-# Copy the constraints of one mode with the common file in place of its source line
+# Write one mode's constraints without the sign-off's arrival procedure, as a template
+# that each corner's session fills with its clock arrivals
 # $(1) mode
 define handoff_sdc
-	@{ echo "# Copy of constraints/vmem_$(1).sdc with constraints/vmem_common.tcl written in"; \
-	  sed -e '/^source .*vmem_common\.tcl\]$$/{' -e 'r constraints/vmem_common.tcl' -e 'd' -e '}' constraints/vmem_$(1).sdc; \
-	} > $(HANDOFF_DIR)/vmem_$(1).sdc
+	@mkdir -p $(HANDOFF_WORK)/sdc
+	@$(PYTHON) scripts/sdc_views.py --mode-sdc constraints/vmem_$(1).sdc --output $(HANDOFF_WORK)/sdc/vmem_$(1).sdc
 
 endef
 
@@ -56,31 +58,38 @@ handoff:
 	if [ "$$before" != "$$after" ]; then echo "handoff: the flow wrote its final files during the copy"; exit 1; fi; \
 	echo "handoff: copied $(HANDOFF_INPUTS) from $(HANDOFF_SOURCE)"
 	$(call handoff_run,layout,$(HANDOFF_ENV) HANDOFF_VIEW=layout $(LAYPNR) -exit flow/handoff.tcl)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(mode)))
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_run,$(corner),$(HANDOFF_ENV) HANDOFF_VIEW=$(corner) $(LAYPNR) -exit flow/handoff.tcl))
 	@cp $(HANDOFF_WORK)/source/final.gds $(HANDOFF_DIR)/vmem.gds
 	@cp $(HANDOFF_WORK)/source/final.v $(HANDOFF_DIR)/vmem.v
-	$(call handoff_sdc,func)
-	$(call handoff_sdc,shift)
 	@$(PYTHON) scripts/pin_order.py --def $(HANDOFF_WORK)/source/final.def --output $(HANDOFF_DIR)/pin_order.csv
 	@$(PYTHON) scripts/spare_map.py --def $(HANDOFF_WORK)/source/final.def --lef $(HANDOFF_CELL_LEF) \
 	  --output $(HANDOFF_DIR)/spare_cells.csv --flops $(HANDOFF_DIR)/spare_flops.csv
 	@cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > manifest.sha256
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views and manifest.sha256 in $(HANDOFF_DIR)"
 
-# Time the ports of the block and of each model, one corner per session
+# Time the ports of the block and of each model, one corner per session,
+# and the block with each constraint view and with its own constraints
 # A session that fails leaves no table, and the check then misses its corner.
 # $(1) views, $(2) results
 define handoff_timing
 	@mkdir -p $(2)/timing
 	@$(PYTHON) scripts/model_harness.py --netlist $(1)/vmem.v --output $(2)/timing/harness.v
-	@for corner in $(HANDOFF_CORNERS); do for side in block model; do \
-	  log=$(2)/timing/$${side}_$$corner.log; \
-	  echo "handoff-check: $$side timing at $$corner, log in $$log"; \
-	  MODEL_SIDE=$$side MODEL_CORNER=$$corner MODEL_VIEWS=$(1) MODEL_HARNESS=$(2)/timing/harness.v \
-	  MODEL_SDC=$(HANDOFF_SDC_FILE) MODEL_OUTPUT=$(2)/timing/$${side}_$$corner.tsv THREADS=$(THREADS) \
-	    $(LAYPNR) -exit scripts/model_timing.tcl > $$log 2>&1 \
-	  || { rm -f $(2)/timing/$${side}_$$corner.tsv; tail -5 $$log; echo "handoff-check: $$side timing at $$corner failed"; }; \
-	done; done
+	@for corner in $(HANDOFF_CORNERS); do \
+	  for side in block model $(foreach mode,$(HANDOFF_MODES),own_$(mode) view_$(mode)); do \
+	    case $$side in \
+	      own_*) sdc=constraints/vmem_$${side#own_}.sdc;; \
+	      view_*) sdc=$(1)/vmem_$${side#view_}_$$corner.sdc;; \
+	      *) sdc=$(HANDOFF_SDC_FILE);; \
+	    esac; \
+	    log=$(2)/timing/$${side}_$$corner.log; \
+	    echo "handoff-check: $$side timing at $$corner, log in $$log"; \
+	    MODEL_SIDE=$${side%_*} MODEL_CORNER=$$corner MODEL_VIEWS=$(1) MODEL_HARNESS=$(2)/timing/harness.v \
+	    MODEL_SDC=$$sdc MODEL_OUTPUT=$(2)/timing/$${side}_$$corner.tsv THREADS=$(THREADS) \
+	      $(LAYPNR) -exit scripts/model_timing.tcl > $$log 2>&1 \
+	    || { rm -f $(2)/timing/$${side}_$$corner.tsv; tail -5 $$log; echo "handoff-check: $$side timing at $$corner failed"; }; \
+	  done; \
+	done
 
 endef
 

@@ -186,8 +186,47 @@ foreach bank $banks span $spans {
     set net [[repeater_input [observe_driver $net]] getNet]
   }
   set loads [input_loads $net]
+
+  # Take the nearest sibling net under the same buffer when this one is full
   if {$loads >= $cts_cluster_size} {
-    error "cts: [$net getName] has $loads loads, so the gate of [$macro getName] cannot join it"
+    lassign [$gate getLocation] gate_x gate_y
+    set parent [[repeater_input [observe_driver $net]] getNet]
+    set best ""
+    foreach iterm [$parent getITerms] {
+      set sibling_driver [$iterm getInst]
+      if {![$iterm isInputSignal] || ![repeater $sibling_driver]} {
+        continue
+      }
+      set sibling [observe_output $sibling_driver]
+      if {[input_loads $sibling] >= $cts_cluster_size} {
+        continue
+      }
+      lassign [$sibling_driver getLocation] x y
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $sibling
+        set best_distance $distance
+      }
+    }
+
+    # Add a sibling buffer when every net at that level is full
+    if {$best eq "" && [input_loads $parent] < $cts_cluster_size} {
+      set full_driver [observe_driver $net]
+      set sibling_driver [odb::dbInst_create $block [$full_driver getMaster] "[$full_driver getName]_bank"]
+      set best [odb::dbNet_create $block "[$net getName]_bank"]
+      [repeater_input $sibling_driver] connect $parent
+      [$sibling_driver getFirstOutput] connect $best
+      lassign [$full_driver getLocation] x y
+      $sibling_driver setLocation $x $y
+      $sibling_driver setPlacementStatus PLACED
+      puts "cts: [$sibling_driver getName] added beside [$full_driver getName]"
+    }
+    if {$best eq ""} {
+      error "cts: [$net getName], its siblings and their driver's net have $cts_cluster_size loads each, so the gate of [$macro getName] cannot join them"
+    }
+    puts "cts: [$net getName] is full, [$best getName] under the same buffer takes the gate of [$macro getName]"
+    set net $best
+    set loads [input_loads $net]
   }
   $gate_pin disconnect
   $gate_pin connect $net

@@ -10,6 +10,9 @@ set_routing_layers -signal $signal_layers
 # Place globally, driven by timing and routing
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Replace the placer's buffers on constants and on the scan enable
+source [file join [file dirname [info script]] fanout_trees.tcl]
+
 # Count the logic instances
 set logic 0
 foreach inst [$block getInsts] {

@@ -78,7 +78,7 @@ $(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/3_grid.stamp
 place: $(FLOW_DIR)/placed.def
 
 $(FLOW_DIR)/4_place.stamp: $(FLOW_DIR)/3_grid.odb FORCE
-	$(call stamp,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(FLOW_DIR)/3_grid.odb,$(THREADS))
+	$(call stamp,$(FLOW_COMMON) flow/place.tcl flow/fanout_trees.tcl flow/scan_stitch.tcl $(FLOW_DIR)/3_grid.odb,$(THREADS))
 
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.stamp
 	$(call logged,4_place,$(STAGE_ENV) $(LAYPNR) -exit flow/place.tcl)

@@ -37,7 +37,7 @@ define logged
 	fi
 endef
 
-.PHONY: synth floorplan scan grid place cts groute route eco finish clock-report physical-check signoff place-report picture floorplan-check equiv place-bg flow-clean FORCE
+.PHONY: synth floorplan scan grid place cts groute route eco finish clock-report physical-check signoff place-report picture floorplan-check equiv place-bg flow-clean cell-census FORCE
 FORCE:
 
 # Synthesis
@@ -208,6 +208,20 @@ place-report: $(FLOW_DIR)/reports/place_ends.tsv
 
 $(FLOW_DIR)/reports/place_ends.tsv: $(FLOW_DIR)/4_place.odb tools/place_report.tcl
 	$(call logged,place_report,$(STAGE_ENV) $(LAYPNR) -exit tools/place_report.tcl)
+
+# Cells by class at each stage, and the repair's buffers by the unit at the root of their tree
+CENSUS_STAGES := 4_place 5_cts 6_groute 7_eco final
+
+cell-census: $(FLOW_DIR)/final.odb
+	@mkdir -p $(FLOW_DIR)/census $(LOG_DIR)
+	@for stage in $(CENSUS_STAGES); do \
+	  $(STAGE_ENV) CENSUS_STAGE=$$stage CENSUS_OUTPUT=$(FLOW_DIR)/census/$$stage.tsv \
+	    $(LAYPNR) -exit scripts/cell_census.tcl > $(LOG_DIR)/census_$$stage.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/census_$$stage.log; echo "cell-census: $$stage failed"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/cell_census.py --stages $(foreach stage,$(CENSUS_STAGES),$(FLOW_DIR)/census/$(stage).tsv) \
+	  > $(FLOW_DIR)/reports/cell_census.txt
+	@cat $(FLOW_DIR)/reports/cell_census.txt
 
 # Run the placement in the background
 place-bg:

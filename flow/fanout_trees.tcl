@@ -69,17 +69,19 @@ proc cluster_pins {iterms size} {
 }
 
 # Drive each group of pins from a new cell at the group's centre
-# Returns the input pins of the new cells.
+# Returns the input pins of the new cells. Nets and cells take different
+# names, because a Verilog netlist cannot hold a net and an instance of
+# one name.
 proc drive_groups {block groups master prefix} {
   set db [ord::get_db]
   set inputs {}
   set index 0
   foreach group $groups {
-    while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_$index] ne "NULL"} {
+    while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_${index}_out] ne "NULL"} {
       incr index
     }
     set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$index]
-    set net [odb::dbNet_create $block ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_${index}_out]
     [$inst getFirstOutput] connect $net
     set sum_x 0
     set sum_y 0

@@ -29,3 +29,18 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 015_fold_wires_only,706eaac,route and ECO,-0.072,-0.07,0.053,561,,,"folds repaired for wires only at global route; routed repair 0.072 ns short on an observation path; trial not kept"
 015_observation_branches,706eaac,route and ECO,0.180,0.0,0.052,598,,2339381,"taps moved, wires repaired, branches folded, one timing repair; 0 of 1397 driven pin nets unobserved, 128 tied; flow slacks"
 016_release,a355856,sign-off and hand-off,0.096,0.0,0.051,518,1,2340476,"release run from a clean clone: macro gates moved up, observation branches folded; SIGNOFF OPEN, only TM2.c (tool row) open; physical misses on overflow only; every driven macro input pin net observed; hand-off views checked"
+017_run016_flow,74e8d09,global route,0.033,0.0,0.086,518,,2340476,"run 016's flow counted by cell class: 38,778 placed cells, 42,445 at global route, 11,614 repair buffers; 1,010 behind tie cells, 1,299 on scan_en"
+017_no_timing_placement,74e8d09,placement,-3.475,-255.94,,,,2317762,"placement not timing-driven: 39,604 placed cells, synthesis buffers kept; trial not kept"
+017_area_price,74e8d09,placement,0.007,0.0,,,,2300053,"lower price of area for speed or slack given to area: 38,876 to 39,012 placed cells; trial not kept"
+017_small_buffers_barred,74e8d09,placement,0.524,0.0,,,,2360917,"buf_1, buf_2, inv_1 and inv_2 barred from repair: 38,236 placed cells, area +2.7%; trial not kept"
+017_design_rules_again,74e8d09,placement,-0.643,-4.20,,,,2312232,"placer's buffers taken out and design rules repaired again: 39,063 placed cells; trial not kept"
+017_placer_repair_late,74e8d09,placement,0.035,0.0,,,,2306043,"placer's repair kept only below overflow 0.2: 39,579 placed cells; never: 39,821; trial not kept"
+017_no_synthesis_buffers,74e8d09,global route,-0.318,-0.32,0.089,615,,,"synthesis buffers removed before placement: 42,927 cells at global route, 1,761 hold buffers; with no placer repair 42,559 and overflow 2,111; trial not kept"
+017_trees_rebuilt,74e8d09,placement,-0.048,-0.14,,,,2321736,"placer's trees rebuilt by place on nets with 1 ns of slack: 39,524 placed cells; trial not kept"
+017_ties_scan_tree,ed6096e,route and ECO,0.181,0.0,0.059,501,0,,"kept: a tie cell for every eight constant pins and a clustered scan_en tree; 37,399 placed, 40,726 at global route, 41,141 final cells, 9,813 repair buffers; sign-off slack +0.483 ns, hold +0.056 ns"
+017_power_recovery,74e8d09,global route,-0.261,-0.36,0.089,678,,,"power recovery after the tree's repair: 41,143 cells at global route; with recovery at global route too 41,122 and overflow 633; trial not kept"
+017_parity_buffers,ed6096e,route and ECO,0.204,0.0,0.064,551,,,"parity gates driving over 100 um buffered at global route: 41,659 final cells, routed repair added 735 buffers; trial not kept"
+017_routed_repair_zero,ed6096e,ECO,-0.036,,0.059,,560,,"routed repair aiming at zero, with and without sizing first: 806 buffers in one round, detailed route left 560 violations, extraction refused; trial not kept"
+017_density,9cb16e2,global route,-0.070,,0.070,932,,,"placement density 0.55: 40,342 cells at global route; 0.65: 40,635 and overflow 596; trial not kept"
+017_no_crosstalk_cures,9cb16e2,global route,-0.164,,0.096,989,,,"repair's crosstalk cures on resets and macro inputs turned off: 40,579 cells at global route; trial not kept"
+017_clock_clusters,9cb16e2,global route,0.021,,0.080,528,,,"clock tree clusters of 150 um: 40,504 cells at global route, 702 hold buffers; 100 um: 40,549, setup -0.646, overflow 750; trial not kept"

@@ -88,10 +88,13 @@ $(FLOW_DIR)/placed.def $(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb
 
 # Clock trees, timing repair behind them
 # The tree builder spends skew on data paths unless a limit bounds it, and
-# the port registers must stay within 300 ps of the mean arrival.
+# the port registers must stay within 300 ps of the mean arrival. Left to
+# look at the data paths, it built the tree of run 018 from large buffers
+# with skew on purpose, for 1.6 mW more clock power than run 016's; built
+# without them, the same placement gave 83.4 mW in all against 85.8.
 FLOW_SDC_FILES := constraints/vmem_flow.sdc constraints/vmem_common.tcl
 LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=constraints/vmem_flow.sdc THREADS=$(THREADS)
-CTS_ARGS ?= -max_skew 0.25
+CTS_ARGS ?= -max_skew 0.25 -no_timing
 
 cts: $(FLOW_DIR)/5_cts.odb
 

@@ -46,3 +46,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 017_clock_clusters,9cb16e2,global route,0.021,,0.080,528,,,"clock tree clusters of 150 um: 40,504 cells at global route, 702 hold buffers; 100 um: 40,549, setup -0.646, overflow 750; trial not kept"
 018_release_attempt,9cb16e2,sign-off and hand-off,0.483,0.0,0.056,501,1,,"first release 1.1 attempt from a clean clone: 41,141 placed cells, 9,813 repair buffers; SIGNOFF OPEN, only TM2.c; power 85.81 mW, clock tree +1.64 mW with skew on purpose; hand-off check misses scan_out[3] and scan_out[7] by 0.58 and 0.54 ps at the weak point"
 018_balanced_tree,9cb16e2,sign-off power and slack,0.407,0.0,0.064,501,,,"run 018's placement with the tree built without looking at the data paths: 83.39 mW; not taking skew on purpose alone changed nothing"
+019_release_1_1,d461583,sign-off and hand-off,0.407,0.0,0.064,448,1,2339704,"release 1.1 from a clean clone: balanced clock trees, tie cells, scan enable tree; 41,819 placed cells, 10,242 repair buffers, 83.39 mW; SIGNOFF OPEN, only TM2.c; physical misses on overflow only; hand-off models miss 5 ps on two outputs at the weak point by under 0.6 ps"

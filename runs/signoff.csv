@@ -6,16 +6,16 @@ vmem,bench_steal_off_dma_writes,0
 vmem,bench_vector_bits_per_cycle,384
 vmem,bench_workload_end_ns,33121
 vmem,bench_workload_start_ns,5735
-vmem,cell_area_um2,688255
+vmem,cell_area_um2,687482
 vmem,core_area_um2,4.44043e+06
 vmem,die_area_um2,4.71475e+06
 vmem,excepted_endpoints,3474
 vmem,exceptions,14
-vmem,hold_slack_ns,0.050631
+vmem,hold_slack_ns,0.064016
 vmem,max_delays_ns,48.333
 vmem,period_ns,8.333
-vmem,power_mw,84.2663
-vmem,setup_slack_ns,0.095599
+vmem,power_mw,83.3934
+vmem,setup_slack_ns,0.406866
 vmem,synth_cells,30889
 vmem,timed_endpoints,29395
-vmem,wire_length_um,5.48962e+06
+vmem,wire_length_um,5.42696e+06

@@ -4,7 +4,8 @@ Design review
 Findings O1 to B5 come from the architecture's design review, and R1 to R6
 from a second review of the plan. Both reviews worked concrete cases through
 the requirements and the plan, and neither ran anything. C1 to C5 were found
-later, in the sign-off runs and the project's own checks on the layout. Each row gives the
+later, in the sign-off runs and the project's own checks on the layout, and
+D1 to D6 in a review of release 1.0's hand-off views and cell count. Each row gives the
 failing case, its severity, the change that followed, and what covers it
 now: a testbench run (``test=...`` with the task or check inside it), a
 netlist check (``make scan-check``, ``make xcheck``, ``make bist-netlist``),
@@ -285,3 +286,61 @@ in every run (see the plan, section Testbench runs).
        the release run leaves them out above 10,000 cells.
      - 862 rules on the filled GDS of runs 012 and 016 (about an hour
        each): no marker beyond TopMetal2 density (TM2.c), the chip's layer.
+   * - D1
+     - The hand-off's SDC views held the common constraints pasted in, with
+       the source of the sign-off installation's arrival procedure and its
+       calls, so a chip's timer without that installation stopped on them.
+       The view check looked only for a source of the project's own files.
+     - high
+     - Each corner's hand-off session writes one view for each mode with
+       the mean clock arrivals as numbers. The check reads every view in
+       a plain timer session in a scratch folder and fails on any source,
+       unknown command, warning on a name or outside path.
+     - ``make handoff-check`` (run 019): six views read clean; the planted
+       pasted view and a view naming a missing port fail.
+   * - D2
+     - The overflow miss was listed as ``physical:route/overflow``, the
+       sign-off's key form, though it is the project's own check.
+     - low
+     - The key is ``route_overflow`` in ``signoff/pending``, the physical
+       check and the documents.
+     - ``signoff run --only lock`` passes; the physical check prints
+       ``route_overflow`` (run 019).
+   * - D3
+     - 11,663 of run 016's 42,521 placed cells were repair buffers, 1,010
+       of them behind tie cells and 1,299 on scan_en, which is not timed.
+     - medium
+     - A tie cell for every eight constant pins and a scan enable tree by
+       place after global placement; clock trees built without skew on
+       purpose, for power. The rest serves the fanout limit and the long
+       wires; fourteen trials found no other cut, and the targets of
+       37,000 cells and 5,831 buffers are missed.
+     - ``make cell-census`` (runs 017 and 019): 41,819 cells,
+       10,242 repair buffers; workload power 83.4 mW against
+       84.3.
+   * - D4
+     - The timing models were compared with the block on 19 of 1,036
+       signal ports, at one input slew and load.
+     - medium
+     - Every signal port, setup and hold, each corner in its own session,
+       at the limits' driver and load and at a weak point, clock ports
+       undriven as in the chip.
+     - ``make handoff-check`` (run 019): 4,160 comparisons per corner; every port within 5 ps but scan_out[2] and vec_rsp_rdata[11] at the weak point, slow setup (5.60 and 5.28 ps, pessimistic); the planted model fault and missing port fail.
+   * - D5
+     - No router had read the abstract.
+     - medium
+     - A test top with the kit's technology LEF routes a net to every
+       signal pin with the detailed router, and 16 nets across the
+       keep-out on Metal1 to Metal3, on a bad copy first.
+     - ``make handoff-check`` (run 019): 1,042 of 1,042 pins reached, 16 of 16 keep-out nets on Metal1 to Metal3, 0 violations; the bad copy misses the moved pin and the blocked keep-out nets.
+   * - D6
+     - The sign-off times each output against one register of the block
+       and credits the clock path that it shares with the launching
+       register, up to 135 ps on run 016, which the chip's own register
+       does not share.
+     - low
+     - None in the block's constraints, whose budget the sign-off defines
+       from the mean arrival. The constraint views for the chip leave the
+       credit out, and the integration notes say so.
+     - ``make handoff-check`` times the block with each view against its
+       own constraints (run 019).

@@ -400,10 +400,10 @@ ports and for the presence of the reset ports.
 
 The tolerance is 5 ps. The table gives the largest difference of each
 interface over both points, model slack less block slack, from the routed
-design of run 016. A positive figure in a hold column means that the model
+design of run 019. A positive figure in a hold column means that the model
 is optimistic by that much.
 
-.. list-table:: Model against block (ps, run 016)
+.. list-table:: Model against block (ps, run 019)
    :header-rows: 1
 
    * - Ports
@@ -414,111 +414,45 @@ is optimistic by that much.
      - Fast setup
      - Fast hold
    * - ``vec_*``
-     - -4.72
-     - -2.72
-     - -4.36
-     - +1.11
-     - -3.80
-     - +0.68
+     - -5.28
+     - -2.70
+     - -4.57
+     - +1.09
+     - -4.09
+     - +0.66
    * - ``dma_*``
-     - -1.69
+     - -1.68
      - +1.69
-     - -1.11
-     - +1.11
-     - -0.91
-     - +0.74
+     - -1.12
+     - +1.12
+     - -0.93
+     - +0.73
    * - ``ring_*``
-     - -1.92
-     - +1.31
-     - -2.90
-     - +0.92
-     - -3.87
-     - +0.68
+     - -2.25
+     - +1.50
+     - -3.09
+     - +0.95
+     - -3.97
+     - +0.76
    * - ``scan_*``
-     - -21.88
-     - +21.84
-     - -17.82
-     - +17.76
-     - -14.89
-     - +14.84
+     - -5.60
+     - +3.28
+     - -2.87
+     - +2.42
+     - -2.04
+     - +1.92
 
-Every port but ``scan_en`` is within the tolerance. Without ``scan_en`` the
-``scan_*`` row would read -4.07, +3.36, -2.66, +2.48, -2.09 and +2.02 ps.
-The check reports ``scan_en`` as a miss at every corner, so the hand-off
-check fails on run 016.
+Every port is within the tolerance but two outputs at the weak point at
+the slow corner, ``scan_out[2]`` by -5.60 ps and ``vec_rsp_rdata[11]`` by
+-5.28 ps, where the model is pessimistic in setup. The check reports both
+as misses, so the hand-off check fails on run 019. The cause was not traced
+port by port, because the check splits a miss into the driver's share and
+the rest only for inputs.
 
-``scan_en`` has no buffer at its pin, and its port net runs across the
-block to its two loads with 80.2 fF of wire at the slow corner, the largest
-port net of the block (``scan_mode`` is next with 27.7 fF). The model holds
-that net as one pin capacitance of 87.5 fF. The check splits each miss into
-the share of the port's driver and the rest behind the pin:
-
-.. list-table:: scan_en, largest miss of each corner and check (run 016)
-   :header-rows: 1
-
-   * - Corner
-     - Check
-     - Clock, point
-     - Difference (ps)
-     - Driver (ps)
-     - Rest (ps)
-     - Port wire (fF)
-   * - Slow
-     - Setup
-     - ``core_clk``, weak
-     - -21.88
-     - -10.09
-     - -11.79
-     - 80.2
-   * - Slow
-     - Hold
-     - ``dma_clk``, weak
-     - +21.84
-     - +10.09
-     - +11.76
-     - 80.2
-   * - Typical
-     - Setup
-     - ``core_clk``, weak
-     - -17.82
-     - -9.20
-     - -8.61
-     - 71.6
-   * - Typical
-     - Hold
-     - ``dma_clk``, weak
-     - +17.76
-     - +9.20
-     - +8.56
-     - 71.6
-   * - Fast
-     - Setup
-     - ``core_clk``, weak
-     - -14.89
-     - -8.38
-     - -6.51
-     - 63.0
-   * - Fast
-     - Hold
-     - ``dma_clk``, weak
-     - +14.84
-     - +8.38
-     - +6.46
-     - 63.0
-
-The driver share is the lumped pin against a resistive net. In the block
-the wire's resistance shields part of its capacitance from the driver, while
-the model's pin presents all of it, so the sg13g2_buf_1 is 10.1 ps slower
-into the model at the slow corner. The rest lies behind the pin. The block's
-timer carries the driver's edge through the port wire to the two loads,
-while the model's arcs are indexed by the edge at its pin alone. With an
-ideal edge at the port and no driving cell on either side, the setup
-difference to ``core_clk`` at the slow corner turns to +5.6 to +7.6 ps for
-edges of 0.1 to 1.0 ns, and the hold difference stays within 0.9 ps. Both
-shares come from the long port net. The next layout places a buffer at the
-``scan_en`` pin, so that its port net is short. Until then the model is
-pessimistic in setup and optimistic in hold at ``scan_en``, so add 22 ps to
-your hold margin on paths from ``scan_en``, or time the block flat there.
+In run 016 ``scan_en`` had no buffer at its pin, and its port net ran across
+the block with 80.2 fF of wire. The model holds a port net as one pin
+capacitance, which cost up to 21.9 ps there. Since run 018 a buffer stands
+at the ``scan_en`` pin, and the port is within 5 ps.
 
 Parasitics
 ~~~~~~~~~~
@@ -554,7 +488,7 @@ own Liberty files and parasitics alone. Registers behind a clock gate that
 the mode holds off are left out too (42 observation flops on ``core_clk``
 and 6 on ``dma_clk`` in the functional mode).
 
-.. list-table:: Mean clock arrival at the registers, late and early (ns, run 016, both modes)
+.. list-table:: Mean clock arrival at the registers, late and early (ns, run 019, functional mode)
    :header-rows: 1
 
    * - Clock
@@ -562,17 +496,17 @@ and 6 on ``dma_clk`` in the functional mode).
      - Typical
      - Fast
    * - ``core_clk``
-     - 2.299, 2.080
-     - 1.410, 1.275
-     - 0.906, 0.819
+     - 2.338, 2.115
+     - 1.434, 1.298
+     - 0.918, 0.831
    * - ``dma_clk``
-     - 0.894, 0.809
-     - 0.566, 0.512
-     - 0.384, 0.347
+     - 1.064, 0.963
+     - 0.662, 0.599
+     - 0.435, 0.394
    * - ``ring_clk``
-     - 0.797, 0.721
-     - 0.494, 0.447
-     - 0.324, 0.293
+     - 0.992, 0.898
+     - 0.612, 0.554
+     - 0.400, 0.362
 
 The shift mode's early ``core_clk`` mean is 1 ps later at the typical and
 fast corners, because its observation flops are clocked.
@@ -608,7 +542,7 @@ the pin shape, the wires join it to its port, and no violation names its
 net. A keep-out net counts when its wires join its two ports, stay inside
 the keep-out and carry no violation.
 
-.. list-table:: Routing to the abstract (run 016's views)
+.. list-table:: Routing to the abstract (run 019's views)
    :header-rows: 1
 
    * - Top

@@ -215,7 +215,12 @@ $(FLOW_DIR)/reports/place_ends.tsv: $(FLOW_DIR)/4_place.odb tools/place_report.t
 # Cells by class at each stage, and the repair's buffers by the unit at the root of their tree
 CENSUS_STAGES := 4_place 5_cts 6_groute 7_eco final
 
-cell-census: $(FLOW_DIR)/final.odb
+# It reads the databases as they are and never runs the flow, because a
+# stamp that differs, such as another THREADS, would rebuild every stage.
+cell-census:
+	@for stage in $(CENSUS_STAGES); do \
+	  test -s $(FLOW_DIR)/$$stage.odb || { echo "cell-census: no $(FLOW_DIR)/$$stage.odb, make finish first"; exit 1; }; \
+	done
 	@mkdir -p $(FLOW_DIR)/census $(LOG_DIR)
 	@for stage in $(CENSUS_STAGES); do \
 	  $(STAGE_ENV) CENSUS_STAGE=$$stage CENSUS_OUTPUT=$(FLOW_DIR)/census/$$stage.tsv \

@@ -508,8 +508,8 @@ and 6 on ``dma_clk`` in the functional mode).
      - 0.612, 0.554
      - 0.400, 0.362
 
-The shift mode's early ``core_clk`` mean is 1 ps later at the typical and
-fast corners, because its observation flops are clocked.
+In run 016 the shift mode's early ``core_clk`` mean was 1 ps later at the
+typical and fast corners, because its observation flops are clocked.
 
 On run 016 the views time every port of both modes within 4.9 ps of the
 block's own constraints at the inputs. At the outputs they are up to 135 ps

@@ -55,9 +55,10 @@ in every run (see the plan, section Testbench runs).
    * - O4
      - Forced steals cost vector cycles where the idle bank does not move.
      - low
-     - STEAL_AGE resets to 0 (never). Each bank serves its own slot, so one
-       bubble serves every aged slot. DMA progress then depends on the idle
-       bank moving.
+     - STEAL_AGE resets to 0 (never) in releases 1.0 and 1.1, and to 16 in
+       release 1.2. Each bank serves its own slot, so one bubble serves every
+       aged slot. With STEAL_AGE 0, DMA progress depends on the idle bank
+       moving.
      - ``test=steal``. With STEAL_AGE 0, 1,500 loads at one base take 1,500
        cycles and no DMA word is written (``FIGURE steal_off_dma_writes``
        0). With STEAL_AGE 16 the fill completes with 45 bubbles, at most two

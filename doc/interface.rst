@@ -223,49 +223,68 @@ Registers
    * - Address
      - Name
      - Access
+     - Reset
      - Fields
    * - 0x00
      - ID
      - RO
-     - [31:16] 0x564D, [15:8] version 1, [7:0] LANES (0x564D0106 at 6 lanes)
+     - constant
+     - [31:16] 0x564D, [15:8] version 2, [7:0] LANES (0x564D0206 at 6 lanes)
    * - 0x01
      - DMA_START
      - RW
+     - 0
      - [12:0] START
    * - 0x02
      - DMA_STRIDE
      - RW
+     - 0
      - [12:0] STRIDE
    * - 0x03
      - DMA_COUNT
      - RW
+     - 0
      - [12:0] COUNT
    * - 0x04
      - DMA_CTRL
      - RW
+     - 0
      - [0] GO (writing 1 starts a job, reads 0), [1] DIR (0 fill, 1 drain)
    * - 0x05
      - STEAL_AGE
      - RW
+     - 16
      - [7:0] core cycles a slot may wait before a forced steal, 0 never
    * - 0x06
      - DMA_STATUS
      - RO
+     - 0
      - [0] BUSY, [1] DONE, [2] ABORTED, [3] REFUSED, [4] LOST, [28:16] WORDS
    * - 0x08
      - BIST_CTRL
      - RW
+     - 0
      - [0] START (writing 1 starts BIST, reads 0)
    * - 0x09
      - BIST_STATUS
      - RO
+     - 0
      - [0] BUSY, [1] DONE, [2] PASS, [3] ABORTED, [4] REFUSED, [26:16] FAIL_MAP
    * - 0x0A
      - BIST_FAIL
      - RO
+     - 0
      - [8:0] row, [19:16] macro index, [31] valid
 
-Every register resets to 0 except ID. Unlisted bits read 0.
+Unlisted bits read 0.
+
+The table gives release 1.2. Releases 1.0 and 1.1 have version 1 in ID
+(0x564D0106 at 6 lanes) and reset STEAL_AGE to 0. On them a job that starts
+before software writes STEAL_AGE has no forced steals, and it can wait
+without bound behind traffic that keeps its bank busy (the plan, section
+Forced steal). Read the version field of ID to tell the releases apart. If
+your software must also run on release 1.0 or 1.1, write STEAL_AGE before the
+first GO.
 
 Commands and status
 ~~~~~~~~~~~~~~~~~~~

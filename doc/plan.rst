@@ -329,10 +329,17 @@ which every offered slot was granted, so the empty cycles of one stream of
 steals never follow each other. The bound of STEAL_AGE + ``LANES`` + 2 cycles
 (Protocol models, section Decisions) counts from the offer.
 
-STEAL_AGE resets to 0, which means never. By default the vector rate is never
-reduced, and DMA progress then depends on the idle bank moving, as it does in
-corner turns. Traffic that keeps the same bank idle (repeated stride-1 loads
-at one base) stalls the DMA until software sets STEAL_AGE.
+In release 1.2 STEAL_AGE resets to 16. A job that starts before software
+writes STEAL_AGE therefore has each slot served within 16 + ``LANES`` + 2
+cycles of its offer (24 at 6 lanes), and each forced steal costs one vector
+cycle. A STEAL_AGE of 0 written by software still means never.
+
+Releases 1.0 and 1.1 reset STEAL_AGE to 0. On them the vector rate is never
+reduced by default, and DMA progress then depends on the idle bank moving, as
+it does in corner turns. Traffic that keeps a job's bank busy in every cycle
+stalls the job without bound until software sets STEAL_AGE. Repeated stride-1
+loads at one base do this, and so do loads at stride 9, whose six lanes all
+fall in one bank and replay on it in every cycle.
 
 Job end and direction
 ~~~~~~~~~~~~~~~~~~~~~
@@ -919,8 +926,42 @@ point tap's drop depends on its size. With the bars it is 0.71% (0.69% on a
 5 um mesh), and the worst node lies mid-height at the east or west edge.
 At 8 lanes the estimate is 0.80%. The drop is an estimate, because the model
 smears the straps, ignores via resistance and takes the sheet resistances at
-room temperature. The sign-off's own drop analysis from the ten taps has not
-yet run on a routed design.
+room temperature.
+
+The sign-off's own drop analysis feeds the routed grid from the ten taps at
+the measured workload power, and it has run in every release run since run
+016. The estimate above is for 113 mW, while the measured power is about
+84 mW, so the measured drop is compared with the estimate scaled to that
+power (0.71% times 84/113, about 0.53%):
+
+.. list-table:: Static drop, estimate and sign-off
+   :header-rows: 1
+
+   * - Run
+     - Power
+     - VDD
+     - VSS
+     - Worst node
+   * - estimate (2-D sheet)
+     - 113.4 mW
+     - 0.71%
+     - 0.62%
+     - mid-height, east or west edge
+   * - 016 (release 1.0)
+     - 84.27 mW
+     - 0.90%
+     - 0.71%
+     - VDD (524, 1115), VSS (11, 983)
+   * - 019 (release 1.1)
+     - 83.39 mW
+     - 0.82%
+     - 0.71%
+     - VDD (81, 1153), VSS (12, 1051)
+
+The measured drop is about 1.6 times the scaled estimate, because the
+sign-off includes the vias and the cell rails that the sheet model leaves
+out, but the worst nodes lie where the model puts them, at mid-height near
+the west edge, and every figure is about half the 1.6% limit.
 
 Budgets at the slow corner
 --------------------------
@@ -1003,11 +1044,13 @@ and every run ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``test=ring``
      - register map, hop counts, done frames, idle cycles inside frames,
        back-to-back frames, a ring reset released inside a frame, and a
-       frame right after a ring reset
+       frame right after a ring reset. From release 1.2 it also requires ID
+       0x564D0206 and STEAL_AGE 16 after power-up and after a ring reset
    * - ``test=resets``
      - ring reset during a fill and after it, core and dma reset in
        mid-fill and mid-drain, a ring reset at 21 offsets after a GO, and a
-       core reset just after a GO, all beside vector traffic
+       core reset just after a GO, all beside vector traffic. From release
+       1.2 it also requires STEAL_AGE 16 after the ring reset during a fill
    * - ``test=bist_banks``
      - passing runs, START and status read back to back, a fault in each
        bank, two faults, a ring reset during BIST, and a ring reset after
@@ -1020,6 +1063,14 @@ and every run ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``test=random`` (seeds 1 and 2)
      - random vector traffic and DMA jobs with random STEAL_AGE against the
        model
+   * - ``test=steal_default`` (from release 1.2)
+     - two fills of 36 words at stride 9 into one bank, each started without
+       a write of STEAL_AGE under a vector request in every ready cycle that
+       keeps the bank busy: one after power-up beside loads at stride 9, and
+       one after STEAL_AGE was written to 0 and the ring reset, beside
+       fixed-base loads as in trace 3. Every word must be served within 16 + 8 cycles of
+       its offer, with the other rules of ``test=traces``. On release 1.1's
+       RTL the run fails on that bound
 
 The macro models of the testbench assert the macros' own rules: no access in
 the cycle before or after a BIST_EN change, and no input change within

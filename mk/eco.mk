@@ -1,0 +1,77 @@
+# Patched copy of the frozen design for the metal-only change
+
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := design.json $(RTL_FILES) $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
+
+.PHONY: eco-source
+
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_DIR)/source.stamp: FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py,$(ECO_PATCHES))
+
+# Copy the frozen sources and apply every patch in eco/
+# The patched copy of design.json is rewritten to name the patched files.
+$(ECO_SOURCE)/design.json: $(ECO_DIR)/source.stamp
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SOURCE)
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco-source: applying $$patch"; \
+	  patch -p1 -s -d $(ECO_SOURCE) < $$patch || { echo "eco-source: $$patch does not apply"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/eco_design.py --design $(ECO_SOURCE)/design.json --source $(ECO_SOURCE) --output $@
+
+# Register cones of release 1.1 against the patched synthesis
+# The released netlist must differ, and the changed netlist must not.
+ECO_REPORT_DIR := $(ECO_DIR)/reports
+CONE_DIFF = $(PYTHON) scripts/cone_diff.py --liberty $(EQUIV_LIBS) --hold scan_en=0 --hold scan_mode=0 --ignore 'port:scan_out*'
+
+.PHONY: eco-cones eco-cones-check
+
+eco-cones: $(ECO_SYNTH_DIR)/vmem.v
+	@mkdir -p $(ECO_REPORT_DIR)
+	@test -s $(FLOW_DIR)/final.v || { echo "eco-cones: no $(FLOW_DIR)/final.v, make finish first"; exit 1; }
+	@$(CONE_DIFF) --before $(FLOW_DIR)/final.v --after $(ECO_SYNTH_DIR)/vmem.v --json $(ECO_REPORT_DIR)/cones_released.json \
+	  > $(ECO_REPORT_DIR)/cones_released.txt || { cat $(ECO_REPORT_DIR)/cones_released.txt; exit 1; }
+	@cat $(ECO_REPORT_DIR)/cones_released.txt
+	@grep -qE 'cone-diff: (CHANGED|INVERTED)' $(ECO_REPORT_DIR)/cones_released.txt \
+	  || { echo "eco-cones: release 1.1 shows no difference from the patched synthesis"; exit 1; }
+
+eco-cones-check: eco-cones $(ECO_FLOW_DIR)/final.v
+	$(CONE_DIFF) --before $(ECO_FLOW_DIR)/final.v --after $(ECO_SYNTH_DIR)/vmem.v --expect-same \
+	  --json $(ECO_REPORT_DIR)/cones_changed.json
+
+# The project's own checks on the changed layout
+.PHONY: eco-checks eco-floorplan-check eco-physical-check eco-clock-report eco-netlist-checks eco-pin-observation
+
+eco-checks: eco-cones-check eco-floorplan-check eco-physical-check eco-clock-report eco-netlist-checks eco-pin-observation
+
+eco-floorplan-check: $(ECO_FLOW_DIR)/final.def
+	$(call floorplan_check,$(ECO_FLOW_DIR)/final.def)
+
+eco-physical-check: $(ECO_FLOW_DIR)/final.def
+	$(call physical_check,$(ECO_FLOW_DIR)/final.def,$(FLOW_DIR)/reports/congestion_repaired.rpt)
+
+eco-clock-report: $(ECO_FLOW_DIR)/final.def
+	@mkdir -p $(ECO_REPORT_DIR)
+	$(call clock_report,$(ECO_FLOW_DIR)/final.def,$(ECO_REPORT_DIR)/clock_report.txt,eco_clock_report)
+
+eco-netlist-checks: $(ECO_FLOW_DIR)/final.v
+	@$(MAKE) --no-print-directory netlist-checks CHECK_NETLIST=$(ECO_FLOW_DIR)/final.v CHECK_DIR=$(ECO_DIR)/checks
+
+eco-pin-observation: $(ECO_FLOW_DIR)/final.v
+	@$(MAKE) --no-print-directory pin-observation CHECK_NETLIST=$(ECO_FLOW_DIR)/final.v CHECK_DIR=$(ECO_DIR)/checks
+
+# Sign-off of the metal-only change, then the project's own checks
+ECO_SIGNOFF_DIR := $(ECO_DIR)/signoff
+
+.PHONY: eco-signoff
+
+eco-signoff: $(ECO_FLOW_DIR)/final.gds $(ECO_SOURCE)/design.json $(ECO_SYNTH_DIR)/vmem.v
+	@status=0; \
+	signoff run signoff/vmem_eco.toml --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory eco-masks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: some checks of release 1.2 failed"; exit 1; fi; \
+	echo "signoff: all checks of release 1.2 passed"

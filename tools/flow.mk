@@ -37,7 +37,7 @@ define logged
 	fi
 endef
 
-.PHONY: synth floorplan scan grid place cts groute route eco finish clock-report physical-check signoff place-report picture floorplan-check equiv place-bg flow-clean cell-census FORCE
+.PHONY: synth floorplan scan grid place cts groute route eco finish clock-report physical-check signoff signoff-base place-report picture floorplan-check equiv place-bg flow-clean cell-census FORCE
 FORCE:
 
 # Synthesis
@@ -172,30 +172,48 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/gds_merge.py
 	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(LAYOUT_LEFS)" -rd cell_gds="$(CELL_GDS)")
 
 # Clock insertion delay and skew on the routed design
+# $(1) DEF, $(2) report, $(3) log label
+define clock_report
+	$(call logged,$(3),CLOCK_DEF=$(1) CLOCK_SDC=constraints/vmem_flow.sdc CLOCK_REPORT=$(2) CLOCK_SPEF=$(basename $(1))_clock.spef $(OPENROAD) -exit -no_init scripts/clock_report.tcl)
+	@cat $(2)
+endef
+
 clock-report: $(FLOW_DIR)/reports/clock_report.txt
 
 $(FLOW_DIR)/reports/clock_report.txt: $(FLOW_DIR)/final.def scripts/clock_report.tcl $(FLOW_SDC_FILES)
-	$(call logged,clock_report,CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_SDC=constraints/vmem_flow.sdc CLOCK_REPORT=$@ CLOCK_SPEF=$(FLOW_DIR)/final_clock.spef $(OPENROAD) -exit -no_init scripts/clock_report.tcl)
-	@cat $@
+	$(call clock_report,$(FLOW_DIR)/final.def,$@,clock_report)
 
 # Decap, spare cells, utilization and routing overflow, on a bad case first
-physical-check: $(FLOW_DIR)/final.def
+# $(1) DEF, $(2) congestion report
+define physical_check
 	@echo "physical-check: the bad case must fail"
-	@$(PYTHON) tests/cases/physical_bad.py $(FLOW_DIR)/physical_bad.def
-	@if $(PYTHON) scripts/check_physical.py --def $(FLOW_DIR)/physical_bad.def --lef $(LAYOUT_LEFS) --congestion tests/cases/congestion_bad.rpt > $(FLOW_DIR)/physical_bad.txt 2>&1; then \
-	  cat $(FLOW_DIR)/physical_bad.txt; echo "physical-check: the bad case passed"; exit 1; \
+	@$(PYTHON) tests/cases/physical_bad.py $(dir $(1))physical_bad.def
+	@if $(PYTHON) scripts/check_physical.py --def $(dir $(1))physical_bad.def --lef $(LAYOUT_LEFS) --congestion tests/cases/congestion_bad.rpt > $(dir $(1))physical_bad.txt 2>&1; then \
+	  cat $(dir $(1))physical_bad.txt; echo "physical-check: the bad case passed"; exit 1; \
 	else \
-	  grep MISS $(FLOW_DIR)/physical_bad.txt | sed 's/^/physical-check: bad case /'; \
+	  grep MISS $(dir $(1))physical_bad.txt | sed 's/^/physical-check: bad case /'; \
 	fi
-	$(PYTHON) scripts/check_physical.py --def $(FLOW_DIR)/final.def --lef $(LAYOUT_LEFS) --congestion $(FLOW_DIR)/reports/congestion_repaired.rpt
+	$(PYTHON) scripts/check_physical.py --def $(1) --lef $(LAYOUT_LEFS) --congestion $(2)
+endef
 
-# Full sign-off of the routed and filled design, then the project's own checks
+physical-check: $(FLOW_DIR)/final.def
+	$(call physical_check,$(FLOW_DIR)/final.def,$(FLOW_DIR)/reports/congestion_repaired.rpt)
+
+# Full sign-off of release 1.1 and of the metal-only change, then the project's own checks
 # Every check runs even after a failure, and make fails at the end if any did.
+# SIGNOFF_JOBS=2 signs off both designs side by side.
 SIGNOFF_DIR := $(BUILD)/signoff_full
 # --record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 1
 
-signoff: $(FLOW_DIR)/final.gds
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-base eco-signoff || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: some checks failed"; exit 1; fi; \
+	echo "signoff: all checks passed"
+
+signoff-base: $(FLOW_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/vmem.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
@@ -203,8 +221,8 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory netlist-checks || status=1; \
 	$(MAKE) --no-print-directory pin-observation || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: some checks failed"; exit 1; fi; \
-	echo "signoff: all checks passed"
+	if [ $$status -ne 0 ]; then echo "signoff: some checks of release 1.1 failed"; exit 1; fi; \
+	echo "signoff: all checks of release 1.1 passed"
 
 # Ends near their limit after placement, with where their time goes
 place-report: $(FLOW_DIR)/reports/place_ends.tsv
@@ -244,14 +262,19 @@ doc/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 	$(call logged,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_init scripts/layout_picture.tcl)
 
 # Floorplan and scan targets, on a bad case first
-floorplan-check: $(FLOW_DIR)/placed.def
+# $(1) placed or routed DEF
+define floorplan_check
 	@echo "floorplan-check: the bad case must fail"
-	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --floorplan tests/cases/floorplan_bad.def --settings tests/cases/settings_bad.tcl > $(FLOW_DIR)/check_bad.txt 2>&1; then \
-	  cat $(FLOW_DIR)/check_bad.txt; echo "floorplan-check: the bad case passed"; exit 1; \
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --floorplan tests/cases/floorplan_bad.def --settings tests/cases/settings_bad.tcl > $(dir $(1))check_bad.txt 2>&1; then \
+	  cat $(dir $(1))check_bad.txt; echo "floorplan-check: the bad case passed"; exit 1; \
 	else \
-	  grep -c MISS $(FLOW_DIR)/check_bad.txt | sed 's/^/floorplan-check: bad case misses: /'; \
+	  grep -c MISS $(dir $(1))check_bad.txt | sed 's/^/floorplan-check: bad case misses: /'; \
 	fi
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --floorplan $(FLOW_DIR)/1_floorplan.def --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $(1) --floorplan $(FLOW_DIR)/1_floorplan.def --settings flow/settings.tcl
+endef
+
+floorplan-check: $(FLOW_DIR)/placed.def
+	$(call floorplan_check,$(FLOW_DIR)/placed.def)
 
 # Equivalence of the placed netlist with the RTL
 # The scan outputs come off the reference and a copy of the netlist, and
@@ -266,17 +289,14 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-equiv: $(EQUIV_DIR)/equiv.pass
-
-$(EQUIV_DIR)/equiv.stamp: $(FLOW_DIR)/4_place.v FORCE
-	$(call stamp,$(RTL_FILES) $(FLOW_DIR)/4_place.v,$(RTL_FILES) $(THREADS) $(shell $(EQCHECK) --version))
-
-$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/equiv.stamp
-	@rm -f $@
-	@rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in $(LOG_DIR)
-	$(call logged,equiv_reference,$(GATESYN) ref --top vmem $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES))
-	@sed -z -e 's/,\n *scan_out)/)/' -e 's/\n *scan_out,//' -e 's/output \[9:0\] scan_out;/wire [9:0] scan_out;/' $(FLOW_DIR)/4_place.v > $(EQUIV_DIR)/in/net.v
-	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+# Prove a netlist equal to its RTL
+# $(1) work folder, $(2) RTL files, $(3) netlist, $(4) synthesis stages, $(5) log label
+define equivalence
+	@rm -f $(1)/equiv.pass
+	@rm -rf $(1)/in && mkdir -p $(1)/in $(LOG_DIR)
+	$(call logged,$(5)_reference,$(GATESYN) ref --top vmem $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(2))
+	@sed -z -e 's/,\n *scan_out)/)/' -e 's/\n *scan_out,//' -e 's/output \[9:0\] scan_out;/wire [9:0] scan_out;/' $(3) > $(1)/in/net.v
+	@cp -r $(4) $(1)/in/stages
 	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -285,7 +305,7 @@ $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/equiv.stamp
 	  "verilog_design2_top: vmem" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
 	  "mode: replace" \
-	  "golden_x: $$(if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/findings.txt; then echo dont_care; else echo free; fi)" \
+	  "golden_x: $$(if grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/findings.txt; then echo dont_care; else echo free; fi)" \
 	  "coarse_cells: true" \
 	  "clock: [core_clk, dma_clk, ring_clk]" \
 	  "constants: {scan_en: 0, scan_mode: 0}" \
@@ -295,9 +315,18 @@ $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/equiv.stamp
 	  "hints: [in/stages]" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 1800" \
-	  "report_json: report.json" > $(EQUIV_DIR)/job.yaml
-	$(call logged,equiv,cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml)
-	@touch $@
+	  "report_json: report.json" > $(1)/job.yaml
+	$(call logged,$(5),cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml)
+	@touch $(1)/equiv.pass
+endef
+
+equiv: $(EQUIV_DIR)/equiv.pass
+
+$(EQUIV_DIR)/equiv.stamp: $(FLOW_DIR)/4_place.v FORCE
+	$(call stamp,$(RTL_FILES) $(FLOW_DIR)/4_place.v,$(RTL_FILES) $(THREADS) $(shell $(EQCHECK) --version))
+
+$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/equiv.stamp
+	$(call equivalence,$(EQUIV_DIR),$(RTL_FILES),$(FLOW_DIR)/4_place.v,$(SYNTH_DIR)/stages,equiv)
 
 flow-clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

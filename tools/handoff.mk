@@ -1,12 +1,12 @@
 # Hand-off views for the chip's top owner
 
 HANDOFF_SOURCE ?= $(BUILD)/flow
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 HANDOFF_INPUTS := final.odb final.def final.v final.gds
-HANDOFF_VIEWS := vmem.gds vmem.lef vmem.v vmem_supply.v pin_order.csv spare_cells.csv spare_flops.csv \
+HANDOFF_VIEWS := vmem.gds vmem.lef vmem.v vmem_supply.v pin_order.csv spare_cells.csv spare_groups.csv spare_flops.csv \
   $(foreach corner,$(HANDOFF_CORNERS),vmem_$(corner).lib vmem_$(corner).spef $(foreach mode,$(HANDOFF_MODES),vmem_$(mode)_$(corner).sdc))
 HANDOFF_SDC_FILE := constraints/vmem_views.sdc
 HANDOFF_ENV = HANDOFF_SOURCE=$(HANDOFF_WORK)/source HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC_FILE) \
@@ -64,7 +64,7 @@ handoff:
 	@cp $(HANDOFF_WORK)/source/final.v $(HANDOFF_DIR)/vmem.v
 	@$(PYTHON) scripts/pin_order.py --def $(HANDOFF_WORK)/source/final.def --output $(HANDOFF_DIR)/pin_order.csv
 	@$(PYTHON) scripts/spare_map.py --def $(HANDOFF_WORK)/source/final.def --lef $(HANDOFF_CELL_LEF) \
-	  --output $(HANDOFF_DIR)/spare_cells.csv --flops $(HANDOFF_DIR)/spare_flops.csv
+	  --output $(HANDOFF_DIR)/spare_cells.csv --groups $(HANDOFF_DIR)/spare_groups.csv --flops $(HANDOFF_DIR)/spare_flops.csv
 	@cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > manifest.sha256
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views and manifest.sha256 in $(HANDOFF_DIR)"
 
@@ -171,3 +171,54 @@ handoff-abstract:
 	@echo "handoff-abstract: the abstract"
 	$(call abstract_route,$(HANDOFF_DIR)/vmem.lef,$(ABSTRACT_WORK)/route)
 	$(PYTHON) scripts/check_abstract.py --abstract $(HANDOFF_DIR)/vmem.lef $(ABSTRACT_CHECK_ARGS) --run $(ABSTRACT_WORK)/route
+
+# Views of the metal-only change, made and checked by the same recipes in its own folders
+ECO_HANDOFF = HANDOFF_SOURCE=$(ECO_DIR)/flow HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work
+HANDOFF_BASE ?= $(BUILD)/handoff
+SPARE_CASE := tests/cases/spare_map_eco
+SPARE_CASE_DIR := $(ECO_DIR)/spare_map_case
+MATCH_WORK = $(HANDOFF_WORK)/match
+
+.PHONY: eco-handoff eco-handoff-check handoff-match spare-map-case
+
+eco-handoff:
+	@$(MAKE) --no-print-directory $(ECO_HANDOFF) handoff
+
+# Check the base's views first, because the match needs them and the views take minutes
+eco-handoff-check: spare-map-case
+	@for file in vmem.lef pin_order.csv; do \
+	  test -s $(HANDOFF_BASE)/$$file || { echo "eco-handoff-check: no $(HANDOFF_BASE)/$$file, make handoff on the base first"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory $(ECO_HANDOFF) handoff-match handoff-check
+
+# Map a small change whose used cells and tie cells are known
+spare-map-case:
+	@rm -rf $(SPARE_CASE_DIR) && mkdir -p $(SPARE_CASE_DIR)
+	@echo "spare-map-case: $(SPARE_CASE).def must map as $(SPARE_CASE).csv"
+	@$(PYTHON) scripts/spare_map.py --def $(SPARE_CASE).def --lef $(HANDOFF_CELL_LEF) --output $(SPARE_CASE_DIR)/spare_cells.csv \
+	  --groups $(SPARE_CASE_DIR)/spare_groups.csv --flops $(SPARE_CASE_DIR)/spare_flops.csv
+	@{ awk -F, '$$2 != "centre" { print $$3 "," $$7 "," $$8 "," $$9 "," $$10 }' $(SPARE_CASE_DIR)/spare_cells.csv; \
+	  cut -d, -f1,5,6 $(SPARE_CASE_DIR)/spare_groups.csv; } > $(SPARE_CASE_DIR)/states.csv
+	@diff -u $(SPARE_CASE).csv $(SPARE_CASE_DIR)/states.csv || { echo "spare-map-case: the map differs from $(SPARE_CASE).csv"; exit 1; }
+	@echo "spare-map-case: every cell, tie cell and group marked as expected"
+
+# Hold the abstract's pins and outline and the pin order to the base's, on a bad copy first
+ifeq ($(abspath $(HANDOFF_DIR)),$(abspath $(HANDOFF_BASE)))
+handoff-match:
+	@echo "handoff-match: $(HANDOFF_DIR) holds the base's own views, run make eco-handoff-check"; exit 1
+else
+handoff-match: handoff
+	@rm -rf $(MATCH_WORK)
+	@echo "handoff-match: the bad case must fail"
+	@$(PYTHON) tests/cases/lef_match_bad.py --views $(HANDOFF_DIR) --output $(MATCH_WORK)/bad
+	@if $(PYTHON) scripts/check_lef_match.py --base $(HANDOFF_BASE) --views $(MATCH_WORK)/bad > $(MATCH_WORK)/bad.txt 2>&1; then \
+	  cat $(MATCH_WORK)/bad.txt; echo "handoff-match: the bad case passed"; exit 1; \
+	fi
+	@status=0; while read -r key; do \
+	  if grep -q "^MISS $$key:" $(MATCH_WORK)/bad.txt; then echo "handoff-match: bad case misses $$key, as it must"; \
+	  else echo "handoff-match: bad case did not report $$key"; status=1; fi; \
+	done < $(MATCH_WORK)/bad/planted.txt; \
+	if [ $$status -ne 0 ]; then cat $(MATCH_WORK)/bad.txt; exit 1; fi
+	@echo "handoff-match: the views against $(HANDOFF_BASE)"
+	$(PYTHON) scripts/check_lef_match.py --base $(HANDOFF_BASE) --views $(HANDOFF_DIR)
+endif

@@ -143,7 +143,247 @@ if {$view eq "layout"} {
   # Write the timing model
   report_clock_min_period
   write_timing_model -library_name vmem_$view -cell_name vmem $out_dir/vmem_$view.lib
-  puts "handoff: vmem_$view.lib written"
+
+  # Read the model's table templates
+  # The writer keeps only some clock slews and loads of each output's delay
+  # table, and lifts the whole late table by the largest shortfall at the
+  # points it left out. On run 019 that lift was 5.9 ps at scan_out[2] in
+  # the slow model, at every load, so the outputs' delay tables are timed
+  # again below at every point of the full index.
+  set lib [read_text $out_dir/vmem_$view.lib]
+  set templates {}
+  foreach {- name body} [regexp -all -inline {\n  lu_table_template\((\w+)\) \{([^\}]*)\}} $lib] {
+    foreach axis {1 2} {
+      set variable ""
+      set index ""
+      regexp "variable_$axis : (\\w+);" $body -> variable
+      regexp "index_$axis\\(\"(\[^\"\]*)\"\\)" $body -> index
+      dict set templates $name $axis [split $index ,]
+      if {$variable eq "total_output_net_capacitance"} {
+        dict set templates $name loads [split $index ,]
+      }
+    }
+  }
+
+  # Take each clock's slews from its clock tree arc
+  set slew_axes {}
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set start [string first "\n    pin(\"$name\") \{" $lib]
+    set end [string first "\n    \}\n" $lib [expr {$start + 1}]]
+    if {$start < 0 || ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)} \
+        [string range $lib $start $end] -> template]} {
+      error "handoff: the model has no clock tree arc at $name"
+    }
+    dict set slew_axes $name [dict get $templates $template 1]
+    dict set clock_sources $name [get_property $clock sources]
+  }
+  set rows [llength [lindex [dict values $slew_axes] 0]]
+  foreach axis [dict values $slew_axes] {
+    if {[llength $axis] != $rows} {
+      error "handoff: the clocks' slew indexes differ in length"
+    }
+  }
+
+  # Find the delay tables of every output
+  set outputs {}
+  set load_sets {}
+  set tables {}
+  foreach {pin_span name_span} [regexp -all -indices -inline {\n    pin\("([^"]+)"\) \{\n      direction : output;} $lib] {
+    set name [string range $lib {*}$name_span]
+    set pin_end [string first "\n    \}\n" $lib [lindex $pin_span 1]]
+    set position [lindex $pin_span 1]
+    while {[set start [string first "\n      timing() \{" $lib $position]] >= 0 && $start < $pin_end} {
+      set end [string first "\n      \}\n" $lib $start]
+      set group [string range $lib $start $end]
+      set position $end
+      if {![regexp {related_pin : "(\w+)";} $group -> clock] || ![regexp {timing_type : rising_edge;} $group]} {
+        error "handoff: $name has a timing arc other than a clock's rising edge"
+      }
+      if {![dict exists $slew_axes $clock]} {
+        error "handoff: $name is timed to $clock, which has no clock tree arc"
+      }
+      if {[dict exists $outputs $name clock] && [dict get $outputs $name clock] ne $clock} {
+        error "handoff: $name is timed to more than one clock"
+      }
+      set early [expr {[string first "sdf_cond" $group] >= 0}]
+      foreach {- template} [regexp -all -inline {\n        \w+\((\w+)\) \{} $group] {
+        if {[dict exists $templates $template loads]} {
+          dict lappend load_sets $name {*}[dict get $templates $template loads]
+        }
+      }
+      foreach {table_span kind template} [regexp -all -indices -inline \
+          {\n        (cell_rise|cell_fall)\((\w+)\) \{\n values\([^;]*\);\n        \}} $group] {
+        set kind [string range $group {*}$kind]
+        set template [string range $group {*}$template]
+        set loads [dict get $templates $template 2]
+        if {$loads eq "" || ![dict exists $templates $template loads] || [dict get $templates $template loads] ne $loads} {
+          error "handoff: the $kind table of $name is not by clock slew and load"
+        }
+        dict set outputs $name clock $clock
+        dict set outputs $name capacitance [lindex $loads 0]
+        lappend tables [list [expr {$start + [lindex $table_span 0]}] [expr {$start + [lindex $table_span 1]}] \
+          $name $kind $early $template [string range $group {*}$table_span]]
+      }
+    }
+  }
+  if {[dict size $outputs] == 0 || [llength $tables] != 4 * [dict size $outputs]} {
+    error "handoff: [llength $tables] delay tables for [dict size $outputs] outputs, not four each"
+  }
+
+  # Give each output the full load index of its driving cell
+  # The writer starts each output's loads at the output's own capacitance
+  # and goes on with its driving cell's index, which a table of another
+  # output with the same cell may hold in full. The longest index seen
+  # that holds every load of the output's own tables stands for it.
+  set indexes {}
+  dict for {template axes} $templates {
+    if {[dict exists $axes loads]} {
+      lappend indexes [lrange [dict get $axes loads] 1 end]
+    }
+  }
+  set indexes [lsort -unique $indexes]
+  set columns 0
+  dict for {name output} $outputs {
+    set capacitance [dict get $output capacitance]
+    set own [lsort -real -unique [dict get $load_sets $name]]
+    set axis {}
+    foreach index $indexes {
+      set covered 1
+      foreach load $own {
+        if {$load != $capacitance && [lsearch -real $index $load] < 0} {
+          set covered 0
+        }
+      }
+      if {$covered && [llength $index] > [llength $axis]} {
+        set axis $index
+      }
+    }
+    if {$axis eq ""} {
+      error "handoff: no load index of the model holds every load of $name"
+    }
+    set loads [list $capacitance]
+    foreach load $axis {
+      if {$load > $capacitance} {
+        lappend loads $load
+      }
+    }
+    dict set outputs $name loads $loads
+    set columns [expr {max($columns, [llength $loads])}]
+  }
+
+  # Time every output at each clock slew and load
+  # An output's load less its own capacitance stands at the port, as the
+  # capacitance holds the port net.
+  array unset arrival
+  for {set row 0} {$row < $rows} {incr row} {
+    dict for {clock axis} $slew_axes {
+      set_input_transition [lindex $axis $row] [dict get $clock_sources $clock]
+    }
+    for {set column 0} {$column < $columns} {incr column} {
+      dict for {name output} $outputs {
+        set axis [dict get $output loads]
+        set total [lindex $axis [expr {min($column, [llength $axis] - 1)}]]
+        set_load [expr {$total - [dict get $output capacitance]}] [get_ports $name]
+      }
+      dict for {name output} $outputs {
+        set port [get_ports $name]
+        foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+          set value [get_property $port $property]
+          if {![string is double -strict $value] || abs($value) > 1e6} {
+            error "handoff: $name has no $property at clock slew $row and load $column"
+          }
+          set arrival($name,$property,$row,$column) $value
+        }
+      }
+    }
+  }
+  set_input_transition 0 [dict values $clock_sources]
+  set_load 0 [all_outputs]
+
+  # Compare with the writer's tables at the points it kept
+  # Each of its tables stands a constant amount off this session's times
+  # there, the lift of a late table or the drop of an early one. Where the
+  # amount varies by more than 1 ps, the outputs were timed otherwise than
+  # the writer did, at another slew, load or clock.
+  set spread 0.0
+  set lift 0.0
+  set drop 0.0
+  foreach table $tables {
+    lassign $table start end name kind early template text
+    set axis [dict get $outputs $name loads]
+    set slews [dict get $slew_axes [dict get $outputs $name clock]]
+    set property [expr {$early ? "arrival_min" : "arrival_max"}]_[string map {cell_ ""} $kind]
+    set values [lmap line [regexp -all -inline {"[^"]*"} $text] {split [string trim $line \"] ,}]
+    set differences {}
+    foreach slew [dict get $templates $template 1] line $values {
+      set row [lsearch -real $slews $slew]
+      foreach load [dict get $templates $template 2] value $line {
+        set column [lsearch -real $axis $load]
+        if {$row < 0 || $column < 0} {
+          error "handoff: the writer's point $slew ns, $load pF of $name is not on the full index"
+        }
+        lappend differences [expr {$value - $arrival($name,$property,$row,$column)}]
+      }
+    }
+    set differences [lsort -real $differences]
+    set spread [expr {max($spread, [lindex $differences end] - [lindex $differences 0])}]
+    if {$early} {
+      set drop [expr {max($drop, -[lindex $differences end])}]
+    } else {
+      set lift [expr {max($lift, [lindex $differences 0])}]
+    }
+  }
+  if {$spread > 0.001} {
+    error [format "handoff: the writer's tables vary by up to %.2f ps against the outputs' times" [expr {$spread * 1000}]]
+  }
+
+  # Write the full tables in place of the writer's
+  set added {}
+  set pieces {}
+  set position 0
+  foreach table [lsort -integer -index 0 $tables] {
+    lassign $table start end name kind early
+    set axis [dict get $outputs $name loads]
+    set clock [dict get $outputs $name clock]
+    set key "$clock [join $axis ,]"
+    if {![dict exists $added $key]} {
+      dict set added $key output_delay_[expr {[dict size $added] + 1}]
+    }
+    set property [expr {$early ? "arrival_min" : "arrival_max"}]_[string map {cell_ ""} $kind]
+    set lines {}
+    for {set row 0} {$row < $rows} {incr row} {
+      set line {}
+      for {set column 0} {$column < [llength $axis]} {incr column} {
+        lappend line [format %.5f $arrival($name,$property,$row,$column)]
+      }
+      lappend lines "\"[join $line ,]\""
+    }
+    lappend pieces [string range $lib $position [expr {$start - 1}]]
+    lappend pieces "\n        $kind\([dict get $added $key]) \{\n values([join $lines ",\\\n "]);\n        \}"
+    set position [expr {$end + 1}]
+  }
+  lappend pieces [string range $lib $position end]
+  set lib [join $pieces ""]
+
+  # Add the new templates after the writer's
+  set definitions ""
+  dict for {key template} $added {
+    lassign $key clock loads
+    append definitions "\n  lu_table_template($template) \{\n    variable_1 : input_net_transition;\n" \
+      "    variable_2 : total_output_net_capacitance;\n" \
+      "    index_1(\"[join [dict get $slew_axes $clock] ,]\");\n    index_2(\"$loads\");\n  \}"
+  }
+  set last [string last "\n  lu_table_template(" $lib]
+  set after [string first "\n  \}\n" $lib $last]
+  if {$last < 0 || $after < 0 || [string first "lu_table_template(output_delay_" $lib] >= 0} {
+    error "handoff: the model's templates do not end where expected"
+  }
+  set lib "[string range $lib 0 [expr {$after + 3}]]$definitions[string range $lib [expr {$after + 4}] end]"
+  write_text $out_dir/vmem_$view.lib $lib
+  puts [format "handoff: vmem_$view.lib written, %d outputs timed again at %d clock slews and up to %d loads, late tables lowered by up to %.2f ps and early ones raised by up to %.2f ps, the writer's points within %.2f ps of a constant shift" \
+    [dict size $outputs] $rows $columns [expr {$lift * 1000}] [expr {$drop * 1000}] [expr {$spread * 1000}]]
 
   # Write each mode's constraints with this corner's clock arrivals
   # Port delays count from the mean arrival at the registers. Registers

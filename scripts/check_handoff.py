@@ -36,7 +36,7 @@ PORT_CLOCKS = [
 UNCLOCKED = {"core_rst_n", "dma_rst_n", "ring_rst_n", "scan_en", "scan_mode"}
 SUPPLIES = {"VDD": "inout", "VSS": "inout"}
 MODES = ("func", "shift")
-VIEWS = ["vmem.gds", "vmem.lef", "vmem.v", "vmem_supply.v", "pin_order.csv", "spare_cells.csv", "spare_flops.csv"]
+VIEWS = ["vmem.gds", "vmem.lef", "vmem.v", "vmem_supply.v", "pin_order.csv", "spare_cells.csv", "spare_flops.csv", "spare_groups.csv"]
 VIEWS += [f"vmem_{corner}.lib" for corner in CORNERS] + [f"vmem_{corner}.spef" for corner in CORNERS]
 VIEWS += [f"vmem_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
 ROUTING = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
@@ -71,6 +71,13 @@ POINTS = ("limits", "weak")
 CHECKS = ("setup", "hold")
 EVERY_CLOCK = {"scan_en", "scan_mode"}
 RESETS = {"core_rst_n", "dma_rst_n", "ring_rst_n"}
+
+# Output columns of the timing tables: the arrival at the point's load on
+# the edge that sets the slack, late and early, the early one without a
+# load, and on the block's side the clock's arrival at the launching
+# register, the time from there to the port's driver, the driver's delay,
+# the port wire's and the driver's input slew
+OUTPUT_FIELDS = ("late_ns", "early_ns", "unloaded_ns", "latency_ns", "register_ns", "stage_ns", "wire_ns", "slew_ns")
 
 # Commands that a constraint view must not need
 # A view is read with only the netlist and the Liberty files of its corner
@@ -324,11 +331,12 @@ def check_liberty(corner, path, ports):
     return clock_to_output
 
 
-def read_slacks(path, nets=None):
+def read_slacks(path, nets=None, times=None):
     """Port slack rows of one timing session, keyed by port, clock, check and point
 
     With nets, also keep each row's driver delay and port net wire and loads,
-    none where the session gives none.
+    and with times each output's late, early and unloaded arrival and the
+    parts of its path, none where the session gives none.
     """
     rows = {}
     if path.is_file():
@@ -340,12 +348,34 @@ def read_slacks(path, nets=None):
                     if nets is not None:
                         figures = tuple(None if row[field] == "none" else float(row[field])
                                         for field in ("drive_ns", "wire_pf", "loads"))
+                    if times is not None:
+                        arrivals = tuple(None if row[field] == "none" else float(row[field]) for field in OUTPUT_FIELDS)
                 except (KeyError, ValueError, TypeError):
                     continue
                 rows[key] = slack
                 if nets is not None:
                     nets[key] = figures
+                if times is not None:
+                    times[key] = arrivals
     return rows
+
+
+def output_shares(block, model, check, difference):
+    """Shares of an output's slack difference, model less block, in ns
+
+    The late share is the model's late arrival over its early one beyond the
+    block's, which only setup sees. The unloaded share is the difference at
+    the port's own net, and the load share what the load adds to it. The
+    rest is what these leave, where the two sides' slack comes from
+    different edges or paths.
+    """
+    if block is None or model is None or None in block[:3] + model[:3]:
+        return None
+    sign = -1 if check == "setup" else 1
+    late = -((model[0] - model[1]) - (block[0] - block[1])) if check == "setup" else 0.0
+    unloaded = sign * (model[2] - block[2])
+    load = sign * ((model[1] - model[2]) - (block[1] - block[2]))
+    return late, unloaded, load, difference - late - unloaded - load
 
 
 def port_clocks(name):
@@ -550,20 +580,26 @@ def main():
     signal_ports = {name for name, _, _, _ in expected}
     worst = {}
     causes = []
+    output_causes = []
     for corner in CORNERS:
         nets = {"block": {}, "model": {}}
-        tables = {side: read_slacks(Path(args.timing) / f"{side}_{corner}.tsv", nets[side]) for side in ("block", "model")}
+        times = {"block": {}, "model": {}}
+        tables = {side: read_slacks(Path(args.timing) / f"{side}_{corner}.tsv", nets[side], times[side])
+                  for side in ("block", "model")}
         compared = {row for row in expected if row in tables["block"] and row in tables["model"]}
         uncompared = {row[0] for row in expected if row not in compared}
         extra = (set(tables["block"]) | set(tables["model"])) - set(expected)
         undriven = {row[0] for row in compared if ports.get(row[0]) == "input"
                     and None in nets["block"][row] + nets["model"][row][:1]}
-        report(f"model/{corner}/ports", expected and not uncompared and not extra and not undriven,
+        untimed = {row[0] for row in compared if ports.get(row[0]) == "output"
+                   and None in times["block"][row][:3] + times["model"][row][:3]}
+        report(f"model/{corner}/ports", expected and not uncompared and not extra and not undriven and not untimed,
                f"{len(signal_ports) - len(uncompared)} of {len(signal_ports)} signal ports compared, "
                f"{len(compared)} of {len(expected)} slacks on both sides"
                + (f"; not compared: {listing(uncompared)}" if uncompared else "")
                + (f"; not signal ports: {listing(row[0] for row in extra)}" if extra else "")
-               + (f"; inputs without their driver delay or port net: {listing(undriven)}" if undriven else ""))
+               + (f"; inputs without their driver delay or port net: {listing(undriven)}" if undriven else "")
+               + (f"; outputs without their arrivals: {listing(untimed)}" if untimed else ""))
         apart = defaultdict(list)
         for row in sorted(compared):
             difference = tables["model"][row] - tables["block"][row]
@@ -578,15 +614,24 @@ def main():
             row = (name, clock, check, point)
             drive, wire, loads = nets["block"][row]
             model_drive = nets["model"][row][0]
-            if drive is None or model_drive is None:
-                cause = "an output"
+            if ports.get(name) == "output":
+                shares = output_shares(times["block"][row], times["model"][row], check, difference)
+                if shares is None:
+                    cause = "output without its arrivals"
+                else:
+                    cause = (f"late over early {1000 * shares[0]:+.2f} ps, at the port's own net {1000 * shares[1]:+.2f} ps, "
+                             f"against the load {1000 * shares[2]:+.2f} ps, rest {1000 * shares[3]:+.2f} ps")
+                    output_causes.append((name, corner, check, clock, point, difference, shares, times["block"][row][3:]))
+            elif drive is None or model_drive is None:
+                cause = "an input without its driver delay"
                 driver = math.nan
             else:
                 # A later driver costs setup slack and gives hold slack
                 driver = (model_drive - drive) * (-1 if check == "setup" else 1)
                 cause = (f"driver {1000 * (model_drive - drive):+.2f} ps into the model pin, "
                          f"port net {1000 * wire:.1f} fF of wire on {loads:g} loads")
-            causes.append((name, corner, check, clock, point, difference, driver, wire, loads))
+            if ports.get(name) == "input":
+                causes.append((name, corner, check, clock, point, difference, driver, wire, loads))
             report(f"model/{corner}/{name}/{check}", False,
                    f"{', '.join(f'{c} {p} {1000 * d:+.2f} ps' for d, c, p in found)} (at most {1000 * MODEL_TOLERANCE:g}); "
                    f"largest {cause}")
@@ -612,16 +657,34 @@ def main():
                 cells.append(f"{1000 * difference:>+10.2f}")
         print(f"{part:<9}  " + "  ".join(cells))
 
-    # Split each port beyond the tolerance into its driver and the rest
+    # Split each input beyond the tolerance into its driver and the rest
     # The driver share is the slack that the port's driver loses or gains
     # into the model's lumped pin against the block's port net.
-    print(f"ports beyond {1000 * MODEL_TOLERANCE:g} ps, largest clock and point, in ps and fF")
+    print(f"inputs beyond {1000 * MODEL_TOLERANCE:g} ps, largest clock and point, in ps and fF")
     print(f"{'port':<20} {'corner':<16} {'check':<6} {'clock':<9} {'point':<7} {'total':>8} {'driver':>8} {'rest':>8} {'wire':>7} {'loads':>5}")
     for name, corner, check, clock, point, difference, driver, wire, loads in causes:
         figures = f"{'--':>8} {'--':>8} {'--':>7} {'--':>5}" if math.isnan(driver) else \
             f"{1000 * driver:>+8.2f} {1000 * (difference - driver):>+8.2f} {1000 * wire:>7.1f} {loads:>5g}"
         print(f"{name:<20} {corner:<16} {check:<6} {clock:<9} {point:<7} {1000 * difference:>+8.2f} {figures}")
     if not causes:
+        print("none")
+
+    # Split each output beyond the tolerance into its shares
+    # The model holds an output as one arc from the clock pin, so its
+    # difference is split by load and by late against early time. The
+    # block's own path follows: the clock's arrival at the launching
+    # register, the time from there to the port's driver, the driver, the
+    # port wire and the driver's input slew.
+    print(f"outputs beyond {1000 * MODEL_TOLERANCE:g} ps, largest clock and point, in ps: "
+          "shares of the slack difference, then the block's path")
+    print(f"{'port':<20} {'corner':<16} {'check':<6} {'clock':<9} {'point':<7} {'total':>8} {'late':>8} {'own net':>8} "
+          f"{'load':>8} {'rest':>8} {'clock':>8} {'register':>8} {'driver':>8} {'wire':>7} {'slew':>7}")
+    for name, corner, check, clock, point, difference, shares, parts in output_causes:
+        path = " ".join(f"{'--':>{width}}" if value is None else f"{1000 * value:>{width}.1f}"
+                        for value, width in zip(parts, (8, 8, 8, 7, 7)))
+        print(f"{name:<20} {corner:<16} {check:<6} {clock:<9} {point:<7} {1000 * difference:>+8.2f} "
+              + " ".join(f"{1000 * share:>+8.2f}" for share in shares) + f" {path}")
+    if not output_causes:
         print("none")
 
     # Parasitics of every corner

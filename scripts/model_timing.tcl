@@ -87,8 +87,9 @@ foreach port [get_ports *] {
 }
 puts "model timing: $side $corner, [expr {[llength $signals] / 2}] signal ports"
 
-# Worst slack of one port's paths on one clock, and for an input with a
-# known external delay the delay of its driver on that path
+# Worst slack of one port's paths on one clock, for an input with a known
+# external delay the delay of its driver on that path, and for an output
+# of the block the parts of that path
 proc port_slack {name clock delay {external none}} {
   set port [get_ports $name]
   set input [expr {[get_property $port direction] eq "input"}]
@@ -99,6 +100,7 @@ proc port_slack {name clock delay {external none}} {
   }
   set worst none
   set drive none
+  set parts [lrepeat 5 none]
   foreach path $paths {
     set slack [get_property $path slack]
     if {$worst eq "none" || $slack < $worst} {
@@ -107,14 +109,57 @@ proc port_slack {name clock delay {external none}} {
         set start [lindex [get_property $path points] 0]
         set drive [format %.6f [expr {[get_property $start arrival] - $external}]]
       }
+      if {!$input && $::side eq "block"} {
+        set parts [output_parts $path $delay]
+      }
     }
   }
-  return [list $worst $drive]
+  return [list $worst $drive $parts]
+}
+
+# Arrivals at an output by edge, none where it has no time
+proc port_arrivals {port delay} {
+  set arrivals {}
+  foreach edge {rise fall} {
+    set value [get_property $port arrival_${delay}_$edge]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      return {}
+    }
+    dict set arrivals $edge $value
+  }
+  return $arrivals
+}
+
+# Parts of an output's path in the block: the clock's arrival at the
+# launching register, the time from there to the input of the port's
+# driver, the driver's delay, the port wire's delay and the driver's input
+# slew
+proc output_parts {path delay} {
+  set points [get_property $path points]
+  set start [get_property [lindex $points 0] pin]
+  set clock_pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock == 1"]
+  if {[llength $clock_pin] != 1 || [llength $points] < 2} {
+    return [lrepeat 5 none]
+  }
+  set latency [get_property $clock_pin arrival_${delay}_rise]
+  if {[llength $points] > 2} {
+    set driver_pin [get_property [lindex $points end-2] pin]
+    set driver_in [get_property [lindex $points end-2] arrival]
+  } else {
+    set driver_pin $clock_pin
+    set driver_in $latency
+  }
+  set driver_out [get_property [lindex $points end-1] arrival]
+  set port_arrival [get_property [lindex $points end] arrival]
+  return [lmap value [list $latency [expr {$driver_in - $latency}] [expr {$driver_out - $driver_in}] \
+    [expr {$port_arrival - $driver_out}] [get_property $driver_pin slew_$delay]] {format %.6f $value}]
 }
 
 # Write the worst setup and hold slack of every port
 set channel [open $::env(MODEL_OUTPUT) w]
-puts $channel "port\tclock\tcheck\tpoint\tslack_ns\tdrive_ns\twire_pf\tloads"
+puts $channel [join {port clock check point slack_ns drive_ns wire_pf loads late_ns early_ns unloaded_ns
+  latency_ns register_ns stage_ns wire_ns slew_ns} \t]
+set no_output [join [lrepeat 8 none] \t]
 set written 0
 
 if {$side in {own view}} {
@@ -125,7 +170,7 @@ if {$side in {own view}} {
     }
     foreach {check delay} {setup max hold min} {
       set slack [lindex [port_slack $name $clocks $delay] 0]
-      puts $channel "$name\t$clocks\t$check\tconstraints\t$slack\tnone\tnone\tnone"
+      puts $channel "$name\t$clocks\t$check\tconstraints\t$slack\tnone\tnone\tnone\t$no_output"
       incr written
     }
   }
@@ -162,6 +207,15 @@ if {$side in {own view}} {
     dict set port_nets $name [format "%.5f\t%d" $wire $loads]
   }
 
+  # Time the outputs without a load
+  # The model's output tables start at the block's own port net, so these
+  # times hold the clock, register and internal paths and the port's
+  # driver at its own wire.
+  set unloaded {}
+  foreach port [all_outputs] {
+    dict set unloaded [get_full_name $port] [port_arrivals $port min]
+  }
+
   foreach {point setting} $points {
     # Drive and load the ports
     set_driving_cell -lib_cell [dict get $setting driver] -pin X $signal_inputs
@@ -175,9 +229,28 @@ if {$side in {own view}} {
           set_input_delay -clock $clock -min 0.0 [get_ports $name]
         }
         set net [expr {[dict exists $port_nets $name] ? [dict get $port_nets $name] : "none\tnone"}]
+        set late {}
+        set early {}
+        if {[dict exists $unloaded $name]} {
+          set late [port_arrivals [get_ports $name] max]
+          set early [port_arrivals [get_ports $name] min]
+        }
         foreach {check delay external} [list setup max [dict get $budgets $clock] hold min 0.0] {
-          lassign [port_slack $name $clock $delay $external] slack drive
-          puts $channel "$name\t$clock\t$check\t$point\t$slack\t$drive\t$net"
+          lassign [port_slack $name $clock $delay $external] slack drive parts
+
+          # Give an output's late, early and unloaded times on the edge
+          # that sets its slack
+          set figures $no_output
+          if {$late ne "" && $early ne "" && [dict get $unloaded $name] ne ""} {
+            set edge rise
+            if {($check eq "setup" && [dict get $late fall] > [dict get $late rise])
+                || ($check eq "hold" && [dict get $early fall] < [dict get $early rise])} {
+              set edge fall
+            }
+            set times [list [dict get $late $edge] [dict get $early $edge] [dict get $unloaded $name $edge]]
+            set figures [join [concat [lmap value $times {format %.6f $value}] $parts] \t]
+          }
+          puts $channel "$name\t$clock\t$check\t$point\t$slack\t$drive\t$net\t$figures"
           incr written
         }
         if {[llength $clocks] > 1} {

@@ -5,7 +5,8 @@
 # keep-out closed on Metal2 and an obstruction on TopMetal2, a Liberty port
 # turned round and a port's arcs dropped, a port left out of the slow model,
 # the slow model standing in for the fast one, one setup arc of the slow
-# model 30 ps longer, a supply pin misnamed and a supply port added in the
+# model 30 ps longer, the late clock-to-output tables of one output of the
+# slow model 8 ps later, a supply pin misnamed and a supply port added in the
 # netlist with supply pins, metal in the GDS inside the keep-out and on
 # TopMetal2, a pin moved along its side, a spare cell moved, a flop left out
 # of the spare map, a constraint view pasted together with the sign-off's
@@ -98,6 +99,23 @@ def main():
         sys.exit("handoff bad case: cannot plant the setup arc")
     slow = slow[:setup] + values + slow[end:]
     planted.append("model/slow_1p08V_125C/dma_in_valid/setup")
+
+    # Make the late clock-to-output tables of vec_rsp_valid in the slow model 8 ps later
+    start = slow.index('    pin("vec_rsp_valid") {')
+    end = slow.index("\n    }\n", start)
+    groups = re.split(r"(?=\n      timing\(\) \{)", slow[start:end])
+    late = [index for index, group in enumerate(groups) if group.startswith("\n      timing()") and "sdf_cond" not in group]
+    if len(late) != 1:
+        sys.exit("handoff bad case: cannot plant model/slow_1p08V_125C/vec_rsp_valid/setup")
+    lifted, tables = re.subn(
+        r"(cell_(?:rise|fall)\(\w+\) \{\s*values\()([^;]*)",
+        lambda table: table.group(1) + re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group(0)) + 0.008:.5f}", table.group(2)),
+        groups[late[0]])
+    if tables != 2:
+        sys.exit("handoff bad case: cannot plant model/slow_1p08V_125C/vec_rsp_valid/setup")
+    groups[late[0]] = lifted
+    slow = slow[:start] + "".join(groups) + slow[end:]
+    planted.append("model/slow_1p08V_125C/vec_rsp_valid/setup")
 
     # Leave ring_in_first out of the slow model
     start = slow.find('    pin("ring_in_first") {')

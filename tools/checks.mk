@@ -148,7 +148,7 @@ scan-capture:
 # Four-state reset
 # The bad case takes the reset off a flop one stage behind vec_req_ready.
 XCHECK_DIR = $(CHECK_DIR)/xcheck
-XCHECK_BENCH = tests/bist/vmem_ring_master.sv tests/xcheck/vmem_xcheck_tb.sv
+XCHECK_BENCH ?= tests/bist/vmem_ring_master.sv tests/xcheck/vmem_xcheck_tb.sv
 
 xcheck:
 	$(call check_netlist,$(XCHECK_DIR),xcheck)

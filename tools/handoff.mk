@@ -9,6 +9,7 @@ HANDOFF_INPUTS := final.odb final.def final.v final.gds
 HANDOFF_VIEWS := vmem.gds vmem.lef vmem.v vmem_supply.v pin_order.csv spare_cells.csv spare_groups.csv spare_flops.csv \
   $(foreach corner,$(HANDOFF_CORNERS),vmem_$(corner).lib vmem_$(corner).spef $(foreach mode,$(HANDOFF_MODES),vmem_$(mode)_$(corner).sdc))
 HANDOFF_SDC_FILE := constraints/vmem_views.sdc
+SUPPLY_BENCH ?= tests/supply/vmem_supply_tb.sv
 HANDOFF_ENV = HANDOFF_SOURCE=$(HANDOFF_WORK)/source HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC_FILE) \
   HANDOFF_SDC_TEMPLATES=$(HANDOFF_WORK)/sdc THREADS=$(THREADS)
 HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -98,7 +99,7 @@ endef
 define handoff_supply
 	@mkdir -p $(2)/supply
 	@printf '%s\n' rtl/vmem_pkg.sv tb/vmem_tb_fault_pkg.sv $(filter %_udp.v,$(CHECK_CELLS)) $(HANDOFF_SUPPLY_MODELS) \
-	  $(1)/vmem_supply.v tests/bist/vmem_ring_master.sv tests/supply/vmem_supply_tb.sv > $(2)/supply/files.list
+	  $(1)/vmem_supply.v tests/bist/vmem_ring_master.sv $(SUPPLY_BENCH) > $(2)/supply/files.list
 	@echo "handoff-check: supply simulation, log in $(2)/supply/simulation.log"
 	@$(CHECK_SIM) -f $(2)/supply/files.list --top vmem_supply_tb > $(2)/supply/simulation.log 2>&1; echo $$? > $(2)/supply/status
 	@grep -v 'names an instance and a net' $(2)/supply/simulation.log | grep -E 'supply:|SUPPLY|error' | tail -6 || true
@@ -173,7 +174,8 @@ handoff-abstract:
 	$(PYTHON) scripts/check_abstract.py --abstract $(HANDOFF_DIR)/vmem.lef $(ABSTRACT_CHECK_ARGS) --run $(ABSTRACT_WORK)/route
 
 # Views of the metal-only change, made and checked by the same recipes in its own folders
-ECO_HANDOFF = HANDOFF_SOURCE=$(ECO_DIR)/flow HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work
+ECO_HANDOFF = HANDOFF_SOURCE=$(ECO_DIR)/flow HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work \
+  SUPPLY_BENCH=$(ECO_SOURCE)/tests/supply/vmem_supply_tb.sv
 HANDOFF_BASE ?= $(BUILD)/handoff
 SPARE_CASE := tests/cases/spare_map_eco
 SPARE_CASE_DIR := $(ECO_DIR)/spare_map_case
@@ -185,7 +187,7 @@ eco-handoff:
 	@$(MAKE) --no-print-directory $(ECO_HANDOFF) handoff
 
 # Check the base's views first, because the match needs them and the views take minutes
-eco-handoff-check: spare-map-case
+eco-handoff-check: spare-map-case $(ECO_SOURCE)/design.json
 	@for file in vmem.lef pin_order.csv; do \
 	  test -s $(HANDOFF_BASE)/$$file || { echo "eco-handoff-check: no $(HANDOFF_BASE)/$$file, make handoff on the base first"; exit 1; }; \
 	done

@@ -1,7 +1,7 @@
 # Patched copy of the frozen design for the metal-only change
 
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := design.json $(RTL_FILES) $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
+ECO_COPIED := design.json tests/xcheck/vmem_xcheck_tb.sv tests/supply/vmem_supply_tb.sv $(RTL_FILES) $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
 
 .PHONY: eco-source
 
@@ -56,8 +56,9 @@ eco-clock-report: $(ECO_FLOW_DIR)/final.def
 	@mkdir -p $(ECO_REPORT_DIR)
 	$(call clock_report,$(ECO_FLOW_DIR)/final.def,$(ECO_REPORT_DIR)/clock_report.txt,eco_clock_report)
 
-eco-netlist-checks: $(ECO_FLOW_DIR)/final.v
-	@$(MAKE) --no-print-directory netlist-checks CHECK_NETLIST=$(ECO_FLOW_DIR)/final.v CHECK_DIR=$(ECO_DIR)/checks
+eco-netlist-checks: $(ECO_FLOW_DIR)/final.v $(ECO_SOURCE)/design.json
+	@$(MAKE) --no-print-directory netlist-checks CHECK_NETLIST=$(ECO_FLOW_DIR)/final.v CHECK_DIR=$(ECO_DIR)/checks \
+	  XCHECK_BENCH="tests/bist/vmem_ring_master.sv $(ECO_SOURCE)/tests/xcheck/vmem_xcheck_tb.sv"
 
 eco-pin-observation: $(ECO_FLOW_DIR)/final.v
 	@$(MAKE) --no-print-directory pin-observation CHECK_NETLIST=$(ECO_FLOW_DIR)/final.v CHECK_DIR=$(ECO_DIR)/checks

@@ -340,8 +340,13 @@ def main():
                 if pin == "SCD":
                     return (instance, pin)
                 master = placed.components.get(instance, ("",))[0]
-                if master.startswith("sg13g2_buf") and pin == "A":
+                # Follow buffers, and on a routed design also the delay cells of
+                # hold repair and the inverter pairs of timing repair. The scan
+                # shift check on the netlist holds each chain's polarity.
+                if master.startswith(("sg13g2_buf", "sg13g2_dlygate")) and pin == "A":
                     frontier.append(pins_of.get((instance, "X")))
+                if master.startswith("sg13g2_inv") and pin == "A":
+                    frontier.append(pins_of.get((instance, "Y")))
         return None
 
     in_chain = set()

@@ -76,3 +76,22 @@ eco-signoff: $(ECO_FLOW_DIR)/final.gds $(ECO_SOURCE)/design.json $(ECO_SYNTH_DIR
 	$(MAKE) --no-print-directory eco-masks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks of release 1.2 failed"; exit 1; fi; \
 	echo "signoff: all checks of release 1.2 passed"
+
+# Slack of the changed paths before and after, from each sign-off's parasitics
+.PHONY: eco-paths
+
+eco-paths:
+	@mkdir -p $(ECO_REPORT_DIR)
+	@for release in base eco; do \
+	  case $$release in base) def=$(FLOW_DIR)/final.def; spef=$(SIGNOFF_DIR)/parasitics;; \
+	    *) def=$(ECO_FLOW_DIR)/final.def; spef=$(ECO_SIGNOFF_DIR)/parasitics;; esac; \
+	  for pair in slow_1p08V_125C:max fast_1p32V_m40C:min; do \
+	    corner=$${pair%:*}; check=$${pair#*:}; \
+	    test -s $$spef/$$corner.spef || { echo "eco-paths: no $$spef/$$corner.spef, run make signoff first"; exit 1; }; \
+	    PATHS_CORNER=$$corner PATHS_CHECK=$$check PATHS_DEF=$$def PATHS_SDC=$(FUNC_SDC) PATHS_SPEF=$$spef/$$corner.spef \
+	      PATHS_OUTPUT=$(ECO_REPORT_DIR)/paths_$${release}_$$corner.tsv $(OPENROAD) -exit -no_init scripts/eco_paths.tcl \
+	      > $(ECO_REPORT_DIR)/paths_$${release}_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO_REPORT_DIR)/paths_$${release}_$$corner.log; echo "eco-paths: $$release at $$corner failed"; exit 1; }; \
+	    echo "eco-paths: $$release, $$corner, $$check"; sed 's/^/  /' $(ECO_REPORT_DIR)/paths_$${release}_$$corner.tsv; \
+	  done; \
+	done

@@ -19,13 +19,7 @@ eco-bench: eco-source
 # past its bound, which rules out a compile error or a check of another kind.
 eco-bench-bad:
 	@rm -rf $(ECO_UNPATCHED) && mkdir -p $(ECO_UNPATCHED)
-	@tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_UNPATCHED)
-	@for patch in $(ECO_BAD_PATCHES); do \
-	  echo "eco-bench-bad: applying $$patch"; \
-	  patch -p1 -s -d $(ECO_UNPATCHED) < $$patch || { echo "eco-bench-bad: $$patch does not apply"; exit 1; }; \
-	done
-	@$(PYTHON) scripts/eco_design.py --design $(ECO_UNPATCHED)/design.json --source $(ECO_UNPATCHED) \
-	  --output $(ECO_UNPATCHED)/design.json
+	$(call patched_copy,$(ECO_UNPATCHED),$(ECO_BAD_PATCHES),eco-bench-bad)
 	@$(PYTHON) scripts/filelist.py --design $(ECO_UNPATCHED)/design.json --bench \
 	  $(addprefix --extra ,$(CELL_MODELS)) -o $(ECO_UNPATCHED)/files.f
 	@echo "eco-bench-bad: $(ECO_BAD_RUN) on the frozen RTL started, log in $(ECO_UNPATCHED)/bad.log"

@@ -106,6 +106,16 @@ define handoff_supply
 
 endef
 
+# Require every fault planted in a bad copy to be reported as a miss
+# $(1) label, $(2) folder with bad/planted.txt and bad.txt
+define planted_keys
+	@status=0; while read -r key; do \
+	  if grep -q "^MISS $$key:" $(2)/bad.txt; then echo "$(1): bad case misses $$key, as it must"; \
+	  else echo "$(1): bad case did not report $$key"; status=1; fi; \
+	done < $(2)/bad/planted.txt; \
+	if [ $$status -ne 0 ]; then cat $(2)/bad.txt; exit 1; fi
+endef
+
 # Check the views, on a bad copy first
 handoff-check: handoff
 	@$(PYTHON) scripts/supply_models.py --models $(filter-out %_udp.v,$(CHECK_CELLS)) $(CHECK_SRAMS) \
@@ -118,11 +128,7 @@ handoff-check: handoff
 	    --timing $(HANDOFF_WORK)/bad_check/timing --supply-sim $(HANDOFF_WORK)/bad_check/supply > $(HANDOFF_WORK)/bad.txt 2>&1; then \
 	  cat $(HANDOFF_WORK)/bad.txt; echo "handoff-check: the bad case passed"; exit 1; \
 	fi
-	@status=0; while read -r key; do \
-	  if grep -q "^MISS $$key:" $(HANDOFF_WORK)/bad.txt; then echo "handoff-check: bad case misses $$key, as it must"; \
-	  else echo "handoff-check: bad case did not report $$key"; status=1; fi; \
-	done < $(HANDOFF_WORK)/bad/planted.txt; \
-	if [ $$status -ne 0 ]; then cat $(HANDOFF_WORK)/bad.txt; exit 1; fi
+	$(call planted_keys,handoff-check,$(HANDOFF_WORK))
 	@echo "handoff-check: the views"
 	$(call handoff_timing,$(HANDOFF_DIR),$(HANDOFF_WORK)/check)
 	$(call handoff_supply,$(HANDOFF_DIR),$(HANDOFF_WORK)/check)
@@ -163,11 +169,7 @@ handoff-abstract:
 	    --run $(ABSTRACT_WORK)/bad_route > $(ABSTRACT_WORK)/bad.txt 2>&1; then \
 	  cat $(ABSTRACT_WORK)/bad.txt; echo "handoff-abstract: the bad case passed"; exit 1; \
 	fi
-	@status=0; while read -r key; do \
-	  if grep -q "^MISS $$key:" $(ABSTRACT_WORK)/bad.txt; then echo "handoff-abstract: bad case misses $$key, as it must"; \
-	  else echo "handoff-abstract: bad case did not report $$key"; status=1; fi; \
-	done < $(ABSTRACT_WORK)/bad/planted.txt; \
-	if [ $$status -ne 0 ]; then cat $(ABSTRACT_WORK)/bad.txt; exit 1; fi
+	$(call planted_keys,handoff-abstract,$(ABSTRACT_WORK))
 	@grep '^MISS' $(ABSTRACT_WORK)/bad.txt | sed 's/^/handoff-abstract: bad case /'
 	@echo "handoff-abstract: the abstract"
 	$(call abstract_route,$(HANDOFF_DIR)/vmem.lef,$(ABSTRACT_WORK)/route)
@@ -216,11 +218,7 @@ handoff-match: handoff
 	@if $(PYTHON) scripts/check_lef_match.py --base $(HANDOFF_BASE) --views $(MATCH_WORK)/bad > $(MATCH_WORK)/bad.txt 2>&1; then \
 	  cat $(MATCH_WORK)/bad.txt; echo "handoff-match: the bad case passed"; exit 1; \
 	fi
-	@status=0; while read -r key; do \
-	  if grep -q "^MISS $$key:" $(MATCH_WORK)/bad.txt; then echo "handoff-match: bad case misses $$key, as it must"; \
-	  else echo "handoff-match: bad case did not report $$key"; status=1; fi; \
-	done < $(MATCH_WORK)/bad/planted.txt; \
-	if [ $$status -ne 0 ]; then cat $(MATCH_WORK)/bad.txt; exit 1; fi
+	$(call planted_keys,handoff-match,$(MATCH_WORK))
 	@echo "handoff-match: the views against $(HANDOFF_BASE)"
 	$(PYTHON) scripts/check_lef_match.py --base $(HANDOFF_BASE) --views $(HANDOFF_DIR)
 endif

@@ -5,6 +5,17 @@ ECO_COPIED := design.json tests/xcheck/vmem_xcheck_tb.sv tests/supply/vmem_suppl
 
 .PHONY: eco-source
 
+# Copy the frozen sources into a folder, apply patches and name the copies
+# $(1) folder, $(2) patches, $(3) label
+define patched_copy
+	@tar cf - $(ECO_COPIED) | tar xf - -C $(1)
+	@for patch in $(2); do \
+	  echo "$(3): applying $$patch"; \
+	  patch -p1 -s -d $(1) < $$patch || { echo "$(3): $$patch does not apply"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/eco_design.py --design $(1)/design.json --source $(1) --output $(1)/design.json
+endef
+
 eco-source: $(ECO_SOURCE)/design.json
 
 $(ECO_DIR)/source.stamp: FORCE
@@ -14,12 +25,7 @@ $(ECO_DIR)/source.stamp: FORCE
 # The patched copy of design.json is rewritten to name the patched files.
 $(ECO_SOURCE)/design.json: $(ECO_DIR)/source.stamp
 	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	@tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SOURCE)
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco-source: applying $$patch"; \
-	  patch -p1 -s -d $(ECO_SOURCE) < $$patch || { echo "eco-source: $$patch does not apply"; exit 1; }; \
-	done
-	@$(PYTHON) scripts/eco_design.py --design $(ECO_SOURCE)/design.json --source $(ECO_SOURCE) --output $@
+	$(call patched_copy,$(ECO_SOURCE),$(ECO_PATCHES),eco-source)
 
 # Register cones of release 1.1 against the patched synthesis
 # The released netlist must differ, and the changed netlist must not.
@@ -95,3 +101,12 @@ eco-paths:
 	    echo "eco-paths: $$release, $$corner, $$check"; sed 's/^/  /' $(ECO_REPORT_DIR)/paths_$${release}_$$corner.tsv; \
 	  done; \
 	done
+
+# Layout picture of release 1.2, which the README shows
+.PHONY: eco-picture
+
+eco-picture: $(ECO_FLOW_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png \
+	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(ECO_FLOW_DIR)/logs/picture.log 2>&1 \
+	  || { tail -5 $(ECO_FLOW_DIR)/logs/picture.log; echo "eco-picture: failed"; exit 1; }
+	@echo "eco-picture: doc/layout.png from $(ECO_FLOW_DIR)/final.def"

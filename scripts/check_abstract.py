@@ -9,23 +9,11 @@ from pathlib import Path
 
 from check_handoff import read_netlist_ports
 
+from check_items import listing, misses, report
+
 SESSIONS = ("pins", "low")
 KEEPOUT_NET = re.compile(r"keepout_\d+$")
 KEEPOUT_LAYERS = ("Metal1", "Metal2", "Metal3")
-
-misses = []
-
-
-def report(key, passed, line):
-    print(("PASS " if passed else "MISS ") + f"{key}: {line}")
-    if not passed:
-        misses.append(key)
-    return passed
-
-
-def listing(names, limit=5):
-    names = sorted(names)
-    return ", ".join(names[:limit]) + (f" and {len(names) - limit} more" if len(names) > limit else "")
 
 
 def touches(first, second):

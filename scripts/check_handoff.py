@@ -15,6 +15,8 @@ from collections import Counter, defaultdict
 from supply_models import read_supplies
 from pathlib import Path
 
+from check_items import listing, misses, report
+
 CORNERS = {
     "slow_1p08V_125C": (1.08, 125.0, 1.12),
     "typ_1p20V_25C": (1.20, 25.0, 1.0),
@@ -85,20 +87,6 @@ OUTPUT_FIELDS = ("late_ns", "early_ns", "unloaded_ns", "latency_ns", "register_n
 VIEW_WORDS = re.compile(r"\b(source|load|exec|open|glob|cd|package|file|info|at_mean_arrival|mean_clock_arrival)\b")
 VIEW_PATHS = re.compile(r"(?:^|[\s{\"\[])((?:/|~|\.\./|\./)[^\s}\]\"]*)", re.M)
 REFUSED = ("source", "load", "exec", "cd", "package")
-
-misses = []
-
-
-def report(key, passed, line):
-    print(("PASS " if passed else "MISS ") + f"{key}: {line}")
-    if not passed:
-        misses.append(key)
-    return passed
-
-
-def listing(names, limit=5):
-    names = sorted(names)
-    return ", ".join(names[:limit]) + (f" and {len(names) - limit} more" if len(names) > limit else "")
 
 
 def compare_sets(key, left_name, left, right_name, right):

@@ -8,19 +8,7 @@ import sys
 from decimal import Decimal, InvalidOperation
 from pathlib import Path
 
-misses = []
-
-
-def report(key, passed, line):
-    print(("PASS " if passed else "MISS ") + f"{key}: {line}")
-    if not passed:
-        misses.append(key)
-    return passed
-
-
-def listing(names, limit=5):
-    names = sorted(names)
-    return ", ".join(names[:limit]) + (f" and {len(names) - limit} more" if len(names) > limit else "")
+from check_items import listing, misses, report
 
 
 def statements(text):

@@ -22,6 +22,19 @@ FLOPS = ("sg13g2_dfrbpq_", "sg13g2_sdfrbpq_", "sg13g2_dfrbp_", "sg13g2_sdfrbp_")
 CLOCK_GATES = ("sg13g2_slgcp_", "sg13g2_lgcp_")
 
 
+def group_body(text, start):
+    """The text of a Liberty group from just after its opening brace."""
+    depth = 1
+    index = start
+    while depth and index < len(text):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+        index += 1
+    return text[start:index]
+
+
 def read_liberty(paths):
     """Output functions of each cell, as Python expressions over its input pins."""
     cells = {}
@@ -29,28 +42,10 @@ def read_liberty(paths):
         text = open(path).read()
         for match in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{', text):
             name = match.group(1)
-            start = match.end()
-            depth = 1
-            index = start
-            while depth and index < len(text):
-                if text[index] == "{":
-                    depth += 1
-                elif text[index] == "}":
-                    depth -= 1
-                index += 1
-            body = text[start:index]
+            body = group_body(text, match.end())
             pins = {}
             for pin in re.finditer(r'\n\s*(pin|bus)\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
-                pin_start = pin.end()
-                depth = 1
-                pin_index = pin_start
-                while depth and pin_index < len(body):
-                    if body[pin_index] == "{":
-                        depth += 1
-                    elif body[pin_index] == "}":
-                        depth -= 1
-                    pin_index += 1
-                pin_body = body[pin_start:pin_index]
+                pin_body = group_body(body, pin.end())
                 direction = re.search(r'direction\s*:\s*"?(\w+)"?', pin_body)
                 function = re.search(r'\n\s*function\s*:\s*"([^"]*)"', pin_body)
                 if pin.group(2) not in pins:

@@ -5,7 +5,9 @@ Findings O1 to B5 come from the architecture's design review, and R1 to R6
 from a second review of the plan. Both reviews worked concrete cases through
 the requirements and the plan, and neither ran anything. C1 to C5 were found
 later, in the sign-off runs and the project's own checks on the layout, and
-D1 to D6 in a review of release 1.0's hand-off views and cell count. Each row gives the
+D1 to D6 in a review of release 1.0's hand-off views and cell count, and E1
+to E7 in a review of release 1.1 and in the metal-only change of release
+1.2. Each row gives the
 failing case, its severity, the change that followed, and what covers it
 now: a testbench run (``test=...`` with the task or check inside it), a
 netlist check (``make scan-check``, ``make xcheck``, ``make bist-netlist``),
@@ -345,3 +347,70 @@ in every run (see the plan, section Testbench runs).
        credit out, and the integration notes say so.
      - ``make handoff-check`` times the block with each view against its
        own constraints (run 019).
+   * - E1
+     - With STEAL_AGE 0 after reset, a DMA job started before software
+       writes STEAL_AGE waits without bound behind loads that keep its bank
+       busy (stride 9 puts all six lanes in one bank, and their replays hit
+       it in every cycle).
+     - medium
+     - Release 1.2 resets STEAL_AGE to 16, as a metal-only change of
+       release 1.1 from the spare cells: bit 4 of the register is stored
+       inverted by a spare inverter at D and one at Q.
+     - ``test=steal_default`` in the patched bench; ``make eco-bench-bad``
+       shows it failing on release 1.1's RTL (word 0 served 4,806 cycles
+       after its offer, bound 24).
+   * - E2
+     - Release 1.1's timing models missed the 5 ps tolerance on
+       ``scan_out[2]`` and ``vec_rsp_rdata[11]``, cause not traced.
+     - low
+     - The model writer thins each output's delay tables and raises the
+       whole late table by the largest shortfall at the dropped points (5.9
+       ps on ``scan_out[2]``). Each corner session now rebuilds the output
+       tables from its own flat timing at every index point. The check
+       splits output misses into their shares.
+     - ``make handoff-check`` with a planted raised late table; see the
+       integration notes, section Timing models.
+   * - E3
+     - The plan's section IR estimate said that the sign-off's drop
+       analysis had not run on a routed design.
+     - low
+     - The section gives the measured drop of runs 016 and 019 beside the
+       estimate.
+     - The plan, section IR estimate.
+   * - E4
+     - Run 019's sign-off read a final DEF that a later census rebuilt, so
+       no byte comparison with the signed-off database was possible.
+     - low
+     - The release 1.2 run rebuilds release 1.1 from its frozen files and
+       signs it off again.
+     - Run 020: final DEF and netlist equal to run 019's, cell census and
+       figures compared in the run record.
+   * - E5
+     - A register that resets to 1 in a two-state simulator never takes its
+       reset when the reset is held from time 0 and its clock is gated off
+       during reset: the ring's setup registers read 0.
+     - low
+     - The patched bench releases the ring reset for two ring edges at
+       power-up and asserts it again, so that the reset has an edge. The
+       four-state runs passed without it.
+     - ``make eco-bench`` (sign-off bench in Verilator).
+   * - E6
+     - A metal-only change could move a cell or touch a base layer without
+       any check failing.
+     - medium
+     - The change script compares every cell's master, place and
+       orientation before and after and stops on any difference; the
+       sign-off's frozen check compares the placement, pins, outline, base
+       layers and clock tree with release 1.1's DEF; a GDS XOR lists the
+       layers that differ and fails on any base layer.
+     - ``make eco-masks`` (bad copy with one cell moved fails on Activ,
+       GatPoly, Cont and pSD); sign-off ``frozen``.
+   * - E7
+     - The changed netlist could differ from the patched RTL elsewhere than
+       in the changed registers.
+     - medium
+     - The changed netlist is proved equal to the patched RTL, after the
+       released netlist has failed against it, and compared register by
+       register with the patched synthesis by random simulation.
+     - ``make eco-equiv``, ``make eco-cones-check``, sign-off ``equiv`` and
+       ``rtl``.

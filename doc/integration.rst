@@ -7,7 +7,7 @@ its west side and the DMA fabric on its east side, and hangs on the register
 ring at its south edge, where its clocks, resets and scan ports enter too.
 This guide gives what you need to place, connect, time and test it in the
 chip. Port behaviour is specified in the interface. Figures come from run
-016.
+016 unless another run is named.
 
 Outline and pins
 ----------------
@@ -319,10 +319,63 @@ only metal and via layers change. To request one:
 3. You receive a new GDS and new views. The abstract's pins and outline and
    the base layers of the GDS stay the same.
 
+Release 1.2 is such a change of release 1.1. It sets the ID's version
+field to 2 and resets STEAL_AGE to 16 (the interface, section Registers),
+from five cells of four groups:
+
+.. list-table:: Spare cells used by release 1.2
+   :header-rows: 1
+
+   * - Cell
+     - Group
+     - Use
+     - Distance to the flop
+   * - ``spare_68_tie``
+     - 68
+     - ties the ID term of read value bit 8 low
+     - 11.7 um from ``u_ring.ring_out_data[8]``
+   * - ``spare_106_1`` (NOR2)
+     - 106
+     - adds the address 0x00 decode to read value bit 9
+     - 24.7 um from ``u_ring.ring_out_data[9]``
+   * - ``spare_106_2`` (INV)
+     - 106
+     - inverts that NOR's output
+     - 27.3 um from ``u_ring.ring_out_data[9]``
+   * - ``spare_07_0`` (A21OI, A1 and A2 low)
+     - 7
+     - inverter at D of ``u_ring.steal_age[4]``
+     - 51.5 um
+   * - ``spare_72_2`` (INV)
+     - 72
+     - inverter at Q of ``u_ring.steal_age[4]``
+     - 117.0 um
+
+``u_ring.steal_age[4]`` now holds the complement of STEAL_AGE bit 4, so it
+still resets to 0 and reads as 1. Its scan chain output (the SCD pin of
+``u_ring.steal_age[7]``) stays on the flop's own Q, so the chains shift the
+stored value: a pattern that loads 1 into this flop presents STEAL_AGE bit
+4 as 0 to the logic, and the flop captures the complement of the next
+value. Scan patterns must therefore be generated from release 1.2's
+netlist, not release 1.1's. No spare flop was used.
+
+Release 1.2 changes Metal2, Metal3, Metal4 and Metal5 and Via1 to Via4.
+Metal1, TopMetal1 and every base layer are the same as release 1.1's,
+which a layer-by-layer XOR of the two GDS files shows (``make eco-masks``).
+
+In release 1.2's ``spare_cells.csv`` each cell is marked used or free, with
+the nets that a used cell reads and drives, and ``spare_groups.csv`` gives
+each group's centre and the cells left free by type. Groups 7 and 72 have
+three of their four cells left and group 106 two. Group 68 keeps all four
+cells, and its tie cell also holds a pin of the read multiplexer low.
+
 Hand-off views
 --------------
 
-You receive the block as the views below, from ``build/handoff/``. Every
+You receive the block as the views below, from ``build/eco/handoff/`` for
+release 1.2 (``make eco-handoff``) and from ``build/handoff/`` for release
+1.1 (``make handoff``). Release 1.2's abstract pins, outline and pin order
+equal release 1.1's, which ``make eco-handoff-check`` holds. Every
 view is made from one copy of the final database, DEF, netlist and GDS, and
 ``manifest.sha256`` holds the digest of each.
 
@@ -360,8 +413,10 @@ view is made from one copy of the final database, DEF, netlist and GDS, and
    * - ``pin_order.csv``
      - Every pin shape: name, direction, side, layer, and position along
        the side from its south or west end, in um.
-   * - ``spare_cells.csv``, ``spare_flops.csv``
-     - The spare-cell map, described in Spare cells.
+   * - ``spare_cells.csv``, ``spare_groups.csv``, ``spare_flops.csv``
+     - The spare-cell map, described in Spare cells: every cell marked used
+       or free, each group's free cells by type, and each flop's groups
+       within 150 um with their free cells.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -399,11 +454,11 @@ as ports. Each model is checked only for the clock attribute of the clock
 ports and for the presence of the reset ports.
 
 The tolerance is 5 ps. The table gives the largest difference of each
-interface over both points, model slack less block slack, from the routed
-design of run 019. A positive figure in a hold column means that the model
-is optimistic by that much.
+interface over both points, model slack less block slack, for release
+1.2's views (run 020). A positive figure in a hold column means that the
+model is optimistic by that much.
 
-.. list-table:: Model against block (ps, run 019)
+.. list-table:: Model against block (ps, run 020, release 1.2)
    :header-rows: 1
 
    * - Ports
@@ -414,8 +469,8 @@ is optimistic by that much.
      - Fast setup
      - Fast hold
    * - ``vec_*``
-     - -5.28
-     - -2.70
+     - -4.19
+     - +1.53
      - -4.57
      - +1.09
      - -4.09
@@ -425,29 +480,47 @@ is optimistic by that much.
      - +1.69
      - -1.12
      - +1.12
-     - -0.93
+     - -0.74
      - +0.73
    * - ``ring_*``
      - -2.25
-     - +1.50
+     - +1.51
      - -3.09
      - +0.95
      - -3.97
      - +0.76
    * - ``scan_*``
-     - -5.60
+     - -3.60
      - +3.28
-     - -2.87
-     - +2.42
+     - -2.60
+     - +2.43
      - -2.04
      - +1.92
 
-Every port is within the tolerance but two outputs at the weak point at
-the slow corner, ``scan_out[2]`` by -5.60 ps and ``vec_rsp_rdata[11]`` by
--5.28 ps, where the model is pessimistic in setup. The check reports both
-as misses, so the hand-off check fails on run 019. The cause was not traced
-port by port, because the check splits a miss into the driver's share and
-the rest only for inputs.
+Every port is within the tolerance. The largest differences left are on
+inputs (``vec_req_stride[5]`` at -4.57 ps, typical setup), whose constraint
+tables the writer keeps whole, and they were not traced further. For
+outputs the check splits a miss into the model's late table over its early
+one, the shift at the port's own net (clock, register and internal path),
+the share that grows with the load (output stage and wire), and the rest.
+
+Release 1.1's views (run 019) missed the tolerance on two outputs at the
+weak point at the slow corner, ``scan_out[2]`` by -5.60 ps and
+``vec_rsp_rdata[11]`` by -5.28 ps. The model writer keeps only some of the
+clock slew and load points of each output's delay tables, and raises the
+whole late table by the largest amount by which the thinned table falls
+short of the block's timing at the points it dropped: 5.9 ps on
+``scan_out[2]`` (rise), from 0.6 to 5.9 ps over the slow model's 480
+outputs, the more the longer the clock path. At 100 fF the early table is
+within 0.3 ps of the block, so the raise showed in full. Each corner
+session now times every output again at every point of the full index (9
+clock slews by 7 loads) and writes those delay tables, after checking that
+the writer's tables lie a constant amount off its own figures (within 1 ps)
+at every point that the writer kept. The late tables came down by up to
+5.79 ps (slow), 2.92 (typical) and 2.11 ps (fast). Between the index points
+the model interpolates linearly, which leaves the outputs up to 0.61 ps
+optimistic at the checked points. The output transition tables are the
+writer's, and the check does not compare them.
 
 In run 016 ``scan_en`` had no buffer at its pin, and its port net ran across
 the block with 80.2 fF of wire. The model holds a port net as one pin

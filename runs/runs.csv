@@ -47,3 +47,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 018_release_attempt,9cb16e2,sign-off and hand-off,0.483,0.0,0.056,501,1,,"first release 1.1 attempt from a clean clone: 41,141 placed cells, 9,813 repair buffers; SIGNOFF OPEN, only TM2.c; power 85.81 mW, clock tree +1.64 mW with skew on purpose; hand-off check misses scan_out[3] and scan_out[7] by 0.58 and 0.54 ps at the weak point"
 018_balanced_tree,9cb16e2,sign-off power and slack,0.407,0.0,0.064,501,,,"run 018's placement with the tree built without looking at the data paths: 83.39 mW; not taking skew on purpose alone changed nothing"
 019_release_1_1,d461583,sign-off and hand-off,0.407,0.0,0.064,448,1,2339704,"release 1.1 from a clean clone: balanced clock trees, tie cells, scan enable tree; 41,819 placed cells, 10,242 repair buffers, 83.39 mW; SIGNOFF OPEN, only TM2.c; physical misses on overflow only; hand-off models miss 5 ps on two outputs at the weak point by under 0.6 ps"
+020_release_1_1_rebuilt,c649c47,sign-off and hand-off,0.407,0.0,0.064,448,1,2339704,"release 1.1 rebuilt from its frozen files as the change's start: final DEF and netlist byte for byte equal to run 019's, same GDS geometry and cell census; SIGNOFF OPEN, only TM2.c; every figure equal to run 019's; hand-off check passes with the rebuilt output tables"
+020_release_1_2,c649c47,metal-only change; sign-off and hand-off,0.407,0.0,0.064,448,1,2339704,"release 1.2 from four spare cells and one spare tie cell: ID version 2, STEAL_AGE reset 16; 15 pins moved, 12 nets routed again (13 by the sign-off's count), 0 cells added, removed, resized or moved; masks Metal2 to Metal5 and Via1 to Via4; SIGNOFF OPEN, only TM2.c; equal to the patched RTL; hand-off check passes, models within 5 ps on every port"

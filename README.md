@@ -25,7 +25,9 @@ The design is **not signed off**. Release 1.2 is run 020 at commit
 `make signoff SIGNOFF_ARGS=--record`, which rebuilds release 1.1 and signs
 it off as `vmem`, then makes release 1.2 from it and signs that off as
 `vmem_eco`; then `make handoff`, `make eco-handoff-check` and
-`make eco-paths`. Both verdicts are SIGNOFF OPEN, with 28 checks passing for `vmem_eco` and 27 for `vmem` (the lock check has nothing to compare in a clean clone and passes in the working checkout), and the one
+`make eco-paths`. The commits after `c649c47` add the run's records and
+share code between the checks, with the same verdicts on run 020's views
+and netlists; none changes the layout. Both verdicts are SIGNOFF OPEN, with 28 checks passing for `vmem_eco` and 27 for `vmem` (the lock check has nothing to compare in a clean clone and passes in the working checkout), and the one
 open check of each, DRC, fails only on the chip's TopMetal2 density, a
 fault of the check that is listed as such. Of the project's own checks,
 only the physical check misses, on global route overflow, which release 1.2

@@ -142,7 +142,7 @@ module vmem_supply_tb;
 
     // Read the ID register through the ring
     ring.read(REG_ID, value);
-    if (value !== {16'h564D, 8'h01, 8'(LANES)}) fail($sformatf("ID register reads %h", value));
+    if (value !== {16'h564D, 8'h02, 8'(LANES)}) fail($sformatf("ID register reads %h", value));
     $display("%0.1f ns supply: ID %h", $realtime, value);
 
     // Store one vector and load it back through the macros

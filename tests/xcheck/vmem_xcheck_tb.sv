@@ -268,7 +268,7 @@ module vmem_xcheck_tb;
 
     // Read the ID register
     ring.read(REG_ID, value);
-    if (value !== {16'h564D, 8'h01, 8'(LANES)}) fail($sformatf("ID register reads %h", value));
+    if (value !== {16'h564D, 8'h02, 8'(LANES)}) fail($sformatf("ID register reads %h", value));
     $display("%0.1f ns xcheck: ID %h", $realtime, value);
 
     // Store one vector and load it back

@@ -37,7 +37,7 @@ define logged
 	fi
 endef
 
-.PHONY: synth floorplan scan grid place cts groute route eco finish clock-report physical-check signoff signoff-base place-report picture floorplan-check equiv place-bg flow-clean cell-census FORCE
+.PHONY: synth floorplan scan grid place cts groute route eco finish clock-report physical-check signoff place-report picture floorplan-check equiv place-bg flow-clean cell-census FORCE
 FORCE:
 
 # Synthesis
@@ -199,21 +199,13 @@ endef
 physical-check: $(FLOW_DIR)/final.def
 	$(call physical_check,$(FLOW_DIR)/final.def,$(FLOW_DIR)/reports/congestion_repaired.rpt)
 
-# Full sign-off of release 1.1 and of the metal-only change, then the project's own checks
+# Full sign-off of the routed and filled design, then the project's own checks
 # Every check runs even after a failure, and make fails at the end if any did.
-# SIGNOFF_JOBS=2 signs off both designs side by side.
 SIGNOFF_DIR := $(BUILD)/signoff_full
 # --record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 1
 
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-base eco-signoff || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: some checks failed"; exit 1; fi; \
-	echo "signoff: all checks passed"
-
-signoff-base: $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/vmem.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
@@ -221,8 +213,8 @@ signoff-base: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory netlist-checks || status=1; \
 	$(MAKE) --no-print-directory pin-observation || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: some checks of release 1.1 failed"; exit 1; fi; \
-	echo "signoff: all checks of release 1.1 passed"
+	if [ $$status -ne 0 ]; then echo "signoff: some checks failed"; exit 1; fi; \
+	echo "signoff: all checks passed"
 
 # Ends near their limit after placement, with where their time goes
 place-report: $(FLOW_DIR)/reports/place_ends.tsv

@@ -117,7 +117,7 @@ define planted_keys
 endef
 
 # Check the views, on a bad copy first
-handoff-check: handoff
+handoff-check: spare-map-case handoff
 	@$(PYTHON) scripts/supply_models.py --models $(filter-out %_udp.v,$(CHECK_CELLS)) $(CHECK_SRAMS) \
 	  --lef $(HANDOFF_CELL_LEF) $(HANDOFF_MACRO_LEF) --output $(HANDOFF_SUPPLY_MODELS)
 	@echo "handoff-check: the bad case must fail"
@@ -175,25 +175,12 @@ handoff-abstract:
 	$(call abstract_route,$(HANDOFF_DIR)/vmem.lef,$(ABSTRACT_WORK)/route)
 	$(PYTHON) scripts/check_abstract.py --abstract $(HANDOFF_DIR)/vmem.lef $(ABSTRACT_CHECK_ARGS) --run $(ABSTRACT_WORK)/route
 
-# Views of the metal-only change, made and checked by the same recipes in its own folders
-ECO_HANDOFF = HANDOFF_SOURCE=$(ECO_DIR)/flow HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work \
-  SUPPLY_BENCH=$(ECO_SOURCE)/tests/supply/vmem_supply_tb.sv
 HANDOFF_BASE ?= $(BUILD)/handoff
 SPARE_CASE := tests/cases/spare_map_eco
-SPARE_CASE_DIR := $(ECO_DIR)/spare_map_case
+SPARE_CASE_DIR := $(BUILD)/spare_map_case
 MATCH_WORK = $(HANDOFF_WORK)/match
 
-.PHONY: eco-handoff eco-handoff-check handoff-match spare-map-case
-
-eco-handoff:
-	@$(MAKE) --no-print-directory $(ECO_HANDOFF) handoff
-
-# Check the base's views first, because the match needs them and the views take minutes
-eco-handoff-check: spare-map-case $(ECO_SOURCE)/design.json
-	@for file in vmem.lef pin_order.csv; do \
-	  test -s $(HANDOFF_BASE)/$$file || { echo "eco-handoff-check: no $(HANDOFF_BASE)/$$file, make handoff on the base first"; exit 1; }; \
-	done
-	@$(MAKE) --no-print-directory $(ECO_HANDOFF) handoff-match handoff-check
+.PHONY: handoff-match spare-map-case
 
 # Map a small change whose used cells and tie cells are known
 spare-map-case:
@@ -209,7 +196,7 @@ spare-map-case:
 # Hold the abstract's pins and outline and the pin order to the base's, on a bad copy first
 ifeq ($(abspath $(HANDOFF_DIR)),$(abspath $(HANDOFF_BASE)))
 handoff-match:
-	@echo "handoff-match: $(HANDOFF_DIR) holds the base's own views, run make eco-handoff-check"; exit 1
+	@echo "handoff-match: $(HANDOFF_DIR) holds the base's own views, give the views to match as HANDOFF_DIR"; exit 1
 else
 handoff-match: handoff
 	@rm -rf $(MATCH_WORK)

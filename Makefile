@@ -4,9 +4,8 @@ BUILD ?= build
 THREADS ?= 8
 PYTHON ?= python3
 
-# The metal-only change works on a patched copy of the frozen sources
+# Metal-only change
 ECO_DIR := $(BUILD)/eco
-ECO_SOURCE := $(ECO_DIR)/src
 
 .PHONY: all
 all: place

@@ -4,9 +4,6 @@ BUILD ?= build
 THREADS ?= 8
 PYTHON ?= python3
 
-# Metal-only change
-ECO_DIR := $(BUILD)/eco
-
 .PHONY: all
 all: place
 

@@ -68,7 +68,7 @@ proc expect_pin {inst_name pin net_name} {
   set net [$iterm getNet]
   set found [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
   if {$found ne $net_name} {
-    error "eco: $inst_name/$pin is on $found, not on $net_name as in release 1.1"
+    error "eco: $inst_name/$pin is on $found, not on $net_name as in the released database"
   }
 }
 
@@ -247,7 +247,7 @@ dict for {name entry} $cells_after {
   }
 }
 if {$differences > 0} {
-  error "eco: $differences cells differ from release 1.1"
+  error "eco: $differences cells differ from the released database"
 }
 puts "eco: [dict size $cells_after] cells, none added, removed, moved or resized"
 

@@ -117,7 +117,7 @@ define planted_keys
 endef
 
 # Check the views, on a bad copy first
-handoff-check: spare-map-case handoff
+handoff-check: spare-map-case handoff handoff-match
 	@$(PYTHON) scripts/supply_models.py --models $(filter-out %_udp.v,$(CHECK_CELLS)) $(CHECK_SRAMS) \
 	  --lef $(HANDOFF_CELL_LEF) $(HANDOFF_MACRO_LEF) --output $(HANDOFF_SUPPLY_MODELS)
 	@echo "handoff-check: the bad case must fail"
@@ -175,14 +175,36 @@ handoff-abstract:
 	$(call abstract_route,$(HANDOFF_DIR)/vmem.lef,$(ABSTRACT_WORK)/route)
 	$(PYTHON) scripts/check_abstract.py --abstract $(HANDOFF_DIR)/vmem.lef $(ABSTRACT_CHECK_ARGS) --run $(ABSTRACT_WORK)/route
 
-HANDOFF_BASE ?= $(BUILD)/handoff
-SPARE_CASE := tests/cases/spare_map_eco
-SPARE_CASE_DIR := $(BUILD)/spare_map_case
-MATCH_WORK = $(HANDOFF_WORK)/match
+# Release 1.2's views, made at its own commit by its own targets
+# Release 1.2 was release 1.1's layout changed on metal by targets that main
+# no longer has, so its views are rebuilt from an export of that commit,
+# which needs a full clone.
+REFERENCE_COMMIT := c649c47
+REFERENCE_DIR := $(BUILD)/release_1_2
+REFERENCE_VIEWS := $(REFERENCE_DIR)/views
+REFERENCE_MAKE = $(MAKE) --no-print-directory -C $(REFERENCE_DIR)/src BUILD=$(abspath $(REFERENCE_DIR))/build THREADS=$(THREADS)
 
-.PHONY: handoff-match spare-map-case
+.PHONY: reference-views handoff-match spare-map-case
+
+reference-views: $(REFERENCE_VIEWS)/pin_order.csv
+
+$(REFERENCE_VIEWS)/pin_order.csv:
+	@rm -rf $(REFERENCE_DIR)/src $(REFERENCE_VIEWS) && mkdir -p $(REFERENCE_DIR)/src
+	@echo "reference-views: exporting $(REFERENCE_COMMIT) to $(REFERENCE_DIR)/src"
+	@git archive --format=tar -o $(REFERENCE_DIR)/source.tar $(REFERENCE_COMMIT) \
+	  || { echo "reference-views: cannot export $(REFERENCE_COMMIT)"; exit 1; }
+	@tar -xf $(REFERENCE_DIR)/source.tar -C $(REFERENCE_DIR)/src && rm $(REFERENCE_DIR)/source.tar
+	@echo "reference-views: release 1.1's flow and the change, in $(REFERENCE_DIR)/build"
+	$(REFERENCE_MAKE) eco-layout
+	$(REFERENCE_MAKE) eco-handoff
+	@mkdir -p $(REFERENCE_VIEWS)
+	@cp $(REFERENCE_DIR)/build/eco/handoff/vmem.lef $(REFERENCE_DIR)/build/eco/handoff/pin_order.csv $(REFERENCE_VIEWS)/
+	@echo "reference-views: vmem.lef and pin_order.csv of $(REFERENCE_COMMIT) in $(REFERENCE_VIEWS)"
 
 # Map a small change whose used cells and tie cells are known
+SPARE_CASE := tests/cases/spare_map_eco
+SPARE_CASE_DIR := $(BUILD)/spare_map_case
+
 spare-map-case:
 	@rm -rf $(SPARE_CASE_DIR) && mkdir -p $(SPARE_CASE_DIR)
 	@echo "spare-map-case: $(SPARE_CASE).def must map as $(SPARE_CASE).csv"
@@ -193,19 +215,16 @@ spare-map-case:
 	@diff -u $(SPARE_CASE).csv $(SPARE_CASE_DIR)/states.csv || { echo "spare-map-case: the map differs from $(SPARE_CASE).csv"; exit 1; }
 	@echo "spare-map-case: every cell, tie cell and group marked as expected"
 
-# Hold the abstract's pins and outline and the pin order to the base's, on a bad copy first
-ifeq ($(abspath $(HANDOFF_DIR)),$(abspath $(HANDOFF_BASE)))
-handoff-match:
-	@echo "handoff-match: $(HANDOFF_DIR) holds the base's own views, give the views to match as HANDOFF_DIR"; exit 1
-else
-handoff-match: handoff
+# Hold the abstract's pins and outline and the pin order to release 1.2's, on a bad copy first
+MATCH_WORK = $(HANDOFF_WORK)/match
+
+handoff-match: handoff $(REFERENCE_VIEWS)/pin_order.csv
 	@rm -rf $(MATCH_WORK)
 	@echo "handoff-match: the bad case must fail"
 	@$(PYTHON) tests/cases/lef_match_bad.py --views $(HANDOFF_DIR) --output $(MATCH_WORK)/bad
-	@if $(PYTHON) scripts/check_lef_match.py --base $(HANDOFF_BASE) --views $(MATCH_WORK)/bad > $(MATCH_WORK)/bad.txt 2>&1; then \
+	@if $(PYTHON) scripts/check_lef_match.py --base $(REFERENCE_VIEWS) --views $(MATCH_WORK)/bad > $(MATCH_WORK)/bad.txt 2>&1; then \
 	  cat $(MATCH_WORK)/bad.txt; echo "handoff-match: the bad case passed"; exit 1; \
 	fi
 	$(call planted_keys,handoff-match,$(MATCH_WORK))
-	@echo "handoff-match: the views against $(HANDOFF_BASE)"
-	$(PYTHON) scripts/check_lef_match.py --base $(HANDOFF_BASE) --views $(HANDOFF_DIR)
-endif
+	@echo "handoff-match: $(HANDOFF_DIR) against $(REFERENCE_VIEWS)"
+	$(PYTHON) scripts/check_lef_match.py --base $(REFERENCE_VIEWS) --views $(HANDOFF_DIR)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Abstract and pin order against the base release"""
+"""Abstract and pin order against a reference release"""
 
 import argparse
 import csv
@@ -126,8 +126,8 @@ def shown(value):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="views of the release that the change starts from")
-    parser.add_argument("--views", required=True, help="views of the change")
+    parser.add_argument("--base", required=True, help="views of the release whose pins, pin order and outline must be kept")
+    parser.add_argument("--views", required=True, help="views held to them")
     args = parser.parse_args()
     base = Path(args.base)
     views = Path(args.views)
@@ -159,7 +159,7 @@ def main():
     if only_base:
         line += f"; only in the base: {listing(only_base)}"
     if only_views:
-        line += f"; only in the change: {listing(only_views)}"
+        line += f"; only in the views: {listing(only_views)}"
     report("lef/pins", not only_base and not only_views, line)
     common = set(pins) & set(base_pins)
     for key, label in (("direction", "directions"), ("use", "uses")):

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Routed nets across each bank channel at a vertical cut"""
+"""Nets across each bank channel at a vertical cut, routed or placed"""
 
 import argparse
 import collections
@@ -20,6 +20,7 @@ UNITS = [
     (r"g_bank\\\[(\d)\\\]\.u_bank\.u_sram\.", "bank macro"),
     (r"g_bank\\\[(\d)\\\]\.u_bank\.dout_q", "bank DOUT register"),
     (r"g_bank\\\[(\d)\\\]\.u_bank\.observe", "bank observation"),
+    (r"g_bank\\\[(\d)\\\]\.u_bank\.in_", "bank input register"),
     (r"g_bank\\\[(\d)\\\]\.u_bank\.", "bank channel logic"),
     (r"u_write_xbar\.", "write crossbar"),
     (r"u_read_xbar\.", "read crossbar"),
@@ -50,6 +51,36 @@ def channels(text, macro_height):
         if upper - lower > macro_height:
             gaps.append((lower + macro_height, upper))
     return gaps
+
+
+def cell_places(text):
+    """Place of every cell and port, by its origin, for a design without wires."""
+    places = {}
+    body = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for name, x, y in re.findall(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", body, re.M):
+        places[name] = (int(x), int(y))
+    if "\nPINS" in text:
+        pins = text[text.index("\nPINS"):text.index("END PINS")]
+        for block in pins.split(";\n"):
+            match = re.search(r"- (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", block, re.S)
+            if match:
+                places[("PIN", match.group(1))] = (int(match.group(2)), int(match.group(3)))
+    return places
+
+
+def placed_hits(block, places, cut, gaps, west):
+    """Channels that a net must enter across the cut: a pin outside it and one in the channel inside it."""
+    head = block.split("+", 1)[0]
+    points = []
+    for instance, pin in CONNECTION.findall(head):
+        point = places.get(("PIN", pin)) if instance == "PIN" else places.get(instance)
+        if point is not None:
+            points.append(point)
+    sign = 1 if west else -1
+    if not any(sign * (cut - x) > 0 for x, _ in points):
+        return set()
+    return {index for index, (low, high) in enumerate(gaps)
+            for x, y in points if sign * (x - cut) > 0 and low <= y <= high}
 
 
 def unit_of(instance):
@@ -143,6 +174,10 @@ def category(group):
     if " -> " not in group:
         return group
     sources, sinks = group.split(" -> ")
+    if "bank input register" in sinks and "DMA window" in sources:
+        return "bank input slot term"
+    if "bank input register" in sinks:
+        return "bank input lane term"
     if re.search(r"A_(DIN|BM)\b", sinks):
         return "bank write data and mask"
     if re.search(r"A_(ADDR|MEN|WEN|REN)\b", sinks):
@@ -169,6 +204,9 @@ def main():
     parser.add_argument("--cut", type=float, nargs="+", required=True, help="x of each cut in um")
     parser.add_argument("--groups", type=int, nargs="*", default=[],
                         help="channels whose crossing nets are traced and grouped by unit")
+    parser.add_argument("--macro-width", type=float, default=784.48, help="bank macro width in um")
+    parser.add_argument("--placed", action="store_true",
+                        help="count by cell places instead of wires, for a placed design")
     args = parser.parse_args()
 
     with open(args.def_file) as handle:
@@ -182,6 +220,17 @@ def main():
         print(f"channel_cuts: FAIL {error}")
         return 1
 
+    places = cell_places(text) if args.placed else None
+    if args.placed and not places:
+        print("channel_cuts: FAIL no placed cells")
+        return 1
+    if places is not None:
+        macros = [point for name, point in places.items() if isinstance(name, str) and name.endswith("u_sram.u_macro")]
+        if not macros:
+            print("channel_cuts: FAIL no bank macros placed")
+            return 1
+        column_middle = min(x for x, _ in macros) + args.macro_width * units / 2
+
     # Count each net once per channel where a horizontal wire spans the cut
     for cut_um in args.cut:
         cut = cut_um * units
@@ -189,7 +238,9 @@ def main():
         crossing = collections.defaultdict(list)
         for block in nets.split(";\n"):
             hit = set()
-            for segment in SEGMENT.finditer(block):
+            if places is not None:
+                hit = placed_hits(block, places, cut, gaps, cut < column_middle)
+            for segment in SEGMENT.finditer(block) if places is None else ():
                 last_x = last_y = None
                 for x, y in POINT.findall(segment.group(2)):
                     x = last_x if x == "*" else int(x)

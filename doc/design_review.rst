@@ -7,7 +7,12 @@ the requirements and the plan, and neither ran anything. C1 to C5 were found
 later, in the sign-off runs and the project's own checks on the layout, and
 D1 to D6 in a review of release 1.0's hand-off views and cell count, and E1
 to E7 in a review of release 1.1 and in the metal-only change of release
-1.2. Each row gives the
+1.2. F1 to F4 come from a review of release 2.0's plan, which worked
+stores and loads on one row in consecutive cycles, a fill slot and a load
+on one bank in one cycle, a forced steal at its bound during a replay,
+hold at the new input registers, BIST entry and exit, scan and clock
+gating, and each reset alone in mid-traffic, and found the faults below
+in the timing and floorplan parts only. Each row gives the
 failing case, its severity, the change that followed, and what covers it
 now: a testbench run (``test=...`` with the task or check inside it), a
 netlist check (``make scan-check``, ``make xcheck``, ``make bist-netlist``),
@@ -414,3 +419,42 @@ in every run (see the plan, section Testbench runs).
        register with the patched synthesis by random simulation.
      - ``make eco-equiv``, ``make eco-cones-check``, sign-off ``equiv`` and
        ``rtl``.
+   * - F1
+     - One delay cell behind each new input register does not meet the
+       macros' hold at the fast corner where a bank's clock lead is small
+       (0.041 + 0.15 + 0.24 = 0.43 ns against 0.48 + 0.05), and the lead
+       over the input registers was not designed.
+     - high
+     - The plan counts one to two cells a register output (760 to 1,500)
+       and leaves their sizing to the flow's hold repair at both corners.
+       Sign-off's hold at every corner decides.
+     - Sign-off ``slack`` (hold at the fast and slow corners) and the cell
+       census of release 2.0's run record (hold buffers).
+   * - F2
+     - The delay cells cost a quarter of the 5,831 repair-buffer target,
+       and the lane term still crosses about 2 mm from the band, which
+       buffers for slew: the target can be missed.
+     - high
+     - The plan gives the expected count and the target. The census of
+       each trial is recorded, and a missed target is listed with its
+       cause.
+     - ``make cell-census`` in release 2.0's run record.
+   * - F3
+     - The input register's multiplexer has the same AND-OR shape as
+       release 1.2's pin logic, so synthesis could again merge the slot term
+       into the crossbar's last gates and pull them into the channels.
+     - medium
+     - The write crossbar is a kept hierarchy that carries lane terms only;
+       the slot term meets them at the bank's input register.
+     - ``scripts/channel_cuts.py --groups`` at placement and on the routed
+       design (run record): lane-term wires per bank at each west mouth.
+   * - F4
+     - Figures disagreed (fast hold, flop counts, where the bank-use bits
+       cross), and "decides a slot's grant in that cycle" read as freeing
+       a slot a cycle early, which would move port B's reads and fail
+       ``test=traces``.
+     - low
+     - One figure each in the plan; the window advances only on the
+       registered bank-use bits of the pass at the pins.
+     - The plan, section Pipeline and latency; ``test=traces`` and every
+       other bench run.

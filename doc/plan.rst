@@ -134,34 +134,47 @@ data and byte enables, 540 flops at 6 lanes) and sent the crossbar's output
 to the macro pins as wires. Its write setup path then pulled the
 crossbar's last gates into the channels, where synthesis had merged the
 DMA slot term into them, and the DMA window stayed in the band to feed
-them (run 014). Now each bank's 84 SRAM inputs (MEN, WEN, REN, 9 address,
-64 data and 8 byte enables) are registered next to its pins, 756 flops in
-all, and the byte enables are expanded to the 64 mask pins behind the
-register. The lane and slot terms meet only at the register's input, so
-one wire per input bit leaves the band for each bank, and the slot words
-come from the window in the DMA channel without entering the band. The
-port behaviour, every cycle at the macro pins and the load latency are
-those of release 1.2.
+them (run 014). Now each bank's SRAM inputs are registered next to its
+pins: MEN, WEN, 9 address, 64 data and 8 byte enables, and the bank-use
+bit that the window reads, 84 flops a bank and 756 in all. REN is MEN and
+not WEN behind the registers, and the byte enables are expanded to the 64
+mask pins there. The lane and slot terms meet only at the register's input
+multiplexer. The write crossbar is synthesized as a hierarchy of its own
+that carries only lane terms, so the slot term cannot be merged into its
+gates, and one wire per input bit leaves the band for each bank. The slot
+words come from the window in the DMA channel without entering the band.
+The lanes' banks are still registered at E2 for the read select of the D
+and X stages, now as a 4-bit index a lane (24 flops a stage, 72 in place
+of 162 one-hot flops). The port behaviour, every cycle at the macro pins
+and the load latency are those of release 1.2.
 
 The cycle from E1 to E2 now holds the lane's bank and row (the residue
 adder and the row adder), the crossbar and the wire into the channel,
 about 1.5 + 0.5 + 1 + 2 ns (estimate) against the 7.5 ns that the stage has (section
-Budgets at the slow corner). The window decides a slot's grant in that
-same cycle. It presents the slot that its registers will hold at E2, with
-its row and data, and the bank's input register takes the lane term when a
-lane of the next pass uses the bank and the slot term otherwise. The
-window advances from the registered lane banks of the pass at the pins, as
-before, so a grant, its slot's release and every offer and steal fall in
-the cycles of release 1.2.
+Budgets at the slow corner). In that cycle the window presents the slot
+that its registers will offer from E2, with its row and data, and each
+bank's input register takes the lane term when a lane of the next pass
+uses the bank and the slot term otherwise. The window itself advances only
+on the registered bank-use bits of the pass at the pins, as in release 1.2:
+a slot counts as granted in the cycle in which it is offered at the pins
+and no lane uses its bank. A grant, its slot's release and every offer and
+steal therefore fall in the cycles of release 1.2, and the presented slot
+is cleared in a cycle in which the window's own synchronous reset clears
+its offer.
 
-The macros' hold time (up to 1.05 ns at the slow corner, 0.48 ns at the
-fast one) now falls on registers next to the pins. The macro clock leads
-the channel's registers by 0.15 to 0.4 ns at the slow corner (section Clock
-trees), and clock to output gives about 0.35 ns, so about one delay cell
-(sg13g2_dlygate4sd3_1, 0.54 to 0.71 ns slow, 0.24 to 0.32 ns fast at small
-loads) is needed on each of the 756 register outputs, in the place of the
-long wire that gave it before. These count against the repair buffer
-target of release 2.0.
+The macros' hold time (0.85 to 1.05 ns at the slow corner and 0.34 to
+0.41 ns at the fast one at sharp slews, section Memories) now falls on
+registers next to the pins, in the place of the long wire that gave it
+before. The macro clock leads the channel's registers by 0.15 to 0.4 ns at
+the slow corner and by 0.04 to 0.13 ns at the fast one (section Clock
+trees), and clock to output gives about 0.33 ns slow and 0.15 ns fast. One
+delay cell (sg13g2_dlygate4sd3_1, 0.54 to 0.71 ns slow, 0.24 to 0.32 ns
+fast at small loads) closes the slow corner, but at the fast corner a bank
+with a small lead needs a second one. The flow's hold repair sizes them
+at both corners, and sign-off's hold decides. Between 760 and 1,500 delay
+cells are expected (estimate), against a target of 5,831 repair buffers in
+all, which also holds the buffers of the long wires from the band. The run
+records give the count.
 
 The read crossbar keeps one level. Each lane's read select is one-hot over
 the nine banks, and each of its 54 select bits drives 64 gates, 3,456
@@ -287,10 +300,10 @@ check.
 
 The window sits in the DMA channel, between the FIFO's port B and the east
 ends of the bank channels. Its slot words go straight to the banks' input
-registers (section Pipeline and latency), drain words come back from the
-DOUT registers, and only the nine registered bank-use bits of the pass at
-the pins, the nine of the next pass and ``steal_request`` cross the column
-between it and the band.
+registers (section Pipeline and latency), and drain words and each bank's
+registered bank-use bit come back from the bank's channel. Only
+``steal_request``, the BIST hold and the job control cross the column
+between the window and the band.
 
 Window depth
 ~~~~~~~~~~~~

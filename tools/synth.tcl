@@ -73,8 +73,11 @@ if {[llength $reset_muxes] > 0} {
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Synthesize
-synthesize -effort medium -stages $out_dir/stages
+# Synthesize at high effort
+# Release 2.0's netlist at medium effort held 524,216 um2 of cells, 49.0% of
+# the frozen core with the macros, over the floorplan's one-point bound;
+# high effort gave 517,944 um2 in under a minute.
+synthesize -effort high -stages $out_dir/stages
 report_results
 write_netlist -flat -paths $out_dir/vmem.v
 report_cell_usage -flat > $out_dir/cells.txt

@@ -46,11 +46,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Keep the hub's units apart
+# Keep the hub's units, the window and the banks apart
 # Their cells keep their instance paths as prefixes in the flat netlist,
-# so that layout can hold the whole hub in the west band.
+# so that layout can fence the window in the DMA channel and each bank's
+# input multiplexers with its input registers at its pins. The kept write
+# crossbar carries lane terms only, so the slot term cannot merge into it.
 set_keep_hierarchy -in_place vmem_request vmem_lane_agu vmem_steer vmem_write_xbar \
-  vmem_read_xbar vmem_reorder vmem_dma_window
+  vmem_read_xbar vmem_reorder vmem_dma_window vmem_bank
 
 # Read the design
 read_rtl -top $top {*}$rtl_files

@@ -217,6 +217,30 @@ for {set bank 0} {$bank < 9} {incr bank} {
   puts [format "floorplan: %d cells of bank %d fenced in %.1f um at its pins" [llength $members] $bank $depth]
 }
 
+# Keep the DMA window in the DMA channel
+# Its slot words go to the banks' input registers at the channels' east
+# ends and its fill words come from the FIFO, but the timing-driven placer
+# otherwise leaves it in the band beside the request logic, from where the
+# slot words cross the west mouths.
+set window_members {}
+foreach inst [$block getInsts] {
+  if {[string first "u_dma_bridge.u_window." [$inst getName]] == 0} {
+    lappend window_members $inst
+  }
+}
+if {[llength $window_members] == 0} {
+  error "floorplan: no cells of the DMA window"
+}
+set region [odb::dbRegion_create $block dma_window]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [{*}$to_dbu [expr {$column_x1 + $macro_halo}]] [{*}$to_dbu $core_y0] \
+  [{*}$to_dbu [expr {$fifo_x - $macro_halo}]] [{*}$to_dbu $core_y1]
+set group [odb::dbGroup_create $region dma_window]
+foreach inst $window_members {
+  $group addInst $inst
+}
+puts [format "floorplan: %d cells of the DMA window fenced in the DMA channel" [llength $window_members]]
+
 # Soften the channel mouths
 # The placer fills the ends of the channels with band and bridge logic,
 # and routing then overflows where the bank buses enter. Partial blockages

@@ -217,29 +217,34 @@ for {set bank 0} {$bank < 9} {incr bank} {
   puts [format "floorplan: %d cells of bank %d fenced in %.1f um at its pins" [llength $members] $bank $depth]
 }
 
-# Keep the DMA window in the DMA channel
-# Its slot words go to the banks' input registers at the channels' east
-# ends and its fill words come from the FIFO, but the timing-driven placer
-# otherwise leaves it in the band beside the request logic, from where the
-# slot words cross the west mouths.
-set window_members {}
+# Keep the DMA bridge's core side in the DMA channel
+# The window's slot words go to the banks' input registers at the
+# channels' east ends, and its fill words come from the FIFO's port B
+# prefetch, so the bridge belongs beside the FIFO stack. The
+# timing-driven placer otherwise leaves the bridge in the band beside the
+# request logic, from where the slot words cross the west mouths and the
+# fill words cross the column twice. The region also takes the free corner
+# under the FIFO stack.
+set bridge_members {}
 foreach inst [$block getInsts] {
-  if {[string first "u_dma_bridge.u_window." [$inst getName]] == 0} {
-    lappend window_members $inst
+  if {![[$inst getMaster] isBlock] && [string first "u_dma_bridge." [$inst getName]] == 0} {
+    lappend bridge_members $inst
   }
 }
-if {[llength $window_members] == 0} {
-  error "floorplan: no cells of the DMA window"
+if {[llength $bridge_members] == 0} {
+  error "floorplan: no cells of the DMA bridge"
 }
-set region [odb::dbRegion_create $block dma_window]
+set region [odb::dbRegion_create $block dma_bridge]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [{*}$to_dbu [expr {$column_x1 + $macro_halo}]] [{*}$to_dbu $core_y0] \
   [{*}$to_dbu [expr {$fifo_x - $macro_halo}]] [{*}$to_dbu $core_y1]
-set group [odb::dbGroup_create $region dma_window]
-foreach inst $window_members {
+odb::dbBox_create $region [{*}$to_dbu [expr {$fifo_x - $macro_halo}]] [{*}$to_dbu $core_y0] \
+  [{*}$to_dbu $core_x1] [{*}$to_dbu [expr {$fifo_low_y - $macro_halo}]]
+set group [odb::dbGroup_create $region dma_bridge]
+foreach inst $bridge_members {
   $group addInst $inst
 }
-puts [format "floorplan: %d cells of the DMA window fenced in the DMA channel" [llength $window_members]]
+puts [format "floorplan: %d cells of the DMA bridge fenced in the DMA channel" [llength $bridge_members]]
 
 # Soften the channel mouths
 # The placer fills the ends of the channels with band and bridge logic,

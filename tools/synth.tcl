@@ -46,13 +46,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Keep the hub's units, the window and the banks apart
+# Keep the hub's units, the DMA bridge and the banks apart
 # Their cells keep their instance paths as prefixes in the flat netlist,
-# so that layout can fence the window in the DMA channel and each bank's
-# input multiplexers with its input registers at its pins. The kept write
-# crossbar carries lane terms only, so the slot term cannot merge into it.
+# so that layout can fence the whole bridge in the DMA channel and each
+# bank's input multiplexers with its input registers at its pins. Cells of
+# the bridge without its prefix were pulled into the band by the BIST
+# broadcast. The kept write crossbar carries lane terms only, so the slot
+# term cannot merge into it.
 set_keep_hierarchy -in_place vmem_request vmem_lane_agu vmem_steer vmem_write_xbar \
-  vmem_read_xbar vmem_reorder vmem_dma_window vmem_bank
+  vmem_read_xbar vmem_reorder vmem_bank vmem_dma_bridge vmem_dma_window vmem_dma_fifo \
+  vmem_dma_fifo_port vmem_dma_prefetch vmem_dma_link vmem_dma_observe
 
 # Read the design
 read_rtl -top $top {*}$rtl_files

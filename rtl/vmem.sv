@@ -140,9 +140,10 @@ module vmem
   logic [LANES-1:0]                pass_lanes;
   logic                            request_idle;
   logic                            request_write;
-  logic [ADDR_BITS-1:0]            request_base;
+  logic [ROW_BITS-1:0]             request_base;
   logic [ROW_BITS-1:0]             request_stride;
   logic [8:0]                      request_stride_residue;
+  logic [8:0]                      request_base_residue;
   logic [LANES-1:0][WORD_BITS-1:0] request_wdata;
   logic [LANES-1:0][STRB_BITS-1:0] request_wstrb;
 
@@ -184,6 +185,7 @@ module vmem
     .request_base           (request_base),
     .request_stride         (request_stride),
     .request_stride_residue (request_stride_residue),
+    .request_base_residue   (request_base_residue),
     .request_wdata          (request_wdata),
     .request_wstrb          (request_wstrb)
   );
@@ -197,6 +199,7 @@ module vmem
       .request_base           (request_base),
       .request_stride         (request_stride),
       .request_stride_residue (request_stride_residue),
+      .request_base_residue   (request_base_residue),
       .lane_bank              (lane_bank[lane]),
       .lane_row               (lane_row[lane])
     );

@@ -188,12 +188,64 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # the middle of the channel stays open to the window and crossbar logic.
 # The density is low because the flops grow by the scan swap, and two rows
 # are added for the halo, whose rows are cut.
+#
+# The bank's input registers, their multiplexers and their clock gates go
+# to a fence of their own in the band, at the west mouth of the bank's
+# channel. There the write crossbar and the window meet them, and only
+# the registered inputs run along the channel to the pins. With the input
+# registers at the pins and the window east of the column, both ends fed
+# the channels and global routing overflowed on 9,064 areas.
+proc input_cells {block bank} {
+  set prefix "g_bank\[$bank\].u_bank."
+  set found {}
+  set todo {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first "${prefix}in_" $name] == 0 || [string first "${prefix}u_address_gate" $name] == 0
+        || [string first "${prefix}u_data_gate" $name] == 0} {
+      lappend found $inst
+      lappend todo $inst
+    }
+  }
+  # Walk back through the bank's combinational cells into the registers
+  while {[llength $todo] > 0} {
+    set inst [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set source [$driver getInst]
+        set name [string map {\\ {}} [$source getName]]
+        if {[string first $prefix $name] != 0 || [lsearch -exact $found $source] >= 0} {
+          continue
+        }
+        set master_name [[$source getMaster] getName]
+        if {[string match "*df*" $master_name] || [string match "*gcp*" $master_name]
+            || [string first "${prefix}u_" $name] == 0} {
+          continue
+        }
+        lappend found $source
+        lappend todo $source
+      }
+    }
+  }
+  return $found
+}
+
+set mouth_fence_width 100.0
 for {set bank 0} {$bank < 9} {incr bank} {
+  set inputs [input_cells $block $bank]
   set members {}
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && [string first "g_bank\[$bank\].u_bank." [string map {\\ {}} [$inst getName]]] == 0} {
+    if {![$master isBlock] && [string first "g_bank\[$bank\].u_bank." [string map {\\ {}} [$inst getName]]] == 0
+        && [lsearch -exact $inputs $inst] < 0} {
       lappend members $inst
       set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     }
@@ -202,9 +254,14 @@ for {set bank 0} {$bank < 9} {incr bank} {
   if {$bank % 2 == 0} {
     set y1 $bank_y($bank)
     set y0 [expr {$y1 - $depth}]
+    set channel_below [expr {$bank == 0 ? $channel_zero : $channel_height}]
+    set mouth_y0 [expr {$y1 - $channel_below / 2.0}]
+    set mouth_y1 [expr {$y1 + $bank_height / 2.0}]
   } else {
     set y0 [expr {$bank_y($bank) + $bank_height}]
     set y1 [expr {$y0 + $depth}]
+    set mouth_y0 [expr {$y0 - $bank_height / 2.0}]
+    set mouth_y1 [expr {$y0 + $channel_height / 2.0}]
   }
   set fence_name "bank_$bank"
   set region [odb::dbRegion_create $block $fence_name]
@@ -214,37 +271,18 @@ for {set bank 0} {$bank < 9} {incr bank} {
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "floorplan: %d cells of bank %d fenced in %.1f um at its pins" [llength $members] $bank $depth]
-}
-
-# Keep the DMA bridge's core side in the DMA channel
-# The window's slot words go to the banks' input registers at the
-# channels' east ends, and its fill words come from the FIFO's port B
-# prefetch, so the bridge belongs beside the FIFO stack. The
-# timing-driven placer otherwise leaves the bridge in the band beside the
-# request logic, from where the slot words cross the west mouths and the
-# fill words cross the column twice. The region also takes the free corner
-# under the FIFO stack.
-set bridge_members {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [string first "u_dma_bridge." [$inst getName]] == 0} {
-    lappend bridge_members $inst
+  set fence_name "bank_${bank}_inputs"
+  set region [odb::dbRegion_create $block $fence_name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [{*}$to_dbu [expr {$column_x0 - $mouth_fence_width}]] [{*}$to_dbu $mouth_y0] \
+    [{*}$to_dbu [expr {$column_x0 - $macro_halo}]] [{*}$to_dbu $mouth_y1]
+  set group [odb::dbGroup_create $region $fence_name]
+  foreach inst $inputs {
+    $group addInst $inst
   }
+  puts [format "floorplan: %d cells of bank %d fenced in %.1f um at its pins, %d input cells at its channel's west mouth" \
+    [llength $members] $bank $depth [llength $inputs]]
 }
-if {[llength $bridge_members] == 0} {
-  error "floorplan: no cells of the DMA bridge"
-}
-set region [odb::dbRegion_create $block dma_bridge]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [{*}$to_dbu [expr {$column_x1 + $macro_halo}]] [{*}$to_dbu $core_y0] \
-  [{*}$to_dbu [expr {$fifo_x - $macro_halo}]] [{*}$to_dbu $core_y1]
-odb::dbBox_create $region [{*}$to_dbu [expr {$fifo_x - $macro_halo}]] [{*}$to_dbu $core_y0] \
-  [{*}$to_dbu $core_x1] [{*}$to_dbu [expr {$fifo_low_y - $macro_halo}]]
-set group [odb::dbGroup_create $region dma_bridge]
-foreach inst $bridge_members {
-  $group addInst $inst
-}
-puts [format "floorplan: %d cells of the DMA bridge fenced in the DMA channel" [llength $bridge_members]]
 
 # Soften the channel mouths
 # The placer fills the ends of the channels with band and bridge logic,

@@ -10,24 +10,6 @@ set_routing_layers -signal $signal_layers
 # Place globally, driven by timing and routing
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Release the DMA bridge's fence once it is placed
-# Legalization keeps every cell outside a group out of the fence, so the
-# bridge's clock, repair and hold buffers would land far from it, up to
-# 8 ns of clock latency in the first such trial. Its cells stay where the
-# global placement put them.
-set bridge_region [$block findRegion dma_bridge]
-if {$bridge_region eq "NULL"} {
-  error "place: no dma_bridge region"
-}
-foreach group [$bridge_region getGroups] {
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-}
-odb::dbRegion_destroy $bridge_region
-puts "place: DMA bridge fence released after global placement"
-
 # Replace the placer's buffers on constants and on the scan enable
 source [file join [file dirname [info script]] fanout_trees.tcl]
 

@@ -284,6 +284,33 @@ for {set bank 0} {$bank < 9} {incr bank} {
     [llength $members] $bank $depth [llength $inputs]]
 }
 
+# Hold the DMA window and the bridge's core side in the band
+# Their slot words feed the banks' input registers at the channels' west
+# mouths, but the drain words from the DOUT registers pulled window cells
+# into the channels, where they took the mouths' tracks. The fence holds
+# them for the global placement only (flow/place.tcl releases it), because
+# legalization keeps every cell outside a group out of a fence.
+set window_members {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![[$inst getMaster] isBlock] && [string first "u_dma_bridge." $name] == 0
+      && [string first "u_dma_bridge.u_dma_fifo." $name] != 0 && [string first "u_dma_bridge.u_link." $name] != 0} {
+    lappend window_members $inst
+  }
+}
+if {[llength $window_members] == 0} {
+  error "floorplan: no cells of the DMA window"
+}
+set region [odb::dbRegion_create $block dma_window]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [{*}$to_dbu $core_x0] [{*}$to_dbu $core_y0] \
+  [{*}$to_dbu [expr {$column_x0 - $macro_halo}]] [{*}$to_dbu $keepout_y0]
+set group [odb::dbGroup_create $region dma_window]
+foreach inst $window_members {
+  $group addInst $inst
+}
+puts [format "floorplan: %d cells of the DMA window and bridge held in the band for global placement" [llength $window_members]]
+
 # Soften the channel mouths
 # The placer fills the ends of the channels with band and bridge logic,
 # and routing then overflows where the bank buses enter. Partial blockages

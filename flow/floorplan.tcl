@@ -287,14 +287,17 @@ for {set bank 0} {$bank < 9} {incr bank} {
 # Hold the DMA window and the bridge's core side in the band
 # Their slot words feed the banks' input registers at the channels' west
 # mouths, but the drain words from the DOUT registers pulled window cells
-# into the channels, where they took the mouths' tracks. The fence holds
-# them for the global placement only (flow/place.tcl releases it), because
-# legalization keeps every cell outside a group out of a fence.
+# into the channels, where they took the mouths' tracks. FIFO port B and
+# its prefetch stay with the window, since the fill words fan out to every
+# slot: held apart, they crossed the column and overflowed 9,832 areas.
+# The fence holds them for the global placement only (flow/place.tcl
+# releases it), because legalization keeps every cell outside a group out
+# of a fence.
 set window_members {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![[$inst getMaster] isBlock] && [string first "u_dma_bridge." $name] == 0
-      && [string first "u_dma_bridge.u_dma_fifo." $name] != 0 && [string first "u_dma_bridge.u_link." $name] != 0} {
+      && [string first "u_dma_bridge.u_dma_fifo.u_port_a." $name] != 0 && [string first "u_dma_bridge.u_link." $name] != 0} {
     lappend window_members $inst
   }
 }

@@ -237,7 +237,6 @@ proc input_cells {block bank} {
   return $found
 }
 
-set mouth_fence_width 100.0
 for {set bank 0} {$bank < 9} {incr bank} {
   set inputs [input_cells $block $bank]
   set members {}
@@ -251,6 +250,7 @@ for {set bank 0} {$bank < 9} {incr bank} {
     }
   }
   set depth [expr {(ceil($area / $fence_density / $bank_width / $row_height) + 2) * $row_height}]
+  set fence_depth($bank) $depth
   if {$bank % 2 == 0} {
     set y1 $bank_y($bank)
     set y0 [expr {$y1 - $depth}]
@@ -284,36 +284,6 @@ for {set bank 0} {$bank < 9} {incr bank} {
     [llength $members] $bank $depth [llength $inputs]]
 }
 
-# Hold the DMA window and the bridge's core side in the band
-# Their slot words feed the banks' input registers at the channels' west
-# mouths, but the drain words from the DOUT registers pulled window cells
-# into the channels, where they took the mouths' tracks. FIFO port B and
-# its prefetch stay with the window, since the fill words fan out to every
-# slot: held apart, they crossed the column and overflowed 9,832 areas.
-# The fence holds them for the global placement only (flow/place.tcl
-# releases it), because legalization keeps every cell outside a group out
-# of a fence.
-set window_members {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![[$inst getMaster] isBlock] && [string first "u_dma_bridge." $name] == 0
-      && [string first "u_dma_bridge.u_dma_fifo.u_port_a." $name] != 0 && [string first "u_dma_bridge.u_link." $name] != 0} {
-    lappend window_members $inst
-  }
-}
-if {[llength $window_members] == 0} {
-  error "floorplan: no cells of the DMA window"
-}
-set region [odb::dbRegion_create $block dma_window]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [{*}$to_dbu $core_x0] [{*}$to_dbu $core_y0] \
-  [{*}$to_dbu [expr {$column_x0 - $macro_halo}]] [{*}$to_dbu $keepout_y0]
-set group [odb::dbGroup_create $region dma_window]
-foreach inst $window_members {
-  $group addInst $inst
-}
-puts [format "floorplan: %d cells of the DMA window and bridge held in the band for global placement" [llength $window_members]]
-
 # Soften the channel mouths
 # The placer fills the ends of the channels with band and bridge logic,
 # and routing then overflows where the bank buses enter. Partial blockages
@@ -332,6 +302,23 @@ for {set bank 0} {$bank < 9} {incr bank 2} {
 }
 foreach mouth $mouths {
   create_blockage -region $mouth -max_density $mouth_density
+}
+
+# Keep the band's logic out of the channels
+# With the input registers at the west mouths, the window's drain words
+# from the DOUT registers pulled window cells into the middle of the
+# channels, where they took the tracks of the bank buses. A partial
+# blockage over each channel between its mouths leaves room for the
+# channel's own buffers only. It leaves out the banks' fences.
+for {set bank 0} {$bank < 9} {incr bank 2} {
+  if {$bank == 0} {
+    set y0 $core_y0
+  } else {
+    set y0 [expr {$bank_y([expr {$bank - 1}]) + $bank_height + $fence_depth([expr {$bank - 1}])}]
+  }
+  set y1 [expr {$bank_y($bank) - $fence_depth($bank)}]
+  create_blockage -region [list [expr {$column_x0 + $mouth_length}] $y0 [expr {$column_x1 - $mouth_length}] $y1] \
+    -max_density $channel_density
 }
 
 # Put vector pins in the middle of the west edge

@@ -16,7 +16,7 @@ set mouth_density 50
 # The bank fences along the pins hold most of a channel's cells
 set channel_density 25
 # The input registers' fences at the west mouths, in the band
-set mouth_fence_width 150.0
+set mouth_fence_width 100.0
 
 # Pins
 set vec_span 1200.0

@@ -304,22 +304,36 @@ foreach mouth $mouths {
   create_blockage -region $mouth -max_density $mouth_density
 }
 
-# Keep the band's logic out of the channels
-# With the input registers at the west mouths, the window's drain words
-# from the DOUT registers pulled window cells into the middle of the
-# channels, where they took the tracks of the bank buses. A partial
-# blockage over each channel between its mouths leaves room for the
-# channel's own buffers only. It leaves out the banks' fences.
-for {set bank 0} {$bank < 9} {incr bank 2} {
-  if {$bank == 0} {
-    set y0 $core_y0
-  } else {
-    set y0 [expr {$bank_y([expr {$bank - 1}]) + $bank_height + $fence_depth([expr {$bank - 1}])}]
+# Hold the DMA window beside the mouth fences
+# Its slot words feed the banks' input registers at the channels' west
+# mouths, and it takes the drain words from the DOUT registers, which
+# pulled window cells into the channels (918 areas over capacity). A
+# partial blockage over the channels spread it instead (-4.7 ns). The
+# window, the bridge's core side and FIFO port B, which feeds every slot,
+# are held for the global placement (flow/place.tcl releases them) in a
+# strip of the band west of the mouth fences, from channel 1 to channel 3,
+# and the hub keeps the band's west part beside the vec_ pins.
+set window_members {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![[$inst getMaster] isBlock] && [string first "u_dma_bridge." $name] == 0
+      && [string first "u_dma_bridge.u_dma_fifo.u_port_a." $name] != 0 && [string first "u_dma_bridge.u_link." $name] != 0} {
+    lappend window_members $inst
   }
-  set y1 [expr {$bank_y($bank) - $fence_depth($bank)}]
-  create_blockage -region [list [expr {$column_x0 + $mouth_length}] $y0 [expr {$column_x1 - $mouth_length}] $y1] \
-    -max_density $channel_density
 }
+if {[llength $window_members] == 0} {
+  error "floorplan: no cells of the DMA window"
+}
+set region [odb::dbRegion_create $block dma_window]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [{*}$to_dbu [expr {$column_x0 - $mouth_fence_width - $window_strip_width}]] \
+  [{*}$to_dbu [expr {$bank_y(1) + $bank_height}]] [{*}$to_dbu [expr {$column_x0 - $mouth_fence_width - $macro_halo}]] \
+  [{*}$to_dbu $bank_y(6)]
+set group [odb::dbGroup_create $region dma_window]
+foreach inst $window_members {
+  $group addInst $inst
+}
+puts [format "floorplan: %d cells of the DMA window and bridge held beside the mouth fences for global placement" [llength $window_members]]
 
 # Put vector pins in the middle of the west edge
 set mid_y [expr {($core_y0 + $core_y1) / 2.0}]

@@ -101,14 +101,12 @@ Pipeline and latency
      - band, next to the ``vec_`` pins
    * - A
      - E2
-     - bank and row per lane, write crossbar, slot select, into each bank's
-       input register
-     - crossbar in the band (hub), input registers in the channel at the
-       macro pins
+     - bank and row per lane, one-hot bank select, data and byte enables aligned
+     - band (hub)
    * - S
      - E3, the SRAM edge
-     - input registers straight into the SRAM pins
-     - channel
+     - steering, write crossbar and slot select, straight into the SRAM pins
+     - band, channel wire, slot select in the channel
    * - D
      - E4
      - SRAM read into the DOUT register at the macro pins
@@ -118,71 +116,20 @@ Pipeline and latency
      - read crossbar into the reorder register, which drives ``vec_rsp_*``
      - band (hub)
 
-A one-pass load accepted at edge ``k`` is in the banks' input registers after
-E2, reaches the SRAM at E3, is in the DOUT register after E4 and in the
-reorder register after E5, so ``vec_rsp_valid`` is 1 in cycle ``k + 5``.
-This is one cycle under the DSP's limit of 6. A request of ``P`` passes
-holds ready low for ``P - 1`` cycles, and its response comes ``P - 1``
-cycles later, in cycle ``k + 4 + P`` (10 cycles for stride 0 with 6 lanes).
-A forced steal (section Forced steal) never falls between the passes of a
-replayed request, so no load is delayed by one.
+A one-pass load accepted at edge ``k`` is in A after E2, reaches the SRAM at
+E3, is in the DOUT register after E4 and in the reorder register after E5, so
+``vec_rsp_valid`` is 1 in cycle ``k + 5``. This is one cycle under the DSP's
+limit of 6. A request of ``P`` passes holds ready low for ``P - 1`` cycles,
+and its response comes ``P - 1`` cycles later, in cycle ``k + 4 + P``
+(10 cycles for stride 0 with 6 lanes). A forced steal (section Forced
+steal) never falls between the passes of a replayed request, so no load is
+delayed by one. The spare cycle may be
+spent on the read crossbar only before RTL freeze, and only if placed timing
+shows that X cannot close.
 
-Release 2.0 keeps every edge of release 1.2 and moves the A stage's
-registers from the band to the macro pins, behind the write crossbar and
-the slot select. Release 1.2 registered each lane in the band (bank, row,
-data and byte enables, 540 flops at 6 lanes) and sent the crossbar's output
-to the macro pins as wires. Its write setup path then pulled the
-crossbar's last gates into the channels, where synthesis had merged the
-DMA slot term into them, and the DMA window stayed in the band to feed
-them (run 014). Now each bank's SRAM inputs are registered next to its
-pins: MEN, WEN, 9 address, 64 data and 8 byte enables, and the bank-use
-bit that the window reads, 84 flops a bank and 756 in all. REN is MEN and
-not WEN behind the registers, and the byte enables are expanded to the 64
-mask pins there. The lane and slot terms meet only at the register's input
-multiplexer. The write crossbar is synthesized as a hierarchy of its own
-that carries only lane terms, so the slot term cannot be merged into its
-gates, and one wire per input bit leaves the band for each bank. The slot
-words come from the window in the DMA channel without entering the band.
-The lanes' banks are still registered at E2 for the read select of the D
-and X stages, now as a 4-bit index a lane (24 flops a stage, 72 in place
-of 162 one-hot flops). The port behaviour, every cycle at the macro pins
-and the load latency are those of release 1.2.
-
-The cycle from E1 to E2 now holds the lane's bank and row (the residue
-adder and the row adder), the crossbar and the wire into the channel,
-about 1.5 + 0.5 + 1 + 2 ns (estimate) against the 7.5 ns that the stage has (section
-Budgets at the slow corner). In that cycle the window presents the slot
-that its registers will offer from E2, with its row and data, and each
-bank's input register takes the lane term when a lane of the next pass
-uses the bank and the slot term otherwise. The window itself advances only
-on the registered bank-use bits of the pass at the pins, as in release 1.2:
-a slot counts as granted in the cycle in which it is offered at the pins
-and no lane uses its bank. A grant, its slot's release and every offer and
-steal therefore fall in the cycles of release 1.2, and the presented slot
-is cleared in a cycle in which the window's own synchronous reset clears
-its offer.
-
-The macros' hold time (0.85 to 1.05 ns at the slow corner and 0.34 to
-0.41 ns at the fast one at sharp slews, section Memories) now falls on
-registers next to the pins, in the place of the long wire that gave it
-before. The macro clock leads the channel's registers by 0.15 to 0.4 ns at
-the slow corner and by 0.04 to 0.13 ns at the fast one (section Clock
-trees), and clock to output gives about 0.33 ns slow and 0.15 ns fast. One
-delay cell (sg13g2_dlygate4sd3_1, 0.54 to 0.71 ns slow, 0.24 to 0.32 ns
-fast at small loads) closes the slow corner, but at the fast corner a bank
-with a small lead needs a second one. The flow's hold repair sizes them
-at both corners, and sign-off's hold decides. Between 760 and 1,500 delay
-cells are expected (estimate), against a target of 5,831 repair buffers in
-all, which also holds the buffers of the long wires from the band. The run
-records give the count.
-
-The read crossbar keeps one level. Each lane's read select is one-hot over
-the nine banks, and each of its 54 select bits drives 64 gates, 3,456
-loads that need about 500 buffers at the fanout limit of 8. A select in two
-levels (mux4, mux4 and a last 3:1) takes about 6 loads a bit and lane
-instead of 9, about 170 buffers fewer, and would need the spare cycle to
-meet the X stage's 7.5 ns with its longer select path, so it is left for a
-later release.
+The SRAM inputs are not registered next to the macro. The macros' hold time
+(up to 1.05 ns at the slow corner) would then need delay cells on 84 pins per
+bank, and the long wire from the band gives that delay for free.
 
 A store and a later load to the same address need no bypass. Both reach the
 SRAM in order at the S edge, one access per bank per edge, so the load reads
@@ -297,13 +244,6 @@ with a free slot. Drain words return on the bank's DOUT register two cycles
 after the grant and are put back into address order before they enter the
 FIFO. The window, grant and steal rules are part of the protocol model
 check.
-
-The window sits in the DMA channel, between the FIFO's port B and the east
-ends of the bank channels. Its slot words go straight to the banks' input
-registers (section Pipeline and latency), and drain words and each bank's
-registered bank-use bit come back from the bank's channel. Only
-``steal_request``, the BIST hold and the job control cross the column
-between the window and the band.
 
 Window depth
 ~~~~~~~~~~~~
@@ -528,13 +468,10 @@ Clock trees
 ~~~~~~~~~~~
 
 Each bank's macro clock comes from its own clock gate, and the bank's DOUT
-registers sit below a gate of their own, as do its input registers, whose
-gate opens when the bank is accessed in the next cycle. The input
-registers for MEN, WEN, REN and the bank-use bit are clocked in every cycle,
-because they must return to 0. The macro should be clocked a little ahead
-of its DOUT and input registers. This clock lead adds to the read path's
-1.0 ns (section Budgets at the slow corner) and to the hold margin at the
-macro's inputs, while the S stage's 6.7 ns of setup can spare it.
+registers sit below a gate of their own. The macro should be clocked a
+little ahead of its DOUT registers. This clock lead adds to the read path's 1.0 ns
+(section Budgets at the slow corner) and to the hold margin at the macro's
+inputs, while the S stage's 7.1 ns of setup can spare it.
 
 The trees below were measured on the routed design of run 016 by
 scripts/clock_report.tcl, with the routed wires extracted and read back for
@@ -774,24 +711,21 @@ Banks alternate between R0 (pins down) and MX (pins up), so that two banks
 face each shared channel: banks 1 and 2 face channel 1, 3 and 4 channel 2,
 5 and 6 channel 3, 7 and 8 channel 4, and bank 0 faces channel 0 alone.
 Banks whose pins point away from each other abut. Each channel holds the
-input registers with their slot select, DOUT registers, collars, mask
-expansion, observation flops and clock gates of the banks that face it,
-fenced along the pin edge.
+DOUT registers, collars, mask expansion, slot select, observation flops and
+clock gates of the banks that face it, fenced along the pin edge.
 
 A channel's height is set by the wires along its busiest vertical cut. Each
-bank takes 82 inputs from the band (9 address, 64 data and 8 byte enables of
-the lane term, and the bank-use bit of the next pass), shares the pass's
-write bit with the other banks, and returns 64 DOUT register outputs, 146
-wires in all. From the DMA side it takes 74 slot wires (64 data, 9 row and
-the offer of the next cycle, with a shared write bit), and returns its
-registered bank-use bit and its 64 DOUT outputs for the drain, 139 wires. The pins are
+bank takes 85 inputs from the band (9 address, 64 data, 8 byte enables, MEN,
+WEN, REN, slot select) and returns 64 DOUT register outputs, 149 wires in all.
+From the DMA side it takes 76 slot wires (64 data, 9 row, valid, write,
+grant) and returns its 64 DOUT outputs for the drain, 140 wires. The pins are
 spread along the edge, so at any cut the band's wires and the DMA side's wires
 share the tracks, and the worst cut is at the west end. A shared channel
-carries 2 x 146 plus the write bit and about 10 BIST and control wires,
-about 303 wires (estimate). Metal3 and Metal5 give 2 / 0.42 = 4.76 horizontal tracks per um of
+carries 2 x 149 plus about 10 BIST and control wires, about 308 wires
+(estimate). Metal3 and Metal5 give 2 / 0.42 = 4.76 horizontal tracks per um of
 height. Half of them are kept for straps, pin access of the channel's own
 cells and detours, which leaves 2.38 tracks per um. A shared channel
-therefore needs 303 / 2.38 = 127 um and is made 130 um. Channel 0 carries
+therefore needs 308 / 2.38 = 129 um and is made 130 um. Channel 0 carries
 about 159 wires (67 um) and takes the rest of the column, 162.0 um. The
 channel cells (about 8,000 um2 per bank, estimate) fill less than a quarter
 of the channels.
@@ -805,14 +739,9 @@ records 012 and 013). Traced by signal class (run 014), channels 2 and 3
 carry 51 and 79 more write data terms than bank inputs, because synthesis
 merges the DMA slot term into the crossbar's last gates, which sit inside
 the channels for the write setup path, and 62 and 52 DMA fill and drain bus
-nets, because the DMA window sits in the band beside the grant logic.
-Release 2.0 therefore registers each bank's inputs at its pins, behind the
-slot select (section Pipeline and latency). Every wire that crosses a west
-mouth then belongs to one of three classes: the lane term of the A stage
-(one wire per bank input bit), the DOUT registers' outputs to the read
-crossbar in the X stage, and BIST and control. Every wire at an east mouth
-is a slot word of the A stage, a drain word of the D stage or a bank-use
-bit. The counts of each release are in its run record.
+nets, because the DMA window sits in the band beside the grant logic. A
+window at the channels' east ends would need the slot select as a stage of
+its own in the RTL.
 
 Band
 ~~~~
@@ -825,9 +754,8 @@ enables, 9 row, 9 bank selects and an active bit, 91 wires) and its read bus
 bank buses leave. The cut therefore carries about LANES x 155 wires, plus
 about 90 BIST, fail and control wires: 1,020 at 6 lanes and 1,330 at
 8 lanes (estimate). Outside the hub the busiest cut carries 4.5 bank buses,
-about 760 wires with the same extras. The slot select is the input
-multiplexer of each bank's input register in the channel, so no DMA words
-enter the band.
+about 760 wires with the same extras. The slot select is the last 2:1 stage
+before the pins and sits in the channel, so no DMA words enter the band.
 
 .. list-table:: Vertical tracks per um of band width
    :header-rows: 1
@@ -865,11 +793,10 @@ agrees with this count, so the first 6-lane global route is the check of the
 band's width. The flow platform's track file lays Metal2 and Metal4 at
 0.42 um and TopMetal1 at 2.28 um, which gives more tracks than counted here.
 
-The DMA channel is what remains, 323 um. It holds the window and the rest
-of the bridge's core side. Its busiest cut carries about 4.5 x 139 + 30 =
-655 wires (340 um) if all slot registers sit together, and about 370
-(190 um) if each bank's slots sit at its channel's east end, where their
-outputs go (estimate).
+The DMA channel is what remains, 323 um. Its busiest cut carries about
+4.5 x 140 + 30 = 660 wires (342 um) if all slot registers sit together, and
+about 370 (190 um) if each bank's slots sit at its channel's east end, where
+their outputs go (estimate).
 
 Pins
 ~~~~
@@ -1049,16 +976,12 @@ Budgets at the slow corner
      - 8.333 - 0.25 - 6.6 x 1.05 - 0.15 setup = 1.0 ns
      - bank macros at up to 0.2 ns clock slew and 34 fF. FIFO port B leaves
        0.85 ns. The macro clock pins may arrive early, which also helps hold.
-   * - A: R register to bank input register
-     - 8.333 - 0.25 - 0.4 clock to Q - 0.2 setup = 7.5 ns
-     - residue and row adders, crossbar and up to 2 mm of wire
-   * - S: bank input register to SRAM pin
-     - 8.333 - 0.25 - 0.4 clock to Q - 0.97 WEN setup = 6.7 ns
-     - under 100 um of wire
+   * - S: A register to SRAM pin
+     - 8.333 - 0.25 - 0.4 clock to Q - 0.53 WEN setup = 7.1 ns
+     - about 3 ns of logic and up to 2 mm of wire
    * - S hold: any register to SRAM pin
      - 1.05 ns plus 0.05 ns at slow, 0.41 ns plus 0.05 ns at fast
-     - a delay cell behind each input register, and behind the BIST
-       registers where their broadcast wires are short
+     - long wires give it. Short paths (slot and BIST registers) need delay.
    * - X: DOUT register to reorder register
      - about 7.5 ns
      - 784 um along the channel, up to 2.2 mm along the band, 9:1 select

@@ -30,12 +30,8 @@ file mkdir $report_dir
 # each bank macro's clock gate two or three buffers below the level of its
 # bank's DOUT gate, so a macro's lead over its registers is left to chance
 # (bank 0's was 3 ps at the fast corner in run 012). Each macro gate is
-# moved up to hang at that level, beside the DOUT gate, and the register
-# gates' own trees give the macro its lead. The bank's input registers sit
-# under gates of the same level, so the lead also covers part of the
-# macro's hold at their pins; one buffer further down, as in release 1.2,
-# left leads of 0.07 to 0.2 ns at the fast corner and 1,628 hold buffers
-# at global route.
+# moved up to hang one buffer below that level, and the DOUT gate's own
+# tree gives the macro its lead.
 
 # Whether a cell repeats its one input, as buffers and inverters do
 proc repeater {inst} {
@@ -175,7 +171,7 @@ foreach bank $banks {
 puts "cts: bank macro gates lie [join [lsort -integer -unique $spans] {, }] buffers below their DOUT gates"
 
 # Move the deeper macro gates up
-set gate_span 0
+set gate_span 1
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
 foreach bank $banks span $spans {

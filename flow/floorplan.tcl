@@ -188,80 +188,23 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # the middle of the channel stays open to the window and crossbar logic.
 # The density is low because the flops grow by the scan swap, and two rows
 # are added for the halo, whose rows are cut.
-#
-# The bank's input registers, their multiplexers and their clock gates go
-# to a fence of their own in the band, at the west mouth of the bank's
-# channel. There the write crossbar and the window meet them, and only
-# the registered inputs run along the channel to the pins. With the input
-# registers at the pins and the window east of the column, both ends fed
-# the channels and global routing overflowed on 9,064 areas.
-proc input_cells {block bank} {
-  set prefix "g_bank\[$bank\].u_bank."
-  set found {}
-  set todo {}
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[string first "${prefix}in_" $name] == 0 || [string first "${prefix}u_address_gate" $name] == 0
-        || [string first "${prefix}u_data_gate" $name] == 0} {
-      lappend found $inst
-      lappend todo $inst
-    }
-  }
-  # Walk back through the bank's combinational cells into the registers
-  while {[llength $todo] > 0} {
-    set inst [lindex $todo 0]
-    set todo [lrange $todo 1 end]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach driver [[$iterm getNet] getITerms] {
-        if {![$driver isOutputSignal]} {
-          continue
-        }
-        set source [$driver getInst]
-        set name [string map {\\ {}} [$source getName]]
-        if {[string first $prefix $name] != 0 || [lsearch -exact $found $source] >= 0} {
-          continue
-        }
-        set master_name [[$source getMaster] getName]
-        if {[string match "*df*" $master_name] || [string match "*gcp*" $master_name]
-            || [string first "${prefix}u_" $name] == 0} {
-          continue
-        }
-        lappend found $source
-        lappend todo $source
-      }
-    }
-  }
-  return $found
-}
-
 for {set bank 0} {$bank < 9} {incr bank} {
-  set inputs [input_cells $block $bank]
   set members {}
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && [string first "g_bank\[$bank\].u_bank." [string map {\\ {}} [$inst getName]]] == 0
-        && [lsearch -exact $inputs $inst] < 0} {
+    if {![$master isBlock] && [string first "g_bank\[$bank\].u_bank." [string map {\\ {}} [$inst getName]]] == 0} {
       lappend members $inst
       set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     }
   }
   set depth [expr {(ceil($area / $fence_density / $bank_width / $row_height) + 2) * $row_height}]
-  set fence_depth($bank) $depth
   if {$bank % 2 == 0} {
     set y1 $bank_y($bank)
     set y0 [expr {$y1 - $depth}]
-    set channel_below [expr {$bank == 0 ? $channel_zero : $channel_height}]
-    set mouth_y0 [expr {$y1 - $channel_below / 2.0}]
-    set mouth_y1 [expr {$y1 + $bank_height / 2.0}]
   } else {
     set y0 [expr {$bank_y($bank) + $bank_height}]
     set y1 [expr {$y0 + $depth}]
-    set mouth_y0 [expr {$y0 - $bank_height / 2.0}]
-    set mouth_y1 [expr {$y0 + $channel_height / 2.0}]
   }
   set fence_name "bank_$bank"
   set region [odb::dbRegion_create $block $fence_name]
@@ -271,17 +214,7 @@ for {set bank 0} {$bank < 9} {incr bank} {
   foreach inst $members {
     $group addInst $inst
   }
-  set fence_name "bank_${bank}_inputs"
-  set region [odb::dbRegion_create $block $fence_name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [{*}$to_dbu [expr {$column_x0 - $mouth_fence_width}]] [{*}$to_dbu $mouth_y0] \
-    [{*}$to_dbu [expr {$column_x0 - $macro_halo}]] [{*}$to_dbu $mouth_y1]
-  set group [odb::dbGroup_create $region $fence_name]
-  foreach inst $inputs {
-    $group addInst $inst
-  }
-  puts [format "floorplan: %d cells of bank %d fenced in %.1f um at its pins, %d input cells at its channel's west mouth" \
-    [llength $members] $bank $depth [llength $inputs]]
+  puts [format "floorplan: %d cells of bank %d fenced in %.1f um at its pins" [llength $members] $bank $depth]
 }
 
 # Soften the channel mouths
@@ -303,37 +236,6 @@ for {set bank 0} {$bank < 9} {incr bank 2} {
 foreach mouth $mouths {
   create_blockage -region $mouth -max_density $mouth_density
 }
-
-# Hold the DMA window beside the mouth fences
-# Its slot words feed the banks' input registers at the channels' west
-# mouths, and it takes the drain words from the DOUT registers, which
-# pulled window cells into the channels (918 areas over capacity). A
-# partial blockage over the channels spread it instead (-4.7 ns). The
-# window, the bridge's core side and FIFO port B, which feeds every slot,
-# are held for the global placement (flow/place.tcl releases them) in a
-# strip of the band west of the mouth fences, from channel 1 to channel 3,
-# and the hub keeps the band's west part beside the vec_ pins.
-set window_members {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![[$inst getMaster] isBlock] && [string first "u_dma_bridge." $name] == 0
-      && [string first "u_dma_bridge.u_dma_fifo.u_port_a." $name] != 0 && [string first "u_dma_bridge.u_link." $name] != 0} {
-    lappend window_members $inst
-  }
-}
-if {[llength $window_members] == 0} {
-  error "floorplan: no cells of the DMA window"
-}
-set region [odb::dbRegion_create $block dma_window]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [{*}$to_dbu [expr {$column_x0 - $mouth_fence_width - $window_strip_width}]] \
-  [{*}$to_dbu [expr {$bank_y(1) + $bank_height}]] [{*}$to_dbu [expr {$column_x0 - $mouth_fence_width - $macro_halo}]] \
-  [{*}$to_dbu $bank_y(6)]
-set group [odb::dbGroup_create $region dma_window]
-foreach inst $window_members {
-  $group addInst $inst
-}
-puts [format "floorplan: %d cells of the DMA window and bridge held beside the mouth fences for global placement" [llength $window_members]]
 
 # Put vector pins in the middle of the west edge
 set mid_y [expr {($core_y0 + $core_y1) / 2.0}]

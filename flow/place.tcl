@@ -10,22 +10,6 @@ set_routing_layers -signal $signal_layers
 # Place globally, driven by timing and routing
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Release the window's strip once it is placed
-# Legalization keeps every cell outside a group out of a fence, so the
-# band's own cells and buffers would be pushed out of the strip.
-set window_region [$block findRegion dma_window]
-if {$window_region eq "NULL"} {
-  error "place: no dma_window region"
-}
-foreach group [$window_region getGroups] {
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-}
-odb::dbRegion_destroy $window_region
-puts "place: DMA window strip released after global placement"
-
 # Replace the placer's buffers on constants and on the scan enable
 source [file join [file dirname [info script]] fanout_trees.tcl]
 

@@ -13,10 +13,6 @@ set macro_halo 4.0
 set fence_density 0.3
 set mouth_length 40.0
 set mouth_density 50
-# The input registers' fences at the west mouths, in the band
-set mouth_fence_width 100.0
-# The window's strip beside the mouth fences, for global placement
-set window_strip_width 250.0
 
 # Pins
 set vec_span 1200.0

@@ -81,12 +81,12 @@ module vmem
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
-  // Window slots of the next cycle, and the banks taken by the pass at the pins
-  logic [BANKS-1:0]                slot_offer;
-  logic                            slot_write;
+  // Window slots offered to the banks
+  logic [BANKS-1:0]                slot_valid;
+  logic [BANKS-1:0]                slot_write;
   logic [BANKS-1:0][ROW_BITS-1:0]  slot_row;
   logic [BANKS-1:0][WORD_BITS-1:0] slot_wdata;
-  logic [BANKS-1:0]                bank_used;
+  logic [BANKS-1:0]                slot_grant;
   logic [BANKS-1:0][WORD_BITS-1:0] bank_dout;
   logic                            steal_request;
 
@@ -140,17 +140,24 @@ module vmem
   logic [LANES-1:0]                pass_lanes;
   logic                            request_idle;
   logic                            request_write;
-  logic [ROW_BITS-1:0]             request_base;
+  logic [ADDR_BITS-1:0]            request_base;
   logic [ROW_BITS-1:0]             request_stride;
   logic [8:0]                      request_stride_residue;
-  logic [8:0]                      request_base_residue;
   logic [LANES-1:0][WORD_BITS-1:0] request_wdata;
   logic [LANES-1:0][STRB_BITS-1:0] request_wstrb;
 
-  // A stage, into the banks' input registers
+  // A stage
   logic [LANES-1:0][BANKS-1:0]     lane_bank;
   logic [LANES-1:0][ROW_BITS-1:0]  lane_row;
-  logic [BANKS-1:0]                lane_used;
+  logic [LANES-1:0][WORD_BITS-1:0] lane_wdata;
+  logic [LANES-1:0][STRB_BITS-1:0] lane_wstrb;
+
+  // S stage, at the SRAM pins
+  logic                            access_write;
+  logic [BANKS-1:0]                bank_used;
+  logic [BANKS-1:0]                bank_men;
+  logic [BANKS-1:0]                bank_wen;
+  logic [BANKS-1:0]                bank_ren;
   logic [BANKS-1:0][ROW_BITS-1:0]  bank_addr;
   logic [BANKS-1:0][WORD_BITS-1:0] bank_din;
   logic [BANKS-1:0][STRB_BITS-1:0] bank_strb;
@@ -185,7 +192,6 @@ module vmem
     .request_base           (request_base),
     .request_stride         (request_stride),
     .request_stride_residue (request_stride_residue),
-    .request_base_residue   (request_base_residue),
     .request_wdata          (request_wdata),
     .request_wstrb          (request_wstrb)
   );
@@ -194,14 +200,21 @@ module vmem
     vmem_lane_agu #(
       .LANE (lane)
     ) u_agu (
+      .clk                    (core_clk),
+      .srst_n                 (core_srst_n),
+      .scan_en                (scan_en),
       .pass_valid             (pass_valid),
       .pass_active            (pass_lanes[lane]),
+      .request_write          (request_write),
       .request_base           (request_base),
       .request_stride         (request_stride),
       .request_stride_residue (request_stride_residue),
-      .request_base_residue   (request_base_residue),
+      .request_wdata          (request_wdata[lane]),
+      .request_wstrb          (request_wstrb[lane]),
       .lane_bank              (lane_bank[lane]),
-      .lane_row               (lane_row[lane])
+      .lane_row               (lane_row[lane]),
+      .lane_wdata             (lane_wdata[lane]),
+      .lane_wstrb             (lane_wstrb[lane])
     );
   end
 
@@ -217,6 +230,11 @@ module vmem
     .request_write (request_write),
     .request_idle  (request_idle),
     .lane_bank     (lane_bank),
+    .slot_valid    (slot_valid),
+    .bist_enable   (bank_bist.en),
+    .access_write  (access_write),
+    .bank_used     (bank_used),
+    .slot_grant    (slot_grant),
     .read_valid    (read_valid),
     .read_last     (read_last),
     .read_bank     (read_bank),
@@ -226,37 +244,40 @@ module vmem
   vmem_write_xbar #(
     .LANES (LANES)
   ) u_write_xbar (
-    .lane_bank  (lane_bank),
-    .lane_row   (lane_row),
-    .lane_wdata (request_wdata),
-    .lane_wstrb (request_wstrb),
-    .bank_used  (lane_used),
-    .bank_addr  (bank_addr),
-    .bank_din   (bank_din),
-    .bank_strb  (bank_strb)
+    .lane_bank    (lane_bank),
+    .lane_row     (lane_row),
+    .lane_wdata   (lane_wdata),
+    .lane_wstrb   (lane_wstrb),
+    .access_write (access_write),
+    .bank_used    (bank_used),
+    .slot_grant   (slot_grant),
+    .slot_write   (slot_write),
+    .slot_row     (slot_row),
+    .slot_wdata   (slot_wdata),
+    .bank_men     (bank_men),
+    .bank_wen     (bank_wen),
+    .bank_ren     (bank_ren),
+    .bank_addr    (bank_addr),
+    .bank_din     (bank_din),
+    .bank_strb    (bank_strb)
   );
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     vmem_bank u_bank (
-      .clk        (core_clk),
-      .rst_n      (core_arst_n),
-      .srst_n     (core_srst_n),
-      .scan_en    (scan_en),
-      .scan_mode  (scan_mode),
-      .lane_used  (lane_used[bank]),
-      .lane_write (request_write),
-      .lane_addr  (bank_addr[bank]),
-      .lane_din   (bank_din[bank]),
-      .lane_strb  (bank_strb[bank]),
-      .slot_offer (slot_offer[bank]),
-      .slot_write (slot_write),
-      .slot_row   (slot_row[bank]),
-      .slot_wdata (slot_wdata[bank]),
-      .used_q     (bank_used[bank]),
-      .dout_q     (bank_dout[bank]),
-      .bist       (bank_bist),
-      .fail       (bank_fail[bank]),
-      .fail_row   (bank_fail_row[bank])
+      .clk       (core_clk),
+      .rst_n     (core_arst_n),
+      .scan_en   (scan_en),
+      .scan_mode (scan_mode),
+      .men       (bank_men[bank]),
+      .wen       (bank_wen[bank]),
+      .ren       (bank_ren[bank]),
+      .addr      (bank_addr[bank]),
+      .din       (bank_din[bank]),
+      .strb      (bank_strb[bank]),
+      .dout_q    (bank_dout[bank]),
+      .bist      (bank_bist),
+      .fail      (bank_fail[bank]),
+      .fail_row  (bank_fail_row[bank])
     );
   end
 
@@ -379,11 +400,11 @@ module vmem
     .dma_end         (dma_end),
     .dma_aborted     (dma_aborted),
     .dma_words       (dma_words),
-    .slot_offer      (slot_offer),
+    .slot_valid      (slot_valid),
     .slot_write      (slot_write),
     .slot_row        (slot_row),
     .slot_wdata      (slot_wdata),
-    .bank_used       (bank_used),
+    .slot_grant      (slot_grant),
     .bank_dout       (bank_dout),
     .steal_request   (steal_request),
     .bist_hold       (bist_hold),

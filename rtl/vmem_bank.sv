@@ -7,20 +7,15 @@ module vmem_bank
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 srst_n,
   input  logic                 scan_en,
   input  logic                 scan_mode,
 
-  input  logic                 lane_used,
-  input  logic                 lane_write,
-  input  logic [ROW_BITS-1:0]  lane_addr,
-  input  logic [WORD_BITS-1:0] lane_din,
-  input  logic [STRB_BITS-1:0] lane_strb,
-  input  logic                 slot_offer,
-  input  logic                 slot_write,
-  input  logic [ROW_BITS-1:0]  slot_row,
-  input  logic [WORD_BITS-1:0] slot_wdata,
-  output logic                 used_q,
+  input  logic                 men,
+  input  logic                 wen,
+  input  logic                 ren,
+  input  logic [ROW_BITS-1:0]  addr,
+  input  logic [WORD_BITS-1:0] din,
+  input  logic [STRB_BITS-1:0] strb,
   output logic [WORD_BITS-1:0] dout_q,
 
   input  bist_bus_t            bist,
@@ -30,17 +25,6 @@ module vmem_bank
 
   localparam int SRAM_INPUTS = 3 + ROW_BITS + WORD_BITS + STRB_BITS;
 
-  logic                   in_used;
-  logic                   in_men;
-  logic                   in_wen;
-  logic                   in_ren;
-  logic [ROW_BITS-1:0]    in_addr;
-  logic [WORD_BITS-1:0]   in_din;
-  logic [STRB_BITS-1:0]   in_strb;
-  logic                   access_next;
-  logic                   write_next;
-  logic                   address_clk;
-  logic                   data_clk;
   logic [WORD_BITS-1:0]   mask;
   logic [WORD_BITS-1:0]   bist_din;
   logic [WORD_BITS-1:0]   dout;
@@ -57,58 +41,16 @@ module vmem_bank
   (* keep *) logic [OBSERVE_BITS-1:0] observe_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Input registers at the pins, the lane term before the slot term
-  assign access_next = lane_used || slot_offer;
-  assign write_next = lane_used ? lane_write : slot_write;
-
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      in_men <= 1'b0;
-      in_wen <= 1'b0;
-      in_used <= 1'b0;
-    end else begin
-      in_men <= access_next;
-      in_wen <= access_next && write_next;
-      in_used <= lane_used;
-    end
-  end
-
-  vmem_clock_gate u_address_gate (
-    .clk         (clk),
-    .enable      (access_next),
-    .test_enable (scan_en),
-    .gated_clk   (address_clk)
-  );
-
-  vmem_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (access_next && write_next),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge address_clk) begin
-    in_addr <= lane_used ? lane_addr : slot_row;
-  end
-
-  always_ff @(posedge data_clk) begin
-    in_din <= lane_used ? lane_din : slot_wdata;
-    in_strb <= lane_used ? lane_strb : '1;
-  end
-
-  assign in_ren = in_men && !in_wen;
-  assign used_q = in_used;
-
   // Byte enables to bit mask, next to the macro
   always_comb begin
     for (int bit_index = 0; bit_index < WORD_BITS; bit_index++) begin
-      mask[bit_index] = in_strb[bit_index / 8];
+      mask[bit_index] = strb[bit_index / 8];
       bist_din[bit_index] = (bit_index % 2 == 0) ? bist.data_even : bist.data_odd;
     end
   end
 
   // Clock the macro only for an access
-  assign macro_enable = in_men || bist.men;
+  assign macro_enable = men || bist.men;
 
   vmem_clock_gate u_macro_gate (
     .clk         (clk),
@@ -119,11 +61,11 @@ module vmem_bank
 
   vmem_sram_1p u_sram (
     .clk       (macro_clk),
-    .men       (in_men),
-    .wen       (in_wen),
-    .ren       (in_ren),
-    .addr      (in_addr),
-    .din       (in_din),
+    .men       (men),
+    .wen       (wen),
+    .ren       (ren),
+    .addr      (addr),
+    .din       (din),
     .mask      (mask),
     .dout      (dout),
     .bist_en   (bist.en),
@@ -142,7 +84,7 @@ module vmem_bank
     end else if (bist.en) begin
       read_done <= bist.men && bist.ren;
     end else begin
-      read_done <= in_men && in_ren;
+      read_done <= men && ren;
     end
   end
 
@@ -174,7 +116,7 @@ module vmem_bank
   // The macro is not in a chain, so these parity flops capture the steering
   // and crossbar logic that ends at its pins. They are clocked only in test
   // mode.
-  assign sram_inputs = {in_men, in_wen, in_ren, in_addr, in_strb, in_din};
+  assign sram_inputs = {men, wen, ren, addr, strb, din};
 
   always_comb begin
     observe_parity = '0;

@@ -16,11 +16,11 @@ module vmem_dma_window
   output logic [BANKS-1:0]                full,
   output logic                            empty,
 
-  output logic [BANKS-1:0]                slot_offer,
-  output logic                            slot_write,
+  output logic [BANKS-1:0]                slot_valid,
+  output logic [BANKS-1:0]                slot_write,
   output logic [BANKS-1:0][ROW_BITS-1:0]  slot_row,
   output logic [BANKS-1:0][WORD_BITS-1:0] slot_wdata,
-  input  logic [BANKS-1:0]                bank_used,
+  input  logic [BANKS-1:0]                slot_grant,
   input  logic [BANKS-1:0][WORD_BITS-1:0] bank_dout,
 
   input  logic [BANKS-1:0]                return_take,
@@ -65,7 +65,7 @@ module vmem_dma_window
   logic                                 all_served;
 
   // Slot bookkeeping per bank
-  assign granted = offer_q & ~bank_used;
+  assign granted = slot_grant & offer_q;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -136,26 +136,16 @@ module vmem_dma_window
   end
 
   // Offer the oldest slot
-  // Slot of the next cycle, for the banks' input registers
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      if (load_here[b] && (load_slot[b] == head_next[b])) begin
-        slot_row[b] = load_row;
-      end else begin
-        slot_row[b] = row_q[b][head_next[b]];
-      end
-      if (fill && load_here[b] && (load_slot[b] == head_next[b])) begin
-        slot_wdata[b] = load_data;
-      end else begin
-        slot_wdata[b] = data_q[b][head_next[b]];
-      end
+      slot_row[b] = row_q[b][head_q[b]];
+      slot_wdata[b] = data_q[b][head_q[b]];
       return_data[b] = data_q[b][0];
     end
   end
 
-  // The offer register clears in this cycle under reset, so the banks must not see it
-  assign slot_offer = srst_n ? offer_next : '0;
-  assign slot_write = fill;
+  assign slot_valid = offer_q;
+  assign slot_write = {BANKS{write_q}};
   assign return_valid = return_valid_q;
 
   // Forced steal when an offered slot has waited steal_age cycles

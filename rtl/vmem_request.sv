@@ -27,10 +27,9 @@ module vmem_request
   output logic [LANES-1:0]         pass_lanes,
   output logic                     request_idle,
   output logic                     request_write,
-  output logic [ROW_BITS-1:0]      request_base,
+  output logic [ADDR_BITS-1:0]     request_base,
   output logic [ROW_BITS-1:0]      request_stride,
   output logic [8:0]               request_stride_residue,
-  output logic [8:0]               request_base_residue,
   output logic [LANES-1:0][63:0]   request_wdata,
   output logic [LANES-1:0][7:0]    request_wstrb
 );
@@ -53,7 +52,6 @@ module vmem_request
 
   logic                 accept;
   logic [8:0]           stride_residue;
-  logic [8:0]           base_residue;
   logic [6:0][2:0]      digit_residue;
   logic [2:0][2:0]      pair_residue;
   logic [1:0][2:0]      quad_residue;
@@ -77,13 +75,6 @@ module vmem_request
     .value   (vec_req_stride),
     .offset  (9'b1),
     .residue (stride_residue)
-  );
-
-  // Base mod 9, so that the lanes' bank adders start from registers
-  vmem_mod9 u_base_mod9 (
-    .value   (vec_req_base),
-    .offset  (9'b1),
-    .residue (base_residue)
   );
 
   // Stride mod 3 at the port, for ready
@@ -177,10 +168,9 @@ module vmem_request
 
   always_ff @(posedge fields_clk) begin
     request_write <= vec_req_write;
-    request_base <= vec_req_base[ROW_BITS-1:0];
+    request_base <= vec_req_base;
     request_stride <= vec_req_stride[ROW_BITS-1:0];
     request_stride_residue <= stride_residue;
-    request_base_residue <= base_residue;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

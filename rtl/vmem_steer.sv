@@ -1,4 +1,4 @@
-// Load tracking
+// Bank steering and load tracking
 
 module vmem_steer
   import vmem_pkg::*;
@@ -16,6 +16,13 @@ module vmem_steer
   input  logic                              request_idle,
   input  logic [LANES-1:0][BANKS-1:0]       lane_bank,
 
+  input  logic [BANKS-1:0]                  slot_valid,
+  input  logic                              bist_enable,
+
+  output logic                              access_write,
+  output logic [BANKS-1:0]                  bank_used,
+  output logic [BANKS-1:0]                  slot_grant,
+
   output logic                              read_valid,
   output logic                              read_last,
   output logic [LANES-1:0][BANKS-1:0]       read_bank,
@@ -24,18 +31,14 @@ module vmem_steer
 
   logic                        access_valid;
   logic                        access_last;
-  logic                        access_write;
   logic                        access_load;
   logic                        dout_load;
   logic                        dout_last;
-  logic [LANES-1:0][3:0]       access_index;
-  logic [LANES-1:0][3:0]       dout_index;
-  logic [LANES-1:0][3:0]       read_index;
-  logic                        access_clk;
+  logic [LANES-1:0][BANKS-1:0] dout_bank;
   logic                        dout_clk;
   logic                        read_clk;
 
-  // Pass control of the S stage, cleared on clock edges like the bank inputs
+  // Pass control of the S stage, cleared on clock edges like the lane banks
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       access_valid <= 1'b0;
@@ -48,9 +51,23 @@ module vmem_steer
     end
   end
 
+  // Banks taken by the lanes of this pass
+  // Lanes of one pass never share a bank, so an OR selects the lane.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_used[bank] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank_used[bank] = bank_used[bank] || lane_bank[lane][bank];
+      end
+    end
+  end
+
+  // Idle banks serve their DMA slot
+  assign slot_grant = slot_valid & ~bank_used & {BANKS{!bist_enable}};
+
+  // Track loads through D (macro read) and X (read crossbar)
   assign access_load = access_valid && !access_write;
 
-  // Track loads through S (macro pins), D (macro read) and X (read crossbar)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dout_load <= 1'b0;
@@ -64,13 +81,6 @@ module vmem_steer
       read_last <= dout_last;
     end
   end
-
-  vmem_clock_gate u_access_gate (
-    .clk         (clk),
-    .enable      (pass_valid && !request_write),
-    .test_enable (scan_en),
-    .gated_clk   (access_clk)
-  );
 
   vmem_clock_gate u_dout_gate (
     .clk         (clk),
@@ -86,30 +96,12 @@ module vmem_steer
     .gated_clk   (read_clk)
   );
 
-  // Carry each lane's bank as an index, 15 for an idle lane
-  always_ff @(posedge access_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      access_index[lane] <= 4'hf;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (lane_bank[lane][bank]) access_index[lane] <= 4'(bank);
-      end
-    end
-  end
-
   always_ff @(posedge dout_clk) begin
-    dout_index <= access_index;
+    dout_bank <= lane_bank;
   end
 
   always_ff @(posedge read_clk) begin
-    read_index <= dout_index;
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        read_bank[lane][bank] = (read_index[lane] == 4'(bank));
-      end
-    end
+    read_bank <= dout_bank;
   end
 
   assign pipe_idle = request_idle && !access_valid && !dout_load && !read_valid;

@@ -46,16 +46,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Keep the hub's units, the DMA bridge and the banks apart
+# Keep the hub's units apart
 # Their cells keep their instance paths as prefixes in the flat netlist,
-# so that layout can fence the whole bridge in the DMA channel and each
-# bank's input multiplexers with its input registers at its pins. Cells of
-# the bridge without its prefix were pulled into the band by the BIST
-# broadcast. The kept write crossbar carries lane terms only, so the slot
-# term cannot merge into it.
+# so that layout can hold the whole hub in the west band.
 set_keep_hierarchy -in_place vmem_request vmem_lane_agu vmem_steer vmem_write_xbar \
-  vmem_read_xbar vmem_reorder vmem_bank vmem_dma_bridge vmem_dma_window vmem_dma_fifo \
-  vmem_dma_fifo_port vmem_dma_prefetch vmem_dma_link vmem_dma_observe
+  vmem_read_xbar vmem_reorder vmem_dma_window
 
 # Read the design
 read_rtl -top $top {*}$rtl_files
@@ -78,11 +73,8 @@ if {[llength $reset_muxes] > 0} {
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Synthesize at high effort
-# Release 2.0's netlist at medium effort held 524,216 um2 of cells, 49.0% of
-# the frozen core with the macros, over the floorplan's one-point bound;
-# high effort gave 517,944 um2 in under a minute.
-synthesize -effort high -stages $out_dir/stages
+# Synthesize
+synthesize -effort medium -stages $out_dir/stages
 report_results
 write_netlist -flat -paths $out_dir/vmem.v
 report_cell_usage -flat > $out_dir/cells.txt

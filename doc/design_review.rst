@@ -12,7 +12,8 @@ stores and loads on one row in consecutive cycles, a fill slot and a load
 on one bank in one cycle, a forced steal at its bound during a replay,
 hold at the new input registers, BIST entry and exit, scan and clock
 gating, and each reset alone in mid-traffic, and found the faults below
-in the timing and floorplan parts only. Each row gives the
+in the timing and floorplan parts only. Release 2.0's design was not kept
+(run 021), so these rows are closed with it. Each row gives the
 failing case, its severity, the change that followed, and what covers it
 now: a testbench run (``test=...`` with the task or check inside it), a
 netlist check (``make scan-check``, ``make xcheck``, ``make bist-netlist``),
@@ -428,8 +429,8 @@ in every run (see the plan, section Testbench runs).
      - The plan counts one to two cells a register output (760 to 1,500)
        and leaves their sizing to the flow's hold repair at both corners.
        Sign-off's hold at every corner decides.
-     - Sign-off ``slack`` (hold at the fast and slow corners) and the cell
-       census of release 2.0's run record (hold buffers).
+     - Run 021: trial A needed 1,628 hold buffers at global route against
+       release 1.2's 683. Not signed off, since the design was not kept.
    * - F2
      - The delay cells cost a quarter of the 5,831 repair-buffer target,
        and the lane term still crosses about 2 mm from the band, which
@@ -438,7 +439,7 @@ in every run (see the plan, section Testbench runs).
      - The plan gives the expected count and the target. The census of
        each trial is recorded, and a missed target is listed with its
        cause.
-     - ``make cell-census`` in release 2.0's run record.
+     - Run 021 (trial A's census). The design was not kept.
    * - F3
      - The input register's multiplexer has the same AND-OR shape as
        release 1.2's pin logic, so synthesis could again merge the slot term
@@ -446,8 +447,8 @@ in every run (see the plan, section Testbench runs).
      - medium
      - The write crossbar is a kept hierarchy that carries lane terms only;
        the slot term meets them at the bank's input register.
-     - ``scripts/channel_cuts.py --groups`` at placement and on the routed
-       design (run record): lane-term wires per bank at each west mouth.
+     - ``scripts/channel_cuts.py --placed --groups`` in run 021: no
+       partial write terms crossed the mouths in trials G and later.
    * - F4
      - Figures disagreed (fast hold, flop counts, where the bank-use bits
        cross), and "decides a slot's grant in that cycle" read as freeing
@@ -456,5 +457,5 @@ in every run (see the plan, section Testbench runs).
      - low
      - One figure each in the plan; the window advances only on the
        registered bank-use bits of the pass at the pins.
-     - The plan, section Pipeline and latency; ``test=traces`` and every
-       other bench run.
+     - ``test=traces`` and every other bench run passed on release 2.0's
+       RTL (commit ``0f174dd``), which main no longer holds (run 021).

@@ -49,3 +49,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 019_release_1_1,d461583,sign-off and hand-off,0.407,0.0,0.064,448,1,2339704,"release 1.1 from a clean clone: balanced clock trees, tie cells, scan enable tree; 41,819 placed cells, 10,242 repair buffers, 83.39 mW; SIGNOFF OPEN, only TM2.c; physical misses on overflow only; hand-off models miss 5 ps on two outputs at the weak point by under 0.6 ps"
 020_release_1_1_rebuilt,c649c47,sign-off and hand-off,0.407,0.0,0.064,448,1,2339704,"release 1.1 rebuilt from its frozen files as the change's start: final DEF and netlist byte for byte equal to run 019's, same GDS geometry and cell census; SIGNOFF OPEN, only TM2.c; every figure equal to run 019's; hand-off check passes with the rebuilt output tables"
 020_release_1_2,c649c47,metal-only change; sign-off and hand-off,0.407,0.0,0.064,448,1,2339704,"release 1.2 from four spare cells and one spare tie cell: ID version 2, STEAL_AGE reset 16; 15 pins moved, 12 nets routed again (13 by the sign-off's count), 0 cells added, removed, resized or moved; masks Metal2 to Metal5 and Via1 to Via4; SIGNOFF OPEN, only TM2.c; equal to the patched RTL; hand-off check passes, models within 5 ps on every port"
+021_A_registered_inputs,c4c51b2,global route,0.355,,0.097,742,,,"bank inputs registered at the pins, window in the band; 8,683 repair, 1,628 hold buffers; 167 and 163 slot terms across the west mouths of channels 2 and 3"
+021_F_window_east,46ccd0e,global route,,,,9064,,,"window and bridge in the DMA channel, fence released after global placement: channels fed from both ends, -0.563 ns placed"
+021_G_mouth_registers,7d92a5c,global route,0.628,0.0,0.064,918,,,"input registers fenced in the band at each west mouth, bridge free: window cells in the channels, +0.072 ns placed"
+021_J_window_strip,ae893af,global route,,,,3123,,,"window held in a strip west of the mouth fences for global placement: -0.943 ns placed; no trial below release 1.2's 448 areas, main back to release 1.2's design"

@@ -115,7 +115,18 @@ fill was drawn again (641,442 shapes against 641,481). The sign-off's frozen che
 NETS sections of the two DEFs finds the wiring changed on exactly the 12
 touched nets (8 existing and 4 new) and on no other net, so no net moved
 without being touched in the DEF; the thirteenth net of the sign-off's
-count was not identified.
+count was not identified in this run.
+
+A later reading (run 022's session, on release 1.2 rebuilt at its own
+commit with ``make reference-views``, whose frozen check again gave 13)
+compared the start and final DEF and netlist that the sign-off writes for
+its frozen check. Their NETS and SPECIALNETS sections differ on the same
+12 nets and no other. In the netlists, 15 pin connections differ, and the
+distinct nets on either side of them are those 12 and, thirteenth, no net
+at all: the outputs of the four spare cells, which were unconnected in
+release 1.1. The sign-off's count is consistent with counting that
+unconnected side as a net, but its method is not documented, so this
+stays an inference; no thirteenth routed net exists.
 No cell was added, removed, resized, moved or turned, which both the script
 and the sign-off's frozen check hold.
 

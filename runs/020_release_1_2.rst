@@ -117,8 +117,8 @@ touched nets (8 existing and 4 new) and on no other net, so no net moved
 without being touched in the DEF; the thirteenth net of the sign-off's
 count was not identified in this run.
 
-A later reading (run 022's session, on release 1.2 rebuilt at its own
-commit with ``make reference-views``, whose frozen check again gave 13)
+A later comparison, on release 1.2 rebuilt at its own
+commit with ``make reference-views`` (its frozen check again gave 13),
 compared the start and final DEF and netlist that the sign-off writes for
 its frozen check. Their NETS and SPECIALNETS sections differ on the same
 12 nets and no other. In the netlists, 15 pin connections differ, and the

@@ -119,7 +119,7 @@ count was not identified in this run.
 
 A later comparison, on release 1.2 rebuilt at its own
 commit with ``make reference-views`` (its frozen check again gave 13),
-compared the start and final DEF and netlist that the sign-off writes for
+read the start and final DEF and netlist that the sign-off writes for
 its frozen check. Their NETS and SPECIALNETS sections differ on the same
 12 nets and no other. In the netlists, 15 pin connections differ, and the
 distinct nets on either side of them are those 12 and, thirteenth, no net

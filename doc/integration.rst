@@ -319,6 +319,17 @@ only metal and via layers change. To request one:
 3. You receive a new GDS and new views. The abstract's pins and outline and
    the base layers of the GDS stay the same.
 
+The block owner makes such a change on the flow's final database with a
+change script of its own, in the form of release 1.2's (``eco/release_1_2.tcl``
+at commit ``c649c47``): ``make metal-eco ECO_SCRIPT=path`` runs it through
+``flow/metal_eco.tcl``, which takes the fill out, rewires the spare cells,
+routes the touched nets again, draws the fill again and stops if any cell's
+master, place or orientation changed. ``make metal-eco-masks`` then lists
+the layers that differ from the flow's GDS, after a bad copy with one cell
+moved has failed on the base layers. The sign-off of the change needs a
+configuration with a ``[frozen]`` section whose start is the released DEF,
+as release 1.2's ``signoff/vmem_eco.toml`` at ``c649c47`` shows.
+
 Release 1.2 is such a change of release 1.1. It sets the ID's version
 field to 2 and resets STEAL_AGE to 16 (the interface, section Registers),
 from five cells of four groups:
@@ -372,12 +383,14 @@ cells, and its tie cell also holds a pin of the read multiplexer low.
 Hand-off views
 --------------
 
-You receive the block as the views below, from ``build/eco/handoff/`` for
-release 1.2 (``make eco-handoff``) and from ``build/handoff/`` for release
-1.1 (``make handoff``). Release 1.2's abstract pins, outline and pin order
-equal release 1.1's, which ``make eco-handoff-check`` holds. Every
-view is made from one copy of the final database, DEF, netlist and GDS, and
-``manifest.sha256`` holds the digest of each.
+You receive the block as the views below. Release 1.2's views are made at
+its own commit by ``make reference-views``, in
+``build/release_1_2/build/eco/handoff/``. ``make handoff`` makes the same
+views of the current sources' own layout in ``build/handoff/``, and
+``make handoff-check`` holds their abstract pins, outline and pin order to
+release 1.2's, after a bad copy has failed. Every view is made from one
+copy of the final database, DEF, netlist and GDS, and ``manifest.sha256``
+holds the digest of each.
 
 .. list-table::
    :header-rows: 1
@@ -417,6 +430,74 @@ view is made from one copy of the final database, DEF, netlist and GDS, and
      - The spare-cell map, described in Spare cells: every cell marked used
        or free, each group's free cells by type, and each flop's groups
        within 150 um with their free cells.
+
+Port timing
+-----------
+
+The table gives each port group's worst setup and hold path at the block's
+ports in the functional mode, as ``make port-timing`` reports it from the
+final layout and the sign-off's own parasitics (``PORT_DEF`` and
+``PORT_SPEF_DIR`` point it at another build). Arrival and required times
+are in ns from the clock edge at the block's ports and include the
+external budgets of the constraints. Release 1.2's figures come from its
+layout rebuilt at ``c649c47`` by ``make reference-views`` and its
+sign-off's extraction (setup +0.407 ns and hold +0.064 ns, as in run 020).
+
+.. list-table:: Port groups of release 1.2, func mode (ns)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Slow setup slack, arrival, required
+     - Slow hold slack
+     - Fast setup slack
+     - Fast hold slack, arrival, required
+   * - ``vec_`` inputs
+     - 460
+     - 0.959, 8.595, 9.554
+     - 0.338
+     - 3.327
+     - 0.097, 0.911, 0.814
+   * - ``vec_`` outputs
+     - 386
+     - 3.622, 3.237, 6.859
+     - 0.390
+     - 4.361
+     - 0.102, 0.979, 0.877
+   * - ``dma_`` inputs
+     - 66
+     - 2.005, 8.238, 10.244
+     - 0.469
+     - 3.661
+     - 0.154, 0.508, 0.354
+   * - ``dma_`` outputs
+     - 66
+     - 3.678, 1.997, 5.676
+     - 0.422
+     - 4.352
+     - 0.137, 0.577, 0.440
+   * - ``ring_`` inputs
+     - 18
+     - 16.220, 23.773, 39.994
+     - 0.445
+     - 19.776
+     - 0.135, 0.446, 0.311
+   * - ``ring_`` outputs
+     - 18
+     - 20.539, 2.121, 22.660
+     - 0.532
+     - 21.305
+     - 0.156, 0.577, 0.421
+
+The script counts each port against the reference pin's own late or early
+clock arrival, so its output figures lie up to 0.08 ns below the
+sign-off's port items, which count from the mean arrival.
+
+Release 2.0, a redesign of the bank interface with the same pins, was
+tried and not made (run 021). Release 1.2 therefore stays the block that
+you integrate: its port timing, power (83.39 mW on the sign-off workload
+at the slow corner, run 020) and spare map are unchanged, and nothing in
+your integration has to be redone.
 
 Timing models
 ~~~~~~~~~~~~~

@@ -431,74 +431,6 @@ holds the digest of each.
        or free, each group's free cells by type, and each flop's groups
        within 150 um with their free cells.
 
-Port timing
------------
-
-The table gives each port group's worst setup and hold path at the block's
-ports in the functional mode, as ``make port-timing`` reports it from the
-final layout and the sign-off's own parasitics (``PORT_DEF`` and
-``PORT_SPEF_DIR`` point it at another build). Arrival and required times
-are in ns from the clock edge at the block's ports and include the
-external budgets of the constraints. Release 1.2's figures come from its
-layout rebuilt at ``c649c47`` by ``make reference-views`` and its
-sign-off's extraction (setup +0.407 ns and hold +0.064 ns, as in run 020).
-
-.. list-table:: Port groups of release 1.2, func mode (ns)
-   :header-rows: 1
-
-   * - Group
-     - Ports
-     - Slow setup slack, arrival, required
-     - Slow hold slack
-     - Fast setup slack
-     - Fast hold slack, arrival, required
-   * - ``vec_`` inputs
-     - 460
-     - 0.959, 8.595, 9.554
-     - 0.338
-     - 3.327
-     - 0.097, 0.911, 0.814
-   * - ``vec_`` outputs
-     - 386
-     - 3.622, 3.237, 6.859
-     - 0.390
-     - 4.361
-     - 0.102, 0.979, 0.877
-   * - ``dma_`` inputs
-     - 66
-     - 2.005, 8.238, 10.244
-     - 0.469
-     - 3.661
-     - 0.154, 0.508, 0.354
-   * - ``dma_`` outputs
-     - 66
-     - 3.678, 1.997, 5.676
-     - 0.422
-     - 4.352
-     - 0.137, 0.577, 0.440
-   * - ``ring_`` inputs
-     - 18
-     - 16.220, 23.773, 39.994
-     - 0.445
-     - 19.776
-     - 0.135, 0.446, 0.311
-   * - ``ring_`` outputs
-     - 18
-     - 20.539, 2.121, 22.660
-     - 0.532
-     - 21.305
-     - 0.156, 0.577, 0.421
-
-The script counts each port against the reference pin's own late or early
-clock arrival, so its output figures lie up to 0.08 ns below the
-sign-off's port items, which count from the mean arrival.
-
-Release 2.0, a redesign of the bank interface with the same pins, was
-tried and not made (run 021). Release 1.2 therefore stays the block that
-you integrate: its port timing, power (83.39 mW on the sign-off workload
-at the slow corner, run 020) and spare map are unchanged, and nothing in
-your integration has to be redone.
-
 Timing models
 ~~~~~~~~~~~~~
 
@@ -718,6 +650,74 @@ Every pin was reached from outside the block on its own layer, Metal3 on
 the west and east sides and Metal2 on the south side. The abstract
 obstructs each layer over the block right up to the pins, so you must
 reach them the same way.
+
+Port timing
+-----------
+
+The table gives each port group's worst setup and hold path at the block's
+ports in the functional mode, as ``make port-timing`` reports it from the
+final layout and the sign-off's own parasitics (``PORT_DEF`` and
+``PORT_SPEF_DIR`` point it at another build). Arrival and required times
+are in ns from the clock edge at the block's ports and include the
+external budgets of the constraints. Release 1.2's figures come from its
+layout rebuilt at ``c649c47`` by ``make reference-views`` and its
+sign-off's extraction (setup +0.407 ns and hold +0.064 ns, as in run 020).
+
+.. list-table:: Port groups of release 1.2, func mode (ns)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Slow setup slack, arrival, required
+     - Slow hold slack
+     - Fast setup slack
+     - Fast hold slack, arrival, required
+   * - ``vec_`` inputs
+     - 460
+     - 0.959, 8.595, 9.554
+     - 0.338
+     - 3.327
+     - 0.097, 0.911, 0.814
+   * - ``vec_`` outputs
+     - 386
+     - 3.622, 3.237, 6.859
+     - 0.390
+     - 4.361
+     - 0.102, 0.979, 0.877
+   * - ``dma_`` inputs
+     - 66
+     - 2.005, 8.238, 10.244
+     - 0.469
+     - 3.661
+     - 0.154, 0.508, 0.354
+   * - ``dma_`` outputs
+     - 66
+     - 3.678, 1.997, 5.676
+     - 0.422
+     - 4.352
+     - 0.137, 0.577, 0.440
+   * - ``ring_`` inputs
+     - 18
+     - 16.220, 23.773, 39.994
+     - 0.445
+     - 19.776
+     - 0.135, 0.446, 0.311
+   * - ``ring_`` outputs
+     - 18
+     - 20.539, 2.121, 22.660
+     - 0.532
+     - 21.305
+     - 0.156, 0.577, 0.421
+
+The script counts each port against the reference pin's own late or early
+clock arrival, so its output figures lie up to 0.08 ns below the
+sign-off's port items, which count from the mean arrival.
+
+Release 2.0, a redesign of the bank interface with the same pins, was
+tried and not made (run 021). Release 1.2 therefore stays the block that
+you integrate: its port timing, power (83.39 mW on the sign-off workload
+at the slow corner, run 020) and spare map are unchanged, and nothing in
+your integration has to be redone.
 
 What the block does not do
 --------------------------

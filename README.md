@@ -169,7 +169,7 @@ Open (the sign-off and project check misses have rows with their figures in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, design rules, coverage and mutants on the RTL, release 1.2's patched bench and its failing run on release 1.1's RTL, the flow through placement, the early constraint check, the floorplan and scan check, and equivalence of the placed netlist with the RTL |
+| `make ci` | the test command: bench, design rules, coverage and mutants on the RTL, the bank macro pin rules in every bench run after their two bad cases have failed, the flow through placement, the early constraint check, the floorplan and scan check, and equivalence of the placed netlist with the RTL |
 | `make sim` | every testbench run in the four-state simulator |
 | `make place`, `make cts`, `make route`, `make finish` | the flow by stage; each stage is redone only when the content of its inputs changes |
 | `make signoff` | the full sign-off of release 1.1's filled GDS (`vmem`), then the project's own checks (floorplan, physical, clock report, scan shift and capture, four-state reset, BIST on the final netlist, and the count of macro input nets that scan sees); then release 1.2's change on that database and the same for it (`vmem_eco`), with its cone comparison, equivalence with the patched RTL and mask list; it ends with an error while any of them misses, as it does now on the physical check's `route_overflow`. `SIGNOFF_JOBS=2` runs the two side by side |

@@ -362,9 +362,10 @@ in every run (see the plan, section Testbench runs).
      - Release 1.2 resets STEAL_AGE to 16, as a metal-only change of
        release 1.1 from the spare cells: bit 4 of the register is stored
        inverted by a spare inverter at D and one at Q.
-     - ``test=steal_default`` in the patched bench; ``make eco-bench-bad``
-       shows it failing on release 1.1's RTL (word 0 served 4,806 cycles
-       after its offer, bound 24).
+     - ``test=steal_default`` (the bench now holds release 1.2's runs);
+       run 020's failing run on release 1.1's RTL (word 0 served 4,806
+       cycles after its offer, bound 24), made at ``c649c47`` by
+       ``make eco-bench-bad``.
    * - E2
      - Release 1.1's timing models missed the 5 ps tolerance on
        ``scan_out[2]`` and ``vec_rsp_rdata[11]``, cause not traced.
@@ -399,7 +400,7 @@ in every run (see the plan, section Testbench runs).
      - The patched bench releases the ring reset for two ring edges at
        power-up and asserts it again, so that the reset has an edge. The
        four-state runs passed without it.
-     - ``make eco-bench`` (sign-off bench in Verilator).
+     - The sign-off's bench (``make ci``), in Verilator.
    * - E6
      - A metal-only change could move a cell or touch a base layer without
        any check failing.
@@ -409,8 +410,9 @@ in every run (see the plan, section Testbench runs).
        sign-off's frozen check compares the placement, pins, outline, base
        layers and clock tree with release 1.1's DEF; a GDS XOR lists the
        layers that differ and fails on any base layer.
-     - ``make eco-masks`` (bad copy with one cell moved fails on Activ,
-       GatPoly, Cont and pSD); sign-off ``frozen``.
+     - ``make metal-eco-masks`` (bad copy with one cell moved fails on
+       Activ, GatPoly, Cont and pSD in run 020, as ``make eco-masks``);
+       sign-off ``frozen`` in release 1.2's configuration at ``c649c47``.
    * - E7
      - The changed netlist could differ from the patched RTL elsewhere than
        in the changed registers.
@@ -418,8 +420,9 @@ in every run (see the plan, section Testbench runs).
      - The changed netlist is proved equal to the patched RTL, after the
        released netlist has failed against it, and compared register by
        register with the patched synthesis by random simulation.
-     - ``make eco-equiv``, ``make eco-cones-check``, sign-off ``equiv`` and
-       ``rtl``.
+     - Run 020, at ``c649c47``: ``make eco-equiv``, ``make
+       eco-cones-check``, sign-off ``equiv`` and ``rtl``. The sources now
+       hold the change, so ``make equiv`` covers it on every build.
    * - F1
      - One delay cell behind each new input register does not meet the
        macros' hold at the fast corner where a bank's clock lead is small

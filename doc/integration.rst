@@ -372,7 +372,7 @@ netlist, not release 1.1's. No spare flop was used.
 
 Release 1.2 changes Metal2, Metal3, Metal4 and Metal5 and Via1 to Via4.
 Metal1, TopMetal1 and every base layer are the same as release 1.1's,
-which a layer-by-layer XOR of the two GDS files shows (``make eco-masks``).
+which a layer-by-layer XOR of the two GDS files showed in run 020.
 
 In release 1.2's ``spare_cells.csv`` each cell is marked used or free, with
 the nets that a used cell reads and drives, and ``spare_groups.csv`` gives

@@ -743,6 +743,14 @@ nets, because the DMA window sits in the band beside the grant logic. A
 window at the channels' east ends would need the slot select as a stage of
 its own in the RTL.
 
+That stage was tried (run 021): each bank's inputs registered next to its
+pins behind the write crossbar and the slot select, with every edge and the
+latency unchanged. With the window east of the column each channel was
+fed from both ends and overflowed along its whole length, and with the
+input registers at the channels' west mouths the window's drain words
+pulled its cells into the channels. No trial came below this design's 448
+areas over capacity, and the design stays as described here.
+
 Band
 ~~~~
 

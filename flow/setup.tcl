@@ -412,10 +412,12 @@ proc observe_branches {block} {
 
     # Fold the branch into the tap's parity
     # Earlier stages' folds keep their names, so the numbering goes on
-    # after them. Nets and cells take different names, because a Verilog
+    # after them, past any name that repair left behind on a cell or a net
+    # alone. Nets and cells take different names, because a Verilog
     # netlist cannot hold a net and an instance of one name.
     lassign $tap tap_net gate term
-    while {[$block findInst "observe_branch_${index}_pair"] ne "NULL"} {
+    while {[$block findInst "observe_branch_${index}_pair"] ne "NULL" || [$block findInst "observe_branch_${index}_fold"] ne "NULL"
+           || [$block findNet "observe_branch_${index}_pair_out"] ne "NULL" || [$block findNet "observe_branch_${index}_fold_out"] ne "NULL"} {
       incr index
     }
     set cell [expr {$inverted ? "sg13g2_xnor2_1" : "sg13g2_xor2_1"}]

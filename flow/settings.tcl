@@ -67,7 +67,10 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_hold_margin 0.05
 set pin_buffer_cell sg13g2_buf_8
-set eco_rounds 3
+# Each round's routing can push a few new macro pins over the fast
+# corner's slew limit of 0.38 ns; three rounds left one pin 10 ps over on
+# release 1.2's sources built by the full flow.
+set eco_rounds 5
 
 # Routing
 # Pin access takes much of Metal2 and Metal3 in the rows, but a cut of

@@ -237,24 +237,12 @@ foreach mouth $mouths {
   create_blockage -region $mouth -max_density $mouth_density
 }
 
-# Put vector pins in the middle of the west edge
-set mid_y [expr {($core_y0 + $core_y1) / 2.0}]
-set vec_y0 [expr {$mid_y - $vec_span / 2.0}]
-set vec_y1 [expr {$mid_y + $vec_span / 2.0}]
-if {$vec_y1 > $keepout_y0} {
-  error "floorplan: vec_ pins reach the keep-out"
-}
-set_io_pin_constraint -pin_names [get_ports vec_*] -region [format "left:%.2f-%.2f" $vec_y0 $vec_y1]
-
-# Put DMA pins under the FIFO stack, beside the bridge
-set_io_pin_constraint -pin_names [get_ports {dma_in_* dma_out_*}] -region [format "right:%.2f-%.2f" $core_y0 [expr {$fifo_low_y - 10}]]
-
-# Order the south edge from west to east by clock
-set core_south [get_ports {core_clk core_rst_n scan_en scan_mode scan_in* scan_out*}]
-set_io_pin_constraint -pin_names $core_south -region [format "bottom:%.2f-%.2f" $core_x0 $column_x0]
-set_io_pin_constraint -pin_names [get_ports {ring_*}] -region [format "bottom:%.2f-%.2f" $column_x1 $fifo_x]
-set_io_pin_constraint -pin_names [get_ports {dma_clk dma_rst_n}] -region [format "bottom:%.2f-%.2f" $fifo_x $core_x1]
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 20
+# Place the pins where release 1.2 has them
+# The chip's top owner drops each later netlist in on release 1.2's pins,
+# pin order and outline, and place_pins moves them with the netlist (1,025
+# of 1,044 moved on release 1.2's own sources laid out anew). The file is
+# generated from release 1.2's abstract by scripts/pin_placement.py.
+source [file join [file dirname [info script]] pins.tcl]
 
 write_db $flow_dir/1_floorplan.odb
 write_def $flow_dir/1_floorplan.def

@@ -14,11 +14,6 @@ set fence_density 0.3
 set mouth_length 40.0
 set mouth_density 50
 
-# Pins
-set vec_span 1200.0
-set pin_layer_h Metal3
-set pin_layer_v Metal2
-
 # Power grid
 set rail_width 0.44
 set strap_tm1_width 6.0

@@ -53,3 +53,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 021_F_window_east,46ccd0e,global route,,,,9064,,,"window and bridge in the DMA channel, fence released after global placement: channels fed from both ends, -0.563 ns placed"
 021_G_mouth_registers,7d92a5c,global route,0.628,0.0,0.064,918,,,"input registers fenced in the band at each west mouth, bridge free: window cells in the channels, +0.072 ns placed"
 021_J_window_strip,ae893af,global route,,,,3123,,,"window held in a strip west of the mouth fences for global placement: -0.943 ns placed; no trial below release 1.2's 448 areas, main back to release 1.2's design"
+022_sources_full_flow,8b059b9,sign-off and hand-off,0.347,0.0,0.034,1421,1,,"release 1.2's sources laid out anew by the full flow: 42,665 placed cells, 10,998 repair buffers, 86.04 mW; SIGNOFF OPEN, only TM2.c; physical misses on overflow only; pins placed at release 1.2's shapes and held to them by handoff-check"

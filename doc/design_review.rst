@@ -426,8 +426,8 @@ in every run (see the plan, section Testbench runs).
    * - F1
      - One delay cell behind each new input register does not meet the
        macros' hold at the fast corner where a bank's clock lead is small
-       (0.041 + 0.15 + 0.24 = 0.43 ns against 0.48 + 0.05), and the lead
-       over the input registers was not designed.
+       (0.041 + 0.15 + 0.24 = 0.43 ns against 0.48 + 0.05), and the macro clock's
+       advance over the input registers was not designed.
      - high
      - The plan counts one to two cells a register output (760 to 1,500)
        and leaves their sizing to the flow's hold repair at both corners.

@@ -244,6 +244,17 @@ foreach mouth $mouths {
 # generated from release 1.2's abstract by scripts/pin_placement.py.
 source [file join [file dirname [info script]] pins.tcl]
 
+# Stop on a signal port that the file does not place
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "floorplan: [llength $unplaced] ports without a place in pins.tcl, such as [lindex $unplaced 0]"
+}
+
 write_db $flow_dir/1_floorplan.odb
 write_def $flow_dir/1_floorplan.def
 puts "floorplan: done"

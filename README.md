@@ -31,7 +31,9 @@ change folded into the RTL, bench and model, and one configuration,
 `vmem`. Built by the full flow from these sources (run 022, commit
 `8b059b9`), it gives SIGNOFF OPEN with only TopMetal2 density open, every project check but route_overflow passing, and its views held to release 1.2's pins, outline and pin order; its figures differ from release 1.2's
 because the flow lays the changed netlist out anew. The commits after `8b059b9`
-add the run's records and documents only.
+add the run's records and documents, and a floorplan guard that stops on
+a signal port without a place, which leaves the layout unchanged (a
+floorplan with it was rerun and passed).
 
 | item | release 2.0 target | release 1.2 (run 020) | best release 2.0 trial (run 021) | main's sources, full flow (run 022) |
 |---|---|---|---|---|

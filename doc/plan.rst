@@ -467,112 +467,197 @@ already served without acting on it, and the status reports the lost command.
 Clock trees
 ~~~~~~~~~~~
 
+The core clock is distributed by a structure derived from the floorplan,
+and the tree builder builds only the lower levels. The ``core_clk`` pin lies
+on the south edge under the band (x = 311.52 um), and most of the clock's
+sinks lie in the band's hub at mid-height, so the clock runs north on a
+trunk from the pin to the centre of the sinks and spreads from there:
+
+* The root is an ``sg13g2_buf_16`` beside the pin. Repeaters of the same
+  size follow at most 300 um apart up the trunk, which is routed on Metal4
+  (vertical) with a non-default rule of double width and double spacing.
+  The trunk's end, the tap, lies at the centre of the core clock's sinks as
+  the placed database gives it, and the flow computes both ends by query.
+* Below the tap the tree builder builds one tree over every sink and every
+  clock gate, from ``sg13g2_buf_4`` to ``sg13g2_buf_16`` without inverters,
+  with clusters of at most 8 sinks (the library's fanout limit of 8 holds on
+  clock nets too). The cluster diameter follows from the sink density in
+  the hub, about 5,000 registers in 0.62 mm2, where 8 sinks cover about
+  1,000 um2, so a cluster spans about 40 to 60 um.
+* ``dma_clk`` and ``ring_clk`` have few sinks near their pins and keep a
+  tree of the builder's, with the same cells.
+
+The tree of release 1.2 was built by the tree builder alone from the
+clock's pin. Its first two levels were single-drive inverters 470 um
+apart, and the gated branches were padded with inverter chains to match,
+so its insertion delay is about 2 ns at the slow corner (table below, from
+the clock report on release 1.2's routed layout). Laid out anew from the
+same sources, the builder gave 3.4 ns (run 022), which shows how far that
+structure is left to chance. The trunk takes the long wire from the pin on
+strong cells and a wide wire, and the insertion delay then follows the
+depth below the tap.
+
+.. list-table:: Core clock insertion delay and skew at the registers (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Release 1.2 (clock report)
+     - Run 022
+     - Release 1.3 target
+   * - slow, arrival
+     - 1.812 to 2.187 (mean 1.972)
+     - 3.012 to 3.495 (mean 3.194)
+     - mean at most 1.70
+   * - slow, skew
+     - 0.375
+     - 0.483
+     - at most 0.35
+   * - fast, arrival
+     - 0.766 to 0.918 (mean 0.840)
+     - 1.257 to 1.428 (mean 1.320)
+     - mean at most 0.75
+   * - fast, skew
+     - 0.152
+     - 0.171
+     - at most 0.15
+
 Each bank's macro clock comes from its own clock gate, and the bank's DOUT
-registers sit below a gate of their own. The macro should be clocked a
-little ahead of its DOUT registers. This clock lead adds to the read path's 1.0 ns
-(section Budgets at the slow corner) and to the hold margin at the macro's
-inputs, while the S stage's 7.1 ns of setup can spare it.
+registers sit below a gate of their own. The macro must be clocked ahead of
+its DOUT registers at both corners. This clock lead adds to the read path's
+1.0 ns (section Budgets at the slow corner) and to the hold margin at the
+macro's inputs, while the S stage's 7.1 ns of setup can spare it. The tree
+builder balances clock gates against registers only and may hang a macro's
+gate deeper than its DOUT gate, so the clock tree step moves every bank's
+macro gate up to hang one buffer below the DOUT gate's level, which gives
+every bank a lead at both corners. The target is a lead of at least 0.02 ns
+at each corner for every bank; release 1.2 has 0.155 to 0.371 ns at the
+slow corner and 0.041 to 0.134 ns at the fast one.
 
-The trees below were measured on the routed design of run 016 by
-scripts/clock_report.tcl, with the routed wires extracted and read back for
-both corners. Arrivals are of the rising edge, midway between early and
-late, and skew is the latest minus the earliest arrival. Before run 016 the
-report timed one corner of the clock nets without their wires, about 0.9 ns
-early on ``core_clk`` at the slow corner, and the leads of runs 005 to 012
-below come from that measure. Read back from its own extraction, run 012
-gave bank 0 a lead of +0.067 ns at the slow corner and +0.003 ns at the
-fast one.
+The block's insertion delay is what the chip's clock tree balances to. The
+views carry it, and the integration notes list it for each clock and
+corner.
 
-.. list-table:: Clock insertion delay and skew (ns, run 016)
+Clock gating
+~~~~~~~~~~~~
+
+Every group of registers that the workload leaves idle for most cycles is
+clocked through a gate (``vmem_clock_gate``, the library's
+``sg13g2_slgcp_1``) whose test input is ``scan_en``, so that scan shift
+clocks every gated register. The groups and their duties come from the
+sign-off workload on run 022's layout (run record on the power split).
+
+.. list-table:: Clock gates
    :header-rows: 1
 
-   * - Clock
-     - Corner
+   * - Group
      - Registers
-     - Register arrival
-     - Register skew
-     - Macro pins
-     - Macro arrival
-     - Macro skew
-   * - ``core_clk``
-     - slow
-     - 4,589
-     - 1.874 to 2.074
-     - 0.200
-     - 22
-     - 1.654 to 1.759
-     - 0.105
-   * - ``dma_clk``
-     - slow
-     - 640
-     - 0.726 to 0.804
-     - 0.077
-     - 4
-     - 0.617 to 0.633
-     - 0.015
-   * - ``ring_clk``
-     - slow
-     - 218
-     - 0.649 to 0.700
-     - 0.051
-     -
-     -
-     -
-   * - ``core_clk``
-     - fast
-     - 4,589
-     - 0.786 to 0.890
-     - 0.103
-     - 22
-     - 0.709 to 0.775
-     - 0.066
-   * - ``dma_clk``
-     - fast
-     - 640
-     - 0.318 to 0.349
-     - 0.032
-     - 4
-     - 0.273 to 0.292
-     - 0.019
-   * - ``ring_clk``
-     - fast
-     - 218
-     - 0.266 to 0.295
-     - 0.028
-     -
-     -
-     -
+     - Gate enable
+     - Duty in the workload
+   * - bank macro (9)
+     - the macro's clock
+     - any access, functional or BIST
+     - 0.71
+   * - bank DOUT (9)
+     - 64 each
+     - a read in the cycle before
+     - 0.35
+   * - bank collar (9, new)
+     - fail flag and row of the BIST collar
+     - a BIST check or clear
+     - 0 (the workload runs no BIST)
+   * - window slot (18, new)
+     - row (9) and data (64) of one slot of one bank
+     - a word loaded into that slot, or for slot 0 a drain read returning
+     - about 0.01
+   * - FIFO port registers (new)
+     - ``din_q`` and ``addr_q`` by their loads, ``dout_q`` after a read,
+       each prefetch entry by its load, the collars by a BIST check or clear
+     - the port's own access enables
+     - 0.02 to 0.8
+   * - BIST controller and sequencers (new)
+     - the counters and state of ``u_mbist``
+     - BIST running or being started
+     - 0
+   * - request lane data (6)
+     - 72 each
+     - a store accepted (was any request accepted)
+     - 0.96 before, about 0.46
+   * - AGU, reorder, steer, request fields and rows
+     - as in release 1.2
+     - as in release 1.2
+     - 0.44 to 0.96
 
-The tree builder balances clock gates against registers only, and it hung
-each bank's macro gate two or three buffers below the level of the bank's
-DOUT gate, so each macro's lead was left to chance. The clock tree step therefore
-moves every bank's macro gate up to hang one buffer below the DOUT gate's
-level, which gives every bank a lead at both corners.
+The window's 1,314 slot registers and the FIFO's 1,052 port registers were
+clocked every cycle in release 1.2, although their values change in 1% and
+2 to 5% of cycles. With the request lanes' data they account for about
+11 mW of register power, and for the larger part of the 5.6 mW of the
+ungated core clock tree that feeds them.
 
-.. list-table:: Macro clock lead over the mean arrival at the bank's DOUT registers (ns)
+Power
+~~~~~
+
+The power figure is the sign-off's, on the locked bench's workload at the
+slow corner. Release 1.2 draws 83.39 mW, and 48.4 mW of it outside the
+macros. The macros' share follows the accesses that the workload needs,
+which the design does not change: 6.4 bank accesses a cycle (six lanes and
+the fill) and one FIFO write and read per fill word. What the design can
+cut is the clock of idle registers (section Clock gating), the tree that
+feeds them, and data that switches on the bank pins although the macro does
+not sample it.
+
+A bank macro samples DIN and its bit mask only on a write, but each pin
+costs about 0.19 pJ on every rising edge, whether the macro writes or not
+(kit Liberty). The write crossbar of release 1.2 drives the owning lane's
+data and byte enables onto the bank pins for reads too, and zero when the
+bank is idle, so DIN toggles 0.43 times a cycle and the mask 0.38 times, for
+about 0.8 mW per bank and 7 mW in all, and the crossbar's repair buffers
+(1,967 cells, 5.9 mW) switch with them. In release 1.3 the crossbar drives a
+lane's data and byte enables to a bank only for a write, and the DMA slot's
+only for a fill, so a read or an idle cycle leaves both at zero.
+
+.. list-table:: Power budget on the sign-off workload, slow corner (mW)
    :header-rows: 1
 
-   * - Run
-     - Slow corner
-     - Fast corner
-   * - 005
-     - -0.006 (bank 0) to +0.126 (bank 2)
-     - +0.004 to +0.052
-   * - 006
-     - -0.187 (bank 0) to +0.052 (bank 3)
-     - -0.077 (bank 0) to +0.022 (bank 3)
-   * - 008
-     - +0.023 (bank 4) to +0.291 (bank 3)
-     - +0.010 (bank 4) to +0.127 (bank 3)
-   * - 009 and 012
-     - -0.036 (bank 0) to +0.141 (bank 7)
-     - -0.018 (bank 0) to +0.065 (bank 7)
-   * - 016
-     - +0.283 (bank 7) to +0.398 (bank 3)
-     - +0.105 (bank 1) to +0.130 (bank 2)
-
-The block is flat, so it is timed as one netlist with one parasitics file
-per corner, and flat timing across a hierarchy does not apply.
+   * - Group
+     - Release 1.2 (run 019)
+     - Run 022
+     - Release 1.3 target
+     - Main cut
+   * - macros
+     - 35.01
+     - 35.01
+     - 31.0
+     - DIN and mask quiet on reads and idle cycles
+   * - clock tree
+     - 8.99
+     - 10.12
+     - 6.0
+     - window, FIFO and BIST gates; trunk
+   * - registers
+     - 22.38
+     - 22.51
+     - 15.0
+     - window, FIFO, BIST and request data gated
+   * - repair buffers
+     - 11.82
+     - 13.33
+     - 10.0
+     - crossbar outputs quiet on reads
+   * - other buffers
+     - 2.16
+     - 1.93
+     - 2.0
+     -
+   * - logic
+     - 3.01
+     - 3.12
+     - 3.0
+     -
+   * - total
+     - 83.39
+     - 86.04
+     - 67.0 (release target at most 75.0)
+     -
 
 Test
 ----
@@ -835,6 +920,16 @@ Pins
      - supply taps only
      -
      -
+
+Clock trunk
+~~~~~~~~~~~
+
+The core clock's trunk runs north from the ``core_clk`` pin under the band
+to the centre of the core clock's sinks, which lies in the hub at about
+mid-height, about 1.2 mm of wire. It stays in the band, west of the bank
+column, so it crosses no macro and no channel mouth. It takes one Metal4
+track of double width with free neighbours, about 1.5 um of the band's
+520 um, and five or six buffers in the band's rows.
 
 Keep-out
 ~~~~~~~~

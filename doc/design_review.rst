@@ -13,7 +13,13 @@ on one bank in one cycle, a forced steal at its bound during a replay,
 hold at the new input registers, BIST entry and exit, scan and clock
 gating, and each reset alone in mid-traffic, and found the faults below
 in the timing and floorplan parts only. Release 2.0's design was not kept
-(run 021), so these rows are closed with it. Each row gives the
+(run 021), so these rows are closed with it. P1 to P5 come from a review of
+release 1.3's plan (the designed core clock, the new clock gates and the
+quiet bank pins), which worked hold and the macro clock lead with the new
+tree, scan shift through every gate, gated registers written in the first
+cycle after each reset, a store and a load to one row in consecutive
+cycles, a fill and a load on one bank in one cycle, BIST through all
+eleven macros, and the block's insertion delay at the chip. Each row gives the
 failing case, its severity, the change that followed, and what covers it
 now: a testbench run (``test=...`` with the task or check inside it), a
 netlist check (``make scan-check``, ``make xcheck``, ``make bist-netlist``),
@@ -462,3 +468,66 @@ in every run (see the plan, section Testbench runs).
        registered bank-use bits of the pass at the pins.
      - ``test=traces`` and every other bench run passed on release 2.0's
        RTL (commit ``0f174dd``), which main no longer holds (run 021).
+   * - P1
+     - A gate whose enable is "BIST running or being started" blocks the
+       edges on which the synchronous clear returns the BIST bus to idle: a
+       ``dma_rst_n`` in the middle of port A's march drops "running" at
+       once, the gate closes, and A_BIST_EN, MEN and WEN stay at their
+       last values, so ``dma_in_ready`` never returns. A gate enable built
+       from an unreset register is unknown after power-up.
+     - high
+     - Every gate over synchronously cleared registers takes the clear into
+       its enable, the BIST bus registers at the macro pins stay ungated,
+       and every gate enable comes from reset registers and ports (plan,
+       section Power).
+     - ``test=bist_fifo`` and ``test=resets`` (resets in mid-traffic),
+       ``make xcheck`` (four-state reset) on the netlist.
+   * - P2
+     - Zero on DIN and the mask outside writes does not quiet them: with
+       0.36 writes and 0.29 idle a cycle, DIN falls from 0.46 to 0.30
+       toggles a pin and cycle but the mask rises from 0.41 to 0.46, and in
+       a corner turn, where loads and stores alternate, both flip at every
+       boundary (24% more switching), which would miss 75 mW. The plan's
+       6.4 accesses a cycle disagreed with the fill rate of 0.83.
+     - medium
+     - Each bank keeps its last write's source and selects it outside
+       writes, and the mask is all ones outside a write; the access figures
+       are the window's measured 6.0 lane accesses and 0.84 fill writes a
+       cycle (plan, section Power).
+     - ``make access-count`` (pin toggles split by write and other cycles)
+       and the sign-off's power figure of the release run.
+   * - P3
+     - Every bank's macro gate has ``scan_en`` on its test input and the
+       FIFO macros' clocks are not gated, so all eleven macros are clocked
+       in scan shift with MEN, WEN and BIST_EN driven from shifting flops,
+       which can break the macros' rule of no access next to a BIST_EN
+       change and writes rows at random.
+     - medium
+     - Not changed in release 1.3. The macros hold no value that scan keeps,
+       and their contents are not defined after a scan test. Keeping the
+       macros unclocked in scan mode changes test-mode clocking of every
+       macro, with the scan capture check's planted faults at the macro
+       pins to be rerun, and is left for a release of its own.
+     - Open. ``make scan-check`` shifts every chain through the netlist with
+       the macros' models; it does not assert the BIST_EN rule in shift.
+   * - P4
+     - The lower insertion delay moves the block's registers against a chip
+       tree balanced to release 1.2 (0.27 ns at the slow corner on the
+       target, more than the setup uncertainty), and a single tap makes
+       the south-east sinks' route longer than from the pin.
+     - medium
+     - The chip's tree must be balanced again to release 1.3's arrivals,
+       which the views carry and the integration notes list as earliest,
+       mean and latest arrival per clock and corner. The tap and the tree
+       below it are judged by the clock report at the clock tree stage.
+     - Integration notes, section Clock insertion delay, and the clock
+       report of the release run.
+   * - P5
+     - Hanging the macro gate one buffer below the DOUT gate's level leaves
+       the same two cells on both branches, so the lead depends on loads
+       alone and its sign is not certain (release 1.2's fastest lead was
+       0.041 ns, run 022 had -0.052 ns at bank 5).
+     - low
+     - The clock report fails a routed layout with any bank leading by less
+       than 0.02 ns at either corner.
+     - ``make clock-report`` in the release run.

@@ -529,13 +529,17 @@ macro's inputs, while the S stage's 7.1 ns of setup can spare it. The tree
 builder balances clock gates against registers only and may hang a macro's
 gate deeper than its DOUT gate, so the clock tree step moves every bank's
 macro gate up to hang one buffer below the DOUT gate's level, which gives
-every bank a lead at both corners. The target is a lead of at least 0.02 ns
-at each corner for every bank; release 1.2 has 0.155 to 0.371 ns at the
+every bank a lead at both corners. Since the two branches then hold the
+same two cells, the lead rests on their loads and is not certain by
+construction, so the clock report fails a routed layout on which any bank
+leads by less than 0.02 ns at either corner; release 1.2 has 0.155 to 0.371 ns at the
 slow corner and 0.041 to 0.134 ns at the fast one.
 
-The block's insertion delay is what the chip's clock tree balances to. The
-views carry it, and the integration notes list it for each clock and
-corner.
+The block's insertion delay is what the chip's clock tree balances to. A
+chip tree balanced to release 1.2 would clock this block's registers about
+0.3 ns early at the slow corner, so the chip's tree must be balanced again
+to release 1.3's figures. The views carry them, and the integration notes
+list the earliest, mean and latest arrival for each clock and corner.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -568,15 +572,16 @@ sign-off workload on run 022's layout (run record on the power split).
    * - window slot (18, new)
      - row (9) and data (64) of one slot of one bank
      - a word loaded into that slot, or for slot 0 a drain read returning
-     - about 0.01
+     - 0.046
    * - FIFO port registers (new)
      - ``din_q`` and ``addr_q`` by their loads, ``dout_q`` after a read,
        each prefetch entry by its load, the collars by a BIST check or clear
      - the port's own access enables
      - 0.02 to 0.8
    * - BIST controller and sequencers (new)
-     - the counters and state of ``u_mbist``
-     - BIST running or being started
+     - the address and data counters of ``u_mbist`` and its port-A
+       sequencer, not the bus registers at the macro pins
+     - BIST running, being started, or the synchronous reset active
      - 0
    * - request lane data (6)
      - 72 each
@@ -599,8 +604,10 @@ Power
 The power figure is the sign-off's, on the locked bench's workload at the
 slow corner. Release 1.2 draws 83.39 mW, and 48.4 mW of it outside the
 macros. The macros' share follows the accesses that the workload needs,
-which the design does not change: 6.4 bank accesses a cycle (six lanes and
-the fill) and one FIFO write and read per fill word. What the design can
+which the design does not change. In the workload's window the nine banks
+take 6.8 accesses a cycle (6.0 lane accesses and 0.84 fill writes), the
+FIFO one write and one read per fill word, and every access serves an
+output (run record on the power split). What the design can
 cut is the clock of idle registers (section Clock gating), the tree that
 feeds them, and data that switches on the bank pins although the macro does
 not sample it.
@@ -609,11 +616,27 @@ A bank macro samples DIN and its bit mask only on a write, but each pin
 costs about 0.19 pJ on every rising edge, whether the macro writes or not
 (kit Liberty). The write crossbar of release 1.2 drives the owning lane's
 data and byte enables onto the bank pins for reads too, and zero when the
-bank is idle, so DIN toggles 0.43 times a cycle and the mask 0.38 times, for
-about 0.8 mW per bank and 7 mW in all, and the crossbar's repair buffers
-(1,967 cells, 5.9 mW) switch with them. In release 1.3 the crossbar drives a
-lane's data and byte enables to a bank only for a write, and the DMA slot's
-only for a fill, so a read or an idle cycle leaves both at zero.
+bank is idle. In the workload's window a bank writes in 0.43 of its cycles
+and reads in 0.33, and its DIN pins toggle 28.8 times a cycle and its mask
+21.6 times, of which 15.1 and 14.8 fall in cycles without a write (run record
+on the power split). That is about 0.8 mW per bank and 7 mW in all, and the
+crossbar's repair buffers (2,069 cells, 6.1 mW) switch with them. Driving
+zero outside writes would not help: loads and stores alternate in a corner
+turn, so the pins would flip at every boundary. In release 1.3 each bank
+keeps the source of its last write (a lane or the DMA slot) in a register
+of its own and selects that source's data and byte enables whenever it does
+not write, and the mask is all ones outside a write. A lane's data
+registers change only for its own stores, so DIN then changes mainly at
+writes, and the mask only at a partial store. The owner register is
+cleared by the synchronous reset with the other registers that reach the
+bank pins.
+
+Every gate whose registers are cleared by a synchronous reset takes that
+reset into its enable, so that the clear still clocks them. The BIST bus
+registers that reach the macro pins stay ungated, because a reset in the
+middle of a BIST phase must return them to idle on the next edges. A gate
+enable is built only from registers with a reset and from ports, so it is
+known after reset in the four-state simulation.
 
 .. list-table:: Power budget on the sign-off workload, slow corner (mW)
    :header-rows: 1

@@ -19,6 +19,11 @@ foreach cell $macro_cells {
   read_liberty -corner fast $sram/lib/${cell}_fast_1p32V_m55C.lib
 }
 read_def $def_file
+
+# Apply an edit of the layout, for the bad case
+if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
+  source $::env(CLOCK_EDIT)
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -145,3 +150,12 @@ foreach corner {slow fast} {
 close $report
 puts [format "clock report: macro lead over the DOUT registers %.3f to %.3f ns, table in %s" \
   [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $out_file]
+
+# Fail on a bank whose macro does not lead its DOUT registers
+set min_lead 0.02
+set least [tcl::mathfunc::min {*}$leads]
+if {$least < $min_lead} {
+  puts [format "clock report: FAIL, a bank macro leads its DOUT registers by %.3f ns, under %.3f ns" $least $min_lead]
+  exit 1
+}
+puts [format "clock report: every bank macro leads its DOUT registers by at least %.3f ns" $min_lead]

@@ -6,8 +6,197 @@ load_stage 4_place
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
 
-# Build the trees
-set cts_args [list -sink_clustering_size $cts_cluster_size \
+set dbu [$block getDbUnitsPerMicron]
+
+# Whether a cell repeats its one input, as buffers and inverters do
+proc repeater {inst} {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isBlock]}
+}
+
+proc timing_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The clock network below a net: nets behind gates and buffers, and the sinks
+# A cell whose clock input is on the network and whose output drives clock
+# pins is a gate, divider or buffer, and its output net needs a tree too.
+proc clock_network {net} {
+  set nets [list $net]
+  set sinks {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal] || ![get_property [timing_pin $iterm] is_clock]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set below ""
+      foreach output [$inst getITerms] {
+        set output_net [$output getNet]
+        if {[$output isOutputSignal] && $output_net ne "NULL" && [clock_loads $output_net]} {
+          set below $output_net
+        }
+      }
+      if {$below ne ""} {
+        lappend nets $below
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  list $nets $sinks
+}
+
+proc clock_loads {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [get_property [timing_pin $iterm] is_clock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Lay a trunk of repeaters from a clock pin to the centre of its sinks
+# The trunk runs north from the pin on the vertical layer, then along the
+# horizontal layer to the centre, with a repeater at every equal step of at
+# most the trunk spacing. The last repeater drives the tap net, which takes
+# every load of the pin's net, and the tree builder starts from there.
+proc lay_trunk {block port_name} {
+  global dbu clock_trunk_cell clock_trunk_spacing
+  set bterm [$block findBTerm $port_name]
+  set port_net [$bterm getNet]
+  lassign [clock_network $port_net] nets sinks
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {round($sum_x / [llength $sinks])}]
+  set centre_y [expr {round($sum_y / [llength $sinks])}]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  puts [format "cts: %s has %d sinks centred at (%.1f, %.1f), its pin at (%.1f, %.1f)" $port_name [llength $sinks] \
+    [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+
+  # Place the root at the pin and a repeater at each step along the route
+  set core [$block getCoreArea]
+  set start_y [expr {max($pin_y, [$core yMin])}]
+  set start_x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
+  set rise [expr {abs($centre_y - $start_y)}]
+  set run [expr {abs($centre_x - $start_x)}]
+  set length [expr {$rise + $run}]
+  set steps [expr {max(1, int(ceil($length / ($clock_trunk_spacing * $dbu))))}]
+  set master [[ord::get_db] findMaster $clock_trunk_cell]
+  set input_net $port_net
+  set trunk_nets [list $port_net]
+  set repeaters {}
+  for {set step 0} {$step <= $steps} {incr step} {
+    set along [expr {$length * $step / double($steps)}]
+    if {$along <= $rise} {
+      set x $start_x
+      set y [expr {$start_y + ($centre_y > $start_y ? 1 : -1) * $along}]
+    } else {
+      set x [expr {$start_x + ($centre_x > $start_x ? 1 : -1) * ($along - $rise)}]
+      set y $centre_y
+    }
+    set name [expr {$step == 0 ? "${port_name}_trunk_root" : "${port_name}_trunk_$step"}]
+    set inst [odb::dbInst_create $block $master $name]
+    set output_net [odb::dbNet_create $block [expr {$step == $steps ? "${port_name}_tap" : "${port_name}_trunk_net_$step"}]]
+    $output_net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $output_net
+      }
+    }
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    lappend repeaters $inst
+    lappend trunk_nets $output_net
+    set input_net $output_net
+  }
+
+  # Hang every load of the pin's net on the tap
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $repeaters [$iterm getInst]] < 0} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  puts [format "cts: %s trunk of %.0f um up and %.0f um across, %d repeaters %.0f um apart" $port_name \
+    [expr {$rise / double($dbu)}] [expr {$run / double($dbu)}] $steps [expr {$length / $steps / double($dbu)}]]
+  list $repeaters $trunk_nets
+}
+
+# Lay the trunks
+set trunk_cells {}
+set trunk_nets {}
+foreach clock [all_clocks] {
+  if {[lsearch -exact $clock_trunks [get_name $clock]] < 0} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    lassign [lay_trunk $block [get_full_name $source]] cells nets
+    lappend trunk_cells {*}$cells
+    lappend trunk_nets {*}$nets
+  }
+}
+
+# Legalize the trunk and hold it in place
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  puts [format "cts: %s at (%.1f, %.1f)" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Give the trunk wide and spaced wires
+set ndr_width {}
+set ndr_spacing {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= [[[ord::get_db_tech] findLayer [lindex [split $clock_trunk_layers -] 0]] getRoutingLevel]
+      && [$layer getRoutingLevel] <= [[[ord::get_db_tech] findLayer [lindex [split $clock_trunk_layers -] 1]] getRoutingLevel]} {
+    lappend ndr_width [$layer getName] [expr {$clock_trunk_scale * [$layer getWidth] / double($dbu)}]
+    lappend ndr_spacing [$layer getName] [expr {$clock_trunk_scale * [$layer getSpacing] / double($dbu)}]
+  }
+}
+create_ndr -name clock_trunk -width $ndr_width -spacing $ndr_spacing
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Build the trees from the taps and the other clocks' pins
+# The trunk is held so that the builder starts below it. Given the tap and
+# the nets behind the gates as roots of their own, it builds each gated
+# net as a tree apart, never balanced against the rest (1.7 ns of skew at
+# the slow corner), so it builds from the pins and balances the gates.
+foreach net $trunk_nets {
+  if {[string match *_tap [$net getName]]} {
+    continue
+  }
+  set_dont_touch [get_nets [$net getName]]
+}
+foreach inst $trunk_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+set cts_args [list -root_buf $cts_root_cell -buf_list $cts_cells \
+  -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance]
 if {[info exists ::env(CTS_ARGS)]} {
@@ -33,30 +222,12 @@ file mkdir $report_dir
 # moved up to hang one buffer below that level, and the DOUT gate's own
 # tree gives the macro its lead.
 
-# Whether a cell repeats its one input, as buffers and inverters do
-proc repeater {inst} {
-  set inputs 0
-  set outputs 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr inputs
-    } elseif {[$iterm isOutputSignal]} {
-      incr outputs
-    }
-  }
-  expr {$inputs == 1 && $outputs == 1}
-}
-
 proc repeater_input {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       return $iterm
     }
   }
-}
-
-proc timing_pin {iterm} {
-  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # A cell's clock inputs, of registers and macros only or of any cell
@@ -172,7 +343,6 @@ puts "cts: bank macro gates lie [join [lsort -integer -unique $spans] {, }] buff
 
 # Move the deeper macro gates up
 set gate_span 1
-set dbu [$block getDbUnitsPerMicron]
 set moved 0
 foreach bank $banks span $spans {
   lassign $bank macro registers gate register_gate

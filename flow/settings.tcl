@@ -43,11 +43,24 @@ set spare_radius 150.0
 set scan_chains 10
 set scan_domains {core_clk {0 1 2 3 4 5 6 7} dma_clk {8} ring_clk {9}}
 
+# Clock trunk
+# The core clock's pin lies on the south edge, over 1 mm from most of its
+# sinks, so a trunk of strong repeaters carries it to their centre.
+set clock_trunks {core_clk}
+set clock_trunk_cell sg13g2_buf_16
+set clock_trunk_spacing 300.0
+set clock_trunk_layers Metal4-Metal5
+set clock_trunk_scale 2
+
 # Clock trees
 # The cell library's fanout limit of 8 holds on clock nets too, so the
-# leaf clusters take at most 8 sinks.
+# leaf clusters take at most 8 sinks. The hub holds about 1,930 registers
+# in 0.65 mm2 (x 0 to 500 um, y 600 to 1,900 um of the core), 336 um2 each,
+# so 8 of them fill a square of 52 um on a side.
+set cts_root_cell sg13g2_buf_16
+set cts_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
-set cts_cluster_diameter 60.0
+set cts_cluster_diameter 50.0
 set cts_buffer_distance 150.0
 
 # Timing repair

@@ -94,7 +94,9 @@ $(FLOW_DIR)/placed.def $(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb
 # without them, the same placement gave 83.4 mW in all against 85.8.
 FLOW_SDC_FILES := constraints/vmem_flow.sdc constraints/vmem_common.tcl
 LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=constraints/vmem_flow.sdc THREADS=$(THREADS)
-CTS_ARGS ?= -max_skew 0.25 -no_timing
+# -no_inverters keeps the tree to buffers, so that no inverter chains pad
+# the gated branches.
+CTS_ARGS ?= -max_skew 0.25 -no_timing -no_inverters
 
 cts: $(FLOW_DIR)/5_cts.odb
 

@@ -202,7 +202,13 @@ set cts_args [list -root_buf $cts_root_cell -buf_list $cts_cells \
 if {[info exists ::env(CTS_ARGS)]} {
   lappend cts_args {*}$::env(CTS_ARGS)
 }
+# Let the builder copy clock gates
+# The gate cell is kept out of repair by set_dont_use, which also bars the
+# builder from copying a gate beside its register clusters. The bar is
+# lifted for the build alone.
+unset_dont_use sg13g2_slgcp_1
 clock_tree_synthesis {*}$cts_args
+set_dont_use sg13g2_slgcp_1
 
 # Time the ports against the built tree
 # The port budgets count from the mean clock arrival at the registers, so

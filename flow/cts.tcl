@@ -225,8 +225,10 @@ file mkdir $report_dir
 # each bank macro's clock gate two or three buffers below the level of its
 # bank's DOUT gate, so a macro's lead over its registers is left to chance
 # (bank 0's was 3 ps at the fast corner in run 012). Each macro gate is
-# moved up to hang one buffer below that level, and the DOUT gate's own
-# tree gives the macro its lead.
+# moved up to the DOUT gate's own level, so that the DOUT registers lie
+# behind at least one more buffer than the macro. One level lower, the two
+# branches held the same two cells and bank 8 led by 8 to 25 ps at the
+# fast corner.
 
 proc repeater_input {inst} {
   foreach iterm [$inst getITerms] {
@@ -348,7 +350,7 @@ foreach bank $banks {
 puts "cts: bank macro gates lie [join [lsort -integer -unique $spans] {, }] buffers below their DOUT gates"
 
 # Move the deeper macro gates up
-set gate_span 1
+set gate_span 0
 set moved 0
 foreach bank $banks span $spans {
   lassign $bank macro registers gate register_gate

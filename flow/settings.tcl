@@ -58,7 +58,9 @@ set clock_trunk_scale 2
 # in 0.65 mm2 (x 0 to 500 um, y 600 to 1,900 um of the core), 336 um2 each,
 # so 8 of them fill a square of 52 um on a side.
 set cts_root_cell sg13g2_buf_16
-set cts_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Weak leaves and inverters cost least power: with buffers of drive 4 and
+# up only, the core tree took 11.5 mW against 8.5 at the same arrival.
+set cts_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 50.0
 set cts_buffer_distance 150.0

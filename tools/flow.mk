@@ -94,11 +94,10 @@ $(FLOW_DIR)/placed.def $(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb
 # without them, the same placement gave 83.4 mW in all against 85.8.
 FLOW_SDC_FILES := constraints/vmem_flow.sdc constraints/vmem_common.tcl
 LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=constraints/vmem_flow.sdc THREADS=$(THREADS)
-# -no_inverters keeps the tree to buffers, so that no inverter chains pad
-# the gated branches. -clone_clock_gates lets the builder copy the smaller
-# gates beside their clusters; on run 022's placement it made 77 copies, all
-# with the enable and test enable of their original.
-CTS_ARGS ?= -max_skew 0.25 -no_timing -no_inverters -clone_clock_gates
+# -clone_clock_gates lets the builder copy gates beside their clusters; on
+# run 022's placement it made 158 copies, each with the enable and test
+# enable of its original.
+CTS_ARGS ?= -max_skew 0.25 -no_timing -clone_clock_gates
 
 cts: $(FLOW_DIR)/5_cts.odb
 

@@ -321,6 +321,7 @@ module vmem_dma_bridge
     .clk           (core_clk),
     .rst_n         (core_path_rst_n),
     .srst_n        (core_path_srst_n),
+    .scan_en       (scan_en),
     .enable        (run_q && !bist_hold),
     .fill          (fill_q),
     .load          (load),

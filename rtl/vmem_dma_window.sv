@@ -6,6 +6,7 @@ module vmem_dma_window
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            srst_n,
+  input  logic                            scan_en,
   input  logic                            enable,
   input  logic                            fill,
 
@@ -38,8 +39,8 @@ module vmem_dma_window
   logic [BANKS-1:0]                     head_q;
   logic [BANKS-1:0]                     offer_q;
   logic                                 write_q;
-  logic [BANKS-1:0][1:0][ROW_BITS-1:0]  row_q;
-  logic [BANKS-1:0][1:0][WORD_BITS-1:0] data_q;
+  logic [BANKS-1:0][1:0][ROW_BITS-1:0]  rows;
+  logic [BANKS-1:0][1:0][WORD_BITS-1:0] words;
 
   logic [BANKS-1:0]                     granted;
   logic [BANKS-1:0]                     load_here;
@@ -54,6 +55,8 @@ module vmem_dma_window
   logic [BANKS-1:0]                     return_valid_next;
   logic [BANKS-1:0]                     read_path_free;
   logic [BANKS-1:0]                     offer_next;
+  logic [BANKS-1:0][1:0]                slot_load;
+  logic [BANKS-1:0]                     drain_load;
 
   logic [BANKS-1:0][7:0]                age_q;
   logic [7:0]                           age_limit;
@@ -100,19 +103,52 @@ module vmem_dma_window
 
   // A drain leaves the data registers free, so slot 0's takes the word
   // read back from the bank's DOUT register two cycles after its grant
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int s = 0; s < 2; s++) begin
-        if (load_here[b] && (load_slot[b] == 1'(s))) begin
-          row_q[b][s] <= load_row;
+        slot_load[b][s] = load_here[b] && (load_slot[b] == 1'(s));
+      end
+      drain_load[b] = !fill && read_dout_q[b];
+    end
+  end
+
+  // Clock each slot only when its word or a drain word arrives
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      logic                 drain;
+      logic                 capture;
+      logic                 slot_clk;
+      logic [ROW_BITS-1:0]  row_q;
+      logic [WORD_BITS-1:0] data_q;
+
+      if (s == 0) begin : g_drain
+        assign drain = drain_load[b];
+      end else begin : g_fill
+        assign drain = 1'b0;
+      end
+
+      assign capture = slot_load[b][s] || drain;
+
+      vmem_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        if (slot_load[b][s]) begin
+          row_q <= load_row;
         end
-        if (fill && load_here[b] && (load_slot[b] == 1'(s))) begin
-          data_q[b][s] <= load_data;
+        if (fill && slot_load[b][s]) begin
+          data_q <= load_data;
+        end else if (drain) begin
+          data_q <= bank_dout[b];
         end
       end
-      if (!fill && read_dout_q[b]) begin
-        data_q[b][0] <= bank_dout[b];
-      end
+
+      assign rows[b][s] = row_q;
+      assign words[b][s] = data_q;
     end
   end
 
@@ -138,9 +174,9 @@ module vmem_dma_window
   // Offer the oldest slot
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      slot_row[b] = row_q[b][head_q[b]];
-      slot_wdata[b] = data_q[b][head_q[b]];
-      return_data[b] = data_q[b][0];
+      slot_row[b] = rows[b][head_q[b]];
+      slot_wdata[b] = words[b][head_q[b]];
+      return_data[b] = words[b][0];
     end
   end
 

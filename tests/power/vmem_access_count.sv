@@ -440,11 +440,11 @@ module vmem_access_count
       assign data_drain = (s == 0) && !u_dma_bridge.u_window.fill && u_dma_bridge.u_window.read_dout_q[b];
 
       `ACCESS_GROUP(u_row, 100 + 4 * (2 * b + s), $sformatf("window.row_q[%0d][%0d]", b, s), "core", core_clk,
-                    "load_here & slot", 1, row_load, 1'b1, u_dma_bridge.u_window.row_q[b][s])
+                    "load_here & slot", 1, row_load, 1'b1, u_dma_bridge.u_window.rows[b][s])
       `ACCESS_GROUP(u_data_fill, 101 + 4 * (2 * b + s), $sformatf("window.data_q[%0d][%0d] fill", b, s), "core", core_clk,
-                    "fill & load_here & slot", 1, data_fill, u_dma_bridge.u_window.fill, u_dma_bridge.u_window.data_q[b][s])
+                    "fill & load_here & slot", 1, data_fill, u_dma_bridge.u_window.fill, u_dma_bridge.u_window.words[b][s])
       `ACCESS_GROUP(u_data_drain, 102 + 4 * (2 * b + s), $sformatf("window.data_q[%0d][%0d] drain", b, s), "core", core_clk,
-                    "!fill & read_dout_q", 1, data_drain, !u_dma_bridge.u_window.fill, u_dma_bridge.u_window.data_q[b][s])
+                    "!fill & read_dout_q", 1, data_drain, !u_dma_bridge.u_window.fill, u_dma_bridge.u_window.words[b][s])
     end
   end
 

@@ -102,6 +102,7 @@ module vmem_bank
   vmem_bist_collar u_collar (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .check       (bist.check),
     .expect_even (bist.expect_even),
     .expect_odd  (bist.expect_odd),

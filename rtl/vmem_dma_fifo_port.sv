@@ -172,6 +172,7 @@ module vmem_dma_fifo_port
     ) u_collar (
       .clk         (clk),
       .rst_n       (bist_rst_n),
+      .scan_en     (scan_en),
       .check       (bist_check),
       .expect_even (bist_expect_even),
       .expect_odd  (bist_expect_odd),

@@ -48,6 +48,11 @@ module vmem_dma_fifo_port
   logic                       access;
   logic                       prefetch_empty;
   logic                       prefetch_in_flight;
+  logic                       read_returning;
+  logic                       dout_load;
+  logic                       addr_clk;
+  logic                       din_clk;
+  logic                       dout_clk;
   logic [1:0]                 men_q;
   logic [1:0]                 wen_q;
   logic [1:0]                 ren_q;
@@ -126,13 +131,26 @@ module vmem_dma_fifo_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      addr_q <= {2{pointer_q[ROW_BITS-1:0]}};
-    end
-    if (write) begin
-      din_q <= write_data;
-    end
+  vmem_clock_gate u_addr_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (addr_clk)
+  );
+
+  vmem_clock_gate u_din_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gated_clk   (din_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
+    addr_q <= {2{pointer_q[ROW_BITS-1:0]}};
+  end
+
+  always_ff @(posedge din_clk) begin
+    din_q <= write_data;
   end
 
   assign men = men_q;
@@ -141,8 +159,20 @@ module vmem_dma_fifo_port
   assign addr = addr_q;
   assign din = din_q;
 
-  // Load the DOUT register every cycle
-  always_ff @(posedge clk) begin
+  // Load the DOUT register when a read returns
+  // DOUT is used only by the prefetch one cycle after a read returns and by
+  // the collars one cycle after a BIST check is sent, which is the cycle in
+  // which the BIST read returns.
+  assign dout_load = read_returning || bist_check;
+
+  vmem_clock_gate u_dout_gate (
+    .clk         (clk),
+    .enable      (dout_load),
+    .test_enable (scan_en),
+    .gated_clk   (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk) begin
     dout_q <= dout;
   end
 
@@ -152,6 +182,7 @@ module vmem_dma_fifo_port
   ) u_prefetch (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .can_read  (can_read),
     .issue     (issue),
     .dout_q    (dout_q),
@@ -159,6 +190,7 @@ module vmem_dma_fifo_port
     .out_ready (out_ready),
     .out_data  (out_data),
     .in_flight (prefetch_in_flight),
+    .returning (read_returning),
     .empty     (prefetch_empty)
   );
 

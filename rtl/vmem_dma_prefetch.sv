@@ -6,6 +6,7 @@ module vmem_dma_prefetch #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             can_read,
   output logic             issue,
   input  logic [WIDTH-1:0] dout_q,
@@ -13,6 +14,7 @@ module vmem_dma_prefetch #(
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data,
   output logic             in_flight,
+  output logic             returning,
   output logic             empty
 );
 
@@ -24,7 +26,7 @@ module vmem_dma_prefetch #(
   logic                    pins_q;
   logic                    macro_q;
   logic                    dout_valid_q;
-  logic [WIDTH-1:0]        queue_q [QUEUE];
+  logic [WIDTH-1:0]        entries [QUEUE];
   logic [INDEX_BITS-1:0]   queue_write_q;
   logic [INDEX_BITS-1:0]   queue_read_q;
   logic [COUNT_BITS-1:0]   queue_count_q;
@@ -36,6 +38,8 @@ module vmem_dma_prefetch #(
   logic                    from_queue;
   logic                    bypass;
   logic                    queue_push;
+  logic                    head_load;
+  logic                    head_clk;
 
   // Read only as far as the head and queue can hold what is in flight;
   // a word taken this cycle frees its place at once
@@ -73,10 +77,25 @@ module vmem_dma_prefetch #(
   // Queue behind the head. Every returned word is written to the free
   // entry, so that the data enables do not wait for out_ready; the entry
   // counts only if the word did not go straight to the head.
-  always_ff @(posedge clk) begin
-    if (dout_valid_q) begin
-      queue_q[queue_write_q] <= dout_q;
+  for (genvar i = 0; i < QUEUE; i++) begin : g_entry
+    logic             entry_load;
+    logic             entry_clk;
+    logic [WIDTH-1:0] data_q;
+
+    assign entry_load = dout_valid_q && (queue_write_q == INDEX_BITS'(i));
+
+    vmem_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= dout_q;
     end
+
+    assign entries[i] = data_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -101,10 +120,10 @@ module vmem_dma_prefetch #(
 
   // Select the oldest queued word
   always_comb begin
-    queue_head = queue_q[0];
+    queue_head = entries[0];
     for (int i = 1; i < QUEUE; i++) begin
       if (queue_read_q == INDEX_BITS'(i)) begin
-        queue_head = queue_q[i];
+        queue_head = entries[i];
       end
     end
   end
@@ -113,20 +132,34 @@ module vmem_dma_prefetch #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;
-      head_data_q <= '0;
     end else if (head_free) begin
       head_valid_q <= from_queue || dout_valid_q;
-      if (from_queue) begin
-        head_data_q <= queue_head;
-      end else if (bypass) begin
-        head_data_q <= dout_q;
-      end
+    end
+  end
+
+  assign head_load = from_queue || bypass;
+
+  vmem_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data_q <= '0;
+    end else if (from_queue) begin
+      head_data_q <= queue_head;
+    end else begin
+      head_data_q <= dout_q;
     end
   end
 
   assign out_valid = head_valid_q;
   assign out_data = head_data_q;
   assign in_flight = pins_q || macro_q;
+  assign returning = macro_q;
   assign empty = (credit_q == '0);
 
 endmodule

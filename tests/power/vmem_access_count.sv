@@ -487,7 +487,7 @@ module vmem_access_count
                   {PORT.u_prefetch.dout_valid_q && PORT.u_prefetch.queue_write_q == 2'd2, \
                    PORT.u_prefetch.dout_valid_q && PORT.u_prefetch.queue_write_q == 2'd1, \
                    PORT.u_prefetch.dout_valid_q && PORT.u_prefetch.queue_write_q == 2'd0}, 1'b1, \
-                  {PORT.u_prefetch.queue_q[2], PORT.u_prefetch.queue_q[1], PORT.u_prefetch.queue_q[0]}) \
+                  {PORT.u_prefetch.entries[2], PORT.u_prefetch.entries[1], PORT.u_prefetch.entries[0]}) \
     `ACCESS_GROUP(u_``SIDE``_head, BASE + 7, {"fifo ", SIDE_NAME, " prefetch head_data_q"}, DOMAIN, CLK, "head_free & (from_queue | bypass)", 1, \
                   PORT.u_prefetch.head_free && (PORT.u_prefetch.from_queue || PORT.u_prefetch.bypass), 1'b1, \
                   PORT.u_prefetch.head_data_q) \

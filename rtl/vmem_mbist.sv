@@ -65,6 +65,8 @@ module vmem_mbist
   logic                            first_valid_now;
   logic [3:0]                      first_macro_now;
   logic [ROW_BITS-1:0]             first_row_now;
+  logic                            result_enable;
+  logic                            result_clk;
 
   // A dma reset anywhere in the run aborts it
   vmem_sync u_dma_alive (
@@ -194,8 +196,17 @@ module vmem_mbist
 
   assign bist_busy = state != IDLE;
 
-  // Result fields
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // Result fields, clocked only while a run starts or goes on
+  assign result_enable = state != IDLE || bist_go;
+
+  vmem_clock_gate u_result_gate (
+    .clk         (core_clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bist_fail_map <= '0;
       bist_fail_valid <= 1'b0;

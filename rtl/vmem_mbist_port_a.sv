@@ -40,6 +40,8 @@ module vmem_mbist_port_a
   logic                first_valid_now;
   logic                first_high_now;
   logic [ROW_BITS-1:0] first_row_now;
+  logic                result_enable;
+  logic                result_clk;
 
   // Handshake from the core controller
   vmem_sync #(
@@ -118,7 +120,17 @@ module vmem_mbist_port_a
   assign first_high_now = first_valid ? first_high : !fifo_a_fail[0];
   assign first_row_now = first_valid ? first_row : (fifo_a_fail[0] ? fifo_a_fail_row[0] : fifo_a_fail_row[1]);
 
-  always_ff @(posedge dma_clk or negedge dma_rst_n) begin
+  // Clock the failure and result registers only while a run starts or goes on
+  assign result_enable = start || testing;
+
+  vmem_clock_gate u_result_gate (
+    .clk         (dma_clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge dma_rst_n) begin
     if (!dma_rst_n) begin
       first_valid <= 1'b0;
       first_high <= 1'b0;
@@ -135,7 +147,7 @@ module vmem_mbist_port_a
   end
 
   // Results held for the core while acknowledge is high
-  always_ff @(posedge dma_clk) begin
+  always_ff @(posedge result_clk) begin
     if (state == RUN && sequencer_done && !aborted) begin
       result_fail <= fifo_a_fail;
       result_first_valid <= first_valid_now;

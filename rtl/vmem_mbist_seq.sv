@@ -29,6 +29,8 @@ module vmem_mbist_seq
   state_t              state_next;
   logic                quiet_last;
   logic                flush_last;
+  logic                state_enable;
+  logic                state_clk;
   logic                counter_clk;
   logic                counter_enable;
   logic [ROW_BITS-1:0] row;
@@ -96,7 +98,18 @@ module vmem_mbist_seq
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the state only out of idle or on a start
+  // In idle both quiet_last and flush_last are already low.
+  assign state_enable = state != IDLE || start;
+
+  vmem_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       quiet_last <= 1'b0;

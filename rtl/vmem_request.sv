@@ -66,6 +66,7 @@ module vmem_request
   logic [PASS_BITS-1:0] next_pass;
   logic                 next_pending;
   logic                 fields_clk;
+  logic                 store_accept;
   logic [LANES-1:0]     lane_clk;
 
   assign accept = vec_req_valid && vec_req_ready;
@@ -173,10 +174,14 @@ module vmem_request
     request_stride_residue <= stride_residue;
   end
 
+  // Store data, loaded only for a store
+  // The lane generators take it only for stores, so loads leave it alone.
+  assign store_accept = accept && vec_req_write;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     vmem_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (accept),
+      .enable      (store_accept),
       .test_enable (scan_en),
       .gated_clk   (lane_clk[lane])
     );

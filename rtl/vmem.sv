@@ -244,6 +244,8 @@ module vmem
   vmem_write_xbar #(
     .LANES (LANES)
   ) u_write_xbar (
+    .clk          (core_clk),
+    .srst_n       (core_srst_n),
     .lane_bank    (lane_bank),
     .lane_row     (lane_row),
     .lane_wdata   (lane_wdata),

@@ -48,7 +48,9 @@ set scan_domains {core_clk {0 1 2 3 4 5 6 7} dma_clk {8} ring_clk {9}}
 # sinks, so a trunk of strong repeaters carries it to their centre.
 set clock_trunks {core_clk}
 set clock_trunk_cell sg13g2_buf_16
-set clock_trunk_spacing 300.0
+# Three repeaters about 490 um apart put the tap 0.9 ns earlier than five
+# about 300 um apart (core clock at the slow corner, clock tree stage).
+set clock_trunk_spacing 500.0
 set clock_trunk_layers Metal4-Metal5
 set clock_trunk_scale 2
 

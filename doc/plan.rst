@@ -579,9 +579,11 @@ sign-off workload on run 022's layout (run record on the power split).
      - the port's own access enables
      - 0.02 to 0.8
    * - BIST controller and sequencers (new)
-     - the address and data counters of ``u_mbist`` and its port-A
-       sequencer, not the bus registers at the macro pins
-     - BIST running, being started, or the synchronous reset active
+     - the result fields of ``u_mbist``, the first-fail and result
+       registers of its port-A part and each sequencer's state; the march
+       counters were gated before, and the bus registers at the macro pins
+       and the run handshakes stay ungated
+     - a run starting or going on, or a sequencer leaving idle
      - 0
    * - request lane data (6)
      - 72 each
@@ -631,8 +633,9 @@ writes, and the mask only at a partial store. The owner register is
 cleared by the synchronous reset with the other registers that reach the
 bank pins.
 
-Every gate whose registers are cleared by a synchronous reset takes that
-reset into its enable, so that the clear still clocks them. The BIST bus
+Every gate whose registers are cleared by a synchronous reset must take that
+reset into its enable, so that the clear still clocks them (none of the
+gated registers of release 1.3 has one). The BIST bus
 registers that reach the macro pins stay ungated, because a reset in the
 middle of a BIST phase must return them to idle on the next edges. A gate
 enable is built only from registers with a reset and from ports, so it is

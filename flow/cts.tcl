@@ -225,10 +225,10 @@ file mkdir $report_dir
 # each bank macro's clock gate two or three buffers below the level of its
 # bank's DOUT gate, so a macro's lead over its registers is left to chance
 # (bank 0's was 3 ps at the fast corner in run 012). Each macro gate is
-# moved up to the DOUT gate's own level, so that the DOUT registers lie
-# behind at least one more buffer than the macro. One level lower, the two
-# branches held the same two cells and bank 8 led by 8 to 25 ps at the
-# fast corner.
+# hung on the net that clocks its DOUT gate, beside the bank, so that the
+# DOUT registers lie behind at least one more buffer than the macro. Moved
+# to a net of the same depth elsewhere in the tree, a gate could end up
+# 1 mm from its driver, and bank 2 then trailed by 31 ps at the fast corner.
 
 proc repeater_input {inst} {
   foreach iterm [$inst getITerms] {
@@ -349,19 +349,15 @@ foreach bank $banks {
 }
 puts "cts: bank macro gates lie [join [lsort -integer -unique $spans] {, }] buffers below their DOUT gates"
 
-# Move the deeper macro gates up
-set gate_span 0
+# Hang each macro gate on its DOUT gate's clock net
 set moved 0
-foreach bank $banks span $spans {
+foreach bank $banks {
   lassign $bank macro registers gate register_gate
-  if {$span <= $gate_span} {
-    continue
-  }
   set gate_pin [lindex [clock_pins $gate any] 0]
   set old_net [$gate_pin getNet]
-  set net $old_net
-  for {set level $gate_span} {$level < $span} {incr level} {
-    set net [[repeater_input [observe_driver $net]] getNet]
+  set net [[lindex [clock_pins $register_gate any] 0] getNet]
+  if {$net eq $old_net} {
+    continue
   }
   set loads [input_loads $net]
 

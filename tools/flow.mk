@@ -37,7 +37,7 @@ define logged
 	fi
 endef
 
-.PHONY: synth floorplan scan grid place cts groute route eco finish clock-report physical-check signoff place-report picture floorplan-check equiv place-bg flow-clean cell-census FORCE
+.PHONY: synth floorplan scan grid place cts groute route eco finish clock-report physical-check signoff place-report picture clock-picture floorplan-check equiv place-bg flow-clean cell-census FORCE
 FORCE:
 
 # Synthesis
@@ -264,6 +264,12 @@ picture: doc/layout.png
 
 doc/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 	$(call logged,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_init scripts/layout_picture.tcl)
+
+# Core clock tree picture
+clock-picture: doc/clock_tree.png
+
+doc/clock_tree.png: $(FLOW_DIR)/final.def scripts/clock_picture.tcl
+	$(call logged,clock_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_init scripts/clock_picture.tcl)
 
 # Floorplan and scan targets, on a bad case first
 # $(1) placed or routed DEF

@@ -34,9 +34,11 @@ set signal_layers Metal2-TopMetal1
 # At 0.6 the hub packed the band's middle and left its Metal2 to pin
 # access, so the vertical crossbar wires overflowed there.
 set place_density 0.45
-# One percent of the logic instances, with room for the buffers that
-# repair adds after the groups are made
-set spare_share 0.012
+# One percent of the logic instances, with room for the clock tree, gate
+# copies and buffers that come after the groups are made. With gate copies
+# the logic instances grew by 30% from placement to the end (run 025), so
+# 1.2% at placement left 412 spares for 43,695 instances.
+set spare_share 0.015
 set spare_radius 150.0
 
 # Scan

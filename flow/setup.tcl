@@ -273,11 +273,13 @@ proc observe_output {gate} {
 
 # Whether a net reaches only observation flops, through the parity tree's
 # XORs and through buffers and inverters, so that moving the cell that
-# drives it changes no functional path
+# drives it changes no functional path. Repair strings inverter pairs into
+# the parity trees, which put some observation flops 14 cells behind a tap
+# (run 025), so the search goes 40 cells deep.
 proc observation_only {net} {
   set nets [list $net]
   set flops 0
-  for {set level 0} {$level < 12 && [llength $nets] > 0} {incr level} {
+  for {set level 0} {$level < 40 && [llength $nets] > 0} {incr level} {
     set next {}
     foreach net $nets {
       if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
@@ -405,6 +407,9 @@ proc observe_branches {block} {
       incr left
       continue
     }
+    if {[input_loads $net] >= $limit} {
+      split_shared_net $block $net [lindex $chain end-1] $tap $limit
+    }
     if {[input_loads $pin_net] >= $limit || [input_loads $net] >= $limit} {
       incr left
       continue
@@ -446,6 +451,65 @@ proc observe_branches {block} {
   }
   puts "taps: $added split pin net branches folded into the parity, $left left unobserved"
   return $added
+}
+
+# Make room for the pair gate on a full shared net
+# A copy of the shared net's driver takes every load that leads neither to
+# the branch being folded nor to the tap, so that the tap still watches the
+# shared net itself. The branches moved to the copy are folded later
+# against the net above it.
+proc split_shared_net {block net towards_pin tap limit} {
+  set driver [observe_driver $net]
+  if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName]]} {
+    return 0
+  }
+  set input [[$driver findITerm A] getNet]
+  if {$input eq "NULL" || [input_loads $input] >= $limit} {
+    return 0
+  }
+
+  # Keep the loads towards the pin and towards the tap
+  lassign $tap tap_net gate
+  set keep [list [observe_driver [[ord::get_db_block] findNet $towards_pin]]]
+  if {$tap_net eq $net} {
+    lappend keep $gate
+  } else {
+    set current $tap_net
+    while {[set upper [observe_driver $current]] ne ""} {
+      set above [[$upper findITerm A] getNet]
+      if {$above eq $net} {
+        lappend keep $upper
+        break
+      }
+      set current $above
+    }
+  }
+  set moved {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [lsearch -exact $keep [$term getInst]] < 0} {
+      lappend moved $term
+    }
+  }
+  if {[llength $moved] == 0} {
+    return 0
+  }
+
+  # Copy the driver and move the other loads
+  set index 0
+  while {[$block findInst "observe_shared_split_$index"] ne "NULL" || [$block findNet "observe_shared_split_${index}_out"] ne "NULL"} {
+    incr index
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] "observe_shared_split_$index"]
+  set copy_net [odb::dbNet_create $block "observe_shared_split_${index}_out"]
+  [$copy findITerm A] connect $input
+  [observe_output_term $copy] connect $copy_net
+  foreach term $moved {
+    $term disconnect
+    $term connect $copy_net
+  }
+  $copy setLocation {*}[$driver getLocation]
+  $copy setPlacementStatus PLACED
+  return 1
 }
 
 # Split the unobserved pin nets that have no room for the pair gate

@@ -385,6 +385,134 @@ if {$view eq "layout"} {
   puts [format "handoff: vmem_$view.lib written, %d outputs timed again at %d clock slews and up to %d loads, late tables lowered by up to %.2f ps and early ones raised by up to %.2f ps, the writer's points within %.2f ps of a constant shift" \
     [dict size $outputs] $rows $columns [expr {$lift * 1000}] [expr {$drop * 1000}] [expr {$spread * 1000}]]
 
+  # Time every input's setup and hold again at each point of its tables
+  # The writer's setup tables of some inputs stood a constant 4.3 ps above
+  # this session's times (vec_req_stride[3] at the slow corner, run 025),
+  # which put the model 5.5 ps off the block at a weak driver, while its
+  # hold tables agreed. Each input's tables are filled again at the
+  # writer's own points from the port's slack with its delay at zero.
+  set lib [read_text $out_dir/vmem_$view.lib]
+  set constraints {}
+  foreach {pin_span name_span} [regexp -all -indices -inline {\n    pin\("([^"]+)"\) \{\n      direction : input;} $lib] {
+    set name [string range $lib {*}$name_span]
+    set pin_end [string first "\n    \}\n" $lib [lindex $pin_span 1]]
+    set position [lindex $pin_span 1]
+    while {[set start [string first "\n      timing() \{" $lib $position]] >= 0 && $start < $pin_end} {
+      set end [string first "\n      \}\n" $lib $start]
+      set group [string range $lib $start $end]
+      set position $end
+      if {![regexp {timing_type : (setup|hold)_rising;} $group -> check]} {
+        continue
+      }
+      # The resets keep the writer's tables, which follow their max delays,
+      # and so do scan_en and scan_mode, which reach registers of every
+      # clock, so that a port's slack mixes its arcs
+      if {[string match *_rst_n $name] || $name in {scan_en scan_mode}} {
+        continue
+      }
+      if {![regexp {related_pin : "(\w+)";} $group -> clock] || ![dict exists $clock_sources $clock]} {
+        error "handoff: the $check arc of $name has no clock of the design"
+      }
+      foreach {table_span kind template} [regexp -all -indices -inline \
+          {\n        (rise_constraint|fall_constraint)\((\w+)\) \{\n values\([^;]*\);\n        \}} $group] {
+        set kind [string range $group {*}$kind]
+        set template [string range $group {*}$template]
+        if {[dict get $templates $template 1] ne [dict get $slew_axes $clock] || [llength [dict get $templates $template 2]] == 0} {
+          error "handoff: the $check table of $name is not by the clock's slews and its own"
+        }
+        lappend constraints [list [expr {$start + [lindex $table_span 0]}] [expr {$start + [lindex $table_span 1]}] \
+          $name $clock $check $kind $template [string range $group {*}$table_span]]
+      }
+    }
+  }
+  if {[llength $constraints] == 0} {
+    error "handoff: the model has no setup or hold table on an input"
+  }
+
+  # Time each clock's inputs at every clock slew and input slew
+  array unset required
+  foreach clock [lsort -unique [lmap constraint $constraints {lindex $constraint 3}]] {
+    set pins {}
+    foreach constraint $constraints {
+      lassign $constraint - - name pin_clock - - template
+      if {$pin_clock ne $clock} {
+        continue
+      }
+      if {[dict exists $pins $name] && [dict get $templates [dict get $pins $name] 2] ne [dict get $templates $template 2]} {
+        error "handoff: the setup and hold tables of $name on $clock have different input slews"
+      }
+      dict set pins $name $template
+    }
+    set period [get_property [get_clocks $clock] period]
+    set_input_delay 0 -clock [get_clocks $clock] [get_ports [dict keys $pins]]
+    set slews [dict get $slew_axes $clock]
+    set columns [llength [dict get $templates [lindex [dict values $pins] 0] 2]]
+    for {set row 0} {$row < [llength $slews]} {incr row} {
+      set_input_transition [lindex $slews $row] [dict get $clock_sources $clock]
+      for {set column 0} {$column < $columns} {incr column} {
+        dict for {name template} $pins {
+          set index [dict get $templates $template 2]
+          if {[llength $index] != $columns} {
+            error "handoff: the input slew indexes of $clock's inputs differ in length"
+          }
+          set_input_transition [lindex $index $column] [get_ports $name]
+        }
+        dict for {name template} $pins {
+          set port [get_ports $name]
+          foreach {check kind property} {setup rise slack_max_rise setup fall slack_max_fall hold rise slack_min_rise hold fall slack_min_fall} {
+            set slack [get_property $port $property]
+            if {![string is double -strict $slack] || abs($slack) > 1e6} {
+              continue
+            }
+            set required($name,$clock,$check,$kind,$row,$column) \
+              [expr {$check eq "setup" ? $period - $slack : -$slack}]
+          }
+        }
+      }
+    }
+    set_input_transition 0 [dict values $clock_sources]
+    set_input_transition 0 [get_ports [dict keys $pins]]
+  }
+
+  # Write the tables, and note how far they moved from the writer's
+  set pieces {}
+  set position 0
+  set moved 0.0
+  set moved_at ""
+  foreach constraint [lsort -integer -index 0 $constraints] {
+    lassign $constraint start end name clock check kind template text
+    set edge [string map {_constraint ""} $kind]
+    set old [lmap line [regexp -all -inline {"[^"]*"} $text] {split [string trim $line \"] ,}]
+    set lines {}
+    for {set row 0} {$row < [llength $old]} {incr row} {
+      set line {}
+      for {set column 0} {$column < [llength [lindex $old $row]]} {incr column} {
+        set key "$name,$clock,$check,$edge,$row,$column"
+        if {![info exists required($key)]} {
+          error "handoff: $name has no $check slack on $clock for a $edge edge at point $row, $column"
+        }
+        set value $required($key)
+        set difference [expr {abs($value - [lindex $old $row $column])}]
+        if {$difference > $moved} {
+          set moved $difference
+          set moved_at "$name $check $edge"
+        }
+        lappend line [format %.5f $value]
+      }
+      lappend lines "\"[join $line ,]\""
+    }
+    lappend pieces [string range $lib $position [expr {$start - 1}]]
+    lappend pieces "\n        $kind\($template) \{\n values([join $lines ",\\\n "]);\n        \}"
+    set position [expr {$end + 1}]
+  }
+  lappend pieces [string range $lib $position end]
+  if {$moved > 0.02} {
+    error [format "handoff: the inputs' times differ from the writer's by up to %.2f ps (%s), more than a rounding or a clock credit" [expr {$moved * 1000}] $moved_at]
+  }
+  write_text $out_dir/vmem_$view.lib [join $pieces ""]
+  puts [format "handoff: vmem_$view.lib written again, %d input setup and hold tables timed at every point, at most %.2f ps from the writer's (%s)" \
+    [llength $constraints] [expr {$moved * 1000}] $moved_at]
+
   # Write each mode's constraints with this corner's clock arrivals
   # Port delays count from the mean arrival at the registers. Registers
   # behind a clock gate that the mode holds off have no arrival and are

@@ -47,6 +47,19 @@ Causes and fixes:
 - Global route overflow: 1,237 areas, against run 022's 1,421 and release
   1.2's 448. The row stays pending with the release run's figure.
 
-A second run with the spare fix alone (run 026) was stopped during
-placement once the pin observation miss was found, and the release run is
-run 027.
+- Hand-off models. ``make handoff-check`` missed on six items: the
+  setup models of ``vec_req_stride[0]``, ``[1]`` and ``[3]`` were 5.05 to
+  5.49 ps off the block at the weak driver (at most 5 ps), at the slow and
+  typical corners. The writer's setup tables of these inputs stood a
+  constant 4.3 ps above the block's own times, while its hold tables
+  agreed. The hand-off now fills every input's setup and hold tables
+  again from the block's timing at each of the writer's points, as it
+  does the outputs' delay tables (commit ``8a1e494``); on run 025's views
+  the largest setup difference of the ``vec_`` ports fell to 1.55 ps and
+  the check passed. The resets, ``scan_en`` and ``scan_mode`` keep the
+  writer's tables, since their ports reach registers of several clocks;
+  ``scan_mode`` stays 4.53 ps off at the slow corner.
+
+A run with the spare fix alone (run 026) was stopped during placement once
+the pin observation miss was found, and run 027 was stopped in the
+sign-off once the hand-off fix was ready. The release run is run 028.

@@ -168,3 +168,10 @@ along the band, are not copied.
 
 Not run on these trials: routing, extraction and sign-off. The release
 run's figures are in its own record.
+
+The same run number also took release 1.3's RTL with the first trunk (five
+repeaters about 300 um apart) through the full flow and the sign-off from a
+clean clone at ``bda9c9c``. Every sign-off check through LVS passed, the
+workload drew 65.57 mW at the slow corner (clock tree 7.04 mW, against
+run 022's 10.12), and global routing left 758 areas over the adjusted
+capacity. The run was stopped in the DRC once trial 2_13 was chosen.

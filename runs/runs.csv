@@ -54,3 +54,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 021_G_mouth_registers,7d92a5c,global route,0.628,0.0,0.064,918,,,"input registers fenced in the band at each west mouth, bridge free: window cells in the channels, +0.072 ns placed"
 021_J_window_strip,ae893af,global route,,,,3123,,,"window held in a strip west of the mouth fences for global placement: -0.943 ns placed; no trial below release 1.2's 448 areas, main back to release 1.2's design"
 022_sources_full_flow,8b059b9,sign-off and hand-off,0.347,0.0,0.034,1421,1,,"release 1.2's sources laid out anew by the full flow: 42,665 placed cells, 10,998 repair buffers, 86.04 mW; SIGNOFF OPEN, only TM2.c; physical misses on overflow only; pins placed at release 1.2's shapes and held to them by handoff-check"
+023_power_split,a59af7b,sign-off data of run 022,,,,,,,"power by clock, gate, unit and repair-buffer root: 1,452 window and 1,052 FIFO registers clocked every cycle (9.7 mW), bank DIN and mask toggling outside writes (about 7 mW), write crossbar repair buffers 6.1 mW; every macro access serves an output"
+024_trunk_2_13,ffb2fff,clock tree,0.715,0.0,0.100,,,,"release 1.3 netlist, trunk of 3 repeaters, gate copies, macro gates on their DOUT gates' nets: core clock mean 2.271 ns slow (skew 0.232), lowest bank lead 0.111 ns fast; builder alone 3.338 ns"
+024_full_trunk5,bda9c9c,sign-off (stopped in DRC),,,,758,,,"release 1.3 RTL with a five-repeater trunk: 65.57 mW, clock tree 7.04 mW; every sign-off check through LVS passed; stopped for run 025"
+025_release_1_3_attempt,ffb2fff,sign-off and hand-off,0.602,0.0,0.0385,1237,1,715164,"SIGNOFF OPEN, only TM2.c; 65.03 mW; missed spares (412 for 43,695 instances), pin observation (83 nets) and hand-off models (5.49 ps at vec_req_stride[3])"

@@ -480,8 +480,9 @@ in every run (see the plan, section Testbench runs).
        its enable, the BIST bus registers at the macro pins stay ungated,
        and every gate enable comes from reset registers and ports (plan,
        section Power).
-     - ``test=bist_fifo`` and ``test=resets`` (resets in mid-traffic),
-       ``make xcheck`` (four-state reset) on the netlist.
+     - ``test=bist_fifo``, ``test=bist_banks`` and ``test=resets`` on the RTL
+       and the routed netlist, and ``make xcheck`` (four-state reset) on
+       the netlist: all pass in run 028.
    * - P2
      - Zero on DIN and the mask outside writes does not quiet them: with
        0.36 writes and 0.29 idle a cycle, DIN falls from 0.46 to 0.30
@@ -494,8 +495,9 @@ in every run (see the plan, section Testbench runs).
        writes, and the mask is all ones outside a write; the access figures
        are the window's measured 6.0 lane accesses and 0.84 fill writes a
        cycle (plan, section Power).
-     - ``make access-count`` (pin toggles split by write and other cycles)
-       and the sign-off's power figure of the release run.
+     - ``make access-count``: mask toggles outside writes fell from 14.8
+       to 0 a cycle and DIN's from 15.1 to 4.5; the sign-off's power figure
+       of run 028, 65.62 mW.
    * - P3
      - Every bank's macro gate has ``scan_en`` on its test input and the
        FIFO macros' clocks are not gated, so all eleven macros are clocked
@@ -520,8 +522,8 @@ in every run (see the plan, section Testbench runs).
        which the views carry and the integration notes list as earliest,
        mean and latest arrival per clock and corner. The tap and the tree
        below it are judged by the clock report at the clock tree stage.
-     - Integration notes, section Clock insertion delay, and the clock
-       report of the release run.
+     - Integration notes, section Clocks, with each clock's earliest, mean
+       and latest arrival per corner from run 028.
    * - P5
      - Hanging the macro gate one buffer below the DOUT gate's level leaves
        the same two cells on both branches, so the lead depends on loads
@@ -530,4 +532,5 @@ in every run (see the plan, section Testbench runs).
      - low
      - The clock report fails a routed layout with any bank leading by less
        than 0.02 ns at either corner.
-     - ``make clock-report`` in the release run.
+     - ``make clock-report``, which fails its bad case (a lead of -2.08 ns)
+       and passes run 028 (0.068 ns or more at the fast corner).

@@ -134,27 +134,59 @@ inside. In scan shift every clock runs at 25 MHz.
 
 Each clock port drives a clock tree inside the block. The timing models give
 its insertion delay at every clock port (``min_clock_tree_path`` and
-``max_clock_tree_path``), and your clock trees must allow for it.
+``max_clock_tree_path``), and your clock trees must allow for it. In release
+1.3 the core clock runs from its pin on a trunk of strong buffers to the
+centre of its registers and spreads from there (the plan, section Clock
+trees), so its registers are clocked at other times than in release 1.2:
+balance your tree to the table below, not to release 1.2's.
 
-.. list-table:: Clock insertion delay inside the block (ns, run 016, models at their smallest input slew)
+.. list-table:: Clock insertion delay inside the block (ns; earliest and latest from the views at their smallest input slew, mean at the port registers from the sign-off)
    :header-rows: 1
 
    * - Clock
-     - Slow
-     - Typical
-     - Fast
+     - Corner
+     - Release 1.3 (run 028)
+     - Release 1.2 (run 020)
    * - ``core_clk``
-     - 1.777 to 2.263
-     - 1.092 to 1.375
-     - 0.704 to 0.903
+     - slow
+     - 2.199 to 3.075, mean 2.791
+     - 1.756 to 2.310
+   * - ``core_clk``
+     - typical
+     - 1.375 to 1.875, mean 1.754
+     - 1.095 to 1.408
+   * - ``core_clk``
+     - fast
+     - 0.914 to 1.243, mean 1.175
+     - 0.720 to 0.896
    * - ``dma_clk``
-     - 0.579 to 0.773
-     - 0.370 to 0.494
-     - 0.257 to 0.339
+     - slow
+     - 2.196 to 2.326, mean 2.168
+     - 0.815 to 1.005
+   * - ``dma_clk``
+     - typical
+     - 1.305 to 1.393, mean 1.304
+     - 0.515 to 0.636
+   * - ``dma_clk``
+     - fast
+     - 0.813 to 0.874, mean 0.821
+     - 0.347 to 0.428
    * - ``ring_clk``
-     - 0.663 to 0.690
-     - 0.412 to 0.438
-     - 0.268 to 0.296
+     - slow
+     - 1.145 to 1.180, mean 1.218
+     - 0.867 to 0.890
+   * - ``ring_clk``
+     - typical
+     - 0.719 to 0.749, mean 0.767
+     - 0.534 to 0.559
+   * - ``ring_clk``
+     - fast
+     - 0.466 to 0.517, mean 0.509
+     - 0.349 to 0.374
+
+.. image:: clock_tree.png
+   :width: 300
+   :alt: core clock tree of release 1.3
 
 The block's timing assumes the budgets below at its ports. They are
 referred to the mean clock arrival at the block's registers, so your side
@@ -383,12 +415,12 @@ cells, and its tie cell also holds a pin of the read multiplexer low.
 Hand-off views
 --------------
 
-You receive the block as the views below. Release 1.2's views are made at
-its own commit by ``make reference-views``, in
-``build/release_1_2/build/eco/handoff/``. ``make handoff`` makes the same
-views of the current sources' own layout in ``build/handoff/``, and
-``make handoff-check`` holds their abstract pins, outline and pin order to
-release 1.2's, after a bad copy has failed. Every view is made from one
+You receive the block as the views below. Release 1.3's views are made by
+``make handoff`` in ``build/handoff/`` at commit ``8a1e494`` (run 028).
+Release 1.2's views are made at its own commit by ``make
+reference-views``, in ``build/release_1_2/build/eco/handoff/``. ``make
+handoff-check`` holds the abstract pins, outline and pin order of the
+current views to release 1.2's, after a bad copy has failed. Every view is made from one
 copy of the final database, DEF, netlist and GDS, and ``manifest.sha256``
 holds the digest of each.
 
@@ -654,14 +686,61 @@ reach them the same way.
 Port timing
 -----------
 
-The table gives each port group's worst setup and hold path at the block's
+The tables give each port group's worst setup and hold path at the block's
 ports in the functional mode, as ``make port-timing`` reports it from the
 final layout and the sign-off's own parasitics (``PORT_DEF`` and
 ``PORT_SPEF_DIR`` point it at another build). Arrival and required times
 are in ns from the clock edge at the block's ports and include the
-external budgets of the constraints. Release 1.2's figures come from its
-layout rebuilt at ``c649c47`` by ``make reference-views`` and its
-sign-off's extraction (setup +0.407 ns and hold +0.064 ns, as in run 020).
+external budgets of the constraints, so they move with the block's clock
+insertion delay. Release 1.3's figures come from its release run (run 028),
+release 1.2's from its layout rebuilt at ``c649c47`` by ``make
+reference-views`` and its sign-off's extraction.
+
+.. list-table:: Port groups of release 1.3, func mode (ns, run 028)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Slow setup slack, arrival, required
+     - Slow hold slack
+     - Fast setup slack
+     - Fast hold slack, arrival, required
+   * - ``vec_`` inputs
+     - 460
+     - 0.630, 9.823, 10.453
+     - 0.305
+     - 3.130
+     - 0.047, 1.220, 1.173
+   * - ``vec_`` outputs
+     - 386
+     - 2.769, 4.870, 7.639
+     - 0.339
+     - 3.985
+     - 0.116, 1.366, 1.250
+   * - ``dma_`` inputs
+     - 66
+     - 2.075, 9.329, 11.404
+     - 0.326
+     - 3.678
+     - 0.077, 0.892, 0.816
+   * - ``dma_`` outputs
+     - 66
+     - 3.825, 3.111, 6.936
+     - 0.345
+     - 4.402
+     - 0.137, 0.989, 0.852
+   * - ``ring_`` inputs
+     - 18
+     - 16.710, 23.828, 40.538
+     - 0.560
+     - 19.904
+     - 0.171, 0.603, 0.432
+   * - ``ring_`` outputs
+     - 18
+     - 20.353, 2.593, 22.946
+     - 0.534
+     - 21.260
+     - 0.158, 0.715, 0.556
 
 .. list-table:: Port groups of release 1.2, func mode (ns)
    :header-rows: 1
@@ -713,11 +792,26 @@ The script counts each port against the reference pin's own late or early
 clock arrival, so its output figures lie up to 0.08 ns below the
 sign-off's port items, which count from the mean arrival.
 
-Release 2.0, a redesign of the bank interface with the same pins, was
-tried and not made (run 021). Release 1.2 therefore stays the block that
-you integrate: its port timing, power (83.39 mW on the sign-off workload
-at the slow corner, run 020) and spare map are unchanged, and nothing in
-your integration has to be redone.
+Changes in release 1.3
+----------------------
+
+Release 1.3 keeps release 1.2's function, pins, pin order, outline and
+supply taps, and lays out a new netlist: the idle registers are clocked
+through gates, each bank holds its data pins outside writes, and the core
+clock runs on a trunk from its pin. Redo the following for it:
+
+* Balance your clock tree to release 1.3's insertion delays (section
+  Clocks). They are longer than release 1.2's on every clock, by about
+  0.7 ns on ``core_clk`` and 1.1 ns on ``dma_clk`` at the slow corner.
+* Time the ports again with release 1.3's views (section Port timing). The
+  fast corner's hold at the ``vec_`` inputs is 0.047 ns, against 0.097 ns
+  in release 1.2, and the slow corner's setup 0.630 ns, against 0.959 ns.
+* Take the power figure of 65.62 mW on the sign-off workload at the slow
+  corner (run 028), against 83.39 mW.
+* Take the spare map from release 1.3's views. The spare cells are new
+  instances at new places.
+* Generate the scan patterns from release 1.3's netlist. The chains hold
+  other flops than release 1.2's.
 
 What the block does not do
 --------------------------

@@ -474,14 +474,17 @@ sinks lie in the band's hub at mid-height, so the clock runs north on a
 trunk from the pin to the centre of the sinks and spreads from there:
 
 * The root is an ``sg13g2_buf_16`` beside the pin. Repeaters of the same
-  size follow at most 300 um apart up the trunk, which is routed on Metal4
-  (vertical) with a non-default rule of double width and double spacing.
+  size follow at most 500 um apart up the trunk, which is routed on Metal4
+  and Metal5 with a non-default rule of double width and double spacing.
+  Three repeaters about 490 um apart put the tap 0.9 ns earlier than five
+  about 300 um apart (run 024).
   The trunk's end, the tap, lies at the centre of the core clock's sinks as
   the placed database gives it, and the flow computes both ends by query.
 * Below the tap the tree builder builds one tree over every sink and every
-  clock gate, from ``sg13g2_buf_4`` to ``sg13g2_buf_16`` without inverters,
-  with clusters of at most 8 sinks (the library's fanout limit of 8 holds on
-  clock nets too). The cluster diameter follows from the sink density in
+  clock gate, from every buffer and inverter size of the library (buffers
+  of drive 4 and up alone cost a third more power), with clusters of at
+  most 8 sinks (the library's fanout limit of 8 holds on clock nets too),
+  and may copy a clock gate beside each cluster of its registers. The cluster diameter follows from the sink density in
   the hub, about 5,000 registers in 0.62 mm2, where 8 sinks cover about
   1,000 um2, so a cluster spans about 40 to 60 um.
 * ``dma_clk`` and ``ring_clk`` have few sinks near their pins and keep a
@@ -527,19 +530,21 @@ its DOUT registers at both corners. This clock lead adds to the read path's
 1.0 ns (section Budgets at the slow corner) and to the hold margin at the
 macro's inputs, while the S stage's 7.1 ns of setup can spare it. The tree
 builder balances clock gates against registers only and may hang a macro's
-gate deeper than its DOUT gate, so the clock tree step moves every bank's
-macro gate up to hang one buffer below the DOUT gate's level, which gives
-every bank a lead at both corners. Since the two branches then hold the
-same two cells, the lead rests on their loads and is not certain by
-construction, so the clock report fails a routed layout on which any bank
-leads by less than 0.02 ns at either corner; release 1.2 has 0.155 to 0.371 ns at the
+gate deeper than its DOUT gate. Release 1.2 moved every bank's macro gate
+up to one buffer below the DOUT gate's level, which left the same two
+cells on both branches, so the lead rested on their loads. The clock tree
+step now hangs each macro gate on the net that clocks its DOUT gate, beside
+the bank, so that the DOUT registers lie behind at least one more buffer,
+and the clock report fails a routed layout on which any bank leads by less
+than 0.02 ns at either corner. Release 1.2 has 0.155 to 0.371 ns at the
 slow corner and 0.041 to 0.134 ns at the fast one.
 
 The block's insertion delay is what the chip's clock tree balances to. A
-chip tree balanced to release 1.2 would clock this block's registers about
-0.3 ns early at the slow corner, so the chip's tree must be balanced again
-to release 1.3's figures. The views carry them, and the integration notes
-list the earliest, mean and latest arrival for each clock and corner.
+chip tree balanced to release 1.2 would clock this block's registers at
+other times, by 0.7 ns on the core clock at the slow corner in run 028, so
+the chip's tree must be balanced again to release 1.3's figures. The views
+carry them, and the integration notes list the earliest, mean and latest
+arrival for each clock and corner.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -952,10 +957,10 @@ Clock trunk
 
 The core clock's trunk runs north from the ``core_clk`` pin under the band
 to the centre of the core clock's sinks, which lies in the hub at about
-mid-height, about 1.2 mm of wire. It stays in the band, west of the bank
-column, so it crosses no macro and no channel mouth. It takes one Metal4
-track of double width with free neighbours, about 1.5 um of the band's
-520 um, and five or six buffers in the band's rows.
+mid-height, about 1.2 mm of wire north and 0.26 mm east. It runs in the
+band, west of the bank column, and crosses no macro. It takes one track of
+double width with free neighbours, about 1.5 um of the band's 520 um, and
+four buffers in the band's rows.
 
 Keep-out
 ~~~~~~~~

@@ -72,7 +72,7 @@ proc net_pins {net} {
 # Repair, legalize and route the changed nets again, then extract
 proc eco_round {round} {
   global block flow_dir report_dir decap_cells fill_cells route_iterations
-  global eco_slew_margin eco_cap_margin setup_margin eco_hold_margin hold_args pin_buffer_cell
+  global eco_slew_margin eco_cap_margin setup_margin eco_hold_margin hold_args pin_buffer_cell port_wire_limit
 
   # Record cells and net connections before the edits
   set cells_before [dict create]
@@ -139,6 +139,40 @@ proc eco_round {round} {
     incr pin_buffers
   }
   puts "eco: $pin_buffers pins buffered after repair"
+
+  # Buffer the input ports whose loads lie far from their pins
+  # A timing model lumps a port's wire into its pin, so a long port net
+  # puts the model off the block: scan_mode, with 53 fF of wire to loads
+  # 350 um from its pin, was 9.95 ps off (run 028). A buffer at the pin
+  # leaves only a short stub on the port.
+  if {$round == 1} {
+    set clock_ports [lmap source [get_property [all_clocks] sources] {get_full_name $source}]
+    set port_buffers 0
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+          || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+        continue
+      }
+      set box [$bterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set farthest 0
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set farthest [expr {max($farthest, abs($x - $pin_x) + abs($y - $pin_y))}]
+      }
+      if {$farthest <= $port_wire_limit * $dbu} {
+        continue
+      }
+      insert_buffer -buffer_cell $pin_buffer_cell -net [get_nets [$net getName]] \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+        -buffer_name eco_port -net_name eco_port
+      incr port_buffers
+      puts [format "eco: %s buffered at its pin, its farthest load was %.0f um away" [$bterm getName] [expr {$farthest / double($dbu)}]]
+    }
+    puts "eco: $port_buffers input ports buffered at their pins"
+  }
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
   if {[move_observation_taps $block] > 0} {

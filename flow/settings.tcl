@@ -81,6 +81,8 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_hold_margin 0.05
 set pin_buffer_cell sg13g2_buf_8
+# Longest way from an input pin to a load of its port net, in um
+set port_wire_limit 100.0
 # Each round's routing can push a few new macro pins over the fast
 # corner's slew limit of 0.38 ns; three rounds left one pin 10 ps over on
 # release 1.2's sources built by the full flow.

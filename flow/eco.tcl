@@ -146,7 +146,12 @@ proc eco_round {round} {
   # 350 um from its pin, was 9.95 ps off (run 028). A buffer at the pin
   # leaves only a short stub on the port.
   if {$round == 1} {
-    set clock_ports [lmap source [get_property [all_clocks] sources] {get_full_name $source}]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
     set port_buffers 0
     foreach bterm [$block getBTerms] {
       set net [$bterm getNet]

@@ -415,8 +415,10 @@ cells, and its tie cell also holds a pin of the read multiplexer low.
 Hand-off views
 --------------
 
-You receive the block as the views below. Release 1.3's views are made by
-``make handoff`` in ``build/handoff/`` at commit ``8a1e494`` (run 028).
+You receive the block as the views below. Release 1.2 is the released
+block. Release 1.3's sources make their views by ``make handoff`` in
+``build/handoff/`` (run 029, commit ``dda344d``); they are not released
+yet, because ``make handoff-check`` misses on one item of them.
 Release 1.2's views are made at its own commit by ``make
 reference-views``, in ``build/release_1_2/build/eco/handoff/``. ``make
 handoff-check`` holds the abstract pins, outline and pin order of the
@@ -795,8 +797,12 @@ sign-off's port items, which count from the mean arrival.
 Changes in release 1.3
 ----------------------
 
-Release 1.3 keeps release 1.2's function, pins, pin order, outline and
-supply taps, and lays out a new netlist: the idle registers are clocked
+Release 1.3 is not made yet: its release run (run 029) missed one item of
+``make handoff-check``, and release 1.2 stays the block to integrate until
+it is. The figures below come from release 1.3's sources (runs 028 and 029,
+whose layouts differ only in one port buffer). Release 1.3 keeps release
+1.2's function, pins, pin order, outline and supply taps, and lays out a
+new netlist: the idle registers are clocked
 through gates, each bank holds its data pins outside writes, and the core
 clock runs on a trunk from its pin. Redo the following for it:
 

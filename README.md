@@ -13,92 +13,105 @@ configures the DMA and the BIST.
 
 <img src="doc/layout.png" width="300" alt="routed layout of vmem">
 
-The picture shows the routed design of release 1.2 (run 020): the west
-band with the vector ports and the crossbar hub, the column of nine bank
-macros with their channels, and the two FIFO macros turned on the east
-edge.
+The picture shows the routed layout of release 1.3's sources (run 029): the west band with
+the vector ports and the crossbar hub, the column of nine bank macros with
+their channels, and the two FIFO macros turned on the east edge.
 
 ## Status
 
-The released block is **release 1.2** (commit `c649c47`, run 020), SIGNOFF
-OPEN with only the chip's TopMetal2 density open, a fault of the check.
-Release 2.0, a redesign of the bank interface to end global route overflow
-and halve the repair buffers, was tried and **not made**: ten placement and
-global-route trials of registered bank inputs (run 021) all ended above
-release 1.2's overflow, and the sign-off's mutant analysis scored the new
-RTL at 80%. Main therefore holds release 1.2's design, with its metal-only
-change folded into the RTL, bench and model, and one configuration,
-`vmem`. Built by the full flow from these sources (run 022, commit
-`8b059b9`), it gives SIGNOFF OPEN with only TopMetal2 density open, every project check but route_overflow passing, and its views held to release 1.2's pins, outline and pin order; its figures differ from release 1.2's
-because the flow lays the changed netlist out anew. The commits after `8b059b9`
-add the run's records and documents, and a floorplan guard that stops on
-a signal port without a place, which leaves the layout unchanged (a
-floorplan with it was rerun and passed).
+The released block is still **release 1.2** (commit `c649c47`, run 020).
+Release 1.3 clocks the idle registers through gates, holds the bank data
+pins outside writes and distributes the core clock from a trunk, with
+release 1.2's function, pins, pin order and outline. Its sources are on
+main, and their release run (run 029, commit `dda344d`) draws 65.59 mW on
+the sign-off workload against release 1.2's 83.39 mW and passes every
+sign-off and project check that release 1.2 passes but one: the
+hand-off's constraint views at the fast corner refer the `ring_` inputs to
+a clock arrival 10.16 ps from the block's own constraints, over the check's
+10 ps. Release 1.3 is therefore not made yet (run 029's record). The
+commits after `dda344d` hold records, documents and the pending row's text
+only.
 
-| item | release 2.0 target | release 1.2 (run 020) | best release 2.0 trial (run 021) | main's sources, full flow (run 022) |
-|---|---|---|---|---|
-| global route over the adjusted capacity | 0 areas, adjustments as release 1.1's | 448 areas, 560 tracks | 742 areas (trial A), 918 (trial G) | 1,421 areas, 1,946 tracks |
-| detailed route | 0 markers | 0 | not routed | 0 |
-| repair buffers | at most 5,831 | 10,242 | 8,683 and 1,628 hold buffers at global route (trial A) | 10,998 (and 867 hold buffers) |
-| placed cells without fill and decap | at most 37,000 | 41,819 | 42,865 at global route (trial A) | 42,665 |
-| setup, slow corner, both modes | at least +0.407 ns | +0.407 ns | +0.628 ns at global route (trial G) | +0.347 ns |
-| hold, every corner | at least 0 | +0.064 ns | +0.064 ns at global route (trial G) | +0.034 ns |
-| power, sign-off workload, slow corner | below 83.39 mW | 83.39 mW | not measured | 86.04 mW |
-| locked limits | SIGNOFF PASS but TopMetal2 | OPEN, only TM2.c | mutants 80% (at least 85%) | OPEN, only TM2.c |
-| project checks | all pass | all but route_overflow | not run | all but route_overflow |
-| function, pins, outline, latency | release 1.2's | ID 0x564D0206, STEAL_AGE 16, load latency 5 | the same, 12 bench runs pass unchanged | the same |
+| target (specification) | release 1.3 sources (run 029) | release 1.2 (run 020) |
+|---|---|---|
+| clocks: core 8.333 ns, DMA 10 ns, ring 40 ns, scan shift 40 ns; setup slack at least 0 in both modes, slow corner | +0.322 ns (release target +0.347 ns missed) | +0.407 ns |
+| hold slack at least 0 at every corner | +0.047 ns | +0.064 ns |
+| port budgets: `vec_` 3.3 ns, `dma_` 5.0 ns, `ring_` and shift 18 ns, buf_4 drivers, 20 fF loads | met; worst group slack +0.630 ns setup (`vec_` inputs, slow), +0.047 ns hold (`vec_` inputs, fast) | met; +0.959 ns, +0.097 ns |
+| throughput at least 384 bits per core cycle | 384 | 384 |
+| load latency without contention at most 6 core cycles | 5 | 5 |
+| DMA rate during corner turns at least 0.83 words per core cycle | 0.834 | 0.834 |
+| cells at most 60,000 (about 30,000 planned) | 29,674 after synthesis; 45,085 placed | 30,889 after synthesis; 41,819 placed |
+| outline: die 1867.20 x 2525.04 um | 4,714,755 um2 | the same |
+| static IR drop at most 1.6% per rail at the workload's power | VDD 0.72%, VSS 0.58% | VDD 0.82%, VSS 0.71% |
+| decap in 60% of empty sites; spares 1% of instances, every flop within 150 um | 93.6%; 515 cells in 103 groups (1.14%), 116.3 um | 94.2%; 428 cells in 107 groups, 115.5 um |
+| metal density 35% to 60% per layer | the kit's density rules pass on Metal1 to TopMetal1 | 38.28% to 50.00% |
+| DRC | 1 marker, TopMetal2 density (the chip's layer) | 1 marker, TopMetal2 density (the chip's layer) |
+| antennas, LVS, detailed route | clean, clean, 0 markers | clean, clean, 0 markers |
+| BIST on the netlist, passing and with faults | pass | pass |
+| scan: 10 chains flushed, capture faults seen, macro input nets observed | 10 chains, 5,462 flops, all flushed; every planted capture fault seen; 0 of 1,397 driven macro input nets unobserved | 10 chains, 5,399 flops; pass |
+| coverage 90%, mutants 85% (control 70%) | 99.58% lines, 99.45% branches; 86.7% (26 of 30), control 95% | 99.57%, 99.72%; 86.7%, 95% |
+| power on the sign-off workload, slow corner: release 1.3 at most 75.0 mW | **65.59 mW** | 83.39 mW |
+| clock tree power below release 1.2's and the plan's 6.0 mW | 7.41 mW (the plan's 6.0 mW missed) | 8.99 mW |
+| core clock insertion at the registers, slow corner: below release 1.2's and at most 1.70 ns mean | 2.482 to 2.874 ns, mean 2.698 (missed) | 1.812 to 2.187 ns, mean 1.972 |
+| every bank macro ahead of its DOUT registers by 0.02 ns, both corners | 0.168 to 0.678 ns slow, 0.070 to 0.276 ns fast | 0.155 to 0.371 ns slow, 0.041 to 0.134 ns fast |
+| global route over the adjusted capacity | 316 areas, 356 tracks (pending) | 448 areas, 560 tracks |
+| hand-off views, models within 5 ps, pins, outline and pin order as release 1.2's | models within 2.3 ps on every signal port, pins, outline and pin order equal; constraint views at the fast corner 10.16 ps off on the `ring_` inputs (miss) | made and checked |
 
-Closed:
-- Release 1.2's change is folded into `rtl/`, `tb/` (now equal to the
-  specification's bench), `model/` and the netlist-check benches; the
-  second sign-off configuration and the patch machinery are gone, and
-  `flow/metal_eco.tcl` with `make metal-eco` and `make metal-eco-masks`
-  stay for the next metal-only change (integration notes, section Spare
-  cells).
-- The floorplan places every signal pin at release 1.2's shape
-  (`flow/pins.tcl`, generated from its abstract), so any later netlist
-  keeps its pins and pin order (run 022).
-- Release 1.2's views rebuild at its own commit (`make reference-views`),
-  and `make handoff-check` holds the current views' abstract pins, outline
-  and pin order to them after a bad copy has failed.
-- The design and its review: the plan of release 2.0 and review rows F1 to
-  F4, closed with the design that was not kept.
-- The sign-off's thirteenth rerouted net of run 020: the outputs of the
-  four spare cells, unconnected before the change, with no thirteenth
-  routed net (run 020's record).
-- The bank macro pin rules (`make pin-rules`, in CI): one access kind a
-  cycle, and every lane's pass at its bank with MEN, WEN and row.
-- Port timing by group (`make port-timing`) of release 1.2, in the
-  integration notes.
+Closed by release 1.3's sources (run 029):
+- Power on the sign-off workload: 65.59 mW at the slow corner, 21% below
+  release 1.2's 83.39 mW and under the release target of 75.0 mW. The split
+  by group and clock, and the causes measured first, are in runs 023 and
+  029.
+- Clock tree power 7.41 mW, below release 1.2's 8.99 mW.
+- Every bank macro leads its DOUT registers at both corners, by at least
+  0.070 ns, and the clock report now fails a lead under 0.02 ns.
+- Hold +0.047 ns at every corner, and setup +0.322 ns in both modes at the
+  slow corner (at least 0 by the specification).
+- The sign-off: SIGNOFF OPEN with only the TopMetal2 density row open,
+  which is the check's fault (retried in run 029: the same single marker).
+- The project checks: floorplan, scan shift and capture, four-state reset,
+  netlist BIST, macro input pin observation, pin rules, equivalence, clock
+  report, decap, spares and static drop pass.
+- The hand-off models, within 5 ps of the block on every signal port at
+  every corner, and the views' pins, outline and pin order against release
+  1.2's.
+- Review rows P1, P2, P4 and P5 of release 1.3's plan.
 
-Open (the sign-off and project-check misses have rows in `signoff/pending`):
-- Release 2.0's targets, all of them: route_overflow, repair buffers, cell
-  count, setup and power stay release 1.2's (run 021 gives the best figure
-  of each trial and its cause). With the window east of the column every
-  channel is fed from both ends; with the input registers at the west
-  mouths the window's drain words pull its cells into the channels.
-- Global route overflow: release 1.2 has 448 areas over the adjusted
-  capacity at the west mouths of channels 2 and 3, and main's sources laid
-  out anew give 1,421 (run 022), so the figure moves far with
-  small changes of the netlist; run 021's comparison rests on one layout
-  of each.
+Open:
+- The release itself: ``make handoff-check`` misses on the constraint views
+  at the fast corner, where every `ring_` input stands 10.16 ps (setup) and
+  8.81 ps (hold) from the block's own constraints, against 10 ps. The
+  view's mean ring clock arrival and the sign-off helper's reference
+  register lie 10 ps apart; run 028 passed at 9.91 ps. The view's reference
+  must follow the block's own, and then a release run of its own.
+- Setup: +0.322 ns against the release target of +0.347 ns. The worst
+  paths are the core reset's release at registers with an asynchronous
+  reset, through a chain of repair buffers on the reset net (run 028); run
+  025 had +0.602 ns.
+- Core clock insertion delay: 2.698 ns mean at the registers at the slow
+  corner (2.482 to 2.874 ns), against release 1.2's 1.972 ns and the plan's
+  1.70 ns. Three structures were judged at the clock tree stage (run 024),
+  and run 025 reached 2.261 ns. The gated branches set the depth: the
+  builder pads every register to the deepest gate's tree, and the twelve
+  lane data gates, each over 72 registers along the band, are not copied
+  beside their clusters. The DMA clock's tree was delayed with it.
+- Clock tree power 7.41 mW against the plan's 6.0 mW.
+- Global route over the adjusted capacity: 316 areas, 356 tracks (release
+  1.2: 448 areas, 560 tracks); detailed routing ends with 0 markers. The
+  figure moves by hundreds of areas with small netlist changes.
 - TopMetal2 density: the sign-off's DRC holds the block to the kit's
   whole-chip density on TopMetal2, a layer that belongs to the chip and
   carries nothing of the block; the floorplan check, which finds no wire or
   pin on TopMetal2, stands in.
-- The release 2.0 RTL's two new mutant survivors (a read during writes
-  that no output uses, one address bit inverted at every access) are kinds
-  that the sign-off sets aside at a macro's pins but not behind registers;
-  main's RTL scores 86.7% (26 of 30). Five survivors of main's RTL change
-  no output that the interface defines (run 020's probe).
-- Repair buffers and cell count: about 10,000 repair buffers remain, most
-  for the fanout of high-fanout nets and the slew of the band's long wires
-  (run 017).
-- The sign-off times outputs against one register's clock and credits
-  their shared clock path (review row D6); the views leave that credit out.
+- Review row P3: the bank macros are clocked in scan shift, with their
+  enables driven from shifting flops (since release 1.0).
+- Mutant survivors (4 of 30, 1 of 20 of control): two registers without a
+  reset, a FIFO collar's clear, the reorder gate's enable and the BIST end
+  flag; the draw also sets aside three, among them the bank owner
+  register, which changes only idle DIN.
 - The 128 FIFO mask pins are tied high, and no test reaches their faults.
-- Not run: LVS of the netlist with supply pins, a chip's router on the
-  abstract, the kit's extra DRC rules on main's layout.
+- Not run: LVS of the netlist with supply pins, the kit's extra DRC rules
+  on release 1.3's layout.
 
 ## Releases
 
@@ -108,7 +121,8 @@ Open (the sign-off and project-check misses have rows in `signoff/pending`):
 | 1.1 | `d461583` | 019 | `make signoff SIGNOFF_ARGS=--record`, `make handoff`, `make handoff-check` at that commit | balanced clock trees, tie cells, scan enable tree |
 | 1.0 | `a355856` | 016 | `make signoff THREADS=8 SIGNOFF_ARGS=--record`, `make handoff-check` at that commit | first release |
 
-Every release builds at 8 threads (`THREADS=8`, the default). The
+Release 1.3's sources (main, run 029 at `dda344d`) build with the same
+commands. Every release builds at 8 threads (`THREADS=8`, the default). The
 releases' histories and explanations are in their run records and the
 integration notes.
 
@@ -119,12 +133,14 @@ integration notes.
 | `make ci` | the test command: bench, design rules, coverage and mutants on the RTL, the bank macro pin rules in every bench run after their two bad cases have failed, the flow through placement, the early constraint check, the floorplan and scan check, and equivalence of the placed netlist with the RTL |
 | `make sim` | every testbench run in the four-state simulator |
 | `make place`, `make cts`, `make route`, `make finish` | the flow by stage; each stage is redone only when the content of its inputs changes |
-| `make signoff` | the full sign-off of the filled GDS, then the project's own checks (floorplan, physical, clock report, scan shift and capture, four-state reset, BIST on the final netlist, and the count of macro input nets that scan sees); it ends with an error while any of them misses |
+| `make signoff` | the full sign-off of the filled GDS, then the project's own checks (floorplan, physical, clock report with every bank macro ahead of its DOUT registers, scan shift and capture, four-state reset, BIST on the final netlist, and the count of macro input nets that scan sees); it ends with an error while any of them misses |
 | `make handoff`, `make handoff-check` | the views for the chip's top owner in `build/handoff/`, and their check, on a bad copy first: the views, the models on every signal port, the constraint views in a plain timer, the netlist with supply pins in simulation, a test top routed to the abstract, and the abstract's pins, outline and pin order against release 1.2's |
 | `make reference-views` | release 1.2's views, built at its own commit in `build/release_1_2/` |
 | `make metal-eco ECO_SCRIPT=path`, `make metal-eco-masks` | a metal-only change of the final database from the spare cells, and the layers that it changes |
 | `make port-timing`, `make pin-rules` | port timing by group at the slow and fast corners, and the bank macro pin rules |
 | `make cell-census`, `make power-split` | the placed cells by class at each stage with the repair's buffers by the unit at their root, and the sign-off workload's power by cell group |
+| `make power-breakdown`, `make access-count` | the sign-off workload's power by clock, clock gate, unit and repair-buffer root, and the workload's macro accesses, bank pin toggles and register loads on the RTL |
+| `make picture`, `make clock-picture` | the layout picture and the core clock tree picture in `doc/` |
 | `make model` | the protocol model checks (outside CI) |
 
 `build/` holds every result and is never committed; make rebuilds it from the

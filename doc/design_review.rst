@@ -526,7 +526,7 @@ in every run (see the plan, section Testbench runs).
        and latest arrival per corner from run 028.
    * - P5
      - Hanging the macro gate one buffer below the DOUT gate's level leaves
-       the same two cells on both branches, so the lead depends on loads
+       the same two cells on both branches, so the macro's advance depends on loads
        alone and its sign is not certain (release 1.2's fastest lead was
        0.041 ns, run 022 had -0.052 ns at bank 5).
      - low

@@ -532,7 +532,7 @@ macro's inputs, while the S stage's 7.1 ns of setup can spare it. The tree
 builder balances clock gates against registers only and may hang a macro's
 gate deeper than its DOUT gate. Release 1.2 moved every bank's macro gate
 up to one buffer below the DOUT gate's level, which left the same two
-cells on both branches, so the lead rested on their loads. The clock tree
+cells on both branches, so the macro's advance rested on their loads. The clock tree
 step now hangs each macro gate on the net that clocks its DOUT gate, beside
 the bank, so that the DOUT registers lie behind at least one more buffer,
 and the clock report fails a routed layout on which any bank leads by less

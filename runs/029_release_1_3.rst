@@ -156,7 +156,7 @@ Every ``ring_in`` port stands a constant 10.16 ps (setup) and 8.81 ps
 own constraints refer ``ring_clk``'s ports to arrivals 10 ps apart at the
 fast corner. The view takes the mean arrival of the ring registers from
 its own count (0.536 ns less and more its derates), and the block's
-constraints take a reference register of the sign-off's helper. Run 028
+constraints take a reference register that the sign-off's SDC procedure picks. Run 028
 passed the same item at 9.91 ps and run 025 at 3.19 ps, since the ring
 clock's tree moved with the builder's outcome. No fix was made: the view's
 reference must follow the block's own, and a change there needs a release

@@ -81,7 +81,7 @@ Open:
 - The release itself: ``make handoff-check`` misses on the constraint views
   at the fast corner, where every `ring_` input stands 10.16 ps (setup) and
   8.81 ps (hold) from the block's own constraints, against 10 ps. The
-  view's mean ring clock arrival and the sign-off helper's reference
+  view's mean ring clock arrival and the sign-off's reference
   register lie 10 ps apart; run 028 passed at 9.91 ps. The view's reference
   must follow the block's own, and then a release run of its own.
 - Setup: +0.322 ns against the release target of +0.347 ns. The worst

@@ -36,6 +36,24 @@ proc write_text {path text} {
   close $channel
 }
 
+# The timing groups of the model's pins of one direction
+# Returns the pin's name, the group's offset in the text and the group.
+proc timing_groups {lib direction} {
+  set groups {}
+  set pattern [format {\n    pin\("([^"]+)"\) \{\n      direction : %s;} $direction]
+  foreach {pin_span name_span} [regexp -all -indices -inline $pattern $lib] {
+    set name [string range $lib {*}$name_span]
+    set pin_end [string first "\n    \}\n" $lib [lindex $pin_span 1]]
+    set position [lindex $pin_span 1]
+    while {[set start [string first "\n      timing() \{" $lib $position]] >= 0 && $start < $pin_end} {
+      set end [string first "\n      \}\n" $lib $start]
+      lappend groups $name $start [string range $lib $start $end]
+      set position $end
+    }
+  }
+  return $groups
+}
+
 if {$view eq "layout"} {
   read_db $source_dir/final.odb
   set block [ord::get_db_block]
@@ -190,42 +208,34 @@ if {$view eq "layout"} {
   set outputs {}
   set load_sets {}
   set tables {}
-  foreach {pin_span name_span} [regexp -all -indices -inline {\n    pin\("([^"]+)"\) \{\n      direction : output;} $lib] {
-    set name [string range $lib {*}$name_span]
-    set pin_end [string first "\n    \}\n" $lib [lindex $pin_span 1]]
-    set position [lindex $pin_span 1]
-    while {[set start [string first "\n      timing() \{" $lib $position]] >= 0 && $start < $pin_end} {
-      set end [string first "\n      \}\n" $lib $start]
-      set group [string range $lib $start $end]
-      set position $end
-      if {![regexp {related_pin : "(\w+)";} $group -> clock] || ![regexp {timing_type : rising_edge;} $group]} {
-        error "handoff: $name has a timing arc other than a clock's rising edge"
+  foreach {name start group} [timing_groups $lib output] {
+    if {![regexp {related_pin : "(\w+)";} $group -> clock] || ![regexp {timing_type : rising_edge;} $group]} {
+      error "handoff: $name has a timing arc other than a clock's rising edge"
+    }
+    if {![dict exists $slew_axes $clock]} {
+      error "handoff: $name is timed to $clock, which has no clock tree arc"
+    }
+    if {[dict exists $outputs $name clock] && [dict get $outputs $name clock] ne $clock} {
+      error "handoff: $name is timed to more than one clock"
+    }
+    set early [expr {[string first "sdf_cond" $group] >= 0}]
+    foreach {- template} [regexp -all -inline {\n        \w+\((\w+)\) \{} $group] {
+      if {[dict exists $templates $template loads]} {
+        dict lappend load_sets $name {*}[dict get $templates $template loads]
       }
-      if {![dict exists $slew_axes $clock]} {
-        error "handoff: $name is timed to $clock, which has no clock tree arc"
+    }
+    foreach {table_span kind template} [regexp -all -indices -inline \
+        {\n        (cell_rise|cell_fall)\((\w+)\) \{\n values\([^;]*\);\n        \}} $group] {
+      set kind [string range $group {*}$kind]
+      set template [string range $group {*}$template]
+      set loads [dict get $templates $template 2]
+      if {$loads eq "" || ![dict exists $templates $template loads] || [dict get $templates $template loads] ne $loads} {
+        error "handoff: the $kind table of $name is not by clock slew and load"
       }
-      if {[dict exists $outputs $name clock] && [dict get $outputs $name clock] ne $clock} {
-        error "handoff: $name is timed to more than one clock"
-      }
-      set early [expr {[string first "sdf_cond" $group] >= 0}]
-      foreach {- template} [regexp -all -inline {\n        \w+\((\w+)\) \{} $group] {
-        if {[dict exists $templates $template loads]} {
-          dict lappend load_sets $name {*}[dict get $templates $template loads]
-        }
-      }
-      foreach {table_span kind template} [regexp -all -indices -inline \
-          {\n        (cell_rise|cell_fall)\((\w+)\) \{\n values\([^;]*\);\n        \}} $group] {
-        set kind [string range $group {*}$kind]
-        set template [string range $group {*}$template]
-        set loads [dict get $templates $template 2]
-        if {$loads eq "" || ![dict exists $templates $template loads] || [dict get $templates $template loads] ne $loads} {
-          error "handoff: the $kind table of $name is not by clock slew and load"
-        }
-        dict set outputs $name clock $clock
-        dict set outputs $name capacitance [lindex $loads 0]
-        lappend tables [list [expr {$start + [lindex $table_span 0]}] [expr {$start + [lindex $table_span 1]}] \
-          $name $kind $early $template [string range $group {*}$table_span]]
-      }
+      dict set outputs $name clock $clock
+      dict set outputs $name capacitance [lindex $loads 0]
+      lappend tables [list [expr {$start + [lindex $table_span 0]}] [expr {$start + [lindex $table_span 1]}] \
+        $name $kind $early $template [string range $group {*}$table_span]]
     }
   }
   if {[dict size $outputs] == 0 || [llength $tables] != 4 * [dict size $outputs]} {
@@ -393,36 +403,28 @@ if {$view eq "layout"} {
   # writer's own points from the port's slack with its delay at zero.
   set lib [read_text $out_dir/vmem_$view.lib]
   set constraints {}
-  foreach {pin_span name_span} [regexp -all -indices -inline {\n    pin\("([^"]+)"\) \{\n      direction : input;} $lib] {
-    set name [string range $lib {*}$name_span]
-    set pin_end [string first "\n    \}\n" $lib [lindex $pin_span 1]]
-    set position [lindex $pin_span 1]
-    while {[set start [string first "\n      timing() \{" $lib $position]] >= 0 && $start < $pin_end} {
-      set end [string first "\n      \}\n" $lib $start]
-      set group [string range $lib $start $end]
-      set position $end
-      if {![regexp {timing_type : (setup|hold)_rising;} $group -> check]} {
-        continue
+  foreach {name start group} [timing_groups $lib input] {
+    if {![regexp {timing_type : (setup|hold)_rising;} $group -> check]} {
+      continue
+    }
+    # The resets keep the writer's tables, which follow their max delays,
+    # and so do scan_en and scan_mode, which reach registers of every
+    # clock, so that a port's slack mixes its arcs
+    if {[string match *_rst_n $name] || $name in {scan_en scan_mode}} {
+      continue
+    }
+    if {![regexp {related_pin : "(\w+)";} $group -> clock] || ![dict exists $clock_sources $clock]} {
+      error "handoff: the $check arc of $name has no clock of the design"
+    }
+    foreach {table_span kind template} [regexp -all -indices -inline \
+        {\n        (rise_constraint|fall_constraint)\((\w+)\) \{\n values\([^;]*\);\n        \}} $group] {
+      set kind [string range $group {*}$kind]
+      set template [string range $group {*}$template]
+      if {[dict get $templates $template 1] ne [dict get $slew_axes $clock] || [llength [dict get $templates $template 2]] == 0} {
+        error "handoff: the $check table of $name is not by the clock's slews and its own"
       }
-      # The resets keep the writer's tables, which follow their max delays,
-      # and so do scan_en and scan_mode, which reach registers of every
-      # clock, so that a port's slack mixes its arcs
-      if {[string match *_rst_n $name] || $name in {scan_en scan_mode}} {
-        continue
-      }
-      if {![regexp {related_pin : "(\w+)";} $group -> clock] || ![dict exists $clock_sources $clock]} {
-        error "handoff: the $check arc of $name has no clock of the design"
-      }
-      foreach {table_span kind template} [regexp -all -indices -inline \
-          {\n        (rise_constraint|fall_constraint)\((\w+)\) \{\n values\([^;]*\);\n        \}} $group] {
-        set kind [string range $group {*}$kind]
-        set template [string range $group {*}$template]
-        if {[dict get $templates $template 1] ne [dict get $slew_axes $clock] || [llength [dict get $templates $template 2]] == 0} {
-          error "handoff: the $check table of $name is not by the clock's slews and its own"
-        }
-        lappend constraints [list [expr {$start + [lindex $table_span 0]}] [expr {$start + [lindex $table_span 1]}] \
-          $name $clock $check $kind $template [string range $group {*}$table_span]]
-      }
+      lappend constraints [list [expr {$start + [lindex $table_span 0]}] [expr {$start + [lindex $table_span 1]}] \
+        $name $clock $check $kind $template [string range $group {*}$table_span]]
     }
   }
   if {[llength $constraints] == 0} {

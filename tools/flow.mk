@@ -262,13 +262,13 @@ place-bg:
 # Layout picture
 picture: doc/layout.png
 
-doc/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
+doc/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl scripts/picture_layout.tcl
 	$(call logged,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_init scripts/layout_picture.tcl)
 
 # Core clock tree picture
 clock-picture: doc/clock_tree.png
 
-doc/clock_tree.png: $(FLOW_DIR)/final.def scripts/clock_picture.tcl
+doc/clock_tree.png: $(FLOW_DIR)/final.def scripts/clock_picture.tcl scripts/picture_layout.tcl
 	$(call logged,clock_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_init scripts/clock_picture.tcl)
 
 # Floorplan and scan targets, on a bad case first

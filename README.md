@@ -29,8 +29,9 @@ sign-off and project check that release 1.2 passes but one: the
 hand-off's constraint views at the fast corner refer the `ring_` inputs to
 a clock arrival 10.16 ps from the block's own constraints, over the check's
 10 ps. Release 1.3 is therefore not made yet (run 029's record). The
-commits after `dda344d` hold records, documents and the pending row's text
-only.
+commits after `dda344d` hold records, documents, the pending row's text
+and two merges of repeated code in the hand-off and picture scripts, whose
+views and pictures of run 029 come out byte for byte the same.
 
 | target (specification) | release 1.3 sources (run 029) | release 1.2 (run 020) |
 |---|---|---|

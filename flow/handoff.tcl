@@ -516,9 +516,16 @@ if {$view eq "layout"} {
     [llength $constraints] [expr {$moved * 1000}] $moved_at]
 
   # Write each mode's constraints with this corner's clock arrivals
-  # Port delays count from the mean arrival at the registers. Registers
-  # behind a clock gate that the mode holds off have no arrival and are
-  # left out, as are the macros.
+  # The block's own constraints refer each clock's ports to one register,
+  # the one whose arrival lies nearest the mean at the registers, chosen
+  # by the sign-off's arrival procedure. Each view takes that register's
+  # late and early arrival in this mode, so that its ports are timed as in
+  # the block. The mean over the registers other than the macros is logged
+  # beside it.
+  if {[info commands at_mean_arrival] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  set ::clock_tree_built 1
   foreach mode {func shift} {
     set template $::env(HANDOFF_SDC_TEMPLATES)/vmem_$mode.sdc
     read_sdc $template
@@ -527,8 +534,8 @@ if {$view eq "layout"} {
     set counts {}
     foreach clock [all_clocks] {
       set name [get_name $clock]
-      set late 0.0
-      set early 0.0
+      set mean_late 0.0
+      set mean_early 0.0
       set count 0
       foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         if {[get_property [get_cells -of_objects $pin] is_macro]} {
@@ -539,20 +546,32 @@ if {$view eq "layout"} {
         if {![string is double -strict $pin_late] || abs($pin_late) > 1e6} {
           continue
         }
-        set late [expr {$late + $pin_late}]
-        set early [expr {$early + $pin_early}]
+        set mean_late [expr {$mean_late + $pin_late}]
+        set mean_early [expr {$mean_early + $pin_early}]
         incr count
       }
       if {$count == 0} {
         error "handoff: $name reaches no register in the $mode mode"
       }
-      foreach {side sum} [list late $late early $early] {
-        set line [format "set %s_%s %.3f" $name $side [expr {$sum / $count}]]
+      set words [at_mean_arrival $name]
+      set at [lsearch -exact $words -reference_pin]
+      if {$at < 0} {
+        error "handoff: the arrival procedure names no reference register for $name in the $mode mode ($words)"
+      }
+      set reference [lindex $words [expr {$at + 1}]]
+      set late [get_property $reference arrival_max_rise]
+      set early [get_property $reference arrival_min_rise]
+      if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+        error "handoff: the reference register [get_full_name $reference] of $name has no clock arrival in the $mode mode"
+      }
+      foreach {side value} [list late $late early $early] {
+        set line [format "set %s_%s %.3f" $name $side $value]
         if {[regsub -line "^set ${name}_$side 0\\.0\$" $text $line text] != 1} {
           error "handoff: $template has no line set ${name}_$side 0.0"
         }
       }
-      lappend counts [format "%s %d registers %.3f/%.3f ns" $name $count [expr {$late / $count}] [expr {$early / $count}]]
+      lappend counts [format "%s at %s %.3f/%.3f ns (mean of %d registers %.3f/%.3f ns)" $name [get_full_name $reference] \
+        $late $early $count [expr {$mean_late / $count}] [expr {$mean_early / $count}]]
     }
     set title [lindex [split $text "\n"] 0]
     set text [string range $text [string length $title] end]

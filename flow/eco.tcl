@@ -12,7 +12,7 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 # A run that ends in fewer rounds leaves no reports of an earlier run's
 # later rounds behind
-file delete {*}[glob -nocomplain $report_dir/eco_round_*.txt $report_dir/eco_pins_*.txt $flow_dir/7_eco_*.spef]
+file delete {*}[glob -nocomplain $report_dir/eco_round_*.txt $report_dir/eco_pins_*.txt $report_dir/eco_macro_slews_*.txt $flow_dir/7_eco_*.spef]
 
 # Extract the routed wires at both corners
 # The platform's RC script sets 2 ohm per cut, a tenth of the technology
@@ -42,6 +42,40 @@ proc extract_routed {spef_file} {
   }
 }
 
+# Macro inputs whose slew is over the repair's aim
+# Repair keeps eco_slew_margin of each slew limit in hand, but a macro
+# input at the far end of a long net can end between the aim and the
+# limit after routing, and sign-off's extraction reads such an edge
+# slower than the flow's: a bank's BIST address pin read 0.370 ns here and
+# 0.381 ns at sign-off against the fast corner's limit of 0.38 ns. Those
+# pins count as misses and get a buffer of their own.
+proc macro_pins_over_aim {file} {
+  global eco_slew_margin
+  report_check_types -max_slew -max_count 500 -digits 4 > $file
+  set found {}
+  set rows 0
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line match name limit slew slack]} {
+      continue
+    }
+    incr rows
+    if {$slew <= $limit * (1.0 - $eco_slew_margin / 100.0) || [lsearch -exact $found $name] >= 0} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [get_property $pin direction] eq "input"
+        && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend found $name
+    }
+  }
+  close $channel
+  if {$rows == 0} {
+    error "eco: no slew row read from $file"
+  }
+  return $found
+}
+
 # Count slew, capacitance and fanout misses and the worst slacks
 # Returns 1 when nothing is over a limit and both slacks are met.
 proc report_electrical {file} {
@@ -49,9 +83,11 @@ proc report_electrical {file} {
   report_worst_slack -max -digits 3 >> $file
   report_worst_slack -min -digits 3 >> $file
   report_tns >> $file
-  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-  set counts [format "slew %d, capacitance %d, fanout %d" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  set near [macro_pins_over_aim [file rootname $file]_macro_slews.txt]
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]
+    + [llength $near]}]
+  set counts [format "slew %d, capacitance %d, fanout %d, macro inputs over the repair's aim %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] [llength $near]]
   puts "eco: $counts in [file tail $file]"
   puts [exec tail -3 $file]
   expr {$misses == 0 && [worst_slack -max] >= 0 && [worst_slack -min] >= 0}
@@ -67,6 +103,74 @@ proc net_pins {net} {
     lappend pins [$bterm getName]
   }
   return [lsort $pins]
+}
+
+# Repair buffers that only drive another buffer beside them
+# Repair puts a net's new buffers along its wire, and where the wire
+# crosses a macro the legalizer moves them off it, next to the buffers
+# that stand at its ends. Each repair then finds the wire as long as
+# before and adds another pair: in run 029 the core reset crossed banks 4
+# and 5 through rows of 12 and 15 buffers at the macros' edges, and its
+# recovery path was the block's worst. A repair buffer whose only load is
+# another buffer within series_buffer_gap carries no wire and adds only
+# delay, so each such buffer goes, and the last buffer of a row drives the
+# net on.
+proc series_buffers {block} {
+  global series_buffer_gap
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(rebuffer|fanout|load_slew|max_cap)\d+$} [$inst getName]]
+        || ![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output [[$inst getFirstOutput] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]] > 0 || [$output getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set next [[lindex $loads 0] getInst]
+    if {![regexp {^sg13g2_buf_\d+$} [[$next getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$next getLocation] next_x next_y
+    if {abs($x - $next_x) + abs($y - $next_y) <= $series_buffer_gap * $dbu} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+proc remove_series_buffers {block} {
+  set names [series_buffers $block]
+  if {[llength $names] == 0} {
+    puts "eco: no repair buffer drives only a buffer beside it"
+    return 0
+  }
+  # remove_buffers takes out every buffer of the design when it gets no
+  # instance, so each name must match one
+  set cells [get_cells $names]
+  if {[llength $cells] != [llength $names]} {
+    error "eco: [llength $names] series buffers found, but only [llength $cells] of them named in the timer"
+  }
+  remove_buffers {*}$cells
+  set left 0
+  foreach name $names {
+    if {[$block findInst $name] ne "NULL"} {
+      incr left
+    }
+  }
+  puts "eco: [expr {[llength $names] - $left}] of [llength $names] repair buffers that drove only a buffer beside them taken out"
+  return [expr {[llength $names] - $left}]
 }
 
 # Repair, legalize and route the changed nets again, then extract
@@ -106,9 +210,11 @@ proc eco_round {round} {
 
   # Repair on the extracted wires
   global_route -start_incremental
+  remove_series_buffers $block
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
-  # Buffer the pins that repair left over their limits
+  # Buffer the pins that repair left over their limits, and the macro
+  # inputs that it left over its aim
   # Repair buffers a long net from its driver's end, so a macro input at the
   # far end can still see a slow edge, and a macro output cannot be sized.
   # A buffer at the pin itself leaves only a short stub on it.
@@ -121,6 +227,11 @@ proc eco_round {round} {
     }
   }
   close $file
+  foreach name [macro_pins_over_aim $report_dir/eco_macro_slews_$round.txt] {
+    if {[lsearch -exact $pin_misses $name] < 0} {
+      lappend pin_misses $name
+    }
+  }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set pin_buffers 0
   foreach name $pin_misses {

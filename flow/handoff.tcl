@@ -538,7 +538,7 @@ if {$view eq "layout"} {
       set mean_early 0.0
       set count 0
       foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] is_macro]} {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
           continue
         }
         set pin_late [get_property $pin arrival_max_rise]

@@ -87,6 +87,9 @@ set port_wire_limit 100.0
 # corner's slew limit of 0.38 ns; three rounds left one pin 10 ps over on
 # release 1.2's sources built by the full flow.
 set eco_rounds 5
+# Longest gap in um between a repair buffer and the buffer that is its
+# only load, for the repair after routing to take it out
+set series_buffer_gap 10.0
 
 # Routing
 # Pin access takes much of Metal2 and Metal3 in the rows, but a cut of

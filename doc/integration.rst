@@ -140,48 +140,48 @@ centre of its registers and spreads from there (the plan, section Clock
 trees), so its registers are clocked at other times than in release 1.2:
 balance your tree to the table below, not to release 1.2's.
 
-.. list-table:: Clock insertion delay inside the block (ns; earliest and latest from the views at their smallest input slew, mean at the port registers from the sign-off)
+.. list-table:: Clock insertion delay inside the block (ns; earliest and latest from the views at their smallest input slew, and the late/early arrival at the reference register that the constraint views count the ports from, func mode, from the hand-off)
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Release 1.3 (run 028)
+     - Release 1.3 (run 030)
      - Release 1.2 (run 020)
    * - ``core_clk``
      - slow
-     - 2.199 to 3.075, mean 2.791
+     - 2.188 to 3.021, reference 3.039/2.750
      - 1.756 to 2.310
    * - ``core_clk``
      - typical
-     - 1.375 to 1.875, mean 1.754
+     - 1.371 to 1.869, reference 1.899/1.718
      - 1.095 to 1.408
    * - ``core_clk``
      - fast
-     - 0.914 to 1.243, mean 1.175
+     - 0.912 to 1.248, reference 1.261/1.141
      - 0.720 to 0.896
    * - ``dma_clk``
      - slow
-     - 2.196 to 2.326, mean 2.168
+     - 2.196 to 2.326, reference 2.537/2.295
      - 0.815 to 1.005
    * - ``dma_clk``
      - typical
-     - 1.305 to 1.393, mean 1.304
+     - 1.305 to 1.393, reference 1.517/1.373
      - 0.515 to 0.636
    * - ``dma_clk``
      - fast
-     - 0.813 to 0.874, mean 0.821
+     - 0.813 to 0.874, reference 0.946/0.856
      - 0.347 to 0.428
    * - ``ring_clk``
      - slow
-     - 1.145 to 1.180, mean 1.218
+     - 1.144 to 1.179, reference 1.363/1.234
      - 0.867 to 0.890
    * - ``ring_clk``
      - typical
-     - 0.719 to 0.749, mean 0.767
+     - 0.718 to 0.748, reference 0.855/0.774
      - 0.534 to 0.559
    * - ``ring_clk``
      - fast
-     - 0.466 to 0.517, mean 0.509
+     - 0.466 to 0.517, reference 0.553/0.500
      - 0.349 to 0.374
 
 .. image:: clock_tree.png
@@ -416,9 +416,9 @@ Hand-off views
 --------------
 
 You receive the block as the views below. Release 1.2 is the released
-block. Release 1.3's sources make their views by ``make handoff`` in
-``build/handoff/`` (run 029, commit ``dda344d``); they are not released
-yet, because ``make handoff-check`` misses on one item of them.
+block. Release 1.3 is the released block; its views are made by ``make
+handoff`` in ``build/handoff/`` (run 030, commit ``f257b03``), and ``make
+handoff-check`` passes on them.
 Release 1.2's views are made at its own commit by ``make
 reference-views``, in ``build/release_1_2/build/eco/handoff/``. ``make
 handoff-check`` holds the abstract pins, outline and pin order of the
@@ -694,11 +694,11 @@ final layout and the sign-off's own parasitics (``PORT_DEF`` and
 ``PORT_SPEF_DIR`` point it at another build). Arrival and required times
 are in ns from the clock edge at the block's ports and include the
 external budgets of the constraints, so they move with the block's clock
-insertion delay. Release 1.3's figures come from its release run (run 028),
+insertion delay. Release 1.3's figures come from its release run (run 030),
 release 1.2's from its layout rebuilt at ``c649c47`` by ``make
 reference-views`` and its sign-off's extraction.
 
-.. list-table:: Port groups of release 1.3, func mode (ns, run 028)
+.. list-table:: Port groups of release 1.3, func mode (ns, run 030)
    :header-rows: 1
 
    * - Group
@@ -709,16 +709,16 @@ reference-views`` and its sign-off's extraction.
      - Fast hold slack, arrival, required
    * - ``vec_`` inputs
      - 460
-     - 0.630, 9.823, 10.453
-     - 0.305
-     - 3.130
-     - 0.047, 1.220, 1.173
+     - 0.644, 9.807, 10.451
+     - 0.308
+     - 3.136
+     - 0.048, 1.219, 1.171
    * - ``vec_`` outputs
      - 386
-     - 2.769, 4.870, 7.639
-     - 0.339
-     - 3.985
-     - 0.116, 1.366, 1.250
+     - 2.727, 4.846, 7.573
+     - 0.345
+     - 3.968
+     - 0.111, 1.360, 1.249
    * - ``dma_`` inputs
      - 66
      - 2.075, 9.329, 11.404
@@ -727,8 +727,8 @@ reference-views`` and its sign-off's extraction.
      - 0.077, 0.892, 0.816
    * - ``dma_`` outputs
      - 66
-     - 3.825, 3.111, 6.936
-     - 0.345
+     - 3.863, 3.111, 6.974
+     - 0.383
      - 4.402
      - 0.137, 0.989, 0.852
    * - ``ring_`` inputs
@@ -797,23 +797,20 @@ sign-off's port items, which count from the mean arrival.
 Changes in release 1.3
 ----------------------
 
-Release 1.3 is not made yet: its release run (run 029) missed one item of
-``make handoff-check``, and release 1.2 stays the block to integrate until
-it is. The figures below come from release 1.3's sources (runs 028 and 029,
-whose layouts differ only in one port buffer). Release 1.3 keeps release
-1.2's function, pins, pin order, outline and supply taps, and lays out a
-new netlist: the idle registers are clocked
-through gates, each bank holds its data pins outside writes, and the core
-clock runs on a trunk from its pin. Redo the following for it:
+Release 1.3 (run 030, commit ``f257b03``) keeps release 1.2's function,
+pins, pin order, outline and supply taps, and lays out a new netlist: the
+idle registers are clocked through gates, each bank holds its data pins
+outside writes, and the core clock runs on a trunk from its pin. Redo the
+following for it:
 
 * Balance your clock tree to release 1.3's insertion delays (section
   Clocks). They are longer than release 1.2's on every clock, by about
-  0.7 ns on ``core_clk`` and 1.1 ns on ``dma_clk`` at the slow corner.
+  0.7 ns on ``core_clk`` and 1.3 ns on ``dma_clk`` at the slow corner.
 * Time the ports again with release 1.3's views (section Port timing). The
-  fast corner's hold at the ``vec_`` inputs is 0.047 ns, against 0.097 ns
-  in release 1.2, and the slow corner's setup 0.630 ns, against 0.959 ns.
-* Take the power figure of 65.62 mW on the sign-off workload at the slow
-  corner (run 028), against 83.39 mW.
+  fast corner's hold at the ``vec_`` inputs is 0.048 ns, against 0.097 ns
+  in release 1.2, and the slow corner's setup 0.644 ns, against 0.959 ns.
+* Take the power figure of 65.59 mW on the sign-off workload at the slow
+  corner (run 030), against 83.39 mW.
 * Take the spare map from release 1.3's views. The spare cells are new
   instances at new places.
 * Generate the scan patterns from release 1.3's netlist. The chains hold

@@ -60,3 +60,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 025_release_1_3_attempt,ffb2fff,sign-off and hand-off,0.602,0.0,0.0385,1237,1,715164,"SIGNOFF OPEN, only TM2.c; 65.03 mW; missed spares (412 for 43,695 instances), pin observation (83 nets) and hand-off models (5.49 ps at vec_req_stride[3])"
 028_release_1_3_second,8a1e494,sign-off and hand-off,0.221,0.0,0.047,316,1,735872,"65.62 mW (release 1.2 83.39), clock tree 7.42 mW, core clock 2.699 ns mean at the slow corner; SIGNOFF OPEN with only TM2.c; every project check but route_overflow and the scan_mode port's timing model (9.95 ps off) passes"
 029_release_1_3_third,dda344d,sign-off and hand-off,0.322,0.0,0.047,316,1,735705,"65.59 mW, clock tree 7.41 mW, core clock 2.698 ns mean at the slow corner; SIGNOFF OPEN with only TM2.c; scan_mode buffered at its pin, models within 2.3 ps; handoff-check misses the fast constraint views (ring_ inputs 10.16 ps against 10), so release 1.3 is not made"
+030_release_1_3,f257b03,sign-off and hand-off,0.643,0.0,0.048,316,1,733983,"release 1.3: 65.59 mW (release 1.2 83.39), clock tree 7.41 mW, core clock 2.696 ns mean at the slow corner; SIGNOFF OPEN with only TM2.c; every project check but route_overflow passes; handoff-check passes (views from the reference register; series repair buffers taken out after routing)"

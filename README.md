@@ -13,38 +13,34 @@ configures the DMA and the BIST.
 
 <img src="doc/layout.png" width="300" alt="routed layout of vmem">
 
-The picture shows the routed layout of release 1.3's sources (run 029): the west band with
+The picture shows the routed layout of release 1.3 (run 030): the west band with
 the vector ports and the crossbar hub, the column of nine bank macros with
 their channels, and the two FIFO macros turned on the east edge.
 
 ## Status
 
-The released block is still **release 1.2** (commit `c649c47`, run 020).
-Release 1.3 clocks the idle registers through gates, holds the bank data
-pins outside writes and distributes the core clock from a trunk, with
-release 1.2's function, pins, pin order and outline. Its sources are on
-main, and their release run (run 029, commit `dda344d`) draws 65.59 mW on
-the sign-off workload against release 1.2's 83.39 mW and passes every
-sign-off and project check that release 1.2 passes but one: the
-hand-off's constraint views at the fast corner refer the `ring_` inputs to
-a clock arrival 10.16 ps from the block's own constraints, over the check's
-10 ps. Release 1.3 is therefore not made yet (run 029's record). The
-commits after `dda344d` hold records, documents, the pending row's text
-and two merges of repeated code in the hand-off and picture scripts, whose
-views and pictures of run 029 come out byte for byte the same.
+The released block is **release 1.3** (commit `f257b03`, run 030). It
+clocks the idle registers through gates, holds the bank data pins outside
+writes and distributes the core clock from a trunk, with release 1.2's
+function, pins, pin order and outline. It draws 65.59 mW on the sign-off
+workload against release 1.2's 83.39 mW, ends at SIGNOFF OPEN with only
+the TopMetal2 density row (the check's fault), and passes every project
+check that release 1.2 passes, `make handoff-check` included. The figures
+below come from run 030 at `f257b03`; the commits after it hold records
+and documents only.
 
-| target (specification) | release 1.3 sources (run 029) | release 1.2 (run 020) |
+| target (specification) | release 1.3 (run 030) | release 1.2 (run 020) |
 |---|---|---|
-| clocks: core 8.333 ns, DMA 10 ns, ring 40 ns, scan shift 40 ns; setup slack at least 0 in both modes, slow corner | +0.322 ns (release target +0.347 ns missed) | +0.407 ns |
-| hold slack at least 0 at every corner | +0.047 ns | +0.064 ns |
-| port budgets: `vec_` 3.3 ns, `dma_` 5.0 ns, `ring_` and shift 18 ns, buf_4 drivers, 20 fF loads | met; worst group slack +0.630 ns setup (`vec_` inputs, slow), +0.047 ns hold (`vec_` inputs, fast) | met; +0.959 ns, +0.097 ns |
+| clocks: core 8.333 ns, DMA 10 ns, ring 40 ns, scan shift 40 ns; setup slack at least 0 in both modes, slow corner | +0.643 ns (release target +0.347 ns) | +0.407 ns |
+| hold slack at least 0 at every corner | +0.048 ns | +0.064 ns |
+| port budgets: `vec_` 3.3 ns, `dma_` 5.0 ns, `ring_` and shift 18 ns, buf_4 drivers, 20 fF loads | met; worst group slack +0.644 ns setup (`vec_` inputs, slow), +0.048 ns hold (`vec_` inputs, fast) | met; +0.959 ns, +0.097 ns |
 | throughput at least 384 bits per core cycle | 384 | 384 |
 | load latency without contention at most 6 core cycles | 5 | 5 |
 | DMA rate during corner turns at least 0.83 words per core cycle | 0.834 | 0.834 |
-| cells at most 60,000 (about 30,000 planned) | 29,674 after synthesis; 45,085 placed | 30,889 after synthesis; 41,819 placed |
+| cells at most 60,000 (about 30,000 planned) | 29,674 after synthesis; 44,864 placed | 30,889 after synthesis; 41,819 placed |
 | outline: die 1867.20 x 2525.04 um | 4,714,755 um2 | the same |
 | static IR drop at most 1.6% per rail at the workload's power | VDD 0.72%, VSS 0.58% | VDD 0.82%, VSS 0.71% |
-| decap in 60% of empty sites; spares 1% of instances, every flop within 150 um | 93.6%; 515 cells in 103 groups (1.14%), 116.3 um | 94.2%; 428 cells in 107 groups, 115.5 um |
+| decap in 60% of empty sites; spares 1% of instances, every flop within 150 um | 93.7%; 515 cells in 103 groups (1.15%), 116.3 um | 94.2%; 428 cells in 107 groups, 115.5 um |
 | metal density 35% to 60% per layer | the kit's density rules pass on Metal1 to TopMetal1 | 38.28% to 50.00% |
 | DRC | 1 marker, TopMetal2 density (the chip's layer) | 1 marker, TopMetal2 density (the chip's layer) |
 | antennas, LVS, detailed route | clean, clean, 0 markers | clean, clean, 0 markers |
@@ -53,44 +49,38 @@ views and pictures of run 029 come out byte for byte the same.
 | coverage 90%, mutants 85% (control 70%) | 99.58% lines, 99.45% branches; 86.7% (26 of 30), control 95% | 99.57%, 99.72%; 86.7%, 95% |
 | power on the sign-off workload, slow corner: release 1.3 at most 75.0 mW | **65.59 mW** | 83.39 mW |
 | clock tree power below release 1.2's and the plan's 6.0 mW | 7.41 mW (the plan's 6.0 mW missed) | 8.99 mW |
-| core clock insertion at the registers, slow corner: below release 1.2's and at most 1.70 ns mean | 2.482 to 2.874 ns, mean 2.698 (missed) | 1.812 to 2.187 ns, mean 1.972 |
-| every bank macro ahead of its DOUT registers by 0.02 ns, both corners | 0.168 to 0.678 ns slow, 0.070 to 0.276 ns fast | 0.155 to 0.371 ns slow, 0.041 to 0.134 ns fast |
+| core clock insertion at the registers, slow corner: below release 1.2's and at most 1.70 ns mean | 2.483 to 2.871 ns, mean 2.696 (missed) | 1.812 to 2.187 ns, mean 1.972 |
+| every bank macro ahead of its DOUT registers by 0.02 ns, both corners | 0.171 to 0.688 ns slow, 0.072 to 0.279 ns fast | 0.155 to 0.371 ns slow, 0.041 to 0.134 ns fast |
 | global route over the adjusted capacity | 316 areas, 356 tracks (pending) | 448 areas, 560 tracks |
-| hand-off views, models within 5 ps, pins, outline and pin order as release 1.2's | models within 2.3 ps on every signal port, pins, outline and pin order equal; constraint views at the fast corner 10.16 ps off on the `ring_` inputs (miss) | made and checked |
+| hand-off views, models within 5 ps, pins, outline and pin order as release 1.2's | models within 2.32 ps on every signal port, constraint views within 0.5 ps of the block's own, pins, outline and pin order equal | made and checked |
 
-Closed by release 1.3's sources (run 029):
+Closed by release 1.3 (run 030):
 - Power on the sign-off workload: 65.59 mW at the slow corner, 21% below
   release 1.2's 83.39 mW and under the release target of 75.0 mW. The split
-  by group and clock, and the causes measured first, are in runs 023 and
-  029.
+  by group and clock, and the causes measured first, are in runs 023,
+  029 and 030.
 - Clock tree power 7.41 mW, below release 1.2's 8.99 mW.
 - Every bank macro leads its DOUT registers at both corners, by at least
-  0.070 ns, and the clock report now fails a lead under 0.02 ns.
-- Hold +0.047 ns at every corner, and setup +0.322 ns in both modes at the
-  slow corner (at least 0 by the specification).
+  0.072 ns, and the clock report now fails a lead under 0.02 ns.
+- Setup +0.643 ns in both modes at the slow corner, over the release
+  target of +0.347 ns, and hold +0.048 ns at every corner. The core
+  reset's recovery, run 029's worst path, now has +1.610 ns, since the
+  repair after routing takes out repair buffers that only drive a buffer
+  beside them (run 030).
 - The sign-off: SIGNOFF OPEN with only the TopMetal2 density row open,
-  which is the check's fault (retried in run 029: the same single marker).
+  which is the check's fault (retried in run 030: the same single marker).
 - The project checks: floorplan, scan shift and capture, four-state reset,
   netlist BIST, macro input pin observation, pin rules, equivalence, clock
   report, decap, spares and static drop pass.
-- The hand-off models, within 5 ps of the block on every signal port at
-  every corner, and the views' pins, outline and pin order against release
-  1.2's.
+- The hand-off: `make handoff-check` passes, with the models within 5 ps
+  of the block on every signal port at every corner, the constraint views
+  within 0.5 ps of the block's own constraints, and the views' pins,
+  outline and pin order against release 1.2's.
 - Review rows P1, P2, P4 and P5 of release 1.3's plan.
 
 Open:
-- The release itself: ``make handoff-check`` misses on the constraint views
-  at the fast corner, where every `ring_` input stands 10.16 ps (setup) and
-  8.81 ps (hold) from the block's own constraints, against 10 ps. The
-  view's mean ring clock arrival and the sign-off's reference
-  register lie 10 ps apart; run 028 passed at 9.91 ps. The view's reference
-  must follow the block's own, and then a release run of its own.
-- Setup: +0.322 ns against the release target of +0.347 ns. The worst
-  paths are the core reset's release at registers with an asynchronous
-  reset, through a chain of repair buffers on the reset net (run 028); run
-  025 had +0.602 ns.
-- Core clock insertion delay: 2.698 ns mean at the registers at the slow
-  corner (2.482 to 2.874 ns), against release 1.2's 1.972 ns and the plan's
+- Core clock insertion delay: 2.696 ns mean at the registers at the slow
+  corner (2.483 to 2.871 ns), against release 1.2's 1.972 ns and the plan's
   1.70 ns. Three structures were judged at the clock tree stage (run 024),
   and run 025 reached 2.261 ns. The gated branches set the depth: the
   builder pads every register to the deepest gate's tree, and the twelve
@@ -112,18 +102,18 @@ Open:
   register, which changes only idle DIN.
 - The 128 FIFO mask pins are tied high, and no test reaches their faults.
 - Not run: LVS of the netlist with supply pins, the kit's extra DRC rules
-  on release 1.3's layout.
+  on release 1.3's layout, and flat timing of the block in a chip.
 
 ## Releases
 
 | release | commit | run | rebuilt by | note |
 |---|---|---|---|---|
+| 1.3 | `f257b03` | 030 | `make signoff SIGNOFF_ARGS=--record`, `make handoff`, `make handoff-check` at that commit | clock gates, bank pins held outside writes, core clock trunk: 65.59 mW against 83.39 |
 | 1.2 | `c649c47` | 020 | `make signoff SIGNOFF_ARGS=--record`, `make handoff`, `make eco-handoff-check` at that commit (or `make reference-views` from main) | metal-only change of 1.1: ID version 2, STEAL_AGE resets to 16 |
 | 1.1 | `d461583` | 019 | `make signoff SIGNOFF_ARGS=--record`, `make handoff`, `make handoff-check` at that commit | balanced clock trees, tie cells, scan enable tree |
 | 1.0 | `a355856` | 016 | `make signoff THREADS=8 SIGNOFF_ARGS=--record`, `make handoff-check` at that commit | first release |
 
-Release 1.3's sources (main, run 029 at `dda344d`) build with the same
-commands. Every release builds at 8 threads (`THREADS=8`, the default). The
+Every release builds at 8 threads (`THREADS=8`, the default). The
 releases' histories and explanations are in their run records and the
 integration notes.
 

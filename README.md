@@ -100,6 +100,10 @@ Open:
   reset, a FIFO collar's clear, the reorder gate's enable and the BIST end
   flag; the draw also sets aside three, among them the bank owner
   register, which changes only idle DIN.
+- Repair buffers: 11,230 in the final layout (`make cell-census`, run
+  030), 1,967 of them with another repair buffer as their only load; the
+  repair after routing takes out only those within 10 um of that load,
+  and the earlier stages' repairs none.
 - The 128 FIFO mask pins are tied high, and no test reaches their faults.
 - Not run: LVS of the netlist with supply pins, the kit's extra DRC rules
   on release 1.3's layout, and flat timing of the block in a chip.

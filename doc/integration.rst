@@ -189,8 +189,10 @@ balance your tree to the table below, not to release 1.2's.
    :alt: core clock tree of release 1.3
 
 The block's timing assumes the budgets below at its ports. They are
-referred to the mean clock arrival at the block's registers, so your side
-of each path is timed from the clock as it arrives inside the block.
+referred to the clock arrival at one register of each clock, the one
+nearest the mean arrival at the block's registers (the reference in the
+table above), so your side of each path is timed from the clock as it
+arrives inside the block.
 
 .. list-table::
    :header-rows: 1

@@ -477,74 +477,100 @@ trunk from the pin to the centre of the sinks and spreads from there:
   size follow at most 500 um apart up the trunk, which is routed on Metal4
   and Metal5 with a non-default rule of double width and double spacing.
   Three repeaters about 490 um apart put the tap 0.9 ns earlier than five
-  about 300 um apart (run 024).
+  about 300 um apart (run 024), and the tap's clock arrives at about
+  0.67 ns at the slow corner.
   The trunk's end, the tap, lies at the centre of the core clock's sinks as
   the placed database gives it, and the flow computes both ends by query.
 * Below the tap the tree builder builds one tree over every sink and every
   clock gate, from every buffer and inverter size of the library (buffers
   of drive 4 and up alone cost a third more power), with clusters of at
   most 8 sinks (the library's fanout limit of 8 holds on clock nets too),
-  and may copy a clock gate beside each cluster of its registers. The cluster diameter follows from the sink density in
-  the hub, about 5,000 registers in 0.62 mm2, where 8 sinks cover about
-  1,000 um2, so a cluster spans about 40 to 60 um.
+  and may copy a clock gate beside each cluster of its registers.
+* The builder places its cells up to 600 um apart. At 150 um, as in
+  release 1.3, it split the 1.8 by 2.4 mm spread of the sinks into 11 to
+  15 levels of two to four loads each, and the branches behind the gates
+  grew as deep. The six window slots of a bank, the FIFO's write data and
+  the lane data of the AGU, request and reorder stages are each clocked by
+  one gate over 64 to 73 registers spread over up to 0.9 by 1.5 mm, so the
+  builder reached such a gate up to 1.87 ns before its last register and
+  padded every other register to that depth (run 024). At 600 um the same
+  tree takes 8 to 11 levels, and the gated branches are shallower.
+* A cluster spans at most 80 um. In the hub, about 1,930 registers in
+  0.65 mm2, 8 sinks fill a square of about 52 um, so the count fills a
+  cluster first. The gated groups outside the hub are sparser (about one
+  register per 18,000 um2 for a window slot), and the wider span lets
+  their leaves take more than two or three sinks each.
 * ``dma_clk`` and ``ring_clk`` have few sinks near their pins and keep a
-  tree of the builder's, with the same cells.
+  tree of the builder's, with the same cells and settings.
 
-The tree of release 1.2 was built by the tree builder alone from the
-clock's pin. Its first two levels were single-drive inverters 470 um
-apart, and the gated branches were padded with inverter chains to match,
-so its insertion delay is about 2 ns at the slow corner (table below, from
-the clock report on release 1.2's routed layout). Laid out anew from the
-same sources, the builder gave 3.4 ns (run 022), which shows how far that
-structure is left to chance. The trunk takes the long wire from the pin on
-strong cells and a wide wire, and the insertion delay then follows the
-depth below the tap.
+Structures that place the gates elsewhere were judged at the clock tree
+stage on release 1.3's placement (run record of run 031). Copies of every
+gate beside each cluster of 8 registers remove the padding, but the copy's
+latch draws about 2.4 uW at 120 MHz whatever its enable, so the 1,000 to
+1,400 copies cost 3.3 to 4.4 mW and the trees 9 to 11 mW with them. Regional copies over up to 64 registers gave the builder more gated
+nets to build and balance, and came later. A tree of the flow's own above
+copied gates, balanced by padding, left 0.7 ns of skew. Each of these is
+in the run record with its figures.
 
 .. list-table:: Core clock insertion delay and skew at the registers (ns)
    :header-rows: 1
 
    * - Corner
-     - Release 1.2 (clock report)
-     - Run 022
-     - Release 1.3 target
+     - Release 1.2
+     - Release 1.3 (run 030)
+     - Release 1.4 aim
+     - Clock tree stage, 600 um (run 031)
    * - slow, arrival
      - 1.812 to 2.187 (mean 1.972)
-     - 3.012 to 3.495 (mean 3.194)
+     - 2.483 to 2.871 (mean 2.696)
      - mean at most 1.70
+     - 1.853 to 2.053 (mean 1.929)
    * - slow, skew
      - 0.375
-     - 0.483
-     - at most 0.35
+     - 0.388
+     - at most 0.30
+     - 0.200
    * - fast, arrival
      - 0.766 to 0.918 (mean 0.840)
-     - 1.257 to 1.428 (mean 1.320)
+     - 1.106 to 1.265 (mean 1.185)
      - mean at most 0.75
+     - 0.861 to 1.015 (mean 0.921)
    * - fast, skew
      - 0.152
-     - 0.171
+     - 0.159
      - at most 0.15
+     - 0.155
+
+The aim of 1.70 ns stays the plan's figure, but the clock tree stage puts
+the registers 0.23 ns later. The tap alone takes 0.67 ns, and the farthest
+sinks lie 1.4 mm beyond it, which the estimate's clock wire of 2.5 ohm and
+0.145 fF per um makes about 0.6 ns at the slow corner, ahead of two leaf
+levels. The figures at the clock tree stage came within 3 ps of the routed
+ones in release 1.3. ``dma_clk`` is aimed at no later than release 1.3's
+2.056 ns mean at the slow corner (1.44 ns at the clock tree stage), and
+``ring_clk`` at no later than 1.192 ns (1.00 ns).
 
 Each bank's macro clock comes from its own clock gate, and the bank's DOUT
-registers sit below a gate of their own. The macro must be clocked ahead of
-its DOUT registers at both corners. This clock lead adds to the read path's
-1.0 ns (section Budgets at the slow corner) and to the hold margin at the
-macro's inputs, while the S stage's 7.1 ns of setup can spare it. The tree
-builder balances clock gates against registers only and may hang a macro's
-gate deeper than its DOUT gate. Release 1.2 moved every bank's macro gate
-up to one buffer below the DOUT gate's level, which left the same two
-cells on both branches, so the macro's advance rested on their loads. The clock tree
-step now hangs each macro gate on the net that clocks its DOUT gate, beside
-the bank, so that the DOUT registers lie behind at least one more buffer,
-and the clock report fails a routed layout on which any bank leads by less
-than 0.02 ns at either corner. Release 1.2 has 0.155 to 0.371 ns at the
-slow corner and 0.041 to 0.134 ns at the fast one.
+registers sit below a gate of their own, which the builder may copy. The
+macro must be clocked ahead of its DOUT registers at both corners. This
+clock lead adds to the read path's 1.0 ns (section Budgets at the slow
+corner) and to the hold margin at the macro's inputs, while the S stage's
+7.1 ns of setup can spare it. The tree builder balances clock gates
+against registers only and may hang a macro's gate deeper than its DOUT
+gate. The clock tree step therefore hangs each macro gate on the nearest
+net of the same clock phase at least one repeater above the net that
+clocks the DOUT gate (or copy) nearest to it, beside the bank, and raises
+it by a further repeater while its lead at the tree stage is under 0.10 ns
+slow or 0.05 ns fast. The clock report fails a routed layout on which any
+bank leads by less than 0.02 ns at either corner. Release 1.3 has 0.171 to
+0.688 ns at the slow corner and 0.072 to 0.279 ns at the fast one, and the
+clock tree stage at 600 um gives 0.27 to 0.58 ns and 0.11 to 0.25 ns.
 
 The block's insertion delay is what the chip's clock tree balances to. A
-chip tree balanced to release 1.2 would clock this block's registers at
-other times, by 0.7 ns on the core clock at the slow corner in run 028, so
-the chip's tree must be balanced again to release 1.3's figures. The views
-carry them, and the integration notes list the earliest, mean and latest
-arrival for each clock and corner.
+chip tree balanced to release 1.3 would clock this block's core registers
+about 0.7 ns early at the slow corner, so the chip's tree must be balanced
+again to release 1.4's figures. The views carry them, and the integration
+notes list the earliest, mean and latest arrival for each clock and corner.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -552,7 +578,9 @@ Clock gating
 Every group of registers that the workload leaves idle for most cycles is
 clocked through a gate (``vmem_clock_gate``, the library's
 ``sg13g2_slgcp_1``) whose test input is ``scan_en``, so that scan shift
-clocks every gated register. The groups and their duties come from the
+clocks every gated register. The gates that clock a macro instead have
+their test input tied low and take ``scan_mode`` low into their enable, so
+that no macro is clocked in scan mode (section Test). The groups and their duties come from the
 sign-off workload on run 022's layout (run record on the power split).
 
 .. list-table:: Clock gates
@@ -563,9 +591,13 @@ sign-off workload on run 022's layout (run record on the power split).
      - Gate enable
      - Duty in the workload
    * - bank macro (9)
-     - the macro's clock
-     - any access, functional or BIST
+     - the macro's clock; test input tied low
+     - any access, functional or BIST, outside scan mode
      - 0.71
+   * - FIFO macro port (4, new)
+     - the clock of one port of one FIFO macro; test input tied low
+     - the port's MEN or its BIST MEN, outside scan mode
+     - 0.4 (estimate from the fill rate)
    * - bank DOUT (9)
      - 64 each
      - a read in the cycle before
@@ -690,6 +722,15 @@ known after reset in the four-state simulation.
      - 67.0 (release target at most 75.0)
      -
 
+Release 1.3 draws 65.59 mW (run 030): macros 30.21, clock tree 7.41,
+registers 13.45, repair buffers 10.33, other buffers 1.90 and logic 2.27.
+Release 1.4 aims at a clock tree of at most 6.0 mW and a total of at most
+65.59 mW. The shallower tree drops most of the padding cells, and the FIFO
+port gates stop the FIFO macros' clocks in cycles without an access. At the
+clock tree stage the three trees with their gates estimate 6.9 mW, against
+7.2 mW for release 1.3's trees on the same placement (run 031), so the
+6.0 mW aim is at risk.
+
 Test
 ----
 
@@ -712,14 +753,35 @@ on each ``core_clk`` chain, 623 on the ``dma_clk`` chain and 209 on the
    * - ``scan_in[9]``, ``scan_out[9]``
      - ``ring_clk``
 
-Every clock gate is a latch gate (sg13g2_slgcp_1) with ``scan_en`` on its
-test input. The SRAMs are tested by the BIST. Their functional inputs end at
+Every clock gate of registers is a latch gate (sg13g2_slgcp_1) with
+``scan_en`` on its test input. The SRAMs are tested by the BIST. Their functional inputs end at
 macro pins that scan cannot capture, and BIST bypasses them, so the steering
 and crossbar logic in front of them would otherwise be untested. Next to each
 macro (both ports of the FIFO macros included) the functional inputs are
 therefore compressed by XOR trees into a few observation flops. These flops
 are clocked only while ``scan_mode`` is 1, through a clock gate enabled by
 ``scan_mode``.
+
+The macros hold nothing that scan uses, and they stay idle in scan mode.
+Each bank's macro gate and each FIFO port's gate take ``scan_mode`` low
+into the enable and have the test input tied low, so while ``scan_mode`` is
+1 no macro clock toggles, in shift and in capture alike, whatever the
+chains put on the enables, addresses or BIST_EN pins. No access can then
+lie next to a BIST_EN change, and BIST_EN may toggle while the clocks stand
+still. The first capture edge after ``scan_en`` falls finds ``scan_mode``
+still at 1, so the macros are idle there too, and the observation flops
+capture the macro input nets as before. ``make scan-check`` watches every
+macro port in the shift simulation of the routed netlist. It counts each
+rising clock edge at which the port's enable (MEN, or BIST MEN while
+BIST_EN is 1) is 1 or unknown, and each BIST_EN change within one shift
+period of such an edge, and fails on any. Release 1.3's netlist fails it,
+with all 13 ports accessed.
+
+When ``scan_mode`` falls after a test, the registers ahead of the macro pins
+still hold what the chains left, and the first functional edges may access
+a macro with those values until the resets clear them. A scan test leaves
+the macros' contents undefined, and the block must be reset after it, as
+after power-up.
 
 Timing repair puts buffers and hold delay cells between the nets that the
 XOR trees watch and the macro pins, and the nets after them would not be

@@ -9,6 +9,8 @@ module vmem_scan_tb;
   localparam real SHIFT_PERIOD = 40.0;
   localparam int MARGIN = 8;
   localparam int RANDOM_BITS = 64;
+  localparam int SINGLE_PORT_MACROS = 9;
+  localparam int DUAL_PORT_MACROS = 2;
 
   // One tester clock drives every domain in shift
   logic shift_clk = 1'b0;
@@ -59,6 +61,7 @@ module vmem_scan_tb;
   int first_one [CHAINS];
   int cycles;
   int errors;
+  int macro_errors;
 
   // Build each chain's pattern from zeros, a walking one, alternating pairs
   // and a random tail
@@ -88,6 +91,10 @@ module vmem_scan_tb;
   initial begin
     int source;
     logic expected;
+    int single_port;
+    int dual_port_a;
+    int dual_port_b;
+    int busy_ports;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("chain_length_%0d=%%d", chain), length[chain])
@@ -134,10 +141,32 @@ module vmem_scan_tb;
                chain, length[chain], first_one[chain], checked[chain], mismatches[chain]);
       if (mismatches[chain] != 0 || first_one[chain] != length[chain] || checked[chain] == 0) errors++;
     end
-    if (errors == 0) begin
+
+    // Report each macro port, which must stay idle in shift
+    foreach (vmem_macro_watch_pkg::watches[index]) begin
+      automatic vmem_macro_watch_pkg::watch_t watch = vmem_macro_watch_pkg::watches[index];
+      $display("scan: macro %s port %s: %0d accesses, %0d BIST_EN changes next to an access",
+               watch.path, watch.port, watch.accesses, watch.changes);
+      if (watch.accesses != 0 || watch.changes != 0) busy_ports++;
+      if (watch.ports == 1) single_port++;
+      else if (watch.port == "A") dual_port_a++;
+      else dual_port_b++;
+    end
+    $display("scan: %0d single-port and %0d dual-port macros watched", single_port, dual_port_a);
+    if (single_port != SINGLE_PORT_MACROS || dual_port_a != DUAL_PORT_MACROS || dual_port_b != DUAL_PORT_MACROS) begin
+      $display("scan: %0d single-port and %0d dual-port macros expected, with every port watched",
+               SINGLE_PORT_MACROS, DUAL_PORT_MACROS);
+      macro_errors++;
+    end
+    if (busy_ports != 0) begin
+      $display("scan: %0d of %0d macro ports accessed in shift", busy_ports, vmem_macro_watch_pkg::watches.size());
+      macro_errors++;
+    end
+
+    if (errors == 0 && macro_errors == 0) begin
       $display("SCAN PASS");
     end else begin
-      $display("scan: %0d of %0d chains failed", errors, CHAINS);
+      if (errors != 0) $display("scan: %0d of %0d chains failed", errors, CHAINS);
       $display("SCAN FAIL");
       $fatal(1, "scan shift failed");
     end

@@ -12,7 +12,7 @@ CHECK_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 CHECK_SRAMS = tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
 CHECK_MODELS = $(CHECK_CELLS) tb/vmem_tb_fault_pkg.sv $(CHECK_SRAMS)
 
-.PHONY: netlist-checks scan-check scan-capture xcheck bist-netlist
+.PHONY: netlist-checks scan-check macro-watch-test scan-capture xcheck bist-netlist
 
 netlist-checks: scan-check scan-capture xcheck bist-netlist
 
@@ -56,13 +56,16 @@ define check_bad_run
 	fi
 endef
 
-# Scan shift through every chain
+# Scan shift through every chain, with every macro port held idle
 # The chain lengths come from tracing the netlist, held to the stitching
 # report where one exists. The bad case is a copy with chain 4 cut: the
-# tracer must refuse it, and its shift must fail with the real lengths.
+# tracer must refuse it, and its shift must fail on a chain with the real
+# lengths. The macro watch is bound into both shift runs and has its own
+# bad cases in macro-watch-test.
 SCAN_DIR = $(CHECK_DIR)/scan
+SCAN_BENCH = tests/scan/vmem_macro_watch.sv tests/scan/vmem_scan_tb.sv
 
-scan-check:
+scan-check: macro-watch-test
 	$(call check_netlist,$(SCAN_DIR),scan-check)
 	@if [ -f $(CHECK_STITCH_LOG) ]; then cp $(CHECK_STITCH_LOG) $(SCAN_DIR)/stitch.log; \
 	  else echo "scan-check: no stitching report at $(CHECK_STITCH_LOG), lengths from the trace alone"; rm -f $(SCAN_DIR)/stitch.log; fi
@@ -78,12 +81,35 @@ scan-check:
 	else \
 	  grep FAIL $(SCAN_DIR)/broken_trace.log; echo "scan-check: the tracer refused the broken chain, as it must"; \
 	fi
-	$(call check_list,$(SCAN_DIR)/broken.list,$(SCAN_DIR)/broken.v,tests/scan/vmem_scan_tb.sv)
+	$(call check_list,$(SCAN_DIR)/broken.list,$(SCAN_DIR)/broken.v,$(SCAN_BENCH))
 	$(call check_bad_run,scan-check,$(SCAN_DIR)/broken.log,-f $(SCAN_DIR)/broken.list -f $(SCAN_DIR)/chains.f --top vmem_scan_tb,SCAN PASS,SCAN FAIL)
-	$(call check_list,$(SCAN_DIR)/files.list,$(SCAN_DIR)/netlist.v,tests/scan/vmem_scan_tb.sv)
-	$(call check_run,scan-check,$(SCAN_DIR)/shift.log,-f $(SCAN_DIR)/files.list -f $(SCAN_DIR)/chains.f --top vmem_scan_tb,SCAN PASS)
-	@grep '^scan: chain' $(SCAN_DIR)/shift.log
-	@echo "scan-check: PASS"
+	@grep -qE '^scan: [0-9]+ of [0-9]+ chains failed' $(SCAN_DIR)/broken.log \
+	  || { echo "scan-check: the bad case failed, but on no chain"; echo "scan-check: FAIL"; exit 1; }
+	$(call check_list,$(SCAN_DIR)/files.list,$(SCAN_DIR)/netlist.v,$(SCAN_BENCH))
+
+	@# Show the chain and macro lines whatever the verdict
+	@echo "scan-check: started, log in $(SCAN_DIR)/shift.log"
+	@$(CHECK_SIM) -f $(SCAN_DIR)/files.list -f $(SCAN_DIR)/chains.f --top vmem_scan_tb > $(SCAN_DIR)/shift.log 2>&1; status=$$?; \
+	grep -E '^scan: (chain [0-9]+:|macro |[0-9]+ )' $(SCAN_DIR)/shift.log; \
+	if [ $$status -eq 0 ] && grep -qx 'SCAN PASS' $(SCAN_DIR)/shift.log; then \
+	  echo "scan-check: PASS"; \
+	else \
+	  grep -qx 'SCAN FAIL' $(SCAN_DIR)/shift.log || grep -v 'names an instance and a net' $(SCAN_DIR)/shift.log | tail -20; \
+	  echo "scan-check: FAIL"; exit 1; \
+	fi
+
+# Macro access watch on the SRAM models alone
+# Each port gets accesses and BIST_EN changes next to them and away from
+# them, and every watch must count what its port was given.
+WATCH_DIR = $(CHECK_DIR)/macro_watch
+
+macro-watch-test:
+	@mkdir -p $(WATCH_DIR)
+	@printf '%s\n' tb/vmem_tb_fault_pkg.sv $(CHECK_SRAMS) tests/scan/vmem_macro_watch.sv \
+	  tests/scan/vmem_macro_watch_tb.sv > $(WATCH_DIR)/files.list
+	$(call check_run,macro-watch-test,$(WATCH_DIR)/watch.log,-f $(WATCH_DIR)/files.list --top vmem_macro_watch_tb,WATCH PASS)
+	@grep -E '^watch: .* [0-9]+ accesses' $(WATCH_DIR)/watch.log
+	@echo "macro-watch-test: PASS"
 
 # Scan capture of faults ahead of the SRAM pins
 # Each run loads pseudo-random bits, captures once and unloads, with the

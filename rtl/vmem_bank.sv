@@ -49,13 +49,15 @@ module vmem_bank
     end
   end
 
-  // Clock the macro only for an access
-  assign macro_enable = men || bist.men;
+  // Clock the macro only for an access, and never in scan mode
+  // The macro holds no scan state, so shift and capture leave it idle with
+  // its clock stopped, whatever the shifting flops put on its enables.
+  assign macro_enable = (men || bist.men) && !scan_mode;
 
   vmem_clock_gate u_macro_gate (
     .clk         (clk),
     .enable      (macro_enable),
-    .test_enable (scan_en),
+    .test_enable (1'b0),
     .gated_clk   (macro_clk)
   );
 

@@ -60,6 +60,8 @@ module vmem_dma_fifo
   logic [WORD_BITS-1:0]       b_dout;
   logic [HALF-1:0]            a_bist_din;
   logic [HALF-1:0]            b_bist_din;
+  logic [1:0]                 a_macro_clk;
+  logic [1:0]                 b_macro_clk;
 
   // Port A on dma_clk
   vmem_dma_fifo_port u_port_a (
@@ -135,9 +137,26 @@ module vmem_dma_fifo
     assign b_bist_din[i] = (i % 2 == 0) ? b_bist.data_even : b_bist.data_odd;
   end
 
+  // Clock each macro port only for an access, and never in scan mode
+  for (genvar half = 0; half < 2; half++) begin : g_macro_gate
+    vmem_clock_gate u_a_gate (
+      .clk         (dma_clk),
+      .enable      ((a_men[half] || a_bist.men) && !scan_mode),
+      .test_enable (1'b0),
+      .gated_clk   (a_macro_clk[half])
+    );
+
+    vmem_clock_gate u_b_gate (
+      .clk         (core_clk),
+      .enable      ((b_men[half] || b_bist.men) && !scan_mode),
+      .test_enable (1'b0),
+      .gated_clk   (b_macro_clk[half])
+    );
+  end
+
   // Low word half
   vmem_sram_2p u_sram_low (
-    .a_clk       (dma_clk),
+    .a_clk       (a_macro_clk[0]),
     .a_men       (a_men[0]),
     .a_wen       (a_wen[0]),
     .a_ren       (a_ren[0]),
@@ -152,7 +171,7 @@ module vmem_dma_fifo
     .a_bist_addr (a_bist.addr),
     .a_bist_din  (a_bist_din),
     .a_bist_mask ('1),
-    .b_clk       (core_clk),
+    .b_clk       (b_macro_clk[0]),
     .b_men       (b_men[0]),
     .b_wen       (b_wen[0]),
     .b_ren       (b_ren[0]),
@@ -171,7 +190,7 @@ module vmem_dma_fifo
 
   // High word half
   vmem_sram_2p u_sram_high (
-    .a_clk       (dma_clk),
+    .a_clk       (a_macro_clk[1]),
     .a_men       (a_men[1]),
     .a_wen       (a_wen[1]),
     .a_ren       (a_ren[1]),
@@ -186,7 +205,7 @@ module vmem_dma_fifo
     .a_bist_addr (a_bist.addr),
     .a_bist_din  (a_bist_din),
     .a_bist_mask ('1),
-    .b_clk       (core_clk),
+    .b_clk       (b_macro_clk[1]),
     .b_men       (b_men[1]),
     .b_wen       (b_wen[1]),
     .b_ren       (b_ren[1]),

@@ -220,15 +220,14 @@ estimate_parasitics -placement
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
-# Clock every bank macro ahead of its DOUT registers
-# The tree builder balances clock gates against registers only, and hangs
-# each bank macro's clock gate two or three buffers below the level of its
-# bank's DOUT gate, so a macro's lead over its registers is left to chance
-# (bank 0's was 3 ps at the fast corner in run 012). Each macro gate is
-# hung on the net that clocks its DOUT gate, beside the bank, so that the
-# DOUT registers lie behind at least one more buffer than the macro. Moved
-# to a net of the same depth elsewhere in the tree, a gate could end up
-# 1 mm from its driver, and bank 2 then trailed by 31 ps at the fast corner.
+# Clock every macro port ahead of its DOUT registers
+# The tree builder balances clock gates against registers only, and may
+# hang a macro's clock gate below the level of its DOUT registers' gate, so
+# a macro's lead over its registers is left to chance (bank 0's was 3 ps at
+# the fast corner in run 012). Each macro gate, the banks' and each FIFO
+# port's, goes at least one repeater above the net that clocks its nearest
+# DOUT gate, beside the macro, so that the DOUT registers lie behind at
+# least one more cell than the macro.
 
 proc repeater_input {inst} {
   foreach iterm [$inst getITerms] {
@@ -270,11 +269,11 @@ proc clock_depth {iterm} {
   return $depth
 }
 
-# The registers whose data pins a macro's outputs reach through repeaters
-proc read_registers {macro} {
+# The registers whose data pins one port's outputs reach through repeaters
+proc read_registers {macro port} {
   set nets {}
   foreach iterm [$macro getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [string match "${port}_DOUT*" [[$iterm getMTerm] getName]]} {
       lappend nets [$iterm getNet]
     }
   }
@@ -295,6 +294,11 @@ proc read_registers {macro} {
   lsort -unique $registers
 }
 
+# A port's functional and BIST clock pins
+proc port_clock_pins {macro port} {
+  list [$macro findITerm ${port}_CLK] [$macro findITerm ${port}_BIST_CLK]
+}
+
 # Rising clock arrival at a pin, midway between early and late
 proc rise_arrival {iterm corner} {
   set pin [timing_pin $iterm]
@@ -305,116 +309,85 @@ proc rise_arrival {iterm corner} {
   expr {($early + $late) / 2.0}
 }
 
-# Mean arrival at the read registers less the macro's
-proc macro_lead {macro registers corner} {
+# Mean arrival at the read registers less the macro port's
+proc macro_lead {macro port registers corner} {
   set sum 0.0
   foreach register $registers {
     set sum [expr {$sum + [rise_arrival [lindex [clock_pins $register register] 0] $corner]}]
   }
-  set macro_pin [lindex [clock_pins $macro register] 0]
-  expr {$sum / [llength $registers] - [rise_arrival $macro_pin $corner]}
+  expr {$sum / [llength $registers] - [rise_arrival [$macro findITerm ${port}_CLK] $corner]}
 }
 
-# Find each bank macro's gate, read registers and their gate
-# The single-port macros are the banks.
-set banks {}
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
-    continue
+
+# Find each macro port's gate, read registers and the gates ahead of them
+# The builder may copy a macro's gate and clock the BIST clock pin from the
+# copy, so both clock pins of a port go back onto one gate first.
+set ports {}
+set macros [lsearch -all -inline -regexp [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] {.}]
+foreach inst $macros {
+  foreach port {A B} {
+    if {[$inst findITerm ${port}_CLK] eq "NULL"} {
+      continue
+    }
+    lassign [port_clock_pins $inst $port] clock_pin bist_pin
+    if {[$bist_pin getNet] ne [$clock_pin getNet]} {
+      set keep [clock_source $clock_pin]
+      set other [clock_source $bist_pin]
+      set move $bist_pin
+      if {[string match clone_* [$keep getName]] && ![string match clone_* [$other getName]]} {
+        lassign [list $other $keep $clock_pin] keep other move
+      }
+      set net [[lindex [port_clock_pins $inst $port] [expr {$move eq $clock_pin ? 1 : 0}]] getNet]
+      $move disconnect
+      $move connect $net
+      set other_net [observe_output $other]
+      if {[input_loads $other_net] == 0} {
+        puts "cts: [$other getName] clocked one pin of [$inst getName] port $port alone and is taken out"
+        odb::dbInst_destroy $other
+        odb::dbNet_destroy $other_net
+      }
+    }
+    set registers [read_registers $inst $port]
+    set gate [clock_source $clock_pin]
+    set register_gates [lsort -unique [lmap register $registers {clock_source [lindex [clock_pins $register register] 0]}]]
+    if {[llength $registers] == 0 || $gate eq "" || [[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [llength $register_gates] == 0} {
+      error "cts: [$inst getName] port $port has [llength $registers] read registers and no gate of its own ahead of its clock or of them"
+    }
+    lappend ports [list $inst $port $registers $gate $register_gates]
   }
-  set registers [read_registers $inst]
-  set gates [lsort -unique [lmap pin [clock_pins $inst register] {clock_source $pin}]]
-  set register_gates [lsort -unique [lmap register $registers {clock_source [lindex [clock_pins $register register] 0]}]]
-  if {[llength $registers] == 0 || [llength $gates] != 1 || [llength $register_gates] != 1} {
-    error "cts: [$inst getName] has [llength $registers] read registers, [llength $gates] clock gates and [llength $register_gates] gates ahead of the registers, where one of each gate is needed"
-  }
-  lappend banks [list $inst $registers [lindex $gates 0] [lindex $register_gates 0]]
 }
-puts "cts: [llength $banks] bank macros with their read registers"
+puts "cts: [llength $ports] macro ports with their read registers"
 
 # Measure the leads as built
 set leads [dict create]
-foreach bank $banks {
-  lassign $bank macro registers
+foreach entry $ports {
+  lassign $entry macro port registers
   foreach corner {slow fast} {
-    dict set leads [$macro getName] $corner [macro_lead $macro $registers $corner]
+    dict set leads "[$macro getName] $port" $corner [macro_lead $macro $port $registers $corner]
   }
 }
 
-# Count the buffers from each DOUT gate's level down to its macro gate
-set spans {}
-foreach bank $banks {
-  lassign $bank macro registers gate register_gate
-  lappend spans [expr {[clock_depth [lindex [clock_pins $gate any] 0]] - [clock_depth [lindex [clock_pins $register_gate any] 0]]}]
+# The net one repeater above a net, or "" at the top of the builder's tree
+proc parent_net {net} {
+  set driver [observe_driver $net]
+  if {$driver eq "" || ![repeater $driver] || [$driver getPlacementStatus] eq "FIRM"} {
+    return ""
+  }
+  return [[repeater_input $driver] getNet]
 }
-puts "cts: bank macro gates lie [join [lsort -integer -unique $spans] {, }] buffers below their DOUT gates"
 
-# Hang each macro gate on its DOUT gate's clock net
-set moved 0
-foreach bank $banks {
-  lassign $bank macro registers gate register_gate
+# Hang a gate's clock input on a net, and take out buffers left idle
+proc hang_gate {gate net} {
   set gate_pin [lindex [clock_pins $gate any] 0]
   set old_net [$gate_pin getNet]
-  set net [[lindex [clock_pins $register_gate any] 0] getNet]
   if {$net eq $old_net} {
-    continue
-  }
-  set loads [input_loads $net]
-
-  # Take the nearest sibling net under the same buffer when this one is full
-  if {$loads >= $cts_cluster_size} {
-    lassign [$gate getLocation] gate_x gate_y
-    set parent [[repeater_input [observe_driver $net]] getNet]
-    set best ""
-    foreach iterm [$parent getITerms] {
-      set sibling_driver [$iterm getInst]
-      if {![$iterm isInputSignal] || ![repeater $sibling_driver]} {
-        continue
-      }
-      set sibling [observe_output $sibling_driver]
-      if {[input_loads $sibling] >= $cts_cluster_size} {
-        continue
-      }
-      lassign [$sibling_driver getLocation] x y
-      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $sibling
-        set best_distance $distance
-      }
-    }
-
-    # Add a sibling buffer when every net at that level is full
-    if {$best eq "" && [input_loads $parent] < $cts_cluster_size} {
-      set full_driver [observe_driver $net]
-      set sibling_driver [odb::dbInst_create $block [$full_driver getMaster] "[$full_driver getName]_bank"]
-      set best [odb::dbNet_create $block "[$net getName]_bank"]
-      [repeater_input $sibling_driver] connect $parent
-      [$sibling_driver getFirstOutput] connect $best
-      lassign [$full_driver getLocation] x y
-      $sibling_driver setLocation $x $y
-      $sibling_driver setPlacementStatus PLACED
-      puts "cts: [$sibling_driver getName] added beside [$full_driver getName]"
-    }
-    if {$best eq ""} {
-      error "cts: [$net getName], its siblings and their driver's net have $cts_cluster_size loads each, so the gate of [$macro getName] cannot join them"
-    }
-    puts "cts: [$net getName] is full, [$best getName] under the same buffer takes the gate of [$macro getName]"
-    set net $best
-    set loads [input_loads $net]
+    return
   }
   $gate_pin disconnect
   $gate_pin connect $net
-  incr moved
-  lassign [$gate getLocation] gate_x gate_y
-  lassign [[observe_driver $net] getLocation] driver_x driver_y
-  puts [format "cts: %s moved from %s to %s (%d loads), %.1f um from its driver" [$gate getName] \
-    [$old_net getName] [$net getName] [expr {$loads + 1}] \
-    [expr {(abs($gate_x - $driver_x) + abs($gate_y - $driver_y)) / double($dbu)}]]
-
-  # Take out buffers left with nothing to drive
   while {[input_loads $old_net] == 0} {
     set driver [observe_driver $old_net]
-    if {$driver eq "" || ![repeater $driver]} {
+    if {$driver eq "" || ![repeater $driver] || [$driver getPlacementStatus] eq "FIRM"} {
       break
     }
     set next_net [[repeater_input $driver] getNet]
@@ -424,22 +397,90 @@ foreach bank $banks {
     set old_net $next_net
   }
 }
+
+# The lowest net above a start net, of the same clock phase, that has room
+# for one more load
+proc open_net_above {net} {
+  global cts_cluster_size
+  set inverted 0
+  while {[set driver [observe_driver $net]] ne "" && [repeater $driver] && [$driver getPlacementStatus] ne "FIRM"} {
+    if {[string match *_inv_* [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[repeater_input $driver] getNet]
+    if {!$inverted && [input_loads $net] < $cts_cluster_size} {
+      return $net
+    }
+  }
+  return ""
+}
+
+# Hang each macro gate above the clock net of its nearest DOUT gate
+# A macro gate on the net of a DOUT gate copy would meet its registers'
+# clock at the same depth, so it goes at least one repeater higher, and
+# one more wherever the lead stays under the aim at either corner.
+set moved 0
+foreach entry $ports {
+  lassign $entry macro port registers gate register_gates
+  lassign [$gate getLocation] gate_x gate_y
+  set best ""
+  foreach register_gate $register_gates {
+    lassign [$register_gate getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $register_gate
+      set best_distance $distance
+    }
+  }
+  set net [open_net_above [[lindex [clock_pins $best any] 0] getNet]]
+  if {$net eq ""} {
+    puts "cts: no net above the DOUT gate [$best getName] of [$macro getName] port $port has room, its gate stays"
+    continue
+  }
+  hang_gate $gate $net
+  incr moved
+  lassign [[observe_driver $net] getLocation] driver_x driver_y
+  puts [format "cts: %s hung on %s (%d loads), %.1f um from its driver" [$gate getName] \
+    [$net getName] [input_loads $net] [expr {(abs($gate_x - $driver_x) + abs($gate_y - $driver_y)) / double($dbu)}]]
+}
 estimate_parasitics -placement
+for {set round 0} {$round < 3} {incr round} {
+  set raised 0
+  foreach entry $ports {
+    lassign $entry macro port registers gate
+    if {[macro_lead $macro $port $registers slow] >= $macro_lead_aim(slow)
+        && [macro_lead $macro $port $registers fast] >= $macro_lead_aim(fast)} {
+      continue
+    }
+    set net [open_net_above [[lindex [clock_pins $gate any] 0] getNet]]
+    if {$net eq ""} {
+      continue
+    }
+    hang_gate $gate $net
+    puts "cts: [$gate getName] raised to [$net getName] for its lead"
+    incr raised
+  }
+  if {$raised == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
 
 # Report the leads before and after the move
 set file [open $report_dir/cts_macro_lead.txt w]
-puts $file [format "%-40s %-6s %10s %10s" macro corner before_ns after_ns]
-foreach bank $banks {
-  lassign $bank macro registers
+puts $file [format "%-46s %-4s %-6s %10s %10s" macro port corner before_ns after_ns]
+foreach entry $ports {
+  lassign $entry macro port registers
   foreach corner {slow fast} {
-    set line [format "%-40s %-6s %10.3f %10.3f" [$macro getName] $corner \
-      [dict get $leads [$macro getName] $corner] [macro_lead $macro $registers $corner]]
+    set line [format "%-46s %-4s %-6s %10.3f %10.3f" [$macro getName] $port $corner \
+      [dict get $leads "[$macro getName] $port" $corner] [macro_lead $macro $port $registers $corner]]
     puts $file $line
     puts "cts: lead $line"
   }
 }
 close $file
-puts "cts: $moved bank macro gates moved up"
+puts "cts: $moved macro gates hung above their DOUT gates"
+
 
 # Report the tree before repair
 report_clock_skew -digits 3 > $report_dir/cts_skew.txt

@@ -67,7 +67,15 @@ set cts_root_cell sg13g2_buf_16
 set cts_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 50.0
-set cts_buffer_distance 150.0
+# Tree cells up to 600 um apart: at 150 um the tree below the tap took 11 to
+# 15 levels of two to four loads, and the padding behind the gates put the
+# core registers at 2.69 ns; at 600 um they arrived at 1.93 ns on the same
+# placement.
+set cts_buffer_distance 600.0
+# Each macro port's clock lead over its DOUT registers aimed at by the tree
+# step; the clock report fails a routed lead under 0.02 ns
+set macro_lead_aim(slow) 0.10
+set macro_lead_aim(fast) 0.05
 
 # Timing repair
 # The SRAM inputs need up to 1.05 ns of hold at the slow corner, and a

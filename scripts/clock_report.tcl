@@ -117,45 +117,60 @@ foreach corner {slow fast} {
   }
 }
 
-# Compare each bank's macro clock with its DOUT registers
+# Compare each macro port's clock with its DOUT registers
 # A positive lead means that the macro is clocked before the registers
-# that capture its read data.
+# that capture its read data. Each FIFO macro holds one half of the word,
+# so its port's registers are that half of the port's DOUT register.
+set macro_ports {}
+for {set bank 0} {$bank < 9} {incr bank} {
+  lappend macro_ports [list "bank $bank" "g_bank\[$bank\].u_bank.u_sram.u_macro/A_CLK" "g_bank\\\[$bank\\\].u_bank.dout_q*" 0 63]
+}
+foreach {half low} {low 0 high 32} {
+  foreach {port side} {A a B b} {
+    lappend macro_ports [list "FIFO $half $port" "u_dma_bridge.u_dma_fifo.u_sram_$half.u_macro/${port}_CLK" \
+      "u_dma_bridge.u_dma_fifo.u_port_$side.dout_q*" $low [expr {$low + 31}]]
+  }
+}
 puts $report ""
-puts $report [format "%-6s %-5s %10s %12s %10s" bank corner macro_ns dout_mean_ns lead_ns]
+puts $report [format "%-12s %-5s %10s %12s %10s" port corner macro_ns dout_mean_ns lead_ns]
 set leads {}
 foreach corner {slow fast} {
-  for {set bank 0} {$bank < 9} {incr bank} {
-    set macro_pin "g_bank\[$bank\].u_bank.u_sram.u_macro/A_CLK"
+  foreach entry $macro_ports {
+    lassign $entry label macro_pin pattern first last
     if {![info exists arrival($corner,$macro_pin)]} {
       error "clock report: no arrival at $macro_pin"
     }
     set values {}
     foreach pin $registers {
       set name [get_full_name $pin]
-      if {[string match "g_bank\\\[$bank\\\].u_bank.dout_q*" $name] && [info exists arrival($corner,$name)]} {
-        lappend values $arrival($corner,$name)
+      if {![string match $pattern $name] || ![info exists arrival($corner,$name)]} {
+        continue
       }
+      if {![regexp {dout_q\[(\d+)\]} $name match index] || $index < $first || $index > $last} {
+        continue
+      }
+      lappend values $arrival($corner,$name)
     }
-    if {[llength $values] == 0} {
-      error "clock report: no DOUT registers found for bank $bank"
+    if {[llength $values] != $last - $first + 1} {
+      error "clock report: [llength $values] DOUT registers found for $label, where [expr {$last - $first + 1}] are needed"
     }
     lassign [spread $values] low mean high skew
     set lead [expr {$mean - $arrival($corner,$macro_pin)}]
     lappend leads $lead
-    set line [format "%-6d %-5s %10.3f %12.3f %10.3f" $bank $corner $arrival($corner,$macro_pin) $mean $lead]
+    set line [format "%-12s %-5s %10.3f %12.3f %10.3f" $label $corner $arrival($corner,$macro_pin) $mean $lead]
     puts $report $line
-    puts "clock report: bank $line"
+    puts "clock report: $line"
   }
 }
 close $report
 puts [format "clock report: macro lead over the DOUT registers %.3f to %.3f ns, table in %s" \
   [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $out_file]
 
-# Fail on a bank whose macro does not lead its DOUT registers
+# Fail on a macro port that does not lead its DOUT registers
 set min_lead 0.02
 set least [tcl::mathfunc::min {*}$leads]
 if {$least < $min_lead} {
-  puts [format "clock report: FAIL, a bank macro leads its DOUT registers by %.3f ns, under %.3f ns" $least $min_lead]
+  puts [format "clock report: FAIL, a macro port leads its DOUT registers by %.3f ns, under %.3f ns" $least $min_lead]
   exit 1
 }
-puts [format "clock report: every bank macro leads its DOUT registers by at least %.3f ns" $min_lead]
+puts [format "clock report: every macro port leads its DOUT registers by at least %.3f ns" $min_lead]

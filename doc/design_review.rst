@@ -19,7 +19,14 @@ quiet bank pins), which worked hold and the macro clock lead with the new
 tree, scan shift through every gate, gated registers written in the first
 cycle after each reset, a store and a load to one row in consecutive
 cycles, a fill and a load on one bank in one cycle, BIST through all
-eleven macros, and the block's insertion delay at the chip. Each row gives the
+eleven macros, and the block's insertion delay at the chip. Q1 to Q5 come
+from a review of release 1.4's plan (the core tree's spacing and leaves, and
+the macros held idle in scan mode), which worked hold at the fast corner at
+the macro inputs and DOUT registers, the macro clock lead at both corners,
+every gate copy's enables, scan shift through every gate and the first
+capture cycle at a bank and a FIFO macro, BIST after a scan test and after
+each reset alone, a gated register written in the first cycle after each
+reset, and the block's new insertion delay at the chip. Each row gives the
 failing case, its severity, the change that followed, and what covers it
 now: a testbench run (``test=...`` with the task or check inside it), a
 netlist check (``make scan-check``, ``make xcheck``, ``make bist-netlist``),
@@ -534,3 +541,57 @@ in every run (see the plan, section Testbench runs).
        than 0.02 ns at either corner.
      - ``make clock-report``, which fails its bad case (a lead of -2.08 ns)
        and passes run 028 (0.068 ns or more at the fast corner).
+   * - Q1
+     - The new FIFO port gates put each FIFO macro's clock behind a gate, as
+       its DOUT registers already are, but the tree step's lead rule and the
+       clock report covered the banks only. At the tree stage the high
+       macro's port B trailed its DOUT registers by 37 ps slow and 28 ps
+       fast, which comes off port B's read path of about 0.73 ns.
+     - medium
+     - The tree step hangs and raises the gate of every macro port, the 9
+       banks and both ports of both FIFO macros, above its DOUT registers'
+       nearest gate, and the clock report fails any of the 13 ports that
+       leads by less than 0.02 ns.
+     - ``make clock-report`` on the release run's layout, and its bad case.
+   * - Q2
+     - The builder may copy a macro's gate as well as a register's. At the
+       tree stage both FIFO port B macros had their functional clock on a
+       copy and their BIST clock on the original gate, and a copied bank
+       gate would stop the tree step.
+     - medium
+     - After the builder, the tree step puts both clock pins of every macro
+       port back on one gate and takes out a copy left without a load, then
+       fails if a port still has no gate of its own.
+     - The tree step's log on every run; the clock report.
+   * - Q3
+     - Leaving scan mode with the core reset released, the first functional
+       edge can access a macro right after the chains set its BIST_EN, since
+       the registers ahead of the pins hold chain data until the resets
+       clear them.
+     - low
+     - The integration notes give the exit from scan test: with
+       ``scan_mode`` at 1 and ``scan_en`` at 0, assert the core and DMA
+       resets and give every clock two pulses, which clears the pin and bus
+       registers while the macro gates stay off, then lower ``scan_mode``
+       with the resets held. The macros' contents are not defined after a
+       scan test in any case.
+     - Integration notes, section Test. Not simulated.
+   * - Q4
+     - The plan's insertion figures came from release 1.3's placement, and
+       the fast corner's aims (mean 0.75 ns, skew 0.15 ns) were missed there
+       without a word.
+     - low
+     - The plan states every aim that the tree stage misses, and the chip's
+       figures come only from the routed release 1.4 layout.
+     - Plan, section Clock trees; integration notes, section Clocks.
+   * - Q5
+     - The plan's reasons contradicted its own numbers: an 80 um cluster
+       holds about 0.36 window slot register, not two or three; 1,000 to
+       1,400 copies at 2.4 uW are 2.4 to 3.4 mW; the builder's copies were
+       not bounded; and a FIFO macro draws no energy on a clock edge without
+       an access (kit Liberty), so the port gates save nothing but the pin.
+     - low
+     - The plan keeps clusters of 50 um, gives the copies' measured power
+       with their outputs, gives the builder's copy count from the tree
+       step, and keeps the FIFO port gates for scan alone.
+     - Plan, sections Clock trees and Power.

@@ -495,19 +495,24 @@ trunk from the pin to the centre of the sinks and spreads from there:
   builder reached such a gate up to 1.87 ns before its last register and
   padded every other register to that depth (run 024). At 600 um the same
   tree takes 8 to 11 levels, and the gated branches are shallower.
-* A cluster spans at most 80 um. In the hub, about 1,930 registers in
-  0.65 mm2, 8 sinks fill a square of about 52 um, so the count fills a
-  cluster first. The gated groups outside the hub are sparser (about one
-  register per 18,000 um2 for a window slot), and the wider span lets
-  their leaves take more than two or three sinks each.
+* A cluster spans at most 50 um. In the hub, about 1,930 registers in
+  0.65 mm2, 8 sinks fill a square of about 52 um. A span of 80 um saved
+  about 600 leaf cells but put the leaf wires into the band's channel
+  mouths, where global routing then overflowed four times as often (834
+  congested areas against 203 on release 1.3's placement, run 031).
+* The builder may copy a register gate beside each cluster of its
+  registers, and the clock tree step's log counts the copies. Where it copies a
+  macro's gate and leaves the two clock pins of one port (CLK and BIST_CLK)
+  on different copies, the clock tree step puts both back on one gate.
 * ``dma_clk`` and ``ring_clk`` have few sinks near their pins and keep a
   tree of the builder's, with the same cells and settings.
 
 Structures that place the gates elsewhere were judged at the clock tree
 stage on release 1.3's placement (run record of run 031). Copies of every
-gate beside each cluster of 8 registers remove the padding, but the copy's
-latch draws about 2.4 uW at 120 MHz whatever its enable, so the 1,000 to
-1,400 copies cost 3.3 to 4.4 mW and the trees 9 to 11 mW with them. Regional copies over up to 64 registers gave the builder more gated
+gate beside each cluster of 8 registers remove the padding, but a copy's
+latch draws about 2.4 uW at 120 MHz whatever its enable, and the 1,000 to
+1,400 copies drew 3.3 to 4.4 mW with their output nets, so the trees came
+to 9 to 11 mW. Regional copies over up to 64 registers gave the builder more gated
 nets to build and balance, and came later. A tree of the flow's own above
 copied gates, balanced by padding, left 0.7 ns of skew. Each of these is
 in the run record with its figures.
@@ -519,52 +524,68 @@ in the run record with its figures.
      - Release 1.2
      - Release 1.3 (run 030)
      - Release 1.4 aim
-     - Clock tree stage, 600 um (run 031)
+     - Tree stage, 1.3's placement
+     - Tree stage, 1.4's placement
    * - slow, arrival
      - 1.812 to 2.187 (mean 1.972)
      - 2.483 to 2.871 (mean 2.696)
      - mean at most 1.70
-     - 1.853 to 2.053 (mean 1.929)
+     - 1.851 to 2.024 (mean 1.935)
+     - 2.233 to 2.701 (mean 2.374)
    * - slow, skew
      - 0.375
      - 0.388
      - at most 0.30
-     - 0.200
+     - 0.174
+     - 0.468
    * - fast, arrival
      - 0.766 to 0.918 (mean 0.840)
      - 1.106 to 1.265 (mean 1.185)
      - mean at most 0.75
-     - 0.861 to 1.015 (mean 0.921)
+     - mean 0.946
+     - mean 1.105
    * - fast, skew
      - 0.152
      - 0.159
      - at most 0.15
-     - 0.155
+     - 0.151
+     - 0.224
 
-The aim of 1.70 ns stays the plan's figure, but the clock tree stage puts
-the registers 0.23 ns later. The tap alone takes 0.67 ns, and the farthest
-sinks lie 1.4 mm beyond it, which the estimate's clock wire of 2.5 ohm and
-0.145 fF per um makes about 0.6 ns at the slow corner, ahead of two leaf
-levels. The figures at the clock tree stage came within 3 ps of the routed
-ones in release 1.3. ``dma_clk`` is aimed at no later than release 1.3's
-2.056 ns mean at the slow corner (1.44 ns at the clock tree stage), and
-``ring_clk`` at no later than 1.192 ns (1.00 ns).
+The aims of 1.70 ns and 0.75 ns stay the plan's figures, but the clock
+tree stage misses every one of them on release 1.4's own placement, and
+the skew aims too. The tap alone takes 0.67 ns, and the farthest sinks lie
+1.4 mm beyond it, which the estimate's clock wire of 2.5 ohm and 0.145 fF
+per um makes about 0.6 ns at the slow corner, ahead of two leaf levels.
+Release 1.4's netlist also placed differently from release 1.3's (its
+write crossbar came out of synthesis 450 cells smaller), and the same
+settings gave its registers 0.44 ns later. On that placement release
+1.3's settings put them at 3.96 ns. The latest registers are the DOUT
+registers of banks 7 and 8, which the read path can spare. The figures at
+the clock tree stage came within 3 ps of the routed ones in release 1.3,
+and the release run's clock report gives the figures that count.
+``dma_clk`` is aimed at no later than release 1.3's 2.056 ns mean at the
+slow corner, and ``ring_clk`` at no later than its 1.192 ns. At the clock
+tree stage they come to 1.47 and 1.24 ns, where release 1.3's trees read
+2.38 and 1.29 ns on its own placement.
 
-Each bank's macro clock comes from its own clock gate, and the bank's DOUT
-registers sit below a gate of their own, which the builder may copy. The
-macro must be clocked ahead of its DOUT registers at both corners. This
-clock lead adds to the read path's 1.0 ns (section Budgets at the slow
-corner) and to the hold margin at the macro's inputs, while the S stage's
-7.1 ns of setup can spare it. The tree builder balances clock gates
-against registers only and may hang a macro's gate deeper than its DOUT
-gate. The clock tree step therefore hangs each macro gate on the nearest
-net of the same clock phase at least one repeater above the net that
-clocks the DOUT gate (or copy) nearest to it, beside the bank, and raises
-it by a further repeater while its lead at the tree stage is under 0.10 ns
-slow or 0.05 ns fast. The clock report fails a routed layout on which any
-bank leads by less than 0.02 ns at either corner. Release 1.3 has 0.171 to
-0.688 ns at the slow corner and 0.072 to 0.279 ns at the fast one, and the
-clock tree stage at 600 um gives 0.27 to 0.58 ns and 0.11 to 0.25 ns.
+Each bank's macro clock comes from its own clock gate, and so does each
+port of each FIFO macro, while the macro's DOUT registers sit below a gate
+of their own, which the builder may copy. The macro must be clocked ahead
+of its DOUT registers at both corners. This clock lead adds to the read
+path's 1.0 ns (section Budgets at the slow corner) and to the hold margin
+at the macro's inputs, while the S stage's 7.1 ns of setup can spare it.
+The tree builder balances clock gates against registers only and may hang
+a macro's gate deeper than its DOUT gate. The clock tree step therefore
+hangs each macro port's gate on the nearest net of the same clock phase at
+least one repeater above the net that clocks the DOUT gate (or copy)
+nearest to it, beside the macro, and raises it by a further repeater while
+its lead at the tree stage is under 0.10 ns slow or 0.05 ns fast. The
+clock report fails a routed layout on which any of the 13 macro ports
+leads by less than 0.02 ns at either corner. Release 1.3 had 0.171 to
+0.688 ns on the banks at the slow corner and 0.072 to 0.279 ns at the
+fast one, but its FIFO low macro's port B led by only 0.004 ns at the
+fast corner. On release 1.4's placement the tree stage gives every port
+0.23 to 0.71 ns slow and 0.10 to 0.33 ns fast.
 
 The block's insertion delay is what the chip's clock tree balances to. A
 chip tree balanced to release 1.3 would clock this block's core registers
@@ -597,7 +618,7 @@ sign-off workload on run 022's layout (run record on the power split).
    * - FIFO macro port (4, new)
      - the clock of one port of one FIFO macro; test input tied low
      - the port's MEN or its BIST MEN, outside scan mode
-     - 0.4 (estimate from the fill rate)
+     - not measured
    * - bank DOUT (9)
      - 64 each
      - a read in the cycle before
@@ -725,10 +746,11 @@ known after reset in the four-state simulation.
 Release 1.3 draws 65.59 mW (run 030): macros 30.21, clock tree 7.41,
 registers 13.45, repair buffers 10.33, other buffers 1.90 and logic 2.27.
 Release 1.4 aims at a clock tree of at most 6.0 mW and a total of at most
-65.59 mW. The shallower tree drops most of the padding cells, and the FIFO
-port gates stop the FIFO macros' clocks in cycles without an access. At the
-clock tree stage the three trees with their gates estimate 6.9 mW, against
-7.2 mW for release 1.3's trees on the same placement (run 031), so the
+65.59 mW. The shallower tree drops most of the padding cells. A FIFO macro
+draws no energy on a clock edge without an access (kit Liberty), so the
+FIFO port gates are there for scan alone. At the clock tree stage the
+three trees with their gates estimate 6.8 mW on release 1.4's placement,
+against 7.2 mW for release 1.3's trees on its own (run 031), so the
 6.0 mW aim is at risk.
 
 Test

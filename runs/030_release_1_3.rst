@@ -140,3 +140,28 @@ release 1.2's, the supply netlist and the routing to the abstract.
 
 Not run: LVS of the netlist with supply pins, the kit's extra DRC rules,
 and any flat timing of the block in a chip.
+
+What release 1.3 closed
+-----------------------
+
+- Power on the sign-off workload: 65.59 mW at the slow corner, 21% below
+  release 1.2's 83.39 mW and under the release target of 75.0 mW. The split
+  by group and clock, and the causes measured first, are in runs 023, 029
+  and 030.
+- Clock tree power 7.41 mW, below release 1.2's 8.99 mW.
+- Every bank macro leads its DOUT registers at both corners, by at least
+  0.072 ns, and the clock report fails a lead under 0.02 ns.
+- Setup +0.643 ns in both modes at the slow corner, over the release target
+  of +0.347 ns, and hold +0.048 ns at every corner. The core reset's
+  recovery, run 029's worst path, has +1.610 ns, since the repair after
+  routing takes out repair buffers that only drive a buffer beside them.
+- The sign-off: SIGNOFF OPEN with only the TopMetal2 density row open,
+  which is the check's fault (retried in this run: the same single marker).
+- The project checks: floorplan, scan shift and capture, four-state reset,
+  netlist BIST, macro input pin observation, pin rules, equivalence, clock
+  report, decap, spares and static drop pass.
+- The hand-off: ``make handoff-check`` passes, with the models within 5 ps
+  of the block on every signal port at every corner, the constraint views
+  within 0.5 ps of the block's own constraints, and the views' pins,
+  outline and pin order against release 1.2's.
+- Review rows P1, P2, P4 and P5 of release 1.3's plan.

@@ -805,6 +805,16 @@ a macro with those values until the resets clear them. A scan test leaves
 the macros' contents undefined, and the block must be reset after it, as
 after power-up.
 
+The observation flops are clocked through a gate whose enable is
+``scan_mode``, so in the functional mode, where ``scan_mode`` is 0, they
+never capture, and in scan capture the tester clocks them at 25 MHz. The
+functional mode and the layout flow therefore hold their capture paths to
+four core periods (33.3 ns, inside the tester's 40 ns) with hold at the
+launch edge as usual. Timed at one core period, the XOR trees from the
+bank pins missed by up to 0.65 ns after routing on release 1.4's first
+layout (run 032), and the repair after routing that chased them rerouted
+2,239 nets and left shorts.
+
 Timing repair puts buffers and hold delay cells between the nets that the
 XOR trees watch and the macro pins, and the nets after them would not be
 observed. After each repair at global route and after routing, layout

@@ -62,3 +62,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 029_release_1_3_third,dda344d,sign-off and hand-off,0.322,0.0,0.047,316,1,735705,"65.59 mW, clock tree 7.41 mW, core clock 2.698 ns mean at the slow corner; SIGNOFF OPEN with only TM2.c; scan_mode buffered at its pin, models within 2.3 ps; handoff-check misses the fast constraint views (ring_ inputs 10.16 ps against 10), so release 1.3 is not made"
 030_release_1_3,f257b03,sign-off and hand-off,0.643,0.0,0.048,316,1,733983,"release 1.3: 65.59 mW (release 1.2 83.39), clock tree 7.41 mW, core clock 2.696 ns mean at the slow corner; SIGNOFF OPEN with only TM2.c; every project check but route_overflow passes; handoff-check passes (views from the reference register; series repair buffers taken out after routing)"
 031_clock_tree_trials,d8ba107,clock tree and global route,,,,203,,,"trials on run 030's and release 1.4's placements; builder cells 600 um apart: core clock 1.935 ns mean (release 1.3 2.693) at the tree stage on run 030's placement, 2.374 ns on release 1.4's; gate copies at the leaves 9 to 11 mW of tree power; 80 um clusters 834 congested areas against 203"
+032_release_1_4_attempt,7297a27,repair after routing (stopped),-0.654,,0.049,1144,2154,,"first release run of 1.4: observation flops' XOR trees missed by 0.65 ns after routing; the repair rerouted 2,239 nets through the channel mouths and left 2,154 violations, extraction refused"

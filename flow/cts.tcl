@@ -258,17 +258,6 @@ proc clock_source {iterm} {
   return $driver
 }
 
-# The repeaters ahead of a clock pin
-proc clock_depth {iterm} {
-  set depth 0
-  set net [$iterm getNet]
-  while {[set driver [observe_driver $net]] ne "" && [repeater $driver]} {
-    incr depth
-    set net [[repeater_input $driver] getNet]
-  }
-  return $depth
-}
-
 # The registers whose data pins one port's outputs reach through repeaters
 proc read_registers {macro port} {
   set nets {}
@@ -318,12 +307,16 @@ proc macro_lead {macro port registers corner} {
   expr {$sum / [llength $registers] - [rise_arrival [$macro findITerm ${port}_CLK] $corner]}
 }
 
-
 # Find each macro port's gate, read registers and the gates ahead of them
 # The builder may copy a macro's gate and clock the BIST clock pin from the
 # copy, so both clock pins of a port go back onto one gate first.
 set ports {}
-set macros [lsearch -all -inline -regexp [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] {.}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
 foreach inst $macros {
   foreach port {A B} {
     if {[$inst findITerm ${port}_CLK] eq "NULL"} {
@@ -365,15 +358,6 @@ foreach entry $ports {
   foreach corner {slow fast} {
     dict set leads "[$macro getName] $port" $corner [macro_lead $macro $port $registers $corner]
   }
-}
-
-# The net one repeater above a net, or "" at the top of the builder's tree
-proc parent_net {net} {
-  set driver [observe_driver $net]
-  if {$driver eq "" || ![repeater $driver] || [$driver getPlacementStatus] eq "FIRM"} {
-    return ""
-  }
-  return [[repeater_input $driver] getNet]
 }
 
 # Hang a gate's clock input on a net, and take out buffers left idle

@@ -72,7 +72,6 @@
       "model/vmem_model.sv",
       "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv",
       "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv",
-      "tests/gates/vmem_macro_gate_check.sv",
       "tb/vmem_tb.sv"
     ],
     "inc": [],

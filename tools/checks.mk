@@ -12,7 +12,7 @@ CHECK_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 CHECK_SRAMS = tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
 CHECK_MODELS = $(CHECK_CELLS) tb/vmem_tb_fault_pkg.sv $(CHECK_SRAMS)
 
-.PHONY: netlist-checks scan-check macro-watch-test scan-capture xcheck bist-netlist
+.PHONY: netlist-checks scan-check macro-watch-test macro-clock-check scan-capture xcheck bist-netlist
 
 netlist-checks: scan-check scan-capture xcheck bist-netlist
 
@@ -203,3 +203,41 @@ bist-netlist:
 	$(call check_run,bist-netlist fail run,$(BIST_DIR)/fail.log,-f $(BIST_DIR)/files.list --top vmem_bist_tb +test=fail,BISTCHECK PASS)
 	@grep -h 'BIST_STATUS .*BIST_FAIL' $(BIST_DIR)/pass.log $(BIST_DIR)/fail.log
 	@echo "bist-netlist: PASS"
+
+# Macro clocks pulse only for an access, on the RTL with the bench
+# The check is bound to the macro models beside the bench and runs the
+# workload and both BIST runs. The bad case ties the access term of the
+# banks' macro gate enable high, which clocks every bank macro in every
+# cycle and changes no output.
+MACRO_CLOCK_DIR = $(CHECK_DIR)/macro_clock
+MACRO_CLOCK_RUNS = workload bist_banks bist_fifo
+
+macro-clock-check: $(BUILD)/sim/files.f
+	@mkdir -p $(MACRO_CLOCK_DIR)
+	@{ cat $(BUILD)/sim/files.f; echo tests/gates/vmem_macro_clock_check.sv; } > $(MACRO_CLOCK_DIR)/files.f
+	@sed 's/assign macro_enable = (men || bist.men) \&\& !scan_mode;/assign macro_enable = 1'"'"'b1 \&\& !scan_mode;/' \
+	  rtl/vmem_bank.sv > $(MACRO_CLOCK_DIR)/vmem_bank_open.sv
+	@cmp -s rtl/vmem_bank.sv $(MACRO_CLOCK_DIR)/vmem_bank_open.sv \
+	  && { echo "macro-clock-check: the bad case's edit matched nothing"; echo "macro-clock-check: FAIL"; exit 1; } || true
+	@sed 's#^rtl/vmem_bank.sv$$#$(MACRO_CLOCK_DIR)/vmem_bank_open.sv#' $(MACRO_CLOCK_DIR)/files.f > $(MACRO_CLOCK_DIR)/bad.f
+	@grep -q vmem_bank_open $(MACRO_CLOCK_DIR)/bad.f || { echo "macro-clock-check: no bank RTL in the file list"; echo "macro-clock-check: FAIL"; exit 1; }
+	@echo "macro-clock-check: bad case started, log in $(MACRO_CLOCK_DIR)/bad.log"
+	@if $(CHECK_POPPY) sim -f $(MACRO_CLOCK_DIR)/bad.f --top vmem_tb --timescale 1ns/1ps -nospecify --seed 1 \
+	    +test=workload +period_ns=8.333 > $(MACRO_CLOCK_DIR)/bad.log 2>&1; then \
+	  echo "macro-clock-check: the bad case passed"; echo "macro-clock-check: FAIL"; exit 1; \
+	elif grep -q 'clocked without an access' $(MACRO_CLOCK_DIR)/bad.log; then \
+	  grep -m 1 'clocked without an access' $(MACRO_CLOCK_DIR)/bad.log; echo "macro-clock-check: the bad case failed, as it must"; \
+	else \
+	  tail -20 $(MACRO_CLOCK_DIR)/bad.log; echo "macro-clock-check: the bad case failed for another reason"; echo "macro-clock-check: FAIL"; exit 1; \
+	fi
+	@for run in $(MACRO_CLOCK_RUNS); do \
+	  echo "macro-clock-check: $$run started, log in $(MACRO_CLOCK_DIR)/$$run.log"; \
+	  if $(CHECK_POPPY) sim -f $(MACRO_CLOCK_DIR)/files.f --top vmem_tb --timescale 1ns/1ps -nospecify --seed 1 \
+	      +test=$$run +period_ns=8.333 > $(MACRO_CLOCK_DIR)/$$run.log 2>&1 \
+	      && [ "$$(tail -n 1 $(MACRO_CLOCK_DIR)/$$run.log)" = "BENCH PASS" ]; then \
+	    echo "macro-clock-check: $$run passed"; \
+	  else \
+	    grep -v 'names an instance and a net' $(MACRO_CLOCK_DIR)/$$run.log | tail -20; echo "macro-clock-check: FAIL"; exit 1; \
+	  fi; \
+	done
+	@echo "macro-clock-check: PASS"

@@ -807,10 +807,12 @@ after power-up.
 
 The observation flops are clocked through a gate whose enable is
 ``scan_mode``, so in the functional mode, where ``scan_mode`` is 0, they
-never capture, and in scan capture the tester clocks them at 25 MHz. The
-functional mode and the layout flow therefore hold their capture paths to
-four core periods (33.3 ns, inside the tester's 40 ns) with hold at the
-launch edge as usual. Timed at one core period, the XOR trees from the
+never capture, and in scan capture the tester clocks them at 25 MHz.
+Synthesis, placement and the layout flow, which leave ``scan_mode`` free
+after placement, therefore hold their capture paths to four core periods
+(33.3 ns, inside the tester's 40 ns) with hold at the launch edge as usual.
+The sign-off's functional mode stops their clock by case analysis, so no
+path is left there to hold. Timed at one core period, the XOR trees from the
 bank pins missed by up to 0.65 ns after routing on release 1.4's first
 layout (run 032), and the repair after routing that chased them rerouted
 2,239 nets and left shorts.

@@ -6,8 +6,8 @@ LOG_DIR := $(abspath $(FLOW_DIR)/logs)
 EQUIV_DIR := $(BUILD)/equiv
 
 RTL_FILES ?= rtl/vmem_pkg.sv $(filter-out rtl/vmem_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FUNC_SDC := constraints/vmem_func.sdc
-SDC_FILES := $(FUNC_SDC) constraints/vmem_common.tcl
+SYNTH_SDC_FILE := constraints/vmem_synth.sdc
+SDC_FILES := $(SYNTH_SDC_FILE) constraints/vmem_common.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 
 GATESYN ?= gatesyn
@@ -15,7 +15,7 @@ LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 OPENROAD ?= openroad
 
-STAGE_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_DIR)/vmem.v FLOW_SDC=$(FUNC_SDC) THREADS=$(THREADS)
+STAGE_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_DIR)/vmem.v FLOW_SDC=$(SYNTH_SDC_FILE) THREADS=$(THREADS)
 
 # Write a stamp only when the hash of the files and words changes
 # Each stage depends on its stamp, not on its sources, so it runs again
@@ -48,7 +48,7 @@ $(SYNTH_DIR)/synth.stamp: FORCE
 
 $(SYNTH_DIR)/vmem.v: $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(SYNTH_DIR)
-	$(call logged,synth,SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SYNTH_RTL="$(RTL_FILES)" THREADS=$(THREADS) $(GATESYN) tools/synth.tcl)
+	$(call logged,synth,SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC_FILE) SYNTH_RTL="$(RTL_FILES)" THREADS=$(THREADS) $(GATESYN) tools/synth.tcl)
 	@cat $(SYNTH_DIR)/counts.txt
 
 # Floorplan, scan flops, power grid

@@ -183,7 +183,7 @@ define clock_report
 	@if CLOCK_DEF=$(1) CLOCK_SDC=constraints/vmem_flow.sdc CLOCK_REPORT=$(2).bad CLOCK_SPEF=$(basename $(1))_clock.spef \
 	  CLOCK_EDIT=tests/cases/clock_lead_bad.tcl $(OPENROAD) -exit -no_init scripts/clock_report.tcl > $(LOG_DIR)/$(3)_bad.log 2>&1; then \
 	  tail -5 $(LOG_DIR)/$(3)_bad.log; rm -f $(2); echo "clock-report: the bad case passed"; exit 1; \
-	elif grep -q '^clock report: FAIL, a bank macro leads' $(LOG_DIR)/$(3)_bad.log; then \
+	elif grep -q '^clock report: FAIL, a macro port leads' $(LOG_DIR)/$(3)_bad.log; then \
 	  grep -m 1 '^clock report: FAIL' $(LOG_DIR)/$(3)_bad.log; echo "clock-report: the bad case failed, as it must"; \
 	else \
 	  tail -5 $(LOG_DIR)/$(3)_bad.log; rm -f $(2); echo "clock-report: the bad case did not reach its verdict"; exit 1; \

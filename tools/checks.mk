@@ -117,7 +117,9 @@ macro-watch-test:
 # every fault must invert a known response bit. A fault behind the last
 # pin buffer and one under a stopped observation gate are only reported.
 CAPTURE_DIR = $(CHECK_DIR)/capture
-CAPTURE_PATTERNS ?= 32
+# 32 patterns missed the bank mask fault on release 1.4's netlist, whose
+# first capture comes at pattern 33 (11 of 128 patterns see it)
+CAPTURE_PATTERNS ?= 128
 CAPTURE_FAULTS = bank5_din bank5_mask fifo_addr fifo_din
 CAPTURE_RUNS = good repeat $(CAPTURE_FAULTS) bank5_pin gate_off gate_off_din
 CAPTURE_PATCH = $(PYTHON) scripts/netlist_patch.py --models $(CHECK_CELLS) $(CHECK_SRAMS)

@@ -512,13 +512,17 @@ in every run (see the plan, section Testbench runs).
        which can break the macros' rule of no access next to a BIST_EN
        change and writes rows at random.
      - medium
-     - Not changed in release 1.3. The macros hold no value that scan keeps,
-       and their contents are not defined after a scan test. Keeping the
-       macros unclocked in scan mode changes test-mode clocking of every
-       macro, with the scan capture check's planted faults at the macro
-       pins to be rerun, and is left for a release of its own.
-     - Open. ``make scan-check`` shifts every chain through the netlist with
-       the macros' models; it does not assert the BIST_EN rule in shift.
+     - Not changed in release 1.3. In release 1.4 each bank's macro gate
+       takes ``scan_mode`` low into its enable with its test input tied
+       low, and each port of each FIFO macro has a gate with the same rule,
+       so no macro is clocked while ``scan_mode`` is 1 (plan, section
+       Test). Leaving scan test is row Q3.
+     - Closed in release 1.4. ``make scan-check`` watches every macro port
+       in the shift simulation of the routed netlist and fails on a clock
+       edge with the port's enable at 1 or unknown, or a BIST_EN change
+       within a shift period of one. Release 1.3's netlist fails it (429 to
+       1,023 accesses per port); run 035's passes with 0 on all 13 ports,
+       and scan capture still sees every planted fault (128 patterns).
    * - P4
      - The lower insertion delay moves the block's registers against a chip
        tree balanced to release 1.2 (0.27 ns at the slow corner on the
@@ -588,10 +592,15 @@ in every run (see the plan, section Testbench runs).
      - The plan's reasons contradicted its own numbers: an 80 um cluster
        holds about 0.36 window slot register, not two or three; 1,000 to
        1,400 copies at 2.4 uW are 2.4 to 3.4 mW; the builder's copies were
-       not bounded; and a FIFO macro draws no energy on a clock edge without
-       an access (kit Liberty), so the port gates save nothing but the pin.
+       not bounded; and the review read the kit Liberty as giving a FIFO
+       macro no energy on a clock edge without an access, so that the port
+       gates would save nothing.
      - low
      - The plan keeps clusters of 50 um, gives the copies' measured power
-       with their outputs, gives the builder's copy count from the tree
-       step, and keeps the FIFO port gates for scan alone.
-     - Plan, sections Clock trees and Power.
+       with their outputs and the builder's copy count from the tree
+       step's log, and makes no claim for the FIFO gates' power before a
+       sign-off figure. The sign-off's power then put each FIFO macro at
+       2.7 mW against 3.7 mW in release 1.3 (run 035), so the gates do
+       save power.
+     - Plan, sections Clock trees and Power; the sign-off's power table of
+       run 035.

@@ -746,9 +746,10 @@ known after reset in the four-state simulation.
 Release 1.3 draws 65.59 mW (run 030): macros 30.21, clock tree 7.41,
 registers 13.45, repair buffers 10.33, other buffers 1.90 and logic 2.27.
 Release 1.4 aims at a clock tree of at most 6.0 mW and a total of at most
-65.59 mW. The shallower tree drops most of the padding cells. A FIFO macro
-draws no energy on a clock edge without an access (kit Liberty), so the
-FIFO port gates are there for scan alone. At the clock tree stage the
+65.59 mW. The shallower tree drops most of the padding cells. The FIFO
+port gates, made for scan, also stop the FIFO macros' clocks in cycles
+without an access, and the sign-off's power puts each FIFO macro at 2.7 mW
+in release 1.4 against 3.7 mW in release 1.3 (run 035). At the clock tree stage the
 three trees with their gates estimate 6.8 mW on release 1.4's placement,
 against 7.2 mW for release 1.3's trees on its own (run 031), so the
 6.0 mW aim is at risk.

@@ -63,3 +63,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 030_release_1_3,f257b03,sign-off and hand-off,0.643,0.0,0.048,316,1,733983,"release 1.3: 65.59 mW (release 1.2 83.39), clock tree 7.41 mW, core clock 2.696 ns mean at the slow corner; SIGNOFF OPEN with only TM2.c; every project check but route_overflow passes; handoff-check passes (views from the reference register; series repair buffers taken out after routing)"
 031_clock_tree_trials,d8ba107,clock tree and global route,,,,203,,,"trials on run 030's and release 1.4's placements; builder cells 600 um apart: core clock 1.935 ns mean (release 1.3 2.693) at the tree stage on run 030's placement, 2.374 ns on release 1.4's; gate copies at the leaves 9 to 11 mW of tree power; 80 um clusters 834 congested areas against 203"
 032_release_1_4_attempt,7297a27,repair after routing (stopped),-0.654,,0.049,1144,2154,,"first release run of 1.4: observation flops' XOR trees missed by 0.65 ns after routing; the repair rerouted 2,239 nets through the channel mouths and left 2,154 violations, extraction refused"
+033_release_1_4_second,4295156,sign-off and hand-off,0.144,0.0,0.069,501,1,687101,"second release run of 1.4: core clock 2.233 ns mean at the slow corner (release 1.3 2.696), 62.40 mW, clock tree 7.00 mW; SIGNOFF FAIL on exceptions (the observation multicycle matched no path in the functional mode) and mutants (25 of 30, a gate-enable mutant that release 1.3's draw set aside); scan capture missed the bank mask fault in 32 patterns"
+035_release_1_4,576fa3a,sign-off and hand-off,0.144,0.0,0.069,501,1,687101,"release 1.4: core clock 2.233 ns mean at the slow corner (release 1.3 2.696), skew 0.325; 62.40 mW (65.59), clock tree 7.00 mW (7.41); every macro idle in scan shift; SIGNOFF OPEN with the TM2.c and mutation tool rows; final DEF equal to run 033's"

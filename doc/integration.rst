@@ -134,59 +134,67 @@ inside. In scan shift every clock runs at 25 MHz.
 
 Each clock port drives a clock tree inside the block. The timing models give
 its insertion delay at every clock port (``min_clock_tree_path`` and
-``max_clock_tree_path``), and your clock trees must allow for it. In release
-1.3 the core clock runs from its pin on a trunk of strong buffers to the
-centre of its registers and spreads from there (the plan, section Clock
-trees), so its registers are clocked at other times than in release 1.2:
-balance your tree to the table below, not to release 1.2's.
+``max_clock_tree_path``), and your clock trees must allow for it. The core
+clock runs from its pin on a trunk of strong buffers to the centre of its
+registers and spreads from there (the plan, section Clock trees). Release
+1.4's tree below the trunk is shallower than release 1.3's, so its
+registers are clocked about 0.5 ns earlier on ``core_clk`` and 0.7 ns
+earlier on ``dma_clk`` at the slow corner: balance your tree to the table
+below, not to release 1.3's.
 
 .. list-table:: Clock insertion delay inside the block (ns; earliest and latest from the views at their smallest input slew, and the late/early arrival at the reference register that the constraint views count the ports from, func mode, from the hand-off)
    :header-rows: 1
 
    * - Clock
      - Corner
+     - Release 1.4 (run 035)
      - Release 1.3 (run 030)
-     - Release 1.2 (run 020)
    * - ``core_clk``
      - slow
+     - 1.550 to 2.571, reference 2.521/2.281
      - 2.188 to 3.021, reference 3.039/2.750
-     - 1.756 to 2.310
    * - ``core_clk``
      - typical
+     - 0.981 to 1.605, reference 1.583/1.432
      - 1.371 to 1.869, reference 1.899/1.718
-     - 1.095 to 1.408
    * - ``core_clk``
      - fast
+     - 0.661 to 1.058, reference 1.054/0.954
      - 0.912 to 1.248, reference 1.261/1.141
-     - 0.720 to 0.896
    * - ``dma_clk``
      - slow
+     - 0.716 to 1.388, reference 1.499/1.356
      - 2.196 to 2.326, reference 2.537/2.295
-     - 0.815 to 1.005
    * - ``dma_clk``
      - typical
+     - 0.448 to 0.868, reference 0.940/0.851
      - 1.305 to 1.393, reference 1.517/1.373
-     - 0.515 to 0.636
    * - ``dma_clk``
      - fast
+     - 0.297 to 0.580, reference 0.622/0.562
      - 0.813 to 0.874, reference 0.946/0.856
-     - 0.347 to 0.428
    * - ``ring_clk``
      - slow
+     - 0.755 to 0.792, reference 0.968/0.876
      - 1.144 to 1.179, reference 1.363/1.234
-     - 0.867 to 0.890
    * - ``ring_clk``
      - typical
+     - 0.480 to 0.515, reference 0.609/0.551
      - 0.718 to 0.748, reference 0.855/0.774
-     - 0.534 to 0.559
    * - ``ring_clk``
      - fast
+     - 0.331 to 0.356, reference 0.408/0.369
      - 0.466 to 0.517, reference 0.553/0.500
-     - 0.349 to 0.374
+
+The earliest figures of ``core_clk`` and ``dma_clk`` are the FIFO macros'
+clock pins, whose gates the tree step hangs above their DOUT registers'
+gates. The clock report on the routed layout puts the core registers at
+2.074 to 2.399 ns (mean 2.233) at the slow corner and 0.930 to 1.067 ns
+(mean 0.995) at the fast one.
 
 .. image:: clock_tree.png
    :width: 300
-   :alt: core clock tree of release 1.3
+   :alt: core clock tree of release 1.4
 
 The block's timing assumes the budgets below at its ports. They are
 referred to the clock arrival at one register of each clock, the one
@@ -239,21 +247,21 @@ Scan
 The block has ten scan chains of ``sg13g2_sdfrbpq_1`` flops, stitched by
 location. No chain inverts, and no chain crosses a clock domain.
 
-.. list-table:: Scan chains (run 016)
+.. list-table:: Scan chains (run 035)
    :header-rows: 1
 
    * - Chain
      - Ports
      - Clock
      - Flops
-   * - 0 to 6
-     - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+   * - 0 to 5
+     - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
      - ``core_clk``
-     - 571 each
-   * - 7
-     - ``scan_in[7]``, ``scan_out[7]``
+     - 579 each
+   * - 6 and 7
+     - ``scan_in[6]``, ``scan_in[7]``, ``scan_out[6]``, ``scan_out[7]``
      - ``core_clk``
-     - 570
+     - 578 each
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``dma_clk``
@@ -263,7 +271,7 @@ location. No chain inverts, and no chain crosses a clock domain.
      - ``ring_clk``
      - 209
 
-The chains hold 5,399 flops. Shift every clock at 25 MHz, so one load of the
+The chains hold 5,462 flops. Shift every clock at 25 MHz, so one load of the
 longest chain takes 623 cycles (24.9 us).
 
 .. list-table:: Test controls
@@ -286,10 +294,27 @@ longest chain takes 623 cycles (24.9 us).
      - 0
      - driven by the tester
 
-Every clock gate is a latch gate with ``scan_en`` on its test input, so the
-gated branches shift too. ``scan_mode`` also clocks the observation flops
-beside the SRAM macros, which capture the macros' functional inputs. The
-SRAMs themselves are tested by the BIST, not by scan.
+Every clock gate of registers is a latch gate with ``scan_en`` on its test
+input, so the gated branches shift too. ``scan_mode`` also clocks the
+observation flops beside the SRAM macros, which capture the macros'
+functional inputs. The SRAMs themselves are tested by the BIST, not by scan.
+
+From release 1.4 on, no SRAM macro is clocked while ``scan_mode`` is 1, in
+shift or in capture. Whatever the chains put on the macros' enables and
+BIST_EN pins, the macros stay idle, and no access can lie next to a BIST_EN
+change. Their contents are not defined after a scan test.
+
+Leave scan test as follows, so that the first functional edges find the
+registers ahead of the macro pins cleared:
+
+#. Keep ``scan_mode`` at 1 with ``scan_en`` at 0, and assert ``core_rst_n``
+   and ``dma_rst_n``.
+#. Give every clock two pulses. With the synchronizers bypassed, the resets
+   clear the pin and BIST bus registers while the macro clocks stay off.
+#. Lower ``scan_mode`` with the resets still asserted, then release them
+   as in Resets.
+
+This sequence follows from the design and has not been simulated.
 
 Memory BIST
 -----------
@@ -696,9 +721,54 @@ final layout and the sign-off's own parasitics (``PORT_DEF`` and
 ``PORT_SPEF_DIR`` point it at another build). Arrival and required times
 are in ns from the clock edge at the block's ports and include the
 external budgets of the constraints, so they move with the block's clock
-insertion delay. Release 1.3's figures come from its release run (run 030),
-release 1.2's from its layout rebuilt at ``c649c47`` by ``make
-reference-views`` and its sign-off's extraction.
+insertion delay. Release 1.4's figures come from its release run (run 035)
+and release 1.3's from its own (run 030).
+
+.. list-table:: Port groups of release 1.4, func mode (ns, run 035)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Slow setup slack, arrival, required
+     - Slow hold slack
+     - Fast setup slack
+     - Fast hold slack, arrival, required
+   * - ``vec_`` inputs
+     - 460
+     - 1.105, 8.825, 9.929
+     - 0.272
+     - 3.281
+     - 0.069, 1.034, 0.966
+   * - ``vec_`` outputs
+     - 386
+     - 3.098, 3.955, 7.052
+     - 0.427
+     - 4.170
+     - 0.096, 1.158, 1.062
+   * - ``dma_`` inputs
+     - 66
+     - 2.140, 8.489, 10.629
+     - 0.297
+     - 3.698
+     - 0.079, 0.635, 0.556
+   * - ``dma_`` outputs
+     - 66
+     - 3.735, 2.356, 6.091
+     - 0.384
+     - 4.350
+     - 0.124, 0.745, 0.621
+   * - ``ring_`` inputs
+     - 18
+     - 17.178, 22.866, 40.044
+     - 0.572
+     - 20.034
+     - 0.165, 0.477, 0.312
+   * - ``ring_`` outputs
+     - 18
+     - 20.447, 2.179, 22.626
+     - 0.519
+     - 21.282
+     - 0.167, 0.587, 0.420
 
 .. list-table:: Port groups of release 1.3, func mode (ns, run 030)
    :header-rows: 1
@@ -746,55 +816,34 @@ reference-views`` and its sign-off's extraction.
      - 21.260
      - 0.158, 0.715, 0.556
 
-.. list-table:: Port groups of release 1.2, func mode (ns)
-   :header-rows: 1
-
-   * - Group
-     - Ports
-     - Slow setup slack, arrival, required
-     - Slow hold slack
-     - Fast setup slack
-     - Fast hold slack, arrival, required
-   * - ``vec_`` inputs
-     - 460
-     - 0.959, 8.595, 9.554
-     - 0.338
-     - 3.327
-     - 0.097, 0.911, 0.814
-   * - ``vec_`` outputs
-     - 386
-     - 3.622, 3.237, 6.859
-     - 0.390
-     - 4.361
-     - 0.102, 0.979, 0.877
-   * - ``dma_`` inputs
-     - 66
-     - 2.005, 8.238, 10.244
-     - 0.469
-     - 3.661
-     - 0.154, 0.508, 0.354
-   * - ``dma_`` outputs
-     - 66
-     - 3.678, 1.997, 5.676
-     - 0.422
-     - 4.352
-     - 0.137, 0.577, 0.440
-   * - ``ring_`` inputs
-     - 18
-     - 16.220, 23.773, 39.994
-     - 0.445
-     - 19.776
-     - 0.135, 0.446, 0.311
-   * - ``ring_`` outputs
-     - 18
-     - 20.539, 2.121, 22.660
-     - 0.532
-     - 21.305
-     - 0.156, 0.577, 0.421
-
 The script counts each port against the reference pin's own late or early
 clock arrival, so its output figures lie up to 0.08 ns below the
 sign-off's port items, which count from the mean arrival.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 (run 035, commit ``576fa3a``) keeps release 1.3's function,
+register values, pins, pin order, outline and supply taps, and lays out a
+new netlist: the core clock's tree below the trunk is shallower, and no
+macro is clocked in scan mode. Redo the following for it:
+
+* Balance your clock tree to release 1.4's insertion delays (section
+  Clocks). They are shorter than release 1.3's on every clock, by about
+  0.5 ns on ``core_clk``, 0.7 ns on ``dma_clk`` and 0.3 ns on
+  ``ring_clk`` at the slow corner. A tree balanced to release 1.3 would
+  clock the block's registers that much late against yours.
+* Time the ports again with release 1.4's views (section Port timing). The
+  fast corner's hold at the ``vec_`` inputs is 0.069 ns, against 0.048 ns
+  in release 1.3, and the slow corner's setup 1.105 ns, against 0.644 ns.
+* Take the power figure of 62.40 mW on the sign-off workload at the slow
+  corner (run 035), against 65.59 mW.
+* Take the spare map from release 1.4's views. The spare cells are new
+  instances at new places.
+* Generate the scan patterns from release 1.4's netlist, and leave scan
+  test as section Scan gives it. The SRAM macros are no longer clocked in
+  scan mode, so a pattern set that expected them to be has to be made
+  again.
 
 Changes in release 1.3
 ----------------------

@@ -402,7 +402,7 @@ proc open_net_above {net} {
 # Hang each macro gate above the clock net of its nearest DOUT gate
 # A macro gate on the net of a DOUT gate copy would meet its registers'
 # clock at the same depth, so it goes at least one repeater higher, and
-# one more wherever the lead stays under the aim at either corner.
+# one more wherever its clock lead stays under the aim at either corner.
 set moved 0
 foreach entry $ports {
   lassign $entry macro port registers gate register_gates

@@ -7,7 +7,7 @@ EQUIV_DIR := $(BUILD)/equiv
 
 RTL_FILES ?= rtl/vmem_pkg.sv $(filter-out rtl/vmem_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_SDC_FILE := constraints/vmem_synth.sdc
-SDC_FILES := $(SYNTH_SDC_FILE) constraints/vmem_common.tcl
+SDC_FILES := $(SYNTH_SDC_FILE) constraints/vmem_func.sdc constraints/vmem_observe.tcl constraints/vmem_common.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 
 GATESYN ?= gatesyn
@@ -92,7 +92,7 @@ $(FLOW_DIR)/placed.def $(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb
 # look at the data paths, it built the tree of run 018 from large buffers
 # with skew on purpose, for 1.6 mW more clock power than run 016's; built
 # without them, the same placement gave 83.4 mW in all against 85.8.
-FLOW_SDC_FILES := constraints/vmem_flow.sdc constraints/vmem_common.tcl
+FLOW_SDC_FILES := constraints/vmem_flow.sdc constraints/vmem_observe.tcl constraints/vmem_common.tcl
 LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=constraints/vmem_flow.sdc THREADS=$(THREADS)
 # -clone_clock_gates lets the builder copy gates beside their clusters; on
 # run 022's placement it made 158 copies, each with the enable and test

@@ -222,7 +222,6 @@ module vmem
     .LANES (LANES)
   ) u_steer (
     .clk           (core_clk),
-    .rst_n         (core_arst_n),
     .srst_n        (core_srst_n),
     .scan_en       (scan_en),
     .pass_valid    (pass_valid),
@@ -316,6 +315,7 @@ module vmem
     .ring_rst_n      (ring_arst_n),
     .core_clk        (core_clk),
     .core_rst_n      (core_arst_n),
+    .core_srst_n     (core_srst_n),
     .scan_en         (scan_en),
     .ring_in_valid   (ring_in_valid),
     .ring_in_first   (ring_in_first),
@@ -346,7 +346,6 @@ module vmem
 
   vmem_mbist u_mbist (
     .core_clk        (core_clk),
-    .core_rst_n      (core_arst_n),
     .core_srst_n     (core_srst_n),
     .dma_clk         (dma_clk),
     .dma_rst_n       (dma_arst_n),

@@ -58,11 +58,9 @@ module vmem_dma_bridge
   } state_t;
 
   // Cross-domain resets
-  logic dma_rst_core_n;
   logic dma_srst_core_n;
   logic core_rst_dma_n;
   logic core_srst_dma_n;
-  logic core_path_rst_n;
   logic core_path_srst_n;
   logic dma_path_rst_n;
   logic dma_path_srst_n;
@@ -122,6 +120,8 @@ module vmem_dma_bridge
   logic                            fifo_a_read_enable;
   logic                            fifo_a_idle;
   logic                            fifo_a_busy;
+  logic                            drain_valid;
+  logic [WORD_BITS-1:0]            drain_data;
 
   // Take an address modulo 9 from the alternating sum of its octal
   // digits. Adding 18 keeps the sum positive.
@@ -148,11 +148,13 @@ module vmem_dma_bridge
   endfunction
 
   // Follow the other side's reset too
-  vmem_reset_sync u_dma_reset_core (
+  vmem_reset_sync #(
+    .ASYNC_OUTPUT (1'b0)
+  ) u_dma_reset_core (
     .clk        (core_clk),
     .rst_n      (dma_rst_n_raw),
     .scan_mode  (scan_mode),
-    .rst_n_out  (dma_rst_core_n),
+    .rst_n_out  (),
     .srst_n_out (dma_srst_core_n)
   );
 
@@ -164,17 +166,17 @@ module vmem_dma_bridge
     .srst_n_out (core_srst_dma_n)
   );
 
-  assign core_path_rst_n = core_rst_n && dma_rst_core_n;
   assign core_path_srst_n = core_srst_n && dma_srst_core_n;
   assign dma_path_rst_n = dma_rst_n && core_rst_dma_n;
   assign dma_path_srst_n = dma_srst_n && core_srst_dma_n;
 
   // Synchronize the answers of the dma side
   vmem_sync #(
-    .WIDTH (2)
+    .WIDTH         (2),
+    .CLOCKED_RESET (1'b1)
   ) u_link_sync (
     .clk   (core_clk),
-    .rst_n (core_path_rst_n),
+    .rst_n (core_path_srst_n),
     .d     ({job_done, job_ack}),
     .q     ({done_sync, ack_sync})
   );
@@ -183,13 +185,13 @@ module vmem_dma_bridge
   // can still be reported as an aborted job.
   assign accept = dma_go && (state_q == IDLE);
   assign empty_job = accept && (dma_count == '0);
-  assign refused = accept && !empty_job && !dma_rst_core_n;
-  assign abort = (state_q != IDLE) && !dma_rst_core_n;
-  assign launch = (state_q == WAIT) && dma_rst_core_n && (ack_sync == request_q) && fifo_b_idle && !fifo_b_busy && !bist_hold;
-  assign finish = (state_q == RUN) && dma_rst_core_n && (fill_q ? ((remaining_q == '0) && window_empty) : (done_sync != done_seen_q));
+  assign refused = accept && !empty_job && !dma_srst_core_n;
+  assign abort = (state_q != IDLE) && !dma_srst_core_n;
+  assign launch = (state_q == WAIT) && dma_srst_core_n && (ack_sync == request_q) && fifo_b_idle && !fifo_b_busy && !bist_hold;
+  assign finish = (state_q == RUN) && dma_srst_core_n && (fill_q ? ((remaining_q == '0) && window_empty) : (done_sync != done_seen_q));
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
       state_q <= IDLE;
       end_q <= 1'b0;
       aborted_q <= 1'b0;
@@ -221,8 +223,8 @@ module vmem_dma_bridge
   assign dma_words = words_q;
 
   // Capture the job at go
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
       job_start_q <= '0;
       job_stride_q <= '0;
       job_steal_age_q <= '0;
@@ -242,8 +244,8 @@ module vmem_dma_bridge
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_path_rst_n) begin
-    if (!core_path_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_path_srst_n) begin
       request_q <= 1'b0;
       done_seen_q <= 1'b0;
     end else begin
@@ -259,8 +261,8 @@ module vmem_dma_bridge
   // Step bank and row of the next word
   assign load = run_q && (remaining_q != '0) && bank_room && (!fill_q || fifo_b_out_valid);
 
-  always_ff @(posedge core_clk or negedge core_path_rst_n) begin
-    if (!core_path_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_path_srst_n) begin
       run_q <= 1'b0;
       fill_q <= 1'b0;
       remaining_q <= '0;
@@ -319,7 +321,6 @@ module vmem_dma_bridge
 
   vmem_dma_window u_window (
     .clk           (core_clk),
-    .rst_n         (core_path_rst_n),
     .srst_n        (core_path_srst_n),
     .scan_en       (scan_en),
     .enable        (run_q && !bist_hold),
@@ -346,13 +347,17 @@ module vmem_dma_bridge
 
   assign window_idle = window_quiet && !fifo_b_busy;
 
+  // Drain port, at 0 as soon as either reset asserts
+  // The FIFO's registers clear on clock edges a few cycles later. A word
+  // that the port hides meanwhile is lost with the aborted job.
+  assign dma_out_valid = drain_valid && dma_path_rst_n;
+  assign dma_out_data = drain_data & {WORD_BITS{dma_path_rst_n}};
+
   vmem_dma_fifo u_dma_fifo (
     .core_clk        (core_clk),
-    .core_rst_n      (core_path_rst_n),
     .core_srst_n     (core_path_srst_n),
     .core_bist_rst_n (core_rst_n),
     .dma_clk         (dma_clk),
-    .dma_rst_n       (dma_path_rst_n),
     .dma_srst_n      (dma_path_srst_n),
     .dma_bist_rst_n  (dma_rst_n),
     .scan_en         (scan_en),
@@ -361,9 +366,9 @@ module vmem_dma_bridge
     .a_write_data    (dma_in_data),
     .a_room          (fifo_a_room),
     .a_read_enable   (fifo_a_read_enable),
-    .a_out_valid     (dma_out_valid),
+    .a_out_valid     (drain_valid),
     .a_out_ready     (dma_out_ready),
-    .a_out_data      (dma_out_data),
+    .a_out_data      (drain_data),
     .a_idle          (fifo_a_idle),
     .a_busy          (fifo_a_busy),
     .b_write         (push),
@@ -386,6 +391,7 @@ module vmem_dma_bridge
   vmem_dma_link u_link (
     .clk              (dma_clk),
     .rst_n            (dma_path_rst_n),
+    .srst_n           (dma_path_srst_n),
     .fifo_test        (fifo_test_dma),
     .job_request      (request_q),
     .job_drain        (job_drain_q),
@@ -397,7 +403,7 @@ module vmem_dma_bridge
     .fifo_write       (fifo_a_write),
     .fifo_room        (fifo_a_room),
     .fifo_read_enable (fifo_a_read_enable),
-    .out_valid        (dma_out_valid),
+    .out_valid        (drain_valid),
     .out_ready        (dma_out_ready),
     .fifo_idle        (fifo_a_idle),
     .fifo_busy        (fifo_a_busy)

@@ -4,11 +4,9 @@ module vmem_dma_fifo
   import vmem_pkg::*;
 (
   input  logic                     core_clk,
-  input  logic                     core_rst_n,
   input  logic                     core_srst_n,
   input  logic                     core_bist_rst_n,
   input  logic                     dma_clk,
-  input  logic                     dma_rst_n,
   input  logic                     dma_srst_n,
   input  logic                     dma_bist_rst_n,
   input  logic                     scan_en,
@@ -66,7 +64,6 @@ module vmem_dma_fifo
   // Port A on dma_clk
   vmem_dma_fifo_port u_port_a (
     .clk              (dma_clk),
-    .rst_n            (dma_rst_n),
     .srst_n           (dma_srst_n),
     .bist_rst_n       (dma_bist_rst_n),
     .scan_en          (scan_en),
@@ -100,7 +97,6 @@ module vmem_dma_fifo
   // Port B on core_clk
   vmem_dma_fifo_port u_port_b (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
     .srst_n           (core_srst_n),
     .bist_rst_n       (core_bist_rst_n),
     .scan_en          (scan_en),

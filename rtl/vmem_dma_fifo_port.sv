@@ -4,7 +4,6 @@ module vmem_dma_fifo_port
   import vmem_pkg::*;
 (
   input  logic                     clk,
-  input  logic                     rst_n,
   input  logic                     srst_n,
   input  logic                     bist_rst_n,
   input  logic                     scan_en,
@@ -75,17 +74,18 @@ module vmem_dma_fifo_port
 
   // Synchronize the other side's pointer
   vmem_sync #(
-    .WIDTH (ROW_BITS + 1)
+    .WIDTH         (ROW_BITS + 1),
+    .CLOCKED_RESET (1'b1)
   ) u_pointer_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (srst_n),
     .d     (other_gray),
     .q     (other_gray_sync)
   );
 
   // Decode it in a register of its own, off the path to the pins
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       other_pointer <= '0;
     end else begin
       other_pointer <= from_gray(other_gray_sync);
@@ -102,8 +102,8 @@ module vmem_dma_fifo_port
   // Own pointer, published one cycle after the access reaches the pins,
   // which is the edge at which the macro performs it. The next value is
   // kept ready, so that an access only selects it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       pointer_q <= '0;
       pointer_plus_q <= (ROW_BITS + 1)'(1);
       gray_q <= '0;
@@ -181,7 +181,7 @@ module vmem_dma_fifo_port
     .WIDTH (WORD_BITS)
   ) u_prefetch (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .srst_n    (srst_n),
     .scan_en   (scan_en),
     .can_read  (can_read),
     .issue     (issue),
@@ -216,7 +216,7 @@ module vmem_dma_fifo_port
     );
 
     vmem_dma_observe #(
-      .WIDTH (HALF + ROW_BITS + 3),
+      .WIDTH         (HALF + ROW_BITS + 3),
       .TAPS  (3)
     ) u_observe (
       .clk       (clk),

@@ -5,6 +5,7 @@ module vmem_dma_link
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 srst_n,
   input  logic                 fifo_test,
 
   input  logic                 job_request,
@@ -44,10 +45,11 @@ module vmem_dma_link
 
   // Synchronize the job request
   vmem_sync #(
-    .WIDTH (1)
+    .WIDTH         (1),
+    .CLOCKED_RESET (1'b1)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (srst_n),
     .d     (job_request),
     .q     (request_sync)
   );
@@ -72,8 +74,8 @@ module vmem_dma_link
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       state_q <= IDLE;
       remaining_q <= '0;
       ack_q <= 1'b0;
@@ -94,7 +96,10 @@ module vmem_dma_link
 
   assign job_ack = ack_q;
   assign job_done = done_q;
-  assign in_ready = ready_q;
+  // Fill port, at 0 as soon as either reset asserts
+  // The FIFO may still take a word that the port hides, until the
+  // registers clear on a clock edge. It is lost with the aborted job.
+  assign in_ready = ready_q && rst_n;
   assign fifo_read_enable = (state_q == DRAIN) && !fifo_test;
 
 endmodule

@@ -5,7 +5,7 @@ module vmem_dma_prefetch #(
   parameter int WIDTH = 64
 ) (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             srst_n,
   input  logic             scan_en,
   input  logic             can_read,
   output logic             issue,
@@ -51,8 +51,8 @@ module vmem_dma_prefetch #(
   assign queue_push = dout_valid_q && !bypass;
 
   // Track reads up to the DOUT register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       pins_q <= 1'b0;
       macro_q <= 1'b0;
       dout_valid_q <= 1'b0;
@@ -64,8 +64,8 @@ module vmem_dma_prefetch #(
   end
 
   // Count words read and not yet taken
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       credit_q <= '0;
     end else if (issue && !consume) begin
       credit_q <= credit_q + 1'b1;
@@ -98,8 +98,8 @@ module vmem_dma_prefetch #(
     assign entries[i] = data_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       queue_write_q <= '0;
       queue_read_q <= '0;
       queue_count_q <= '0;
@@ -129,15 +129,15 @@ module vmem_dma_prefetch #(
   end
 
   // Load the head register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       head_valid_q <= 1'b0;
     end else if (head_free) begin
       head_valid_q <= from_queue || dout_valid_q;
     end
   end
 
-  assign head_load = from_queue || bypass;
+  assign head_load = from_queue || bypass || !srst_n;
 
   vmem_clock_gate u_head_gate (
     .clk         (clk),
@@ -146,8 +146,8 @@ module vmem_dma_prefetch #(
     .gated_clk   (head_clk)
   );
 
-  always_ff @(posedge head_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge head_clk) begin
+    if (!srst_n) begin
       head_data_q <= '0;
     end else if (from_queue) begin
       head_data_q <= queue_head;

@@ -4,7 +4,6 @@ module vmem_dma_window
   import vmem_pkg::*;
 (
   input  logic                            clk,
-  input  logic                            rst_n,
   input  logic                            srst_n,
   input  logic                            scan_en,
   input  logic                            enable,
@@ -85,8 +84,8 @@ module vmem_dma_window
 
   assign empty = (valid_q == '0);
 
-  // These registers reach the bank pins through the steering, so they are
-  // cleared synchronously; rows and data are loaded only with a word
+  // Slot state, reset on clock edges like every register of the window
+  // Rows and data are loaded only with a word.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       valid_q <= '0;
@@ -159,8 +158,8 @@ module vmem_dma_window
   assign read_path_free = ~(read_granted | read_sram_q | return_valid_next);
   assign offer_next = oldest_valid_next & {BANKS{enable}} & ({BANKS{write_q}} | read_path_free);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       read_sram_q <= '0;
       read_dout_q <= '0;
       return_valid_q <= '0;
@@ -201,8 +200,8 @@ module vmem_dma_window
   assign all_served = ((offer_q & ~granted) == '0);
   assign steal_next = (aged != '0) && steal_armed_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       age_q <= '0;
       steal_q <= 1'b0;
       steal_armed_q <= 1'b1;

@@ -4,7 +4,6 @@ module vmem_mbist
   import vmem_pkg::*;
 (
   input  logic                          core_clk,
-  input  logic                          core_rst_n,
   input  logic                          core_srst_n,
   input  logic                          dma_clk,
   input  logic                          dma_rst_n,
@@ -45,6 +44,7 @@ module vmem_mbist
 
   state_t                          state;
   logic                            dma_alive;
+  logic                            dma_up;
   logic                            abort;
   logic                            aborted;
   logic                            start;
@@ -76,13 +76,23 @@ module vmem_mbist
     .q     (dma_alive)
   );
 
-  assign abort = state != IDLE && (aborted || !dma_alive);
+  // Take the synchronizer's output into one register
+  // It falls as soon as the dma reset asserts. Read directly, it would
+  // reach the run state and the sequencer in different cycles.
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      dma_up <= 1'b0;
+    end else begin
+      dma_up <= dma_alive;
+    end
+  end
+
+  assign abort = state != IDLE && (aborted || !dma_up);
   assign start = state == IDLE && bist_go;
 
   // Banks and FIFO port B on core_clk
   vmem_mbist_seq u_seq (
     .clk     (core_clk),
-    .rst_n   (core_rst_n),
     .srst_n  (core_srst_n),
     .scan_en (scan_en),
     .start   (start),
@@ -96,7 +106,6 @@ module vmem_mbist
   // FIFO port A on dma_clk
   vmem_mbist_port_a u_port_a (
     .dma_clk            (dma_clk),
-    .dma_rst_n          (dma_rst_n),
     .dma_srst_n         (dma_srst_n),
     .scan_en            (scan_en),
     .request            (port_a_request),
@@ -113,16 +122,20 @@ module vmem_mbist
   );
 
   // Enter only once the dma side holds its ports off
-  vmem_sync u_ports_held (
+  vmem_sync #(
+    .CLOCKED_RESET (1'b1)
+  ) u_ports_held (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (core_srst_n),
     .d     (fifo_test_dma),
     .q     (ports_held)
   );
 
-  vmem_sync u_port_a_acknowledge (
+  vmem_sync #(
+    .CLOCKED_RESET (1'b1)
+  ) u_port_a_acknowledge (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (core_srst_n),
     .d     (port_a_acknowledge),
     .q     (port_a_acknowledge_sync)
   );
@@ -145,8 +158,8 @@ module vmem_mbist
   assign first_row_now = bist_fail_valid ? bist_fail_row : fail_row[lowest];
 
   // Run control
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
       state <= IDLE;
       aborted <= 1'b0;
       bist_hold <= 1'b0;
@@ -196,8 +209,8 @@ module vmem_mbist
 
   assign bist_busy = state != IDLE;
 
-  // Result fields, clocked only while a run starts or goes on
-  assign result_enable = state != IDLE || bist_go;
+  // Result fields, clocked only while a run starts or goes on, or in reset
+  assign result_enable = state != IDLE || bist_go || !core_srst_n;
 
   vmem_clock_gate u_result_gate (
     .clk         (core_clk),
@@ -206,8 +219,8 @@ module vmem_mbist
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge result_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge result_clk) begin
+    if (!core_srst_n) begin
       bist_fail_map <= '0;
       bist_fail_valid <= 1'b0;
       bist_fail_macro <= '0;

@@ -4,7 +4,6 @@ module vmem_mbist_port_a
   import vmem_pkg::*;
 (
   input  logic                      dma_clk,
-  input  logic                      dma_rst_n,
   input  logic                      dma_srst_n,
   input  logic                      scan_en,
   input  logic                      request,
@@ -45,19 +44,21 @@ module vmem_mbist_port_a
 
   // Handshake from the core controller
   vmem_sync #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE   (1'b1),
+    .CLOCKED_RESET (1'b1)
   ) u_request (
     .clk   (dma_clk),
-    .rst_n (dma_rst_n),
+    .rst_n (dma_srst_n),
     .d     (request),
     .q     (request_sync)
   );
 
   vmem_sync #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE   (1'b1),
+    .CLOCKED_RESET (1'b1)
   ) u_test (
     .clk   (dma_clk),
-    .rst_n (dma_rst_n),
+    .rst_n (dma_srst_n),
     .d     (test_level),
     .q     (test_sync)
   );
@@ -66,7 +67,6 @@ module vmem_mbist_port_a
 
   vmem_mbist_seq u_seq (
     .clk     (dma_clk),
-    .rst_n   (dma_rst_n),
     .srst_n  (dma_srst_n),
     .scan_en (scan_en),
     .start   (start),
@@ -78,8 +78,8 @@ module vmem_mbist_port_a
   );
 
   // After a reset, wait for the request to fall before serving a new one
-  always_ff @(posedge dma_clk or negedge dma_rst_n) begin
-    if (!dma_rst_n) begin
+  always_ff @(posedge dma_clk) begin
+    if (!dma_srst_n) begin
       state <= RELEASE;
       aborted <= 1'b0;
       acknowledge <= 1'b0;
@@ -121,7 +121,7 @@ module vmem_mbist_port_a
   assign first_row_now = first_valid ? first_row : (fifo_a_fail[0] ? fifo_a_fail_row[0] : fifo_a_fail_row[1]);
 
   // Clock the failure and result registers only while a run starts or goes on
-  assign result_enable = start || testing;
+  assign result_enable = start || testing || !dma_srst_n;
 
   vmem_clock_gate u_result_gate (
     .clk         (dma_clk),
@@ -130,8 +130,8 @@ module vmem_mbist_port_a
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge result_clk or negedge dma_rst_n) begin
-    if (!dma_rst_n) begin
+  always_ff @(posedge result_clk) begin
+    if (!dma_srst_n) begin
       first_valid <= 1'b0;
       first_high <= 1'b0;
       first_row <= '0;
@@ -157,8 +157,8 @@ module vmem_mbist_port_a
   end
 
   // Keep the DMA ports off until the enable has fallen and both sides are idle
-  always_ff @(posedge dma_clk or negedge dma_rst_n) begin
-    if (!dma_rst_n) begin
+  always_ff @(posedge dma_clk) begin
+    if (!dma_srst_n) begin
       fifo_test_dma <= 1'b1;
     end else begin
       fifo_test_dma <= test_sync || state != IDLE || fifo_a_bist.en;

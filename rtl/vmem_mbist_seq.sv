@@ -4,7 +4,6 @@ module vmem_mbist_seq
   import vmem_pkg::*;
 (
   input  logic      clk,
-  input  logic      rst_n,
   input  logic      srst_n,
   input  logic      scan_en,
   input  logic      start,
@@ -98,9 +97,9 @@ module vmem_mbist_seq
     endcase
   end
 
-  // Clock the state only out of idle or on a start
+  // Clock the state only out of idle, on a start or in reset
   // In idle both quiet_last and flush_last are already low.
-  assign state_enable = state != IDLE || start;
+  assign state_enable = state != IDLE || start || !srst_n;
 
   vmem_clock_gate u_state_gate (
     .clk         (clk),
@@ -109,8 +108,8 @@ module vmem_mbist_seq
     .gated_clk   (state_clk)
   );
 
-  always_ff @(posedge state_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge state_clk) begin
+    if (!srst_n) begin
       state <= IDLE;
       quiet_last <= 1'b0;
       flush_last <= 1'b0;
@@ -124,8 +123,8 @@ module vmem_mbist_seq
   assign testing = state != IDLE && state != WAIT_QUIET;
   assign done = state == SETTLE;
 
-  // March counters, clocked only while the sequencer runs
-  assign counter_enable = (state == IDLE && start) || state == MARCH;
+  // March counters, clocked only while the sequencer runs or in reset
+  assign counter_enable = (state == IDLE && start) || state == MARCH || !srst_n;
 
   vmem_clock_gate u_counter_gate (
     .clk         (clk),
@@ -134,8 +133,8 @@ module vmem_mbist_seq
     .gated_clk   (counter_clk)
   );
 
-  always_ff @(posedge counter_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge counter_clk) begin
+    if (!srst_n) begin
       row <= '0;
       element <= '0;
       second <= 1'b0;

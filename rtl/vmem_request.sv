@@ -50,6 +50,8 @@ module vmem_request
     residue_add[2] = (a[0] && b[2]) || (a[2] && b[0]) || (a[1] && b[1]);
   endfunction
 
+  logic                 ready_q;
+  logic                 offer;
   logic                 accept;
   logic [8:0]           stride_residue;
   logic [6:0][2:0]      digit_residue;
@@ -69,7 +71,14 @@ module vmem_request
   logic                 store_accept;
   logic [LANES-1:0]     lane_clk;
 
-  assign accept = vec_req_valid && vec_req_ready;
+  // Transfer at the port
+  // The port shows ready low as soon as the core reset asserts, but only
+  // pass_valid sees that asynchronous term. Every other register takes the
+  // offer, which changes on clock edges alone, so a reset near an edge can
+  // drop a whole request and never mix two.
+  assign vec_req_ready = ready_q && rst_n;
+  assign offer = vec_req_valid && ready_q;
+  assign accept = offer && rst_n;
 
   // Stride mod 9, registered for the lane address generators
   vmem_mod9 u_stride_mod9 (
@@ -101,12 +110,13 @@ module vmem_request
   assign mode_triple = request_stride_residue[3] || request_stride_residue[6];
 
   // Next pass
-  assign advance = pending;
+  // Passes follow only a request that pass_valid took.
+  assign advance = pending && pass_valid;
 
   always_comb begin
     next_pass = pass_index;
-    next_pending = pending;
-    if (accept) begin
+    next_pending = 1'b0;
+    if (offer) begin
       next_pass = '0;
       next_pending = port_replay;
     end else if (advance) begin
@@ -138,17 +148,17 @@ module vmem_request
   // of a replay would let a DMA slot write the load's address in mid-load.
   assign steal_take = (steal_request || steal_owed) && !next_pending;
 
-  // Pass sequencing
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      vec_req_ready <= 1'b0;
+  // Pass sequencing, reset on clock edges
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      ready_q <= 1'b0;
       steal_owed <= 1'b0;
       pass_valid <= 1'b0;
       pass_last <= 1'b0;
       pass_index <= '0;
       pending <= 1'b0;
     end else begin
-      vec_req_ready <= srst_n && !bist_hold && !steal_take && !next_pending;
+      ready_q <= !bist_hold && !steal_take && !next_pending;
       steal_owed <= (steal_request || steal_owed) && next_pending;
       pass_valid <= accept || advance;
       pass_last <= !next_pending;
@@ -162,7 +172,7 @@ module vmem_request
   // Request fields, loaded only on a transfer
   vmem_clock_gate u_fields_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (offer),
     .test_enable (scan_en),
     .gated_clk   (fields_clk)
   );
@@ -176,7 +186,7 @@ module vmem_request
 
   // Store data, loaded only for a store
   // The lane generators take it only for stores, so loads leave it alone.
-  assign store_accept = accept && vec_req_write;
+  assign store_accept = offer && vec_req_write;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     vmem_clock_gate u_data_gate (

@@ -1,6 +1,8 @@
 // Reset synchronizer
 
-module vmem_reset_sync (
+module vmem_reset_sync #(
+  parameter bit ASYNC_OUTPUT = 1'b1
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
@@ -14,34 +16,38 @@ module vmem_reset_sync (
   logic sync_second_stage;
 
   // Assert at once, release on the second edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
+  if (ASYNC_OUTPUT) begin : g_async
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_stage <= 1'b0;
+        second_stage <= 1'b0;
+      end else begin
+        first_stage <= 1'b1;
+        second_stage <= first_stage;
+      end
     end
+
+    // Select the tester's reset in test mode
+    // A kit mux keeps synthesis from adding a glitch-guard term, which would
+    // leave a path from the raw reset around the synchronizer in the
+    // functional mode.
+    sg13g2_mux2_1 u_bypass (
+      .A0 (second_stage),
+      .A1 (rst_n),
+      .S  (scan_mode),
+      .X  (rst_n_out)
+    );
+  end else begin : g_clocked_only
+    assign rst_n_out = 1'b1;
   end
 
-  // Assert and release on clock edges, for registers that feed SRAM pins
-  // or macro clock gates. An asynchronous clear there could change the
-  // pins inside the macro's hold window.
+  // Assert and release on clock edges, for every register on the path to
+  // the SRAM pins. An asynchronous clear there could move the pins, or
+  // the registers that feed them, between two clock edges.
   always_ff @(posedge clk) begin
     sync_first_stage <= rst_n;
     sync_second_stage <= sync_first_stage;
   end
-
-  // Select the tester's reset in test mode
-  // A kit mux keeps synthesis from adding a glitch-guard term, which would
-  // leave a path from the raw reset around the synchronizer in the
-  // functional mode.
-  sg13g2_mux2_1 u_bypass (
-    .A0 (second_stage),
-    .A1 (rst_n),
-    .S  (scan_mode),
-    .X  (rst_n_out)
-  );
 
   sg13g2_mux2_1 u_sync_bypass (
     .A0 (sync_second_stage),

@@ -9,6 +9,7 @@ module vmem_ring
   input  logic                 ring_rst_n,
   input  logic                 core_clk,
   input  logic                 core_rst_n,
+  input  logic                 core_srst_n,
   input  logic                 scan_en,
   input  logic                 ring_in_valid,
   input  logic                 ring_in_first,
@@ -511,7 +512,7 @@ module vmem_ring
   // Core side of the handshakes
   vmem_ring_core u_ring_core (
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
+    .core_srst_n         (core_srst_n),
     .ring_rst_n          (ring_rst_n),
     .scan_en             (scan_en),
     .dma_request         (dma_request),

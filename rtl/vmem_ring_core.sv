@@ -4,7 +4,7 @@ module vmem_ring_core
   import vmem_pkg::*;
 (
   input  logic                 core_clk,
-  input  logic                 core_rst_n,
+  input  logic                 core_srst_n,
   input  logic                 ring_rst_n,
   input  logic                 scan_en,
   input  logic                 dma_request,
@@ -59,17 +59,14 @@ module vmem_ring_core
     .q     (ring_up)
   );
 
-  always_ff @(posedge core_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      ring_live <= 1'b0;
-    end else begin
-      ring_live <= ring_up;
-    end
+  // Take it into one register, since both commands read it
+  always_ff @(posedge core_clk) begin
+    ring_live <= ring_up;
   end
 
   // Let the synchronizers fill after the core's own reset
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
       settle <= '0;
     end else begin
       settle <= {settle[1:0], 1'b1};
@@ -79,23 +76,27 @@ module vmem_ring_core
   // Request levels seen while either side was in reset count as served
   assign adopt = !settle[2] || !ring_live;
 
-  vmem_sync u_dma_request (
+  vmem_sync #(
+    .CLOCKED_RESET (1'b1)
+  ) u_dma_request (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (core_srst_n),
     .d     (dma_request),
     .q     (dma_request_sync)
   );
 
-  vmem_sync u_bist_request (
+  vmem_sync #(
+    .CLOCKED_RESET (1'b1)
+  ) u_bist_request (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (core_srst_n),
     .d     (bist_request),
     .q     (bist_request_sync)
   );
 
   // Commands and completions
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
       dma_served <= 1'b0;
       dma_go <= 1'b0;
       dma_running <= 1'b0;

@@ -6,7 +6,6 @@ module vmem_steer
   parameter int LANES = 8
 ) (
   input  logic                              clk,
-  input  logic                              rst_n,
   input  logic                              srst_n,
   input  logic                              scan_en,
 
@@ -68,8 +67,8 @@ module vmem_steer
   // Track loads through D (macro read) and X (read crossbar)
   assign access_load = access_valid && !access_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       dout_load <= 1'b0;
       dout_last <= 1'b0;
       read_valid <= 1'b0;

@@ -10,5 +10,5 @@ ci-bench:
 ci-early: $(BUILD)/flow/placed.def
 	signoff run signoff/vmem.toml --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff_ci_early
 
-ci: ci-bench pin-rules macro-watch-test macro-clock-check place ci-early floorplan-check equiv
+ci: ci-bench pin-rules macro-watch-test macro-clock-check reset-fanin place ci-early floorplan-check equiv
 	@echo "ci: all steps passed"

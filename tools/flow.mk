@@ -225,6 +225,7 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory netlist-checks || status=1; \
 	$(MAKE) --no-print-directory pin-observation || status=1; \
+	$(MAKE) --no-print-directory reset-fanin-final || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed"; exit 1; fi; \
 	echo "signoff: all checks passed"
 

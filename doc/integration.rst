@@ -307,8 +307,10 @@ change. Their contents are not defined after a scan test.
 Leave scan test as follows, so that the first functional edges find the
 registers ahead of the macro pins cleared:
 
-#. Keep ``scan_mode`` at 1 with ``scan_en`` at 0, and assert ``core_rst_n``
-   and ``dma_rst_n``.
+#. Keep ``scan_mode`` at 1 with ``scan_en`` at 0, and assert
+   ``core_rst_n``, ``dma_rst_n`` and ``ring_rst_n``. The ring node's
+   registers, status and command toggles are cleared by ``ring_rst_n``
+   alone.
 #. Give every clock two pulses. With the synchronizers bypassed, the resets
    clear the pin and BIST bus registers while the macro clocks stay off.
 #. Lower ``scan_mode`` with the resets still asserted, then release them
@@ -877,7 +879,9 @@ What the block does not do
 - It does not back-pressure load responses. The DSP core must take every
   ``vec_rsp_valid`` pulse.
 - It does not guarantee DMA progress with STEAL_AGE 0 under traffic that
-  keeps one bank idle, and with STEAL_AGE 0 fill keeps the fabric rate only
-  on power-of-two corner turns. Set STEAL_AGE for other traffic.
+  keeps one bank idle. With STEAL_AGE 0 fill keeps the fabric rate during
+  corner turns at 6 lanes, but at 8 lanes it can fall to 0.82 words per
+  core cycle even on power-of-two turns (the plan, section Window depth).
+  Set STEAL_AGE for other traffic and at 8 lanes.
 - It has no parity or ECC, no power gating or retention, and no pads.
 - It does not retry ring frames lost to a ring reset. The ring master must.

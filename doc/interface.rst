@@ -148,9 +148,10 @@ job belongs to element address ``a_k = (START + k * STRIDE) mod 4608``.
   accepted, and word ``k`` is written to ``a_k`` with all bytes. The job ends
   when its last word has been written into its bank. Words presented outside
   a fill job are never accepted.
-- Drain (DIR 1). The words are read in the order ``a_0``, ``a_1``, ... and
-  appear on ``dma_out`` in that order, exactly COUNT of them. The job ends
-  only when its last word has been transferred on ``dma_out``.
+- Drain (DIR 1). Exactly COUNT words appear on ``dma_out``, in the order
+  ``a_0``, ``a_1`` and so on. Each word is read from its bank at some cycle
+  between GO and its transfer, possibly before earlier words of the job. The
+  job ends only when its last word has been transferred on ``dma_out``.
   ``dma_out_valid`` is 0 outside a drain job.
 - COUNT 0 ends the job at once with DONE and WORDS 0, and no word moves.
 - Addresses wrap. If ``a_k`` repeats within a job (STRIDE 0, or COUNT above

@@ -253,10 +253,10 @@ corner turns run. scripts/window_model.py models the window cycle by cycle:
 it alternates column loads and row stores of a corner turn (whole vectors
 only), serves each idle bank's oldest slot, refills at most one word per
 cycle in job order, and feeds the FIFO at the fabric rate. A slot freed by a
-grant takes a new word only in the next cycle. The window must hold the rate
-at every allowed lane count, and 8 lanes, which leave one bank idle per
-cycle, are the hard case. An excerpt of its output at 8 lanes (40,000
-cycles per case):
+grant takes a new word only in the next cycle. It places each turn's output
+right after its input, at element rows x cols. Eight lanes, which leave one
+bank idle per cycle, are the hard case. An excerpt of its output at 8 lanes
+(``--lanes 8``, 40,000 cycles per case):
 
 .. code-block:: text
 
@@ -276,16 +276,24 @@ cycles per case):
    RESULT workload slots=1 worst 0.597, slots=2 worst 0.844, need 0.83
 
 At 8 lanes one slot per bank falls short, as the architecture's design review
-found. Two slots keep the fabric rate on every power-of-two corner turn, with
-0.844 words per cycle at worst, and the FIFO never holds more than 14 words.
-Turns whose row length is not a power of two can fall to 0.69, and for those
-a nonzero STEAL_AGE (16 gives 0.955 words per cycle at 5% of the vector
-rate) or a third slot per bank (about 660 more flops) would be needed.
+found. Two slots keep the fabric rate on the power-of-two turns placed as in
+the excerpt, with 0.844 words per cycle at worst, and the FIFO never holds
+more than 14 words. The rate also depends on where the input, the output and
+the fill start lie modulo 9. With its output at 2048 the 64 x 8 turn gives
+0.820 words per cycle, and over all placements the worst is 0.820 for
+64 x 8 and 0.844 for 128 x 8. At 8 lanes STEAL_AGE 0 therefore does not keep
+the fabric rate on every power-of-two turn. With STEAL_AGE 16 the 64 x 8
+turn with its output at 2048 gives 0.967 words per cycle at 4% of the vector
+rate. Turns whose row length is not a power of two can fall to 0.69, and for
+those a nonzero STEAL_AGE (16 gives 0.955 words per cycle at 5% of the
+vector rate) or a third slot per bank (about 660 more flops) would be
+needed.
 
 With the chosen 6 lanes three banks are idle in every pass, and the model
 gives 0.954 words per cycle at worst with one slot and 1.000 (the FIFO's read
 rate) with two, over all 377 turns of its sweep. The window keeps two slots
-per bank, so that the rate holds at any lane count the requirements allow.
+per bank, which hold the rate on every turn at 6 lanes, and at 8 lanes on
+power-of-two turns with STEAL_AGE 16.
 The window takes and offers fill words in the cycles that the model assumes
 (section Forced steal), and port B reads up to four words ahead, which is
 enough for one word per cycle at its output once a job runs. The model's

@@ -229,9 +229,10 @@ registers that drive SRAM pins are cleared on clock edges, so the clocks
 must run while a reset is asserted.
 
 1. At power-up, start all three clocks and assert all three resets.
-2. Hold every reset for at least 200 ns, five ``ring_clk`` cycles, so that
-   every synchronizer that it reaches samples it. This is a conservative
-   figure, and no run has tried a shorter reset.
+2. Hold every reset for at least five cycles of the slowest clock that it
+   reaches (the interface, section Ports), so that every synchronizer that
+   it reaches samples it. At the rated clocks 200 ns, five ``ring_clk``
+   cycles, covers all three. No run has tried a shorter reset.
 3. Release the resets in any order.
 
 The vector port is ready a few core cycles after ``core_rst_n`` is released,

@@ -23,7 +23,7 @@ Ports
      - in
      - 1 each
      -
-     - 120 MHz, 100 MHz and 25 MHz, asynchronous to each other
+     - rated 120 MHz, 100 MHz and 25 MHz, asynchronous to each other
    * - ``core_rst_n``, ``dma_rst_n``, ``ring_rst_n``
      - in
      - 1 each
@@ -111,6 +111,11 @@ Ports
      - 10, 10
      -
      - chains 0 to 7 on ``core_clk``, 8 on ``dma_clk``, 9 on ``ring_clk``
+
+Each clock may run below its rated frequency, in any ratio to the others.
+Hold each reset for at least five cycles of the slowest clock that it
+reaches: ``core_clk`` and ``dma_clk`` for ``core_rst_n`` and ``dma_rst_n``,
+and ``ring_clk`` for ``ring_rst_n``.
 
 In the functional mode ``scan_en`` and ``scan_mode`` must be 0.
 ``scan_out`` is 0 in the RTL, because the chains are stitched after
@@ -211,9 +216,10 @@ changes frames as follows:
      - done set
      - replaced by the register's value
 
-A write takes effect when its data word 1 has arrived. Writes to read-only
-and unmapped addresses are ignored (done is still set), and reads of unmapped
-addresses return 0.
+A write takes effect when its data word 1 has arrived. A read takes all
+32 bits in the cycle in which its data word 0 passes the node. Writes to
+read-only and unmapped addresses are ignored (done is still set), and reads
+of unmapped addresses return 0.
 
 Registers
 ---------
@@ -250,7 +256,9 @@ Registers
      - DMA_CTRL
      - RW
      - 0
-     - [0] GO (writing 1 starts a job, reads 0), [1] DIR (0 fill, 1 drain)
+     - [0] GO (writing 1 starts a job, reads 0), [1] DIR (0 fill, 1 drain).
+       GO starts the job with the DIR written with it. A refused GO leaves
+       DIR unchanged
    * - 0x05
      - STEAL_AGE
      - RW
@@ -297,7 +305,8 @@ Commands and status
      - DMA_STATUS
      - BIST_STATUS and BIST_FAIL
    * - GO or START accepted
-     - BUSY 1, DONE, ABORTED, REFUSED and LOST 0, in the same ring cycle
+     - BUSY 1, DONE, ABORTED, REFUSED, LOST and WORDS 0, in the same ring
+       cycle
      - BUSY 1, DONE, PASS, ABORTED, REFUSED, FAIL_MAP and BIST_FAIL 0, in
        the same ring cycle
    * - GO or START refused
@@ -309,7 +318,9 @@ Commands and status
    * - aborted by a core or dma reset
      - BUSY 0, ABORTED 1, WORDS 0
      - BUSY 0, ABORTED 1, PASS 0
-   * - command in flight when the core was reset
+   * - command in flight when the core was reset, from its data word 1
+       until the node has seen the core take it, at most 4 ``core_clk`` and
+       3 ``ring_clk`` cycles later
      - BUSY 0, ABORTED 1, LOST 1
      - BUSY 0, ABORTED 1
 
@@ -353,23 +364,29 @@ Where requests meet
    * - two words of one DMA job on one address
      - in job order
    * - BIST START during vector traffic
-     - every accepted request completes with correct data, all passes
-       included, before BIST touches a macro. No request is accepted until
-       BIST ends
+     - requests accepted up to the sixth ``core_clk`` edge after the
+       ``ring_clk`` edge that takes START's data word 1 complete normally,
+       all passes included, before BIST touches a macro. After that, none is
+       accepted until BIST ends
    * - BIST START during a DMA job, GO during BIST
      - refused (REFUSED in the status of the refused command)
    * - memory contents after BIST
      - undefined, BIST overwrites them
    * - ring frame cut by ``ring_rst_n``
-     - lost, neither executed nor passed on. The ring master retries
+     - not passed on. A GO or START whose data word 1 arrived in the
+       ``ring_clk`` cycle before ``ring_rst_n`` asserts may have run. BUSY
+       shows such a job while it runs. The ring master retries cut frames,
+       so such a job can run twice, and a drain then sends its words twice.
+       The same holds for a frame cut further round the ring after this node
+       ran it
    * - ring frames during a core or dma reset
      - passed and executed normally
 
 A forced steal makes ``vec_req_ready`` 0 for one cycle between two requests,
 never between the passes of a replayed request, so no DMA slot can write an
 address in the middle of a load that reads it. A steal that arrives during a
-replay waits for its last pass. Two steal cycles may follow each other. A
-steal never changes data or order.
+replay waits for its last pass. At most two steal cycles follow each
+other. A steal never changes data or order.
 
 Resets
 ------
@@ -388,9 +405,10 @@ in reset. The memory contents survive every reset.
        no response. A store in flight is written for none, some or all of
        its lanes, and no other address changes. The DMA job and BIST abort,
        the FIFO empties, the DMA ports go to 0. Ring frames still pass
-     - ready rises only once the core logic is out of reset. A request at the
-       first edge with ready 1 is served normally with the old memory
-       contents. The DMA ports stay at 0 until the next GO
+     - ``vec_req_ready`` rises by the fourth rising edge of ``core_clk``
+       after the release. A request at the first edge with ready 1 is
+       served normally with the old memory contents. The DMA ports stay at
+       0 until the next GO
    * - ``dma_rst_n``
      - ``dma_in_ready`` and ``dma_out_valid`` are 0. The job aborts, the
        FIFO and the window empty, and BIST aborts. Fill words already
@@ -399,7 +417,10 @@ in reset. The memory contents survive every reset.
      - no word is accepted or offered until a new job starts, and the
        aborted job is never resumed. A GO is then served normally
    * - ``ring_rst_n``
-     - ``ring_out_valid`` is 0. A running job or BIST carries on undisturbed
+     - ``ring_out_valid`` is 0. A job or BIST run whose GO or START data
+       word 1 arrived at least four ``core_clk`` cycles before the assertion
+       carries on undisturbed. A job or run that ends before the release
+       leaves the status at its reset value
      - headers are handled from the third rising edge of ``ring_clk``
        after release, and a frame whose header comes earlier is dropped
        whole. Words are dropped until the next header. The registers hold

@@ -116,14 +116,15 @@ Pipeline and latency
      - read crossbar into the reorder register, which drives ``vec_rsp_*``
      - band (hub)
 
-A one-pass load accepted at edge ``k`` is in A after E2, reaches the SRAM at
-E3, is in the DOUT register after E4 and in the reorder register after E5, so
-``vec_rsp_valid`` is 1 in cycle ``k + 5``. This is one cycle under the DSP's
-limit of 6. A request of ``P`` passes holds ready low for ``P - 1`` cycles,
-and its response comes ``P - 1`` cycles later, in cycle ``k + 4 + P``
-(10 cycles for stride 0 with 6 lanes). A forced steal (section Forced
-steal) never falls between the passes of a replayed request, so no load is
-delayed by one. The spare cycle may be
+E1 is the edge ``k`` that accepts the request. A one-pass load is in A
+after E2, reaches the SRAM at E3, is in the DOUT register after E4 and in
+the reorder register after E5, so ``vec_rsp_valid`` is 1 in cycle ``k + 5``.
+This is one cycle under the DSP's limit of 6. A request of ``P`` passes
+holds ready low for ``P - 1`` cycles, and its response comes ``P - 1``
+cycles later, in cycle ``k + 4 + P`` (10 cycles for stride 0 with 6 lanes).
+The core samples ``vec_rsp_valid`` 1 at edge ``k + 4 + P``. A forced steal
+(section Forced steal) never falls between the passes of a replayed
+request, so no load is delayed by one. The spare cycle may be
 spent on the read crossbar only before RTL freeze, and only if placed timing
 shows that X cannot close.
 
@@ -333,9 +334,11 @@ the load still reads, so lanes on one address could return different words
 The bridge sends one pulse at a time. Because the empty cycle serves the
 oldest slot of every bank, a slot that reaches the age limit while a steal is
 outstanding is served by that same cycle. The bridge re-arms after a cycle in
-which every offered slot was granted, so the empty cycles of one stream of
-steals never follow each other. The bound of STEAL_AGE + ``LANES`` + 2 cycles
-(Protocol models, section Decisions) counts from the offer.
+which every offered slot was granted, so its pulses are at least two cycles
+apart. A pulse kept through a replay can still be taken in the cycle before
+the next one is. At most two steal cycles follow each other. The bound of
+STEAL_AGE + ``LANES`` + 2 cycles (Protocol models, section Decisions) counts
+from the offer.
 
 In release 1.2 STEAL_AGE resets to 16. A job that starts before software
 writes STEAL_AGE therefore has each slot served within 16 + ``LANES`` + 2

@@ -23,7 +23,7 @@ passes but the pending global route overflow. Figures come from run 035.
 | setup slack, slow corner, both modes (release target +0.347 ns) | +0.144 ns (missed) | +0.643 ns |
 | hold slack at every corner | +0.069 ns | +0.048 ns |
 | port budgets (`vec_` 3.3, `dma_` 5.0, `ring_` 18 ns) | met; +1.105 ns setup, +0.069 ns hold | met; +0.644, +0.048 ns |
-| throughput 384 bits/cycle; load latency at most 6; DMA rate 0.83 | 384; 5; 0.834 | 384; 5; 0.834 |
+| throughput 384 bits/cycle; load latency at most 6; DMA fill rate 0.83 words per core cycle during corner turns | 384; 5; 0.834 | 384; 5; 0.834 |
 | power, sign-off workload, slow corner (at most 65.59 mW) | **62.40 mW** | 65.59 mW |
 | clock tree power (at most 6.0 mW) | 7.00 mW (missed) | 7.41 mW |
 | core_clk insertion, slow: mean at most 1.70 ns, skew at most 0.30 | 2.074 to 2.399, mean **2.233**, skew 0.325 (both missed) | 2.483 to 2.871, mean 2.696, skew 0.388 |

@@ -186,12 +186,19 @@ in every run (see the plan, section Testbench runs).
        the SRAM pins inside the macro's hold window, so the macro may write a
        wrong row.
      - high
-     - Registers that drive SRAM pins or macro clock gates are cleared by a
-       reset that asserts and releases on clock edges.
-     - Fixed. ``test=resets`` and ``test=bist_fifo`` assert core and dma
+     - Every register on the path to the SRAM pins, which drives SRAM pins,
+       macro clock gates or the gates of such registers, or leads to them
+       on its own clock, is cleared by a reset that asserts and releases on
+       clock edges. Only ``pass_valid`` samples the port's gated transfer.
+     - Fixed. ``make reset-fanin`` (in CI) and ``make reset-fanin-final``
+       check the synthesized and the routed netlist for an asynchronously
+       reset register or raw reset on that path, and for a reset source
+       that two registers of one clock sample, and fail on their two bad
+       cases. ``test=resets`` and ``test=bist_fifo`` assert core and dma
        reset 0.2 ns after a clock edge, and the macro models fail on any
-       input change within 1.05 ns after an enabled edge. The netlist's
-       reset paths are not timed against this.
+       input change within 1.05 ns after an enabled edge. A two-state
+       simulation has no setup window, so only the structural check covers
+       a reset at the edge itself.
    * - R2
      - A ring reset alone returns the command toggle to 0, so the core
        repeats the last fill or an old completion marks a new job done.

@@ -216,7 +216,8 @@ arrives inside the block.
      - 18 ns
 
 Every input is assumed driven by an sg13g2_buf_4 and every output loaded
-with 20 fF. ``vec_req_ready`` is driven from a register.
+with 20 fF. ``vec_req_ready`` is driven from a register through an AND gate with the
+core reset.
 
 Resets
 ------
@@ -225,8 +226,8 @@ Each of ``core_rst_n``, ``dma_rst_n`` and ``ring_rst_n`` is active low. It
 asserts asynchronously and is released through a synchronizer in each
 domain that it reaches. A reset may be asserted alone at any time, and the
 block reports what it aborted (the interface, section Resets). The
-registers that drive SRAM pins are cleared on clock edges, so the clocks
-must run while a reset is asserted.
+registers on the path to the SRAM pins are cleared on clock edges, so the
+clocks must run while a reset is asserted. The ports go to 0 at once.
 
 1. At power-up, start all three clocks and assert all three resets.
 2. Hold every reset for at least five cycles of the slowest clock that it

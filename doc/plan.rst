@@ -448,11 +448,22 @@ Clocks, resets and crossings
 
 The three clocks are asynchronous to each other in both modes. Each reset is
 synchronized into its own domain with asynchronous assertion and synchronous
-release. Registers that drive SRAM pins or macro clock gates have no
-asynchronous reset. They are cleared by a second output of the same
-synchronizer that asserts and releases on clock edges, so a reset never moves
-an SRAM pin inside the macro's hold window. ``scan_mode`` bypasses the
-synchronizers.
+release. A second output of the same synchronizer asserts and releases on
+clock edges, and it clears every register on the path to the SRAM pins: the
+registers that drive SRAM pins, macro clock gates or the gates of such
+registers, and every register of the same clock that leads to them. None of
+these changes between two clock edges when a reset asserts, so a reset never
+moves an SRAM pin inside the macro's hold window, and two registers of one
+access never take a reset in different cycles. The asynchronous output
+clears the registers off that path (the response register, the banks' DOUT
+load flags, the BIST collars and the ring node's ``ring_clk`` side) and holds
+``vec_req_ready``, ``dma_in_ready``, ``dma_out_valid`` and ``dma_out_data``
+at 0 through a gate at the port. Of the registers on the path only
+``pass_valid`` takes the vector port's gated transfer, so a request at the
+edge where a core reset asserts is taken whole or not at all. The reset
+fan-in check (``make reset-fanin`` on the synthesized netlist,
+``make reset-fanin-final`` on the routed one) holds the netlist to this.
+``scan_mode`` bypasses the synchronizers.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -703,8 +714,9 @@ cleared by the synchronous reset with the other registers that reach the
 bank pins.
 
 Every gate whose registers are cleared by a synchronous reset must take that
-reset into its enable, so that the clear still clocks them (none of the
-gated registers of release 1.3 has one). The BIST bus
+reset into its enable, so that the clear still clocks them (the prefetch
+head, the BIST result registers and the BIST sequencer's state and
+counters). The BIST bus
 registers that reach the macro pins stay ungated, because a reset in the
 middle of a BIST phase must return them to idle on the next edges. A gate
 enable is built only from registers with a reset and from ports, so it is

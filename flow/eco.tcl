@@ -173,9 +173,27 @@ proc remove_series_buffers {block} {
   return [expr {[llength $names] - $left}]
 }
 
+# Nets named in the router's marker report
+proc marker_nets {file} {
+  set names [dict create]
+  if {![file exists $file]} {
+    return {}
+  }
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line match sources]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        dict set names $name 1
+      }
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+
 # Repair, legalize and route the changed nets again, then extract
 proc eco_round {round} {
-  global block flow_dir report_dir decap_cells fill_cells route_iterations
+  global block flow_dir report_dir decap_cells fill_cells route_iterations eco_reroute_passes
   global eco_slew_margin eco_cap_margin setup_margin eco_hold_margin hold_args pin_buffer_cell port_wire_limit
 
   # Record cells and net connections before the edits
@@ -397,6 +415,31 @@ proc eco_round {round} {
     lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
   }
   detailed_route {*}$route_args
+
+  # Route again every net that the router left in a violation
+  # The touched nets can meet a full channel or the tracks over a macro,
+  # where the router gives up with markers left. Taking the wires of every
+  # net in a marker out lets it place them afresh along their guides.
+  for {set pass 1} {$pass <= $eco_reroute_passes} {incr pass} {
+    set names [marker_nets $report_dir/eco_drc.rpt]
+    if {[llength $names] == 0} {
+      break
+    }
+    set cleared 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "eco: pass $pass routes again the $cleared nets in [llength $names] marked nets"
+    detailed_route {*}$route_args
+  }
 
   # Fill the gaps and check
   filler_placement $fill_cells

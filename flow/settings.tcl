@@ -95,6 +95,8 @@ set port_wire_limit 100.0
 # corner's slew limit of 0.38 ns; three rounds left one pin 10 ps over on
 # release 1.2's sources built by the full flow.
 set eco_rounds 5
+# Passes that route the nets of the router's markers again
+set eco_reroute_passes 3
 # Longest gap in um between a repair buffer and the buffer that is its
 # only load, for the repair after routing to take it out
 set series_buffer_gap 10.0

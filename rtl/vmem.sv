@@ -50,34 +50,42 @@ module vmem
   // Reset synchronizers
   logic core_arst_n;
   logic core_srst_n;
+  logic core_port_rst_n;
   logic dma_arst_n;
   logic dma_srst_n;
+  logic dma_port_rst_n;
   logic ring_arst_n;
 
   vmem_reset_sync u_core_reset (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .scan_mode  (scan_mode),
-    .rst_n_out  (core_arst_n),
-    .srst_n_out (core_srst_n)
+    .rst_n_out      (core_arst_n),
+    .srst_n_out     (core_srst_n),
+    .port_rst_n_out (core_port_rst_n)
   );
 
   vmem_reset_sync u_dma_reset (
     .clk        (dma_clk),
     .rst_n      (dma_rst_n),
     .scan_mode  (scan_mode),
-    .rst_n_out  (dma_arst_n),
-    .srst_n_out (dma_srst_n)
+    .rst_n_out      (dma_arst_n),
+    .srst_n_out     (dma_srst_n),
+    .port_rst_n_out (dma_port_rst_n)
   );
 
-  vmem_reset_sync u_ring_reset (
+  vmem_reset_sync #(
+    .PORT_OUTPUT (1'b0)
+  ) u_ring_reset (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
     .scan_mode  (scan_mode),
-    .rst_n_out  (ring_arst_n),
-    // The ring drives no SRAM pins, so it needs no synchronous reset
+    .rst_n_out      (ring_arst_n),
+    // The ring drives no SRAM pins and gates no port, so it needs neither
+    // the synchronous nor the port output
     /* verilator lint_off PINCONNECTEMPTY */
-    .srst_n_out ()
+    .srst_n_out     (),
+    .port_rst_n_out ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
@@ -172,7 +180,7 @@ module vmem
     .LANES (LANES)
   ) u_request (
     .clk                    (core_clk),
-    .rst_n                  (core_arst_n),
+    .rst_n                  (core_port_rst_n),
     .srst_n                 (core_srst_n),
     .scan_en                (scan_en),
     .vec_req_valid          (vec_req_valid),
@@ -381,6 +389,7 @@ module vmem
     .dma_clk         (dma_clk),
     .dma_rst_n       (dma_arst_n),
     .dma_srst_n      (dma_srst_n),
+    .dma_port_rst_n  (dma_port_rst_n),
     .core_rst_n_raw  (core_rst_n),
     .dma_rst_n_raw   (dma_rst_n),
     .scan_en         (scan_en),

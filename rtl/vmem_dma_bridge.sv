@@ -9,6 +9,7 @@ module vmem_dma_bridge
   input  logic                            dma_clk,
   input  logic                            dma_rst_n,
   input  logic                            dma_srst_n,
+  input  logic                            dma_port_rst_n,
   input  logic                            core_rst_n_raw,
   input  logic                            dma_rst_n_raw,
   input  logic                            scan_en,
@@ -59,7 +60,7 @@ module vmem_dma_bridge
 
   // Cross-domain resets
   logic dma_srst_core_n;
-  logic core_rst_dma_n;
+  logic core_port_rst_dma_n;
   logic core_srst_dma_n;
   logic core_path_srst_n;
   logic dma_path_rst_n;
@@ -149,25 +150,34 @@ module vmem_dma_bridge
 
   // Follow the other side's reset too
   vmem_reset_sync #(
-    .ASYNC_OUTPUT (1'b0)
+    .ASYNC_OUTPUT (1'b0),
+    .PORT_OUTPUT  (1'b0)
   ) u_dma_reset_core (
     .clk        (core_clk),
     .rst_n      (dma_rst_n_raw),
     .scan_mode  (scan_mode),
-    .rst_n_out  (),
-    .srst_n_out (dma_srst_core_n)
+    /* verilator lint_off PINCONNECTEMPTY */
+    .rst_n_out      (),
+    .srst_n_out     (dma_srst_core_n),
+    .port_rst_n_out ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
-  vmem_reset_sync u_core_reset_dma (
+  vmem_reset_sync #(
+    .ASYNC_OUTPUT (1'b0)
+  ) u_core_reset_dma (
     .clk        (dma_clk),
     .rst_n      (core_rst_n_raw),
     .scan_mode  (scan_mode),
-    .rst_n_out  (core_rst_dma_n),
-    .srst_n_out (core_srst_dma_n)
+    /* verilator lint_off PINCONNECTEMPTY */
+    .rst_n_out      (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .srst_n_out     (core_srst_dma_n),
+    .port_rst_n_out (core_port_rst_dma_n)
   );
 
   assign core_path_srst_n = core_srst_n && dma_srst_core_n;
-  assign dma_path_rst_n = dma_rst_n && core_rst_dma_n;
+  assign dma_path_rst_n = dma_port_rst_n && core_port_rst_dma_n;
   assign dma_path_srst_n = dma_srst_n && core_srst_dma_n;
 
   // Synchronize the answers of the dma side

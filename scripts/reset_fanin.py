@@ -6,7 +6,8 @@ pin register. The pin path holds the pin registers, the clock gates of pin
 registers and macros, and every register or clock gate that reaches them
 through logic and registers of its own clock, with the clock gates of those
 registers. The check reads a flat gate netlist in the functional mode
-(scan_mode and scan_en low, scan flops on their D input) and fails on:
+(scan_mode and scan_en low, followed through buffers and inverters, scan
+flops on their D input) and fails on:
 
 - a pin register with an asynchronous reset;
 - a register with an asynchronous reset, or a raw reset port, in the logic
@@ -65,21 +66,28 @@ class ResetFanin:
             seen.add(net)
             net = where
 
-    # A net and every copy that buffers and assigns make of it
+    # A net and every copy that buffers, inverters and assigns make of it,
+    # with the value each copy has while the net is low
     def buffered(self, nets):
-        found = set(nets)
+        found = {net: 0 for net in nets}
         frontier = list(nets)
         while frontier:
             net = frontier.pop()
             for instance, pin in self.netlist.loads.get(net, []):
+                value = found[net]
                 if instance == "assign":
                     copy = pin
-                elif instance != "port" and self.netlist.cell(instance).startswith("sg13g2_buf_"):
+                elif instance == "port":
+                    continue
+                elif self.netlist.cell(instance).startswith("sg13g2_buf_"):
                     copy = self.netlist.net(instance, "X")
+                elif self.netlist.cell(instance).startswith("sg13g2_inv_"):
+                    copy = self.netlist.net(instance, "Y")
+                    value = 1 - value
                 else:
                     continue
                 if copy and copy not in found:
-                    found.add(copy)
+                    found[copy] = value
                     frontier.append(copy)
         return found
 
@@ -102,7 +110,7 @@ class ResetFanin:
         """Input nets of a logic cell that the functional mode can pass."""
         cell, pins = self.netlist.instances[instance]
         if cell.startswith("sg13g2_mux2") and self.resolve(pins["S"][0]) in self.low_nets:
-            return pins["A0"]
+            return pins["A1"] if self.low_nets[self.resolve(pins["S"][0])] else pins["A0"]
         return [net for pin, nets in pins.items() if pin not in self.netlist.outputs[cell] for net in nets]
 
     def cone(self, net):

@@ -137,64 +137,64 @@ its insertion delay at every clock port (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and your clock trees must allow for it. The core
 clock runs from its pin on a trunk of strong buffers to the centre of its
 registers and spreads from there (the plan, section Clock trees). Release
-1.4's tree below the trunk is shallower than release 1.3's, so its
-registers are clocked about 0.5 ns earlier on ``core_clk`` and 0.7 ns
-earlier on ``dma_clk`` at the slow corner: balance your tree to the table
-below, not to release 1.3's.
+1.5's trees are built as release 1.4's on a new netlist. Its reference
+registers are clocked about 0.05 ns earlier on ``core_clk`` and
+``dma_clk`` and 0.04 ns later on ``ring_clk`` at the slow corner: balance
+your tree to the table below.
 
 .. list-table:: Clock insertion delay inside the block (ns; earliest and latest from the views at their smallest input slew, and the late/early arrival at the reference register that the constraint views count the ports from, func mode, from the hand-off)
    :header-rows: 1
 
    * - Clock
      - Corner
+     - Release 1.5 (run 039)
      - Release 1.4 (run 035)
-     - Release 1.3 (run 030)
    * - ``core_clk``
      - slow
+     - 1.695 to 2.543, reference 2.471/2.235
      - 1.550 to 2.571, reference 2.521/2.281
-     - 2.188 to 3.021, reference 3.039/2.750
    * - ``core_clk``
      - typical
+     - 1.078 to 1.567, reference 1.552/1.404
      - 0.981 to 1.605, reference 1.583/1.432
-     - 1.371 to 1.869, reference 1.899/1.718
    * - ``core_clk``
      - fast
+     - 0.734 to 1.033, reference 1.033/0.935
      - 0.661 to 1.058, reference 1.054/0.954
-     - 0.912 to 1.248, reference 1.261/1.141
    * - ``dma_clk``
      - slow
+     - 0.616 to 1.341, reference 1.451/1.313
      - 0.716 to 1.388, reference 1.499/1.356
-     - 2.196 to 2.326, reference 2.537/2.295
    * - ``dma_clk``
      - typical
+     - 0.395 to 0.859, reference 0.923/0.835
      - 0.448 to 0.868, reference 0.940/0.851
-     - 1.305 to 1.393, reference 1.517/1.373
    * - ``dma_clk``
      - fast
+     - 0.271 to 0.587, reference 0.624/0.565
      - 0.297 to 0.580, reference 0.622/0.562
-     - 0.813 to 0.874, reference 0.946/0.856
    * - ``ring_clk``
      - slow
+     - 0.755 to 0.783, reference 1.010/0.914
      - 0.755 to 0.792, reference 0.968/0.876
-     - 1.144 to 1.179, reference 1.363/1.234
    * - ``ring_clk``
      - typical
+     - 0.477 to 0.514, reference 0.633/0.573
      - 0.480 to 0.515, reference 0.609/0.551
-     - 0.718 to 0.748, reference 0.855/0.774
    * - ``ring_clk``
      - fast
+     - 0.320 to 0.357, reference 0.414/0.374
      - 0.331 to 0.356, reference 0.408/0.369
-     - 0.466 to 0.517, reference 0.553/0.500
 
 The earliest figures of ``core_clk`` and ``dma_clk`` are the FIFO macros'
 clock pins, whose gates the tree step hangs above their DOUT registers'
 gates. The clock report on the routed layout puts the core registers at
-2.074 to 2.399 ns (mean 2.233) at the slow corner and 0.930 to 1.067 ns
-(mean 0.995) at the fast one.
+2.002 to 2.371 ns (mean 2.173) at the slow corner and 0.913 to 1.040 ns
+(mean 0.967) at the fast one.
 
 .. image:: clock_tree.png
    :width: 300
-   :alt: core clock tree of release 1.4
+   :alt: core clock tree of release 1.5
 
 The block's timing assumes the budgets below at its ports. They are
 referred to the clock arrival at one register of each clock, the one
@@ -217,7 +217,7 @@ arrives inside the block.
 
 Every input is assumed driven by an sg13g2_buf_4 and every output loaded
 with 20 fF. ``vec_req_ready`` is driven from a register through an AND gate with the
-core reset.
+core reset synchronizer's register.
 
 Resets
 ------
@@ -249,7 +249,7 @@ Scan
 The block has ten scan chains of ``sg13g2_sdfrbpq_1`` flops, stitched by
 location. No chain inverts, and no chain crosses a clock domain.
 
-.. list-table:: Scan chains (run 035)
+.. list-table:: Scan chains (run 039)
    :header-rows: 1
 
    * - Chain
@@ -359,13 +359,15 @@ and a core or dma reset aborts a run (ABORTED set, PASS 0).
 Spare cells
 -----------
 
-The block holds 428 spare cells in 107 groups of four, spread so that every
-flop lies within 150 um of a group's centre (113.7 um at most in run 016).
+The block holds 545 spare cells in 109 groups of five, spread so that every
+flop lies within 150 um of a group's centre (120.1 um at most in run 039).
 The groups take their cells in turn from sg13g2_nand2_1, sg13g2_nor2_1,
 sg13g2_inv_1, sg13g2_dfrbpq_1, sg13g2_a21oi_1, sg13g2_mux2_1, sg13g2_buf_2
-and sg13g2_xor2_1, so each type has 53 or 54 cells. Every input of a group, the spare flop's clock and reset included,
+and sg13g2_xor2_1, so each type has 68 or 69 cells. Every input of a group
 is tied low by the group's own tie cell (``spare_NN_tie`` on net
-``spare_NN_low``), and the outputs are open.
+``spare_NN_low``), and the outputs are open. The spare flops' clock, data
+and reset pins are tied low by a tie cell of their own, so the spare map
+lists the 68 spare flops as used.
 
 ``spare_cells.csv`` lists each group's cells, its tie cell and its centre.
 ``spare_flops.csv`` lists, for every flop of the block, each group within
@@ -725,8 +727,57 @@ final layout and the sign-off's own parasitics (``PORT_DEF`` and
 ``PORT_SPEF_DIR`` point it at another build). Arrival and required times
 are in ns from the clock edge at the block's ports and include the
 external budgets of the constraints, so they move with the block's clock
-insertion delay. Release 1.4's figures come from its release run (run 035)
-and release 1.3's from its own (run 030).
+insertion delay. Release 1.5's figures come from its release run (run 039)
+and release 1.4's from its own (run 035). The worst ``vec_`` and ``dma_``
+output paths now start at the reset synchronizers' registers and pass the
+gate that holds ``vec_req_ready`` and ``dma_out_data`` at 0 in reset, so
+those groups have about 0.6 ns less setup slack than in release 1.4.
+
+.. list-table:: Port groups of release 1.5, func mode (ns, run 039)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Slow setup slack, arrival, required
+     - Slow hold slack
+     - Fast setup slack
+     - Fast hold slack, arrival, required
+   * - ``vec_`` inputs
+     - 460
+     - 0.991, 8.184, 9.175
+     - 0.291
+     - 3.393
+     - 0.070, 0.996, 0.927
+   * - ``vec_`` outputs
+     - 386
+     - 2.454, 4.533, 6.986
+     - 0.391
+     - 3.892
+     - 0.118, 1.122, 1.004
+   * - ``dma_`` inputs
+     - 66
+     - 1.964, 8.673, 10.637
+     - 0.412
+     - 3.632
+     - 0.106, 0.655, 0.549
+   * - ``dma_`` outputs
+     - 66
+     - 3.206, 2.834, 6.039
+     - 0.482
+     - 4.144
+     - 0.168, 0.799, 0.631
+   * - ``ring_`` inputs
+     - 18
+     - 17.140, 23.110, 40.250
+     - 0.665
+     - 20.016
+     - 0.195, 0.490, 0.295
+   * - ``ring_`` outputs
+     - 18
+     - 20.309, 2.320, 22.629
+     - 0.397
+     - 21.245
+     - 0.119, 0.550, 0.431
 
 .. list-table:: Port groups of release 1.4, func mode (ns, run 035)
    :header-rows: 1
@@ -774,55 +825,36 @@ and release 1.3's from its own (run 030).
      - 21.282
      - 0.167, 0.587, 0.420
 
-.. list-table:: Port groups of release 1.3, func mode (ns, run 030)
-   :header-rows: 1
-
-   * - Group
-     - Ports
-     - Slow setup slack, arrival, required
-     - Slow hold slack
-     - Fast setup slack
-     - Fast hold slack, arrival, required
-   * - ``vec_`` inputs
-     - 460
-     - 0.644, 9.807, 10.451
-     - 0.308
-     - 3.136
-     - 0.048, 1.219, 1.171
-   * - ``vec_`` outputs
-     - 386
-     - 2.727, 4.846, 7.573
-     - 0.345
-     - 3.968
-     - 0.111, 1.360, 1.249
-   * - ``dma_`` inputs
-     - 66
-     - 2.075, 9.329, 11.404
-     - 0.326
-     - 3.678
-     - 0.077, 0.892, 0.816
-   * - ``dma_`` outputs
-     - 66
-     - 3.863, 3.111, 6.974
-     - 0.383
-     - 4.402
-     - 0.137, 0.989, 0.852
-   * - ``ring_`` inputs
-     - 18
-     - 16.710, 23.828, 40.538
-     - 0.560
-     - 19.904
-     - 0.171, 0.603, 0.432
-   * - ``ring_`` outputs
-     - 18
-     - 20.353, 2.593, 22.946
-     - 0.534
-     - 21.260
-     - 0.158, 0.715, 0.556
-
 The script counts each port against the reference pin's own late or early
 clock arrival, so its output figures lie up to 0.08 ns below the
 sign-off's port items, which count from the mean arrival.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 (run 039, commit ``74153b1``) keeps release 1.4's function,
+register values, pins, pin order, outline and supply taps. Every register
+on the path to the SRAM pins is now cleared by the reset output that
+asserts and releases on clock edges, and the ports go to 0 in reset
+through a gate from the reset synchronizer's register. Redo the following
+for it:
+
+* Balance your clock tree to release 1.5's insertion delays (section
+  Clocks). They lie within 0.06 ns of release 1.4's at the reference
+  registers.
+* Time the ports again with release 1.5's views (section Port timing).
+  ``vec_req_ready``, ``dma_in_ready``, ``dma_out_valid`` and
+  ``dma_out_data`` now have a path from the reset synchronizers'
+  registers, and the ``vec_`` outputs' setup slack is 2.454 ns, against
+  3.098 ns.
+* Keep the clocks running while a reset is asserted (section Resets), as
+  before. The memory path clears a few clock cycles after the assertion,
+  and the ports go to 0 at once.
+* Take the power figure of 61.77 mW on the sign-off workload at the slow
+  corner (run 039), against 62.40 mW.
+* Take the spare map from release 1.5's views, and generate the scan
+  patterns from release 1.5's netlist. Many flops now reset on their data
+  input, so the chains and the capture responses differ from release 1.4's.
 
 Changes in release 1.4
 ----------------------
@@ -848,28 +880,6 @@ macro is clocked in scan mode. Redo the following for it:
   test as section Scan gives it. The SRAM macros are no longer clocked in
   scan mode, so a pattern set that expected them to be has to be made
   again.
-
-Changes in release 1.3
-----------------------
-
-Release 1.3 (run 030, commit ``f257b03``) keeps release 1.2's function,
-pins, pin order, outline and supply taps, and lays out a new netlist: the
-idle registers are clocked through gates, each bank holds its data pins
-outside writes, and the core clock runs on a trunk from its pin. Redo the
-following for it:
-
-* Balance your clock tree to release 1.3's insertion delays (section
-  Clocks). They are longer than release 1.2's on every clock, by about
-  0.7 ns on ``core_clk`` and 1.3 ns on ``dma_clk`` at the slow corner.
-* Time the ports again with release 1.3's views (section Port timing). The
-  fast corner's hold at the ``vec_`` inputs is 0.048 ns, against 0.097 ns
-  in release 1.2, and the slow corner's setup 0.644 ns, against 0.959 ns.
-* Take the power figure of 65.59 mW on the sign-off workload at the slow
-  corner (run 030), against 83.39 mW.
-* Take the spare map from release 1.3's views. The spare cells are new
-  instances at new places.
-* Generate the scan patterns from release 1.3's netlist. The chains hold
-  other flops than release 1.2's.
 
 What the block does not do
 --------------------------

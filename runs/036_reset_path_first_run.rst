@@ -3,7 +3,7 @@ First layout run with the memory path reset on clock edges
 
 Run 036 is the first release run of commit ``35c0e71`` from a clean clone
 (``make signoff SIGNOFF_ARGS=--record`` at 8 threads). Synthesis gave
-29,268 cells (release 1.4: 28,846), and the reset fan-in check passed on
+29,257 cells (release 1.4: 28,846), and the reset fan-in check passed on
 its netlist. Placement, the clock tree, global routing and detailed routing
 ran through. Global routing left 564 congested areas over 672 tracks after
 its repair (release 1.4: 501 and 624), and detailed routing ended with 0

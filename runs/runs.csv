@@ -65,4 +65,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 032_release_1_4_attempt,7297a27,repair after routing (stopped),-0.654,,0.049,1144,2154,,"first release run of 1.4: observation flops' XOR trees missed by 0.65 ns after routing; the repair rerouted 2,239 nets through the channel mouths and left 2,154 violations, extraction refused"
 033_release_1_4_second,4295156,sign-off and hand-off,0.144,0.0,0.069,501,1,687101,"second release run of 1.4: core clock 2.233 ns mean at the slow corner (release 1.3 2.696), 62.40 mW, clock tree 7.00 mW; SIGNOFF FAIL on exceptions (the observation multicycle matched no path in the functional mode) and mutants (25 of 30, a gate-enable mutant that release 1.3's draw set aside); scan capture missed the bank mask fault in 32 patterns"
 035_release_1_4,576fa3a,sign-off and hand-off,0.144,0.0,0.069,501,1,687101,"release 1.4: core clock 2.233 ns mean at the slow corner (release 1.3 2.696), skew 0.325; 62.40 mW (65.59), clock tree 7.00 mW (7.41); every macro idle in scan shift; SIGNOFF OPEN with the TM2.c and mutation tool rows; final DEF equal to run 033's"
-036_reset_path_first_run,35c0e71,repair after routing (stopped),-0.078,-0.08,0.047,564,400,,"first run with the memory path reset on clock edges: 29,268 cells; the repair after routing rerouted 275 nets and the router gave up with 400 markers over banks 3 and 5, extraction refused; trials t0 to t7 on its databases, t7 (route the marked nets again) kept"
+036_reset_path_first_run,35c0e71,repair after routing (stopped),-0.078,-0.08,0.047,564,400,,"first run with the memory path reset on clock edges: 29,257 cells; the repair after routing rerouted 275 nets and the router gave up with 400 markers over banks 3 and 5, extraction refused; trials t0 to t7 on its databases, t7 (route the marked nets again) kept"
+037_reset_path_second_run,bc81fd4,sign-off (project checks and hand-off failed),0.215,0.0,0.047,564,1,688180,"the repair after routing routed the marked nets again once and ended with 0 markers; SIGNOFF OPEN on TM2.c alone, 61.99 mW; the four-state reset check's bad case had become a no-op and the hand-off's timing model gave dma_in_ready an arc from the raw reset through the scan bypass mux"
+038_reset_path_third_run,7abcc9e,sign-off and hand-off (two project checks failed),0.238,0.0,0.070,268,1,691798,"ports gated from the synchronizers' registers: 268 congested areas (564), SIGNOFF OPEN on TM2.c alone, 61.77 mW, handoff-check passing; the reset fan-in check stopped at an inverter pair on scan_mode and the capture check's FIFO address case fed a scan input"
+039_release_1_5,74153b1,sign-off and hand-off,0.238,0.0,0.070,268,1,691798,"release 1.5: every register on the SRAM pin path reset on clock edges, reset fan-in check passing (fails on release 1.4 with 291 violations); 61.77 mW (62.40), setup +0.238 ns (+0.144), core clock 2.173 ns mean, skew 0.369; SIGNOFF OPEN with the TM2.c tool row; final DEF equal to run 038's"

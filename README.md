@@ -12,47 +12,53 @@ eleven SRAM macros, and a register ring on a 25 MHz clock configures both.
 
 ## Status
 
-The released block is **release 1.4** (commit `576fa3a`, run 035): release
-1.3's function, pins and outline with a shallower core clock tree and every
-SRAM macro unclocked in scan mode. It ends at SIGNOFF OPEN with two 'tool:'
-rows (TopMetal2 density and the mutation score), and every project check
-passes but the pending global route overflow. Figures come from run 035.
+The released block is **release 1.5** (commit `74153b1`, run 039): release
+1.4's function, registers, pins and outline, with every register on the
+path to the SRAM pins reset on clock edges, so that no reset asserted near
+a clock edge can write a stale word to an element that no access names.
+The reset fan-in check holds the netlist to this, and fails on release
+1.4's. Release 1.5 ends at SIGNOFF OPEN with one 'tool:' row (TopMetal2
+density), and every project check passes but the pending global route
+overflow. Figures come from run 039.
 
-| target (specification) | release 1.4 (run 035) | release 1.3 (run 030) |
+| target (specification) | release 1.5 (run 039) | release 1.4 (run 035) |
 |---|---|---|
-| setup slack, slow corner, both modes (release target +0.347 ns) | +0.144 ns (missed) | +0.643 ns |
-| hold slack at every corner | +0.069 ns | +0.048 ns |
-| port budgets (`vec_` 3.3, `dma_` 5.0, `ring_` 18 ns) | met; +1.105 ns setup, +0.069 ns hold | met; +0.644, +0.048 ns |
+| setup slack, slow corner, both modes (release target +0.347 ns) | +0.238 ns (missed) | +0.144 ns |
+| hold slack at every corner | +0.070 ns | +0.069 ns |
+| port budgets (`vec_` 3.3, `dma_` 5.0, `ring_` 18 ns) | met; +0.991 ns setup, +0.070 ns hold | met; +1.105, +0.069 ns |
 | throughput 384 bits/cycle; load latency at most 6; DMA fill rate 0.83 words per core cycle during corner turns | 384; 5; 0.834 | 384; 5; 0.834 |
-| power, sign-off workload, slow corner (at most 65.59 mW) | **62.40 mW** | 65.59 mW |
-| clock tree power (at most 6.0 mW) | 7.00 mW (missed) | 7.41 mW |
-| core_clk insertion, slow: mean at most 1.70 ns, skew at most 0.30 | 2.074 to 2.399, mean **2.233**, skew 0.325 (both missed) | 2.483 to 2.871, mean 2.696, skew 0.388 |
-| dma_clk and ring_clk mean, slow, no later than 1.3's | 1.301 ns, 0.858 ns | 2.056 ns, 1.192 ns |
-| core_clk tree cells with gates (at most 2,400) | 2,654 (missed) | 3,664 |
-| every macro port ahead of its DOUT registers by 0.02 ns | 13 ports, 0.195 to 0.695 ns slow, 0.082 to 0.288 fast | banks 0.072 ns or more (FIFO low B 0.004 ns, not then checked) |
-| scan shift with every macro idle | 0 accesses on all 13 ports | 429 to 1,023 per port |
-| scan capture faults seen; macro input nets observed | all 4 (128 patterns); 0 of 1,397 unobserved | all 4 (32); 0 of 1,397 |
-| cells after synthesis; placed | 28,846; 40,437 | 29,674; 44,864 |
-| IR drop (VDD, VSS), decap, spares | 0.61%, 0.54%; 94.5%; 515 cells, 117.8 um | 0.72%, 0.58%; 93.7%; 515, 116.3 um |
+| power, sign-off workload, slow corner (at most 65.59 mW) | **61.77 mW** | 62.40 mW |
+| clock tree power (at most 6.0 mW) | 6.76 mW (missed) | 7.00 mW |
+| core_clk insertion, slow: mean at most 1.70 ns, skew at most 0.30 | 2.002 to 2.371, mean 2.173, skew 0.369 (both missed) | 2.074 to 2.399, mean 2.233, skew 0.325 |
+| dma_clk and ring_clk mean, slow, no later than 1.3's | 1.285 ns, 0.875 ns | 1.301 ns, 0.858 ns |
+| clock tree cells, all trees (cell census) | 2,763 | 2,783 |
+| every macro port ahead of its DOUT registers by 0.02 ns | 13 ports, 0.476 to 0.690 ns slow, 0.197 to 0.286 fast | 13 ports, 0.195 to 0.695, 0.082 to 0.288 |
+| no asynchronous reset on the SRAM pin path, one sampler per reset source | reset fan-in check passes (4,114 registers and gates) | fails (291 violations on its netlist) |
+| scan shift with every macro idle | 0 accesses on all 13 ports | 0 |
+| scan capture faults seen; macro input nets observed | all 4 (128 patterns); 0 of 1,397 unobserved | all 4; 0 of 1,397 |
+| cells after synthesis; placed | 29,236; 40,936 | 28,846; 40,437 |
+| IR drop (VDD, VSS), decap, spares | 0.62%, 0.53%; 94.4%; 545 cells, 120.1 um | 0.61%, 0.54%; 94.5%; 515, 117.8 um |
 | DRC, LVS, antennas, detailed route | TM2.c only; clean; clean; 0 | the same |
-| coverage; mutants (26 of 30, control 14 of 20) | 99.58% lines; 25 of 30 (pending), 19 of 20 | 99.58%; 26 of 30, 19 of 20 |
-| global route overflow (pending) | 501 areas, 624 tracks | 316 areas, 356 tracks |
+| coverage; mutants (26 of 30, control 14 of 20) | 99.59% lines; 26 of 30, 18 of 20 | 99.58%; 25 of 30 (pending), 19 of 20 |
+| global route overflow (pending) | 268 areas, 299 tracks | 501 areas, 624 tracks |
 | hand-off views, models within 5 ps | `make handoff-check` passes | passes |
 
 Open:
-- Core clock insertion 2.233 ns mean against 1.70, skew 0.325 against 0.30, and the fast corner's 0.995 ns against 0.75 (runs 031 and 033 give the cause).
-- Clock tree power 7.00 mW against 6.0; core_clk tree cells 2,654 against 2,400.
-- Setup +0.144 ns against the release target of +0.347 ns (write crossbar into banks 5 and 6, run 033).
-- Mutation score 25 of 30 (tool row: a gate-enable mutant that release 1.3's draw set aside; `make macro-clock-check` stands in).
+- Setup +0.238 ns against the release target of +0.347 ns (lane bank registers through the write crossbar into bank 6's data pins).
+- Core clock insertion 2.173 ns mean against 1.70, skew 0.369 ns against 0.30 (release 1.4: 0.325), and the fast corner's 0.967 ns against 0.75.
+- Clock tree power 6.76 mW against 6.0. The core tree's own count with its gates (2,400 at most) was not measured in this run.
 - TopMetal2 density (tool row: the chip's layer); the floorplan check stands in.
-- Global route overflow 501 areas, 624 tracks; detailed routing ends with 0 violations.
-- 1,289 repair buffers whose only load is another repair buffer; the 128 FIFO mask pins are tied.
+- Global route overflow 268 areas, 299 tracks; detailed routing ends with 0 violations.
+- 1,308 repair buffers whose only load is another repair buffer; the 128 FIFO mask pins are tied.
+- The repair after routing can leave markers where rerouted nets cross the bank column; it now routes the marked nets again (run 036), which converged in the runs here but is not proved to.
+- Mutants that survive the locked bench: the bank 0 macro gate enable stuck at 1 (caught by `make macro-clock-check`), a ring output never reset, a BIST collar clear stuck at 0, a read-valid term stuck at 1, and two BIST status mutants.
 - Not run: LVS of the netlist with supply pins, the kit's extra DRC rules, flat timing of the block in a chip, and the exit from scan test in simulation.
 
 ## Releases
 
 | release | commit | run | rebuilt at that commit by | change |
 |---|---|---|---|---|
+| 1.5 | `74153b1` | 039 | `make signoff SIGNOFF_ARGS=--record`, `make handoff`, `make handoff-check` | memory path reset on clock edges |
 | 1.4 | `576fa3a` | 035 | `make signoff SIGNOFF_ARGS=--record`, `make handoff`, `make handoff-check` | shallower core clock tree, macros unclocked in scan mode |
 | 1.3 | `f257b03` | 030 | the same | clock gates, bank pins held outside writes, core clock trunk |
 | 1.2 | `c649c47` | 020 | the same with `make eco-handoff-check` (or `make reference-views` from main) | metal-only change of 1.1 |
@@ -65,13 +71,14 @@ Every release builds at 8 threads (`THREADS=8`, the default).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, design rules, coverage and mutants on the RTL, the bank pin rules, the macro access watch and macro clock checks, the flow through placement, the early constraint check, the floorplan and scan check, and equivalence of the placed netlist |
+| `make ci` | the test command: bench, design rules, coverage and mutants on the RTL, the bank pin rules, the macro access watch and macro clock checks, the reset fan-in check with its bad cases, the flow through placement, the early constraint check, the floorplan and scan check, and equivalence of the placed netlist |
 | `make sim` | every testbench run in the four-state simulator |
 | `make place`, `make cts`, `make route`, `make finish` | the flow by stage; a stage is redone when the content of its inputs changes |
-| `make signoff` | the sign-off of the filled GDS, then the project's checks: floorplan, physical, clock report, scan shift with every macro idle, scan capture, four-state reset, netlist BIST and macro input observation |
+| `make signoff` | the sign-off of the filled GDS, then the project's checks: floorplan, physical, clock report, scan shift with every macro idle, scan capture, four-state reset, netlist BIST, macro input observation and the reset fan-in of the routed netlist |
 | `make handoff`, `make handoff-check` | the views for the chip's top owner in `build/handoff/`, and their check |
 | `make reference-views` | release 1.2's views, built at its own commit |
 | `make metal-eco ECO_SCRIPT=path` | a metal-only change from the spare cells |
+| `make reset-fanin`, `make reset-fanin-final` | the reset fan-in check of the synthesized netlist with its two bad cases, and of the routed netlist |
 | `make port-timing`, `make clock-report`, `make pin-rules` | port timing by group, clock trees by clock and corner, bank pin rules |
 | `make cell-census`, `make power-split`, `make access-count` | cells by class and stage, the workload's power by group, and its macro accesses |
 | `make picture`, `make clock-picture` | the layout and core clock tree pictures in `doc/` |

@@ -453,15 +453,16 @@ clock edges, and it clears every register on the path to the SRAM pins: the
 registers that drive SRAM pins, macro clock gates or the gates of such
 registers, and every register of the same clock that leads to them. None of
 these changes between two clock edges when a reset asserts, so a reset never
-moves an SRAM pin inside the macro's hold window, and two registers of one
-access never take a reset in different cycles. The asynchronous output
-clears the registers off that path (the response register, the banks' DOUT
-load flags, the BIST collars and the ring node's ``ring_clk`` side) and holds
-``vec_req_ready``, ``dma_in_ready``, ``dma_out_valid`` and ``dma_out_data``
-at 0 through a gate at the port. Of the registers on the path only
-``pass_valid`` takes the vector port's gated transfer, so a request at the
-edge where a core reset asserts is taken whole or not at all. The reset
-fan-in check (``make reset-fanin`` on the synthesized netlist,
+moves an SRAM pin inside the macro's hold window, and no reset reaches two
+registers of one clock on that path except through a register. The
+asynchronous output clears the registers off that path (the response
+register, the banks' DOUT load flags, the BIST collars, the alive
+synchronizers and the ring node's ``ring_clk`` side). The synchronizer's
+second stage holds ``vec_req_ready``, ``dma_in_ready``, ``dma_out_valid`` and
+``dma_out_data`` at 0 through a gate at the port. Of the registers on the
+path only ``pass_valid`` takes the vector port's gated transfer, so a request
+at the edge where a core reset asserts is taken whole or not at all. The
+reset fan-in check (``make reset-fanin`` on the synthesized netlist,
 ``make reset-fanin-final`` on the routed one) holds the netlist to this.
 ``scan_mode`` bypasses the synchronizers.
 

@@ -2,7 +2,6 @@
 
 RESET_FANIN_DIR := $(BUILD)/reset_fanin
 RESET_FANIN_CASES := accept run
-RESET_FANIN_MODELS = $(CHECK_CELLS) $(CHECK_SRAMS)
 
 .PHONY: reset-fanin $(addprefix reset-fanin-bad-,$(RESET_FANIN_CASES))
 
@@ -19,7 +18,7 @@ reset-fanin-bad-$(1):
 	  SYNTH_RTL="$(patsubst rtl/%,$(RESET_FANIN_DIR)/$(1)/rtl/%,$(RTL_FILES))" THREADS=$(THREADS) \
 	  $(GATESYN) tools/synth.tcl > $(RESET_FANIN_DIR)/$(1)/synth.log 2>&1 \
 	  || { tail -20 $(RESET_FANIN_DIR)/$(1)/synth.log; echo "reset-fanin: bad case $(1) did not synthesize"; echo "reset-fanin: FAIL"; exit 1; }
-	@if $(PYTHON) scripts/reset_fanin.py --netlist $(RESET_FANIN_DIR)/$(1)/vmem.v --models $(RESET_FANIN_MODELS) \
+	@if $(PYTHON) scripts/reset_fanin.py --netlist $(RESET_FANIN_DIR)/$(1)/vmem.v --models $$(RESET_FANIN_MODELS) \
 	    > $(RESET_FANIN_DIR)/$(1)/report.txt; then \
 	  cat $(RESET_FANIN_DIR)/$(1)/report.txt; echo "reset-fanin: bad case $(1) passed"; echo "reset-fanin: FAIL"; exit 1; \
 	elif grep -q '^violation: ' $(RESET_FANIN_DIR)/$(1)/report.txt; then \
@@ -31,9 +30,6 @@ endef
 
 $(foreach case,$(RESET_FANIN_CASES),$(eval $(call reset_fanin_case,$(case))))
 
+# The design's own netlist is judged by the recipe in mk/reset_fanin.mk
 reset-fanin: $(SYNTH_DIR)/vmem.v $(addprefix reset-fanin-bad-,$(RESET_FANIN_CASES))
-	@mkdir -p $(RESET_FANIN_DIR)
-	@$(PYTHON) scripts/reset_fanin.py --netlist $(SYNTH_DIR)/vmem.v --models $(RESET_FANIN_MODELS) \
-	  > $(RESET_FANIN_DIR)/report.txt; \
-	status=$$?; cat $(RESET_FANIN_DIR)/report.txt; \
-	if [ $$status -ne 0 ]; then echo "reset-fanin: FAIL"; exit 1; fi
+	$(call reset_fanin_run,$(SYNTH_DIR)/vmem.v,$(RESET_FANIN_DIR)/report.txt,reset-fanin)

@@ -68,9 +68,9 @@ in every run (see the plan, section Testbench runs).
      - One slot per bank gives 0.62 to 0.74 words per cycle of fill during
        corner turns, against 0.83.
      - medium
-     - Two slots per bank. The window model gives 0.844 at worst on
-       power-of-two corner turns at 8 lanes, and 1.000 at the chosen
-       6 lanes.
+     - Two slots per bank. The window model gives 1.000 at the chosen
+       6 lanes. At 8 lanes with STEAL_AGE 0 it gives 0.820 at worst on
+       power-of-two corner turns, so STEAL_AGE must be set at 8 lanes.
      - ``test=workload``, ``FIGURE dma_words_per_cycle`` 0.834, which fails
        below 0.83. The 8-lane case rests on scripts/window_model.py alone.
    * - O4
@@ -581,12 +581,12 @@ in every run (see the plan, section Testbench runs).
        clear them.
      - low
      - The integration notes give the exit from scan test: with
-       ``scan_mode`` at 1 and ``scan_en`` at 0, assert the core and DMA
-       resets and give every clock two pulses, which clears the pin and bus
+       ``scan_mode`` at 1 and ``scan_en`` at 0, assert all three resets
+       and give every clock two pulses, which clears the pin and bus
        registers while the macro gates stay off, then lower ``scan_mode``
        with the resets held. The macros' contents are not defined after a
        scan test in any case.
-     - Integration notes, section Test. Not simulated.
+     - Integration notes, section Scan. Not simulated.
    * - Q4
      - The plan's insertion figures came from release 1.3's placement, and
        the fast corner's aims (mean 0.75 ns, skew 0.15 ns) were missed there

@@ -145,3 +145,7 @@ netlist and the routing to the abstract.
 Not run: LVS of the netlist with supply pins, the kit's extra DRC rules,
 flat timing of the block in a chip, a simulation of the exit from scan
 test, and a count of the core clock tree's own cells with its gates.
+Read afterwards from this run's clock tree stage log: the
+builder made 2,403 clock tree cells for ``core_clk``, against
+release 1.4's 2,430 at the same stage, so the aim of 2,400 with the gates
+is missed before they are counted. The gates were not counted.

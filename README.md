@@ -46,7 +46,7 @@ overflow. Figures come from run 039.
 Open:
 - Setup +0.238 ns against the release target of +0.347 ns (lane bank registers through the write crossbar into bank 6's data pins).
 - Core clock insertion 2.173 ns mean against 1.70, skew 0.369 ns against 0.30 (release 1.4: 0.325), and the fast corner's 0.967 ns against 0.75.
-- Clock tree power 6.76 mW against 6.0. The core tree's own count with its gates (2,400 at most) was not measured in this run.
+- Clock tree power 6.76 mW against 6.0, and the core tree's own count (2,400 at most with its gates): run 039's clock tree stage made 2,403 clock tree cells for core_clk, so the aim is missed before its gates are counted (release 1.4: 2,430 + 224 gates at the same stage). The gates of release 1.5 were not counted.
 - TopMetal2 density (tool row: the chip's layer); the floorplan check stands in.
 - Global route overflow 268 areas, 299 tracks; detailed routing ends with 0 violations.
 - 1,308 repair buffers whose only load is another repair buffer; the 128 FIFO mask pins are tied.

@@ -69,3 +69,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 037_reset_path_second_run,bc81fd4,sign-off (project checks and hand-off failed),0.215,0.0,0.047,564,1,688180,"the repair after routing routed the marked nets again once and ended with 0 markers; SIGNOFF OPEN on TM2.c alone, 61.99 mW; the four-state reset check's bad case had become a no-op and the hand-off's timing model gave dma_in_ready an arc from the raw reset through the scan bypass mux"
 038_reset_path_third_run,7abcc9e,sign-off and hand-off (two project checks failed),0.238,0.0,0.070,268,1,691798,"ports gated from the synchronizers' registers: 268 congested areas (564), SIGNOFF OPEN on TM2.c alone, 61.77 mW, handoff-check passing; the reset fan-in check stopped at an inverter pair on scan_mode and the capture check's FIFO address case fed a scan input"
 039_release_1_5,74153b1,sign-off and hand-off,0.238,0.0,0.070,268,1,691798,"release 1.5: every register on the SRAM pin path reset on clock edges, reset fan-in check passing (fails on release 1.4 with 291 violations); 61.77 mW (62.40), setup +0.238 ns (+0.144), core clock 2.173 ns mean, skew 0.369; SIGNOFF OPEN with the TM2.c tool row; final DEF equal to run 038's"
+040_rail_via_stacks_trial,b4a14e9,sign-off (trial),0.174,0.0,0.060,151,1,692370,"trial, one flow/pdn.tcl line changed: rail via stacks under the TopMetal1 straps cut to two columns: 151 congested areas (run 039: 268), the 173 vertical areas under the straps gone, the channel mouths up from 62 to 90; SIGNOFF FAIL on core_clk port skew 0.640 ns (mean 2.353), setup +0.174; not kept"

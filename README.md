@@ -48,7 +48,7 @@ Open:
 - Core clock insertion 2.173 ns mean against 1.70, skew 0.369 ns against 0.30 (release 1.4: 0.325), and the fast corner's 0.967 ns against 0.75.
 - Clock tree power 6.76 mW against 6.0, and the core tree's own count (2,400 at most with its gates): run 039's clock tree stage made 2,403 clock tree cells for core_clk, so the aim is missed before its gates are counted (release 1.4: 2,430 + 224 gates at the same stage). The gates of release 1.5 were not counted.
 - TopMetal2 density (tool row: the chip's layer); the floorplan check stands in.
-- Global route overflow 268 areas, 299 tracks; detailed routing ends with 0 violations.
+- Global route overflow 268 areas, 299 tracks; detailed routing ends with 0 violations. 173 of the areas lie under the TopMetal1 straps, whose rail via stacks leave 1 to 3 vertical tracks; a trial with two-column stacks (run 040) left 151 areas, most in the channel mouths, and missed the core clock's port skew, so it was not kept.
 - 1,308 repair buffers whose only load is another repair buffer; the 128 FIFO mask pins are tied.
 - The repair after routing can leave markers where rerouted nets cross the bank column; it now routes the marked nets again (run 036), which converged in the runs here but is not proved to.
 - Mutants that survive the locked bench: the bank 0 macro gate enable stuck at 1 (caught by `make macro-clock-check`), a ring output never reset, a BIST collar clear stuck at 0, a read-valid term stuck at 1, and two BIST status mutants.

@@ -12,9 +12,9 @@ CHECK_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 CHECK_SRAMS = tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
 CHECK_MODELS = $(CHECK_CELLS) tb/vmem_tb_fault_pkg.sv $(CHECK_SRAMS)
 
-.PHONY: netlist-checks scan-check macro-watch-test macro-clock-check scan-capture xcheck bist-netlist
+.PHONY: netlist-checks scan-check scan-exit macro-watch-test macro-clock-check scan-capture xcheck bist-netlist
 
-netlist-checks: scan-check scan-capture xcheck bist-netlist
+netlist-checks: scan-check scan-exit scan-capture xcheck bist-netlist
 
 # Copy the netlist into a check folder, since the flow may rewrite it
 # $(1) folder, $(2) label
@@ -97,6 +97,35 @@ scan-check: macro-watch-test
 	  grep -qx 'SCAN FAIL' $(SCAN_DIR)/shift.log || grep -v 'names an instance and a net' $(SCAN_DIR)/shift.log | tail -20; \
 	  echo "scan-check: FAIL"; exit 1; \
 	fi
+
+# Exit from scan test
+# Every chain is loaded with pseudo-random bits, and the bench leaves scan
+# test by the integration notes' sequence (section Scan): from the end of
+# shift to the first request no macro port may be accessed and no port may
+# move a word, then every ring register must read its reset value and a
+# stored vector must load back. Two bad cases must fail for their own
+# reason: lowering scan_mode with no reset asserted leaves the chains' data
+# ahead of the macro pins, and leaving ring_rst_n released leaves it in the
+# ring node's registers.
+EXIT_DIR = $(CHECK_DIR)/scan_exit
+EXIT_BENCH = tests/scan/vmem_macro_watch.sv tests/scan/vmem_scan_exit_tb.sv
+EXIT_ARGS = -f $(EXIT_DIR)/files.list -f $(EXIT_DIR)/chains.f --top vmem_scan_exit_tb
+
+scan-exit:
+	$(call check_netlist,$(EXIT_DIR),scan-exit)
+	@$(PYTHON) scripts/scan_chains.py --netlist $(EXIT_DIR)/netlist.v --models $(CHECK_CELLS) $(CHECK_SRAMS) \
+	  --plusargs $(EXIT_DIR)/chains.f > $(EXIT_DIR)/trace.log 2>&1 \
+	  || { cat $(EXIT_DIR)/trace.log; echo "scan-exit: FAIL"; exit 1; }
+	$(call check_list,$(EXIT_DIR)/files.list,$(EXIT_DIR)/netlist.v,$(EXIT_BENCH))
+	$(call check_bad_run,scan-exit,$(EXIT_DIR)/unreset.log,$(EXIT_ARGS) +exit_case=unreset,EXIT PASS,EXIT FAIL)
+	@grep -qE '^exit: from the end of shift .*: [1-9][0-9]* macro accesses' $(EXIT_DIR)/unreset.log \
+	  || { echo "scan-exit: the exit without resets failed, but with no macro access"; echo "scan-exit: FAIL"; exit 1; }
+	$(call check_bad_run,scan-exit,$(EXIT_DIR)/no_ring.log,$(EXIT_ARGS) +exit_case=no_ring,EXIT PASS,EXIT FAIL)
+	@grep -qE '^exit: ring register 0x[0-9a-f]+ reads' $(EXIT_DIR)/no_ring.log \
+	  || { echo "scan-exit: the exit without ring_rst_n failed, but on no ring register"; echo "scan-exit: FAIL"; exit 1; }
+	$(call check_run,scan-exit,$(EXIT_DIR)/full.log,$(EXIT_ARGS) +exit_case=full,EXIT PASS)
+	@grep -E '^exit: (case|from the end|[0-9]+ ring|the load)' $(EXIT_DIR)/full.log
+	@echo "scan-exit: PASS"
 
 # Macro access watch on the SRAM models alone
 # Each port gets accesses and BIST_EN changes next to them and away from

@@ -586,7 +586,10 @@ in every run (see the plan, section Testbench runs).
        registers while the macro gates stay off, then lower ``scan_mode``
        with the resets held. The macros' contents are not defined after a
        scan test in any case.
-     - Integration notes, section Scan. Not simulated.
+     - Integration notes, section Scan. ``make scan-exit`` simulates the
+       sequence on the routed netlist without delays and fails it without
+       the resets (macro accesses) or without ``ring_rst_n`` (ring
+       registers keep chain data); run 039's netlist passes.
    * - Q4
      - The plan's insertion figures came from release 1.3's placement, and
        the fast corner's aims (mean 0.75 ns, skew 0.15 ns) were missed there

@@ -318,7 +318,17 @@ registers ahead of the macro pins cleared:
 #. Lower ``scan_mode`` with the resets still asserted, then release them
    as in Resets.
 
-This sequence follows from the design and has not been simulated.
+``make scan-exit`` simulates this sequence on the routed netlist without
+delays: it loads every chain with pseudo-random bits, leaves scan test as
+above at the 25 MHz shift rate, and runs the clocks at their rated periods
+with the ports idle. On run 039's netlist no macro port is accessed from the
+end of shift to the first request and no port moves a word; then every ring
+register reads its reset value and a stored vector loads back. Lowering
+``scan_mode`` with no reset asserted gives 14 macro accesses and seven ring
+registers holding chain data, and leaving ``ring_rst_n`` released leaves
+the same seven registers so; both fail the check. The simulation has no
+delays, so it does not judge how close to a clock edge the tester may move
+the resets or ``scan_mode``.
 
 Memory BIST
 -----------

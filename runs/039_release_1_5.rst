@@ -149,3 +149,6 @@ Read afterwards from this run's clock tree stage log: the
 builder made 2,403 clock tree cells for ``core_clk``, against
 release 1.4's 2,430 at the same stage, so the aim of 2,400 with the gates
 is missed before they are counted. The gates were not counted.
+The scan exit was simulated afterwards on this run's routed netlist with
+``make scan-exit`` (no delays): it passes, and its two bad cases, no reset
+and no ``ring_rst_n``, fail.

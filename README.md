@@ -35,6 +35,7 @@ overflow. Figures come from run 039.
 | every macro port ahead of its DOUT registers by 0.02 ns | 13 ports, 0.476 to 0.690 ns slow, 0.197 to 0.286 fast | 13 ports, 0.195 to 0.695, 0.082 to 0.288 |
 | no asynchronous reset on the SRAM pin path, one sampler per reset source | reset fan-in check passes (4,114 registers and gates) | fails (291 violations on its netlist) |
 | scan shift with every macro idle | 0 accesses on all 13 ports | 0 |
+| exit from scan test as the integration notes give it (`make scan-exit`) | passes on run 039's routed netlist; fails without the resets and without `ring_rst_n` | not run |
 | scan capture faults seen; macro input nets observed | all 4 (128 patterns); 0 of 1,397 unobserved | all 4; 0 of 1,397 |
 | cells after synthesis; placed | 29,236; 40,936 | 28,846; 40,437 |
 | IR drop (VDD, VSS), decap, spares | 0.62%, 0.53%; 94.4%; 545 cells, 120.1 um | 0.61%, 0.54%; 94.5%; 515, 117.8 um |
@@ -52,7 +53,7 @@ Open:
 - 1,308 repair buffers whose only load is another repair buffer; the 128 FIFO mask pins are tied.
 - The repair after routing can leave markers where rerouted nets cross the bank column; it now routes the marked nets again (run 036), which converged in the runs here but is not proved to.
 - Mutants that survive the locked bench: the bank 0 macro gate enable stuck at 1 (caught by `make macro-clock-check`), a ring output never reset, a BIST collar clear stuck at 0, a read-valid term stuck at 1, and two BIST status mutants.
-- Not run: LVS of the netlist with supply pins, the kit's extra DRC rules, flat timing of the block in a chip, and the exit from scan test in simulation.
+- Not run: LVS of the netlist with supply pins, the kit's extra DRC rules, flat timing of the block in a chip, and the scan exit with delays (`make scan-exit` simulates it without them).
 
 ## Releases
 
@@ -71,10 +72,10 @@ Every release builds at 8 threads (`THREADS=8`, the default).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, design rules, coverage and mutants on the RTL, the bank pin rules, the macro access watch and macro clock checks, the reset fan-in check with its bad cases, the flow through placement, the early constraint check, the floorplan and scan check, and equivalence of the placed netlist |
+| `make ci` | the test command: bench, design rules, coverage and mutants on the RTL, the bank pin rules, the macro access watch and macro clock checks, the reset fan-in check with its bad cases, the flow through placement, the early constraint check, the floorplan and scan check, the scan exit on the placed netlist, and equivalence of the placed netlist |
 | `make sim` | every testbench run in the four-state simulator |
 | `make place`, `make cts`, `make route`, `make finish` | the flow by stage; a stage is redone when the content of its inputs changes |
-| `make signoff` | the sign-off of the filled GDS, then the project's checks: floorplan, physical, clock report, scan shift with every macro idle, scan capture, four-state reset, netlist BIST, macro input observation and the reset fan-in of the routed netlist |
+| `make signoff` | the sign-off of the filled GDS, then the project's checks: floorplan, physical, clock report, scan shift with every macro idle, the exit from scan test, scan capture, four-state reset, netlist BIST, macro input observation and the reset fan-in of the routed netlist |
 | `make handoff`, `make handoff-check` | the views for the chip's top owner in `build/handoff/`, and their check |
 | `make reference-views` | release 1.2's views, built at its own commit |
 | `make metal-eco ECO_SCRIPT=path` | a metal-only change from the spare cells |

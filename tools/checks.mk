@@ -12,9 +12,10 @@ CHECK_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 CHECK_SRAMS = tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
 CHECK_MODELS = $(CHECK_CELLS) tb/vmem_tb_fault_pkg.sv $(CHECK_SRAMS)
 
-.PHONY: netlist-checks scan-check scan-exit macro-watch-test macro-clock-check scan-capture xcheck bist-netlist
+.PHONY: netlist-checks scan-check scan-exit macro-watch-test macro-clock-check scan-capture xcheck bist-netlist \
+  port-reset-check port-reset-netlist lane-clock-check
 
-netlist-checks: scan-check scan-exit scan-capture xcheck bist-netlist
+netlist-checks: scan-check scan-exit scan-capture xcheck bist-netlist port-reset-netlist
 
 # Copy the netlist into a check folder, since the flow may rewrite it
 # $(1) folder, $(2) label
@@ -54,6 +55,16 @@ define check_bad_run
 	else \
 	  grep -v 'names an instance and a net' $(2) | tail -20; echo "$(1): the bad case did not reach its verdict"; echo "$(1): FAIL"; exit 1; \
 	fi
+endef
+
+# Copy one RTL file with a bad case's patch applied, and list the copy in
+# place of the original
+# $(1) label, $(2) folder, $(3) patch, $(4) RTL file, $(5) file list, $(6) new list
+define patched_rtl
+	@rm -rf $(2) && mkdir -p $(2)/rtl && cp $(4) $(2)/rtl/
+	@patch -s -p1 --batch -d $(2) < $(3) || { echo "$(1): $(3) does not apply"; echo "$(1): FAIL"; exit 1; }
+	@sed 's#^$(4)$$#$(2)/$(4)#' $(5) > $(6)
+	@grep -qx '$(2)/$(4)' $(6) || { echo "$(1): $(4) is not in the file list"; echo "$(1): FAIL"; exit 1; }
 endef
 
 # Scan shift through every chain, with every macro port held idle
@@ -272,3 +283,58 @@ macro-clock-check: $(BUILD)/sim/files.f
 	  fi; \
 	done
 	@echo "macro-clock-check: PASS"
+
+# Ports at 0 in reset, on the RTL and on the routed netlist
+# The bench asserts each reset while the ports that it holds at 0 are 1.
+# The bad case takes the reset off ring_out_first
+# (tests/cases/port_reset_ring_first.patch), a change that the locked
+# bench's mutants leave alive.
+PORT_RESET_DIR = $(CHECK_DIR)/port_reset
+PORT_RESET_BENCH = tests/bist/vmem_ring_master.sv tests/gates/vmem_port_reset_tb.sv
+
+port-reset-check: $(BUILD)/sim/files.f
+	@mkdir -p $(PORT_RESET_DIR)
+	@{ grep -vx 'tb/vmem_tb.sv' $(BUILD)/sim/files.f; printf '%s\n' $(PORT_RESET_BENCH); } > $(PORT_RESET_DIR)/rtl.f
+	$(call patched_rtl,port-reset-check,$(PORT_RESET_DIR)/bad,tests/cases/port_reset_ring_first.patch,rtl/vmem_ring.sv,$(PORT_RESET_DIR)/rtl.f,$(PORT_RESET_DIR)/bad.f)
+	$(call check_bad_run,port-reset-check,$(PORT_RESET_DIR)/bad.log,-f $(PORT_RESET_DIR)/bad.f --top vmem_port_reset_tb,PORT RESET PASS,PORT RESET FAIL)
+	@grep -q 'ring: .*ring_out_first 1' $(PORT_RESET_DIR)/bad.log \
+	  || { echo "port-reset-check: the bad case failed, but not on ring_out_first"; echo "port-reset-check: FAIL"; exit 1; }
+	$(call check_run,port-reset-check,$(PORT_RESET_DIR)/rtl.log,-f $(PORT_RESET_DIR)/rtl.f --top vmem_port_reset_tb,PORT RESET PASS)
+	@grep '^port reset:' $(PORT_RESET_DIR)/rtl.log
+	@echo "port-reset-check: PASS"
+
+port-reset-netlist:
+	$(call check_netlist,$(PORT_RESET_DIR)/netlist,port-reset-netlist)
+	$(call check_list,$(PORT_RESET_DIR)/netlist/files.list,$(PORT_RESET_DIR)/netlist/netlist.v,$(PORT_RESET_BENCH))
+	$(call check_run,port-reset-netlist,$(PORT_RESET_DIR)/netlist/run.log,-f $(PORT_RESET_DIR)/netlist/files.list --top vmem_port_reset_tb,PORT RESET PASS)
+	@grep '^port reset:' $(PORT_RESET_DIR)/netlist/run.log
+	@echo "port-reset-netlist: PASS"
+
+# Response lanes clocked only in the passes that serve them, on the RTL
+# The check is bound to the reorder register in the locked bench's workload
+# run. The bad case lets lane 5's gate open without read_valid
+# (tests/cases/lane_clock_read_valid.patch), a change that the locked
+# bench's mutants leave alive.
+LANE_CLOCK_DIR = $(CHECK_DIR)/lane_clock
+LANE_CLOCK_SIM = $(CHECK_SIM) --top vmem_tb +test=workload +period_ns=8.333
+
+lane-clock-check: $(BUILD)/sim/files.f
+	@mkdir -p $(LANE_CLOCK_DIR)
+	@{ cat $(BUILD)/sim/files.f; echo tests/gates/vmem_lane_clock_check.sv; } > $(LANE_CLOCK_DIR)/files.f
+	$(call patched_rtl,lane-clock-check,$(LANE_CLOCK_DIR)/bad,tests/cases/lane_clock_read_valid.patch,rtl/vmem_reorder.sv,$(LANE_CLOCK_DIR)/files.f,$(LANE_CLOCK_DIR)/bad.f)
+	@echo "lane-clock-check: bad case started, log in $(LANE_CLOCK_DIR)/bad.log"
+	@if $(LANE_CLOCK_SIM) -f $(LANE_CLOCK_DIR)/bad.f > $(LANE_CLOCK_DIR)/bad.log 2>&1; then \
+	  echo "lane-clock-check: the bad case passed"; echo "lane-clock-check: FAIL"; exit 1; \
+	elif grep -q 'clocked outside a pass that serves it' $(LANE_CLOCK_DIR)/bad.log; then \
+	  grep -m 1 'clocked outside a pass that serves it' $(LANE_CLOCK_DIR)/bad.log; echo "lane-clock-check: the bad case failed, as it must"; \
+	else \
+	  tail -20 $(LANE_CLOCK_DIR)/bad.log; echo "lane-clock-check: the bad case failed for another reason"; echo "lane-clock-check: FAIL"; exit 1; \
+	fi
+	@echo "lane-clock-check: workload started, log in $(LANE_CLOCK_DIR)/workload.log"
+	@if $(LANE_CLOCK_SIM) -f $(LANE_CLOCK_DIR)/files.f > $(LANE_CLOCK_DIR)/workload.log 2>&1 \
+	    && grep -qx 'BENCH PASS' $(LANE_CLOCK_DIR)/workload.log \
+	    && grep -qE '^lane clock check: [1-9][0-9]* lane clock edges judged' $(LANE_CLOCK_DIR)/workload.log; then \
+	  grep '^lane clock check:' $(LANE_CLOCK_DIR)/workload.log; echo "lane-clock-check: PASS"; \
+	else \
+	  grep -v 'names an instance and a net' $(LANE_CLOCK_DIR)/workload.log | tail -20; echo "lane-clock-check: FAIL"; exit 1; \
+	fi

@@ -227,7 +227,11 @@ asserts asynchronously and is released through a synchronizer in each
 domain that it reaches. A reset may be asserted alone at any time, and the
 block reports what it aborted (the interface, section Resets). The
 registers on the path to the SRAM pins are cleared on clock edges, so the
-clocks must run while a reset is asserted. The ports go to 0 at once.
+clocks must run while a reset is asserted. ``vec_req_ready``,
+``vec_rsp_valid``, the DMA ports' ready, valid and data, and the ring
+outputs go to 0 at once (``make port-reset-check`` asserts each reset
+between clock edges while they are 1); ``vec_rsp_rdata`` keeps its last
+value.
 
 1. At power-up, start all three clocks and assert all three resets.
 2. Hold every reset for at least five cycles of the slowest clock that it

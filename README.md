@@ -52,7 +52,7 @@ Open:
 - Global route overflow 268 areas, 299 tracks; detailed routing ends with 0 violations. 173 of the areas lie under the TopMetal1 straps, whose rail via stacks leave 1 to 3 vertical tracks; a trial with two-column stacks (run 040) left 151 areas, most in the channel mouths, and missed the core clock's port skew, so it was not kept.
 - 1,308 repair buffers whose only load is another repair buffer; the 128 FIFO mask pins are tied.
 - The repair after routing can leave markers where rerouted nets cross the bank column; it now routes the marked nets again (run 036), which converged in the runs here but is not proved to.
-- Mutants that survive the locked bench: the bank 0 macro gate enable stuck at 1 (caught by `make macro-clock-check`), a ring output never reset, a BIST collar clear stuck at 0, a read-valid term stuck at 1, and two BIST status mutants.
+- Mutants that survive the locked bench (run 039): three are caught by project checks, the bank 0 macro gate enable stuck at 1 (`make macro-clock-check`), `ring_out_first` never reset (`make port-reset-check`) and a read-valid term of a response lane's clock gate stuck at 1 (`make lane-clock-check`). Three have no test that catches them, and reading the RTL finds no port that shows them (not proved): a BIST collar's row clear stuck at 0 (the row is read only while its fail flag is set, which still clears), the BIST pass result also taken at a DMA job's end (the ring node takes no BIST result until the next run's end rewrites it), and the core's BIST-running flag stuck at 0 (BUSY falls one core cycle earlier at a run's end, inside the synchronizer's spread).
 - Not run: LVS of the netlist with supply pins, the kit's extra DRC rules, flat timing of the block in a chip, and the scan exit with delays (`make scan-exit` simulates it without them).
 
 ## Releases
@@ -72,10 +72,10 @@ Every release builds at 8 threads (`THREADS=8`, the default).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, design rules, coverage and mutants on the RTL, the bank pin rules, the macro access watch and macro clock checks, the reset fan-in check with its bad cases, the flow through placement, the early constraint check, the floorplan and scan check, the scan exit on the placed netlist, and equivalence of the placed netlist |
+| `make ci` | the test command: bench, design rules, coverage and mutants on the RTL, the bank pin rules, the macro access watch and the macro clock, lane clock and port reset checks, the reset fan-in check with its bad cases, the flow through placement, the early constraint check, the floorplan and scan check, the scan exit on the placed netlist, and equivalence of the placed netlist |
 | `make sim` | every testbench run in the four-state simulator |
 | `make place`, `make cts`, `make route`, `make finish` | the flow by stage; a stage is redone when the content of its inputs changes |
-| `make signoff` | the sign-off of the filled GDS, then the project's checks: floorplan, physical, clock report, scan shift with every macro idle, the exit from scan test, scan capture, four-state reset, netlist BIST, macro input observation and the reset fan-in of the routed netlist |
+| `make signoff` | the sign-off of the filled GDS, then the project's checks: floorplan, physical, clock report, scan shift with every macro idle, the exit from scan test, scan capture, four-state reset, netlist BIST, ports at 0 in reset, macro input observation and the reset fan-in of the routed netlist |
 | `make handoff`, `make handoff-check` | the views for the chip's top owner in `build/handoff/`, and their check |
 | `make reference-views` | release 1.2's views, built at its own commit |
 | `make metal-eco ECO_SCRIPT=path` | a metal-only change from the spare cells |

@@ -123,28 +123,78 @@ module vmem_port_reset_tb;
     errors++;
   endtask
 
-  // Wait at falling edges of its clock, up to a bound, for a port to be 1
+  // The ports that each reset holds at 0, by the clock that they follow
+  typedef enum {RING_GROUP, VECTOR_GROUP, DMA_GROUP} group_t;
   typedef enum {RING_FIRST, REQ_READY, RSP_VALID, IN_READY, OUT_VALID} port_t;
 
-  function automatic logic port_value(port_t port);
-    case (port)
-      RING_FIRST: return ring_out_first;
-      REQ_READY:  return vec_req_ready;
-      RSP_VALID:  return vec_rsp_valid;
-      IN_READY:   return dma_in_ready;
-      default:    return dma_out_valid;
+  task automatic falling_edge(group_t group);
+    case (group)
+      RING_GROUP:   @(negedge ring_clk);
+      VECTOR_GROUP: @(negedge core_clk);
+      default:      @(negedge dma_clk);
     endcase
+  endtask
+
+  // Describe a group's ports where any is not 0, or return nothing
+  function automatic string not_at_zero(group_t group);
+    case (group)
+      RING_GROUP:
+        if (ring_out_valid !== 1'b0 || ring_out_first !== 1'b0 || ring_out_data !== '0)
+          return $sformatf("ring_out_valid %b, ring_out_first %b, ring_out_data %h",
+                           ring_out_valid, ring_out_first, ring_out_data);
+      VECTOR_GROUP:
+        if (vec_rsp_valid !== 1'b0 || vec_req_ready !== 1'b0)
+          return $sformatf("vec_rsp_valid %b, vec_req_ready %b", vec_rsp_valid, vec_req_ready);
+      default:
+        if (dma_in_ready !== 1'b0 || dma_out_valid !== 1'b0 || dma_out_data !== '0)
+          return $sformatf("dma_in_ready %b, dma_out_valid %b, dma_out_data %h",
+                           dma_in_ready, dma_out_valid, dma_out_data);
+    endcase
+    return "";
   endfunction
 
+  // Check a group just after its reset is asserted, then at each falling
+  // edge of its clock while the reset is held
+  task automatic check_held(string label, group_t group);
+    string text;
+    #(SETTLE);
+    text = not_at_zero(group);
+    if (text != "") miss({label, ": at the assertion ", text});
+    repeat (HOLD_CYCLES) begin
+      falling_edge(group);
+      text = not_at_zero(group);
+      if (text != "") miss({label, ": in reset ", text});
+    end
+  endtask
+
+  // Wait at falling edges of its clock, up to a bound, for a port to be 1
   task automatic wait_for(port_t port, int cycles, output bit seen);
+    logic value;
     seen = 1'b0;
     for (int cycle = 0; cycle < cycles && !seen; cycle++) begin
       case (port)
-        RING_FIRST:          @(negedge ring_clk);
-        REQ_READY, RSP_VALID: @(negedge core_clk);
-        default:             @(negedge dma_clk);
+        RING_FIRST: begin
+          falling_edge(RING_GROUP);
+          value = ring_out_first;
+        end
+        REQ_READY: begin
+          falling_edge(VECTOR_GROUP);
+          value = vec_req_ready;
+        end
+        RSP_VALID: begin
+          falling_edge(VECTOR_GROUP);
+          value = vec_rsp_valid;
+        end
+        IN_READY: begin
+          falling_edge(DMA_GROUP);
+          value = dma_in_ready;
+        end
+        default: begin
+          falling_edge(DMA_GROUP);
+          value = dma_out_valid;
+        end
       endcase
-      seen = port_value(port) === 1'b1;
+      seen = value === 1'b1;
     end
   endtask
 
@@ -162,18 +212,7 @@ module vmem_port_reset_tb;
       return;
     end
     #(RING_PERIOD / 8.0) ring_rst_n = 1'b0;
-    #(SETTLE);
-    if (ring_out_valid !== 1'b0 || ring_out_first !== 1'b0 || ring_out_data !== '0) begin
-      miss($sformatf("ring: at the assertion ring_out_valid %b, ring_out_first %b, ring_out_data %h",
-                     ring_out_valid, ring_out_first, ring_out_data));
-    end
-    repeat (HOLD_CYCLES) begin
-      @(negedge ring_clk);
-      if (ring_out_valid !== 1'b0 || ring_out_first !== 1'b0 || ring_out_data !== '0) begin
-        miss($sformatf("ring: in reset ring_out_valid %b, ring_out_first %b, ring_out_data %h",
-                       ring_out_valid, ring_out_first, ring_out_data));
-      end
-    end
+    check_held("ring", RING_GROUP);
     own_valid = 1'b0;
     own_first = 1'b0;
     own_data = '0;
@@ -200,16 +239,7 @@ module vmem_port_reset_tb;
       return;
     end
     #(CORE_PERIOD / 8.0) core_rst_n = 1'b0;
-    #(SETTLE);
-    if (vec_rsp_valid !== 1'b0 || vec_req_ready !== 1'b0) begin
-      miss($sformatf("vector: at the assertion vec_rsp_valid %b, vec_req_ready %b", vec_rsp_valid, vec_req_ready));
-    end
-    repeat (HOLD_CYCLES) begin
-      @(negedge core_clk);
-      if (vec_rsp_valid !== 1'b0 || vec_req_ready !== 1'b0) begin
-        miss($sformatf("vector: in reset vec_rsp_valid %b, vec_req_ready %b", vec_rsp_valid, vec_req_ready));
-      end
-    end
+    check_held("vector", VECTOR_GROUP);
     #(CORE_PERIOD / 8.0) core_rst_n = 1'b1;
     repeat (4) @(posedge core_clk);
     @(negedge core_clk);
@@ -235,18 +265,7 @@ module vmem_port_reset_tb;
       return;
     end
     #(DMA_PERIOD / 8.0) dma_rst_n = 1'b0;
-    #(SETTLE);
-    if (dma_in_ready !== 1'b0 || dma_out_valid !== 1'b0 || dma_out_data !== '0) begin
-      miss($sformatf("fill: at the assertion dma_in_ready %b, dma_out_valid %b, dma_out_data %h",
-                     dma_in_ready, dma_out_valid, dma_out_data));
-    end
-    repeat (HOLD_CYCLES) begin
-      @(negedge dma_clk);
-      if (dma_in_ready !== 1'b0 || dma_out_valid !== 1'b0 || dma_out_data !== '0) begin
-        miss($sformatf("fill: in reset dma_in_ready %b, dma_out_valid %b, dma_out_data %h",
-                       dma_in_ready, dma_out_valid, dma_out_data));
-      end
-    end
+    check_held("fill", DMA_GROUP);
     dma_rst_n = 1'b1;
     repeat (WAIT_CYCLES) begin
       @(negedge dma_clk);
@@ -265,18 +284,7 @@ module vmem_port_reset_tb;
       return;
     end
     #(DMA_PERIOD / 8.0) core_rst_n = 1'b0;
-    #(SETTLE);
-    if (dma_out_valid !== 1'b0 || dma_out_data !== '0 || dma_in_ready !== 1'b0) begin
-      miss($sformatf("drain: at the assertion dma_out_valid %b, dma_out_data %h, dma_in_ready %b",
-                     dma_out_valid, dma_out_data, dma_in_ready));
-    end
-    repeat (HOLD_CYCLES) begin
-      @(negedge dma_clk);
-      if (dma_out_valid !== 1'b0 || dma_out_data !== '0 || dma_in_ready !== 1'b0) begin
-        miss($sformatf("drain: in reset dma_out_valid %b, dma_out_data %h, dma_in_ready %b",
-                       dma_out_valid, dma_out_data, dma_in_ready));
-      end
-    end
+    check_held("drain", DMA_GROUP);
     core_rst_n = 1'b1;
     repeat (WAIT_CYCLES) @(negedge dma_clk);
     cases++;

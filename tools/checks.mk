@@ -57,6 +57,20 @@ define check_bad_run
 	fi
 endef
 
+# Run a bad case of the locked bench with a check bound in, which must fail
+# with the check's own message
+# $(1) label, $(2) log, $(3) simulator arguments, $(4) the check's message
+define check_bad_bound
+	@echo "$(1): bad case started, log in $(2)"
+	@if $(CHECK_SIM) $(3) > $(2) 2>&1; then \
+	  echo "$(1): the bad case passed"; echo "$(1): FAIL"; exit 1; \
+	elif grep -q '$(4)' $(2); then \
+	  grep -m 1 '$(4)' $(2); echo "$(1): the bad case failed, as it must"; \
+	else \
+	  tail -20 $(2); echo "$(1): the bad case failed for another reason"; echo "$(1): FAIL"; exit 1; \
+	fi
+endef
+
 # Copy one RTL file with a bad case's patch applied, and list the copy in
 # place of the original
 # $(1) label, $(2) folder, $(3) patch, $(4) RTL file, $(5) file list, $(6) new list
@@ -249,33 +263,20 @@ bist-netlist:
 # Macro clocks pulse only for an access, on the RTL with the bench
 # The check is bound to the macro models beside the bench and runs the
 # workload and both BIST runs. The bad case ties the access term of the
-# banks' macro gate enable high, which clocks every bank macro in every
-# cycle and changes no output.
+# banks' macro gate enable high (tests/cases/macro_clock_enable_open.patch),
+# which clocks every bank macro in every cycle and changes no output.
 MACRO_CLOCK_DIR = $(CHECK_DIR)/macro_clock
 MACRO_CLOCK_RUNS = workload bist_banks bist_fifo
 
 macro-clock-check: $(BUILD)/sim/files.f
 	@mkdir -p $(MACRO_CLOCK_DIR)
 	@{ cat $(BUILD)/sim/files.f; echo tests/gates/vmem_macro_clock_check.sv; } > $(MACRO_CLOCK_DIR)/files.f
-	@sed 's/assign macro_enable = (men || bist.men) \&\& !scan_mode;/assign macro_enable = 1'"'"'b1 \&\& !scan_mode;/' \
-	  rtl/vmem_bank.sv > $(MACRO_CLOCK_DIR)/vmem_bank_open.sv
-	@cmp -s rtl/vmem_bank.sv $(MACRO_CLOCK_DIR)/vmem_bank_open.sv \
-	  && { echo "macro-clock-check: the bad case's edit matched nothing"; echo "macro-clock-check: FAIL"; exit 1; } || true
-	@sed 's#^rtl/vmem_bank.sv$$#$(MACRO_CLOCK_DIR)/vmem_bank_open.sv#' $(MACRO_CLOCK_DIR)/files.f > $(MACRO_CLOCK_DIR)/bad.f
-	@grep -q vmem_bank_open $(MACRO_CLOCK_DIR)/bad.f || { echo "macro-clock-check: no bank RTL in the file list"; echo "macro-clock-check: FAIL"; exit 1; }
-	@echo "macro-clock-check: bad case started, log in $(MACRO_CLOCK_DIR)/bad.log"
-	@if $(CHECK_POPPY) sim -f $(MACRO_CLOCK_DIR)/bad.f --top vmem_tb --timescale 1ns/1ps -nospecify --seed 1 \
-	    +test=workload +period_ns=8.333 > $(MACRO_CLOCK_DIR)/bad.log 2>&1; then \
-	  echo "macro-clock-check: the bad case passed"; echo "macro-clock-check: FAIL"; exit 1; \
-	elif grep -q 'clocked without an access' $(MACRO_CLOCK_DIR)/bad.log; then \
-	  grep -m 1 'clocked without an access' $(MACRO_CLOCK_DIR)/bad.log; echo "macro-clock-check: the bad case failed, as it must"; \
-	else \
-	  tail -20 $(MACRO_CLOCK_DIR)/bad.log; echo "macro-clock-check: the bad case failed for another reason"; echo "macro-clock-check: FAIL"; exit 1; \
-	fi
+	$(call patched_rtl,macro-clock-check,$(MACRO_CLOCK_DIR)/bad,tests/cases/macro_clock_enable_open.patch,rtl/vmem_bank.sv,$(MACRO_CLOCK_DIR)/files.f,$(MACRO_CLOCK_DIR)/bad.f)
+	$(call check_bad_bound,macro-clock-check,$(MACRO_CLOCK_DIR)/bad.log,-f $(MACRO_CLOCK_DIR)/bad.f --top vmem_tb +test=workload +period_ns=8.333,clocked without an access)
 	@for run in $(MACRO_CLOCK_RUNS); do \
 	  echo "macro-clock-check: $$run started, log in $(MACRO_CLOCK_DIR)/$$run.log"; \
-	  if $(CHECK_POPPY) sim -f $(MACRO_CLOCK_DIR)/files.f --top vmem_tb --timescale 1ns/1ps -nospecify --seed 1 \
-	      +test=$$run +period_ns=8.333 > $(MACRO_CLOCK_DIR)/$$run.log 2>&1 \
+	  if $(CHECK_SIM) -f $(MACRO_CLOCK_DIR)/files.f --top vmem_tb +test=$$run +period_ns=8.333 \
+	      > $(MACRO_CLOCK_DIR)/$$run.log 2>&1 \
 	      && [ "$$(tail -n 1 $(MACRO_CLOCK_DIR)/$$run.log)" = "BENCH PASS" ]; then \
 	    echo "macro-clock-check: $$run passed"; \
 	  else \
@@ -316,22 +317,15 @@ port-reset-netlist:
 # (tests/cases/lane_clock_read_valid.patch), a change that the locked
 # bench's mutants leave alive.
 LANE_CLOCK_DIR = $(CHECK_DIR)/lane_clock
-LANE_CLOCK_SIM = $(CHECK_SIM) --top vmem_tb +test=workload +period_ns=8.333
+LANE_CLOCK_ARGS = --top vmem_tb +test=workload +period_ns=8.333
 
 lane-clock-check: $(BUILD)/sim/files.f
 	@mkdir -p $(LANE_CLOCK_DIR)
 	@{ cat $(BUILD)/sim/files.f; echo tests/gates/vmem_lane_clock_check.sv; } > $(LANE_CLOCK_DIR)/files.f
 	$(call patched_rtl,lane-clock-check,$(LANE_CLOCK_DIR)/bad,tests/cases/lane_clock_read_valid.patch,rtl/vmem_reorder.sv,$(LANE_CLOCK_DIR)/files.f,$(LANE_CLOCK_DIR)/bad.f)
-	@echo "lane-clock-check: bad case started, log in $(LANE_CLOCK_DIR)/bad.log"
-	@if $(LANE_CLOCK_SIM) -f $(LANE_CLOCK_DIR)/bad.f > $(LANE_CLOCK_DIR)/bad.log 2>&1; then \
-	  echo "lane-clock-check: the bad case passed"; echo "lane-clock-check: FAIL"; exit 1; \
-	elif grep -q 'clocked outside a pass that serves it' $(LANE_CLOCK_DIR)/bad.log; then \
-	  grep -m 1 'clocked outside a pass that serves it' $(LANE_CLOCK_DIR)/bad.log; echo "lane-clock-check: the bad case failed, as it must"; \
-	else \
-	  tail -20 $(LANE_CLOCK_DIR)/bad.log; echo "lane-clock-check: the bad case failed for another reason"; echo "lane-clock-check: FAIL"; exit 1; \
-	fi
+	$(call check_bad_bound,lane-clock-check,$(LANE_CLOCK_DIR)/bad.log,-f $(LANE_CLOCK_DIR)/bad.f $(LANE_CLOCK_ARGS),clocked outside a pass that serves it)
 	@echo "lane-clock-check: workload started, log in $(LANE_CLOCK_DIR)/workload.log"
-	@if $(LANE_CLOCK_SIM) -f $(LANE_CLOCK_DIR)/files.f > $(LANE_CLOCK_DIR)/workload.log 2>&1 \
+	@if $(CHECK_SIM) -f $(LANE_CLOCK_DIR)/files.f $(LANE_CLOCK_ARGS) > $(LANE_CLOCK_DIR)/workload.log 2>&1 \
 	    && grep -qx 'BENCH PASS' $(LANE_CLOCK_DIR)/workload.log \
 	    && grep -qE '^lane clock check: [1-9][0-9]* lane clock edges judged' $(LANE_CLOCK_DIR)/workload.log; then \
 	  grep '^lane clock check:' $(LANE_CLOCK_DIR)/workload.log; echo "lane-clock-check: PASS"; \

@@ -66,9 +66,9 @@ module vmem_scan_exit_tb;
   logic                 dma_in_ready;
   logic                 dma_out_valid;
   logic [63:0]          dma_out_data;
-  logic                 ring_in_valid = 1'b0;
-  logic                 ring_in_first = 1'b0;
-  logic [RING_BITS-1:0] ring_in_data = '0;
+  logic                 ring_in_valid;
+  logic                 ring_in_first;
+  logic [RING_BITS-1:0] ring_in_data;
   logic                 ring_out_valid;
   logic                 ring_out_first;
   logic [RING_BITS-1:0] ring_out_data;
@@ -105,6 +105,16 @@ module vmem_scan_exit_tb;
     .scan_mode      (scan_mode),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
+  );
+
+  vmem_ring_master u_master (
+    .clk       (ring_clk),
+    .in_valid  (ring_in_valid),
+    .in_first  (ring_in_first),
+    .in_data   (ring_in_data),
+    .out_valid (ring_out_valid),
+    .out_first (ring_out_first),
+    .out_data  (ring_out_data)
   );
 
   // Functional clocks, each on its own period once the exit has begun
@@ -157,28 +167,6 @@ module vmem_scan_exit_tb;
     ring_clk = 1'b0;
   endtask
 
-  // Read one ring register: send a frame of hop 0 and take the one that
-  // comes back, one ring_clk cycle behind
-  logic [RING_BITS-1:0] ring_words [$];
-  always @(negedge ring_clk) if (!idle && ring_out_valid === 1'b1) ring_words.push_back(ring_out_data);
-
-  task automatic ring_read(logic [7:0] address, output logic [31:0] value, output bit framed);
-    ring_words.delete();
-    for (int word = 0; word < 3; word++) begin
-      @(negedge ring_clk);
-      ring_in_valid = 1'b1;
-      ring_in_first = word == 0;
-      ring_in_data = word == 0 ? {4'd0, 1'b0, 1'b0, 2'b00, address} : '0;
-    end
-    @(negedge ring_clk);
-    ring_in_valid = 1'b0;
-    ring_in_first = 1'b0;
-    ring_in_data = '0;
-    repeat (3) @(negedge ring_clk);
-    framed = ring_words.size() == 3 && ring_words[0] === {4'd0, 1'b0, 1'b1, 2'b00, address};
-    value = framed ? {ring_words[2], ring_words[1]} : 'x;
-  endtask
-
   // Offer one request at the falling edge and hold it until it transfers
   task automatic request(logic write, logic [64*LANES-1:0] data, output bit taken);
     @(negedge core_clk);
@@ -204,7 +192,6 @@ module vmem_scan_exit_tb;
     logic [64*LANES-1:0] data;
     bit taken;
     bit answered;
-    bit framed;
     logic [31:0] value;
     realtime release_time;
 
@@ -286,18 +273,15 @@ module vmem_scan_exit_tb;
 
     // Read every ring register
     for (int index = 0; index < RING_REGISTERS; index++) begin
-      ring_read(RING_ADDRESSES[index], value, framed);
-      if (!framed) begin
-        $display("exit: ring read of 0x%02h came back as %0d words, not a frame of three with done set",
-                 RING_ADDRESSES[index], ring_words.size());
-        errors++;
-      end else if (value !== RING_RESETS[index]) begin
+      u_master.read(RING_ADDRESSES[index], value);
+      if (value !== RING_RESETS[index]) begin
         $display("exit: ring register 0x%02h reads %h, its reset value is %h", RING_ADDRESSES[index], value,
                  RING_RESETS[index]);
         errors++;
       end
     end
-    $display("exit: %0d ring registers read", RING_REGISTERS);
+    $display("exit: %0d ring registers read, %0d frames not returned", RING_REGISTERS, u_master.errors);
+    if (u_master.errors != 0) errors++;
 
     // Store one vector and load it back
     for (int lane = 0; lane < LANES; lane++) begin

@@ -133,7 +133,7 @@ scan-check: macro-watch-test
 # ahead of the macro pins, and leaving ring_rst_n released leaves it in the
 # ring node's registers.
 EXIT_DIR = $(CHECK_DIR)/scan_exit
-EXIT_BENCH = tests/scan/vmem_macro_watch.sv tests/scan/vmem_scan_exit_tb.sv
+EXIT_BENCH = tests/scan/vmem_macro_watch.sv tests/bist/vmem_ring_master.sv tests/scan/vmem_scan_exit_tb.sv
 EXIT_ARGS = -f $(EXIT_DIR)/files.list -f $(EXIT_DIR)/chains.f --top vmem_scan_exit_tb
 
 scan-exit:

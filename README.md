@@ -19,7 +19,7 @@ a clock edge can write a stale word to an element that no access names.
 The reset fan-in check holds the netlist to this, and fails on release
 1.4's. Release 1.5 ends at SIGNOFF OPEN with one 'tool:' row (TopMetal2
 density), and every project check passes but the pending global route
-overflow. Figures come from run 039. The commits after `74153b1` change documents, project checks and make recipes only; no input of the layout changed, so `make signoff` rebuilds release 1.5's layout, and the checks added since (scan exit, port reset, lane clock) were run on run 039's netlists.
+overflow. Figures come from run 039. The commits after `74153b1` change documents, project checks and make recipes only; no RTL, constraint or layout script changed, the scan exit and port reset checks added since were run on run 039's routed netlist, and the lane clock and port reset checks on the RTL.
 
 | target (specification) | release 1.5 (run 039) | release 1.4 (run 035) |
 |---|---|---|

@@ -5,6 +5,7 @@
 module vmem_bist_tb;
 
   import vmem_tb_fault_pkg::*;
+  import vmem_ring_map_pkg::*;
 
   localparam int LANES = vmem_pkg::VECTOR_LANES;
   localparam int DATA_BITS = 64 * LANES;
@@ -16,9 +17,6 @@ module vmem_bist_tb;
   // March C- with two backgrounds: ten accesses per row for each
   localparam longint ACCESSES_PER_PORT = 2 * 10 * 512;
 
-  localparam bit [7:0] REG_BIST_CTRL = 8'h08;
-  localparam bit [7:0] REG_BIST_STATUS = 8'h09;
-  localparam bit [7:0] REG_BIST_FAIL = 8'h0A;
 
   logic core_clk = 1'b0;
   logic dma_clk = 1'b0;

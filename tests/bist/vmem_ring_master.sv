@@ -1,4 +1,18 @@
-// Register ring master for the netlist testbenches
+// Register ring master and register map for the netlist testbenches
+
+// Ring register addresses (the interface, section Registers)
+package vmem_ring_map_pkg;
+  localparam bit [7:0] REG_ID = 8'h00;
+  localparam bit [7:0] REG_DMA_START = 8'h01;
+  localparam bit [7:0] REG_DMA_STRIDE = 8'h02;
+  localparam bit [7:0] REG_DMA_COUNT = 8'h03;
+  localparam bit [7:0] REG_DMA_CTRL = 8'h04;
+  localparam bit [7:0] REG_STEAL_AGE = 8'h05;
+  localparam bit [7:0] REG_DMA_STATUS = 8'h06;
+  localparam bit [7:0] REG_BIST_CTRL = 8'h08;
+  localparam bit [7:0] REG_BIST_STATUS = 8'h09;
+  localparam bit [7:0] REG_BIST_FAIL = 8'h0A;
+endpackage
 
 module vmem_ring_master (
   input  logic        clk,

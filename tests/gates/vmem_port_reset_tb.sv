@@ -20,6 +20,7 @@
 module vmem_port_reset_tb;
 
   import vmem_pkg::*;
+  import vmem_ring_map_pkg::*;
 
   localparam int  LANES = VECTOR_LANES;
   localparam real CORE_PERIOD = 8.333;
@@ -28,11 +29,6 @@ module vmem_port_reset_tb;
   localparam real SETTLE = 0.1;
   localparam int  HOLD_CYCLES = 8;
   localparam int  WAIT_CYCLES = 64;
-  // Ring registers (the interface, section Registers)
-  localparam logic [7:0] DMA_START = 8'h01;
-  localparam logic [7:0] DMA_STRIDE = 8'h02;
-  localparam logic [7:0] DMA_COUNT = 8'h03;
-  localparam logic [7:0] DMA_CTRL = 8'h04;
 
   logic core_clk = 1'b0;
   logic dma_clk = 1'b0;
@@ -249,10 +245,10 @@ module vmem_port_reset_tb;
 
   // Start a DMA job of COUNT words from element 0
   task automatic start_job(bit drain, int count);
-    u_master.write(DMA_START, 32'd0);
-    u_master.write(DMA_STRIDE, 32'd1);
-    u_master.write(DMA_COUNT, 32'(count));
-    u_master.write(DMA_CTRL, {30'd0, drain, 1'b1});
+    u_master.write(REG_DMA_START, 32'd0);
+    u_master.write(REG_DMA_STRIDE, 32'd1);
+    u_master.write(REG_DMA_COUNT, 32'(count));
+    u_master.write(REG_DMA_CTRL, {30'd0, drain, 1'b1});
   endtask
 
   // Fill port in dma reset

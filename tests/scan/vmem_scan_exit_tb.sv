@@ -20,6 +20,7 @@
 module vmem_scan_exit_tb;
 
   import vmem_pkg::*;
+  import vmem_ring_map_pkg::*;
 
   localparam int  CHAINS = SCAN_CHAINS;
   localparam int  LANES = VECTOR_LANES;
@@ -38,7 +39,8 @@ module vmem_scan_exit_tb;
   localparam int  DUAL_PORT_WATCHES = 4;
   // Ring registers and their reset values (the interface, section Registers)
   localparam int          RING_REGISTERS = 10;
-  localparam logic [7:0]  RING_ADDRESSES [RING_REGISTERS] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h08, 8'h09, 8'h0A};
+  localparam logic [7:0]  RING_ADDRESSES [RING_REGISTERS] = '{REG_ID, REG_DMA_START, REG_DMA_STRIDE,
+    REG_DMA_COUNT, REG_DMA_CTRL, REG_STEAL_AGE, REG_DMA_STATUS, REG_BIST_CTRL, REG_BIST_STATUS, REG_BIST_FAIL};
   localparam logic [31:0] RING_RESETS [RING_REGISTERS] = '{32'h564D_0200 | LANES, 0, 0, 0, 0, 16, 0, 0, 0, 0};
   localparam logic [ADDR_BITS-1:0] BASE = 13'd1234;
   localparam logic [ADDR_BITS-1:0] STRIDE = 13'd1;

@@ -4,13 +4,14 @@
 
 module vmem_supply_tb;
 
+  import vmem_ring_map_pkg::*;
+
   localparam int LANES = vmem_pkg::VECTOR_LANES;
   localparam int DATA_BITS = 64 * LANES;
   localparam int STROBE_BITS = 8 * LANES;
   localparam real CORE_PERIOD = 8.333;
   localparam real DMA_PERIOD = 10.0;
   localparam real RING_PERIOD = 40.0;
-  localparam bit [7:0] REG_ID = 8'h00;
 
   logic core_clk = 1'b0;
   logic dma_clk = 1'b0;

@@ -4,6 +4,8 @@
 
 module vmem_xcheck_tb;
 
+  import vmem_ring_map_pkg::*;
+
   localparam int LANES = vmem_pkg::VECTOR_LANES;
   localparam int DATA_BITS = 64 * LANES;
   localparam int STROBE_BITS = 8 * LANES;
@@ -15,12 +17,6 @@ module vmem_xcheck_tb;
   localparam int DMA_START = 64;
 
   // Ring register map
-  localparam bit [7:0] REG_ID = 8'h00;
-  localparam bit [7:0] REG_DMA_START = 8'h01;
-  localparam bit [7:0] REG_DMA_STRIDE = 8'h02;
-  localparam bit [7:0] REG_DMA_COUNT = 8'h03;
-  localparam bit [7:0] REG_DMA_CTRL = 8'h04;
-  localparam bit [7:0] REG_DMA_STATUS = 8'h06;
 
   // Clocks with odd phase offsets
   logic core_clk = 1'b0;

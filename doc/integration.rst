@@ -230,8 +230,12 @@ registers on the path to the SRAM pins are cleared on clock edges, so the
 clocks must run while a reset is asserted. ``vec_req_ready``,
 ``vec_rsp_valid``, the DMA ports' ready, valid and data, and the ring
 outputs go to 0 at once (``make port-reset-check`` asserts each reset
-between clock edges while they are 1); ``vec_rsp_rdata`` keeps its last
-value.
+between clock edges while they are 1). ``vec_rsp_rdata`` is not cleared,
+and loads in flight can still change it up to the third rising edge of
+``core_clk`` after the assertion: at that edge the clocked core reset
+clears the steering unit's load flags, which enable the reorder
+register's lanes. An assertion inside the setup window of the first edge
+can be taken one edge later by the reset synchronizer.
 
 1. At power-up, start all three clocks and assert all three resets.
 2. Hold every reset for at least five cycles of the slowest clock that it

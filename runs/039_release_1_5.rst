@@ -145,10 +145,13 @@ netlist and the routing to the abstract.
 Not run: LVS of the netlist with supply pins, the kit's extra DRC rules,
 flat timing of the block in a chip, a simulation of the exit from scan
 test, and a count of the core clock tree's own cells with its gates.
-Read afterwards from this run's clock tree stage log: the
-builder made 2,403 clock tree cells for ``core_clk``, against
-release 1.4's 2,430 at the same stage, so the aim of 2,400 with the gates
-is missed before they are counted. The gates were not counted.
+Counted afterwards by ``make cell-census`` on this run's databases, with
+the census's table of cells by the clock at the root of their tree: 2,403
+clock tree cells and 233 clock gates, copies included, under ``core_clk``
+at the clock tree stage and in the final layout (dma_clk 285 + 27,
+ring_clk 75 + 1), so 2,636 against the aim of 2,400 (release 1.4: 2,430 +
+224 at the same stage). Before the clock tree stage the netlist holds 98
+gates under ``core_clk``; the builder copied them to 233.
 The scan exit was simulated afterwards on this run's routed netlist with
 ``make scan-exit`` (no delays): it passes, and its two bad cases, no reset
 and no ``ring_rst_n``, fail.

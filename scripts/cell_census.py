@@ -75,6 +75,29 @@ def main():
         print(f"{label:26s}" + "".join(f"{count[label]:11d}" for count in counts))
     print(f"{'total':26s}" + "".join(f"{sum(count.values()):11d}" for count in counts))
 
+    # Walk each clock tree cell and clock gate back to its clock port
+    print()
+    print("clock tree cells and clock gates (copies included) by the clock port at the root of their tree")
+    print(f"{'clock':26s}" + "".join(f"{stage:>11s}" for stage, _ in stages))
+    by_clock = []
+    for stage, cells in stages:
+        count = collections.Counter()
+        for name, (master, driver, _) in cells.items():
+            kind = "gates" if "lgcp" in master else "tree cells" if class_of(name, master) == "clock tree" else None
+            if kind is None:
+                continue
+            seen = 0
+            while not driver.lower().startswith("port:") and driver in cells and seen < 1000:
+                driver = cells[driver][1]
+                seen += 1
+            if not driver.lower().startswith("port:"):
+                sys.exit(f"census: {stage}: the clock of {name} cannot be traced (stops at {driver})")
+            count[(driver[5:], kind)] += 1
+        by_clock.append(count)
+    for key in sorted(set().union(*by_clock)):
+        label = f"{key[0]} {key[1]}"
+        print(f"{label:26s}" + "".join(f"{count[key]:11d}" for count in by_clock))
+
     # Walk each repair buffer of the last stage back to its first other driver
     stage, cells = stages[-1]
     repair = [name for name in cells if REPAIR.match(name)]

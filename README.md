@@ -19,7 +19,7 @@ a clock edge can write a stale word to an element that no access names.
 The reset fan-in check holds the netlist to this, and fails on release
 1.4's. Release 1.5 ends at SIGNOFF OPEN with one 'tool:' row (TopMetal2
 density), and every project check passes but the pending global route
-overflow. Figures come from run 039. The commits after `74153b1` change documents, project checks and make recipes only; no RTL, constraint or layout script changed, the scan exit and port reset checks added since were run on run 039's routed netlist, and the lane clock and port reset checks on the RTL.
+overflow. Figures come from run 039. The commits after `74153b1` change documents, project checks and reports, and make recipes only; no RTL, constraint or layout script changed, the scan exit and port reset checks added since were run on run 039's routed netlist, and the lane clock and port reset checks on the RTL.
 
 | target (specification) | release 1.5 (run 039) | release 1.4 (run 035) |
 |---|---|---|
@@ -47,7 +47,7 @@ overflow. Figures come from run 039. The commits after `74153b1` change document
 Open:
 - Setup +0.238 ns against the release target of +0.347 ns (lane bank registers through the write crossbar into bank 6's data pins).
 - Core clock insertion 2.173 ns mean against 1.70, skew 0.369 ns against 0.30 (release 1.4: 0.325), and the fast corner's 0.967 ns against 0.75.
-- Clock tree power 6.76 mW against 6.0, and the core tree's own count (2,400 at most with its gates): run 039's clock tree stage made 2,403 clock tree cells for core_clk, so the aim is missed before its gates are counted (release 1.4: 2,430 + 224 gates at the same stage). The gates of release 1.5 were not counted.
+- Clock tree power 6.76 mW against 6.0, and the core tree's own count (2,400 at most with its gates): the cell census of run 039's databases counts 2,403 clock tree cells and 233 clock gates, copies included, under core_clk from the clock tree stage on, 2,636 against the aim (release 1.4: 2,430 + 224 at the same stage).
 - TopMetal2 density (tool row: the chip's layer); the floorplan check stands in.
 - Global route overflow 268 areas, 299 tracks; detailed routing ends with 0 violations. 173 of the areas lie under the TopMetal1 straps, whose rail via stacks leave 1 to 3 vertical tracks; a trial with two-column stacks (run 040) left 151 areas, most in the channel mouths, and missed the core clock's port skew, so it was not kept.
 - 1,308 repair buffers whose only load is another repair buffer; the 128 FIFO mask pins are tied.

@@ -194,7 +194,7 @@ proc marker_nets {file} {
 # Repair, legalize and route the changed nets again, then extract
 proc eco_round {round} {
   global block flow_dir report_dir decap_cells fill_cells route_iterations eco_reroute_passes
-  global eco_slew_margin eco_cap_margin setup_margin eco_hold_margin hold_args pin_buffer_cell port_wire_limit
+  global eco_slew_margin eco_cap_margin eco_setup_margin eco_hold_margin hold_args pin_buffer_cell port_wire_limit
 
   # Record cells and net connections before the edits
   set cells_before [dict create]
@@ -307,16 +307,16 @@ proc eco_round {round} {
     }
     puts "eco: $port_buffers input ports buffered at their pins"
   }
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
   if {[move_observation_taps $block] > 0} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
   }
   if {[observe_branches $block] > 0} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
   }
 

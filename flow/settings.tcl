@@ -85,6 +85,14 @@ set hold_margin 0.1
 # The repair after routing extracts both corners as sign-off does, so its
 # margins cover only metal fill and the nets that it routes again.
 set corner_cap_scale {slow 1.12 fast 0.88}
+# The repair after routing aims every path at this setup slack. Detailed
+# routing took run 039's worst path from +0.649 ns at global route to
+# -0.500 ns, and the repair aimed at setup_margin ended at +0.222 ns (sign-off
+# +0.238), short of the release target of +0.347 ns, with the write
+# crossbar's one-drive gates on bank 6's data pins. Aimed at 0.45 ns on the
+# same routed layout (trial run 041) it ended at +0.507 ns (sign-off
+# +0.694) for 0.14 mW more.
+set eco_setup_margin 0.45
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_hold_margin 0.05

@@ -137,64 +137,63 @@ its insertion delay at every clock port (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and your clock trees must allow for it. The core
 clock runs from its pin on a trunk of strong buffers to the centre of its
 registers and spreads from there (the plan, section Clock trees). Release
-1.5's trees are built as release 1.4's on a new netlist. Its reference
-registers are clocked about 0.05 ns earlier on ``core_clk`` and
-``dma_clk`` and 0.04 ns later on ``ring_clk`` at the slow corner: balance
-your tree to the table below.
+1.6's trees are release 1.5's cells at release 1.5's places, and its
+reference registers are clocked within 1 ps of release 1.5's: balance your
+tree to the table below.
 
 .. list-table:: Clock insertion delay inside the block (ns; earliest and latest from the views at their smallest input slew, and the late/early arrival at the reference register that the constraint views count the ports from, func mode, from the hand-off)
    :header-rows: 1
 
    * - Clock
      - Corner
+     - Release 1.6 (run 042)
      - Release 1.5 (run 039)
-     - Release 1.4 (run 035)
    * - ``core_clk``
      - slow
+     - 1.689 to 2.541, reference 2.470/2.235
      - 1.695 to 2.543, reference 2.471/2.235
-     - 1.550 to 2.571, reference 2.521/2.281
    * - ``core_clk``
      - typical
+     - 1.074 to 1.591, reference 1.551/1.404
      - 1.078 to 1.567, reference 1.552/1.404
-     - 0.981 to 1.605, reference 1.583/1.432
    * - ``core_clk``
      - fast
+     - 0.731 to 1.060, reference 1.033/0.934
      - 0.734 to 1.033, reference 1.033/0.935
-     - 0.661 to 1.058, reference 1.054/0.954
    * - ``dma_clk``
      - slow
      - 0.616 to 1.341, reference 1.451/1.313
-     - 0.716 to 1.388, reference 1.499/1.356
+     - 0.616 to 1.341, reference 1.451/1.313
    * - ``dma_clk``
      - typical
      - 0.395 to 0.859, reference 0.923/0.835
-     - 0.448 to 0.868, reference 0.940/0.851
+     - 0.395 to 0.859, reference 0.923/0.835
    * - ``dma_clk``
      - fast
      - 0.271 to 0.587, reference 0.624/0.565
-     - 0.297 to 0.580, reference 0.622/0.562
+     - 0.271 to 0.587, reference 0.624/0.565
    * - ``ring_clk``
      - slow
+     - 0.755 to 0.783, reference 1.009/0.913
      - 0.755 to 0.783, reference 1.010/0.914
-     - 0.755 to 0.792, reference 0.968/0.876
    * - ``ring_clk``
      - typical
      - 0.477 to 0.514, reference 0.633/0.573
-     - 0.480 to 0.515, reference 0.609/0.551
+     - 0.477 to 0.514, reference 0.633/0.573
    * - ``ring_clk``
      - fast
      - 0.320 to 0.357, reference 0.414/0.374
-     - 0.331 to 0.356, reference 0.408/0.369
+     - 0.320 to 0.357, reference 0.414/0.374
 
 The earliest figures of ``core_clk`` and ``dma_clk`` are the FIFO macros'
 clock pins, whose gates the tree step hangs above their DOUT registers'
 gates. The clock report on the routed layout puts the core registers at
-2.002 to 2.371 ns (mean 2.173) at the slow corner and 0.913 to 1.040 ns
-(mean 0.967) at the fast one.
+2.002 to 2.385 ns (mean 2.172) at the slow corner and 0.914 to 1.074 ns
+(mean 0.967) at the fast one (run 042).
 
 .. image:: clock_tree.png
    :width: 300
-   :alt: core clock tree of release 1.5
+   :alt: core clock tree of release 1.6
 
 The block's timing assumes the budgets below at its ports. They are
 referred to the clock arrival at one register of each clock, the one
@@ -257,7 +256,7 @@ Scan
 The block has ten scan chains of ``sg13g2_sdfrbpq_1`` flops, stitched by
 location. No chain inverts, and no chain crosses a clock domain.
 
-.. list-table:: Scan chains (run 039)
+.. list-table:: Scan chains (runs 039 and 042)
    :header-rows: 1
 
    * - Chain
@@ -329,7 +328,7 @@ registers ahead of the macro pins cleared:
 ``make scan-exit`` simulates this sequence on the routed netlist without
 delays: it loads every chain with pseudo-random bits, leaves scan test as
 above at the 25 MHz shift rate, and runs the clocks at their rated periods
-with the ports idle. On run 039's netlist no macro port is accessed from the
+with the ports idle. On run 042's netlist no macro port is accessed from the
 end of shift to the first request and no port moves a word; then every ring
 register reads its reset value and a stored vector loads back. Lowering
 ``scan_mode`` with no reset asserted gives 14 macro accesses and seven ring
@@ -378,7 +377,7 @@ Spare cells
 -----------
 
 The block holds 545 spare cells in 109 groups of five, spread so that every
-flop lies within 150 um of a group's centre (120.1 um at most in run 039).
+flop lies within 150 um of a group's centre (120.1 um at most in run 042).
 The groups take their cells in turn from sg13g2_nand2_1, sg13g2_nor2_1,
 sg13g2_inv_1, sg13g2_dfrbpq_1, sg13g2_a21oi_1, sg13g2_mux2_1, sg13g2_buf_2
 and sg13g2_xor2_1, so each type has 68 or 69 cells. Every input of a group
@@ -745,11 +744,57 @@ final layout and the sign-off's own parasitics (``PORT_DEF`` and
 ``PORT_SPEF_DIR`` point it at another build). Arrival and required times
 are in ns from the clock edge at the block's ports and include the
 external budgets of the constraints, so they move with the block's clock
-insertion delay. Release 1.5's figures come from its release run (run 039)
-and release 1.4's from its own (run 035). The worst ``vec_`` and ``dma_``
-output paths now start at the reset synchronizers' registers and pass the
-gate that holds ``vec_req_ready`` and ``dma_out_data`` at 0 in reset, so
-those groups have about 0.6 ns less setup slack than in release 1.4.
+insertion delay. Release 1.6's figures come from its release run (run 042)
+and release 1.5's from its own (run 039). Every group lies within 0.03 ns
+of release 1.5's. The worst ``vec_`` and ``dma_`` output paths start at the
+reset synchronizers' registers and pass the gate that holds
+``vec_req_ready`` and ``dma_out_data`` at 0 in reset.
+
+.. list-table:: Port groups of release 1.6, func mode (ns, run 042)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Slow setup slack, arrival, required
+     - Slow hold slack
+     - Fast setup slack
+     - Fast hold slack, arrival, required
+   * - ``vec_`` inputs
+     - 460
+     - 0.988, 8.182, 9.170
+     - 0.296
+     - 3.393
+     - 0.071, 0.995, 0.925
+   * - ``vec_`` outputs
+     - 386
+     - 2.457, 4.528, 6.985
+     - 0.402
+     - 3.893
+     - 0.088, 1.119, 1.032
+   * - ``dma_`` inputs
+     - 66
+     - 1.964, 8.673, 10.637
+     - 0.412
+     - 3.632
+     - 0.106, 0.655, 0.549
+   * - ``dma_`` outputs
+     - 66
+     - 3.206, 2.834, 6.039
+     - 0.482
+     - 4.144
+     - 0.168, 0.799, 0.631
+   * - ``ring_`` inputs
+     - 18
+     - 17.140, 23.109, 40.250
+     - 0.665
+     - 20.016
+     - 0.195, 0.490, 0.295
+   * - ``ring_`` outputs
+     - 18
+     - 20.309, 2.320, 22.628
+     - 0.397
+     - 21.245
+     - 0.119, 0.550, 0.431
 
 .. list-table:: Port groups of release 1.5, func mode (ns, run 039)
    :header-rows: 1
@@ -797,55 +842,33 @@ those groups have about 0.6 ns less setup slack than in release 1.4.
      - 21.245
      - 0.119, 0.550, 0.431
 
-.. list-table:: Port groups of release 1.4, func mode (ns, run 035)
-   :header-rows: 1
-
-   * - Group
-     - Ports
-     - Slow setup slack, arrival, required
-     - Slow hold slack
-     - Fast setup slack
-     - Fast hold slack, arrival, required
-   * - ``vec_`` inputs
-     - 460
-     - 1.105, 8.825, 9.929
-     - 0.272
-     - 3.281
-     - 0.069, 1.034, 0.966
-   * - ``vec_`` outputs
-     - 386
-     - 3.098, 3.955, 7.052
-     - 0.427
-     - 4.170
-     - 0.096, 1.158, 1.062
-   * - ``dma_`` inputs
-     - 66
-     - 2.140, 8.489, 10.629
-     - 0.297
-     - 3.698
-     - 0.079, 0.635, 0.556
-   * - ``dma_`` outputs
-     - 66
-     - 3.735, 2.356, 6.091
-     - 0.384
-     - 4.350
-     - 0.124, 0.745, 0.621
-   * - ``ring_`` inputs
-     - 18
-     - 17.178, 22.866, 40.044
-     - 0.572
-     - 20.034
-     - 0.165, 0.477, 0.312
-   * - ``ring_`` outputs
-     - 18
-     - 20.447, 2.179, 22.626
-     - 0.519
-     - 21.282
-     - 0.167, 0.587, 0.420
-
 The script counts each port against the reference pin's own late or early
 clock arrival, so its output figures lie up to 0.08 ns below the
 sign-off's port items, which count from the mean arrival.
+
+Changes in release 1.6
+----------------------
+
+Release 1.6 (run 042, commit ``f465f19``) is release 1.5's netlist,
+placement, clock trees and routes, with the repair after routing aimed at
+a setup slack of 0.45 ns: it added 401 cells, resized others and routed
+their nets again. Function, register values, pins, pin order, outline,
+supply taps, scan chains and spare cells are release 1.5's. The block's
+worst setup slack is +0.694 ns at the slow corner, against +0.238 ns. Redo
+the following for it:
+
+* Take release 1.6's views. The abstract differs from release 1.5's only
+  in eight antenna figures of a few pins. The clock insertion delays lie
+  within 0.03 ns of release 1.5's and the reference registers within 1 ps
+  (section Clocks), so a tree balanced to release 1.5 stays balanced.
+* Time the ports again with release 1.6's views (section Port timing).
+  Every group lies within 0.03 ns of release 1.5's; the ``vec_`` outputs'
+  hold at the fast corner is 0.088 ns, against 0.118 ns.
+* Take the power figure of 61.91 mW on the sign-off workload at the slow
+  corner (run 042), against 61.77 mW.
+* Generate the scan patterns from release 1.6's netlist, whose chains hold
+  the same flops in chains of the same lengths but whose repair buffers
+  differ.
 
 Changes in release 1.5
 ----------------------

@@ -6,19 +6,19 @@ vmem,bench_steal_off_dma_writes,0
 vmem,bench_vector_bits_per_cycle,384
 vmem,bench_workload_end_ns,33121
 vmem,bench_workload_start_ns,5735
-vmem,cell_area_um2,691798
+vmem,cell_area_um2,696779
 vmem,core_area_um2,4.44043e+06
 vmem,die_area_um2,4.71475e+06
 vmem,excepted_endpoints,3530
 vmem,exceptions,14
-vmem,hold_slack_ns,0.069923
+vmem,hold_slack_ns,0.066764
 vmem,max_delays_ns,48.333
 vmem,period_ns,8.333
-vmem,power_mw,61.7732
-vmem,setup_slack_ns,0.238287
+vmem,power_mw,61.9106
+vmem,setup_slack_ns,0.694035
 vmem,synth_cells,29236
 vmem,timed_endpoints,25770
-vmem,wire_length_um,5.61558e+06
+vmem,wire_length_um,5.62208e+06
 vmem_eco,bench_dma_words_per_cycle,0.834
 vmem_eco,bench_load_latency_cycles,5
 vmem_eco,bench_steal_bubbles,45

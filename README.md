@@ -12,53 +12,55 @@ eleven SRAM macros, and a register ring on a 25 MHz clock configures both.
 
 ## Status
 
-The released block is **release 1.5** (commit `74153b1`, run 039): release
-1.4's function, registers, pins and outline, with every register on the
-path to the SRAM pins reset on clock edges, so that no reset asserted near
-a clock edge can write a stale word to an element that no access names.
-The reset fan-in check holds the netlist to this, and fails on release
-1.4's. Release 1.5 ends at SIGNOFF OPEN with one 'tool:' row (TopMetal2
-density), and every project check passes but the pending global route
-overflow. Figures come from run 039. The commits after `74153b1` change documents, project checks and reports, and make recipes only; no RTL, constraint or layout script changed, the scan exit and port reset checks added since were run on run 039's routed netlist, and the lane clock and port reset checks on the RTL.
+The released block is **release 1.6** (commit `f465f19`, run 042): release
+1.5's RTL, netlist, placement, clock trees and routes, with the repair
+after routing aimed at 0.45 ns of setup slack, so that it meets the release
+target of +0.347 ns (release 1.5: +0.238 ns). Release 1.5 reset every
+register on the path to the SRAM pins on clock edges, and the reset fan-in
+check holds the netlist to this. Release 1.6 ends at SIGNOFF OPEN with one
+'tool:' row (TopMetal2 density), and every project check passes but the
+pending global route overflow. Figures come from run 042. The commits after
+`f465f19` change documents only.
 
-| target (specification) | release 1.5 (run 039) | release 1.4 (run 035) |
+| target (specification) | release 1.6 (run 042) | release 1.5 (run 039) |
 |---|---|---|
-| setup slack, slow corner, both modes (release target +0.347 ns) | +0.238 ns (missed) | +0.144 ns |
-| hold slack at every corner | +0.070 ns | +0.069 ns |
-| port budgets (`vec_` 3.3, `dma_` 5.0, `ring_` 18 ns) | met; +0.991 ns setup, +0.070 ns hold | met; +1.105, +0.069 ns |
+| setup slack, slow corner, both modes (release target +0.347 ns) | **+0.694 ns** (met) | +0.238 ns (missed) |
+| hold slack at every corner | +0.067 ns | +0.070 ns |
+| port budgets (`vec_` 3.3, `dma_` 5.0, `ring_` 18 ns) | met; +0.988 ns setup, +0.071 ns hold | met; +0.991, +0.070 ns |
 | throughput 384 bits/cycle; load latency at most 6; DMA fill rate 0.83 words per core cycle during corner turns | 384; 5; 0.834 | 384; 5; 0.834 |
-| power, sign-off workload, slow corner (at most 65.59 mW) | **61.77 mW** | 62.40 mW |
-| clock tree power (at most 6.0 mW) | 6.76 mW (missed) | 7.00 mW |
-| core_clk insertion, slow: mean at most 1.70 ns, skew at most 0.30 | 2.002 to 2.371, mean 2.173, skew 0.369 (both missed) | 2.074 to 2.399, mean 2.233, skew 0.325 |
-| dma_clk and ring_clk mean, slow, no later than 1.3's | 1.285 ns, 0.875 ns | 1.301 ns, 0.858 ns |
-| clock tree cells, all trees (cell census) | 2,763 | 2,783 |
-| every macro port ahead of its DOUT registers by 0.02 ns | 13 ports, 0.476 to 0.690 ns slow, 0.197 to 0.286 fast | 13 ports, 0.195 to 0.695, 0.082 to 0.288 |
-| no asynchronous reset on the SRAM pin path, one sampler per reset source | reset fan-in check passes (4,114 registers and gates) | fails (291 violations on its netlist) |
+| power, sign-off workload, slow corner (at most 65.59 mW) | 61.91 mW | 61.77 mW |
+| clock tree power (at most 6.0 mW) | 6.77 mW (missed) | 6.76 mW |
+| core_clk insertion, slow: mean at most 1.70 ns, skew at most 0.30 | 2.002 to 2.385, mean 2.172, skew 0.383 (both missed) | 2.002 to 2.371, mean 2.173, skew 0.369 |
+| dma_clk and ring_clk mean, slow, no later than 1.3's | 1.285 ns, 0.875 ns | 1.285 ns, 0.875 ns |
+| core_clk tree cells with its gates (at most 2,400; cell census) | 2,403 + 233 = 2,636 (missed) | 2,403 + 233 |
+| clock tree cells, all trees (cell census) | 2,763 | 2,763 |
+| every macro port ahead of its DOUT registers by 0.02 ns | 13 ports, 0.491 to 0.674 ns slow, 0.203 to 0.286 fast | 13 ports, 0.476 to 0.690, 0.197 to 0.286 |
+| no asynchronous reset on the SRAM pin path, one sampler per reset source | reset fan-in check passes (4,114 registers and gates) | passes (4,114) |
 | scan shift with every macro idle | 0 accesses on all 13 ports | 0 |
-| exit from scan test as the integration notes give it (`make scan-exit`) | passes on run 039's routed netlist; fails without the resets and without `ring_rst_n` | not run |
+| exit from scan test as the integration notes give it (`make scan-exit`) | passes; fails without the resets and without `ring_rst_n` | passes on run 039's routed netlist, run afterwards |
 | scan capture faults seen; macro input nets observed | all 4 (128 patterns); 0 of 1,397 unobserved | all 4; 0 of 1,397 |
-| cells after synthesis; placed | 29,236; 40,936 | 28,846; 40,437 |
-| IR drop (VDD, VSS), decap, spares | 0.62%, 0.53%; 94.4%; 545 cells, 120.1 um | 0.61%, 0.54%; 94.5%; 515, 117.8 um |
+| cells after synthesis; placed | 29,236; 41,337 | 29,236; 40,936 |
+| IR drop (VDD, VSS), decap, spares | 0.62%, 0.53%; 94.2%; 545 cells, 120.1 um | 0.62%, 0.53%; 94.4%; 545 cells, 120.1 um |
 | DRC, LVS, antennas, detailed route | TM2.c only; clean; clean; 0 | the same |
-| coverage; mutants (26 of 30, control 14 of 20) | 99.59% lines; 26 of 30, 18 of 20 | 99.58%; 25 of 30 (pending), 19 of 20 |
-| global route overflow (pending) | 268 areas, 299 tracks | 501 areas, 624 tracks |
-| hand-off views, models within 5 ps | `make handoff-check` passes | passes |
+| coverage; mutants (26 of 30, control 14 of 20) | 99.59% lines; 26 of 30, 18 of 20 | the same RTL and results |
+| global route overflow (pending) | 268 areas, 299 tracks | 268 areas, 299 tracks |
+| hand-off views, models within 5 ps | `make handoff-check` passes (2.62 ps) | passes (2.61 ps) |
 
 Open:
-- Setup +0.238 ns against the release target of +0.347 ns (lane bank registers through the write crossbar into bank 6's data pins).
-- Core clock insertion 2.173 ns mean against 1.70, skew 0.369 ns against 0.30 (release 1.4: 0.325), and the fast corner's 0.967 ns against 0.75.
-- Clock tree power 6.76 mW against 6.0, and the core tree's own count (2,400 at most with its gates): the cell census of run 039's databases counts 2,403 clock tree cells and 233 clock gates, copies included, under core_clk from the clock tree stage on, 2,636 against the aim (release 1.4: 2,430 + 224 at the same stage).
+- Core clock insertion 2.172 ns mean against 1.70, skew 0.383 ns against 0.30 (release 1.5: 0.369; the trees are the same cells, and what moved the latest register by 14 ps was not traced), and the fast corner's 0.967 ns against 0.75.
+- Clock tree power 6.77 mW against 6.0, and the core tree's own count: 2,403 clock tree cells and 233 clock gates, copies included, under core_clk from the clock tree stage on, 2,636 against 2,400 (release 1.4: 2,430 + 224 at the same stage).
 - TopMetal2 density (tool row: the chip's layer); the floorplan check stands in.
 - Global route overflow 268 areas, 299 tracks; detailed routing ends with 0 violations. 173 of the areas lie under the TopMetal1 straps, whose rail via stacks leave 1 to 3 vertical tracks; a trial with two-column stacks (run 040) left 151 areas, most in the channel mouths, and missed the core clock's port skew, so it was not kept.
-- 1,308 repair buffers whose only load is another repair buffer; the 128 FIFO mask pins are tied.
-- The repair after routing can leave markers where rerouted nets cross the bank column; it now routes the marked nets again (run 036), which converged in the runs here but is not proved to.
-- Mutants that survive the locked bench (run 039): three are caught by project checks, the bank 0 macro gate enable stuck at 1 (`make macro-clock-check`), `ring_out_first` never reset (`make port-reset-check`) and a read-valid term of a response lane's clock gate stuck at 1 (`make lane-clock-check`). Three have no test that catches them, and reading the RTL finds no port that shows them (not proved): a BIST collar's row clear stuck at 0 (the row is read only while its fail flag is set, which still clears), the BIST pass result also taken at a DMA job's end (the ring node takes no BIST result until the next run's end rewrites it), and the core's BIST-running flag stuck at 0 (BUSY falls one core cycle earlier at a run's end, inside the synchronizer's spread).
+- 1,493 repair buffers whose only load is another repair buffer (release 1.5: 1,308, before the repair's higher aim); the 128 FIFO mask pins are tied.
+- The repair after routing can leave markers where rerouted nets cross the bank column; it routes the marked nets again (run 036), which converged in the runs here (run 042: 215 marked nets after its first round had rerouted 1,093), but is not proved to.
+- Mutants that survive the locked bench (run 042): three are caught by project checks, the bank 0 macro gate enable stuck at 1 (`make macro-clock-check`), `ring_out_first` never reset (`make port-reset-check`) and a read-valid term of a response lane's clock gate stuck at 1 (`make lane-clock-check`). Three have no test that catches them, and reading the RTL finds no port that shows them (not proved): a BIST collar's row clear stuck at 0 (the row is read only while its fail flag is set, which still clears), the BIST pass result also taken at a DMA job's end (the ring node takes no BIST result until the next run's end rewrites it), and the core's BIST-running flag stuck at 0 (BUSY falls one core cycle earlier at a run's end, inside the synchronizer's spread).
 - Not run: LVS of the netlist with supply pins, the kit's extra DRC rules, flat timing of the block in a chip, and the scan exit with delays (`make scan-exit` simulates it without them).
 
 ## Releases
 
 | release | commit | run | rebuilt at that commit by | change |
 |---|---|---|---|---|
+| 1.6 | `f465f19` | 042 | `make signoff SIGNOFF_ARGS=--record`, `make handoff`, `make handoff-check` | setup repaired after routing to +0.694 ns |
 | 1.5 | `74153b1` | 039 | `make signoff SIGNOFF_ARGS=--record`, `make handoff`, `make handoff-check` | memory path reset on clock edges |
 | 1.4 | `576fa3a` | 035 | `make signoff SIGNOFF_ARGS=--record`, `make handoff`, `make handoff-check` | shallower core clock tree, macros unclocked in scan mode |
 | 1.3 | `f257b03` | 030 | the same | clock gates, bank pins held outside writes, core clock trunk |

@@ -383,8 +383,10 @@ sg13g2_inv_1, sg13g2_dfrbpq_1, sg13g2_a21oi_1, sg13g2_mux2_1, sg13g2_buf_2
 and sg13g2_xor2_1, so each type has 68 or 69 cells. Every input of a group
 is tied low by the group's own tie cell (``spare_NN_tie`` on net
 ``spare_NN_low``), and the outputs are open. The spare flops' clock, data
-and reset pins are tied low by a tie cell of their own, so the spare map
-lists the 68 spare flops as used.
+and reset pins are tied low by a tie cell of their own (``spare_NN_M_K``,
+which the map does not list). The map counts that tie's net as the group's
+tie net while it reaches nothing but the flop, so each of the 68 spare
+flops is free until a change moves one of its pins.
 
 ``spare_cells.csv`` lists each group's cells, its tie cell and its centre.
 ``spare_flops.csv`` lists, for every flop of the block, each group within

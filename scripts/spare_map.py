@@ -10,7 +10,11 @@ from collections import defaultdict
 
 # The tie cell that holds a group's inputs low is listed with the group.
 # Tie cells that repair added later carry a third number and are left out.
+# Such a tie holds the spare flops' pins: its net counts as its group's tie
+# net while it reaches nothing but inputs of that group's cells.
 SPARE = re.compile(r"spare_(\d+)_(\d+|tie)$")
+ADDED_TIE = re.compile(r"spare_(\d+)_\d+_\d+$")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 FLOP = re.compile(r"sg13g2_s?df\w+$")
 NET_HEAD = re.compile(r"^\s*-\s+(\S+)((?:\s*\(\s*[^()\s]+\s+[^()\s]+\s*\))*)", re.M)
 TERMINAL = re.compile(r"\(\s*([^()\s]+)\s+([^()\s]+)\s*\)")
@@ -85,11 +89,16 @@ def main():
 
     # Find the spare cells and the flops, each at its centre
     groups = defaultdict(list)
+    added_ties = defaultdict(list)
     flops = []
     for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section.group(1), re.M | re.S):
         name, master, rest = match.groups()
         name = name.replace("\\", "")
         spare = SPARE.match(name)
+        added = ADDED_TIE.match(name)
+        if added and TIE.match(master):
+            added_ties[int(added.group(1))].append((name, master))
+            continue
         if not spare and (name.startswith("spare_") or not FLOP.match(master)):
             continue
         place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", rest)
@@ -126,10 +135,17 @@ def main():
     states = {}
     used = []
     floating = []
-    for members in groups.values():
+    for group, members in groups.items():
         ties = [member for member in members if member[0] == "tie"]
         tie_nets = {net_of.get((name, pin)) for _, name, master, _, _ in ties
                     for pin, direction in cell_pins[master].items() if direction == "output"}
+        group_inputs = {(name, pin) for kind, name, master, _, _ in members if kind == "cell"
+                        for pin, direction in cell_pins.get(master, {}).items() if direction == "input"}
+        for name, master in added_ties[group]:
+            for pin, direction in cell_pins.get(master, {}).items():
+                net = net_of.get((name, pin))
+                if direction == "output" and net and all(end == (name, pin) or end in group_inputs for end in terminals[net]):
+                    tie_nets.add(net)
         tie_nets.discard(None)
         for kind, name, master, _, _ in members:
             if kind != "cell":

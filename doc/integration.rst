@@ -467,10 +467,9 @@ cells, and its tie cell also holds a pin of the read multiplexer low.
 Hand-off views
 --------------
 
-You receive the block as the views below. Release 1.2 is the released
-block. Release 1.3 is the released block; its views are made by ``make
-handoff`` in ``build/handoff/`` (run 030, commit ``f257b03``), and ``make
-handoff-check`` passes on them.
+You receive the block as the views below. Release 1.6 is the released
+block; its views are made by ``make handoff`` in ``build/handoff/`` (run
+043, commit ``55ef811``), and ``make handoff-check`` passes on them.
 Release 1.2's views are made at its own commit by ``make
 reference-views``, in ``build/release_1_2/build/eco/handoff/``. ``make
 handoff-check`` holds the abstract pins, outline and pin order of the
@@ -746,11 +745,11 @@ final layout and the sign-off's own parasitics (``PORT_DEF`` and
 ``PORT_SPEF_DIR`` point it at another build). Arrival and required times
 are in ns from the clock edge at the block's ports and include the
 external budgets of the constraints, so they move with the block's clock
-insertion delay. Release 1.6's figures come from its release run (run 042)
-and release 1.5's from its own (run 039). Every group lies within 0.03 ns
-of release 1.5's. The worst ``vec_`` and ``dma_`` output paths start at the
-reset synchronizers' registers and pass the gate that holds
-``vec_req_ready`` and ``dma_out_data`` at 0 in reset.
+insertion delay. Release 1.6's figures come from run 042, whose layout its
+release run 043 repeats, and release 1.5's from its release run (run 039).
+Every group lies within 0.03 ns of release 1.5's. The worst ``vec_`` and
+``dma_`` output paths start at the reset synchronizers' registers and pass
+the gate that holds ``vec_req_ready`` and ``dma_out_data`` at 0 in reset.
 
 .. list-table:: Port groups of release 1.6, func mode (ns, run 042)
    :header-rows: 1
@@ -851,7 +850,7 @@ sign-off's port items, which count from the mean arrival.
 Changes in release 1.6
 ----------------------
 
-Release 1.6 (run 042, commit ``f465f19``) is release 1.5's netlist,
+Release 1.6 (run 043, commit ``55ef811``) is release 1.5's netlist,
 placement, clock trees and routes, with the repair after routing aimed at
 a setup slack of 0.45 ns: it added 401 cells, resized others and routed
 their nets again. Function, register values, pins, pin order, outline,
@@ -871,6 +870,9 @@ the following for it:
 * Generate the scan patterns from release 1.6's netlist, whose chains hold
   the same flops in chains of the same lengths but whose repair buffers
   differ.
+* Take the spare map from release 1.6's views. The spare cells are release
+  1.5's, and the map now lists the 68 spare flops free (section Spare
+  cells).
 
 Changes in release 1.5
 ----------------------

@@ -71,4 +71,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 039_release_1_5,74153b1,sign-off and hand-off,0.238,0.0,0.070,268,1,691798,"release 1.5: every register on the SRAM pin path reset on clock edges, reset fan-in check passing (fails on release 1.4 with 291 violations); 61.77 mW (62.40), setup +0.238 ns (+0.144), core clock 2.173 ns mean, skew 0.369; SIGNOFF OPEN with the TM2.c tool row; final DEF equal to run 038's"
 040_rail_via_stacks_trial,b4a14e9,sign-off (trial),0.174,0.0,0.060,151,1,692370,"trial, one flow/pdn.tcl line changed: rail via stacks under the TopMetal1 straps cut to two columns: 151 congested areas (run 039: 268), the 173 vertical areas under the straps gone, the channel mouths up from 62 to 90; SIGNOFF FAIL on core_clk port skew 0.640 ns (mean 2.353), setup +0.174; not kept"
 041_repair_setup_aim_trial,0b84d0c,sign-off groups slack electrical clocks power (trial),0.694,0.0,0.067,268,,696779,"trial on run 039's build, the repair after routing aimed at 0.45 ns setup (flow/settings.tcl and flow/eco.tcl, not committed then): stages to detailed routing equal to run 039's, repair rounds +0.042, +0.545, +0.507 ns in the flow; slack, electrical, clocks and power passed at +0.694 ns, 61.91 mW; kept"
-042_release_1_6,f465f19,sign-off and hand-off,0.694,0.0,0.067,268,1,696779,"release 1.6: release 1.5's layout to detailed routing, the repair after routing aimed at 0.45 ns: setup +0.694 ns (+0.238), the release target of +0.347 met; hold +0.067, 61.91 mW (61.77), core clock 2.172 ns mean, skew 0.383 (0.369); SIGNOFF OPEN with the TM2.c tool row; handoff-check passing; final DEF equal to run 041's"
+042_release_1_6_first_run,f465f19,sign-off and hand-off,0.694,0.0,0.067,268,1,696779,"release 1.6's layout, first release run: release 1.5's layout to detailed routing, the repair after routing aimed at 0.45 ns: setup +0.694 ns (+0.238), the release target of +0.347 met; hold +0.067, 61.91 mW (61.77), core clock 2.172 ns mean, skew 0.383 (0.369); SIGNOFF OPEN with the TM2.c tool row; handoff-check passing; final DEF equal to run 041's"
+043_release_1_6,55ef811,sign-off and hand-off,0.694,0.0,0.067,268,1,696779,"release 1.6: run 042 repeated with the corrected spare map (all 545 spare cells free, run 042: 68 spare flops used); final DEF, timing views and every sign-off figure but the simulator's time equal to run 042's, GDS differing only in record dates; SIGNOFF OPEN with the TM2.c tool row; handoff-check passing"

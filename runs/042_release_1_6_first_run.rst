@@ -1,10 +1,13 @@
-Release run of release 1.6
-==========================
+First release run of release 1.6's layout
+=========================================
 
-Run 042 is release 1.6's release run: commit ``f465f19`` from a clean
-clone, ``make signoff SIGNOFF_ARGS=--record``, then ``make handoff`` and
-``make handoff-check``, at 8 threads (36 minutes for the sign-off, 43 in
-all). Its RTL, synthesis, floorplan, placement, clock trees and global and
+Run 042 is the first release run of release 1.6's layout: commit
+``f465f19`` from a clean clone, ``make signoff SIGNOFF_ARGS=--record``,
+then ``make handoff`` and ``make handoff-check``, at 8 threads (36 minutes
+for the sign-off, 43 in all). Its spare map listed the 68 spare flops as
+used, so release 1.6 was made by run 043 at commit ``55ef811``, which
+corrects the map and repeats this run's layout and figures byte for byte;
+the figures of release 1.6 are this record's. Its RTL, synthesis, floorplan, placement, clock trees and global and
 detailed routes are release 1.5's: the databases up to detailed routing
 are run 039's byte for byte, and only the repair after routing changed.
 Its repaired database and final DEF are run 041's byte for byte.
@@ -69,7 +72,7 @@ Every project check passed but the physical check's ``route_overflow``,
 which stays pending with the same figure as run 039 (268 areas, 299
 tracks), since the global route is release 1.5's. The new checks since
 release 1.5, the exit from scan test and the ports at 0 in reset, passed
-on this run's routed netlist. Release 1.6 is made from this run.
+on this run's routed netlist.
 
 .. list-table:: Release 1.5 (run 039) against release 1.6 (run 042)
    :header-rows: 1

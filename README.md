@@ -12,15 +12,16 @@ eleven SRAM macros, and a register ring on a 25 MHz clock configures both.
 
 ## Status
 
-The released block is **release 1.6** (commit `f465f19`, run 042): release
+The released block is **release 1.6** (commit `55ef811`, run 043): release
 1.5's RTL, netlist, placement, clock trees and routes, with the repair
 after routing aimed at 0.45 ns of setup slack, so that it meets the release
 target of +0.347 ns (release 1.5: +0.238 ns). Release 1.5 reset every
 register on the path to the SRAM pins on clock edges, and the reset fan-in
 check holds the netlist to this. Release 1.6 ends at SIGNOFF OPEN with one
 'tool:' row (TopMetal2 density), and every project check passes but the
-pending global route overflow. Figures come from run 042. The commits after
-`f465f19` change documents only.
+pending global route overflow, and its spare map lists every spare cell
+free. Figures come from run 042, whose layout run 043 repeats byte for
+byte. The commits after `55ef811` change documents only.
 
 | target (specification) | release 1.6 (run 042) | release 1.5 (run 039) |
 |---|---|---|
@@ -60,7 +61,7 @@ Open:
 
 | release | commit | run | rebuilt at that commit by | change |
 |---|---|---|---|---|
-| 1.6 | `f465f19` | 042 | `make signoff SIGNOFF_ARGS=--record`, `make handoff`, `make handoff-check` | setup repaired after routing to +0.694 ns |
+| 1.6 | `55ef811` | 043 (layout figures from run 042) | `make signoff SIGNOFF_ARGS=--record`, `make handoff`, `make handoff-check` | setup repaired after routing to +0.694 ns |
 | 1.5 | `74153b1` | 039 | `make signoff SIGNOFF_ARGS=--record`, `make handoff`, `make handoff-check` | memory path reset on clock edges |
 | 1.4 | `576fa3a` | 035 | `make signoff SIGNOFF_ARGS=--record`, `make handoff`, `make handoff-check` | shallower core clock tree, macros unclocked in scan mode |
 | 1.3 | `f257b03` | 030 | the same | clock gates, bank pins held outside writes, core clock trunk |

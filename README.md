@@ -20,7 +20,7 @@ register on the path to the SRAM pins on clock edges, and the reset fan-in
 check holds the netlist to this. Release 1.6 ends at SIGNOFF OPEN with one
 'tool:' row (TopMetal2 density), and every project check passes but the
 pending global route overflow, and its spare map lists every spare cell
-free. Figures come from run 042, whose layout run 043 repeats byte for
+free. Figures come from run 042, whose final DEF run 043 repeats byte for
 byte. The commits after `55ef811` change documents only.
 
 | target (specification) | release 1.6 (run 042) | release 1.5 (run 039) |

@@ -226,6 +226,7 @@ module vmem_scan_exit_tb;
     shift_events = watched_events();
     $display("exit: %0d shift cycles loaded; %0d macro accesses and BIST_EN changes in shift",
              longest, shift_events);
+    $display("exit: shift ends at %0.1f ns", $realtime);
 
     // Leave scan test
     idle = 1'b1;

@@ -6,14 +6,16 @@ CHECK_NETLIST ?= $(BUILD)/flow/final.v
 CHECK_STITCH_LOG ?= $(BUILD)/flow/logs/4_place.log
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_POPPY ?= poppy
-CHECK_SIM = $(CHECK_POPPY) sim --timescale 1ns/1ps -nospecify --seed 1
+# Cell delays and timing checks stay off unless a check asks for them
+CHECK_SPECIFY ?= -nospecify
+CHECK_SIM = $(CHECK_POPPY) sim --timescale 1ns/1ps $(CHECK_SPECIFY) --seed 1
 CHECK_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CHECK_SRAMS = tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
 CHECK_MODELS = $(CHECK_CELLS) tb/vmem_tb_fault_pkg.sv $(CHECK_SRAMS)
 
 .PHONY: netlist-checks scan-check scan-exit macro-watch-test macro-clock-check scan-capture xcheck bist-netlist \
-  port-reset-check port-reset-netlist lane-clock-check
+  port-reset-check port-reset-netlist lane-clock-check scan-exit-timed
 
 netlist-checks: scan-check scan-exit scan-capture xcheck bist-netlist port-reset-netlist
 
@@ -134,7 +136,8 @@ scan-check: macro-watch-test
 # ring node's registers.
 EXIT_DIR = $(CHECK_DIR)/scan_exit
 EXIT_BENCH = tests/scan/vmem_macro_watch.sv tests/bist/vmem_ring_master.sv tests/scan/vmem_scan_exit_tb.sv
-EXIT_ARGS = -f $(EXIT_DIR)/files.list -f $(EXIT_DIR)/chains.f --top vmem_scan_exit_tb
+EXIT_EXTRA ?=
+EXIT_ARGS = -f $(EXIT_DIR)/files.list -f $(EXIT_DIR)/chains.f --top vmem_scan_exit_tb $(EXIT_EXTRA)
 
 scan-exit:
 	$(call check_netlist,$(EXIT_DIR),scan-exit)
@@ -151,6 +154,49 @@ scan-exit:
 	$(call check_run,scan-exit,$(EXIT_DIR)/full.log,$(EXIT_ARGS) +exit_case=full,EXIT PASS)
 	@grep -E '^exit: (case|from the end|[0-9]+ ring|the load)' $(EXIT_DIR)/full.log
 	@echo "scan-exit: PASS"
+
+# Exit from scan test with delays, at the slow and the fast corner
+# The hand-off's routed netlist runs the scan exit check above with the
+# cells' delays and timing checks, annotated from a delay file that
+# scripts/write_sdf.tcl writes from the views' parasitics. The timing
+# checks report without setting unknowns; the full exit's report, written
+# by the last of its three runs, is then judged by scripts/timing_checks.py,
+# which must first fail a bad report.
+TIMED_DIR = $(CHECK_DIR)/scan_exit_timed
+TIMED_SOURCE = $(BUILD)/handoff_work/source
+TIMED_CORNERS = slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m55C
+TIMED_BAD = tests/cases/scan_exit_timing_bad
+
+scan-exit-timed:
+	@mkdir -p $(TIMED_DIR)
+	@echo "scan-exit-timed: the bad report must fail"
+	@if $(PYTHON) scripts/timing_checks.py --report $(TIMED_BAD).tsv --log $(TIMED_BAD).log --label bad \
+	    > $(TIMED_DIR)/bad.txt 2>&1; then \
+	  cat $(TIMED_DIR)/bad.txt; echo "scan-exit-timed: the bad report passed"; echo "scan-exit-timed: FAIL"; exit 1; \
+	elif grep -q '^bad: MISS ' $(TIMED_DIR)/bad.txt; then \
+	  grep '^bad: MISS ' $(TIMED_DIR)/bad.txt; echo "scan-exit-timed: the bad report failed, as it must"; \
+	else \
+	  cat $(TIMED_DIR)/bad.txt; echo "scan-exit-timed: the bad report failed for another reason"; echo "scan-exit-timed: FAIL"; exit 1; \
+	fi
+	@for file in final.odb final.v; do \
+	  test -f $(TIMED_SOURCE)/$$file || { echo "scan-exit-timed: no $(TIMED_SOURCE)/$$file, make handoff first"; echo "scan-exit-timed: FAIL"; exit 1; }; \
+	done
+	@for pair in $(TIMED_CORNERS); do \
+	  corner=$${pair%%:*}; dir=$(TIMED_DIR)/$$corner; mkdir -p $$dir; \
+	  test -f $(HANDOFF_DIR)/vmem_$$corner.spef || { echo "scan-exit-timed: no $(HANDOFF_DIR)/vmem_$$corner.spef"; echo "scan-exit-timed: FAIL"; exit 1; }; \
+	  SDF_DATABASE=$(TIMED_SOURCE)/final.odb SDF_SPEF=$(HANDOFF_DIR)/vmem_$$corner.spef SDF_SDC=constraints/vmem_func.sdc \
+	  SDF_CORNER=$$corner SDF_SRAM_CORNER=$${pair##*:} SDF_OUTPUT=$$dir/vmem.sdf \
+	    $(LAYPNR) -exit scripts/write_sdf.tcl > $$dir/sdf.log 2>&1 \
+	  || { tail -5 $$dir/sdf.log; echo "scan-exit-timed: no delay file at $$corner"; echo "scan-exit-timed: FAIL"; exit 1; }; \
+	  echo "scan-exit-timed: $$corner"; \
+	  $(MAKE) --no-print-directory scan-exit CHECK_NETLIST=$(TIMED_SOURCE)/final.v EXIT_DIR=$$dir CHECK_SPECIFY= \
+	    EXIT_EXTRA="-sdf max:vmem_scan_exit_tb.dut=$$dir/vmem.sdf -tchk_report $$dir/timing_checks.tsv" || exit 1; \
+	  grep -h '^\[sdf\]' $$dir/full.log | cut -c1-200; \
+	  grep -q '^\[sdf\] .*cells \([0-9]*\)/\1 matched (0 not found, 0 CELLTYPE mismatch).* parse errors 0;' $$dir/full.log \
+	  || { echo "scan-exit-timed: the delay file did not annotate every cell at $$corner"; echo "scan-exit-timed: FAIL"; exit 1; }; \
+	  $(PYTHON) scripts/timing_checks.py --report $$dir/timing_checks.tsv --log $$dir/full.log --label scan-exit-timed || exit 1; \
+	done
+	@echo "scan-exit-timed: PASS"
 
 # Macro access watch on the SRAM models alone
 # Each port gets accesses and BIST_EN changes next to them and away from

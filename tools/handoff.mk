@@ -135,6 +135,7 @@ handoff-check: spare-map-case handoff handoff-match
 	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) $(HANDOFF_CHECK_ARGS) \
 	  --timing $(HANDOFF_WORK)/check/timing --supply-sim $(HANDOFF_WORK)/check/supply
 	@$(MAKE) --no-print-directory handoff-abstract
+	@$(MAKE) --no-print-directory scan-exit-timed
 
 # Route a top around the abstract, on a bad copy first
 # Each laypnr session routes one top: every block pin net with the keep-out

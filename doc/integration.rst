@@ -333,9 +333,25 @@ end of shift to the first request and no port moves a word; then every ring
 register reads its reset value and a stored vector loads back. Lowering
 ``scan_mode`` with no reset asserted gives 14 macro accesses and seven ring
 registers holding chain data, and leaving ``ring_rst_n`` released leaves
-the same seven registers so; both fail the check. The simulation has no
-delays, so it does not judge how close to a clock edge the tester may move
-the resets or ``scan_mode``.
+the same seven registers so; both fail the check.
+
+``make scan-exit-timed`` (the last step of ``make handoff-check``) runs
+the same check on the hand-off netlist with the cells' delays and timing
+checks, annotated from the views' parasitics at the slow and the fast
+corner. On release 1.6's views (run 043) the full exit passes and both bad
+exits fail at both corners. The slow corner reports no timing check
+violation; the fast corner reports 81, all while the chains shift: 79 on
+the first stage of the BIST's ports-held synchronizer, whose data comes
+from the other clock while all clocks pulse together, and 2 setup misses
+on the scan flop ``u_mbist.bist_fail_macro[1]``. The report does not name
+the pin; the cell model checks the functional data input in shift too,
+and that flop's scan input comes from its own clock's chain, so the misses
+are taken to be on the functional input, which the flop does not take in
+shift. The check passes such violations and fails any other. It tries the
+sequence at the bench's own spacing only (each step at least 10 ns from a
+clock edge in shift, the releases at whatever phase of the running clocks
+its delays give), and does not judge how close to a clock edge the tester
+may move the resets or ``scan_mode``.
 
 Memory BIST
 -----------

@@ -36,6 +36,12 @@ Against run 042:
 
 The figures of release 1.6 are run 042's record, which this run repeats.
 
-Not run: LVS of the netlist with supply pins, the kit's extra DRC rules,
-flat timing of the block in a chip, and the exit from scan test with
-delays.
+Not run in this run: LVS of the netlist with supply pins, the kit's extra
+DRC rules, flat timing of the block in a chip, and the exit from scan test
+with delays. The last was run afterwards on this run's views with ``make
+scan-exit-timed`` (commit ``8616b5f``, now the last step of ``make
+handoff-check``): the bad timing report fails; at the slow and the fast
+corner every cell is annotated, both bad exits fail and the full exit
+passes, with 0 timing check violations at the slow corner and 81 at the
+fast one, all in shift (79 on ``u_mbist.u_ports_held``'s first stage, 2
+setup misses on the scan flop ``u_mbist.bist_fail_macro[1]``).

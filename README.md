@@ -21,7 +21,9 @@ check holds the netlist to this. Release 1.6 ends at SIGNOFF OPEN with one
 'tool:' row (TopMetal2 density), and every project check passes but the
 pending global route overflow, and its spare map lists every spare cell
 free. Figures come from run 042, whose final DEF run 043 repeats byte for
-byte. The commits after `55ef811` change documents only.
+byte. The commits after `55ef811` change documents, project checks and make
+recipes only: no RTL, constraint or layout script changed, and the scan
+exit with delays added since was run on run 043's views.
 
 | target (specification) | release 1.6 (run 042) | release 1.5 (run 039) |
 |---|---|---|
@@ -38,7 +40,7 @@ byte. The commits after `55ef811` change documents only.
 | every macro port ahead of its DOUT registers by 0.02 ns | 13 ports, 0.491 to 0.674 ns slow, 0.203 to 0.286 fast | 13 ports, 0.476 to 0.690, 0.197 to 0.286 |
 | no asynchronous reset on the SRAM pin path, one sampler per reset source | reset fan-in check passes (4,114 registers and gates) | passes (4,114) |
 | scan shift with every macro idle | 0 accesses on all 13 ports | 0 |
-| exit from scan test as the integration notes give it (`make scan-exit`) | passes; fails without the resets and without `ring_rst_n` | passes on run 039's routed netlist, run afterwards |
+| exit from scan test as the integration notes give it (`make scan-exit`; with delays `make scan-exit-timed`) | passes; fails without the resets and without `ring_rst_n`; with delays at the slow and fast corners the same (run 043's views, run afterwards), timing check misses only in shift on a synchronizer and a scan flop | passes on run 039's routed netlist, run afterwards; no delays |
 | scan capture faults seen; macro input nets observed | all 4 (128 patterns); 0 of 1,397 unobserved | all 4; 0 of 1,397 |
 | cells after synthesis; placed | 29,236; 41,337 | 29,236; 40,936 |
 | IR drop (VDD, VSS), decap, spares | 0.62%, 0.53%; 94.2%; 545 cells, 120.1 um | 0.62%, 0.53%; 94.4%; 545 cells, 120.1 um |
@@ -55,7 +57,7 @@ Open:
 - 1,493 repair buffers whose only load is another repair buffer (release 1.5: 1,308, before the repair's higher aim); the 128 FIFO mask pins are tied.
 - The repair after routing can leave markers where rerouted nets cross the bank column; it routes the marked nets again (run 036), which converged in the runs here (run 042: 215 marked nets after its first round had rerouted 1,093), but is not proved to.
 - Mutants that survive the locked bench (run 042): three are caught by project checks, the bank 0 macro gate enable stuck at 1 (`make macro-clock-check`), `ring_out_first` never reset (`make port-reset-check`) and a read-valid term of a response lane's clock gate stuck at 1 (`make lane-clock-check`). Three have no test that catches them, and reading the RTL finds no port that shows them (not proved): a BIST collar's row clear stuck at 0 (the row is read only while its fail flag is set, which still clears), the BIST pass result also taken at a DMA job's end (the ring node takes no BIST result until the next run's end rewrites it), and the core's BIST-running flag stuck at 0 (BUSY falls one core cycle earlier at a run's end, inside the synchronizer's spread).
-- Not run: LVS of the netlist with supply pins, the kit's extra DRC rules, flat timing of the block in a chip, and the scan exit with delays (`make scan-exit` simulates it without them).
+- Not run: LVS of the netlist with supply pins, the kit's extra DRC rules, and flat timing of the block in a chip. The scan exit with delays tries the bench's own spacing of the steps only; how close to a clock edge the tester may move them is not judged.
 
 ## Releases
 
@@ -79,7 +81,7 @@ Every release builds at 8 threads (`THREADS=8`, the default).
 | `make sim` | every testbench run in the four-state simulator |
 | `make place`, `make cts`, `make route`, `make finish` | the flow by stage; a stage is redone when the content of its inputs changes |
 | `make signoff` | the sign-off of the filled GDS, then the project's checks: floorplan, physical, clock report, scan shift with every macro idle, the exit from scan test, scan capture, four-state reset, netlist BIST, ports at 0 in reset, macro input observation and the reset fan-in of the routed netlist |
-| `make handoff`, `make handoff-check` | the views for the chip's top owner in `build/handoff/`, and their check |
+| `make handoff`, `make handoff-check` | the views for the chip's top owner in `build/handoff/`, and their check, which ends with `make scan-exit-timed` (the scan exit with delays at two corners) |
 | `make reference-views` | release 1.2's views, built at its own commit |
 | `make metal-eco ECO_SCRIPT=path` | a metal-only change from the spare cells |
 | `make reset-fanin`, `make reset-fanin-final` | the reset fan-in check of the synthesized netlist with its two bad cases, and of the routed netlist |

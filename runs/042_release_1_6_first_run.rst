@@ -116,9 +116,12 @@ on this run's routed netlist.
 
 The clock tree cells and their places are release 1.5's, yet the core
 clock's latest register arrives 14 ps later at the slow corner and 34 ps
-later at the fast one, so both skews grew; the repair's new cells and
-rerouted nets are the only change, and which of them moved it was not
-traced. The cell
+later at the fast one, so both skews grew. Read afterwards from both final
+DEFs and the clock report's arrivals: the 12 data registers of the DMA
+window's bank 2, slot 1, arrive 0.1 ns later than in run 039 (2.286 to
+2.385 ns at the slow corner), and the only net on their clock path whose
+route differs from run 039's is ``clknet_3_1_0_u_dma_bridge_u_window__00007_``
+below the slot's gate, which the repair's routing laid anew. The cell
 census counts 2,763 clock tree cells as before, 2,403 of them and 233
 clock gates under ``core_clk``.
 

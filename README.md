@@ -50,7 +50,7 @@ exit with delays added since was run on run 043's views.
 | hand-off views, models within 5 ps | `make handoff-check` passes (2.62 ps) | passes (2.61 ps) |
 
 Open:
-- Core clock insertion 2.172 ns mean against 1.70, skew 0.383 ns against 0.30 (release 1.5: 0.369; the trees are the same cells, and what moved the latest register by 14 ps was not traced), and the fast corner's 0.967 ns against 0.75.
+- Core clock insertion 2.172 ns mean against 1.70, skew 0.383 ns against 0.30 (release 1.5: 0.369; the trees are the same cells, but the repair's routing rerouted one net of the DMA window's gated subtree, `clknet_3_1_0_u_dma_bridge_u_window__00007_`, the only net on their clock path that differs from release 1.5's, and the 12 data registers of bank 2's slot 1 below it now arrive 0.1 ns later, 2.385 ns at the latest), and the fast corner's 0.967 ns against 0.75.
 - Clock tree power 6.77 mW against 6.0, and the core tree's own count: 2,403 clock tree cells and 233 clock gates, copies included, under core_clk from the clock tree stage on, 2,636 against 2,400 (release 1.4: 2,430 + 224 at the same stage).
 - TopMetal2 density (tool row: the chip's layer); the floorplan check stands in.
 - Global route overflow 268 areas, 299 tracks; detailed routing ends with 0 violations. 173 of the areas lie under the TopMetal1 straps, whose rail via stacks leave 1 to 3 vertical tracks; a trial with two-column stacks (run 040) left 151 areas, most in the channel mouths, and missed the core clock's port skew, so it was not kept.

@@ -118,8 +118,8 @@ The clock tree cells and their places are release 1.5's, yet the core
 clock's latest register arrives 14 ps later at the slow corner and 34 ps
 later at the fast one, so both skews grew. Read afterwards from both final
 DEFs and the clock report's arrivals: the 12 data registers of the DMA
-window's bank 2, slot 1, arrive 0.1 ns later than in run 039 (2.286 to
-2.385 ns at the slow corner), and the only net on their clock path whose
+window's bank 2, slot 1, arrive 0.1 ns later than in run 039 (the latest
+at 2.385 ns at the slow corner, against 2.286 ns), and the only net on their clock path whose
 route differs from run 039's is ``clknet_3_1_0_u_dma_bridge_u_window__00007_``
 below the slot's gate, which the repair's routing laid anew. The cell
 census counts 2,763 clock tree cells as before, 2,403 of them and 233

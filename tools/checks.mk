@@ -15,7 +15,7 @@ CHECK_SRAMS = tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/models/RM_IHPSG13_
 CHECK_MODELS = $(CHECK_CELLS) tb/vmem_tb_fault_pkg.sv $(CHECK_SRAMS)
 
 .PHONY: netlist-checks scan-check scan-exit macro-watch-test macro-clock-check scan-capture xcheck bist-netlist \
-  port-reset-check port-reset-netlist lane-clock-check scan-exit-timed
+  port-reset-check port-reset-netlist lane-clock-check scan-exit-timed timing-checks-case
 
 netlist-checks: scan-check scan-exit scan-capture xcheck bist-netlist port-reset-netlist
 
@@ -167,7 +167,7 @@ TIMED_SOURCE = $(BUILD)/handoff_work/source
 TIMED_CORNERS = slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m55C
 TIMED_BAD = tests/cases/scan_exit_timing_bad
 
-scan-exit-timed:
+timing-checks-case:
 	@mkdir -p $(TIMED_DIR)
 	@echo "scan-exit-timed: the bad report must fail"
 	@if $(PYTHON) scripts/timing_checks.py --report $(TIMED_BAD).tsv --log $(TIMED_BAD).log --label bad \
@@ -178,6 +178,8 @@ scan-exit-timed:
 	else \
 	  cat $(TIMED_DIR)/bad.txt; echo "scan-exit-timed: the bad report failed for another reason"; echo "scan-exit-timed: FAIL"; exit 1; \
 	fi
+
+scan-exit-timed: timing-checks-case
 	@for file in final.odb final.v; do \
 	  test -f $(TIMED_SOURCE)/$$file || { echo "scan-exit-timed: no $(TIMED_SOURCE)/$$file, make handoff first"; echo "scan-exit-timed: FAIL"; exit 1; }; \
 	done

@@ -14,5 +14,5 @@ ci-early: $(BUILD)/flow/placed.def
 ci-scan-exit: $(BUILD)/flow/placed.def
 	$(MAKE) --no-print-directory scan-exit CHECK_NETLIST=$(BUILD)/flow/4_place.v CHECK_DIR=$(BUILD)/checks_placed
 
-ci: ci-bench pin-rules macro-watch-test macro-clock-check lane-clock-check port-reset-check reset-fanin place ci-early floorplan-check ci-scan-exit equiv
+ci: ci-bench pin-rules macro-watch-test macro-clock-check lane-clock-check port-reset-check reset-fanin spare-map-case timing-checks-case place ci-early floorplan-check ci-scan-exit equiv
 	@echo "ci: all steps passed"

@@ -77,7 +77,7 @@ Every release builds at 8 threads (`THREADS=8`, the default).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, design rules, coverage and mutants on the RTL, the bank pin rules, the macro access watch and the macro clock, lane clock and port reset checks, the reset fan-in check with its bad cases, the flow through placement, the early constraint check, the floorplan and scan check, the scan exit on the placed netlist, and equivalence of the placed netlist |
+| `make ci` | the test command: bench, design rules, coverage and mutants on the RTL, the bank pin rules, the macro access watch and the macro clock, lane clock and port reset checks, the reset fan-in check with its bad cases, the spare map case, the bad timing report of the scan exit with delays, the flow through placement, the early constraint check, the floorplan and scan check, the scan exit on the placed netlist, and equivalence of the placed netlist |
 | `make sim` | every testbench run in the four-state simulator |
 | `make place`, `make cts`, `make route`, `make finish` | the flow by stage; a stage is redone when the content of its inputs changes |
 | `make signoff` | the sign-off of the filled GDS, then the project's checks: floorplan, physical, clock report, scan shift with every macro idle, the exit from scan test, scan capture, four-state reset, netlist BIST, ports at 0 in reset, macro input observation and the reset fan-in of the routed netlist |

@@ -57,7 +57,7 @@ Open:
 - 1,493 repair buffers whose only load is another repair buffer (release 1.5: 1,308, before the repair's higher aim); the 128 FIFO mask pins are tied.
 - The repair after routing can leave markers where rerouted nets cross the bank column; it routes the marked nets again (run 036), which converged in the runs here (run 042: 215 marked nets after its first round had rerouted 1,093), but is not proved to.
 - Mutants that survive the locked bench (run 042): three are caught by project checks, the bank 0 macro gate enable stuck at 1 (`make macro-clock-check`), `ring_out_first` never reset (`make port-reset-check`) and a read-valid term of a response lane's clock gate stuck at 1 (`make lane-clock-check`). Three have no test that catches them, and reading the RTL finds no port that shows them (not proved): a BIST collar's row clear stuck at 0 (the row is read only while its fail flag is set, which still clears), the BIST pass result also taken at a DMA job's end (the ring node takes no BIST result until the next run's end rewrites it), and the core's BIST-running flag stuck at 0 (BUSY falls one core cycle earlier at a run's end, inside the synchronizer's spread).
-- Not run: LVS of the netlist with supply pins, the kit's extra DRC rules, and flat timing of the block in a chip. The scan exit with delays tries the bench's own spacing of the steps only; how close to a clock edge the tester may move them is not judged.
+- Not run: LVS of the netlist with supply pins (the kit's LVS script in its deep mode, tried on run 043's views, gave no verdict within two hours on one core and was stopped), the kit's extra DRC rules, and flat timing of the block in a chip. The scan exit with delays tries the bench's own spacing of the steps only; how close to a clock edge the tester may move them is not judged.
 
 ## Releases
 

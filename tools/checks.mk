@@ -161,7 +161,8 @@ scan-exit:
 # scripts/write_sdf.tcl writes from the views' parasitics. The timing
 # checks report without setting unknowns; the full exit's report, written
 # by the last of its three runs, is then judged by scripts/timing_checks.py,
-# which must first fail a bad report.
+# which must first fail a bad report. A report left by an earlier call is
+# removed first, and the judge holds the report's count to the full run's log.
 TIMED_DIR = $(CHECK_DIR)/scan_exit_timed
 TIMED_SOURCE = $(BUILD)/handoff_work/source
 TIMED_CORNERS = slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m55C
@@ -190,7 +191,7 @@ scan-exit-timed: timing-checks-case
 	  SDF_CORNER=$$corner SDF_SRAM_CORNER=$${pair##*:} SDF_OUTPUT=$$dir/vmem.sdf \
 	    $(LAYPNR) -exit scripts/write_sdf.tcl > $$dir/sdf.log 2>&1 \
 	  || { tail -5 $$dir/sdf.log; echo "scan-exit-timed: no delay file at $$corner"; echo "scan-exit-timed: FAIL"; exit 1; }; \
-	  echo "scan-exit-timed: $$corner"; \
+	  echo "scan-exit-timed: $$corner"; rm -f $$dir/timing_checks.tsv; \
 	  $(MAKE) --no-print-directory scan-exit CHECK_NETLIST=$(TIMED_SOURCE)/final.v EXIT_DIR=$$dir CHECK_SPECIFY= \
 	    EXIT_EXTRA="-sdf max:vmem_scan_exit_tb.dut=$$dir/vmem.sdf -tchk_report $$dir/timing_checks.tsv" || exit 1; \
 	  grep -h '^\[sdf\]' $$dir/full.log | cut -c1-200; \
